@@ -1,0 +1,197 @@
+// ==========================================================================
+// quinoa_window_address.v
+// Tap clamp, bank addresses and window writes
+// ==========================================================================
+
+module quinoa_window_address #(
+    parameter FRACTION_BITS = 6
+) (
+    input  wire                       clk,
+    input  wire                       rst_n,
+
+    input  wire                       tap_valid,
+    input  wire                       tap_first,
+    input  wire                       tap_last,
+    input  wire                       tap_release,
+    input  wire [3:0]                 tap_taps,
+    input  wire                       tap_shape,
+    input  wire                       tap_half,
+    input  wire [14+FRACTION_BITS:0]  tap_u,
+    input  wire [14+FRACTION_BITS:0]  tap_v,
+
+    input  wire                       head_valid,
+    input  wire                       head_half,
+    input  wire [6:0]                 head_beat,
+    input  wire [191:0]               head_data,
+    input  wire                       hold,
+    output wire                       pop,
+    output wire                       clamp_valid,
+
+    output reg  [31:0]                bank_address,
+    output reg  [3:0]                 bank_enable,
+    output reg  [3:0]                 bank_write,
+    output reg  [191:0]               write_data,
+
+    output reg                        read_valid,
+    output reg                        read_first,
+    output reg                        read_last,
+    output reg  [3:0]                 read_taps,
+    output reg                        read_odd_column,
+    output reg                        read_odd_row,
+    output reg  [FRACTION_BITS-1:0]   read_fraction_u,
+    output reg  [FRACTION_BITS-1:0]   read_fraction_v,
+
+    output reg                        release_valid,
+    output reg                        release_half
+);
+
+    localparam F               = FRACTION_BITS;
+    localparam TAP_WIDTH       = 15 + F;
+    localparam DROPPED         = 4;
+    localparam TRUNCATED_WIDTH = TAP_WIDTH - DROPPED;
+    localparam CLAMPED_WIDTH   = 5 + F;
+
+    // Largest clamped position, C - 1 - 2^-F, per shape
+    localparam [CLAMPED_WIDTH-1:0] WIDE_LIMIT_U = 31 * (1 << F) - 1;
+    localparam [CLAMPED_WIDTH-1:0] WIDE_LIMIT_V = 15 * (1 << F) - 1;
+    localparam [CLAMPED_WIDTH-1:0] TALL_LIMIT_U = 19 * (1 << F) - 1;
+    localparam [CLAMPED_WIDTH-1:0] TALL_LIMIT_V = 23 * (1 << F) - 1;
+
+    // --------------------------------------------------------------------
+    // Clamp stage
+    // --------------------------------------------------------------------
+
+    wire [TRUNCATED_WIDTH-1:0] truncated_u = tap_u[TAP_WIDTH-1:DROPPED];
+    wire [TRUNCATED_WIDTH-1:0] truncated_v = tap_v[TAP_WIDTH-1:DROPPED];
+    wire [CLAMPED_WIDTH-1:0]   limit_u     = tap_shape ? TALL_LIMIT_U : WIDE_LIMIT_U;
+    wire [CLAMPED_WIDTH-1:0]   limit_v     = tap_shape ? TALL_LIMIT_V : WIDE_LIMIT_V;
+    wire                       below_u     = truncated_u[TRUNCATED_WIDTH-1];
+    wire                       below_v     = truncated_v[TRUNCATED_WIDTH-1];
+    wire                       above_u     = truncated_u[TRUNCATED_WIDTH-2:0] > {{(TRUNCATED_WIDTH-1-CLAMPED_WIDTH){1'b0}}, limit_u};
+    wire                       above_v     = truncated_v[TRUNCATED_WIDTH-2:0] > {{(TRUNCATED_WIDTH-1-CLAMPED_WIDTH){1'b0}}, limit_v};
+    wire [CLAMPED_WIDTH-1:0]   inside_u    = above_u ? limit_u : truncated_u[CLAMPED_WIDTH-1:0];
+    wire [CLAMPED_WIDTH-1:0]   inside_v    = above_v ? limit_v : truncated_v[CLAMPED_WIDTH-1:0];
+    wire [CLAMPED_WIDTH-1:0]   clamped_u   = below_u ? {CLAMPED_WIDTH{1'b0}} : inside_u;
+    wire [CLAMPED_WIDTH-1:0]   clamped_v   = below_v ? {CLAMPED_WIDTH{1'b0}} : inside_v;
+
+    reg         clamp_first;
+    reg         clamp_last;
+    reg         clamp_release;
+    reg [3:0]   clamp_taps;
+    reg         clamp_shape;
+    reg         clamp_half;
+    reg [4:0]   clamp_column;
+    reg [4:0]   clamp_row;
+    reg [F-1:0] clamp_fraction_u;
+    reg [F-1:0] clamp_fraction_v;
+    reg         clamp_valid_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            clamp_valid_q <= 1'b0;
+        else
+            clamp_valid_q <= tap_valid;
+    end
+
+    always @(posedge clk) begin
+        if (tap_valid) begin
+            clamp_first      <= tap_first;
+            clamp_last       <= tap_last;
+            clamp_release    <= tap_release;
+            clamp_taps       <= tap_taps;
+            clamp_shape      <= tap_shape;
+            clamp_half       <= tap_half;
+            clamp_column     <= clamped_u[CLAMPED_WIDTH-1:F];
+            clamp_row        <= clamped_v[CLAMPED_WIDTH-1:F];
+            clamp_fraction_u <= clamped_u[F-1:0];
+            clamp_fraction_v <= clamped_v[F-1:0];
+        end
+    end
+
+    assign clamp_valid = clamp_valid_q;
+
+    // --------------------------------------------------------------------
+    // Address stage
+    // --------------------------------------------------------------------
+
+    wire [3:0] quad_column = clamp_column[4:1];
+    wire [3:0] quad_row    = clamp_row[4:1];
+    wire       odd_column  = clamp_column[0];
+    wire       odd_row     = clamp_row[0];
+
+    // Quads per row are 16 (wide) or 10 (tall)
+    wire [6:0] row_wide   = {quad_row[2:0], 4'd0};
+    wire [6:0] row_tall   = {quad_row, 3'd0} + {2'd0, quad_row, 1'b0};
+    wire [6:0] row_start  = clamp_shape ? row_tall : row_wide;
+    wire [6:0] row_length = clamp_shape ? 7'd10 : 7'd16;
+    wire [6:0] row_down   = odd_row ? row_length : 7'd0;
+
+    wire [6:0] base       = row_start + {3'd0, quad_column};
+    wire [6:0] base_right = base + {6'd0, odd_column};
+    wire [6:0] address_0  = base_right + row_down;
+    wire [6:0] address_1  = base + row_down;
+    wire [6:0] address_2  = base_right;
+    wire [6:0] address_3  = base;
+
+    // Window beats take the cycles the clamp stage leaves empty
+    assign pop = ~clamp_valid_q & head_valid & ~hold;
+
+    wire [7:0] write_address = {head_half, head_beat};
+    wire       access        = clamp_valid_q | pop;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_enable <= 4'd0;
+            bank_write  <= 4'd0;
+        end else begin
+            bank_enable <= {4{access}};
+            bank_write  <= {4{pop}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (clamp_valid_q) begin
+            bank_address[7:0]   <= {clamp_half, address_0};
+            bank_address[15:8]  <= {clamp_half, address_1};
+            bank_address[23:16] <= {clamp_half, address_2};
+            bank_address[31:24] <= {clamp_half, address_3};
+        end else if (pop) begin
+            bank_address <= {4{write_address}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pop)
+            write_data <= head_data;
+    end
+
+    // --------------------------------------------------------------------
+    // Tap control towards the macros
+    // --------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid    <= 1'b0;
+            release_valid <= 1'b0;
+            release_half  <= 1'b0;
+        end else begin
+            read_valid    <= clamp_valid_q;
+            release_valid <= clamp_valid_q & clamp_release;
+            if (clamp_valid_q)
+                release_half <= clamp_half;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (clamp_valid_q) begin
+            read_first      <= clamp_first;
+            read_last       <= clamp_last;
+            read_taps       <= clamp_taps;
+            read_odd_column <= odd_column;
+            read_odd_row    <= odd_row;
+            read_fraction_u <= clamp_fraction_u;
+            read_fraction_v <= clamp_fraction_v;
+        end
+    end
+
+endmodule
