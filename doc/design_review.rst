@@ -1,0 +1,188 @@
+.. ==========================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ==========================================================================
+
+=============================
+Quinoa-MBE design review
+=============================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each worked concrete cases through it step by step
+and reported only faults that a case showed. The plan was then corrected. A
+second review of the corrected plan found six more faults (rows 13 to 18), and
+the plan was corrected again. The specification (doc/specification.rst) and
+the interface specification (doc/interface.rst) hold the result.
+
+1. Findings
+===========
+
+Every finding is listed below with the run or check that covers it. Run names
+are those of the testbench (specification, section 12.1).
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A commit was applied whenever the transform unit happened to be
+       empty, for example while ``pix_ready`` was low and the credits were
+       spent, or while tiles waited for windows. Pixels of one tile could
+       then use two coefficient sets, and a commit written just before a
+       field's first tile could land after it.
+     - serious
+     - Two active banks, a bank named in every tile command, a copy only
+       when no accepted tile uses the bank, and software waits for the
+       commit status before sending tiles that use it.
+     - ``commit`` run
+   * - 2
+     - With a toggle synchronizer, an AHB reset after an odd number of
+       commits looked like a new request, and the core copied a staging bank
+       that was being cleared or rewritten. After a core reset the outcome
+       depended on how many commits came before.
+     - serious
+     - The commit request, acknowledge and their synchronizers are cleared
+       by either reset. The staging bank has no reset and is locked while a
+       commit is pending. Both active banks are zero after a core reset.
+     - ``core_reset`` and ``ahb_reset`` runs, each with a commit pending
+       after odd and even commit counts
+   * - 3
+     - The fabric may start a transfer on the first ``hclk`` edge after
+       ``hresetn`` is released. A two-flop synchronizer held the slave in
+       reset for that address phase, so the write was dropped but answered
+       OKAY.
+     - serious
+     - The ``hclk`` logic uses ``hresetn`` as received, with its release
+       timed as a recovery path. It is synchronized only into ``clk``.
+     - ``ahb_reset`` run (write and read in the first cycle), recovery
+       slack at sign-off
+   * - 4
+     - The load bus had no framing. After a core reset at beat 60 of a
+       window the reader went on with beat 61, and every later window was
+       off by 68 beats.
+     - serious
+     - ``win_first`` marks the first beat of each window, and after a core
+       reset beats are discarded until one has it set (extended by row 14).
+     - ``core_reset`` run
+   * - 5
+     - A 128-beat window burst written while a pixel was stepping delayed
+       that pixel to 7 + 14 + 128 = 149 cycles against a limit of 23.
+       Pacing the lane to one beat per pixel instead held the bus for 1,024
+       cycles and cut the rate to 16.9 Mpixel/s.
+     - serious
+     - Beats are written only between pixels. Lane latency counts from the
+       first tap (N + 12 cycles). A skid buffer at the lane's load port
+       covers the spine's registers.
+     - ``latency`` run, at most N + 16 for every pixel with beats offered
+       every cycle
+   * - 6
+     - A pixel costs max(2, (N + 1)/4) cycles and only eight tiles are in
+       flight. A tile row with 5-tap and 9-tap halves (mean 7) runs at
+       60.0 Mpixel/s, and a ramp from 1 to 13 taps at 56 Mpixel/s.
+     - serious
+     - None in hardware, because the transform unit is fixed at two cycles
+       a pixel and no buffer can lift that. The 7-tap mean is read over
+       every eight consecutive tiles, and the correlated case is recorded as
+       the design's limit.
+     - ``rate`` run (62.2 Mpixel/s or more), ``correlated`` run (recorded)
+   * - 7
+     - A tile moving 15 rows a field needs 8 + 14.1 + 1 = 23.1 source rows,
+       so the 32 x 16 window clamped every vertical move above about 7 rows.
+     - serious
+     - A tall window shape chosen by the tile command, with the reach of
+       each shape specified (widened by row 13).
+     - ``clamp`` run
+   * - 8
+     - Metal1 and Metal5 both run horizontally, so the lane's Metal5 straps
+       joined only the rails beneath them and most of the 240 rows floated.
+     - serious
+     - Vertical Metal4 straps at a fixed pitch with via stacks to the
+       rails, joined by the Metal5 straps that form the lane's supply pins.
+     - CI check of the lane's placement (unconnected supply), grid and ir
+       checks at sign-off
+   * - 9
+     - 540 lines are 67.5 tiles of 8 rows, so the last tile row put 7,680
+       pixels a field outside the raster.
+     - minor
+     - A tile height field in the command.
+     - ``short_tiles`` run
+   * - 10
+     - An output queue entry is held for N + 12 cycles, so four entries
+       allowed only 0.31 pixels per cycle at N = 1.
+     - minor
+     - Eight entries, which give 0.57 pixels per cycle at N = 1 (lane
+       specification, section 8), above the 0.5 that the transform unit can
+       send one lane.
+     - ``latency`` run with 1-tap pixels into one lane
+   * - 11
+     - About 195 west pins needed more than the 71 tracks a layer that the
+       30 um gap between the western lanes gives.
+     - minor
+     - The pins are spread on Metal5 over about 200 um around the gap and
+       routed over the western lanes on free Metal5 tracks.
+     - pin-side check, top placement run
+   * - 12
+     - Lane pins on Metal4 cannot stand on the upright edge that faces the
+       spine, since Metal4 runs vertically.
+     - minor
+     - Every lane pin on Metal3.
+     - pin-side check
+   * - 13
+     - The 16 x 32 tall window is too narrow for a 16-pixel tile at unity
+       scale with a half-pixel horizontal offset. Output column 15 needs
+       source columns 15 and 16, so it is clamped and a seam appears every
+       16 columns.
+     - serious
+     - Tall window of 20 x 24 pixels (120 quads in the 128-word half, 8
+       padding beats), which covers 15 rows of vertical motion at unity
+       scale.
+     - ``clamp`` run
+   * - 14
+     - After a core reset the reader still sends windows of tiles that the
+       reset discarded. With ``win_first`` alone, each new tile takes the
+       next stale window, and the error never ends.
+     - serious
+     - ``win_tag`` is read with ``win_first``. A window whose tag does not
+       match the oldest command waiting for a window is discarded whole. A
+       tag is not reused until its old window has drained.
+     - ``core_reset`` run
+   * - 15
+     - A commit could overwrite a bank that accepted tiles still needed,
+       for example a tile waiting behind another in its lane, or a tile
+       split when the transform pipeline drained during a window burst.
+     - serious
+     - Each bank counts its tiles from command acceptance until their last
+       pixel leaves the transform unit, and the copy waits for zero.
+     - ``commit`` run
+   * - 16
+     - An AHB reset during a commit could cut the copy enable inside the
+       setup window of the active-bank flops and leave a mixed transform.
+       ``rst_n`` had no synchronizer into ``hclk``.
+     - serious
+     - Each reset is synchronized into the other domain and used as a
+       synchronous clear of that side of the handshake. The copy is a single
+       ``clk`` edge.
+     - ``ahb_reset`` run, crossings check at sign-off
+   * - 17
+     - A commit cancelled by a core reset either looked complete or stayed
+       pending for ever.
+     - serious
+     - A core reset clears ``PENDING`` and sets the sticky ``CANCELLED``
+       flag. A commit written while the core is in reset gets ERROR.
+     - ``core_reset`` run
+   * - 18
+     - The ready signals (``pix_ready`` in, ``win_ready`` and ``cmd_ready``
+       out) had no budget in their own direction, so their paths could go
+       untimed or be given invented figures.
+     - minor
+     - Budgets in the constraints and in the specification, section 9.1.
+       The ready outputs come from registers and ``pix_ready`` goes into
+       one.
+     - sdc and constrained checks at sign-off. The locked limits name
+       budgets for each group's main direction only, so the ready budgets'
+       values are held by the constraints alone.

@@ -1,0 +1,574 @@
+.. ==========================================================================
+.. specification.rst
+.. Quinoa-MBE specification, floorplan and clocking
+.. ==========================================================================
+
+=============================
+Quinoa-MBE specification
+=============================
+
+Quinoa-MBE is the motion-blur engine of a broadcast DVE processor, built in
+IHP SG13G2 with a 135 MHz core clock. For each output pixel it evaluates the
+inverse projective transforms of the current and the previous field, takes the
+difference of the two source positions as the pixel's velocity, and averages
+between 1 and 16 bilinear samples of the source field along that vector. The
+block is planned at about 83,000 placed cells and 16 SRAMs. It has one top
+level, ``quinoa_mbe``, and four copies of one hardened partition,
+``quinoa_lane`` (instances ``u_lane0`` to ``u_lane3``).
+
+The ports, data formats, registers and reset behaviour are specified in the
+interface specification (doc/interface.rst). The transform arithmetic, the
+lane arithmetic and the control logic have separate specifications
+(doc/transform.rst, doc/lane.rst and doc/control.rst).
+
+1. Function
+===========
+
+The output field is 1920 x 540 pixels, cut into tiles of 16 columns by 8 rows.
+The DVE controller sends one tile command per tile, and the field-store reader
+sends one source window per command. For each output pixel (x, y) the block
+forms the source positions
+
+    u = (a x + b y + c) / (g x + h y + i),  v = (d x + e y + f) / (g x + h y + i)
+
+for the current field and, with the second coefficient set, for the previous
+field. The velocity is the previous position minus the current one. Its length
+sets the tap count N = min(16, 1 + floor(length)), and the tap step is the
+velocity divided by N. Starting at the current position, N taps are read from
+the window by bilinear interpolation of all four components (Y, Cb, Cr and
+key). Their sum, multiplied by 1/N, is the output pixel.
+
+Each tap position is clamped to the window so that its 2x2 footprint stays
+inside it. The reach of each window shape is given in the lane specification.
+
+2. Structure
+============
+
+The top level holds the units that each pixel passes once. The lanes hold the
+per-tap work, which is four times as wide. The units are listed below.
+
+.. table:: Units
+
+   ======================  ============  ========  ==============================================
+   Unit                    Level         Clock     Function
+   ======================  ============  ========  ==============================================
+   Transform unit          top           clk (1)   two transforms per pixel, tap count and step
+   Dispatcher              top           clk       command acceptance, lane choice, work issue
+   Load spine              top           clk       window beats steered to the lanes
+   Pixel merge             top           clk       four lane outputs into one output register
+   Coefficient banks       top           clk       two active banks, commit copy
+   AHB slave               top           hclk      staging bank, ``COMMIT`` and ``STATUS``
+   Clock and reset         top           both      root clock gates, reset synchronizers
+   Lane 0 to 3             quinoa_lane   clk (1)   tap stepper, window store, interpolator,
+                                                   accumulator, SRAM BIST
+   ======================  ============  ========  ==============================================
+
+(1) Behind a root clock gate (section 5.2).
+
+The planned sizes are 17,000 cells per lane and 15,000 cells in the top's
+logic. Each lane holds four RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs.
+
+3. Pipeline
+===========
+
+3.1 Transform unit
+------------------
+
+The transform unit is fully pipelined and never stalls. It evaluates the
+current-field transform of a pixel in one cycle and the previous-field
+transform in the next. It therefore accepts one pixel in two cycles. A pixel
+enters only when the lane it belongs to holds a credit for it, and its work
+item leaves 15 cycles after the request. The stages are listed below by the
+cycle in which the current field passes them. The coefficient formats, the
+seed table and the rounding are given in the transform specification.
+
+.. table:: Transform unit stages
+
+   ========  =============================  ===================================================
+   Cycles    Stage                          Work
+   ========  =============================  ===================================================
+   0         Request                        request fields registered
+   1 to 2    Denominator                    dot product g x + h y + i
+   3         Normalization                  validity, exponent and mantissa
+   4 to 6    Reciprocal and numerators      seed table, two Newton steps, numerator sums
+   7 to 8    Quotients                      u and v of the field
+   9         Previous field                 quotients of the previous field
+   10        Velocity                       velocity, start position relative to the origin
+   11 to 12  Tap count                      ``|v|²`` against k² for k = 1 to 15
+   13 to 14  Step                           velocity times the 1/N table, packing
+   15        Result                         work item valid
+   ========  =============================  ===================================================
+
+3.2 Dispatcher and spine
+------------------------
+
+A tile command is accepted when a lane has a free window half and the
+command's coefficient bank has no copy pending. The tile is assigned to that
+lane, and its 128 window beats are steered there in command order. Each lane
+holds up to two tiles, one being read and one loaded. At most eight tiles are
+therefore in flight. The dispatcher feeds pixels of the lanes' active tiles to
+the transform unit in round-robin order and skips a lane that has no credit. A
+lane returns one credit for each work item that leaves its 8-entry work queue.
+The transform pipeline therefore has no stall.
+
+The load bus is registered at the north edge of the spine and again beside
+each lane's port group. The pixel merge takes the four lane outputs in
+round-robin order into one output register. The control specification gives
+the state machines, the credit counts and the commit logic.
+
+3.3 Lane
+--------
+
+A lane takes one tap per cycle. The tap stepper holds the tap position
+p\ :sub:`k` = p\ :sub:`0` + k s in a one-cycle loop, and loads the next work
+item's p\ :sub:`0` in the cycle its last tap issues, so pixels follow with no
+bubble. Window beats are written only between pixels, before the next
+p\ :sub:`0` loads. A window burst therefore delays the next pixel and never one
+in progress. A skid buffer at the lane's load port covers the spine's
+registers while ``load_ready`` is low.
+
+Lane latency is counted from the cycle in which the stepper takes a work item,
+which is also the cycle of its first tap, to the cycle in which the pixel is
+valid at the lane's pixel port. The stages are listed below. Their sum is
+N + 12 cycles, inside the required N + 16.
+
+.. table:: Lane stages
+
+   ========================  ========  ==================================================
+   Stage                     Cycles    Work
+   ========================  ========  ==================================================
+   Tap stepper               N         one tap position per cycle
+   Clamp                     1         truncation, clamp, parity split
+   Address                   1         bank addresses, load-write arbitration
+   SRAM                      1         macro access
+   Capture                   1         read-data registers at the macro pins
+   Swap                      1         2x2 swap by position parity
+   Horizontal interpolation  2         eight multipliers, 13 bits by FRACTION_BITS
+   Vertical interpolation    2         four multipliers, 15 bits by FRACTION_BITS
+   Accumulate                1         sum of N taps, four components
+   Normalize                 2         four products with 1/N, rounding, saturation
+   Output                              pixel valid in the port register
+   ========================  ========  ==================================================
+
+The SRAM's read data arrives about 5.3 ns after the clock at the slow corner
+and is captured at the macro pins with no logic in front of the registers.
+That leaves about 2.1 ns of the 7.407 ns period, or 1.9 ns after the 220 ps
+setup uncertainty, for the register's setup time and clock skew.
+
+An entry of the 8-entry output queue is reserved when the stepper takes a
+work item, so backpressure from ``pix_ready`` stops the stepper and never a
+pipeline stage. An entry is held from that cycle until the cycle after the
+pixel leaves, N + 13 cycles in all. A lane therefore completes up to
+8/(N + 13) pixels per cycle. At N = 1 this is 0.57, above the 0.5 pixels per cycle that
+the transform unit can send to one lane.
+
+4. Throughput
+=============
+
+Four lanes at one tap per cycle give 540 Mtap/s. Each output pixel also costs
+one load beat, because a 128-pixel tile brings a 128-beat window, and the beat
+takes a tap cycle. The lanes therefore sustain 540/(N + 1) Mpixel/s. The
+transform unit gives 67.5 Mpixel/s at any tap count. A pixel costs
+max(2, (N + 1)/4) cycles of the block, and the rates at a few tap counts are
+listed below.
+
+.. table:: Sustained rate at a constant tap count
+
+   ======  =================  ==================  ==================  ===============
+   Taps N  Lanes (Mpixel/s)   Transform ceiling   Block (Mpixel/s)    Cycles a pixel
+   ======  =================  ==================  ==================  ===============
+   1       270.0              67.5                67.5                2
+   7       67.5               67.5                67.5                2
+   9       54.0               67.5                54.0                2.5
+   16      31.8               67.5                31.8                4.25
+   ======  =================  ==================  ==================  ===============
+
+The active rate of 1080i is 1920 x 540 pixels at 60 fields per second, or
+62.2 Mpixel/s. The four active and four loaded tiles in flight are the only
+place where cheap and expensive pixels can share capacity, because the
+transform unit is fixed at two cycles a pixel. The rate requirement is
+therefore read as holding while the mean tap count over every eight
+consecutive tiles is at or below 7. Longer runs of heavier tiles stall the
+dispatcher, which is allowed.
+
+Within that rule a correlated load is slower. A tile row whose halves have 5
+and 9 taps costs 2 and 2.5 cycles a pixel, or 2.25 on average, which is
+60.0 Mpixel/s. That figure is recorded as the design's limit and is not a
+target.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. ``clk`` and ``rst_n`` enter on the north edge of
+the spine, and the clock root sits in the middle of the spine.
+
+.. table:: Clocks
+
+   ========  ==========  ==============  ==========================================
+   Clock     Frequency   Period (ns)     Relation
+   ========  ==========  ==============  ==========================================
+   ``clk``   135 MHz     7.407           five times the 27 MHz studio reference
+   ``hclk``  100 MHz     10.0            asynchronous to ``clk``
+   shift     25 MHz      40.0            both clocks in scan shift
+   ========  ==========  ==============  ==========================================
+
+5.2 Root clock gates
+--------------------
+
+Leaf gating alone cannot meet the idle power target (section 8), because the
+clock tree up to the leaf gates keeps switching. Five root clock gates
+therefore stand next to the clock root, one for each lane and one for the
+transform unit. An idle lane stops its whole tree, the trunk from the spine to
+the partition included. The enable rules are listed below.
+
+.. table:: Root clock gate enables
+
+   ===============  ==============================================================
+   Gate             Enabled
+   ===============  ==============================================================
+   Lane k           from one cycle before the dispatcher sends the lane a beat or
+                    a work item, and while the lane reports ``busy``, while load
+                    or work for it is pending, and while BIST runs
+   Transform unit   in every cycle in which the dispatcher issues a pixel or a
+                    pixel is inside the unit
+   ===============  ==============================================================
+
+All five gates are open while the core reset is asserted, and each gated
+register sees clock edges during reset. Each root gate is an sg13g2_slgcp_1
+behind a wrapper, with its test enable on ``scan_en``. Synthesis adds leaf
+gates for enabled registers everywhere. Paths between the free-running spine
+and the gated lanes are timed as ordinary paths, and their hold must close at
+both corners. The exact enable logic is given in the control specification.
+
+5.3 Resets
+----------
+
+Both resets are active low and asserted asynchronously. ``rst_n`` is released
+through a two-flop synchronizer in the ``clk`` domain. The fabric releases
+``hresetn`` in step with ``hclk``. The ``hclk`` logic therefore uses it as
+received, and its release is timed as a recovery path. Each reset is
+synchronized into the other domain and used there as a synchronous clear of
+that side of the commit handshake. The effect of each reset alone is given in
+the interface specification, section 6. In ``test_mode`` the reset
+synchronizers are bypassed and both resets come straight from the pins.
+
+5.4 Modes and scan
+------------------
+
+The block has two modes, ``func`` and ``shift``. In ``shift``,
+``scan_en`` and ``test_mode`` are 1 by case analysis and both clocks run at
+40 ns. Full scan uses the kit's scan flops. The chains are listed below. No
+chain crosses a clock domain or a level, so no lockup latch is needed.
+
+.. table:: Scan chains
+
+   ============  ======  ===========  ==========
+   Level         Chains  Clock        Scan ports
+   ============  ======  ===========  ==========
+   Lane k        4       ``clk``      4k to 4k+3
+   Top           3       ``clk``      16 to 18
+   Top           1       ``hclk``     19
+   ============  ======  ===========  ==========
+
+The chains are stitched by location after the first global placement.
+
+5.5 SRAM test
+-------------
+
+Each lane has a BIST controller, which runs a March C- test over its four
+SRAMs at once through their BIST ports. The functional address and data paths
+therefore carry no test multiplexer. ``test_bist_start`` is synchronized into
+``clk`` and starts all four lanes. The test takes about 2,570 cycles and must
+pass in simulation on the final netlist at both levels. Its port behaviour is
+given in the interface specification, section 7.
+
+6. Floorplan
+============
+
+6.1 Lane
+--------
+
+The lane is a landscape rectangle of 1.5:1 at 53% utilization, macros
+included. Its planned area is derived below.
+
+.. table:: Lane area (planned)
+
+   ======================================  ====================
+   Item                                    Area (mm²)
+   ======================================  ====================
+   17,000 cells of 19 um² after scan       0.323
+   Growth in the flow, 15%                 0.048
+   Four SRAMs of 596.48 x 118.78 um        0.283
+   Total                                   0.655
+   Outline at 53%                          1.236
+   ======================================  ====================
+
+At 1.5:1 the outline is about 1,360 x 907 um. The outline is recomputed from
+the first synthesis. Two SRAMs stand side by side against the north edge with
+their pins facing south, and two against the south edge, mirrored, with their
+pins facing north. Each pair is 1,193 um long and is pushed to the end away
+from the spine, which leaves about 167 um at the spine end for the port logic.
+The logic fills the 669 um band between the pairs, with the address and
+capture registers along the macro pin edges. Standard cells then fill about
+39% of the area that the macros leave free.
+
+The lane's port group faces the spine on the short edge. It has 375 pins at
+FRACTION_BITS 6, all on Metal3, because that edge is upright and Metal4 runs
+vertically. The 907 um edge holds about 2,160 Metal3 tracks at the 0.42 um
+pitch. Lane signals are routed on Metal1 to Metal4.
+
+6.2 Top
+-------
+
+Two lanes stand west of the spine and two east of it. The eastern pair is
+mirrored so that its port edges face the spine. The north and south lanes of
+each pair are at most 30 um apart, and no plain channel between lanes is wider
+than that. The spine holds the top's logic and is not a channel. The planned
+sizes are derived below.
+
+.. table:: Top sizes (planned)
+
+   ======================================  ==============================
+   Item                                    Size
+   ======================================  ==============================
+   Width                                   2 x 1,360 + 300 + 2 x 20 um
+   Height                                  2 x 907 + 30 + 2 x 13 um
+   Die                                     about 3,060 x 1,870 um
+   Spine                                   about 300 x 1,844 um
+   Top logic, 15,000 cells with 15%        0.33 mm², 59% of the spine
+   ======================================  ==============================
+
+The pin sides are listed below. The west pins are spread on Metal5 over about
+200 um centred on the gap between the western lanes, because the 30 um gap
+gives only 71 tracks a layer. Their input buffers stand in the mouth of that
+gap, and their wires run east to the spine in the gap and over the western
+lanes on free Metal5 tracks.
+
+.. table:: Top pin sides
+
+   ==================================================  =====  ========================
+   Group                                               Pins   Edge
+   ==================================================  =====  ========================
+   ``clk``, ``rst_n``, window load                     206    north, on the spine
+   Pixel output                                        66     south, on the spine
+   AHB with ``hclk`` and ``hresetn``                   95     west, Metal5
+   Tile commands                                       66     west, Metal5
+   Test port                                           48     west, Metal5
+   ==================================================  =====  ========================
+
+The spine's north and south edges each hold 625 tracks of a vertical layer at
+the 0.48 um pitch. Top signals are routed up to TopMetal1, and TopMetal2
+carries power alone.
+
+7. Power grid
+=============
+
+Metal1 and Metal5 both run horizontally, so Metal5 straps alone would join
+only the rails directly beneath them. Each lane therefore has Metal1 rails,
+vertical Metal4 straps about 2 um wide every 50 um with via stacks down to the
+rails, and horizontal Metal5 straps across the whole lane. The Metal5 straps
+join the Metal4 straps and the SRAMs' Metal4 supply pins, and they are the
+lane's supply pins. Their pitch leaves Metal5 tracks free for the top's
+signals. The Metal4 straps take a few percent of the Metal4 tracks. The lane
+leaves TopMetal1 free.
+
+The top has TopMetal1 straps running north to south over the whole die, lanes
+included, and TopMetal2 straps east to west. TopMetal1 joins the lanes' Metal5
+pins. Each rail has six taps on TopMetal2, three on the north edge and three
+on the south, and sign-off takes them as the grid's sources.
+
+The static drop limit is 2% per rail at 1.25 times the peak workload. Static
+drop is proportional to current. At the power of the workload itself, which
+the ``workload`` run gives, the limit is therefore 2%/1.25 = 1.6%. The drops of the two
+levels add at a lane's cells, so the limit is shared as 0.8% at the top and
+0.8% in each lane.
+
+8. Idle power
+=============
+
+Standard-cell power with no tiles and both clocks running must be at most
+15% of the standard-cell power of the sustained 16-tap workload. With leaf
+gating alone, the clock tree from the root to each leaf gate, and the leaf gates'
+clock pins, still switch at 135 MHz in all five gated domains. In a
+register-heavy pipeline that tree is a large share of the workload's power.
+When the block is idle the five root gates are off. Only the spine's free-running
+logic, the AHB slave and the trunk up to the root gates then remain.
+The ``idle`` run gives the activity, and a project script compares the two
+powers.
+
+9. Targets
+==========
+
+The block's targets are listed below with the way each is checked. The limits
+are the specification's, and the sign-off limits
+(signoff/quinoa_mbe.limits.toml and signoff/quinoa_lane.limits.toml) carry the
+ones that sign-off reads.
+
+.. table:: Targets
+
+   ==========================  ==============================================  ==========================
+   Target                      Specification's limit                           Checked by
+   ==========================  ==============================================  ==========================
+   Core clock                  7.407 ns at 1.08 V, 125 C                       sign-off, slack
+   AHB clock                   10.0 ns                                         sign-off, slack
+   Shift clocks                40 ns                                           sign-off, slack
+   Clock uncertainty           setup 220 ps, hold 50 ps                        sign-off, sdc
+   Window load inputs          3.3 ns input delay                              sign-off, sdc
+   Tile command inputs         3.7 ns input delay                              sign-off, sdc
+   Pixel outputs               3.0 ns output delay                             sign-off, sdc
+   AHB                         5.0 ns each way                                 sign-off, sdc
+   Ready signals               section 9.1                                     sign-off, constrained
+   Rate at a mean of 7 taps    62.2 Mpixel/s or more                           ``rate`` run, goal
+   Lane latency                N + 16 cycles or less                           ``latency`` run
+   Idle power                  15% of the 16-tap workload or less              project script
+   Partition                   1.5:1, 53% utilization, ports on spine edge     project script
+   Partition routing           Metal1 to Metal4                                sign-off, routing
+   Top channels                30 um or less between lanes                     project script
+   Top pin sides               section 6.2                                     project script
+   Top routing                 up to TopMetal1, TopMetal2 for power            sign-off, routing
+   Supply taps                 six per rail on TopMetal2, three N, three S     sign-off, grid
+   Static IR drop              0.8% top, 0.8% lane at the workload's power     sign-off, ir
+   Antenna                     no violation                                    sign-off, antenna
+   Fill                        the PDK's density rules on the final GDS        sign-off, drc
+   Spare cells                 1% of cell area or more at each level,          project script
+                               inputs tied, every flop within 150 um
+   Decap                       every free row gap that fits the smallest       project script
+                               decap, filler elsewhere
+   DRC and LVS                 clean on the final GDS                          sign-off, drc and lvs
+   SRAM BIST                   passes on the final netlist                     ``bist`` run, gatesim
+   ==========================  ==============================================  ==========================
+
+9.1 Ready signals
+-----------------
+
+The ready signals travel against the direction of their group, so the group
+budgets above do not cover them, and the locked sign-off limits name budgets
+for each group's main direction only. Each ready signal takes its group's
+budget in the opposite direction, as listed below. ``win_ready`` and
+``cmd_ready`` come straight from registers, and ``pix_ready`` goes straight
+into one.
+
+.. table:: Ready signal budgets
+
+   ===============  =========  ======================
+   Port             Dir        Budget
+   ===============  =========  ======================
+   ``win_ready``    out        3.3 ns output delay
+   ``cmd_ready``    out        3.7 ns output delay
+   ``pix_ready``    in         3.0 ns input delay
+   ===============  =========  ======================
+
+10. Sizing parameter
+====================
+
+``FRACTION_BITS`` sets the sub-pixel precision of the interpolation weights.
+Positions and steps carry four more fraction bits, so the rounding error of
+15 steps stays below one weight step. The horizontal multipliers are
+13 bits by ``FRACTION_BITS``. The value is chosen from 5 to 8 after trial
+synthesis, and the table below holds the result.
+
+.. table:: FRACTION_BITS
+
+   ===============  =======  =====================================================
+   Item             Range    Value
+   ===============  =======  =====================================================
+   FRACTION_BITS    5 to 8   6 planned, chosen value to be filled from runs/
+   Lane cells                to be filled from the trial synthesis in runs/
+   Top cells                 to be filled from the trial synthesis in runs/
+   ===============  =======  =====================================================
+
+11. Changes after review
+========================
+
+The design review (doc/design_review.rst) changed the first version of this
+plan as follows.
+
+.. table:: Changes after review
+
+   ==================================  ====================================================
+   Item                                Change
+   ==================================  ====================================================
+   Tall window                         20 x 24 pixels (120 quads, 8 padding beats),
+                                       formerly 16 x 32
+   Window framing                      ``win_tag`` read with ``win_first``, and windows
+                                       for other tiles discarded whole
+   Coefficient bank users              counted from command acceptance until the last
+                                       pixel leaves the transform unit
+   Commit handshake under reset        each reset synchronized into the other domain as
+                                       a synchronous clear, copy in one ``clk`` edge
+   Commit status                       ``CANCELLED`` on a core reset, ERROR for a commit
+                                       written while the core is in reset
+   Ready signals                       budgets against their group (section 9.1)
+   ==================================  ====================================================
+
+12. Verification
+================
+
+12.1 Testbench
+--------------
+
+A bit-exact model is written from the specifications and generates the test
+cases in tests/cases/. The self-checking top-level testbench is written from
+the specifications independently of the RTL and compares each output pixel
+with the model. It has the twelve runs listed below.
+
+.. table:: Testbench runs
+
+   ================  ==================================================================
+   Run               Case
+   ================  ==================================================================
+   ``workload``      peak load, all lanes on 16-tap pixels, window beats offered every
+                     cycle, ``pix_ready`` high, gives the activity for power and IR
+   ``rate``          tap counts varying inside and between tiles, mean 7 over every
+                     eight tiles, prints ``FIGURE rate_mpix_s``
+   ``correlated``    tile rows with 5-tap and 9-tap halves, figure recorded
+   ``idle``          both clocks running and no tiles, gives the idle activity
+   ``bist``          SRAM test in all four lanes, done and no fail
+   ``latency``       window beats offered every cycle, N + 16 or less for every pixel,
+                     1-tap pixels into one lane
+   ``core_reset``    core reset alone in mid-traffic, in mid-window and with a commit
+                     pending, stale windows, a command in the first cycle after release
+   ``ahb_reset``     AHB reset alone in mid-traffic and with a commit pending, a write
+                     and a read in the first cycle after release
+   ``commit``        commits during traffic, under backpressure and with tiles waiting
+                     for windows, one bank for all pixels of a tile
+   ``clamp``         taps at and beyond the reach of both window shapes, and the
+                     half-pixel offset across a tall window
+   ``short_tiles``   the 4-row tiles of the last tile row, pixel count and indices
+   ``backpressure``  random ``pix_ready``, no pixel lost or repeated, raster order
+   ================  ==================================================================
+
+12.2 Sign-off
+-------------
+
+Sign-off is the installed ``signoff`` command, with one configuration in
+signoff/ for each level (``quinoa_lane`` and ``quinoa_mbe``). On each landing,
+CI runs the lock, design and bench checks, the early check of each level, and
+the flow through global placement of the lane, which fails on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply. The last netlist of that flow is then proved equal to the
+RTL. Mutants are run from the first landing whose testbench passes, and
+coverage from RTL freeze on. A full sign-off run rebuilds both levels from a
+clean checkout to GDS and runs the command and the scripts below. The design
+is signed off when that run gives SIGNOFF PASS at both levels and the scripts
+pass.
+
+Short scripts of the project cover what the command does not measure:
+
+- a scan shift simulation through every chain
+- a four-state simulation in which no control output is unknown after reset
+- flat timing across the hierarchy
+- standard-cell idle power against the workload
+- spare-cell cover and decap in every gap
+- channel width and pin sides
+- partition outline, utilization, keep-outs, macro orientation, scan chains
+  and routing layers of the placed design
+- the extraction set-up behind the flow's parasitics
+
+The extraction set-up script checks layer mapping, units and stack
+consistency, as set out in *Process files and extraction technology file
+preparation*, chapter 4, parts 4 and 6, and *Process technology files and
+rules explained*, chapter 4, part 2.
