@@ -1,0 +1,1096 @@
+// ==========================================================================
+// quinoa_mbe_tb.sv
+// Self-checking testbench of the motion-blur engine
+// ==========================================================================
+
+`timescale 1ns / 1ps
+
+module quinoa_mbe_tb;
+
+  // ========================================================================
+  // Sizes and codes
+  // ========================================================================
+
+  localparam int    SCRIPT_LINES   = 1024;
+  localparam int    TILE_LINES     = 1024;
+  localparam int    PIXEL_LINES    = 262144;
+  localparam int    WINDOW_COUNT   = 64;
+  localparam int    SET_COUNT      = 64;
+  localparam int    BEATS          = 128;
+  localparam int    SET_WORDS      = 18;
+  localparam int    COMMIT_IDS     = 256;
+  localparam real   HCLK_PERIOD_NS = 10.0;
+  localparam real   AHB_DRIVE_NS   = 1.0;
+  localparam int    ERROR_LIMIT    = 10;
+  localparam int    WAIT_LIMIT     = 200000;
+  localparam int    STALL_LIMIT    = 20000;
+  localparam real   TIME_LIMIT_NS  = 3000000.0;
+  localparam int    DRAIN_CYCLES   = 64;
+  localparam int    BIST_START     = 16;
+  localparam int    BIST_SHORTEST  = 2560;
+  localparam int    BIST_LONGEST   = 2700;
+  localparam int    BIST_HOLD      = 64;
+
+  localparam logic [63:0]  CASE_MAGIC   = 64'h5155_494E_4F41_4D42;
+  localparam logic [15:0]  NO_BLOCK     = 16'hFFFF;
+
+  // script operations
+  localparam logic [7:0] OP_END           = 8'h00;
+  localparam logic [7:0] OP_WRITE         = 8'h01;
+  localparam logic [7:0] OP_READ          = 8'h02;
+  localparam logic [7:0] OP_LOAD_SET      = 8'h03;
+  localparam logic [7:0] OP_COMMIT        = 8'h04;
+  localparam logic [7:0] OP_WAIT_DONE     = 8'h05;
+  localparam logic [7:0] OP_MARK          = 8'h06;
+  localparam logic [7:0] OP_WAIT_ACCEPTED = 8'h07;
+  localparam logic [7:0] OP_WAIT_PIXELS   = 8'h08;
+  localparam logic [7:0] OP_WAIT_CYCLES   = 8'h09;
+  localparam logic [7:0] OP_CORE_RESET    = 8'h0A;
+  localparam logic [7:0] OP_CORE_RELEASE  = 8'h0B;
+  localparam logic [7:0] OP_AHB_RESET     = 8'h0C;
+  localparam logic [7:0] OP_AHB_RELEASE   = 8'h0D;
+  localparam logic [7:0] OP_PIX_MODE      = 8'h0E;
+  localparam logic [7:0] OP_WIN_MODE      = 8'h0F;
+  localparam logic [7:0] OP_CMD_MODE      = 8'h10;
+  localparam logic [7:0] OP_BIST          = 8'h11;
+  localparam logic [7:0] OP_QUIET         = 8'h12;
+  localparam logic [7:0] OP_WAIT_BEAT     = 8'h13;
+  localparam logic [7:0] OP_WAIT_IDLE     = 8'h14;
+  localparam logic [7:0] OP_RATE_START    = 8'h15;
+  localparam logic [7:0] OP_RATE_STOP     = 8'h16;
+  localparam logic [7:0] OP_WAIT_HCYCLES  = 8'h17;
+  localparam logic [7:0] OP_BIST_CLEAR    = 8'h18;
+  localparam logic [7:0] OP_TEST_MODE     = 8'h19;
+  localparam logic [7:0] OP_HEADER        = 8'h7F;
+
+  // port modes
+  localparam int MODE_ALWAYS = 0;
+  localparam int MODE_NEVER  = 1;
+  localparam int MODE_RANDOM = 2;
+
+  // register map
+  localparam logic [11:0] ADDR_COMMIT = 12'h080;
+  localparam logic [11:0] ADDR_STATUS = 12'h084;
+
+  // ========================================================================
+  // Design under test
+  // ========================================================================
+
+  logic          clk;
+  logic          rst_n;
+  logic          win_valid;
+  logic          win_ready;
+  logic          win_first;
+  logic [8:0]    win_tag;
+  logic [191:0]  win_data;
+  logic          cmd_valid;
+  logic          cmd_ready;
+  logic [63:0]   cmd_data;
+  logic          pix_valid;
+  logic          pix_ready;
+  logic [63:0]   pix_data;
+  logic          hclk;
+  logic          hresetn;
+  logic          ahb_hsel;
+  logic [11:0]   ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [2:0]    ahb_hburst;
+  logic [3:0]    ahb_hprot;
+  logic [31:0]   ahb_hwdata;
+  logic          ahb_hready;
+  logic          ahb_hreadyout;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_hresp;
+  logic          test_mode;
+  logic          scan_en;
+  logic [19:0]   scan_in;
+  logic [19:0]   scan_out;
+  logic          test_bist_start;
+  logic          test_bist_done;
+  logic [3:0]    test_bist_fail;
+
+  // single slave, so the interconnect returns its own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  quinoa_mbe dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .win_valid       (win_valid),
+    .win_ready       (win_ready),
+    .win_first       (win_first),
+    .win_tag         (win_tag),
+    .win_data        (win_data),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_data        (cmd_data),
+    .pix_valid       (pix_valid),
+    .pix_ready       (pix_ready),
+    .pix_data        (pix_data),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .test_bist_start (test_bist_start),
+    .test_bist_done  (test_bist_done),
+    .test_bist_fail  (test_bist_fail)
+  );
+
+  // ========================================================================
+  // Case files
+  // ========================================================================
+
+  // Script line: operation [127:120], a [119:96], b [95:64], c [63:0].
+  // Tile line: gate [119:112], commit [111:104], window [103:96], block for
+  // the old set [95:80], block for the new set [79:64], command [63:0].
+  // A block is 128 expected pixels, and every case file is written by
+  // model/cases.py.
+  logic [127:0]  script_mem [0:SCRIPT_LINES-1];
+  logic [127:0]  tile_mem   [0:TILE_LINES-1];
+  logic [47:0]   pixel_mem  [0:PIXEL_LINES-1];
+  logic [191:0]  window_mem [0:WINDOW_COUNT*BEATS-1];
+  logic [31:0]   set_mem    [0:SET_COUNT*SET_WORDS-1];
+
+  string         test_name;
+  int            seed;
+  int            tile_count;
+  int            block_count;
+
+  // ========================================================================
+  // Bench state
+  // ========================================================================
+
+  real           clk_period_ns;
+  int            errors;
+  longint        cycle;
+  longint        hclk_cycle;
+  logic [31:0]   random_state;
+
+  // port modes, set by the script
+  int            pix_mode;
+  int            pix_percent;
+  int            win_mode;
+  int            win_percent;
+  int            cmd_mode;
+  int            cmd_percent;
+  int            script_mark;
+  int            quiet_left;
+
+  // command driver
+  int            next_tile;
+  int            accepted;
+
+  // window reader, one job per accepted command
+  int            job_window [0:TILE_LINES-1];
+  int            job_tag    [0:TILE_LINES-1];
+  int            job_head;
+  int            job_tail;
+  int            beat;
+  int            beats_sent;
+  int            tag_pending [0:511];
+
+  // scoreboard, indexed by tag
+  bit            tag_busy   [0:511];
+  int            tag_tile   [0:511];
+  int            tag_next   [0:511];
+  int            tag_total  [0:511];
+  logic [1:0]    tag_choice [0:511];
+  int            tile_order [0:TILE_LINES-1];
+  int            busy;
+  int            pixels;
+  int            tiles_done;
+  int            tiles_discarded;
+  int            resolved [0:3];
+
+  // commits seen by the bench
+  int            commits_requested;
+  int            commits_done;
+  int            last_old_order  [0:COMMIT_IDS-1];
+  int            first_new_order [0:COMMIT_IDS-1];
+
+  // pixel port protocol
+  bit            pix_stalled;
+  logic [63:0]   pix_held;
+  bit            reset_seen;
+  int            stall_cycles;
+
+  // quiet check
+  logic [127:0]  quiet_outputs;
+
+  // rate window
+  real           rate_start_ns;
+  int            rate_start_pixels;
+
+  // ========================================================================
+  // Reporting
+  // ========================================================================
+
+  task automatic finish_fail();
+    $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $error("testbench run %s failed", test_name);
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (errors <= ERROR_LIMIT)
+      $display("ERROR %s at %0.3f ns: %s", test_name, $realtime, message);
+    if (errors >= ERROR_LIMIT)
+      finish_fail();
+  endtask
+
+  // ========================================================================
+  // Random numbers
+  // ========================================================================
+
+  // xorshift32, so that every simulator draws the same sequence
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    random_state = next_random(random_state);
+    return (random_state % 100) < percent;
+  endfunction
+
+  function automatic bit offer(input int mode, input int percent);
+    if (mode == MODE_ALWAYS)
+      return 1'b1;
+    if (mode == MODE_NEVER)
+      return 1'b0;
+    return chance(percent);
+  endfunction
+
+  // ========================================================================
+  // Clocks
+  // ========================================================================
+
+  // Unequal halves keep the period exact at the 1 ps resolution.
+  initial begin
+    real high_ns;
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 7.407;
+    high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(clk_period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  end
+
+  // ========================================================================
+  // Scoreboard
+  // ========================================================================
+
+  function automatic logic [63:0] tile_command(input int tile);
+    return tile_mem[tile][63:0];
+  endfunction
+
+  function automatic int tile_block(input int tile, input int variant);
+    if (variant == 0)
+      return int'(tile_mem[tile][95:80]);
+    return int'(tile_mem[tile][79:64]);
+  endfunction
+
+  function automatic int tile_window(input int tile);
+    return int'(tile_mem[tile][103:96]);
+  endfunction
+
+  function automatic int tile_commit(input int tile);
+    return int'(tile_mem[tile][111:104]);
+  endfunction
+
+  function automatic int tile_gate(input int tile);
+    return int'(tile_mem[tile][119:112]);
+  endfunction
+
+  // A tile accepted before its commit was written sees the old set, one
+  // accepted after DONE was read sees the new one, and one in between may
+  // see either, decided by its pixels.
+  task automatic accept_tile(input int tile);
+    logic [63:0] command;
+    int          tag;
+    int          commit;
+    command = tile_command(tile);
+    tag     = int'(command[51:43]);
+    commit  = tile_commit(tile);
+    if (tag_busy[tag])
+      fail($sformatf("tile %0d accepted with tag 0x%03h still in flight", tile, tag));
+    tag_busy[tag]  = 1'b1;
+    tag_tile[tag]  = tile;
+    tag_next[tag]  = 0;
+    tag_total[tag] = 16 * (int'(command[16:14]) + 1);
+    if (commit == 0 || tile_block(tile, 1) == int'(NO_BLOCK))
+      tag_choice[tag] = 2'b01;
+    else if (commits_requested < commit)
+      tag_choice[tag] = 2'b01;
+    else if (commits_done >= commit)
+      tag_choice[tag] = 2'b10;
+    else
+      tag_choice[tag] = 2'b11;
+    tile_order[tile] = accepted;
+    accepted = accepted + 1;
+    busy = busy + 1;
+    job_window[job_tail % TILE_LINES] = tile_window(tile);
+    job_tag[job_tail % TILE_LINES]    = tag;
+    job_tail = job_tail + 1;
+    tag_pending[tag] = tag_pending[tag] + 1;
+  endtask
+
+  // Old and new sets must split the tiles of one commit in acceptance order.
+  task automatic resolve_tile(input int tag);
+    int tile;
+    int commit;
+    int order;
+    tile   = tag_tile[tag];
+    commit = tile_commit(tile);
+    order  = tile_order[tile];
+    if (commit == 0)
+      return;
+    resolved[tag_choice[tag]] = resolved[tag_choice[tag]] + 1;
+    if (tag_choice[tag] == 2'b11)
+      return;
+    if (tag_choice[tag] == 2'b01) begin
+      if (order > first_new_order[commit])
+        fail($sformatf("tile %0d (tag 0x%03h) used the old set of commit %0d after an earlier tile used the new one",
+                       tile, tag, commit));
+      if (order > last_old_order[commit])
+        last_old_order[commit] = order;
+    end else begin
+      if (order < last_old_order[commit])
+        fail($sformatf("tile %0d (tag 0x%03h) used the new set of commit %0d before a later tile used the old one",
+                       tile, tag, commit));
+      if (order < first_new_order[commit])
+        first_new_order[commit] = order;
+    end
+  endtask
+
+  task automatic check_pixel(input logic [63:0] word);
+    int          tag;
+    int          index;
+    int          tile;
+    logic [47:0] value;
+    logic [47:0] expect_old;
+    logic [47:0] expect_new;
+    logic [1:0]  choice;
+    tag   = int'(word[63:55]);
+    index = int'(word[54:48]);
+    value = word[47:0];
+    pixels = pixels + 1;
+    if ($isunknown(word)) begin
+      fail($sformatf("pixel word %016h has unknown bits", word));
+      return;
+    end
+    if (!tag_busy[tag]) begin
+      fail($sformatf("pixel with tag 0x%03h index %0d and no tile in flight (data %012h)", tag, index, value));
+      return;
+    end
+    tile = tag_tile[tag];
+    if (index != tag_next[tag]) begin
+      fail($sformatf("tile %0d tag 0x%03h: index %0d where %0d was due", tile, tag, index, tag_next[tag]));
+      return;
+    end
+    expect_old = pixel_mem[tile_block(tile, 0) * BEATS + index];
+    expect_new = expect_old;
+    if (tile_block(tile, 1) != int'(NO_BLOCK))
+      expect_new = pixel_mem[tile_block(tile, 1) * BEATS + index];
+    choice = tag_choice[tag];
+    if (value !== expect_old)
+      choice[0] = 1'b0;
+    if (value !== expect_new)
+      choice[1] = 1'b0;
+    if (choice == 2'b00) begin
+      if (tag_choice[tag] == 2'b11)
+        fail($sformatf("tile %0d tag 0x%03h index %0d: expected %012h (old set) or %012h (new set), got %012h",
+                       tile, tag, index, expect_old, expect_new, value));
+      else if (tag_choice[tag] == 2'b10)
+        fail($sformatf("tile %0d tag 0x%03h index %0d: expected %012h, got %012h",
+                       tile, tag, index, expect_new, value));
+      else
+        fail($sformatf("tile %0d tag 0x%03h index %0d: expected %012h, got %012h",
+                       tile, tag, index, expect_old, value));
+      choice = tag_choice[tag];
+    end
+    tag_choice[tag] = choice;
+    tag_next[tag] = index + 1;
+    if (tag_next[tag] == tag_total[tag]) begin
+      resolve_tile(tag);
+      tag_busy[tag] = 1'b0;
+      busy = busy - 1;
+      tiles_done = tiles_done + 1;
+    end
+  endtask
+
+  // A core reset discards every tile in flight, pixels and all.
+  task automatic discard_tiles();
+    for (int tag = 0; tag < 512; tag++) begin
+      if (tag_busy[tag]) begin
+        tag_busy[tag] = 1'b0;
+        tiles_discarded = tiles_discarded + 1;
+      end
+    end
+    busy = 0;
+  endtask
+
+  // ========================================================================
+  // Core-clock ports
+  // ========================================================================
+
+  task automatic pixel_port();
+    if (pix_stalled && rst_n && !reset_seen) begin
+      if (!pix_valid)
+        fail("pix_valid fell while pix_ready was low");
+      else if (pix_data !== pix_held)
+        fail($sformatf("pix_data changed from %016h to %016h while pix_ready was low", pix_held, pix_data));
+    end
+    if (pix_valid && pix_ready)
+      check_pixel(pix_data);
+    pix_stalled = pix_valid && !pix_ready;
+    pix_held    = pix_data;
+    pix_ready <= offer(pix_mode, pix_percent);
+  endtask
+
+  task automatic command_port();
+    logic [63:0] command;
+    if (cmd_valid && cmd_ready) begin
+      accept_tile(next_tile);
+      next_tile = next_tile + 1;
+    end
+    if (cmd_valid && !cmd_ready)
+      return;
+    command = tile_command(next_tile);
+    if (next_tile < tile_count
+        && script_mark >= tile_gate(next_tile)
+        && !tag_busy[command[51:43]]
+        && tag_pending[command[51:43]] == 0
+        && offer(cmd_mode, cmd_percent)) begin
+      cmd_valid <= 1'b1;
+      cmd_data  <= command;
+    end else begin
+      cmd_valid <= 1'b0;
+    end
+  endtask
+
+  // The reader sends the windows of accepted commands in order and keeps
+  // sending those of tiles that a core reset has discarded.
+  task automatic window_port();
+    int slot;
+    if (win_valid && win_ready) begin
+      beats_sent = beats_sent + 1;
+      beat = beat + 1;
+      if (beat == BEATS) begin
+        slot = job_head % TILE_LINES;
+        tag_pending[job_tag[slot]] = tag_pending[job_tag[slot]] - 1;
+        job_head = job_head + 1;
+        beat = 0;
+      end
+    end
+    if (win_valid && !win_ready)
+      return;
+    slot = job_head % TILE_LINES;
+    if (job_head != job_tail && offer(win_mode, win_percent)) begin
+      win_valid <= 1'b1;
+      win_first <= (beat == 0);
+      win_data  <= window_mem[job_window[slot] * BEATS + beat];
+      // the tag is read on the first beat only
+      win_tag   <= (beat == 0) ? job_tag[slot][8:0] : ~job_tag[slot][8:0];
+    end else begin
+      win_valid <= 1'b0;
+      win_first <= (win_mode == MODE_RANDOM) ? random_state[7] : 1'b0;
+    end
+  endtask
+
+  function automatic logic [127:0] watched_outputs();
+    return {6'd0, pix_valid, pix_data, win_ready, cmd_ready, test_bist_done, test_bist_fail,
+            scan_out, ahb_hreadyout, ahb_hresp, ahb_hrdata[27:0]};
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    random_state = next_random(random_state);
+
+    // reset behaviour, once the reset has had two edges to act
+    if (!rst_n) begin
+      if (cycle > 2 && (win_ready || cmd_ready || pix_valid))
+        fail($sformatf("core in reset but win_ready %0b cmd_ready %0b pix_valid %0b",
+                       win_ready, cmd_ready, pix_valid));
+      if (busy != 0)
+        discard_tiles();
+      reset_seen = 1'b1;
+    end
+
+    // unknown controls
+    if ($isunknown({pix_valid, win_ready, cmd_ready, test_bist_done}) && cycle > 4)
+      fail("control output unknown");
+
+    pixel_port();
+    command_port();
+    window_port();
+    if (rst_n)
+      reset_seen = 1'b0;
+
+    // quiet window
+    if (quiet_left > 0) begin
+      if (watched_outputs() !== quiet_outputs)
+        fail($sformatf("outputs moved while idle: %032h against %032h", watched_outputs(), quiet_outputs));
+      quiet_left = quiet_left - 1;
+    end
+
+    // stall watchdog
+    if ((cmd_valid && cmd_ready) || (win_valid && win_ready) || (pix_valid && pix_ready)
+        || busy == 0 || pix_mode == MODE_NEVER || win_mode == MODE_NEVER || !rst_n)
+      stall_cycles = 0;
+    else
+      stall_cycles = stall_cycles + 1;
+    if (stall_cycles == STALL_LIMIT)
+      fail($sformatf("no transfer for %0d cycles with %0d tiles in flight", STALL_LIMIT, busy));
+  end
+
+  // ========================================================================
+  // AHB-Lite master
+  // ========================================================================
+
+  logic [31:0]  transfer_data    [0:31];
+  logic [31:0]  transfer_mask    [0:31];
+  logic [31:0]  transfer_read    [0:31];
+  logic [11:0]  transfer_address [0:31];
+  logic [2:0]   transfer_size    [0:31];
+  logic [1:0]   transfer_type    [0:31];
+  bit           transfer_select  [0:31];
+  bit           transfer_write   [0:31];
+  bit           transfer_error   [0:31];
+  int           transfer_count;
+  bit           hclk_aligned;
+
+  task automatic queue_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
+                                input logic [31:0] data, input logic [31:0] mask, input bit error,
+                                input logic [1:0] kind = 2'b10, input bit select = 1'b1);
+    if (transfer_count == 32)
+      fail("bench: more than 32 chained AHB transfers");
+    transfer_write[transfer_count]   = write;
+    transfer_address[transfer_count] = address;
+    transfer_size[transfer_count]    = size;
+    transfer_data[transfer_count]    = data;
+    transfer_mask[transfer_count]    = mask;
+    transfer_error[transfer_count]   = error;
+    transfer_type[transfer_count]    = kind;
+    transfer_select[transfer_count]  = select;
+    transfer_count = transfer_count + 1;
+  endtask
+
+  // Inputs change a little after the edge, because a simulator may let a
+  // process resumed by the edge update them before the flops sample.
+  task automatic drive_phases(input int address_phase, input int data_phase);
+    #(AHB_DRIVE_NS);
+    if (address_phase < transfer_count) begin
+      ahb_hsel   = transfer_select[address_phase];
+      ahb_htrans = transfer_type[address_phase];
+      ahb_haddr  = transfer_address[address_phase];
+      ahb_hwrite = transfer_write[address_phase];
+      ahb_hsize  = transfer_size[address_phase];
+    end else begin
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+    end
+    if (data_phase >= 0 && transfer_write[data_phase])
+      ahb_hwdata = transfer_data[data_phase];
+  endtask
+
+  task automatic complete_transfer(input int index, input bit response, input bit first_cycle_seen);
+    string kind;
+    kind = transfer_write[index] ? "write" : "read";
+    if (response && !first_cycle_seen)
+      fail($sformatf("AHB %s of 0x%03h: ERROR without its first cycle", kind, transfer_address[index]));
+    if (response !== transfer_error[index])
+      fail($sformatf("AHB %s of 0x%03h: %s response where %s was due", kind, transfer_address[index],
+                     response ? "ERROR" : "OKAY", transfer_error[index] ? "ERROR" : "OKAY"));
+    transfer_read[index] = ahb_hrdata;
+    if (!transfer_write[index] && !response && transfer_type[index] == 2'b10 && transfer_select[index]
+        && ((ahb_hrdata ^ transfer_data[index]) & transfer_mask[index]) !== 32'h0)
+      fail($sformatf("AHB read of 0x%03h: %08h where %08h was due (mask %08h)",
+                     transfer_address[index], ahb_hrdata, transfer_data[index], transfer_mask[index]));
+  endtask
+
+  // Transfers are pipelined, each address phase overlapping the previous
+  // data phase. The call starts just after an hclk edge and ends on one.
+  task automatic run_transfers();
+    int address_phase;
+    int data_phase;
+    bit first_cycle_seen;
+    if (!hclk_aligned)
+      @(posedge hclk);
+    address_phase    = 0;
+    data_phase       = -1;
+    first_cycle_seen = 1'b0;
+    drive_phases(address_phase, data_phase);
+    while (data_phase >= 0 || address_phase < transfer_count) begin
+      @(posedge hclk);
+      if (ahb_hreadyout) begin
+        if (data_phase >= 0)
+          complete_transfer(data_phase, ahb_hresp, first_cycle_seen);
+        first_cycle_seen = 1'b0;
+        data_phase = (address_phase < transfer_count) ? address_phase : -1;
+        if (address_phase < transfer_count)
+          address_phase = address_phase + 1;
+      end else if (data_phase < 0) begin
+        fail("ahb_hreadyout low with no transfer in its data phase");
+      end else if (!ahb_hresp) begin
+        fail($sformatf("wait state on 0x%03h", transfer_address[data_phase]));
+      end else if (first_cycle_seen) begin
+        fail($sformatf("ERROR response on 0x%03h longer than two cycles", transfer_address[data_phase]));
+      end else begin
+        first_cycle_seen = 1'b1;
+      end
+      drive_phases(address_phase, data_phase);
+    end
+    transfer_count   = 0;
+    hclk_aligned = 1'b1;
+  endtask
+
+  always @(posedge hclk) begin
+    hclk_cycle = hclk_cycle + 1;
+    if (!hresetn && hclk_cycle > 2 && ahb_hreadyout !== 1'b1)
+      fail("ahb_hreadyout not high during AHB reset");
+    if (hresetn && $isunknown({ahb_hreadyout, ahb_hresp}))
+      fail("AHB response unknown");
+  end
+
+  // ========================================================================
+  // Script operations
+  // ========================================================================
+
+  task automatic wait_clk_cycles(input int count);
+    repeat (count) @(negedge clk);
+    hclk_aligned = 1'b0;
+  endtask
+
+  task automatic load_set(input int set, input bit error);
+    for (int word = 0; word < SET_WORDS; word++) begin
+      logic [11:0] address;
+      address = (word < 9) ? 12'(4 * word) : 12'(12'h040 + 4 * (word - 9));
+      queue_transfer(1'b1, address, 3'd2, set_mem[set * SET_WORDS + word], 32'h0, error);
+    end
+    run_transfers();
+  endtask
+
+  task automatic wait_done();
+    int polls;
+    polls = 0;
+    do begin
+      queue_transfer(1'b0, ADDR_STATUS, 3'd2, 32'h0, 32'h0, 1'b0);
+      run_transfers();
+      polls = polls + 1;
+      if (polls == WAIT_LIMIT / 4) begin
+        fail("commit never showed DONE");
+        return;
+      end
+    end while (!transfer_read[0][1]);
+    commits_done = commits_requested;
+  endtask
+
+  task automatic wait_until_accepted(input int count);
+    int waited;
+    waited = 0;
+    while (accepted < count && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (accepted < count)
+      fail($sformatf("only %0d of %0d commands accepted", accepted, count));
+    hclk_aligned = 1'b0;
+  endtask
+
+  task automatic wait_until_pixels(input int count);
+    int waited;
+    waited = 0;
+    while (pixels < count && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (pixels < count)
+      fail($sformatf("only %0d of %0d pixels arrived", pixels, count));
+    hclk_aligned = 1'b0;
+  endtask
+
+  task automatic wait_until_beat(input int count);
+    int waited;
+    waited = 0;
+    while (!(job_head != job_tail && beat >= count) && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (waited == WAIT_LIMIT)
+      fail($sformatf("no window reached beat %0d", count));
+    hclk_aligned = 1'b0;
+  endtask
+
+  // A released tile that the driver has not yet offered counts as work.
+  function automatic bit bench_idle();
+    if (next_tile < tile_count && script_mark >= tile_gate(next_tile))
+      return 1'b0;
+    return busy == 0 && job_head == job_tail && !cmd_valid;
+  endfunction
+
+  task automatic wait_until_idle();
+    int waited;
+    waited = 0;
+    while (!bench_idle() && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (waited == WAIT_LIMIT)
+      fail($sformatf("not idle after %0d cycles: %0d tiles in flight", WAIT_LIMIT, busy));
+    hclk_aligned = 1'b0;
+  endtask
+
+  // The March C- elements take one cycle an operation, 2,560 in all.
+  task automatic run_bist(input bit done_before);
+    int waited;
+    @(negedge clk);
+    if (test_bist_done !== done_before)
+      fail($sformatf("test_bist_done %b before the start, %b expected", test_bist_done, done_before));
+    test_bist_start = 1'b1;
+    repeat (4) @(negedge clk);
+    test_bist_start = 1'b0;
+    waited = 4;
+    while (test_bist_done && waited < BIST_START) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (test_bist_done)
+      fail($sformatf("test_bist_done still high %0d cycles after the start", BIST_START));
+    while (!test_bist_done && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    $display("FIGURE bist_cycles %0d", waited);
+    if (!test_bist_done)
+      fail($sformatf("SRAM test not done after %0d cycles", waited));
+    else if (waited < BIST_SHORTEST || waited > BIST_LONGEST)
+      fail($sformatf("SRAM test took %0d cycles, outside %0d to %0d", waited, BIST_SHORTEST, BIST_LONGEST));
+    if (test_bist_fail !== 4'b0000)
+      fail($sformatf("SRAM test failed in lanes %04b", test_bist_fail));
+
+    // results hold until the next start
+    repeat (BIST_HOLD) begin
+      @(negedge clk);
+      if (test_bist_done !== 1'b1 || test_bist_fail !== 4'b0000)
+        fail($sformatf("SRAM test result changed to done %b fail %04b", test_bist_done, test_bist_fail));
+    end
+    hclk_aligned = 1'b0;
+  endtask
+
+  task automatic rate_stop(input int figure);
+    real elapsed_us;
+    real rate;
+    elapsed_us = ($realtime - rate_start_ns) / 1000.0;
+    rate = real'(pixels - rate_start_pixels) / elapsed_us;
+    case (figure)
+      0:       $display("FIGURE rate_mpix_s %0.2f", rate);
+      1:       $display("FIGURE correlated_mpix_s %0.2f", rate);
+      2:       $display("FIGURE workload_mpix_s %0.2f", rate);
+      default: $display("FIGURE steady_mpix_s %0.2f", rate);
+    endcase
+    if (figure == 2) begin
+      $display("FIGURE workload_start_ns %0.1f", rate_start_ns);
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+    end
+  endtask
+
+  task automatic finish_run();
+    int waited;
+    waited = 0;
+    pix_mode = MODE_ALWAYS;
+    win_mode = MODE_ALWAYS;
+    cmd_mode = MODE_ALWAYS;
+    while (!(next_tile == tile_count && busy == 0) && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (next_tile != tile_count)
+      fail($sformatf("only %0d of %0d tiles accepted", next_tile, tile_count));
+    for (int tag = 0; tag < 512; tag++)
+      if (tag_busy[tag])
+        fail($sformatf("tile %0d tag 0x%03h: %0d of %0d pixels arrived",
+                       tag_tile[tag], tag, tag_next[tag], tag_total[tag]));
+    repeat (DRAIN_CYCLES) begin
+      @(negedge clk);
+      if (pix_valid)
+        fail("pixel after the last tile");
+    end
+    $display("RUN %s: %0d tiles, %0d discarded, %0d pixels, %0d beats, %0d cycles",
+             test_name, tiles_done, tiles_discarded, pixels, beats_sent, cycle);
+    $display("RUN %s: tiles across a commit used the old set %0d, the new set %0d, either %0d times",
+             test_name, resolved[1], resolved[2], resolved[3]);
+  endtask
+
+  // ========================================================================
+  // Run
+  // ========================================================================
+
+  task automatic load_cases();
+    string prefix;
+    for (int line = 0; line < SCRIPT_LINES; line++)
+      script_mem[line] = '1;
+    for (int line = 0; line < TILE_LINES; line++)
+      tile_mem[line] = '1;
+    prefix = {"tests/cases/", test_name};
+    $readmemh({prefix, ".script.hex"}, script_mem);
+    $readmemh({prefix, ".tiles.hex"}, tile_mem);
+    $readmemh({prefix, ".pixels.hex"}, pixel_mem);
+    $readmemh("tests/cases/windows.hex", window_mem);
+    $readmemh("tests/cases/sets.hex", set_mem);
+    if (script_mem[0][127:120] != OP_HEADER || script_mem[0][63:0] != CASE_MAGIC) begin
+      fail($sformatf("no case script for run '%s'", test_name));
+      finish_fail();
+    end
+    tile_count  = int'(script_mem[0][119:96]);
+    block_count = int'(script_mem[0][95:64]);
+    if (tile_count > TILE_LINES || block_count * BEATS > PIXEL_LINES
+        || (tile_count > 0 && tile_mem[tile_count - 1] === '1)
+        || (tile_count < TILE_LINES && tile_mem[tile_count] !== '1)) begin
+      fail($sformatf("case files of run '%s' disagree with the script header", test_name));
+      finish_fail();
+    end
+  endtask
+
+  task automatic run_script();
+    logic [127:0] line;
+    logic [7:0]   op;
+    logic [23:0]  a;
+    logic [31:0]  b;
+    logic [63:0]  c;
+    for (int pc = 1; pc < SCRIPT_LINES; pc++) begin
+      line = script_mem[pc];
+      op   = line[127:120];
+      a    = line[119:96];
+      b    = line[95:64];
+      c    = line[63:0];
+      case (op)
+        OP_END:
+          return;
+        OP_WRITE, OP_READ: begin
+          // a[17] makes the transfer IDLE, a[19] deselects the slave
+          queue_transfer(op == OP_WRITE, a[11:0], a[14:12], b, c[31:0], a[15],
+                         a[17] ? 2'b00 : 2'b10, !a[19]);
+          if (!a[16])
+            run_transfers();
+        end
+        OP_LOAD_SET:
+          load_set(int'(a[7:0]), a[15]);
+        OP_COMMIT: begin
+          commits_requested = commits_requested + 1;
+          queue_transfer(1'b1, ADDR_COMMIT, 3'd2, {31'd0, a[0]}, 32'h0, 1'b0);
+          run_transfers();
+        end
+        OP_WAIT_DONE:
+          wait_done();
+        OP_MARK:
+          script_mark = script_mark + 1;
+        OP_WAIT_ACCEPTED:
+          wait_until_accepted(int'(a));
+        OP_WAIT_PIXELS:
+          wait_until_pixels(int'(a));
+        OP_WAIT_CYCLES:
+          wait_clk_cycles(int'(a));
+        OP_CORE_RESET: begin
+          @(negedge clk);
+          rst_n = 1'b0;
+          // a reset cancels a pending commit
+          commits_done = commits_requested;
+          hclk_aligned = 1'b0;
+        end
+        OP_CORE_RELEASE: begin
+          @(negedge clk);
+          rst_n = 1'b1;
+          hclk_aligned = 1'b0;
+        end
+        OP_AHB_RESET: begin
+          @(posedge hclk);
+          #(HCLK_PERIOD_NS * 0.3);
+          hresetn = 1'b0;
+          hclk_aligned = 1'b0;
+        end
+        OP_AHB_RELEASE: begin
+          @(posedge hclk);
+          #(AHB_DRIVE_NS);
+          hresetn = 1'b1;
+          hclk_aligned = 1'b1;
+        end
+        OP_PIX_MODE: begin
+          pix_mode    = int'(a);
+          pix_percent = int'(b);
+        end
+        OP_WIN_MODE: begin
+          win_mode    = int'(a);
+          win_percent = int'(b);
+        end
+        OP_CMD_MODE: begin
+          cmd_mode    = int'(a);
+          cmd_percent = int'(b);
+        end
+        OP_BIST:
+          run_bist(a[0]);
+        OP_TEST_MODE: begin
+          @(negedge clk);
+          test_mode = a[0];
+          hclk_aligned = 1'b0;
+        end
+        OP_BIST_CLEAR: begin
+          @(negedge clk);
+          if (test_bist_done !== 1'b0 || test_bist_fail !== 4'b0000)
+            fail($sformatf("SRAM test result not cleared by the reset: done %b fail %04b",
+                           test_bist_done, test_bist_fail));
+          hclk_aligned = 1'b0;
+        end
+        OP_QUIET: begin
+          @(negedge clk);
+          quiet_outputs = watched_outputs();
+          quiet_left    = int'(a);
+          $display("FIGURE idle_start_ns %0.1f", $realtime);
+          while (quiet_left > 0)
+            @(negedge clk);
+          $display("FIGURE idle_end_ns %0.1f", $realtime);
+          hclk_aligned = 1'b0;
+        end
+        OP_WAIT_BEAT:
+          wait_until_beat(int'(a));
+        OP_WAIT_IDLE:
+          wait_until_idle();
+        OP_RATE_START: begin
+          rate_start_ns     = $realtime;
+          rate_start_pixels = pixels;
+        end
+        OP_RATE_STOP:
+          rate_stop(int'(a));
+        OP_WAIT_HCYCLES: begin
+          repeat (int'(a)) @(posedge hclk);
+          hclk_aligned = 1'b1;
+        end
+        default: begin
+          fail($sformatf("unknown script operation %02h at line %0d", op, pc));
+          finish_fail();
+        end
+      endcase
+    end
+    fail("script has no end");
+  endtask
+
+  initial begin
+    rst_n           = 1'b0;
+    hresetn         = 1'b0;
+    win_valid       = 1'b0;
+    win_first       = 1'b0;
+    win_tag         = 9'd0;
+    win_data        = 192'd0;
+    cmd_valid       = 1'b0;
+    cmd_data        = 64'd0;
+    pix_ready       = 1'b0;
+    ahb_hsel        = 1'b0;
+    ahb_haddr       = 12'd0;
+    ahb_htrans      = 2'b00;
+    ahb_hwrite      = 1'b0;
+    ahb_hsize       = 3'd2;
+    ahb_hburst      = 3'd0;
+    ahb_hprot       = 4'b0011;
+    ahb_hwdata      = 32'd0;
+    test_mode       = 1'b0;
+    scan_en         = 1'b0;
+    scan_in         = 20'd0;
+    test_bist_start = 1'b0;
+
+    errors            = 0;
+    cycle             = 0;
+    hclk_cycle        = 0;
+    script_mark       = 0;
+    quiet_left        = 0;
+    next_tile         = 0;
+    accepted          = 0;
+    job_head          = 0;
+    job_tail          = 0;
+    beat              = 0;
+    beats_sent        = 0;
+    busy              = 0;
+    pixels            = 0;
+    tiles_done        = 0;
+    tiles_discarded   = 0;
+    commits_requested = 0;
+    commits_done      = 0;
+    stall_cycles      = 0;
+    pix_stalled       = 1'b0;
+    reset_seen        = 1'b0;
+    transfer_count        = 0;
+    hclk_aligned      = 1'b0;
+    pix_mode          = MODE_ALWAYS;
+    win_mode          = MODE_ALWAYS;
+    cmd_mode          = MODE_ALWAYS;
+    for (int tag = 0; tag < 512; tag++) begin
+      tag_busy[tag]    = 1'b0;
+      tag_pending[tag] = 0;
+    end
+    for (int index = 0; index < 4; index++)
+      resolved[index] = 0;
+    for (int commit = 0; commit < COMMIT_IDS; commit++) begin
+      last_old_order[commit]  = -1;
+      first_new_order[commit] = TILE_LINES;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    load_cases();
+
+    // both resets from time zero
+    repeat (8) @(posedge hclk);
+    #(AHB_DRIVE_NS);
+    hresetn = 1'b1;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    run_script();
+    finish_run();
+    if (errors != 0)
+      finish_fail();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // ========================================================================
+  // Watchdog
+  // ========================================================================
+
+  initial begin
+    #(TIME_LIMIT_NS);
+    fail($sformatf("watchdog: run still going at %0.0f ns", TIME_LIMIT_NS));
+    finish_fail();
+  end
+
+endmodule
