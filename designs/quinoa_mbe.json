@@ -84,7 +84,8 @@
   "spec": "doc/specification.rst",
   "model": "model/mbe.py",
   "macros": [
-    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "quinoa_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": null,

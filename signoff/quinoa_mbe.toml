@@ -6,6 +6,9 @@
 include = "signoff/quinoa_mbe.limits.toml"
 design  = "designs/quinoa_mbe.json"
 
+[files]
+synth = "build/quinoa_mbe/synth.v"
+
 # window store SRAMs inside the lanes
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -15,3 +18,61 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# hardened lane partition
+[[macro]]
+name = "quinoa_lane"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/quinoa_mbe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/quinoa_mbe.shift.sdc"]
+
+# ==========================================================================
+# Port budgets beyond the locked ones
+# ==========================================================================
+
+# Each ready signal takes its group's budget in its own direction.
+[[timing.port]]
+name      = "pix_ready"
+input_ns  = [0.0, 3.0]
+
+[[timing.port]]
+name      = "win_ready"
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = "cmd_ready"
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name      = "hresetn"
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "test_bist_*"
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10

@@ -1,0 +1,356 @@
+# ==========================================================================
+# scan.tcl
+# Scan flop swap and chain stitching by location
+# ==========================================================================
+
+# Scan twins of the kit's flops, with the same pins and two more.
+set scan_flop_map {
+  sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+
+# Cells that turn a clock's edge over on its way to the flops.
+set inverting_masters {^sg13g2_inv_}
+
+proc scan_pin {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] ([[$inst getMaster] getName]) has no pin $name"
+  }
+  return $iterm
+}
+
+# The net on an output pin, made if the pin drives nothing yet.
+proc scan_output_net {inst pin} {
+  set iterm [scan_pin $inst $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  return [$bterm getNet]
+}
+
+# ==========================================================================
+# Swap
+# ==========================================================================
+
+# Each flop of the map is rebuilt as its scan twin under the same name,
+# with the same nets and place. The scan data pin loops back from the
+# flop's own output until the chains are stitched, so that no input is
+# left open.
+proc scan_swap {flop_map enable_port} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set enable [scan_port_net $enable_port]
+  set flops  {}
+
+  foreach inst [$block getInsts] {
+    if {[dict exists $flop_map [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+
+  foreach inst $flops {
+    set twin [$db findMaster [dict get $flop_map [[$inst getMaster] getName]]]
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    set status [$inst getPlacementStatus]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      [scan_pin $scan $pin] connect $net
+    }
+    if {$status ne "NONE"} {
+      $scan setOrient $orient
+      $scan setLocation $x $y
+      $scan setPlacementStatus $status
+    }
+
+    [scan_pin $scan SCE] connect $enable
+    [scan_pin $scan SCD] connect [scan_output_net $scan Q]
+  }
+
+  global_connect
+  puts "scan: [llength $flops] flops swapped"
+  return [llength $flops]
+}
+
+# ==========================================================================
+# Clock domains
+# ==========================================================================
+
+# The port and edge that drive a clock or enable pin, traced back through
+# buffers, inverters and clock gates. A signal made by other logic is
+# named by the pin that makes it.
+proc scan_clock_domain {iterm inverting} {
+  set edge rise
+  set net  [$iterm getNet]
+
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return unclocked
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "[$bterm getName] $edge"
+      }
+    }
+
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return unclocked
+    }
+
+    set inst   [$driver getInst]
+    set master [$inst getMaster]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      set mterm [$pin getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        lappend inputs $pin
+      }
+    }
+
+    set clock_pin [$inst findITerm CLK]
+    if {[[$driver getMTerm] getName] eq "GCLK" && $clock_pin ne "NULL"} {
+      set next $clock_pin
+    } elseif {[llength $inputs] == 1} {
+      set next [lindex $inputs 0]
+      if {[regexp $inverting [$master getName]]} {
+        set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+      }
+    } else {
+      return "[$inst getName]/[[$driver getMTerm] getName] $edge"
+    }
+    set net [$next getNet]
+  }
+  error "clock of [[$iterm getInst] getName] traced through 64 cells"
+}
+
+# ==========================================================================
+# Stitch
+# ==========================================================================
+
+# Nearest die edge to a point, and the point's place along that edge and
+# its depth into the die.
+proc scan_edge_frame {x y die} {
+  set distances [list \
+    west  [expr {$x - [$die xMin]}] \
+    east  [expr {[$die xMax] - $x}] \
+    south [expr {$y - [$die yMin]}] \
+    north [expr {[$die yMax] - $y}]]
+  return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
+proc scan_frame {edge x y die} {
+  switch $edge {
+    west  { return [list $y [expr {$x - [$die xMin]}]] }
+    east  { return [list $y [expr {[$die xMax] - $x}]] }
+    south { return [list $x [expr {$y - [$die yMin]}]] }
+    north { return [list $x [expr {[$die yMax] - $y}]] }
+  }
+}
+
+proc scan_pin_point {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders flops given as {name along depth} into strips of the given depth,
+# running along each strip in turn one way and the other.
+proc scan_snake {flops strip outward} {
+  set strips {}
+  foreach flop $flops {
+    dict lappend strips [expr {int([lindex $flop 2] / $strip)}] $flop
+  }
+  set order {}
+  set forward 1
+  set keys [lsort -integer [dict keys $strips]]
+  if {!$outward} {
+    set keys [lreverse $keys]
+  }
+  foreach key $keys {
+    set sorted [lsort -real -index 1 [dict get $strips $key]]
+    if {!$forward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}$sorted
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+# Unloaded buffers, inverters and tie cells behind a net are removed, with
+# the net, once the port they fed has moved away.
+proc scan_remove_dead {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      return
+    }
+    set driver $iterm
+  }
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+
+  set inst   [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "SIGNAL" && [$iterm getIoType] eq "INPUT"} {
+      lappend inputs [$iterm getNet]
+    } elseif {$type eq "SIGNAL" && $iterm ne $driver && [$iterm getNet] ne "NULL"} {
+      return
+    }
+  }
+  if {[llength $inputs] > 1} {
+    return
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    scan_remove_dead $input
+  }
+}
+
+# Flops of each clock domain are cut into bands along the edge that holds
+# the scan ports, one band a chain, in the order of the ports. Each chain
+# runs into the die on one half of its band and back on the other, so it
+# starts and ends near its ports. Chains of a domain differ in length by
+# one flop at most.
+proc scan_stitch {chains enable_port in_port out_port strip inverting report} {
+  set block  [ord::get_db_block]
+  set die    [$block getDieArea]
+
+  set domains {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL" ||
+        [$master findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    if {[scan_clock_domain [$inst findITerm SCE] $inverting] ne "$enable_port rise"} {
+      error "[$inst getName] uses its scan enable for another purpose"
+    }
+    set domain [scan_clock_domain [$inst findITerm CLK] $inverting]
+    if {![dict exists $chains [lindex $domain 0]]} {
+      error "[$inst getName] is clocked by $domain, which has no scan chain"
+    }
+    dict lappend domains $domain $inst
+  }
+
+  set clocks {}
+  foreach domain [dict keys $domains] {
+    dict lappend clocks [lindex $domain 0] $domain
+  }
+  dict for {clock edges} $clocks {
+    if {[llength $edges] > 1} {
+      error "clock $clock reaches flops on both edges, which a chain without lockup latches cannot take"
+    }
+  }
+
+  file mkdir [file dirname $report]
+  set file [open $report w]
+  set total 0
+  dict for {domain flops} $domains {
+    set indices [dict get $chains [lindex $domain 0]]
+
+    # chain order along the port edge
+    set ports {}
+    foreach index $indices {
+      lassign [scan_pin_point "$in_port\[$index\]"] x y
+      set edge [scan_edge_frame $x $y $die]
+      lappend ports [list $index {*}[scan_frame $edge $x $y $die]]
+    }
+    set ports [lsort -real -index 1 $ports]
+
+    # flops in the same frame
+    set placed {}
+    foreach inst $flops {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend placed [list $inst {*}[scan_frame $edge $x $y $die]]
+    }
+    set placed [lsort -real -index 1 $placed]
+
+    set count [llength $placed]
+    set bands [llength $ports]
+    set strip_dbu [ord::microns_to_dbu $strip]
+    for {set band 0} {$band < $bands} {incr band} {
+      set first [expr {$band * $count / $bands}]
+      set last  [expr {($band + 1) * $count / $bands - 1}]
+      set members [lrange $placed $first $last]
+      set index   [lindex $ports $band 0]
+      set in_along  [lindex $ports $band 1]
+      lassign [scan_pin_point "$out_port\[$index\]"] x y
+      set out_along [lindex [scan_frame $edge $x $y $die] 0]
+
+      # out on the half nearer the input, back on the other
+      set half  [expr {[llength $members] / 2}]
+      set lower [lrange $members 0 [expr {$half - 1}]]
+      set upper [lrange $members $half end]
+      if {$in_along > $out_along} {
+        set order [concat [scan_snake $upper $strip_dbu 1] [scan_snake $lower $strip_dbu 0]]
+      } else {
+        set order [concat [scan_snake $lower $strip_dbu 1] [scan_snake $upper $strip_dbu 0]]
+      }
+
+      set net [scan_port_net "$in_port\[$index\]"]
+      puts $file "chain $index $domain [llength $order]"
+      foreach flop $order {
+        set inst [lindex $flop 0]
+        set scan_data [scan_pin $inst SCD]
+        $scan_data disconnect
+        $scan_data connect $net
+        set net [scan_output_net $inst Q]
+        puts $file "  [$inst getName]"
+      }
+
+      set bterm [$block findBTerm "$out_port\[$index\]"]
+      set old [$bterm getNet]
+      $bterm disconnect
+      $bterm connect $net
+      scan_remove_dead $old
+
+      puts [format "scan: chain %d (%s) %d flops" $index $domain [llength $order]]
+      incr total [llength $order]
+    }
+  }
+  close $file
+  return $total
+}
