@@ -133,6 +133,11 @@ set_max_delay 7.407 -ignore_clock_latency -from [get_ports test_bist_start] \
     -to [get_cells u_clock_root.u_bist_sync.stage_one*]
 set_false_path -hold -from [get_ports test_bist_start]
 
+# The synchronizer's first stage needs a launch clock to count as
+# constrained. The pixel budget stands in for the test controller's.
+set_input_delay {*}$core -max 3.0 [get_ports test_bist_start]
+set_input_delay {*}$core -min 0.0 [get_ports test_bist_start]
+
 # --------------------------------------------------------------------------
 # Crossings between hclk and clk
 # --------------------------------------------------------------------------
