@@ -1,39 +1,113 @@
 # ==========================================================================
 # quinoa_mbe.mk
-# Top level floorplan and power grid
+# Top level place and route from netlist to placement
 # ==========================================================================
 
 TOP_NETLIST   ?= build/quinoa_mbe/synth.v
 TOP_SDC       ?= constraints/quinoa_mbe.func.sdc
 TOP_PNR       ?= build/quinoa_mbe/pnr
+
+# The layout may be given other constraints than synthesis, to try a fix.
+TOP_PNR_SDC   ?= $(TOP_SDC)
 LANE_ABSTRACT ?= $(LANE_PNR)/quinoa_lane.lef
+OPENROAD      ?= openroad -no_init -threads 4
 
-TOP_COMMON := $(wildcard flow/common/*.tcl) flow/quinoa_mbe/setup.tcl flow/quinoa_mbe.mk
-TOP_ENV    = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) TOP_PNR=$(TOP_PNR) \
-              LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_KIT=$(LANE_KIT)
-TOP_SUMMARY := ^(die|cells|scan |growth|utilization|pins|area|macros:|supplies)
+TOP_COMMON  := $(wildcard flow/common/*.tcl) flow/quinoa_mbe/setup.tcl flow/quinoa_mbe.mk
+TOP_ENV      = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_PNR_SDC) TOP_PNR=$(TOP_PNR) \
+               LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_VIEWS=$(LANE_PNR)
+TOP_SUMMARY := ^(die|electrical|spine|rows|cells|scan|clock tree|scan_en tree|hold repair|setup repair|growth|utilization|pins|area|macros:|supplies|endpoints|timing|ties|taps|wall)
 
-# $(1) script, $(2) stage name
+# --------------------------------------------------------------------------
+# Lane views
+# --------------------------------------------------------------------------
+
+# One timing view a corner, each in a session of its own. The abstract
+# itself comes from the lane's own make fragment.
+LANE_VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LANE_VIEW_SRAMS   := $(LANE_KIT)/$(LANE_SRAM)_slow_1p08V_125C.lib \
+                     $(LANE_KIT)/$(LANE_SRAM)_typ_1p20V_25C.lib \
+                     $(LANE_KIT)/$(LANE_SRAM)_fast_1p32V_m55C.lib
+LANE_TIMING_VIEWS := $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_PNR)/quinoa_lane_$(corner).lib)
+
+$(LANE_PNR)/quinoa_lane_%.lib: $(LANE_PNR)/6_dplace.odb $(LANE_VIEW_SRAMS) $(LANE_SDC) flow/quinoa_lane/abstract.tcl
+	$(call lane_stage,abstract,$*,view_$*)
+
+.PHONY: lane-views
+lane-views: $(LANE_ABSTRACT) $(LANE_TIMING_VIEWS)
+
+# --------------------------------------------------------------------------
+# Stage runner
+# --------------------------------------------------------------------------
+
+# Each stage prints its summary lines and its run time.
+# $(1) script, $(2) step, $(3) stage name
 define top_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: the tools' make include defines it"; exit 1; }
 	@mkdir -p $(TOP_PNR)/logs
-	@echo "top $(2)"
-	@$(TOP_ENV) $(PNR) flow/quinoa_mbe/$(1).tcl > $(TOP_PNR)/logs/$(2).log 2>&1 \
-	  || { tail -n 30 $(TOP_PNR)/logs/$(2).log; exit 1; }
-	@grep -E "$(TOP_SUMMARY)" $(TOP_PNR)/logs/$(2).log || true
+	@echo "top $(3)"
+	@start=$$(date +%s); \
+	  $(TOP_ENV) FLOW_STEP=$(2) $(PNR) flow/quinoa_mbe/$(1).tcl > $(TOP_PNR)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(TOP_PNR)/logs/$(3).log; exit 1; }; \
+	  echo "wall            $$(( $$(date +%s) - start )) s" >> $(TOP_PNR)/logs/$(3).log
+	@grep -E "$(TOP_SUMMARY)" $(TOP_PNR)/logs/$(3).log || true
 endef
 
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
 
-$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_ABSTRACT) flow/quinoa_mbe/floorplan.tcl $(TOP_COMMON)
-	$(call top_stage,floorplan,1_floorplan)
+$(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_PNR_SDC) $(LANE_ABSTRACT) $(LANE_PNR)/quinoa_lane_slow_1p08V_125C.lib \
+                            flow/quinoa_mbe/floorplan.tcl $(TOP_COMMON)
+	$(call top_stage,floorplan,,1_floorplan)
 
 $(TOP_PNR)/2_pdn.odb: $(TOP_PNR)/1_floorplan.odb flow/quinoa_mbe/pdn.tcl
-	$(call top_stage,pdn,2_pdn)
+	$(call top_stage,pdn,,2_pdn)
 
-.PHONY: top-floorplan top-pdn
+$(TOP_PNR)/3_scan.odb: $(TOP_PNR)/2_pdn.odb flow/quinoa_mbe/scan.tcl
+	$(call top_stage,scan,swap,3_scan)
+
+$(TOP_PNR)/4_gplace.odb: $(TOP_PNR)/3_scan.odb flow/quinoa_mbe/place.tcl
+	$(call top_stage,place,global,4_gplace)
+
+$(TOP_PNR)/5_stitch.odb: $(TOP_PNR)/4_gplace.odb flow/quinoa_mbe/scan.tcl
+	$(call top_stage,scan,stitch,5_stitch)
+
+$(TOP_PNR)/6_dplace.odb: $(TOP_PNR)/5_stitch.odb flow/quinoa_mbe/place.tcl
+	$(call top_stage,place,detail,6_dplace)
+
+$(TOP_PNR)/6_dplace.def $(TOP_PNR)/6_dplace.v: $(TOP_PNR)/6_dplace.odb
+	@test -f $@
+
+$(TOP_PNR)/taps.txt: $(TOP_PNR)/2_pdn.odb
+	@test -f $@
+
+# --------------------------------------------------------------------------
+# Picture and checks
+# --------------------------------------------------------------------------
+
+# The picture is drawn by the open tools, which read the DEF.
+$(TOP_PNR)/quinoa_mbe_placed.png: $(TOP_PNR)/6_dplace.def $(LANE_ABSTRACT) flow/quinoa_mbe/picture.tcl flow/common/picture.tcl
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(TOP_PNR))/runtime \
+	  $(TOP_ENV) $(OPENROAD) -exit flow/quinoa_mbe/picture.tcl > $(TOP_PNR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_PNR)/logs/picture.log; exit 1; }
+	@echo "top picture: $@"
+
+.PHONY: top-floorplan top-pdn top-scan top-gplace top-stitch top-place top-picture
+.PHONY: check-top-floorplan clean-top-pnr
 
 top-floorplan: $(TOP_PNR)/1_floorplan.odb
 top-pdn:       $(TOP_PNR)/2_pdn.odb
+top-scan:      $(TOP_PNR)/3_scan.odb
+top-gplace:    $(TOP_PNR)/4_gplace.odb
+top-stitch:    $(TOP_PNR)/5_stitch.odb
+top-place:     $(TOP_PNR)/6_dplace.odb
+top-picture:   $(TOP_PNR)/quinoa_mbe_placed.png
+
+check-top-floorplan: $(TOP_PNR)/6_dplace.def $(LANE_ABSTRACT) scripts/check_top_floorplan.tcl scripts/check_common.tcl
+	@$(TOP_ENV) CHECK_DEF=$(TOP_PNR)/6_dplace.def $(OPENROAD) -exit scripts/check_top_floorplan.tcl \
+	  > $(TOP_PNR)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|floorplan check)" $(TOP_PNR)/logs/check_floorplan.log; \
+	  test $$status -eq 0 && grep -q "^floorplan check passed" $(TOP_PNR)/logs/check_floorplan.log
+
+clean-top-pnr:
+	rm -rf $(TOP_PNR)

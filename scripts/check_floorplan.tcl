@@ -5,6 +5,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/quinoa_lane/setup.tcl
+source $root/scripts/check_common.tcl
 
 # --------------------------------------------------------------------------
 # Targets of the specification
@@ -26,14 +27,6 @@ set def [flow_env CHECK_DEF $results/6_dplace.def]
 flow_require_file $def "placed lane"
 flow_require_file $limits_file "lane limits"
 
-set faults {}
-proc fault {group text} {
-  lappend ::faults "$group: $text"
-  puts "FAIL $group: $text"
-}
-proc pass {group text} {
-  puts "pass $group: $text"
-}
 
 read_kit_lefs $platform $macros
 read_def $def
@@ -42,13 +35,6 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
-proc um {value} {
-  return [ord::dbu_to_microns $value]
-}
-
-proc box_area {master} {
-  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-}
 
 # ==========================================================================
 # Outline and utilization
@@ -243,20 +229,6 @@ if {[[$tech findLayer $port_layer] getRoutingLevel] > $top_level} {
   fault layers "ports on $port_layer lie above $top_layer"
 }
 
-# highest routing level that a net's wire reaches
-proc wire_top_level {wire} {
-  set top   0
-  set walk  [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  $walk begin $wire
-  while {[$walk getNextPath $path]} {
-    while {[$walk getNextShape $shape]} {
-      set top [expr {max($top, [[$shape cget -layer] getRoutingLevel])}]
-    }
-  }
-  return $top
-}
 
 set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
 set wire_faults 0
@@ -283,153 +255,30 @@ if {$wire_faults > 0} {
 # Scan chains
 # ==========================================================================
 
-proc is_flop {master} {
-  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" &&
-                [$master findMTerm D] ne "NULL"}]
-}
-
-proc single_path_cell {inst} {
-  set inputs  0
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {[$iterm getIoType] eq "INPUT"} {
-      incr inputs
-    } elseif {[$iterm getIoType] eq "OUTPUT"} {
-      incr outputs
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-# Scan data sinks and output ports reached from a net through buffers.
-proc scan_sinks {net} {
-  set sinks {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT" && [string match "$::scan_out_port\\\[*" [$bterm getName]]} {
-        lappend sinks [list port [$bterm getName]]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend sinks [list flop $inst]
-      } elseif {[single_path_cell $inst] && ![is_flop [$inst getMaster]]} {
-        foreach out [$inst getITerms] {
-          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
-          }
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-# Root of a clock pin: its port through buffers and clock gates.
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set next NULL
-    foreach candidate [$net getITerms] {
-      if {[$candidate getIoType] eq "OUTPUT"} {
-        set inst [$candidate getInst]
-        if {[$inst findITerm GCLK] eq $candidate} {
-          set next [$inst findITerm CLK]
-        } elseif {[single_path_cell $inst]} {
-          foreach pin [$inst getITerms] {
-            if {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] in {SIGNAL CLOCK}} {
-              set next $pin
-            }
-          }
-        } else {
-          return "[$inst getName]/[[$candidate getMTerm] getName]"
-        }
-      }
-    }
-    if {$next eq "NULL"} {
-      return unclocked
-    }
-    set net [$next getNet]
-  }
-  return unclocked
-}
-
-set flops {}
-set plain 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![is_flop $master]} {
-    continue
-  }
-  if {[$master findMTerm SCD] eq "NULL"} {
-    incr plain
-    if {$plain <= 5} {
-      fault scan "[$inst getName] ([$master getName]) is not a scan flop"
-    }
-    continue
-  }
-  dict set flops $inst 0
-}
+set flops [scan_flops $block]
 
 set lengths {}
 set scan_faults 0
 for {set index 0} {$index < $chain_count} {incr index} {
-  set in_port  "$scan_in_port\[$index\]"
-  set out_port "$scan_out_port\[$index\]"
-  set bterm [$block findBTerm $in_port]
-  if {$bterm eq "NULL"} {
-    fault scan "no port $in_port"
+  set walk [walk_chain $index]
+  if {[dict get $walk problem] ne ""} {
+    fault scan "chain $index [dict get $walk problem]"
     incr scan_faults
-    continue
   }
-  set net    [$bterm getNet]
-  set length 0
-  set roots  {}
-  while 1 {
-    set sinks [scan_sinks $net]
-    if {[llength $sinks] != 1} {
-      fault scan "chain $index forks or stops after $length flops ([llength $sinks] scan sinks)"
+  set roots {}
+  foreach flop [dict get $walk flops] {
+    if {[dict get $flops $flop] != 0} {
+      fault scan "chain $index meets [$flop getName], which chain [expr {[dict get $flops $flop] - 1}] holds"
       incr scan_faults
-      break
     }
-    lassign [lindex $sinks 0] kind target
-    if {$kind eq "port"} {
-      if {$target ne $out_port} {
-        fault scan "chain $index ends at $target, not $out_port"
-        incr scan_faults
-      }
-      break
-    }
-    if {[dict get $flops $target] != 0} {
-      fault scan "chain $index meets [$target getName] a second time"
-      incr scan_faults
-      break
-    }
-    dict set flops $target [expr {$index + 1}]
-    dict set roots [clock_root [$target findITerm CLK]] 1
-    incr length
-    set net [[$target findITerm Q] getNet]
+    dict set flops $flop [expr {$index + 1}]
+    dict set roots [clock_root [$flop findITerm CLK]] 1
   }
   if {[dict size $roots] > 1} {
     fault scan "chain $index crosses the clock domains [join [dict keys $roots] {, }]"
     incr scan_faults
   }
-  lappend lengths $length
+  lappend lengths [llength [dict get $walk flops]]
 }
 
 set loose 0
@@ -447,7 +296,7 @@ if {[llength $lengths] == $chain_count &&
   fault scan "chain lengths [join $lengths {, }] are uneven"
   incr scan_faults
 }
-if {$scan_faults == 0 && $plain == 0} {
+if {$scan_faults == 0 && ![string match "*scan: *" $faults]} {
   pass scan "$chain_count chains of [join $lengths {, }] flops, each in one clock domain"
 }
 

@@ -95,6 +95,63 @@ proc scan_swap {flop_map enable_port} {
   return [llength $flops]
 }
 
+# --------------------------------------------------------------------------
+# Chains of hardened blocks
+# --------------------------------------------------------------------------
+
+# A chain that enters a block of the given master from the port in[i]
+# leaves the block on the same chain's output pin and reaches out[i]. The
+# RTL ties the out ports low until this step.
+proc scan_pass_through {master_name in_port out_port} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp "^$in_port\\\[(\\d+)\\\]\$" $pin match chain]} {
+        continue
+      }
+      set port {}
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+          if {[regexp "^$in_port\\\[\\d+\\\]\$" [$bterm getName]]} {
+            set port [$bterm getName]
+          }
+        }
+      }
+      if {$port eq ""} {
+        error "[$inst getName]/$pin is not driven by a $in_port port"
+      }
+      regexp {\[(\d+)\]} $port match index
+
+      set output [scan_pin $inst "$out_port\[$chain\]"]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$out_port\[$chain\]"]
+        $output connect $net
+      }
+      set bterm [$block findBTerm "$out_port\[$index\]"]
+      if {$bterm eq "NULL"} {
+        error "no port $out_port\[$index\]"
+      }
+      set old [$bterm getNet]
+      $bterm disconnect
+      $bterm connect $net
+      scan_remove_dead $old
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no scan chain passes through a $master_name"
+  }
+  puts "scan: $count chains pass through the ${master_name}s"
+  return $count
+}
+
 # ==========================================================================
 # Clock domains
 # ==========================================================================
@@ -251,8 +308,9 @@ proc scan_remove_dead {net} {
 # the scan ports, one band a chain, in the order of the ports. Each chain
 # runs into the die on one half of its band and back on the other, so it
 # starts and ends near its ports. Chains of a domain differ in length by
-# one flop at most.
-proc scan_stitch {chains enable_port in_port out_port strip inverting report} {
+# one flop at most. Stages, if given, names the first and second stage of
+# the synchronizers, which are then paired (scan_pair_stages).
+proc scan_stitch {chains enable_port in_port out_port strip inverting report {stages {}}} {
   set block  [ord::get_db_block]
   set die    [$block getDieArea]
 
@@ -311,6 +369,7 @@ proc scan_stitch {chains enable_port in_port out_port strip inverting report} {
     set count [llength $placed]
     set bands [llength $ports]
     set strip_dbu [ord::microns_to_dbu $strip]
+    set orders {}
     for {set band 0} {$band < $bands} {incr band} {
       set first [expr {$band * $count / $bands}]
       set last  [expr {($band + 1) * $count / $bands - 1}]
@@ -329,11 +388,19 @@ proc scan_stitch {chains enable_port in_port out_port strip inverting report} {
       } else {
         set order [concat [scan_snake $lower $strip_dbu 1] [scan_snake $upper $strip_dbu 0]]
       }
+      lappend orders [lmap flop $order {lindex $flop 0}]
+    }
 
+    if {[llength $stages] == 2} {
+      set orders [scan_pair_stages $orders {*}$stages]
+    }
+
+    for {set band 0} {$band < $bands} {incr band} {
+      set index [lindex $ports $band 0]
+      set order [lindex $orders $band]
       set net [scan_port_net "$in_port\[$index\]"]
       puts $file "chain $index $domain [llength $order]"
-      foreach flop $order {
-        set inst [lindex $flop 0]
+      foreach inst $order {
         set scan_data [scan_pin $inst SCD]
         $scan_data disconnect
         $scan_data connect $net
@@ -353,4 +420,90 @@ proc scan_stitch {chains enable_port in_port out_port strip inverting report} {
   }
   close $file
   return $total
+}
+
+# --------------------------------------------------------------------------
+# Synchronizers
+# --------------------------------------------------------------------------
+
+# Second stage of a synchronizer's first stage, among the given flops.
+proc scan_partner {inst orders first second} {
+  set name  [$inst getName]
+  set start [string first $first $name]
+  set want  [string range $name 0 [expr {$start - 1}]]$second
+  foreach order $orders {
+    foreach other $order {
+      set other_name [$other getName]
+      if {[string first $want $other_name] == 0 &&
+          ![string is wordchar [string index $other_name [string length $want]]]} {
+        return $other
+      }
+    }
+  }
+  error "$name has no second stage $want on a chain of its clock"
+}
+
+# Puts each synchronizer's second stage right behind its first stage, so
+# that the first stage feeds nothing else and never ends a chain. A second
+# stage on another chain trades places with the flop that stood behind the
+# first stage (or ahead of it, where it ended the chain), which keeps the
+# chain lengths. Orders is a list of chains, each a list of flops.
+proc scan_pair_stages {orders first second} {
+  set firsts {}
+  foreach order $orders {
+    foreach inst $order {
+      if {[string first $first [$inst getName]] >= 0} {
+        lappend firsts $inst
+      }
+    }
+  }
+
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst $firsts {
+      set partner [scan_partner $inst $orders $first $second]
+      set a -1
+      set b -1
+      for {set c 0} {$c < [llength $orders]} {incr c} {
+        set i_here [lsearch -exact [lindex $orders $c] $inst]
+        set j_here [lsearch -exact [lindex $orders $c] $partner]
+        if {$i_here >= 0} {
+          set a $c
+          set i $i_here
+        }
+        if {$j_here >= 0} {
+          set b $c
+          set j $j_here
+        }
+      }
+      set chain_a [lindex $orders $a]
+      if {[lindex $chain_a [expr {$i + 1}]] eq $partner} {
+        continue
+      }
+      incr moved
+
+      if {$a == $b} {
+        set chain_a [lreplace $chain_a $j $j]
+        set i [lsearch -exact $chain_a $inst]
+        lset orders $a [linsert $chain_a [expr {$i + 1}] $partner]
+        continue
+      }
+
+      set chain_b [lreplace [lindex $orders $b] $j $j]
+      if {$i + 1 < [llength $chain_a]} {
+        set other [lindex $chain_a [expr {$i + 1}]]
+        lset chain_a [expr {$i + 1}] $partner
+      } else {
+        set other [lindex $chain_a [expr {$i - 1}]]
+        set chain_a [linsert [lreplace $chain_a [expr {$i - 1}] [expr {$i - 1}]] end $partner]
+      }
+      lset orders $a $chain_a
+      lset orders $b [linsert $chain_b $j $other]
+    }
+    if {$moved == 0} {
+      puts "scan: [llength $firsts] synchronizers, each first stage followed by its second"
+      return $orders
+    }
+  }
+  error "synchronizer stages could not be paired on the chains"
 }

@@ -60,7 +60,8 @@ proc read_kit_libraries {platform corner macros macro_libs} {
 
 # An object query in the SDC that matches nothing stops the flow. The
 # timing it was meant to set would otherwise be lost with a warning only.
-proc read_constraints {file} {
+# Commands named in skipped are read as if their lines were not there.
+proc read_constraints {file {skipped {}}} {
   flow_require_file $file "constraints"
   set finders {get_ports get_pins get_cells get_nets get_clocks}
 
@@ -68,12 +69,24 @@ proc read_constraints {file} {
     rename ::$finder ::loose_$finder
     proc ::$finder {args} "strict_find $finder \$args"
   }
+  set ::skipped_lines 0
+  foreach command $skipped {
+    rename ::$command ::skipped_$command
+    proc ::$command {args} {incr ::skipped_lines}
+  }
 
   set failed [catch {read_sdc $file} message]
 
   foreach finder $finders {
     rename ::$finder {}
     rename ::loose_$finder ::$finder
+  }
+  foreach command $skipped {
+    rename ::$command {}
+    rename ::skipped_$command ::$command
+  }
+  if {[llength $skipped] > 0} {
+    puts "constraints: $::skipped_lines lines of [join $skipped {, }] left out"
   }
 
   if {$failed} {

@@ -41,6 +41,14 @@ proc report_setup {results stage derate count} {
   return [list $wns $tns]
 }
 
+# Slew, capacitance and fanout limits that the placed design still breaks.
+proc report_electrical {stage} {
+  estimate_parasitics -placement
+  puts [format "electrical %s: %d slew, %d capacitance, %d fanout violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
 proc report_wns_target {wns limit} {
   if {$wns < $limit} {
     puts [format "timing: WNS %.3f ns misses the target of %.2f ns at this stage" $wns $limit]
@@ -68,7 +76,14 @@ proc report_utilization {stage} {
   set core [$block getCoreArea]
   set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
   set utilization [expr {100.0 * ($cells + $macros) / $core_area}]
-  puts [format "area %s: %d cells %.0f um2, macros %.0f um2, utilization %.1f %%" \
-    $stage $count $cells $macros $utilization]
+
+  # cells over the rows alone, which is what a level with sparse rows fills
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+  puts [format "area %s: %d cells %.0f um2, macros %.0f um2, utilization %.1f %%, rows %.1f %% full" \
+    $stage $count $cells $macros $utilization [expr {$row_area > 0 ? 100.0 * $cells / $row_area : 0.0}]]
   return $utilization
 }

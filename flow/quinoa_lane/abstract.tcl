@@ -1,10 +1,110 @@
 # ==========================================================================
 # abstract.tcl
-# Lane abstract for the top's floorplan
+# Lane abstract and timing views for the top
 # ==========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+# Timing views by cell corner, each with the SRAM corner read beside it
+set view_corners {
+  slow_1p08V_125C   slow_1p08V_125C
+  typ_1p20V_25C     typ_1p20V_25C
+  fast_1p32V_m40C   fast_1p32V_m55C
+}
+set closed_layers     {Metal1 Metal2 Metal3 Metal4}
+set supply_pin_layer  Metal5
+
 set stage [flow_env ABSTRACT_STAGE 6_dplace]
-open_stage $results $stage $platform $corner $macros $macro_libs $constraints
-write_abstract_lef $results/$design.lef
+set view  [flow_env FLOW_STEP lef]
+flow_require_file $results/$stage.odb "database of stage $stage"
+read_db $results/$stage.odb
+
+# ==========================================================================
+# Abstract
+# ==========================================================================
+
+# Metal1 to Metal4 are closed over the whole lane. Metal5 is closed only
+# under the supply straps, which are also the supply pins, so that the
+# top's wires can cross the lane between them.
+if {$view eq "lef"} {
+  set lef $results/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef.part
+
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set whole [format "%.3f %.3f %.3f %.3f" \
+    [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+  set obstructions "  OBS\n"
+  foreach layer $closed_layers {
+    append obstructions "    LAYER $layer ;\n      RECT $whole ;\n"
+  }
+  append obstructions "    LAYER $supply_pin_layer ;\n"
+  set straps 0
+  foreach net [list $power_net $ground_net] {
+    foreach bpin [[$block findBTerm $net] getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+          continue
+        }
+        append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        incr straps
+      }
+    }
+  }
+  append obstructions "  END\n"
+  if {$straps == 0} {
+    error "no $supply_pin_layer supply straps to write"
+  }
+
+  set handle [open $lef.part]
+  set text [read $handle]
+  close $handle
+  if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
+    error "the written abstract holds no obstruction section"
+  }
+
+  # The eastern lanes stand mirrored about the y axis.
+  if {![regsub {(\n  CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
+    error "the written abstract has no CLASS BLOCK line"
+  }
+
+  set handle [open $lef w]
+  puts -nonewline $handle $text
+  close $handle
+  file delete $lef.part
+  puts "abstract: $lef, $straps supply straps on $supply_pin_layer"
+
+# ==========================================================================
+# Timing view of one corner
+# ==========================================================================
+
+# Each corner is written in a session of its own, because with several
+# corners loaded every view takes the slow corner's delays. The driving
+# cell lines are left out, since the model would count the port driver
+# into every arc. The lane has no clock tree yet, so the view is written
+# with ideal clocks.
+} elseif {[dict exists $view_corners $view]} {
+  read_liberty $platform/lib/sg13g2_stdcell_$view.lib
+  set sram_lib $macro_libs/${sram_master}_[dict get $view_corners $view].lib
+  flow_require_file $sram_lib "run-time Liberty of $sram_master"
+  read_liberty $sram_lib
+  read_constraints $constraints {set_driving_cell}
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+
+  set lib $results/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $lib
+  flow_require_file $lib "timing view"
+  puts "timing view: $lib, ideal clocks"
+
+} else {
+  error "unknown view $view, expected lef or one of [dict keys $view_corners]"
+}

@@ -50,7 +50,8 @@ check_supplies [list $power_net $ground_net] floorplan
 # --------------------------------------------------------------------------
 
 # Three points a net on its northmost and its southmost TopMetal2 strap,
-# at a sixth, a half and five sixths of the die's width.
+# at a sixth, a half and five sixths of the die's width. They are written
+# as sign-off's power sources.
 set block [ord::get_db_block]
 set width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set taps  [open $results/taps.txt w]
@@ -67,12 +68,15 @@ foreach net [list $power_net $ground_net] {
   if {[llength $straps] < 2} {
     error "net $net has [llength $straps] TopMetal2 straps"
   }
+  set points {}
   foreach y [list [lindex $straps end] [lindex $straps 0]] {
     for {set tap 0} {$tap < $taps_per_edge} {incr tap} {
       set x [expr {$width * (2 * $tap + 1) / (2.0 * $taps_per_edge)}]
-      puts $taps [format "%-4s TopMetal2 %9.2f %9.2f" $net $x $y]
+      lappend points [format {["TopMetal2", %.2f, %.2f]} $x $y]
     }
   }
+  puts $taps "sources.$net = \[[join $points {, }]\]"
+  puts "taps            $net: [llength $points] on TopMetal2 at y [lindex $straps end] and [lindex $straps 0] um"
 }
 close $taps
 

@@ -18,54 +18,56 @@ set_thread_count 4
 # Design and kit
 # --------------------------------------------------------------------------
 
+# The lanes are read as hardened blocks, by their abstract and their
+# timing view of the loaded corner.
 set design       quinoa_mbe
 set netlist      [flow_env TOP_NETLIST   build/quinoa_mbe/synth.v]
 set constraints  [flow_env TOP_SDC       constraints/quinoa_mbe.func.sdc]
 set results      [flow_env TOP_PNR       build/quinoa_mbe/pnr]
 set lane_lef     [flow_env LANE_ABSTRACT build/quinoa_lane/pnr/quinoa_lane.lef]
-set macro_libs   [flow_env LANE_KIT      build/kit]
+set macro_libs   [flow_env LANE_VIEWS    build/quinoa_lane/pnr]
 set platform     $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner       slow_1p08V_125C
 set lane_master  quinoa_lane
-set macros       {}
-
+set macros       [list $lane_master]
 
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
 
-# The die is sized around the lanes: two columns of two lanes with the
-# spine between them. The spine is widened in steps of 21 sites from its
-# least width until the top's planned cell area fills the free rows to
-# the target utilization. The spine and the gap stay whole tracks wide
-# (0.48 um across, 0.42 um upright), so mirrored lanes stay on the tracks.
-set target_utilization  0.53
-set spine_least         299.52
-set spine_step          10.08
+# Two columns of two lanes with the spine between them. The spine width is
+# derived in floorplan.tcl. Widths stay whole sites (0.48 um) and heights
+# whole tracks (0.42 um), so that mirrored lanes stay on the tracks.
+set spine_utilization   0.60
+set spine_step          4.80
 set lane_gap            26.88
 set edge_margin_x       20.16
 set edge_margin_y       20.16
 set core_margin_x       4.80
 set core_margin_y       3.78
-set lane_halo           2.0
+set row_height          3.78
+set lane_halo           2.00
 set site                CoreSite
 
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
 
-# Window load and the core clock enter at the north edge of the spine,
-# pixels leave at its south edge. AHB, tile commands and the test port
-# enter at the west edge, on Metal5 over 200 um around the gap between
+# Window load enters at the north edge of the spine and pixels leave at
+# its south edge. AHB, tile commands, clocks, resets and the test port
+# enter at the west edge, on Metal5 over 200 um centred on the gap between
 # the western lanes, and run east in the gap and over the lanes.
 set north_layer         Metal4
 set south_layer         Metal4
 set west_layer          Metal5
+set north_track         0.48
+set west_track          0.42
 set west_span           200.0
 set pin_group_gap       10.0
-set north_order         {clock load}
+set west_group_gap      4.2
+set north_order         {load}
 set south_order         {pixel}
-set west_order          {ahb command test}
+set west_order          {ahb clock command test}
 set pin_group_patterns  {
   clock    {clk rst_n}
   load     {win_*}
@@ -95,9 +97,36 @@ set strap_tm2_offset    25.0
 set taps_per_edge       3
 
 # --------------------------------------------------------------------------
-# Routing resources
+# Scan
+# --------------------------------------------------------------------------
+
+# Chains 0 to 15 pass through the lanes. The top's own chains are 16 to 18
+# on clk and 19 on hclk. The synchronizers name their flops stage_one and
+# stage_two, and each first stage is followed on its chain by its own
+# second stage, so that it feeds nothing else.
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_chains         {clk {16 17 18} hclk {19}}
+set scan_strip_width    40.0
+set sync_stages         {.stage_one .stage_two}
+
+# --------------------------------------------------------------------------
+# Placement and routing resources
 # --------------------------------------------------------------------------
 
 # Top signals may use TopMetal1. TopMetal2 carries power alone.
 set signal_layers       Metal2-TopMetal1
 set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set layer_adjustments   {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set place_density       0.65
+
+# --------------------------------------------------------------------------
+# Timing
+# --------------------------------------------------------------------------
+
+# On-chip variation, and the setup miss allowed at placement (5% of the
+# period), which the tree and timing repair have to recover.
+set ocv_derate          0.05
+set placement_wns_limit -0.37
+set report_path_count   20
