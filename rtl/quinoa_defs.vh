@@ -4,4 +4,4 @@
 // ==========================================================================
 
 // Sub-pixel position precision, 5 to 8
-`define QUINOA_FRACTION_BITS 6
+`define QUINOA_FRACTION_BITS 5
