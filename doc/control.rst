@@ -47,16 +47,17 @@ rtl/top/ and rtl/common/.
                                  ``u_clock_root``
    ============================  =================  ======  ================================================
 
-The registers of each unit are counted below. The three coefficient banks
-(staging and two active banks) hold 1,728 of them.
+The registers of each unit in the synthesized netlist at FRACTION_BITS 5
+are counted below. The three coefficient banks (staging and two active
+banks) hold 1,728 of them.
 
 .. table:: Registers by unit
 
    ======================  =========  ==============================================
    Unit                    Registers  Main items
    ======================  =========  ==============================================
-   Dispatcher              979        eight tile records of 52 bits, four work port
-                                      registers of 93 bits, transform request
+   Dispatcher              970        eight tile records of 52 bits, four work port
+                                      registers of 89 bits, transform request
    Load spine              1,184      north register of two entries, four lane port
                                       registers, each entry 192 bits of data
    Pixel merge             136        output register and one skid entry of 64 bits
@@ -339,8 +340,9 @@ The output register and the skid entry pass one pixel a cycle in all,
 while a single lane is served at most every second cycle. A pixel that a
 lane offers in cycle t leaves on ``pix_valid`` in cycle t + 2 at the
 earliest. No pixel is dropped or repeated, and pixels of one lane leave in
-the order the lane gives them. ``pix_ready`` reaches only the registers of
-the output stage and never a lane. After ``pix_ready`` has been low, the
+the order the lane gives them. ``pix_ready`` passes a few gates into the
+output register, its skid entry and the lane grant registers, and never
+reaches a lane. After ``pix_ready`` has been low, the
 output drains at one pixel a cycle, twice the rate that the transform unit
 can feed, so the lanes' queues empty again.
 

@@ -181,8 +181,8 @@ are those of the testbench (specification, section 12.1).
        untimed or be given invented figures.
      - minor
      - Budgets in the constraints and in the specification, section 9.1.
-       The ready outputs come from registers and ``pix_ready`` goes into
-       one.
+       The ready outputs come from registers, and ``pix_ready`` passes a
+       few gates into the pixel merge's registers and never into a lane.
      - sdc and constrained checks at sign-off. The locked limits name
        budgets for each group's main direction only, so the ready budgets'
        values are held by the constraints alone.

@@ -15,9 +15,11 @@ registers are specified in the interface specification (doc/interface.rst).
 These notes give what the surrounding chip must provide and what it can
 expect.
 
-Figures marked planned come from the specification (doc/specification.rst) and
-will be replaced by measured figures from the final sign-off run. Cells marked
-"to be filled" have no figure yet.
+Figures marked planned come from the specification (doc/specification.rst).
+Figures marked placed come from the placement runs of the lane and the top at
+FRACTION_BITS 5 (make targets check-lane-floorplan and check-top-floorplan).
+Both will be replaced by measured figures from the final sign-off run. Cells
+marked "to be filled" have no figure yet.
 
 1. Clocks
 =========
@@ -44,13 +46,15 @@ the final sign-off run.
 =========
 
 Both resets are active low and can be asserted asynchronously at any time,
-with or without a running clock. ``rst_n`` can also be released at any time,
-because the block synchronizes its release into ``clk`` with two flops. Its
-window and command ports accept transfers from the cycle after that internal
-release. ``hresetn`` must be released in step with ``hclk``, as an AHB fabric
-does. It has the AHB input budget, its release is timed inside the block as
-a recovery path against ``hclk``, and the slave accepts a transfer in the
-first cycle after it.
+with or without a running clock. Each must be held low for at least two
+``hclk`` cycles (20 ns), so that the other clock domain is sure to see it and
+the commit handshake is cleared on both sides. ``rst_n`` can also be released
+at any time, because the block synchronizes its release into ``clk`` with two
+flops. Its window and command ports accept transfers from the cycle after
+that internal release. ``hresetn`` must be released in step with ``hclk``, as
+an AHB fabric does. It has the AHB input budget, its release is timed inside
+the block as a recovery path against ``hclk``, and the slave accepts a
+transfer in the first cycle after it.
 
 Either reset can be applied alone. A core reset clears the datapath and the
 active coefficient banks and cancels a pending commit, and leaves the AHB
@@ -159,41 +163,56 @@ group.
    ``test_bist_fail``
    ====================================  =====  =======  ===========================
 
-``win_ready`` and ``cmd_ready`` come straight from registers, and
-``pix_ready`` goes straight into one. ``rst_n`` and ``test_bist_start`` are
-asynchronous, and ``test_mode`` and ``scan_en`` are static in functional
+``win_ready`` and ``cmd_ready`` come straight from registers. ``pix_ready``
+passes a few gates into the output register, its skid entry and the lane
+grant registers, and never reaches a lane. ``rst_n`` and ``test_bist_start``
+are asynchronous, and ``test_mode`` and ``scan_en`` are static in functional
 operation.
 
 6. Physical data
 ================
 
-The die and pin plan is listed below. Every figure in it is planned, and will
-be replaced from the final layout.
+The die and pins are listed below, as planned and as placed.
 
-.. table:: Die and pins (planned)
+.. table:: Die and pins
 
-   ======================================  ==============================================
-   Item                                    Value
-   ======================================  ==============================================
-   Die                                     about 3,060 x 1,870 um
-   North edge, on the spine                ``clk``, ``rst_n``, window load (206 pins)
-   South edge, on the spine                pixel output (66 pins)
-   West edge, on Metal5                    AHB with ``hclk`` and ``hresetn``, tile
-                                           commands, test port (209 pins), over
-                                           about 200 um around the gap between the
-                                           western lanes
-   East edge                               no pins
-   Signal layers                           up to TopMetal1
-   Power layer                             TopMetal2 alone
-   ======================================  ==============================================
+   ========================  ================================  ================================
+   Item                      Planned                           Placed
+   ========================  ================================  ================================
+   Die                       about 3,060 x 1,870 um            3,590.40 x 1,989.12 um
+   Lane outline              about 1,360 x 907 um              1,441.44 x 960.96 um
+   North edge, on the spine  ``clk``, ``rst_n``, window load   window load (204 pins), Metal4
+                             (206 pins)
+   South edge, on the spine  pixel output (66 pins)            pixel output (66 pins), Metal4
+   West edge, on Metal5      AHB with ``hclk`` and             AHB with ``hclk`` and
+                             ``hresetn``, tile commands, test  ``hresetn``, ``clk``,
+                             port (209 pins) over about        ``rst_n``, tile commands, test
+                             200 um around the gap between     port (211 pins) over 187 um
+                             the western lanes                 centred on that gap
+   East edge                 no pins                           no pins
+   Signal layers             up to TopMetal1                   up to TopMetal1
+   Power layer               TopMetal2 alone                   TopMetal2 alone
+   ========================  ================================  ================================
 
 Each supply rail has six taps on TopMetal2, three on the north edge and three
-on the south edge (planned). The chip's grid must feed the block at those
-taps. Measured from the taps, the block's static drop is limited to 1.6% of
-the supply at the 16-tap workload's power (0.8% at the top and 0.8% in a
-lane), which is 2% at 1.25 times that power. The drop of the chip's own grid
-up to the taps comes on top of that. The measured drop, the workload power and
-the idle power are to be filled from the final sign-off run.
+on the south edge. The chip's grid must feed the block at those taps. Their
+placed positions, measured from the die's lower left corner, are listed
+below.
+
+.. table:: Supply taps (placed)
+
+   ====  ==============================  ===============  ===============
+   Net   x (um)                          North y (um)     South y (um)
+   ====  ==============================  ===============  ===============
+   VDD   598.40, 1,795.20, 2,992.00      1,978.78         78.78
+   VSS   598.40, 1,795.20, 2,992.00      1,928.78         28.78
+   ====  ==============================  ===============  ===============
+
+Measured from the taps, the block's static drop is limited to 1.6% of the
+supply at the 16-tap workload's power (0.8% at the top and 0.8% in a lane),
+which is 2% at 1.25 times that power. The drop of the chip's own grid up to
+the taps comes on top of that. The measured drop, the workload power and the
+idle power are to be filled from the final sign-off run.
 
 7. Test port
 ============
@@ -201,19 +220,19 @@ the idle power are to be filled from the final sign-off run.
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz. With ``test_mode`` high the reset synchronizers are bypassed, so the
 resets act straight from their pins, and the SRAM functional ports are
-disabled. The chains are listed below. Their lengths are to be filled from
-the stitched netlist.
+disabled. The chains are listed below with their lengths in flops as
+stitched in the placement runs (placed).
 
 .. table:: Scan chains
 
-   ==============  ============  ========  ================
-   Scan ports      Level         Clock     Length
-   ==============  ============  ========  ================
-   0 to 15         lane k owns   ``clk``   to be filled
-                   4k to 4k+3
-   16 to 18        top           ``clk``   to be filled
-   19              top           ``hclk``  to be filled
-   ==============  ============  ========  ================
+   ==============  ============  ========  ==============================
+   Scan ports      Level         Clock     Length (placed)
+   ==============  ============  ========  ==============================
+   0 to 15         lane k owns   ``clk``   929, 928, 929, 928 for chains
+                   4k to 4k+3              4k to 4k+3
+   16 to 18        top           ``clk``   1,636, 1,635, 1,635
+   19              top           ``hclk``  598
+   ==============  ============  ========  ==============================
 
 The SRAM test is started by a rising edge of ``test_bist_start``, with
 ``test_mode`` at 0 and ``clk`` running. The block must be idle, with no tile

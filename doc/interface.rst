@@ -1,3 +1,8 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, formats and registers of Quinoa-MBE
+.. ==========================================================================
+
 =============================
 Quinoa-MBE interface
 =============================
@@ -323,7 +328,7 @@ ports face the spine.
    ``scan_in``              in     4           scan chain inputs
    ``scan_out``             out    4           scan chain outputs
    ``load_valid``           in     1           window beat valid
-   ``load_ready``           out    1           window beat accepted
+   ``load_ready``           out    1           grant for one beat two cycles later
    ``load_first``           in     1           first beat of a window
    ``load_half``            in     1           window half written by this window
    ``load_data``            in     192         window beat
@@ -341,6 +346,12 @@ ports face the spine.
    ``busy``                 out    1           the lane holds work, data or a test
    =======================  =====  ==========  =====================================
 
+``load_ready`` is a grant and not an acceptance. The lane writes every beat
+that arrives with ``load_valid`` high, and the spine may send a beat in cycle
+t only if ``load_ready`` was high in cycle t - 2. The lane's skid buffer
+holds 4 beats, which covers the spine's two register stages, and each cycle
+of ``load_ready`` high grants one beat that the spine may also leave unused.
+
 ``work_valid`` has no ready. The spine holds one credit for each of the
 eight work queue entries and sends a work item only while it holds a credit.
 A work item whose half still has beats waiting to be written never starts,
@@ -352,15 +363,16 @@ tap.
 
 Positions and steps are two's complement fixed-point numbers with
 P = FRACTION_BITS + 4 fraction bits, in window coordinates (pixels from the
-window origin). FRACTION_BITS is 6, so P is 10 and WORK_BITS is 93.
+window origin). FRACTION_BITS is 5, so P is 9 and WORK_BITS is 89. The
+position fields are then 19 bits wide and the step fields 14 bits.
 
 .. table:: Work item (``work_data``), from bit 0 upwards
 
    ==================  =========  ================================================
    Field               Width      Meaning
    ==================  =========  ================================================
-   ``position_u``      10 + P     first tap column, range -256 to 256
-   ``position_v``      10 + P     first tap row, range -256 to 256
+   ``position_u``      10 + P     first tap column, range -512 to 512
+   ``position_v``      10 + P     first tap row, range -512 to 512
    ``step_u``          5 + P      column step between taps, range -16 to 16
    ``step_v``          5 + P      row step between taps, range -16 to 16
    ``taps``            4          tap count minus one, 0 to 15

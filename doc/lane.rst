@@ -1,3 +1,8 @@
+.. ==========================================================================
+.. lane.rst
+.. Lane partition specification
+.. ==========================================================================
+
 ===========================
 Quinoa-MBE lane partition
 ===========================
@@ -10,9 +15,9 @@ sums them and divides the sum by N. Four identical lanes sit beside the
 spine of the top level. Their ports and the work item format are given in
 the interface specification (Quinoa-MBE interface, section 8).
 
-In this document F is ``FRACTION_BITS`` (6, and 5 to 8 are allowed) and
+In this document F is ``FRACTION_BITS`` (5, and 5 to 8 are allowed) and
 P = F + 4 is the number of fraction bits of positions and steps in a work
-item. Every width below follows F.
+item, which is 9. Every width below follows F.
 
 1. Pipeline
 ===========
@@ -77,9 +82,10 @@ following cycle of the item the step s is added, so the register holds
    p_k = p0 + k s,  k = 0 to N - 1
 
 in the cycle of tap k. The addition is the whole loop, so it closes in one
-cycle. A start position of 10 + P bits and a step of 5 + P bits give
-|p_k| < 512 + 15 x 16 = 752, which fits the register, so the sum never
-overflows, whatever values the work item holds.
+cycle. A start position of 10 + P bits and a step of 5 + P bits keep the
+magnitude of p_k below 512 + 15 x 16 = 752, which fits the register, so the
+sum never overflows, whatever values the work item holds. At F = 5 the
+register has 20 bits.
 
 The stepper takes the item at the head of the queue in a cycle in which all
 of the following hold:
@@ -127,8 +133,9 @@ the clamp range. The reach of each shape is listed below.
    tall   19 - 2^-F    23 - 2^-F    4 - 2^-F columns      16 - 2^-F rows
    =====  ===========  ===========  ====================  ====================
 
-The taps of one pixel move by (N - 1) |s| < 15 pixels, so a horizontal blur
-always fits the wide shape and a vertical blur always fits the tall one.
+The taps of one pixel move by (N - 1) s, which is less than 15 pixels on
+each axis, so a horizontal blur always fits the wide shape and a vertical
+blur always fits the tall one.
 Taps beyond the reach are clamped to the window edge and are not an error.
 
 5. Window store
@@ -222,17 +229,17 @@ The horizontal step blends the top pair and the bottom pair with fu:
 
 where a is the left pixel and b the right one. The difference b - a has 13
 bits, so each of the eight horizontal multipliers is 13 bits signed by F
-bits unsigned. The product with a 2^F is exact, and the result is rounded
-to 2 fraction bits (14 bits in all). The vertical step blends the two
-results with fv:
+bits unsigned (13 x 5 at F = 5). The product with a 2^F is exact, and the
+result is rounded to 2 fraction bits (14 bits in all). The vertical step
+blends the two results with fv:
 
    t = round((h_top 2^F + (h_bottom - h_top) fv) / 2^F)
 
 The difference has 15 bits, so each of the four vertical multipliers is 15
-bits signed by F bits unsigned, and the tap value t again has 2 fraction
-bits (14 bits). Rounding is half up, by adding half an LSB of the result
-and truncating. Neither step can exceed 4095 in its integer part, so no
-saturation is needed before the sum.
+bits signed by F bits unsigned (15 x 5), and the tap value t again has 2
+fraction bits (14 bits). Rounding is half up, by adding half an LSB of the
+result and truncating. Neither step can exceed 4095 in its integer part, so
+no saturation is needed before the sum.
 
 The first stage of each step registers the differences and the left or top
 values, and the second stage multiplies, adds and rounds. The first

@@ -66,7 +66,9 @@ per-tap work, which is four times as wide. The units are listed below.
 (1) Behind a root clock gate (section 5.2).
 
 The planned sizes are 17,000 cells per lane and 15,000 cells in the top's
-logic. Each lane holds four RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs.
+logic. Synthesis gives 16,496 cells per lane and 41,891 in the top's logic,
+and section 10 explains the excess at the top. Each lane holds four
+RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs.
 
 3. Pipeline
 ===========
@@ -124,8 +126,9 @@ p\ :sub:`k` = p\ :sub:`0` + k s in a one-cycle loop, and loads the next work
 item's p\ :sub:`0` in the cycle its last tap issues, so pixels follow with no
 bubble. Window beats are written only between pixels, before the next
 p\ :sub:`0` loads. A window burst therefore delays the next pixel and never one
-in progress. A skid buffer at the lane's load port covers the spine's
-registers while ``load_ready`` is low.
+in progress. The lane's ``load_ready`` grants a beat two cycles later, and a
+skid buffer of 4 beats at its load port covers the spine's two register
+stages.
 
 Lane latency is counted from the cycle in which the stepper takes a work item,
 which is also the cycle of its first tap, to the cycle in which the pixel is
@@ -142,11 +145,10 @@ N + 12 cycles, inside the required N + 16.
    Address                   1         bank addresses, load-write arbitration
    SRAM                      1         macro access
    Capture                   1         read-data registers at the macro pins
-   Swap                      1         2x2 swap by position parity
-   Horizontal interpolation  2         eight multipliers, 13 bits by FRACTION_BITS
-   Vertical interpolation    2         four multipliers, 15 bits by FRACTION_BITS
+   Horizontal interpolation  2         2x2 swap, eight multipliers of 13 x 5 bits
+   Vertical interpolation    2         four multipliers of 15 x 5 bits
    Accumulate                1         sum of N taps, four components
-   Normalize                 2         four products with 1/N, rounding, saturation
+   Normalize                 3         four products with 1/N, rounding, saturation
    Output                              pixel valid in the port register
    ========================  ========  ==================================================
 
@@ -159,8 +161,8 @@ An entry of the 8-entry output queue is reserved when the stepper takes a
 work item, so backpressure from ``pix_ready`` stops the stepper and never a
 pipeline stage. An entry is held from that cycle until the cycle after the
 pixel leaves, N + 13 cycles in all. A lane therefore completes up to
-8/(N + 13) pixels per cycle. At N = 1 this is 0.57, above the 0.5 pixels per cycle that
-the transform unit can send to one lane.
+8/(N + 13) pixels per cycle. At N = 1 this is 0.57, above the 0.5 pixels
+per cycle that the transform unit can send to one lane.
 
 4. Throughput
 =============
@@ -202,8 +204,8 @@ target.
 5.1 Clocks
 ----------
 
-The clocks are listed below. ``clk`` and ``rst_n`` enter on the north edge of
-the spine, and the clock root sits in the middle of the spine.
+The clocks are listed below. ``clk`` and ``rst_n`` enter on the west edge with
+the AHB pins, and the clock root sits in the middle of the spine.
 
 .. table:: Clocks
 
@@ -306,19 +308,41 @@ included. Its planned area is derived below.
    Outline at 53%                          1.236
    ======================================  ====================
 
-At 1.5:1 the outline is about 1,360 x 907 um. The outline is recomputed from
-the first synthesis. Two SRAMs stand side by side against the north edge with
-their pins facing south, and two against the south edge, mirrored, with their
-pins facing north. Each pair is 1,193 um long and is pushed to the end away
-from the spine, which leaves about 167 um at the spine end for the port logic.
-The logic fills the 669 um band between the pairs, with the address and
-capture registers along the macro pin edges. Standard cells then fill about
-39% of the area that the macros leave free.
+At 1.5:1 the planned outline is about 1,360 x 907 um. Two SRAMs stand side
+by side against the north edge with their pins facing south, and two against
+the south edge, mirrored, with their pins facing north. Each pair is 1,193 um
+long and is pushed to the end away from the spine, which leaves about 167 um
+at the spine end for the port logic. The logic fills the 669 um band between
+the pairs, with the address and capture registers along the macro pin edges.
+Standard cells then fill about 39% of the area that the macros leave free.
 
-The lane's port group faces the spine on the short edge. It has 375 pins at
-FRACTION_BITS 6, all on Metal3, because that edge is upright and Metal4 runs
-vertically. The 907 um edge holds about 2,160 Metal3 tracks at the 0.42 um
-pitch. Lane signals are routed on Metal1 to Metal4.
+The lane's port group faces the spine on the short edge. Its pins are all on
+Metal3, because that edge is upright and Metal4 runs vertically. The 907 um
+edge holds about 2,160 Metal3 tracks at the 0.42 um pitch. Lane signals are
+routed on Metal1 to Metal4.
+
+The layout recomputes the outline from the synthesized netlist. It adds to
+the netlist's cell area the growth of scan, the clock and scan-enable trees,
+hold repair and setup repair, and takes the smallest 1.5:1 outline, in steps
+of 10.08 x 6.72 um, that holds the cells and SRAMs at 53% of the core. The
+netlist at FRACTION_BITS 5 has 16,496 cells and 3,714 flops. Its cells take
+22.4 um² each after scan rather than the planned 19 um², so the outline is
+larger than planned. The placed figures below come from the lane placement
+run (make target check-lane-floorplan) at FRACTION_BITS 5.
+
+.. table:: Lane outline (placed)
+
+   ======================================  =====================  =====================
+   Item                                    Planned                Placed
+   ======================================  =====================  =====================
+   Cell area with growth in the flow       0.371 mm²              0.434 mm²
+   Outline                                 1,360 x 907 um         1,441.44 x 960.96 um
+   Utilization, cells and SRAMs            53%                    52.6% with growth,
+                                                                  49.6% after placement
+   Free length at the spine end            167 um                 234 um
+   Logic band between the SRAM pairs       669 um                 713 um
+   Port pins on Metal3                     375                    371, 2.10 um apart
+   ======================================  =====================  =====================
 
 6.2 Top
 -------
@@ -341,27 +365,54 @@ sizes are derived below.
    Top logic, 15,000 cells with 15%        0.33 mm², 59% of the spine
    ======================================  ==============================
 
-The pin sides are listed below. The west pins are spread on Metal5 over about
-200 um centred on the gap between the western lanes, because the 30 um gap
-gives only 71 tracks a layer. Their input buffers stand in the mouth of that
-gap, and their wires run east to the spine in the gap and over the western
-lanes on free Metal5 tracks.
+The layout places the top from its synthesized netlist. The lanes set the
+die height. The spine width is the top's cell area with its growth in the
+flow, at 60% of the spine's rows, rounded up to steps of 4.8 um, with a
+2 um halo on each side. The placed sizes below come from the top placement
+run (make target check-top-floorplan) at FRACTION_BITS 5.
+
+.. table:: Top sizes (placed)
+
+   ======================================  ===========================================
+   Item                                    Size
+   ======================================  ===========================================
+   Width                                   2 x 1,441.44 + 667.20 + 2 x 20.16 um
+   Height                                  2 x 960.96 + 26.88 + 2 x 20.16 um
+   Die                                     3,590.40 x 1,989.12 um
+   Spine                                   667.20 um wide, rows 1,980.72 um high
+   Gap between north and south lanes       26.88 um
+   Top logic, 0.602 mm² with 31% growth    0.788 mm², 60.0% of the spine's rows
+   Utilization after placement             54.4% of the rows
+   ======================================  ===========================================
+
+The spine is 667.20 um wide rather than the planned 300 um, because the top's
+logic synthesizes to about 42,000 cells instead of the planned 15,000
+(section 10).
+
+The pin sides are listed below. The west pins are spread on Metal5 around the
+gap between the western lanes, because the 30 um gap gives only 71 tracks a
+layer. The plan allowed about 200 um for them, and the placed pins, 0.84 um
+apart, take 187 um centred on the gap. Their input buffers stand in the mouth
+of that gap, and their wires run east to the spine in the gap and over the
+western lanes on free Metal5 tracks. ``clk`` and ``rst_n`` were planned on
+the north edge and are placed on the west edge with the other control pins.
 
 .. table:: Top pin sides
 
-   ==================================================  =====  ========================
-   Group                                               Pins   Edge
-   ==================================================  =====  ========================
-   ``clk``, ``rst_n``, window load                     206    north, on the spine
-   Pixel output                                        66     south, on the spine
-   AHB with ``hclk`` and ``hresetn``                   95     west, Metal5
-   Tile commands                                       66     west, Metal5
-   Test port                                           48     west, Metal5
-   ==================================================  =====  ========================
+   ==================================  =====  ====================  ==============================
+   Group                               Pins   Planned edge          Placed edge
+   ==================================  =====  ====================  ==============================
+   ``clk``, ``rst_n``                  2      north, on the spine   west, Metal5
+   Window load                         204    north, on the spine   north, Metal4, 2.88 um apart
+   Pixel output                        66     south, on the spine   south, Metal4, 10.08 um apart
+   AHB with ``hclk`` and ``hresetn``   95     west, Metal5          west, Metal5
+   Tile commands                       66     west, Metal5          west, Metal5
+   Test port                           48     west, Metal5          west, Metal5
+   ==================================  =====  ====================  ==============================
 
-The spine's north and south edges each hold 625 tracks of a vertical layer at
-the 0.48 um pitch. Top signals are routed up to TopMetal1, and TopMetal2
-carries power alone.
+At the 0.48 um pitch of a vertical layer, the spine's north and south edges
+each hold 625 tracks at the planned width and 1,390 at the placed one. Top
+signals are routed up to TopMetal1, and TopMetal2 carries power alone.
 
 7. Power grid
 =============
@@ -448,8 +499,9 @@ The ready signals travel against the direction of their group, so the group
 budgets above do not cover them, and the locked sign-off limits name budgets
 for each group's main direction only. Each ready signal takes its group's
 budget in the opposite direction, as listed below. ``win_ready`` and
-``cmd_ready`` come straight from registers, and ``pix_ready`` goes straight
-into one.
+``cmd_ready`` come straight from registers. ``pix_ready`` passes a few gates
+into the pixel merge's output register, its skid entry and the lane grant
+registers, and never reaches a lane.
 
 .. table:: Ready signal budgets
 
@@ -467,18 +519,32 @@ into one.
 ``FRACTION_BITS`` sets the sub-pixel precision of the interpolation weights.
 Positions and steps carry four more fraction bits, so the rounding error of
 15 steps stays below one weight step. The horizontal multipliers are
-13 bits by ``FRACTION_BITS``. The value is chosen from 5 to 8 after trial
-synthesis, and the table below holds the result.
+13 bits by ``FRACTION_BITS``. The value was chosen from 5 to 8 by trial
+synthesis of both levels at the slow corner, counting standard cells alone,
+without the SRAMs and, at the top, without the lane blocks. Every setting
+exceeds the planned 83,000 cells for four lanes and the top, and 5 comes
+nearest, so ``FRACTION_BITS`` is 5. The result is listed below, and the
+trial synthesis record in runs/ holds the figures of every setting.
 
 .. table:: FRACTION_BITS
 
-   ===============  =======  =====================================================
-   Item             Range    Value
-   ===============  =======  =====================================================
-   FRACTION_BITS    5 to 8   6 planned, chosen value to be filled from runs/
-   Lane cells                to be filled from the trial synthesis in runs/
-   Top cells                 to be filled from the trial synthesis in runs/
-   ===============  =======  =====================================================
+   ===================  =======  ==============================================
+   Item                 Range    Value
+   ===================  =======  ==============================================
+   FRACTION_BITS        5 to 8   5, chosen by trial synthesis (runs/)
+   Lane cells                    16,496 at 5, 19,282 at 8, planned 17,000
+   Top cells                     41,891 at 5, 44,885 at 8, planned 15,000
+   Four lanes and top            107,875 at 5, 122,013 at 8, planned 83,000
+   ===================  =======  ==============================================
+
+The lane stays below its planned size at 5. The top exceeds its planned
+15,000 cells at every setting, and this is a known excess over the plan that
+``FRACTION_BITS`` does not cause. The transform unit alone takes about 24,000
+to 26,000 cells: six 32 x 11 dot-product multipliers, the reciprocal with two
+Newton steps and the quotient products, all held to about 25 bits of relative
+precision so that source positions keep their fraction bits over the whole
+field. That precision does not depend on ``FRACTION_BITS``. The top's larger
+logic area is also the reason for the wider spine (section 6.2).
 
 11. Changes after review
 ========================

@@ -27,7 +27,7 @@ unit accepts one pixel every two cycles and never stalls. The result leaves
 ``model/transform.py`` computes exactly the same work items.
 
 In this document P is the number of fraction bits of a position
-(FRACTION_BITS + 4, which is 10 for the planned FRACTION_BITS of 6) and F is
+(FRACTION_BITS + 4, which is 9 for the chosen FRACTION_BITS of 5) and F is
 FRACTION_BITS. Every width that depends on them follows them. A shift
 ``z >> k`` is arithmetic and rounds towards minus infinity, and a negative k
 shifts left. "Saturated to n bits" means clamped to the range of an n-bit
@@ -36,7 +36,8 @@ two's complement number.
 1. Ports
 ========
 
-The unit has the ports below. WORK_BITS is 2 (10 + P) + 2 (5 + P) + 23.
+The unit has the ports below. WORK_BITS is 2 (10 + P) + 2 (5 + P) + 23, which
+is 89 at FRACTION_BITS 5.
 
 .. table:: Ports of ``quinoa_transform``
 
@@ -188,8 +189,9 @@ U is u with P + 4 fraction bits. V follows from NV in the same way.
 U and V stay within 2^-(P+2) of the exact quotients of the register values
 for every valid denominator, wherever the exact u and v lie between -2048
 and 2048. This bound was measured with the model and is not a proof. Over
-55,000 pixels of random zooms, rotations and perspectives the largest error
-was 0.13 x 2^-P at FRACTION_BITS 6 and 0.16 x 2^-P at FRACTION_BITS 8.
+85,000 pixels of random zooms, rotations and perspectives the largest error
+was 0.13 x 2^-P at FRACTION_BITS 5 and 6, and 0.16 x 2^-P at
+FRACTION_BITS 8.
 
 3.5 Velocity and tap count
 --------------------------
@@ -303,9 +305,10 @@ cycles apart.
 6. Examples
 ===========
 
-The results below were produced by ``model/transform.py`` with
-FRACTION_BITS 6, so positions and steps are raw integers with 10 fraction
-bits. The transforms are centred on the field centre (960, 270) where they
+The work items below are produced by ``model/transform.py`` at
+FRACTION_BITS 5, so positions and steps are raw integers with 9 fraction
+bits. Each coefficient set is first rounded to its registers as section 2
+gives. The transforms are centred on the field centre (960, 270) where they
 zoom or rotate. In the shift case the current field is the identity and the
 previous field adds (3.5, -2). The zoom-out case moves 40 source pixels a
 field, the rotation turns by 30 degrees in the current field and 32 in the
@@ -318,12 +321,12 @@ current field and i = -1 in the previous one.
    ================  ====  ===  ==========  ==========  ==========  ======  ======  ====
    Case              x     y    Origin      position_u  position_v  step_u  step_v  taps
    ================  ====  ===  ==========  ==========  ==========  ======  ======  ====
-   Identity          100   50   96, 48      4096        2048        0       0       1
-   Shift             100   50   96, 48      4096        2048        717     -410    5
-   Zoom in by 2      1000  300  976, 280    4096        5120        0       0       1
-   Zoom out by 8     961   271  960, 260    8192        18432       2560    0       16
-   Rotation          1500  500  1290, 720   23197       19646       -1062   769     16
-   Perspective       1900  500  1250, 320   21586       14843       -1756   -462    16
-   All zero          100   50   96, 48      -98304      -49152      0       0       1
-   Negative w        100   50   96, 48      4096        2048        0       0       1
+   Identity          100   50   96, 48      2048        1024        0       0       1
+   Shift             100   50   96, 48      2048        1024        358     -205    5
+   Zoom in by 2      1000  300  976, 280    2048        2560        0       0       1
+   Zoom out by 8     961   271  960, 260    4096        9216        1280    0       16
+   Rotation          1500  500  1290, 720   11599       9823        -531    385     16
+   Perspective       1900  500  1250, 320   10793       7421        -878    -231    16
+   All zero          100   50   96, 48      -49152      -24576      0       0       1
+   Negative w        100   50   96, 48      2048        1024        0       0       1
    ================  ====  ===  ==========  ==========  ==========  ======  ======  ====
