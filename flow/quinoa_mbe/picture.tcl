@@ -11,4 +11,4 @@ flow_require_file $results/$stage.def "placed top"
 read_kit_lefs $platform {}
 read_lef $lane_lef
 read_def $results/$stage.def
-save_layout_picture $results/quinoa_mbe_placed.png 1600
+save_layout_picture $results/quinoa_mbe_placed.png 1200
