@@ -272,16 +272,23 @@ bench: $(BENCH_WORK)/simulator.passed $(BENCH_WORK)/verilator.passed
 # Sign-off
 # ==========================================================================
 
-# The lane is judged on its placed layout, the top on its netlist.
+# Each level is judged on its placed layout. The top reads the lane's
+# abstract and timing views, so these are built first.
 LANE_EARLY_INPUT ?= $(LANE_PLACED_DEF)
-TOP_EARLY_INPUT  ?= $(TOP_NETLIST)
+TOP_EARLY_INPUT  ?= $(TOP_PNR)/6_dplace.def
 
-.PHONY: signoff-function signoff-early
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-function signoff-mutants signoff-early
 signoff-function:
 	signoff run signoff/quinoa_lane.toml --only lock,design,bench
 	signoff run signoff/quinoa_mbe.toml --only lock,design,bench
 
-signoff-early: $(LANE_EARLY_INPUT) $(TOP_EARLY_INPUT)
+signoff-mutants:
+	signoff run signoff/quinoa_lane.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/quinoa_lane.mutants
+	signoff run signoff/quinoa_mbe.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/quinoa_mbe.mutants
+
+signoff-early: $(LANE_EARLY_INPUT) $(TOP_EARLY_INPUT) lane-views
 	signoff run signoff/quinoa_lane.toml --early $(LANE_EARLY_INPUT)
 	signoff run signoff/quinoa_mbe.toml --early $(TOP_EARLY_INPUT)
 
@@ -289,7 +296,15 @@ signoff-early: $(LANE_EARLY_INPUT) $(TOP_EARLY_INPUT)
 # Continuous integration
 # ==========================================================================
 
-# The lane's flow runs through placement, its last netlist is proved
-# against the RTL, and every level's constraints are judged.
+# Both levels are placed and held to their floorplans, the lane's last
+# netlist is proved against the RTL, every level's constraints are judged,
+# and the testbench and its mutants run at both levels.
 .PHONY: test
-test: signoff-function equiv-lane-place signoff-early check-lane-floorplan
+test:
+	$(MAKE) check-lane-floorplan
+	$(MAKE) equiv-lane-place
+	$(MAKE) lane-views
+	$(MAKE) check-top-floorplan
+	$(MAKE) signoff-early
+	$(MAKE) signoff-function
+	$(MAKE) signoff-mutants

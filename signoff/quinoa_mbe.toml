@@ -19,9 +19,11 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
-# hardened lane partition
+# hardened lane partition, views written by the lane flow
 [[macro]]
 name = "quinoa_lane"
+lef  = "build/quinoa_lane/pnr/quinoa_lane.lef"
+lib  = { slow = "build/quinoa_lane/pnr/quinoa_lane_slow_1p08V_125C.lib", typical = "build/quinoa_lane/pnr/quinoa_lane_typ_1p20V_25C.lib", fast = "build/quinoa_lane/pnr/quinoa_lane_fast_1p32V_m40C.lib" }
 
 # ==========================================================================
 # Modes
