@@ -72,6 +72,9 @@ ifneq ($(FLOW_MAKEFILES),)
 include $(FLOW_MAKEFILES)
 endif
 
+# The project's own short checks beside sign-off
+include scripts/checks.mk
+
 # The flow's last netlist and placement before routing
 LANE_PLACED_NETLIST ?= $(LANE_PNR)/6_dplace.v
 LANE_PLACED_DEF     ?= $(LANE_PNR)/6_dplace.def
