@@ -592,18 +592,20 @@ with the model. It has the twelve runs listed below.
                      eight tiles, prints ``FIGURE rate_mpix_s``
    ``correlated``    tile rows with 5-tap and 9-tap halves, figure recorded
    ``idle``          both clocks running and no tiles, gives the idle activity
-   ``bist``          SRAM test in all four lanes, done and no fail
+   ``bist``          SRAM test in all four lanes, done at its exact cycle and no fail
    ``latency``       window beats offered every cycle, N + 16 or less for every pixel,
                      1-tap pixels into one lane
    ``core_reset``    core reset alone in mid-traffic, in mid-window and with a commit
-                     pending, stale windows, a command in the first cycle after release
+                     pending, stale windows, a command taken at the first edge that
+                     the release allows
    ``ahb_reset``     AHB reset alone in mid-traffic and with a commit pending, a write
                      and a read in the first cycle after release
    ``commit``        commits during traffic, under backpressure and with tiles waiting
                      for windows, one bank for all pixels of a tile
    ``clamp``         taps at and beyond the reach of both window shapes, and the
                      half-pixel offset across a tall window
-   ``short_tiles``   the 4-row tiles of the last tile row, pixel count and indices
+   ``short_tiles``   the 4-row tiles of the last tile row, pixel count and indices,
+                     Y and key just below full scale in every lane
    ``backpressure``  random ``pix_ready``, no pixel lost or repeated, raster order
    ================  ==================================================================
 

@@ -90,7 +90,7 @@ TILE_PIXELS       = 128
 # ==========================================================================
 
 
-def make_window(seed, shape):
+def make_window(seed, shape, bright=False):
     """Smooth gradients plus noise, different for every component."""
     rng = random.Random(seed)
     columns = WINDOW_COLUMNS[shape]
@@ -104,6 +104,10 @@ def make_window(seed, shape):
         # one window in four runs bright, so that saturation is reached
         if seed % 4 == 3 and component == 0:
             centre = 4000
+        # Y and key held just below full scale, so that pixel means land
+        # between 4088 and 4094, where a misplaced saturation shows
+        if bright and component in (0, 3):
+            slope_u, slope_v, noise, centre = 0, 0, 5, 4090
         plane = []
         for row in range(rows):
             line = []
@@ -132,7 +136,10 @@ def make_window(seed, shape):
 
 
 WINDOWS = [make_window(1000 + index, WIDE) for index in range(WINDOWS_PER_SHAPE)] \
-        + [make_window(2000 + index, TALL) for index in range(WINDOWS_PER_SHAPE)]
+        + [make_window(2000 + index, TALL) for index in range(WINDOWS_PER_SHAPE)] \
+        + [make_window(3000, WIDE, bright=True), make_window(3001, TALL, bright=True)]
+
+BRIGHT = {WIDE: 2 * WINDOWS_PER_SHAPE, TALL: 2 * WINDOWS_PER_SHAPE + 1}
 
 # ==========================================================================
 # Coefficient sets
@@ -896,6 +903,18 @@ def run_clamp():
     return run
 
 
+def count_near_full(tile):
+    """Y and key results of a tile between 4088 and 4094."""
+    banks = [ZERO, ZERO]
+    banks[tile["bank"]] = tile["old"]
+    count = 0
+    for word in mbe.tile_pixels(tile["fields"], banks, WINDOWS[tile["window"]]):
+        for index in (0, 3):
+            if 4088 <= (word >> (12 * index)) & 0xFFF <= 4094:
+                count += 1
+    return count
+
+
 def run_short_tiles():
     run = Run("short_tiles")
     setup(run, "slant7", "zoom")
@@ -909,6 +928,17 @@ def run_short_tiles():
     run.release()
     for rows in (1, 4, 2, 8, 3):
         run.tile(rows * 7, 67 if rows == 4 else 40, bank=rows % 2, rows=rows)
+
+    # Y and key near full scale, two tiles in every lane
+    run.wait_idle()
+    run.release()
+    near_full = 0
+    for index in range(8):
+        shape = index // 4
+        tile = run.tile(30 + index, 12, bank=index % 2, shape=shape, window=BRIGHT[shape])
+        near_full += count_near_full(tile)
+    assert near_full >= 512, near_full
+    run.notes.append("%d Y and key values in 4088 to 4094" % near_full)
     return run
 
 

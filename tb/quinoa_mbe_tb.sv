@@ -27,9 +27,10 @@ module quinoa_mbe_tb;
   localparam real   TIME_LIMIT_NS  = 3000000.0;
   localparam int    DRAIN_CYCLES   = 64;
   localparam int    BIST_START     = 16;
-  localparam int    BIST_SHORTEST  = 2560;
-  localparam int    BIST_LONGEST   = 2700;
+  localparam int    BIST_CYCLES    = 2574;
   localparam int    BIST_HOLD      = 64;
+  localparam int    CMD_EDGE       = 4;
+  localparam int    WIN_EDGE       = 5;
 
   localparam logic [63:0]  CASE_MAGIC   = 64'h5155_494E_4F41_4D42;
   localparam logic [15:0]  NO_BLOCK     = 16'hFFFF;
@@ -222,6 +223,12 @@ module quinoa_mbe_tb;
   int            commits_done;
   int            last_old_order  [0:COMMIT_IDS-1];
   int            first_new_order [0:COMMIT_IDS-1];
+
+  // clk edges since rst_n rose, counted up to WIN_EDGE
+  int            release_edges;
+  bit            release_exact;
+  bit            release_offered;
+  bit            release_taken;
 
   // pixel port protocol
   bit            pix_stalled;
@@ -525,6 +532,31 @@ module quinoa_mbe_tb;
     end
   endtask
 
+  // The core reset ends at the second clk edge after rst_n rises and
+  // cmd_ready stays low one cycle more. A command waiting on the port is
+  // then taken at edge 4 and the first window beat at edge 5. Releases in
+  // test mode bypass the synchronizer and are not checked.
+  task automatic release_port_check();
+    if (release_edges == 1)
+      release_exact = !test_mode;
+    if (!release_exact)
+      return;
+    if (release_edges < CMD_EDGE && cmd_ready)
+      fail($sformatf("cmd_ready high at clk edge %0d after rst_n rose", release_edges));
+    if (release_edges < WIN_EDGE && win_ready)
+      fail($sformatf("win_ready high at clk edge %0d after rst_n rose", release_edges));
+    if (release_edges == CMD_EDGE - 1)
+      release_offered = cmd_valid && !cmd_ready && commits_done == commits_requested;
+    if (release_edges == CMD_EDGE) begin
+      if (release_offered && !cmd_ready)
+        fail($sformatf("command waiting since the reset not taken at clk edge %0d after rst_n rose", CMD_EDGE));
+      release_taken = cmd_valid && cmd_ready;
+    end
+    if (release_edges == WIN_EDGE && release_taken && !win_ready)
+      fail($sformatf("win_ready low at clk edge %0d after rst_n rose, one edge after a command was taken",
+                     WIN_EDGE));
+  endtask
+
   function automatic logic [127:0] watched_outputs();
     return {6'd0, pix_valid, pix_data, win_ready, cmd_ready, test_bist_done, test_bist_fail,
             scan_out, ahb_hreadyout, ahb_hresp, ahb_hrdata[27:0]};
@@ -542,6 +574,14 @@ module quinoa_mbe_tb;
       if (busy != 0)
         discard_tiles();
       reset_seen = 1'b1;
+    end
+
+    // first edges after the release
+    if (!rst_n) begin
+      release_edges = 0;
+    end else if (release_edges < WIN_EDGE) begin
+      release_edges = release_edges + 1;
+      release_port_check();
     end
 
     // unknown controls
@@ -768,7 +808,8 @@ module quinoa_mbe_tb;
     hclk_aligned = 1'b0;
   endtask
 
-  // The March C- elements take one cycle an operation, 2,560 in all.
+  // The start passes a two-flop synchronizer and two registers on its way
+  // to the lanes, and each lane is done 2,570 cycles after its start.
   task automatic run_bist(input bit done_before);
     int waited;
     @(negedge clk);
@@ -791,8 +832,8 @@ module quinoa_mbe_tb;
     $display("FIGURE bist_cycles %0d", waited);
     if (!test_bist_done)
       fail($sformatf("SRAM test not done after %0d cycles", waited));
-    else if (waited < BIST_SHORTEST || waited > BIST_LONGEST)
-      fail($sformatf("SRAM test took %0d cycles, outside %0d to %0d", waited, BIST_SHORTEST, BIST_LONGEST));
+    else if (waited != BIST_CYCLES)
+      fail($sformatf("SRAM test took %0d cycles, %0d expected", waited, BIST_CYCLES));
     if (test_bist_fail !== 4'b0000)
       fail($sformatf("SRAM test failed in lanes %04b", test_bist_fail));
 
@@ -1044,7 +1085,11 @@ module quinoa_mbe_tb;
     stall_cycles      = 0;
     pix_stalled       = 1'b0;
     reset_seen        = 1'b0;
-    transfer_count        = 0;
+    release_edges     = 0;
+    release_exact     = 1'b0;
+    release_offered   = 1'b0;
+    release_taken     = 1'b0;
+    transfer_count    = 0;
     hclk_aligned      = 1'b0;
     pix_mode          = MODE_ALWAYS;
     win_mode          = MODE_ALWAYS;
