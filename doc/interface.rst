@@ -292,7 +292,9 @@ new commit can start only when both sides of the handshake are clear.
 No port accepts a transfer while the logic behind it is in reset:
 ``win_ready`` and ``cmd_ready`` stay low until the cycle after the core
 reset is released, and a commit written while the core is in reset gets
-ERROR.
+ERROR. The core reset ends at the second rising edge of ``clk`` after
+``rst_n`` rises, so a command held on the port from then on is accepted
+at the fourth edge, and ``win_ready`` can first be high at the fifth.
 
 7. Test port
 ============
