@@ -194,6 +194,35 @@ Every tap position is clamped to the window, so that its 2x2 footprint lies
 inside it. The reach of each shape and the arithmetic of the clamp are
 given in the lane specification.
 
+3.4 Requests that meet
+----------------------
+
+Where two requests meet on one register, bank or port in the same cycle,
+the outcome is fixed as listed below.
+
+.. table:: Outcome of requests that meet
+
+   ===============================================  ================================================
+   Requests                                         Outcome
+   ===============================================  ================================================
+   ``STATUS`` write clearing ``DONE`` as the copy   ``DONE`` is set
+   is acknowledged
+   ``STATUS`` write clearing ``CANCELLED`` as a     ``CANCELLED`` is set
+   core reset cancels a commit
+   ``COMMIT`` write whose data phase meets the      the commit is not started, ``CANCELLED`` is set
+   start of a core reset
+   read of a coefficient register right after a     the new value is read
+   write to it
+   staging write in the transfer right after a      ERROR, the register is unchanged
+   ``COMMIT`` write
+   tile command naming bank B accepted in the       the tile counts as a user of B, and the copy
+   cycle the core first sees a commit to B          waits for its last pixel to leave the transform
+   window beat and tap read on one SRAM bank        never in one cycle, since beats are written
+                                                    between pixels
+   pixels of two lanes ready in one cycle           taken in round-robin order, so the order
+                                                    between tiles is free
+   ===============================================  ================================================
+
 4. AHB-Lite registers
 =====================
 
