@@ -11,7 +11,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each worked concrete cases through it step by step
 and reported only faults that a case showed. The plan was then corrected. A
 second review of the corrected plan found six more faults (rows 13 to 18), and
-the plan was corrected again. The specification (doc/specification.rst) and
+the plan was corrected again. After trial synthesis and placement changed the
+top's size, the floorplan and FRACTION_BITS, the changed plan was reviewed in
+the same way (rows 19 to 22). The specification (doc/specification.rst) and
 the interface specification (doc/interface.rst) hold the result.
 
 1. Findings
@@ -186,3 +188,38 @@ are those of the testbench (specification, section 12.1).
      - sdc and constrained checks at sign-off. The locked limits name
        budgets for each group's main direction only, so the ready budgets'
        values are held by the constraints alone.
+   * - 19
+     - Tiles alternating 1 and 13 taps keep every eight consecutive tiles at
+       an average of 7, yet whenever all four lanes hold 13-tap tiles the
+       block runs at 4 x 135/14 = 38.6 Mpixel/s. Each lane holds only two
+       window halves, so lighter tiles cannot make up the difference. A
+       ramp from 1 to 13 taps across a tile row behaves alike.
+     - serious
+     - None within the four SRAMs of a lane, which hold exactly two halves.
+       The specification states the measured limits of such mixes beside the
+       62.2 Mpixel/s of the ``rate`` mix.
+     - ``correlated`` run (figures ``alternating_mpix_s``, ``ramp_mpix_s``)
+   * - 20
+     - The transform unit is held to about 25 bits of relative precision,
+       which is what FRACTION_BITS 8 needs. At 5, about 22 bits would do, and
+       the reciprocal and quotient multipliers shrink roughly with the square
+       of their width. The top is 2.8 times its planned size.
+     - minor
+     - Not made yet. Deriving the transform's widths from FRACTION_BITS
+       would change its arithmetic, model and RTL together.
+     - run 01 (cell counts)
+   * - 21
+     - The top's IR budget of 0.8% was not derived, and the drop depends on
+       where the six taps of each rail stand along the north and south
+       edges.
+     - minor
+     - The taps stand at one sixth, one half and five sixths of the die's
+       width on each edge, written by the flow and given to sign-off.
+     - ir check at sign-off
+   * - 22
+     - Stale figures after the floorplan changed: the 26.88 um gap gives 64
+       tracks at 0.42 um, not 71, and the work item's upper ends (512 and 16)
+       cannot be represented.
+     - minor
+     - Text corrected. The upper ends are 512 - 2^-P and 16 - 2^-P.
+     - document change

@@ -402,10 +402,10 @@ position fields are then 19 bits wide and the step fields 14 bits.
    ==================  =========  ================================================
    Field               Width      Meaning
    ==================  =========  ================================================
-   ``position_u``      10 + P     first tap column, range -512 to 512
-   ``position_v``      10 + P     first tap row, range -512 to 512
-   ``step_u``          5 + P      column step between taps, range -16 to 16
-   ``step_v``          5 + P      row step between taps, range -16 to 16
+   ``position_u``      10 + P     first tap column, -512 to 512 - 2^-P
+   ``position_v``      10 + P     first tap row, -512 to 512 - 2^-P
+   ``step_u``          5 + P      column step, -16 to 16 - 2^-P
+   ``step_v``          5 + P      row step, -16 to 16 - 2^-P
    ``taps``            4          tap count minus one, 0 to 15
    ``shape``           1          window shape of the tile
    ``half``            1          window half of the tile

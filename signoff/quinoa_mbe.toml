@@ -18,6 +18,10 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+# Six taps per rail on TopMetal2, three north and three south, as the
+# grid script writes them to taps.txt for the placed die.
+sources.VDD = [["TopMetal2", 598.40, 1978.78], ["TopMetal2", 1795.20, 1978.78], ["TopMetal2", 2992.00, 1978.78], ["TopMetal2", 598.40, 78.78], ["TopMetal2", 1795.20, 78.78], ["TopMetal2", 2992.00, 78.78]]
+sources.VSS = [["TopMetal2", 598.40, 1928.78], ["TopMetal2", 1795.20, 1928.78], ["TopMetal2", 2992.00, 1928.78], ["TopMetal2", 598.40, 28.78], ["TopMetal2", 1795.20, 28.78], ["TopMetal2", 2992.00, 28.78]]
 
 # hardened lane partition, views written by the lane flow
 [[macro]]
