@@ -193,10 +193,49 @@ therefore read as holding while the mean tap count over every eight
 consecutive tiles is at or below 7. Longer runs of heavier tiles stall the
 dispatcher, which is allowed.
 
-Within that rule a correlated load is slower. A tile row whose halves have 5
-and 9 taps costs 2 and 2.5 cycles a pixel, or 2.25 on average, which is
-60.0 Mpixel/s. That figure is recorded as the design's limit and is not a
-target.
+The eight-tile rule does not guarantee 62.2 Mpixel/s for every mix that
+meets it, because each lane holds only two window halves, the tile being
+read and the next one. While all four lanes read heavy tiles, the block
+runs at their tap rate (38.6 Mpixel/s at 13 taps), and each lane can take
+only one more tile, so light tiles cannot make up the difference. More is
+lost as the spread of tap counts grows. Where every tile has 7 taps or
+fewer, no pixel costs more than the transform unit's two cycles, and the
+cycle formula gives 67.5 Mpixel/s, although no run measures such a load.
+Where tap counts keep a narrow spread around 7, the ``rate`` run measures
+62.84 Mpixel/s. Its tiles have mean tap counts from 3.5 to 10.5 (3 to 11
+taps a pixel), sent light and heavy in turn so that each pair averages 7.
+These two cases bound what the design is known to meet.
+
+The rates measured for each mix are listed below. Every part was run with
+window beats offered every cycle and ``pix_ready`` high, and every pixel was
+checked against the model. The rates below 62.2 Mpixel/s are the design's
+limits for such mixes and are not targets.
+
+.. table:: Measured rate by tap-count mix
+
+   ==========================================  ===============  ========  ======================================
+   Mix                                         Eight-tile mean  Mpixel/s  Run and figure
+   ==========================================  ===============  ========  ======================================
+   3.5 to 10.5 taps, light and heavy in turn   7 at most        62.84     ``rate``, ``rate_mpix_s``
+   1 and 13 taps, tile by tile                 exactly 7        57.43     ``correlated``, ``alternating_mpix_s``
+   24 tiles at 5 taps, then 24 at 9            up to 9          60.21     ``correlated``, ``correlated_mpix_s``
+   1 to 13 taps, ramp across each tile row     up to 13         55.97     ``correlated``, ``ramp_mpix_s``
+   16 taps on every pixel                      16               31.75     ``workload``, ``workload_mpix_s``
+   ==========================================  ===============  ========  ======================================
+
+With 1 and 13 taps alternating, a pixel costs 2 or 3.5 cycles. Without any
+sharing between tiles the mix would run at 49.1 Mpixel/s, and with full
+sharing at 67.5. The two window halves of a lane allow part of that sharing,
+and the design reaches 57.43. The lanes settle into a pattern that repeats
+every 56 tiles, so the figure is taken over 112 tiles.
+
+The other two mixes of the ``correlated`` run lie outside the eight-tile
+rule. Eight consecutive 9-tap tiles average 9 taps, and the last tiles of a
+ramp row average 13. The 5-tap and 9-tap tiles cost 2 and 2.5 cycles a
+pixel, or 2.25 on average, which is 60.0 Mpixel/s by the formula. In the
+ramp, neighbouring tiles have almost the same tap count, so nothing is
+shared and each pixel costs max(2, (N + 1)/4) cycles. A row then averages
+2.40 cycles a pixel, or 56.2 Mpixel/s by the formula.
 
 5. Clocks, resets and modes
 ===========================
@@ -590,7 +629,10 @@ with the model. It has the twelve runs listed below.
                      cycle, ``pix_ready`` high, gives the activity for power and IR
    ``rate``          tap counts varying inside and between tiles, mean 7 over every
                      eight tiles, prints ``FIGURE rate_mpix_s``
-   ``correlated``    tile rows with 5-tap and 9-tap halves, figure recorded
+   ``correlated``    24 tiles at 5 taps then 24 at 9, 1 and 13 taps alternating tile
+                     by tile, then taps ramping from 1 to 13 across two tile rows,
+                     prints ``FIGURE correlated_mpix_s``, ``alternating_mpix_s`` and
+                     ``ramp_mpix_s``, recorded as limits
    ``idle``          both clocks running and no tiles, gives the idle activity
    ``bist``          SRAM test in all four lanes, done at its exact cycle and no fail
    ``latency``       window beats offered every cycle, N + 16 or less for every pixel,

@@ -61,9 +61,11 @@ RANDOM = 2
 NONSEQ = 0
 IDLE   = 1
 
-FIGURE_RATE       = 0
-FIGURE_CORRELATED = 1
-FIGURE_WORKLOAD   = 2
+FIGURE_RATE        = 0
+FIGURE_CORRELATED  = 1
+FIGURE_WORKLOAD    = 2
+FIGURE_ALTERNATING = 3
+FIGURE_RAMP        = 4
 
 NO_BLOCK = 0xFFFF
 
@@ -231,6 +233,10 @@ for scale in (0.07, 0.3, 3.0, 12.0):
            tuple(scale * value for value in previous))
 # 16 columns at unity scale, half a pixel across, about 12 rows down
 define("tall_seam", shifted(IDENTITY, 0.5, 0.0), shifted(IDENTITY, 0.5, 12.25))
+# 13 taps, and a velocity growing from 0 to 13 across the field width
+define("right13",   *moving(12.5, 0.0))
+define("ramp13",    shifted(IDENTITY, 0.25, 0.125),
+                    (1.0 + 13.0 / 1920.0, 0.0, 0.25 + 6.5 / 1920.0, 0.0, 1.0, 0.125, 0.0, 0.0, 1.0))
 
 SET_IDS = {name: index for index, name in enumerate(SET_NAMES)}
 
@@ -419,6 +425,9 @@ class Run:
 
     # tiles -----------------------------------------------------------------
 
+    def pixel_count(self):
+        return sum(16 * (tile["fields"]["height"] + 1) for tile in self.tiles)
+
     def tile(self, tile_x, tile_y, bank, shape=WIDE, rows=8, window=None, origin=None,
              shift=(0, 0), tag=None):
         """A tile command gated by the last mark, using the bank contents
@@ -487,9 +496,8 @@ class Run:
                 for index in range(TILE_PIXELS):
                     handle.write("%012x\n" % (pixels[index] if index < len(pixels) else 0))
 
-        pixel_count = sum(16 * (tile["fields"]["height"] + 1) for tile in self.tiles)
         print("%-13s %4d tiles %4d blocks %6d pixels %s"
-              % (self.name, len(self.tiles), len(self.blocks), pixel_count, " ".join(self.notes)))
+              % (self.name, len(self.tiles), len(self.blocks), self.pixel_count(), " ".join(self.notes)))
 
 # ==========================================================================
 # Run contents
@@ -556,18 +564,51 @@ def run_rate():
     return run
 
 
+def take_rate(run, first, start, stop, figure):
+    """Rate between two pixel counts of a part whose tiles begin at first."""
+    run.wait_pixels(first + start)
+    run.op(OP_RATE_START)
+    run.wait_pixels(first + stop)
+    run.op(OP_RATE_STOP, figure)
+
+
 def run_correlated():
     run = Run("correlated")
+
+    # 24 tiles at 5 taps, then 24 at 9
     setup(run, "right5", "right9")
     run.release()
     for tile_x in range(24):
         run.tile(tile_x, 5, bank=0)
     for tile_x in range(24):
         run.tile(60 + tile_x, 5, bank=1)
-    run.wait_pixels(1024)
-    run.op(OP_RATE_START)
-    run.wait_pixels(48 * 128 - 1024)
-    run.op(OP_RATE_STOP, FIGURE_CORRELATED)
+    take_rate(run, 0, 1024, 48 * 128 - 1024, FIGURE_CORRELATED)
+
+    # 1 and 13 taps alternating tile by tile. The lanes settle into a
+    # pattern that repeats every 56 tiles, so the rate is taken over 112.
+    run.wait_idle()
+    setup(run, "still", "right13")
+    run.release()
+    first = run.pixel_count()
+    tiles = [run.tile(index % 120, 6 + index // 120, bank=index % 2) for index in range(136)]
+    means = [mean_taps(tile["fields"], tile["old"]) for tile in tiles]
+    assert means == [1.0, 13.0] * 68, means
+    take_rate(run, first, 16 * 128, 128 * 128, FIGURE_ALTERNATING)
+
+    # Taps ramp from 1 to 13 across each of two tile rows. Windows repeat with
+    # the column, so the rows share their expected pixels. The rate is taken
+    # over one row of pixels, from mid-row to mid-row.
+    run.wait_idle()
+    setup(run, "ramp13")
+    run.release()
+    first = run.pixel_count()
+    tiles = [run.tile(tile_x, tile_y, bank=0, window=tile_x % WINDOWS_PER_SHAPE)
+             for tile_y in (7, 8) for tile_x in range(120)]
+    counts = [taps for tile in tiles[:120] for taps, _ in tile_taps(tile["fields"], tile["old"])]
+    assert min(counts) == 1 and max(counts) == 13, (min(counts), max(counts))
+    assert abs(sum(counts) / len(counts) - 7.0) < 0.05, sum(counts) / len(counts)
+    run.notes.append("ramp mean %.3f taps" % (sum(counts) / len(counts)))
+    take_rate(run, first, 60 * 128, 180 * 128, FIGURE_RAMP)
     return run
 
 

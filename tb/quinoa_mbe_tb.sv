@@ -855,6 +855,8 @@ module quinoa_mbe_tb;
       0:       $display("FIGURE rate_mpix_s %0.2f", rate);
       1:       $display("FIGURE correlated_mpix_s %0.2f", rate);
       2:       $display("FIGURE workload_mpix_s %0.2f", rate);
+      3:       $display("FIGURE alternating_mpix_s %0.2f", rate);
+      4:       $display("FIGURE ramp_mpix_s %0.2f", rate);
       default: $display("FIGURE steady_mpix_s %0.2f", rate);
     endcase
     if (figure == 2) begin
