@@ -13,19 +13,22 @@ LANE_COMMON  := $(wildcard flow/common/*.tcl) flow/quinoa_lane/setup.tcl flow/qu
 LANE_ENV     := LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC) LANE_PNR=$(LANE_PNR) LANE_KIT=$(LANE_KIT)
 LANE_SRAM    := RM_IHPSG13_1P_256x48_c2_bm_bist
 LANE_VIEWS   := $(LANE_KIT)/$(LANE_SRAM)_slow_1p08V_125C.lib
-LANE_SUMMARY := ^(outline|cells|scan|clock tree|scan_en tree|hold repair|setup repair|growth|macros|utilization|pins|area|timing|supplies|endpoints)
+LANE_SUMMARY := ^(outline|cells|scan|clock tree|clock gates|scan_en tree|hold repair|setup repair|growth|macros|utilization|pins|area|timing|supplies|endpoints|spares|electrical|overflow|antenna|decap|router|filler|wall)
 
 # --------------------------------------------------------------------------
 # Stage runner
 # --------------------------------------------------------------------------
 
+# Each stage prints its summary lines and its run time.
 # $(1) script, $(2) step, $(3) stage name
 define lane_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: the tools' make include defines it"; exit 1; }
 	@mkdir -p $(LANE_PNR)/logs
 	@echo "lane $(3)"
-	@$(LANE_ENV) FLOW_STEP=$(2) $(PNR) flow/quinoa_lane/$(1).tcl > $(LANE_PNR)/logs/$(3).log 2>&1 \
-	  || { tail -n 30 $(LANE_PNR)/logs/$(3).log; exit 1; }
+	@start=$$(date +%s); \
+	  $(LANE_ENV) FLOW_STEP=$(2) $(PNR) flow/quinoa_lane/$(1).tcl > $(LANE_PNR)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(LANE_PNR)/logs/$(3).log; exit 1; }; \
+	  echo "wall            $$(( $$(date +%s) - start )) s" >> $(LANE_PNR)/logs/$(3).log
 	@grep -E "$(LANE_SUMMARY)" $(LANE_PNR)/logs/$(3).log || true
 endef
 
@@ -101,3 +104,148 @@ check-lane-floorplan: $(LANE_PNR)/6_dplace.def
 
 clean-lane-pnr:
 	rm -rf $(LANE_PNR)
+
+# ==========================================================================
+# Clock tree to GDS
+# ==========================================================================
+
+# These stages are redone when the content of their inputs changes, and
+# not for a new date alone: each waits on a stamp of its inputs' md5.
+LANE_HANDOFF      ?= build/quinoa_lane/handoff
+LANE_ENV          += LANE_HANDOFF=$(LANE_HANDOFF)
+LANE_CORNER_SRAMS := $(LANE_KIT)/$(LANE_SRAM)_slow_1p08V_125C.lib \
+                     $(LANE_KIT)/$(LANE_SRAM)_typ_1p20V_25C.lib \
+                     $(LANE_KIT)/$(LANE_SRAM)_fast_1p32V_m55C.lib
+LANE_LATE_INPUTS  := $(LANE_COMMON) $(LANE_SDC) constraints/clock_arrival.tcl $(LANE_CORNER_SRAMS)
+LANE_STAMPS       := $(LANE_PNR)/stamps
+
+$(LANE_STAMPS)/7_clock.md5: $(LANE_PNR)/6_dplace.odb $(LANE_LATE_INPUTS) FORCE
+	$(call stamp_inputs,$(filter-out FORCE,$^) flow/quinoa_lane/clock.tcl,$(PNR))
+
+$(LANE_STAMPS)/8_groute.md5: $(LANE_PNR)/7_clock.odb $(LANE_LATE_INPUTS) FORCE
+	$(call stamp_inputs,$(filter-out FORCE,$^) flow/quinoa_lane/route.tcl,$(PNR))
+
+$(LANE_STAMPS)/9_droute.md5: $(LANE_PNR)/8_groute.odb $(LANE_LATE_INPUTS) FORCE
+	$(call stamp_inputs,$(filter-out FORCE,$^) flow/quinoa_lane/route.tcl,$(PNR))
+
+$(LANE_STAMPS)/10_finish.md5: $(LANE_PNR)/9_droute.clean $(LANE_PNR)/9_droute.odb $(LANE_LATE_INPUTS) FORCE
+	$(call stamp_inputs,$(filter-out FORCE %.clean,$^) flow/quinoa_lane/finish.tcl,$(PNR))
+
+$(LANE_PNR)/7_clock.odb: $(LANE_STAMPS)/7_clock.md5
+	$(call lane_stage,clock,,7_clock)
+
+$(LANE_PNR)/8_groute.odb: $(LANE_STAMPS)/8_groute.md5
+	$(call lane_stage,route,global,8_groute)
+
+$(LANE_PNR)/9_droute.odb: $(LANE_STAMPS)/9_droute.md5
+	$(call lane_stage,route,detail,9_droute)
+
+$(LANE_PNR)/10_finish.odb: $(LANE_STAMPS)/10_finish.md5
+	$(call lane_stage,finish,,10_finish)
+
+$(LANE_PNR)/10_finish.def $(LANE_PNR)/quinoa_lane.spares.txt: $(LANE_PNR)/10_finish.odb
+	@test -f $@
+
+# The routed lane must be clean before it is finished.
+$(LANE_PNR)/9_droute.clean: $(LANE_PNR)/9_droute.odb
+	@grep -qx "router 9_droute: 0 violations" $(LANE_PNR)/logs/9_droute.log \
+	  || { echo "router violations left, see $(LANE_PNR)/reports/9_droute.check.rpt"; exit 1; }
+	@grep -qx "antenna 9_droute: 0 nets" $(LANE_PNR)/logs/9_droute.log \
+	  || { echo "antenna violations left, see $(LANE_PNR)/reports/9_droute.antenna.rpt"; exit 1; }
+	@touch $@
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+# The open tools stream the GDS, with the cells' and the SRAM's own
+# layouts in place of their abstracts.
+LANE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LANE_GDS      := $(LANE_PNR)/quinoa_lane.gds
+LANE_LEFS     := $(LANE_PLATFORM)/lef/sg13g2_tech.lef $(LANE_PLATFORM)/lef/sg13g2_stdcell.lef \
+                 $(LANE_PLATFORM)/lef/$(LANE_SRAM).lef
+LANE_LAYOUTS  := $(LANE_PLATFORM)/gds/sg13g2_stdcell.gds $(LANE_PLATFORM)/gds/$(LANE_SRAM).gds
+
+$(LANE_GDS): $(LANE_PNR)/10_finish.def flow/common/stream.py
+	@klayout -zz -r flow/common/stream.py -rd def_file=$< -rd gds_file=$@.part -rd top=quinoa_lane \
+	  -rd tech_file=$(LANE_PLATFORM)/sg13g2.lyt -rd map_file=$(LANE_PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(LANE_LEFS)" -rd layout_files="$(LANE_LAYOUTS)" \
+	  > $(LANE_PNR)/logs/stream.log 2>&1 || { tail -n 20 $(LANE_PNR)/logs/stream.log; exit 1; }
+	@grep "^stream:" $(LANE_PNR)/logs/stream.log
+	@mv $@.part $@
+
+# --------------------------------------------------------------------------
+# Own checks on the final DEF
+# --------------------------------------------------------------------------
+
+# $(1) script, $(2) name, $(3) DEF
+define lane_def_check
+	@$(LANE_ENV) CHECK_DEF=$(3) $(OPENROAD) -exit scripts/$(1).tcl > $(LANE_PNR)/logs/$(1).log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|$(2) check)" $(LANE_PNR)/logs/$(1).log; \
+	  test $$status -eq 0 && grep -q "^$(2) check passed" $(LANE_PNR)/logs/$(1).log
+endef
+
+.PHONY: check-lane-spares check-lane-decap
+check-lane-spares: $(LANE_PNR)/10_finish.def
+	$(call lane_def_check,check_spares,spare,$<)
+
+check-lane-decap: $(LANE_PNR)/10_finish.def
+	$(call lane_def_check,check_decap,decap,$<)
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# One timing view a corner, each in a session of its own with that
+# corner's parasitics.
+LANE_HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+LANE_HANDOFF_SPEFS   := $(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_HANDOFF)/quinoa_lane.$(corner).spef)
+LANE_HANDOFF_LIBS    := $(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_HANDOFF)/quinoa_lane_$(corner).lib)
+LANE_HANDOFF_SDC     := $(LANE_HANDOFF)/quinoa_lane.func.sdc $(LANE_HANDOFF)/quinoa_lane.shift.sdc \
+                        $(LANE_HANDOFF)/clock_arrival.tcl
+LANE_HANDOFF_VIEWS   := $(LANE_HANDOFF)/quinoa_lane.lef $(LANE_HANDOFF)/quinoa_lane.v $(LANE_HANDOFF_SPEFS) \
+                        $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SDC) $(LANE_HANDOFF)/quinoa_lane.gds \
+                        $(LANE_HANDOFF)/quinoa_lane.spares.txt
+
+$(LANE_HANDOFF)/quinoa_lane.lef: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
+	$(call lane_stage,views,lef,handoff_lef)
+
+$(LANE_HANDOFF)/quinoa_lane.v: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
+	$(call lane_stage,views,netlist,handoff_netlist)
+
+$(LANE_HANDOFF_SPEFS) &: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
+	$(call lane_stage,views,spef,handoff_spef)
+
+$(LANE_HANDOFF)/quinoa_lane_%.lib: $(LANE_HANDOFF)/quinoa_lane.%.spef $(LANE_CORNER_SRAMS) $(LANE_SDC)
+	$(call lane_stage,views,$*,handoff_$*)
+
+$(LANE_HANDOFF)/%.sdc: constraints/%.sdc
+	$(publish)
+
+$(LANE_HANDOFF)/clock_arrival.tcl: constraints/clock_arrival.tcl
+	$(publish)
+
+$(LANE_HANDOFF)/quinoa_lane.gds: $(LANE_GDS)
+	$(publish)
+
+$(LANE_HANDOFF)/quinoa_lane.spares.txt: $(LANE_PNR)/quinoa_lane.spares.txt
+	$(publish)
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+.PHONY: lane-clock lane-route lane-finish lane-handoff lane-signoff
+
+lane-clock:   $(LANE_PNR)/7_clock.odb
+lane-route:   $(LANE_PNR)/9_droute.clean
+lane-finish:  $(LANE_PNR)/9_droute.clean $(LANE_GDS)
+	$(MAKE) check-lane-spares
+	$(MAKE) check-lane-decap
+lane-handoff: lane-finish $(LANE_HANDOFF_VIEWS)
+	@echo "lane hand-off views in $(LANE_HANDOFF)"
+
+# The whole sign-off of the lane takes about 40 minutes. It reads the
+# layout from the flow's folder, which the configuration names pnr.
+lane-signoff: lane-finish
+	signoff run signoff/quinoa_lane.toml -D pnr=$(LANE_PNR) --out build/signoff/quinoa_lane

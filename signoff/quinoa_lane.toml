@@ -6,8 +6,14 @@
 include = "signoff/quinoa_lane.limits.toml"
 design  = "designs/quinoa_lane.json"
 
+# The flow's folder, which a run may point elsewhere with -D pnr=...
+[vars]
+pnr = "build/quinoa_lane/pnr"
+
 [files]
 synth = "build/quinoa_lane/synth.v"
+def   = "$pnr/10_finish.def"
+gds   = "$pnr/quinoa_lane.gds"
 
 # window store SRAMs
 [[macro]]
@@ -56,3 +62,23 @@ input_ns  = [0.0, 1.5]
 output_ns = [0.0, 2.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ==========================================================================
+# Layout additions
+# ==========================================================================
+
+# The RTL declares the scan ports and ties scan_out low. The flow swaps in
+# the scan flops after the floorplan and stitches the chains by location
+# after global placement.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow"
+
+# The SRAM's Liberty states the read data load limit as 6.4e-14 under a
+# picofarad unit, which no load can meet. The flow times these pins to
+# 64 fF, the end of the view's delay tables.
+[[timing.macro_pin]]
+name   = ["u_source_window.g_bank*.u_sram.u_macro/A_DOUT*"]
+reason = "the kit's view gives a load limit of 6.4e-14 pF on the read data, a unit slip for 64 fF"
