@@ -111,3 +111,114 @@ check-top-floorplan: $(TOP_PNR)/6_dplace.def $(LANE_ABSTRACT) scripts/check_top_
 
 clean-top-pnr:
 	rm -rf $(TOP_PNR)
+
+# ==========================================================================
+# Clock tree to routed database
+# ==========================================================================
+
+# These stages are redone when the content of their inputs changes, and
+# not for a new date alone: each waits on a stamp of its inputs' md5. The
+# lanes are read through TOP_LANE_VIEWS, the placed lane's views until the
+# routed lane hands its own over. Those come with their own abstract, so
+# the top is then placed again as well:
+#
+#   make top-route LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF)
+TOP_LANE_VIEWS   ?= $(LANE_PNR)
+TOP_LATE_ENV      = $(TOP_ENV) LANE_VIEWS=$(TOP_LANE_VIEWS) TOP_ROUTE_OVERFLOW=$(TOP_ROUTE_OVERFLOW)
+TOP_LATE_VIEWS    = $(TOP_LANE_VIEWS)/quinoa_lane_slow_1p08V_125C.lib \
+                    $(TOP_LANE_VIEWS)/quinoa_lane_fast_1p32V_m40C.lib
+TOP_LATE_INPUTS   = $(TOP_COMMON) $(TOP_PNR_SDC) constraints/clock_arrival.tcl $(TOP_LATE_VIEWS)
+TOP_STAMPS        = $(TOP_PNR)/stamps
+
+# Gcell edges that the global route may leave one track over its adjusted
+# capacity before detailed routing, see route.tcl. None by default.
+TOP_ROUTE_OVERFLOW ?= 0
+TOP_LATE_SUMMARY := ^(root gate|clock tree|clock gates|scan_en tree|branch|timing|electrical|area|macros|supplies|endpoints|overflow|antenna|router|decap|filler|spares|stream|wall)
+
+# As top_stage, with the late stages' lane views.
+# $(1) script, $(2) step, $(3) stage name
+define top_late_stage
+	@test -n "$(PNR)" || { echo "PNR is not set: the tools' make include defines it"; exit 1; }
+	@mkdir -p $(TOP_PNR)/logs
+	@echo "top $(3)"
+	@start=$$(date +%s); \
+	  $(TOP_LATE_ENV) FLOW_STEP=$(2) $(PNR) flow/quinoa_mbe/$(1).tcl > $(TOP_PNR)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(TOP_PNR)/logs/$(3).log; exit 1; }; \
+	  echo "wall            $$(( $$(date +%s) - start )) s" >> $(TOP_PNR)/logs/$(3).log
+	@grep -E "$(TOP_LATE_SUMMARY)" $(TOP_PNR)/logs/$(3).log || true
+endef
+
+$(TOP_STAMPS)/7_clock.md5: $(TOP_PNR)/6_dplace.odb $(TOP_LATE_INPUTS) flow/quinoa_mbe/clock.tcl FORCE
+	$(call stamp_inputs,$(filter-out FORCE,$^),$(PNR))
+
+$(TOP_STAMPS)/8_groute.md5: $(TOP_PNR)/7_clock.odb $(TOP_LATE_INPUTS) flow/quinoa_mbe/route.tcl FORCE
+	$(call stamp_inputs,$(filter-out FORCE,$^),$(PNR) overflow $(TOP_ROUTE_OVERFLOW))
+
+$(TOP_STAMPS)/9_droute.md5: $(TOP_PNR)/8_groute.odb $(TOP_LATE_INPUTS) flow/quinoa_mbe/route.tcl FORCE
+	$(call stamp_inputs,$(filter-out FORCE,$^),$(PNR))
+
+$(TOP_STAMPS)/10_finish.md5: $(TOP_PNR)/9_droute.clean $(TOP_PNR)/9_droute.odb $(TOP_LATE_INPUTS) \
+                             flow/quinoa_mbe/finish.tcl FORCE
+	$(call stamp_inputs,$(filter-out FORCE %.clean,$^),$(PNR))
+
+$(TOP_PNR)/7_clock.odb: $(TOP_STAMPS)/7_clock.md5
+	$(call top_late_stage,clock,,7_clock)
+
+$(TOP_PNR)/8_groute.odb: $(TOP_STAMPS)/8_groute.md5
+	$(call top_late_stage,route,global,8_groute)
+
+$(TOP_PNR)/9_droute.odb: $(TOP_STAMPS)/9_droute.md5
+	$(call top_late_stage,route,detail,9_droute)
+
+$(TOP_PNR)/10_finish.odb: $(TOP_STAMPS)/10_finish.md5
+	$(call top_late_stage,finish,,10_finish)
+
+$(TOP_PNR)/7_clock.def $(TOP_PNR)/8_groute.def: $(TOP_PNR)/%.def: $(TOP_PNR)/%.odb
+	@test -f $@
+
+$(TOP_PNR)/9_droute.def: $(TOP_PNR)/9_droute.odb
+	@test -f $@
+
+$(TOP_PNR)/10_finish.def $(TOP_PNR)/quinoa_mbe.spares.txt: $(TOP_PNR)/10_finish.odb
+	@test -f $@
+
+# The routed top must be clean before it is finished.
+$(TOP_PNR)/9_droute.clean: $(TOP_PNR)/9_droute.odb
+	@grep -qx "router 9_droute: 0 violations" $(TOP_PNR)/logs/9_droute.log \
+	  || { echo "router violations left, see $(TOP_PNR)/reports/9_droute.check.rpt"; exit 1; }
+	@grep -qx "antenna 9_droute: 0 nets" $(TOP_PNR)/logs/9_droute.log \
+	  || { echo "antenna violations left, see $(TOP_PNR)/reports/9_droute.antenna.rpt"; exit 1; }
+	@touch $@
+
+.PHONY: top-clock top-route top-finish
+
+top-clock:  $(TOP_PNR)/7_clock.odb
+top-route:  $(TOP_PNR)/9_droute.clean
+top-finish: $(TOP_PNR)/10_finish.def
+
+# --------------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------------
+
+# The open tools stream the top with the cells' layouts and the lane's own
+# GDS in place of their abstracts. Every path is given whole, because the
+# reader looks for the others beside the DEF, and a lane it can't find
+# becomes an empty cell with a warning only.
+TOP_LANE_GDS  ?= $(LANE_HANDOFF)/quinoa_lane.gds
+TOP_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_GDS       := $(TOP_PNR)/quinoa_mbe.gds
+TOP_LEFS       = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+                 $(abspath $(LANE_ABSTRACT))
+TOP_LAYOUTS    = $(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(abspath $(TOP_LANE_GDS))
+
+$(TOP_GDS): $(TOP_PNR)/10_finish.def $(LANE_ABSTRACT) $(TOP_LANE_GDS) flow/common/stream.py
+	@klayout -zz -r flow/common/stream.py -rd def_file=$< -rd gds_file=$@.part -rd top=quinoa_mbe \
+	  -rd tech_file=$(TOP_PLATFORM)/sg13g2.lyt -rd map_file=$(TOP_PLATFORM)/sg13g2.map \
+	  -rd lef_files="$(TOP_LEFS)" -rd layout_files="$(TOP_LAYOUTS)" \
+	  > $(TOP_PNR)/logs/stream.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/stream.log; exit 1; }
+	@! grep "Macro not found" $(TOP_PNR)/logs/stream.log || { rm -f $@.part; exit 1; }
+	@grep "^stream:" $(TOP_PNR)/logs/stream.log
+	@mv $@.part $@
+
+.PHONY: top-gds
+top-gds: $(TOP_GDS)

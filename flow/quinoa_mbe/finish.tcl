@@ -1,0 +1,51 @@
+# ==========================================================================
+# finish.tcl
+# Top filler, final checks and spare map
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/spares.tcl
+source $flow_dir/common/routes.tcl
+source $flow_dir/common/decap.tcl
+source $flow_dir/common/diodes.tcl
+
+flow_require_file $results/9_droute.odb "database of stage 9_droute"
+read_db $results/9_droute.odb
+
+# --------------------------------------------------------------------------
+# Filler
+# --------------------------------------------------------------------------
+
+# Decap took every gap of four sites or more before routing, so only
+# plain filler goes in here, which keeps the kit's Metal1 rules clean.
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement -prefix FILLER_ $filler_masters
+global_connect
+check_placement
+
+set counts {fill 0 decap 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName] match kind]} {
+    dict incr counts $kind
+  }
+}
+puts [format "filler          %d fill and %d decap cells" [dict get $counts fill] [dict get $counts decap]]
+
+# --------------------------------------------------------------------------
+# Checks and save
+# --------------------------------------------------------------------------
+
+check_macros
+check_supplies [list $power_net $ground_net]
+check_block_diodes $lane_master lane_diode_
+report_cell_utilization 10_finish
+report_spares $spare_prefix 10_finish
+
+set markers [count_route_markers $results/reports/10_finish.check.rpt]
+puts "router 10_finish: $markers violations"
+set antennas [check_antennas -report_file $results/reports/10_finish.antenna.rpt]
+puts "antenna 10_finish: $antennas nets"
+
+save_stage $results 10_finish
+write_spare_map $spare_prefix $results/$design.spares.txt
+puts "spare map: $results/$design.spares.txt"
