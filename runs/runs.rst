@@ -11,18 +11,24 @@ Each row below is one run of the flow on committed files, with the commit
 whose RTL and scripts it used. Timing is at the slow corner (1.08 V,
 125 C) with 220 ps setup uncertainty and 5% derates, from placement
 parasitics and ideal clocks until a clock tree exists. Hold, overflow and
-DRC are not measured before routing and are marked n/r. Area is standard
+DRC are not measured before routing and are marked n/r. A commit of n/c
+marks a run of scripts that were changed again before they were committed. Area is standard
 cell area without the SRAMs or the lane blocks.
 
 .. table:: Runs
 
-   ===  ===========  ================  ======  ======  ====  ========  ===  ==========  =======  ======================
-   Run  Level        Stage reached     WNS ns  TNS ns  Hold  Overflow  DRC  Area um2    Commit   Record
-   ===  ===========  ================  ======  ======  ====  ========  ===  ==========  =======  ======================
-   01   both         synthesis x4      n/r     n/r     n/r   n/r       n/r  see record  3b41512  01_trial_synthesis.rst
-   02   quinoa_lane  global placement  +1.039  0.000   n/r   n/r       n/r  389,566     832bd83  02_lane_placement.rst
-   02   quinoa_lane  detailed place    +0.727  0.000   n/r   n/r       n/r  393,774     832bd83  02_lane_placement.rst
-   03   quinoa_mbe   scan (stopped)    n/r     n/r     n/r   n/r       n/r  n/r         e01f165  03_top_placement.rst
-   04   quinoa_mbe   global placement  -0.023  -0.000  n/r   n/r       n/r  728,079     832bd83  03_top_placement.rst
-   04   quinoa_mbe   detailed place    +0.205  0.000   n/r   n/r       n/r  730,483     832bd83  03_top_placement.rst
-   ===  ===========  ================  ======  ======  ====  ========  ===  ==========  =======  ======================
+   ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
+   Run  Level        Stage reached     WNS ns  TNS ns  Hold    Overflow  DRC  Area um2    Commit    Record
+   ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
+   01   both         synthesis x4      n/r     n/r     n/r     n/r       n/r  see record  3b41512   01_trial_synthesis.rst
+   02   quinoa_lane  global placement  +1.039  0.000   n/r     n/r       n/r  389,566     832bd83   02_lane_placement.rst
+   02   quinoa_lane  detailed place    +0.727  0.000   n/r     n/r       n/r  393,774     832bd83   02_lane_placement.rst
+   03   quinoa_mbe   scan (stopped)    n/r     n/r     n/r     n/r       n/r  n/r         e01f165   03_top_placement.rst
+   04   quinoa_mbe   global placement  -0.023  -0.000  n/r     n/r       n/r  728,079     832bd83   03_top_placement.rst
+   04   quinoa_mbe   detailed place    +0.205  0.000   n/r     n/r       n/r  730,483     832bd83   03_top_placement.rst
+   05   quinoa_lane  sign-off FAIL     +0.858  0.000   +0.019  0         0    429,554     n/c       05_lane_route.rst
+   05   quinoa_lane  sign-off PASS     +0.715  0.000   +0.030  0         0    427,741     377eec4   05_lane_route.rst
+   07   quinoa_mbe   clock tree        +0.373  0.000   +0.080  n/r       n/r  760,771     d2d8810   07_top_route.rst
+   07   quinoa_mbe   global route      +0.384  0.000   +0.079  1         n/r  769,699     d2d8810   07_top_route.rst
+   07   quinoa_mbe   detailed route    +0.052  0.000   +0.054  n/r       0    769,743     d2d8810   07_top_route.rst
+   ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================

@@ -1,0 +1,21 @@
+name,figure,value
+quinoa_lane,bench_bist_cycles,2574
+quinoa_lane,bench_correlated_mpix_s,60.21
+quinoa_lane,bench_idle_end_ns,30457.6
+quinoa_lane,bench_idle_start_ns,829.6
+quinoa_lane,bench_rate_mpix_s,62.84
+quinoa_lane,bench_workload_end_ns,116268
+quinoa_lane,bench_workload_mpix_s,31.75
+quinoa_lane,bench_workload_start_ns,19502.6
+quinoa_lane,cell_area_um2,427741
+quinoa_lane,core_area_um2,1.36391e+06
+quinoa_lane,die_area_um2,1.38517e+06
+quinoa_lane,excepted_endpoints,0
+quinoa_lane,exceptions,4
+quinoa_lane,hold_slack_ns,0.030402
+quinoa_lane,period_ns,7.407
+quinoa_lane,power_mw,40.6938
+quinoa_lane,setup_slack_ns,0.714707
+quinoa_lane,synth_cells,16496
+quinoa_lane,timed_endpoints,18128
+quinoa_lane,wire_length_um,1.34357e+06
