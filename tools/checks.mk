@@ -9,3 +9,19 @@
 # $(1) top, $(2) include folders, $(3) library files, $(4) cache folder
 check_sim = $(SIM) sim --timescale 1ns/1ps --top $(1) $(addprefix -I,$(2)) \
   $(addprefix -v ,$(3)) --cache $(4) --threads $(THREADS) --seed 1 -nospecify
+
+# One run of the testbench on netlists that writes the switching activity
+# of the design under test as SAIF, from a start time to an end time in ps,
+# where the run is stopped. Cell models are read as sources, because the
+# activity leaves out the pins of library modules. The sources and plusargs
+# follow the command.
+# $(1) top, $(2) macro models, $(3) cache folder, $(4) SAIF file,
+# $(5) scope, $(6) start, $(7) end, $(8) status file
+activity_sim = $(SIM) sim --timescale 1ns/1ps --top $(1) $(addprefix -v ,$(2)) --cache $(3) \
+  --threads $(THREADS) --seed 1 -nospecify --activity $(4) --activity-scope $(5) \
+  --activity-from $(6) -timeout $(7) --status $(8) --status-ended
+
+# True where such a run was stopped by its end time and by nothing else.
+# The status names the time of the last event before it.
+# $(1) status file
+activity_sim_stopped = test "$$(sed -n 2p $(1) | cut -d ' ' -f 1)" = timeout
