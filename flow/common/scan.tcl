@@ -14,6 +14,9 @@ set scan_flop_map {
 # Cells that turn a clock's edge over on its way to the flops.
 set inverting_masters {^sg13g2_inv_}
 
+# Asynchronous reset pin of the scan flops
+set scan_reset_pin RESET_B
+
 proc scan_pin {inst name} {
   set iterm [$inst findITerm $name]
   if {$iterm eq "NULL"} {
@@ -309,7 +312,8 @@ proc scan_remove_dead {net} {
 # runs into the die on one half of its band and back on the other, so it
 # starts and ends near its ports. Chains of a domain differ in length by
 # one flop at most. Stages, if given, names the first and second stage of
-# the synchronizers, which are then paired (scan_pair_stages).
+# the synchronizers, which are then paired (scan_pair_stages). Every chain
+# ends on a flop with the domain's reset (scan_reset_ends).
 proc scan_stitch {chains enable_port in_port out_port strip inverting report {stages {}}} {
   set block  [ord::get_db_block]
   set die    [$block getDieArea]
@@ -394,6 +398,13 @@ proc scan_stitch {chains enable_port in_port out_port strip inverting report {st
     if {[llength $stages] == 2} {
       set orders [scan_pair_stages $orders {*}$stages]
     }
+
+    set outputs {}
+    foreach port $ports {
+      set index [lindex $port 0]
+      lappend outputs [list $index {*}[scan_pin_point "$out_port\[$index\]"]]
+    }
+    set orders [scan_reset_ends $orders $outputs $domain $stages]
 
     for {set band 0} {$band < $bands} {incr band} {
       set index [lindex $ports $band 0]
@@ -506,4 +517,156 @@ proc scan_pair_stages {orders first second} {
     }
   }
   error "synchronizer stages could not be paired on the chains"
+}
+
+# --------------------------------------------------------------------------
+# Chain ends
+# --------------------------------------------------------------------------
+
+# The port or cell output behind a flop's reset pin, traced back through
+# buffers and inverters. A reset held by a tie cell, or a flop without
+# one, gives constant.
+proc scan_reset_source {flop} {
+  set iterm [$flop findITerm $::scan_reset_pin]
+  if {$iterm eq "NULL"} {
+    return constant
+  }
+  set net [$iterm getNet]
+
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return constant
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return constant
+    }
+
+    set inst   [$driver getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      set mterm [$pin getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        lappend inputs $pin
+      }
+    }
+    switch [llength $inputs] {
+      0       { return constant }
+      1       { set net [[lindex $inputs 0] getNet] }
+      default { return "[$inst getName]/[[$driver getMTerm] getName]" }
+    }
+  }
+  error "reset of [$flop getName] traced through 64 cells"
+}
+
+# A flop whose output is a port already would join two ports on one net.
+proc scan_drives_port {inst} {
+  set net [[scan_pin $inst Q] getNet]
+  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+proc scan_is_stage {inst stages} {
+  foreach stage $stages {
+    if {[string first $stage [$inst getName]] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Ends every chain on a flop that the domain's reset clears, so that
+# scan_out is known after a reset in functional mode. The domain's reset is
+# the one that most of its flops use. A chain moves its own cleared flop
+# nearest its output port to its end, or else trades its last flop for one
+# of another chain. Flops that drive a port are passed over, and
+# synchronizer stages stay where they are, which keeps each second stage
+# behind its first. Outputs lists each chain's index and output pin point.
+proc scan_reset_ends {orders outputs domain stages} {
+  set sources {}
+  set counts  {}
+  foreach order $orders {
+    foreach inst $order {
+      set source [scan_reset_source $inst]
+      dict set sources $inst $source
+      if {$source ne "constant"} {
+        dict incr counts $source
+      }
+    }
+  }
+  if {[dict size $counts] == 0} {
+    error "no flop of $domain has a reset to end a chain on"
+  }
+  set reset [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+
+  set moved 0
+  for {set chain 0} {$chain < [llength $orders]} {incr chain} {
+    set order [lindex $orders $chain]
+    set last  [lindex $order end]
+    if {[dict get $sources $last] eq $reset && ![scan_is_stage $last [lrange $stages 0 0]] &&
+        ![scan_drives_port $last]} {
+      continue
+    }
+
+    # nearest cleared flop, first on this chain and then on the others
+    lassign [lindex $outputs $chain] index port_x port_y
+    set best {}
+    set search [list $chain]
+    for {set other 0} {$other < [llength $orders]} {incr other} {
+      if {$other != $chain} {
+        lappend search $other
+      }
+    }
+    foreach from $search {
+      set members [lindex $orders $from]
+      if {$from != $chain} {
+        set members [lrange $members 0 end-1]
+      }
+      foreach inst $members {
+        if {[dict get $sources $inst] ne $reset || [scan_is_stage $inst $stages] ||
+            [scan_drives_port $inst]} {
+          continue
+        }
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $port_x) +
+                            abs(([$box yMin] + [$box yMax]) / 2 - $port_y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+          set best [list $inst $from $distance]
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "no flop cleared by $reset can end chain $index of $domain"
+    }
+
+    lassign $best inst from
+    set donor [lindex $orders $from]
+    set at [lsearch -exact $donor $inst]
+    if {$from == $chain} {
+      lset orders $chain [linsert [lreplace $donor $at $at] end $inst]
+    } else {
+      if {[scan_is_stage $last $stages]} {
+        error "chain $index of $domain ends on [$last getName], which cannot be traded"
+      }
+      lset orders $from [lreplace $donor $at $at $last]
+      lset orders $chain [lreplace $order end end $inst]
+    }
+    incr moved
+  }
+
+  puts "scan: every chain of $domain ends on a flop cleared by $reset, $moved moved"
+  return $orders
 }
