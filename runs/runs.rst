@@ -31,4 +31,6 @@ cell area without the SRAMs or the lane blocks.
    07   quinoa_mbe   clock tree        +0.373  0.000   +0.080  n/r       n/r  760,771     d2d8810   07_top_route.rst
    07   quinoa_mbe   global route      +0.384  0.000   +0.079  1         n/r  769,699     d2d8810   07_top_route.rst
    07   quinoa_mbe   detailed route    +0.052  0.000   +0.054  n/r       0    769,743     d2d8810   07_top_route.rst
+   08   quinoa_lane  detailed place    +0.727  0.000   n/r     n/r       n/r  393,774     3b906b6   08_checks_flat_idle.rst
+   08   quinoa_mbe   detailed place    +0.298  0.000   n/r     n/r       n/r  n/r         3b906b6   08_checks_flat_idle.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
