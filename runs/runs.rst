@@ -33,4 +33,5 @@ cell area without the SRAMs or the lane blocks.
    07   quinoa_mbe   detailed route    +0.052  0.000   +0.054  n/r       0    769,743     d2d8810   07_top_route.rst
    08   quinoa_lane  detailed place    +0.727  0.000   n/r     n/r       n/r  393,774     3b906b6   08_checks_flat_idle.rst
    08   quinoa_mbe   detailed place    +0.298  0.000   n/r     n/r       n/r  n/r         3b906b6   08_checks_flat_idle.rst
+   10   quinoa_lane  sign-off FAIL     +0.715  0.000   +0.030  0         0    427,741     3b906b6   10_lane_signoff_rerun.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================

@@ -1,8 +1,10 @@
 name,figure,value
+quinoa_lane,bench_alternating_mpix_s,57.43
 quinoa_lane,bench_bist_cycles,2574
 quinoa_lane,bench_correlated_mpix_s,60.21
 quinoa_lane,bench_idle_end_ns,30457.6
 quinoa_lane,bench_idle_start_ns,829.6
+quinoa_lane,bench_ramp_mpix_s,55.97
 quinoa_lane,bench_rate_mpix_s,62.84
 quinoa_lane,bench_workload_end_ns,116268
 quinoa_lane,bench_workload_mpix_s,31.75
