@@ -62,7 +62,7 @@ banks) hold 1,728 of them.
                                       registers, each entry 192 bits of data
    Pixel merge             136        output register and one skid entry of 64 bits
    AHB slave               598        staging bank of 18 x 32 bits
-   Coefficient banks       1,167      two active banks of 18 x 32 bits
+   Coefficient banks       1,168      two active banks of 18 x 32 bits
    Clock root and resets   11         gate enables, test start, reset synchronizer
    ======================  =========  ==============================================
 
@@ -298,8 +298,9 @@ below.
                         ``PENDING`` clear and ``DONE`` sets
    ========  =========  ====================================================
 
-The core side waits until the request is seen high, then holds the copy
-pending until the target bank has no user, copies the whole staging bank
+The core side waits until the request is seen high, takes the target bank
+into a ``clk`` register in that cycle, then holds the copy pending until
+the target bank has no user, copies the whole staging bank
 into the target bank at one ``clk`` edge and raises the acknowledge. It
 drops the acknowledge once the request is seen low. After its own reset the
 core side takes a request only after it has seen the request low, so a
@@ -345,6 +346,11 @@ output register, its skid entry and the lane grant registers, and never
 reaches a lane. After ``pix_ready`` has been low, the
 output drains at one pixel a cycle, twice the rate that the transform unit
 can feed, so the lanes' queues empty again.
+
+The data of the output register and of the skid entry is loaded in the
+cycle after a grant, whether or not the lane still offers its pixel, so that
+the load enable comes from registers alone. Data loaded without a pixel is
+never marked valid.
 
 8. Clocks and resets
 ====================
@@ -446,7 +452,8 @@ without one is held stable while the synchronized request qualifies it.
    ``commit_request``          hclk       ``u_banks.u_request_sync``             synchronizer, reset to 1 by the core reset
    ``commit_acknowledge``      clk        ``u_ahb_slave.u_acknowledge_sync``     synchronizer, reset to 1 by ``hresetn``
    ``staging_coefficients``    hclk       active banks                           qualified by ``u_banks.u_request_sync``
-   ``commit_bank``             hclk       active bank enables, ``cmd_ready``     qualified by ``u_banks.u_request_sync``
+   ``commit_bank``             hclk       ``u_banks.target_bank``                qualified by ``u_banks.u_request_sync``
+   ``commit_bank``             hclk       ``u_dispatch.cmd_ready``               qualified by ``u_banks.u_request_sync``
    ``test_bist_start``         pin        ``u_clock_root.u_bist_sync``           synchronizer
    ==========================  =========  =====================================  ==========================================
 

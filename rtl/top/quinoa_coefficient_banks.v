@@ -80,8 +80,9 @@ module quinoa_coefficient_banks (
 
     reg  armed;
     reg  copy_pending;
+    reg  target_bank;
 
-    wire target_idle       = commit_bank ? (users1 == 4'd0) : (users0 == 4'd0);
+    wire target_idle       = target_bank ? (users1 == 4'd0) : (users0 == 4'd0);
     wire copy              = copy_pending & target_idle;
     wire start             = request_seen & armed & ~commit_acknowledge;
     wire copy_pending_next = ~ahb_in_reset & (copy_pending ? (request_seen & ~copy) : start);
@@ -98,6 +99,17 @@ module quinoa_coefficient_banks (
         end
     end
 
+    // The target bank is taken into the clk domain when a request starts,
+    // so that the copy enables come from clk registers and can be clock
+    // gated. commit_bank is stable from before the request rises until the
+    // copy is acknowledged.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            target_bank <= 1'b0;
+        else if (start)
+            target_bank <= commit_bank;
+    end
+
     assign bank_held_next[0] = copy_pending_next & ~commit_bank;
     assign bank_held_next[1] = copy_pending_next & commit_bank;
 
@@ -108,14 +120,14 @@ module quinoa_coefficient_banks (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             bank0_coefficients <= 576'd0;
-        else if (copy & ~commit_bank)
+        else if (copy & ~target_bank)
             bank0_coefficients <= staging_coefficients;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             bank1_coefficients <= 576'd0;
-        else if (copy & commit_bank)
+        else if (copy & target_bank)
             bank1_coefficients <= staging_coefficients;
     end
 

@@ -33,6 +33,7 @@ module quinoa_pixel_merge (
 
     wire [3:0]  transfer        = pixel_valid & pixel_ready;
     wire        arrival         = transfer != 4'd0;
+    wire        granted         = pixel_ready != 4'd0;
     wire        leave           = pix_valid & pix_ready;
     wire        output_next     = skid_valid | arrival | (pix_valid & ~leave);
     wire        skid_valid_next = skid_valid ? ~leave : (arrival & pix_valid & ~leave);
@@ -76,11 +77,15 @@ module quinoa_pixel_merge (
         end
     end
 
+    // The data registers load on the grant, not on the lane's pixel_valid,
+    // so that their enable comes from registers and can be clock gated.
+    // A grant without a pixel loads data that pix_valid and skid_valid
+    // mark as empty.
     always @(posedge clk) begin
         if (skid_valid) begin
             if (leave)
                 pix_data <= skid_data;
-        end else if (arrival) begin
+        end else if (granted) begin
             if (!pix_valid | leave)
                 pix_data <= taken_data;
             else
