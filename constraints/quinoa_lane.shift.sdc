@@ -21,7 +21,7 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # --------------------------------------------------------------------------
 
-# Shift: the chains are enabled and the reset bypasses its synchronizer.
+# Shift: the chains are enabled
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

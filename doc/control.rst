@@ -396,8 +396,13 @@ free-running clocks.
 
 ``rst_n`` is asserted asynchronously and released through two flops in the
 ``clk`` domain. This core reset goes to every ``clk`` register of the top,
-to the transform unit and to the lanes. With ``test_mode`` high the
-synchronizer is bypassed and the core reset follows ``rst_n``. The AHB slave
+to the transform unit and to the lanes. It is used the same way in test
+mode. Its two flops are left off the scan chains, so they hold 1 through
+shift while ``rst_n`` is high, and a test reset is asserted at once by
+``rst_n`` and released at the second ``clk`` edge after it rises. A bypass
+multiplexer would put logic on the reset pin of every core register, and
+synthesis keeps the enables of such registers as multiplexers instead of
+clock gates. The AHB slave
 uses ``hresetn`` as received. Each domain sees the other's reset through a
 two-flop synchronizer without reset, which follows the other reset while
 its own reset is asserted, and uses it as a synchronous clear of its side

@@ -218,9 +218,10 @@ idle power are to be filled from the final sign-off run.
 ============
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-25 MHz. With ``test_mode`` high the reset synchronizers are bypassed, so the
-resets act straight from their pins, and the SRAM functional ports are
-disabled. The chains are listed below with their lengths in flops as
+25 MHz. With ``test_mode`` high the SRAM functional ports are disabled. The
+resets act as in functional operation, and ``rst_n`` must be high for two
+``clk`` edges before shift starts, so that the core reset is released. The
+two flops of the core reset synchronizer are not on a chain. The chains are listed below with their lengths in flops as
 stitched in the placement runs (placed).
 
 .. table:: Scan chains

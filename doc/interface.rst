@@ -329,8 +329,9 @@ at the fourth edge, and ``win_ready`` can first be high at the fifth.
 ============
 
 In functional operation ``test_mode`` and ``scan_en`` are 0. With
-``test_mode`` high the reset synchronizer is bypassed, so both resets come
-straight from the pins, and the SRAM functional ports are disabled. Scan
+``test_mode`` high the SRAM functional ports are disabled. Both resets act
+as in functional operation, so the core reset is released at the second
+``clk`` edge after ``rst_n`` rises in test mode as well. Scan
 shift runs both clocks at 25 MHz with ``scan_en`` high.
 
 ``test_bist_start`` is synchronized into ``clk`` and starts the SRAM test in

@@ -293,8 +293,9 @@ through a two-flop synchronizer in the ``clk`` domain. The fabric releases
 received, and its release is timed as a recovery path. Each reset is
 synchronized into the other domain and used there as a synchronous clear of
 that side of the commit handshake. The effect of each reset alone is given in
-the interface specification, section 6. In ``test_mode`` the reset
-synchronizers are bypassed and both resets come straight from the pins.
+the interface specification, section 6. The same holds in ``test_mode``.
+The two flops of the ``rst_n`` synchronizer are left off the scan chains,
+so they hold 1 through shift while ``rst_n`` is high.
 
 5.4 Modes and scan
 ------------------

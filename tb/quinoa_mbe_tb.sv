@@ -534,11 +534,11 @@ module quinoa_mbe_tb;
 
   // The core reset ends at the second clk edge after rst_n rises and
   // cmd_ready stays low one cycle more. A command waiting on the port is
-  // then taken at edge 4 and the first window beat at edge 5. Releases in
-  // test mode bypass the synchronizer and are not checked.
+  // then taken at edge 4 and the first window beat at edge 5. The same
+  // holds in test mode.
   task automatic release_port_check();
     if (release_edges == 1)
-      release_exact = !test_mode;
+      release_exact = 1'b1;
     if (!release_exact)
       return;
     if (release_edges < CMD_EDGE && cmd_ready)

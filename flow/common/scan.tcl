@@ -53,16 +53,31 @@ proc scan_port_net {port} {
 # with the same nets and place. The scan data pin loops back from the
 # flop's own output until the chains are stitched, so that no input is
 # left open.
-proc scan_swap {flop_map enable_port} {
+proc scan_swap {flop_map enable_port {excluded {}}} {
   set block  [ord::get_db_block]
   set db     [ord::get_db]
   set enable [scan_port_net $enable_port]
   set flops  {}
+  set kept   0
 
   foreach inst [$block getInsts] {
-    if {[dict exists $flop_map [[$inst getMaster] getName]]} {
+    if {![dict exists $flop_map [[$inst getMaster] getName]]} {
+      continue
+    }
+    set plain 0
+    foreach pattern $excluded {
+      if {[string match $pattern [$inst getName]]} {
+        set plain 1
+      }
+    }
+    if {$plain} {
+      incr kept
+    } else {
       lappend flops $inst
     }
+  }
+  if {[llength $excluded] && $kept == 0} {
+    error "no flop matches the scan exclusions $excluded"
   }
 
   foreach inst $flops {
@@ -94,7 +109,7 @@ proc scan_swap {flop_map enable_port} {
   }
 
   global_connect
-  puts "scan: [llength $flops] flops swapped"
+  puts "scan: [llength $flops] flops swapped, $kept left out of the chains"
   return [llength $flops]
 }
 

@@ -17,7 +17,7 @@ if {$step eq "swap"} {
   flow_require_file $results/2_pdn.odb "database of stage 2_pdn"
   read_db $results/2_pdn.odb
   read_kit_libraries $platform $corner $macros $macro_libs
-  scan_swap $scan_flop_map $scan_enable_port
+  scan_swap $scan_flop_map $scan_enable_port $scan_excluded
   scan_pass_through $lane_master $scan_in_port $scan_out_port
   read_constraints $constraints
   source $platform/setRC.tcl

@@ -111,6 +111,11 @@ set scan_chains         {clk {16 17 18} hclk {19}}
 set scan_strip_width    40.0
 set sync_stages         {.stage_one .stage_two}
 
+# The core reset synchronizer drives the reset of every core register, so
+# its two flops stay out of the chains. With rst_n held high they hold 1
+# through shift, and rst_n alone resets the core in test.
+set scan_excluded       {u_reset_sync.stage_*}
+
 # --------------------------------------------------------------------------
 # Placement and routing resources
 # --------------------------------------------------------------------------

@@ -1,12 +1,11 @@
 // ==========================================================================
 // quinoa_reset_sync.v
-// Reset synchronizer, asynchronous assert, bypassed in test mode
+// Reset synchronizer, asynchronous assert, synchronous release
 // ==========================================================================
 
 module quinoa_reset_sync (
     input  wire clk,
     input  wire rst_n,
-    input  wire test_mode,
     output wire rst_n_sync
 );
 
@@ -23,6 +22,6 @@ module quinoa_reset_sync (
         end
     end
 
-    assign rst_n_sync = test_mode ? rst_n : stage_two;
+    assign rst_n_sync = stage_two;
 
 endmodule

@@ -70,7 +70,6 @@ module quinoa_mbe (
     quinoa_reset_sync u_reset_sync (
         .clk        (clk),
         .rst_n      (rst_n),
-        .test_mode  (test_mode),
         .rst_n_sync (core_reset_n)
     );
 
