@@ -3,14 +3,15 @@
 # Parasitic extraction set-up against the technology LEF
 # ==========================================================================
 
-# The flow estimates wire parasitics from the platform's layer RC file, and
+# The flow estimates wire parasitics from the project's layer RC file, and
 # sign-off extracts them with the platform's extraction rules. Both are
 # held to the kit's technology LEF here: layer mapping, stack order, units
 # and values, as set out in *Process files and extraction technology file
 # preparation*, chapter 4, parts 2, 4 and 6, and *Process technology files
 # and rules explained*, chapter 4, parts 2 and 4.
 
-set root [file dirname [file dirname [file normalize [info script]]]]
+set check_script [file normalize [info script]]
+set root [file dirname [file dirname $check_script]]
 source $root/flow/quinoa_lane/setup.tcl
 source $root/scripts/check_common.tcl
 
@@ -33,9 +34,12 @@ set wire_length         100.0
 set wire_pitch          50.0
 
 # The platform is the flow's own, so the files are the ones it reads.
+# CHECK_RC_FILE puts another layer RC file in place of the flow's, which
+# is how the check is seen to fail on a bad one.
 set kit_lef    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set flow_lef   $platform/lef/sg13g2_tech.lef
-set rc_file    $platform/setRC.tcl
+set flow_rc    $root/flow/common/layer_rc.tcl
+set rc_file    [file normalize [flow_env CHECK_RC_FILE $flow_rc]]
 set liberty    $platform/lib/sg13g2_stdcell_$corner.lib
 set work       [flow_env CHECK_WORK build/checks/extraction]
 
@@ -47,10 +51,17 @@ file mkdir $work
 
 # Every RC setting that the flow scripts make must come from the files
 # checked here: the layer RC file, and the extraction rules files that
-# the flow and sign-off name.
+# the flow and sign-off name. A script that still loads the platform's
+# setRC.tcl is a fault, since its values fail the rules below.
 set rc_sources  0
 set flow_rules  {}
-foreach script [lsort [glob $root/flow/*/*.tcl]] {
+if {$rc_file ne $flow_rc} {
+  puts "note sources: [file tail $rc_file] is checked in place of the flow's [file tail $flow_rc]"
+}
+foreach script [lsort [glob $root/flow/*/*.tcl $root/scripts/*.tcl]] {
+  if {[file normalize $script] in [list $flow_rc $rc_file $check_script]} {
+    continue
+  }
   set file [open $script]
   set number 0
   while {[gets $file line] >= 0} {
@@ -60,9 +71,11 @@ foreach script [lsort [glob $root/flow/*/*.tcl]] {
       continue
     }
     set place "[file tail [file dirname $script]]/[file tail $script]:$number"
-    if {$line eq {source $platform/setRC.tcl}} {
+    if {[regexp {^source\s+\$(::)?\w+(/flow)?/common/layer_rc\.tcl$} $line]} {
       incr rc_sources
-    } elseif {[regexp {setRC|set_layer_rc|set_wire_rc} $line]} {
+    } elseif {[string first setRC $line] >= 0} {
+      fault sources "$place loads the platform's setRC.tcl, not [file tail $flow_rc]: $line"
+    } elseif {[regexp {layer_rc\.tcl|set_layer_rc|set_wire_rc} $line]} {
       fault sources "$place sets layer RC outside the checked file: $line"
     }
     foreach path [regexp -all -inline {[^\s\[\]\{\}"]+\.rules} $line] {
@@ -78,11 +91,15 @@ foreach script [lsort [glob $root/flow/*/*.tcl]] {
 }
 set flow_rules [lsort -unique $flow_rules]
 if {$rc_sources == 0} {
-  fault sources "no flow script loads $platform/setRC.tcl"
+  fault sources "no flow script loads flow/common/[file tail $flow_rc]"
+}
+set loading "$rc_sources flow scripts load [file tail $flow_rc]"
+if {[string match "*sources: *" $faults]} {
+  puts "note sources: $loading"
 } elseif {[llength $flow_rules] == 0} {
-  pass sources "$rc_sources flow scripts load [file tail $rc_file], and the flow names no extraction rules"
+  pass sources "$loading, and the flow names no extraction rules"
 } else {
-  pass sources "$rc_sources flow scripts load [file tail $rc_file], the flow extracts with [join [lmap path $flow_rules {file tail $path}] {, }]"
+  pass sources "$loading, the flow extracts with [join [lmap path $flow_rules {file tail $path}] {, }]"
 }
 
 # Sign-off extracts with the rules that the platform names.
@@ -97,7 +114,7 @@ if {[regexp -line {^\s*export\s+RCX_RULES\s*\??=\s*(\S+)} $text match path]} {
 }
 set rules_files [lsort -unique [concat $flow_rules $signoff_rules]]
 
-set inputs [concat [list $kit_lef $flow_lef $rc_file $liberty] $rules_files]
+set inputs [concat [list $kit_lef $flow_lef] [lsort -unique [list $flow_rc $rc_file]] [list $liberty] $rules_files]
 foreach input $inputs {
   flow_require_file $input "extraction set-up file"
 }

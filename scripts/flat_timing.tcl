@@ -39,6 +39,7 @@ proc load_count {name} {
   return [expr {[llength $loads] + [llength $ports]}]
 }
 
+set root     [file dirname [file dirname [file normalize [info script]]]]
 set step     [setting FLAT_STEP]
 set platform [setting FLOW_HOME]/platforms/ihp-sg13g2
 
@@ -65,7 +66,7 @@ if {$step eq "estimate"} {
   read_liberty $macro_lib
   read_def $def
 
-  source $platform/setRC.tcl
+  source $root/flow/common/layer_rc.tcl
   file mkdir [file dirname $spef]
   estimate_parasitics -placement -spef_file $spef.part
   require_file $spef.part "estimated parasitics"

@@ -36,7 +36,7 @@ proc open_corner_stage {results stage platform corners macros macro_libs constra
   flow_require_file $results/$stage.odb "database of stage $stage"
   read_db $results/$stage.odb
   read_corner_libraries $platform $corners $macros $macro_libs
-  source $platform/setRC.tcl
+  source $::flow_dir/common/layer_rc.tcl
   set ::clock_tree_built $tree_built
   read_constraints $constraints
   if {$tree_built} {

@@ -131,7 +131,7 @@ proc open_stage {results stage platform corner macros macro_libs constraints} {
   read_db $results/$stage.odb
   read_kit_libraries $platform $corner $macros $macro_libs
   read_constraints $constraints
-  source $platform/setRC.tcl
+  source $::flow_dir/common/layer_rc.tcl
 }
 
 # The DEF goes with each database because the open tools and sign-off

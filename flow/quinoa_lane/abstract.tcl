@@ -97,7 +97,7 @@ if {$view eq "lef"} {
   flow_require_file $sram_lib "run-time Liberty of $sram_master"
   read_liberty $sram_lib
   read_constraints $constraints {set_driving_cell}
-  source $platform/setRC.tcl
+  source $flow_dir/common/layer_rc.tcl
   estimate_parasitics -placement
 
   set lib $results/${design}_$view.lib

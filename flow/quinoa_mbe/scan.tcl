@@ -20,7 +20,7 @@ if {$step eq "swap"} {
   scan_swap $scan_flop_map $scan_enable_port $scan_excluded
   scan_pass_through $lane_master $scan_in_port $scan_out_port
   read_constraints $constraints
-  source $platform/setRC.tcl
+  source $flow_dir/common/layer_rc.tcl
   check_supplies [list $power_net $ground_net] floorplan
   check_endpoints
   report_utilization 3_scan
