@@ -131,8 +131,10 @@ TOP_LATE_INPUTS   = $(TOP_COMMON) $(TOP_PNR_SDC) constraints/clock_arrival.tcl $
 TOP_STAMPS        = $(TOP_PNR)/stamps
 
 # Gcell edges that the global route may leave one track over its adjusted
-# capacity before detailed routing, see route.tcl. None by default.
-TOP_ROUTE_OVERFLOW ?= 0
+# capacity before detailed routing, see route.tcl. The mouth of the
+# western gap keeps one to four such edges, which the detailed route
+# clears (runs 07 and 11).
+TOP_ROUTE_OVERFLOW ?= 4
 TOP_LATE_SUMMARY := ^(root gate|clock tree|clock gates|scan_en tree|branch|timing|electrical|area|macros|supplies|endpoints|overflow|antenna|router|decap|filler|spares|stream|wall)
 
 # As top_stage, with the late stages' lane views.

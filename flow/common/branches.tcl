@@ -212,6 +212,14 @@ proc check_gate_roots {clock_ports enable_port} {
       continue
     }
     set clock_root [pin_root [$inst findITerm CLK]]
+
+    # A leaf gate may sit behind a root gate, which the same port clocks.
+    if {[regexp {^(.*)/GCLK$} $clock_root match front]} {
+      set front_inst [[ord::get_db_block] findInst $front]
+      if {$front_inst ne "NULL" && [clock_gate $front_inst]} {
+        set clock_root [pin_root [$front_inst findITerm CLK]]
+      }
+    }
     if {$clock_root ni $clock_ports} {
       lappend faults "[$inst getName] takes its clock from $clock_root"
     } else {

@@ -55,7 +55,9 @@ set root_x [expr {($west_edge + $east_edge) / 2}]
 set root_y [expr {($gap_low + $gap_high) / 2}]
 
 set gate_reach [ord::microns_to_dbu 6.0]
-set gates [root_gates clk]
+set gates [lmap gate [root_gates clk] {
+  expr {[string match $root_gate_pattern [$gate getName]] ? $gate : [continue]}
+}]
 if {[llength $gates] != 5} {
   error "expected five root gates on clk, found [llength $gates]"
 }

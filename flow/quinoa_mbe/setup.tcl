@@ -117,6 +117,13 @@ set sync_stages         {.stage_one .stage_two}
 set scan_excluded       {u_reset_sync.stage_*}
 
 # --------------------------------------------------------------------------
+# Clock root
+# --------------------------------------------------------------------------
+
+# The RTL's five root gates, apart from the leaf gates of synthesis
+set root_gate_pattern   {u_clock_root.*}
+
+# --------------------------------------------------------------------------
 # Placement and routing resources
 # --------------------------------------------------------------------------
 
