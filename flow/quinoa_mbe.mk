@@ -181,7 +181,7 @@ $(TOP_PNR)/7_clock.def $(TOP_PNR)/8_groute.def: $(TOP_PNR)/%.def: $(TOP_PNR)/%.o
 $(TOP_PNR)/9_droute.def: $(TOP_PNR)/9_droute.odb
 	@test -f $@
 
-$(TOP_PNR)/10_finish.def $(TOP_PNR)/quinoa_mbe.spares.txt: $(TOP_PNR)/10_finish.odb
+$(TOP_PNR)/10_finish.def $(TOP_PNR)/10_finish.v $(TOP_PNR)/quinoa_mbe.spares.txt: $(TOP_PNR)/10_finish.odb
 	@test -f $@
 
 # The routed top must be clean before it is finished.

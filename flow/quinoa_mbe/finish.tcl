@@ -47,5 +47,17 @@ set antennas [check_antennas -report_file $results/reports/10_finish.antenna.rpt
 puts "antenna 10_finish: $antennas nets"
 
 save_stage $results 10_finish
+
+# The netlist leaves out the fill and decap cells, which have no function.
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $results/10_finish.v
+puts "netlist: $results/10_finish.v"
 write_spare_map $spare_prefix $results/$design.spares.txt
 puts "spare map: $results/$design.spares.txt"
