@@ -123,10 +123,15 @@ proc scan_swap {flop_map enable_port {excluded {}}} {
 proc scan_pass_through {master_name in_port out_port} {
   set block [ord::get_db_block]
   set count 0
+
+  # The blocks are listed first, since the loop removes dead tie cells.
+  set blocks {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
-      continue
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend blocks $inst
     }
+  }
+  foreach inst $blocks {
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {![regexp "^$in_port\\\[(\\d+)\\\]\$" $pin match chain]} {

@@ -186,7 +186,14 @@ report_corner_timing $results 7_clock_tree slow [dict keys $timing_corners] $rep
 # keeps 80 ps in hand at every corner for the routed wires.
 set hold_margin 0.08
 
+# The test controls are constant under the mode's case analysis, so design
+# repair would leave the slew of their trees unchecked. They are repaired
+# without it, and the constraints are then read again.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_constraints $constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

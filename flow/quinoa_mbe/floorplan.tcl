@@ -179,6 +179,13 @@ place_pin_groups $groups $west_order west $west_layer $west_track \
 # Checks and save
 # ==========================================================================
 
+# Synthesis ties every constant input to one cell of each level. Each
+# load gets a tie cell of its own beside it, or design repair would build
+# buffer trees across the die on nets that timing holds constant and
+# never checks for slew.
+repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
+
 check_macros
 report_utilization 1_floorplan
 save_stage $results 1_floorplan

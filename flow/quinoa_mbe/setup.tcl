@@ -123,6 +123,9 @@ set scan_excluded       {u_reset_sync.stage_*}
 # The RTL's five root gates, apart from the leaf gates of synthesis
 set root_gate_pattern   {u_clock_root.*}
 
+# Gap between a tie cell and its one load
+set tie_separation      1.0
+
 # --------------------------------------------------------------------------
 # Placement and routing resources
 # --------------------------------------------------------------------------
