@@ -382,10 +382,12 @@ class Run:
         self.marks += 1
         self.op(OP_MARK)
 
-    def wait_accepted(self, count=None):
+    def wait_accepted(self, count=None, limit=0):
+        """Wait until count tiles are accepted, failing after limit cycles
+        (0 for the bench's own limit)."""
         count = len(self.tiles) if count is None else count
         self.barrier = max(self.barrier, count)
-        self.op(OP_WAIT_ACCEPTED, count)
+        self.op(OP_WAIT_ACCEPTED, count, limit)
 
     def wait_idle(self):
         self.barrier = len(self.tiles)
@@ -655,9 +657,15 @@ def run_bist():
     for index in range(8):
         run.tile(10 + index, 12, bank=index % 2, shape=index // 4)
 
-    # again after traffic, then traffic on the cleared banks
+    # again after traffic, then traffic with the result held
     run.wait_idle()
     run.op(OP_BIST, 0)
+    run.release()
+    for index in range(8):
+        run.tile(30 + index, 14, bank=index % 2, shape=(index // 2) % 2)
+
+    # a reset clears the result, then traffic on the cleared banks
+    run.wait_idle()
     run.core_reset()
     run.wait_cycles(4)
     run.core_release()
@@ -811,6 +819,13 @@ def run_commit():
     run = Run("commit")
     setup(run, "ramp", "rotate")
 
+    # transfers of other sizes get ERROR with no commit pending
+    run.write(CUR_A, 0x1357_9BDF, error=True, size=1)
+    run.write(PRV_A, 0x2468_ACE0, error=True, size=0)
+    run.write(CUR_B, 0x0000_0001, error=True, size=3)
+    run.read(CUR_A, 0, 0, error=True, size=1)
+    run.read(STATUS, 0, 0, error=True, size=0)
+
     # commit during traffic
     run.release()
     for index in range(14):
@@ -876,6 +891,29 @@ def run_commit():
     run.release()
     for index in range(6):
         run.tile(70 + index, 37, bank=index % 2, shape=index % 2)
+
+    # A commit waiting for its own bank holds no command for the other
+    # bank. Each bank in turn is kept busy by two tiles whose pixels
+    # cannot leave, and the other bank's tiles must be taken meanwhile.
+    run.wait_idle()
+    for busy_bank, name in ((0, "zoom"), (1, "ramp")):
+        run.mode(OP_PIX_MODE, NEVER)
+        run.release()
+        for index in range(2):
+            run.tile(80 + 10 * busy_bank + index, 38, bank=busy_bank)
+        run.wait_accepted()
+        run.load(name)
+        run.commit(busy_bank)
+        status = PENDING | (BANK if busy_bank else 0)
+        run.read(STATUS, status, PENDING | DONE | BANK)
+        run.release()
+        for index in range(3):
+            run.tile(84 + 10 * busy_bank + index, 38, bank=1 - busy_bank, shape=index % 2)
+        run.wait_accepted(limit=400)
+        run.read(STATUS, status, PENDING | DONE | BANK)
+        run.mode(OP_PIX_MODE, ALWAYS)
+        run.wait_done()
+        run.wait_idle()
     return run
 
 

@@ -239,6 +239,9 @@ module quinoa_mbe_tb;
   // quiet check
   logic [127:0]  quiet_outputs;
 
+  // SRAM test result, held until the next start or a core reset
+  bit            bist_held;
+
   // rate window
   real           rate_start_ns;
   int            rate_start_pixels;
@@ -588,6 +591,12 @@ module quinoa_mbe_tb;
     if ($isunknown({pix_valid, win_ready, cmd_ready, test_bist_done}) && cycle > 4)
       fail("control output unknown");
 
+    // SRAM test result through later traffic
+    if (!rst_n)
+      bist_held = 1'b0;
+    else if (bist_held && (test_bist_done !== 1'b1 || test_bist_fail !== 4'b0000))
+      fail($sformatf("SRAM test result changed to done %b fail %04b", test_bist_done, test_bist_fail));
+
     pixel_port();
     command_port();
     window_port();
@@ -753,15 +762,18 @@ module quinoa_mbe_tb;
     commits_done = commits_requested;
   endtask
 
-  task automatic wait_until_accepted(input int count);
+  // A limit of zero waits up to WAIT_LIMIT cycles.
+  task automatic wait_until_accepted(input int count, input int limit);
     int waited;
     waited = 0;
-    while (accepted < count && waited < WAIT_LIMIT) begin
+    if (limit == 0)
+      limit = WAIT_LIMIT;
+    while (accepted < count && waited < limit) begin
       @(negedge clk);
       waited = waited + 1;
     end
     if (accepted < count)
-      fail($sformatf("only %0d of %0d commands accepted", accepted, count));
+      fail($sformatf("only %0d of %0d commands accepted after %0d cycles", accepted, count, waited));
     hclk_aligned = 1'b0;
   endtask
 
@@ -815,6 +827,7 @@ module quinoa_mbe_tb;
     @(negedge clk);
     if (test_bist_done !== done_before)
       fail($sformatf("test_bist_done %b before the start, %b expected", test_bist_done, done_before));
+    bist_held = 1'b0;
     test_bist_start = 1'b1;
     repeat (4) @(negedge clk);
     test_bist_start = 1'b0;
@@ -837,12 +850,9 @@ module quinoa_mbe_tb;
     if (test_bist_fail !== 4'b0000)
       fail($sformatf("SRAM test failed in lanes %04b", test_bist_fail));
 
-    // results hold until the next start
-    repeat (BIST_HOLD) begin
-      @(negedge clk);
-      if (test_bist_done !== 1'b1 || test_bist_fail !== 4'b0000)
-        fail($sformatf("SRAM test result changed to done %b fail %04b", test_bist_done, test_bist_fail));
-    end
+    // results hold until the next start, checked on every clk edge
+    bist_held = 1'b1;
+    repeat (BIST_HOLD) @(negedge clk);
     hclk_aligned = 1'b0;
   endtask
 
@@ -956,7 +966,7 @@ module quinoa_mbe_tb;
         OP_MARK:
           script_mark = script_mark + 1;
         OP_WAIT_ACCEPTED:
-          wait_until_accepted(int'(a));
+          wait_until_accepted(int'(a), int'(b));
         OP_WAIT_PIXELS:
           wait_until_pixels(int'(a));
         OP_WAIT_CYCLES:
@@ -1091,6 +1101,7 @@ module quinoa_mbe_tb;
     release_exact     = 1'b0;
     release_offered   = 1'b0;
     release_taken     = 1'b0;
+    bist_held         = 1'b0;
     transfer_count    = 0;
     hclk_aligned      = 1'b0;
     pix_mode          = MODE_ALWAYS;
