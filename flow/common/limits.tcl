@@ -60,3 +60,64 @@ proc repair_violator_nets {} {
   }
   return [llength $nets]
 }
+
+# Nets of the buffer trees behind the given input ports, each buffer and
+# inverter followed to its own output net.
+proc port_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set nets  {}
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "no port $port"
+    }
+    lappend queue [$bterm getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Design repair on the trees of the given ports alone, with a share of each
+# slew limit in hand. Every other signal net is held. Returns the count of
+# tree nets.
+proc repair_port_trees {ports slew_margin} {
+  set nets [port_tree_nets $ports]
+  set wanted {}
+  foreach net $nets {
+    dict set wanted [$net getName] 1
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $wanted [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin $slew_margin
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return [llength $nets]
+}

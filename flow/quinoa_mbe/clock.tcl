@@ -9,6 +9,7 @@ source $flow_dir/common/trees.tcl
 source $flow_dir/common/branches.tcl
 source $flow_dir/common/endpoints.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/limits.tcl
 
 # Each corner reads the lane view of its own cell corner, written in a
 # session of its own.
@@ -23,6 +24,17 @@ set lane_views [dict create \
 open_corner_stage $results 6_dplace $platform $timing_corners $macros $macro_libs $constraints 0
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
+
+# ==========================================================================
+# Port buffers
+# ==========================================================================
+
+# Every switching port meets a buffer of its own, so that its load and
+# drive do not change with the logic behind it. The static test controls
+# and the clocks are left as they are.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
 
 # ==========================================================================
 # Root gates
@@ -187,13 +199,16 @@ report_corner_timing $results 7_clock_tree slow [dict keys $timing_corners] $rep
 set hold_margin 0.08
 
 # The test controls are constant under the mode's case analysis, so design
-# repair would leave the slew of their trees unchecked. They are repaired
-# without it, and the constraints are then read again.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# repair would leave the slew of their trees unchecked. Their trees are
+# repaired without it, and the constraints are then read again.
+unset_case_analysis [get_ports $test_ports]
+set test_nets [repair_port_trees $test_ports $test_slew_margin]
+puts "electrical      $test_nets test control nets repaired with $test_slew_margin % of slew in hand"
 read_constraints $constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

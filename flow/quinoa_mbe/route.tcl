@@ -74,7 +74,19 @@ if {$step eq "global"} {
   if {$hold_wns < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }
-  puts "electrical 8_groute: [repair_violator_nets] nets over their limits repaired"
+  # Nets near their slew limit are taken as over it, since sign-off's
+  # extraction of the detailed route reads some slews a few per cent above
+  # the routed estimate. The constraints are read again below.
+  set_max_transition $routed_slew_target [current_design]
+  puts "electrical 8_groute: [repair_violator_nets] nets over their limits repaired, slew target $routed_slew_target ns"
+
+  # The test controls again, free of case analysis, on the routed estimate
+  unset_case_analysis [get_ports $test_ports]
+  estimate_parasitics -global_routing
+  set test_nets [repair_port_trees $test_ports $test_slew_margin]
+  puts "electrical 8_groute: $test_nets test control nets repaired with $test_slew_margin % of slew in hand"
+  read_constraints $constraints
+  set_propagated_clock [all_clocks]
   set moved [reattach_block_diodes $lane_master $diode_prefix]
   set added [insert_block_diodes $lane_master sg13g2_antennanp $diode_prefix 2.5 1]
   global_connect

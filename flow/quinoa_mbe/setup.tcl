@@ -126,6 +126,19 @@ set root_gate_pattern   {u_clock_root.*}
 # Gap between a tie cell and its one load
 set tie_separation      1.0
 
+# The test controls are constants under case analysis, which hides their
+# trees' slew from the flow's repairs, while sign-off extracts and checks
+# them as any other net. Their trees keep a fifth of each slew limit in
+# hand for the detailed route.
+set test_ports          {scan_en test_mode}
+set test_slew_margin    20
+
+# Slew that the global route's repair holds every signal net to, a fifth
+# below the constraints' 1.0 ns: a 1.7 mm AHB input wire that the global
+# route's estimate held under 0.9 ns read 0.967 ns after detailed routing
+# and 1.004 ns in sign-off's extraction (run 11).
+set routed_slew_target  0.8
+
 # --------------------------------------------------------------------------
 # Placement and routing resources
 # --------------------------------------------------------------------------
