@@ -275,25 +275,28 @@ bench: $(BENCH_WORK)/simulator.passed $(BENCH_WORK)/verilator.passed
 # Sign-off
 # ==========================================================================
 
-# Each level is judged on its placed layout. The top reads the lane's
-# abstract and timing views, so these are built first.
+# Each level is judged on its placed layout. The top reads the placed
+# lane's abstract and timing views in place of the hand-off views, so
+# these are built first.
 LANE_EARLY_INPUT ?= $(LANE_PLACED_DEF)
 TOP_EARLY_INPUT  ?= $(TOP_PNR)/6_dplace.def
+TOP_EARLY_VIEWS  := -D handoff=$(LANE_PNR)
 
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff-function signoff-mutants signoff-early
-signoff-function:
-	signoff run signoff/quinoa_lane.toml --only lock,design,bench
-	signoff run signoff/quinoa_mbe.toml --only lock,design,bench
+signoff-function: lane-views
+	signoff run signoff/quinoa_lane.toml --only lock,design,bench,coverage
+	signoff run signoff/quinoa_mbe.toml --only lock,design,bench,coverage $(TOP_EARLY_VIEWS)
 
-signoff-mutants:
+signoff-mutants: lane-views
 	signoff run signoff/quinoa_lane.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/quinoa_lane.mutants
-	signoff run signoff/quinoa_mbe.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/quinoa_mbe.mutants
+	signoff run signoff/quinoa_mbe.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/quinoa_mbe.mutants \
+	  $(TOP_EARLY_VIEWS)
 
 signoff-early: $(LANE_EARLY_INPUT) $(TOP_EARLY_INPUT) lane-views
 	signoff run signoff/quinoa_lane.toml --early $(LANE_EARLY_INPUT)
-	signoff run signoff/quinoa_mbe.toml --early $(TOP_EARLY_INPUT)
+	signoff run signoff/quinoa_mbe.toml --early $(TOP_EARLY_INPUT) $(TOP_EARLY_VIEWS)
 
 # ==========================================================================
 # Continuous integration
