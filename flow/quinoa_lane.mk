@@ -174,6 +174,20 @@ $(LANE_GDS): $(LANE_PNR)/10_finish.def flow/common/stream.py
 	@grep "^stream:" $(LANE_PNR)/logs/stream.log
 	@mv $@.part $@
 
+# Metal, active and poly fill go into the lane's own top cell, in tiles,
+# on four threads, on the layers that the lane owns: its abstract blocks
+# Metal1 to Metal5, and the top's grid and wires run on TopMetal1 and
+# TopMetal2 above it. The filled GDS is the one that sign-off reads and
+# the one handed to the top.
+LANE_FILLED_GDS := $(LANE_PNR)/quinoa_lane.filled.gds
+LANE_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Activ GatPoly
+
+$(LANE_FILLED_GDS): $(LANE_GDS) flow/common/fill.py
+	@klayout -b -r flow/common/fill.py -rd input_file=$< -rd output_file=$@.part -rd top=quinoa_lane \
+	  -rd layers="$(LANE_FILL_LAYERS)" > $(LANE_PNR)/logs/fill.log 2>&1 || { tail -n 20 $(LANE_PNR)/logs/fill.log; rm -f $@.part; exit 1; }
+	@grep -E "^fill: .*(density|wrote)" $(LANE_PNR)/logs/fill.log
+	@mv $@.part $@
+
 # --------------------------------------------------------------------------
 # Own checks on the final DEF
 # --------------------------------------------------------------------------
@@ -225,7 +239,7 @@ $(LANE_HANDOFF)/%.sdc: constraints/%.sdc
 $(LANE_HANDOFF)/clock_arrival.tcl: constraints/clock_arrival.tcl
 	$(publish)
 
-$(LANE_HANDOFF)/quinoa_lane.gds: $(LANE_GDS)
+$(LANE_HANDOFF)/quinoa_lane.gds: $(LANE_FILLED_GDS)
 	$(publish)
 
 $(LANE_HANDOFF)/quinoa_lane.spares.txt: $(LANE_PNR)/quinoa_lane.spares.txt
@@ -239,7 +253,7 @@ $(LANE_HANDOFF)/quinoa_lane.spares.txt: $(LANE_PNR)/quinoa_lane.spares.txt
 
 lane-clock:   $(LANE_PNR)/7_clock.odb
 lane-route:   $(LANE_PNR)/9_droute.clean
-lane-finish:  $(LANE_PNR)/9_droute.clean $(LANE_GDS)
+lane-finish:  $(LANE_PNR)/9_droute.clean $(LANE_FILLED_GDS)
 	$(MAKE) check-lane-spares
 	$(MAKE) check-lane-decap
 lane-handoff: lane-finish $(LANE_HANDOFF_VIEWS)

@@ -13,7 +13,7 @@ pnr = "build/quinoa_lane/pnr"
 [files]
 synth = "build/quinoa_lane/synth.v"
 def   = "$pnr/10_finish.def"
-gds   = "$pnr/quinoa_lane.gds"
+gds   = "$pnr/quinoa_lane.filled.gds"
 
 # window store SRAMs
 [[macro]]
