@@ -24,19 +24,20 @@ NOFILL_DATATYPE = 23
 THREADS         = 4
 TILE            = 100.0
 
-# Metal fill keeps 0.5 um from wires, a little over MFil.c, because the
-# parasitics for timing are extracted without fill. Boxes stand at least
-# 0.6 um apart (MFil.b in the kit's rule table). The first boxes of Metal5 and
+# Metal fill on Metal1 to Metal4 keeps the rules' least spaces, 0.42 um
+# from wires (MFil.c) and between boxes (MFil.b), since the lane's Metal2
+# and Metal3 reach the 35% minimum only so. Timing parasitics are
+# extracted without fill. The first boxes of Metal5 and
 # the top metals, which lie mostly open over the partitions, are spaced for
 # about half coverage to stay below the global maxima (Mn.k 60%, TM1.d and
 # TM2.d 70%). Each later pass fills what the earlier ones left, at its own
 # space from their boxes, and its strips run along the routing direction.
 #  name       layer  keep-out  passes (width, height, space)
 LAYERS = [
-    ("Metal1",      8,     0.5,  [(5.0, 5.0, 0.6), (5.0, 1.0, 0.6), (1.0, 1.0, 0.6)]),
-    ("Metal2",     10,     0.5,  [(5.0, 5.0, 0.6), (1.0, 5.0, 0.6), (1.0, 1.0, 0.6)]),
-    ("Metal3",     30,     0.5,  [(5.0, 5.0, 0.6), (5.0, 1.0, 0.6), (1.0, 1.0, 0.6)]),
-    ("Metal4",     50,     0.5,  [(5.0, 5.0, 0.6), (1.0, 5.0, 0.6), (1.0, 1.0, 0.6)]),
+    ("Metal1",      8,     0.42, [(5.0, 5.0, 0.42), (5.0, 1.0, 0.42), (1.0, 1.0, 0.42)]),
+    ("Metal2",     10,     0.42, [(5.0, 5.0, 0.42), (1.0, 5.0, 0.42), (1.0, 1.0, 0.42)]),
+    ("Metal3",     30,     0.42, [(5.0, 5.0, 0.42), (5.0, 1.0, 0.42), (1.0, 1.0, 0.42)]),
+    ("Metal4",     50,     0.42, [(5.0, 5.0, 0.42), (1.0, 5.0, 0.42), (1.0, 1.0, 0.42)]),
     ("Metal5",     67,     0.5,  [(5.0, 5.0, 2.0), (5.0, 1.0, 0.6), (1.0, 1.0, 0.6)]),
     ("TopMetal1", 126,     3.0,  [(8.0, 8.0, 3.0), (5.0, 5.0, 3.0)]),
     ("TopMetal2", 134,     3.0,  [(8.0, 8.0, 3.0), (5.0, 5.0, 3.0)]),
