@@ -124,7 +124,8 @@ clean-top-pnr:
 #
 #   make top-route LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF)
 TOP_LANE_VIEWS   ?= $(LANE_PNR)
-TOP_LATE_ENV      = $(TOP_ENV) LANE_VIEWS=$(TOP_LANE_VIEWS) TOP_ROUTE_OVERFLOW=$(TOP_ROUTE_OVERFLOW)
+TOP_LATE_ENV      = $(TOP_ENV) LANE_VIEWS=$(TOP_LANE_VIEWS) TOP_ROUTE_OVERFLOW=$(TOP_ROUTE_OVERFLOW) \
+                    TOP_HANDOFF=$(TOP_HANDOFF)
 TOP_LATE_VIEWS    = $(TOP_LANE_VIEWS)/quinoa_lane_slow_1p08V_125C.lib \
                     $(TOP_LANE_VIEWS)/quinoa_lane_fast_1p32V_m40C.lib
 TOP_LATE_INPUTS   = $(TOP_COMMON) $(TOP_PNR_SDC) constraints/clock_arrival.tcl $(TOP_LATE_VIEWS)
@@ -199,6 +200,26 @@ top-route:  $(TOP_PNR)/9_droute.clean
 top-finish: $(TOP_PNR)/10_finish.def
 
 # --------------------------------------------------------------------------
+# Own checks on the final DEF
+# --------------------------------------------------------------------------
+
+# The lane's spare and decap checks, run on the top's own cells
+# $(1) script, $(2) name, $(3) DEF
+define top_def_check
+	@$(TOP_LATE_ENV) CHECK_LEVEL=quinoa_mbe CHECK_DEF=$(3) $(OPENROAD) -exit scripts/$(1).tcl \
+	  > $(TOP_PNR)/logs/$(1).log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|$(2) check)" $(TOP_PNR)/logs/$(1).log; \
+	  test $$status -eq 0 && grep -q "^$(2) check passed" $(TOP_PNR)/logs/$(1).log
+endef
+
+.PHONY: check-top-spares check-top-decap
+check-top-spares: $(TOP_PNR)/10_finish.def
+	$(call top_def_check,check_spares,spare,$<)
+
+check-top-decap: $(TOP_PNR)/10_finish.def
+	$(call top_def_check,check_decap,decap,$<)
+
+# --------------------------------------------------------------------------
 # GDS
 # --------------------------------------------------------------------------
 
@@ -222,5 +243,59 @@ $(TOP_GDS): $(TOP_PNR)/10_finish.def $(LANE_ABSTRACT) $(TOP_LANE_GDS) flow/commo
 	@grep "^stream:" $(TOP_PNR)/logs/stream.log
 	@mv $@.part $@
 
+# Metal, active and poly fill go into the top cell, in tiles, on four
+# threads. The lanes carry their own fill on the layers that they draw;
+# the top fills around them and over them on the layers above.
+TOP_FILLED_GDS := $(TOP_PNR)/quinoa_mbe.filled.gds
+
+$(TOP_FILLED_GDS): $(TOP_GDS) flow/common/fill.py
+	@klayout -b -r flow/common/fill.py -rd input_file=$< -rd output_file=$@.part -rd top=quinoa_mbe \
+	  > $(TOP_PNR)/logs/fill.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/fill.log; rm -f $@.part; exit 1; }
+	@grep -E "^fill: .*(density|wrote)" $(TOP_PNR)/logs/fill.log
+	@mv $@.part $@
+
 .PHONY: top-gds
-top-gds: $(TOP_GDS)
+top-gds: $(TOP_FILLED_GDS)
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# One timing view a corner, each in a session of its own, with the lane's
+# view of the same corner inside.
+TOP_HANDOFF         ?= build/quinoa_mbe/handoff
+TOP_HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TOP_HANDOFF_SPEFS   := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/quinoa_mbe.$(corner).spef)
+TOP_HANDOFF_LIBS    := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/quinoa_mbe_$(corner).lib)
+TOP_HANDOFF_VIEWS   := $(TOP_HANDOFF)/quinoa_mbe.lef $(TOP_HANDOFF)/quinoa_mbe.v $(TOP_HANDOFF_SPEFS) $(TOP_HANDOFF_LIBS) \
+                       $(TOP_HANDOFF)/quinoa_mbe.func.sdc $(TOP_HANDOFF)/quinoa_mbe.shift.sdc \
+                       $(TOP_HANDOFF)/clock_arrival.tcl $(TOP_HANDOFF)/quinoa_mbe.gds $(TOP_HANDOFF)/quinoa_mbe.spares.txt
+
+$(TOP_HANDOFF)/quinoa_mbe.lef: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/views.tcl
+	$(call top_late_stage,views,lef,handoff_lef)
+
+$(TOP_HANDOFF_SPEFS) &: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/views.tcl
+	$(call top_late_stage,views,spef,handoff_spef)
+
+$(TOP_HANDOFF)/quinoa_mbe_%.lib: $(TOP_HANDOFF)/quinoa_mbe.%.spef $(TOP_LATE_VIEWS) $(TOP_SDC)
+	$(call top_late_stage,views,$*,handoff_$*)
+
+$(TOP_HANDOFF)/quinoa_mbe.v: $(TOP_PNR)/10_finish.v
+	$(publish)
+
+$(TOP_HANDOFF)/%.sdc: constraints/%.sdc
+	$(publish)
+
+$(TOP_HANDOFF)/clock_arrival.tcl: constraints/clock_arrival.tcl
+	$(publish)
+
+$(TOP_HANDOFF)/quinoa_mbe.gds: $(TOP_FILLED_GDS)
+	$(publish)
+
+$(TOP_HANDOFF)/quinoa_mbe.spares.txt: $(TOP_PNR)/quinoa_mbe.spares.txt
+	$(publish)
+
+.PHONY: top-handoff
+top-handoff: $(TOP_HANDOFF_VIEWS)
+	@echo "top hand-off views in $(TOP_HANDOFF)"
+

@@ -193,3 +193,17 @@ proc walk_chain {index} {
     set net [[$target findITerm Q] getNet]
   }
 }
+
+# The kit's LEFs and the macros of the level: the SRAMs in the lane, the
+# lane's abstract at the top.
+proc read_level_lefs {level} {
+  global platform macros lane_lef
+  if {$level eq "quinoa_mbe"} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    flow_require_file $lane_lef "lane abstract"
+    read_lef $lane_lef
+  } else {
+    read_kit_lefs $platform $macros
+  }
+}

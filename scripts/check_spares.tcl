@@ -1,10 +1,19 @@
 # ==========================================================================
 # check_spares.tcl
-# Spare cell share, ties and reach in the final lane
+# Spare cell share, ties and reach in a final level
 # ==========================================================================
 
-set root [file dirname [file dirname [file normalize [info script]]]]
-source $root/flow/quinoa_lane/setup.tcl
+# The level is quinoa_lane unless CHECK_LEVEL names the top.
+set root  [file dirname [file dirname [file normalize [info script]]]]
+set level quinoa_lane
+if {[info exists ::env(CHECK_LEVEL)]} {
+  set level $::env(CHECK_LEVEL)
+}
+if {$level ni {quinoa_lane quinoa_mbe}} {
+  puts "FAIL  level: no level $level"
+  exit 1
+}
+source $root/flow/$level/setup.tcl
 source $root/scripts/check_common.tcl
 
 # --------------------------------------------------------------------------
@@ -17,9 +26,9 @@ set prefix        spare_
 set tie_masters   {sg13g2_tielo sg13g2_tiehi}
 
 set def [flow_env CHECK_DEF $results/10_finish.def]
-flow_require_file $def "final lane"
+flow_require_file $def "final $level"
 
-read_kit_lefs $platform $macros
+read_level_lefs $level
 read_def $def
 set block [ord::get_db_block]
 

@@ -313,7 +313,7 @@ check-idle-power-placed: $(FLAT_PLACED)/quinoa_lane.spef $(FLAT_PLACED)/quinoa_m
 # final netlists, and the target fails at the end if any of them did, so
 # that one run lists every open item.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
-                  check-lane-floorplan check-top-floorplan
+                  check-lane-floorplan check-top-floorplan check-top-spares check-top-decap
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
 SIGNOFF_VIEWS   = LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF) \
                   SCAN_LANE_NETLIST=$(FLAT_LANE_NETLIST) SCAN_TOP_NETLIST=$(FLAT_TOP_NETLIST)
@@ -326,7 +326,7 @@ SIGNOFF_FAILED := $(CHECKS_WORK)/signoff.failed
 signoff:
 	$(MAKE) lane-finish
 	$(MAKE) lane-handoff
-	$(MAKE) top-finish $(SIGNOFF_VIEWS)
+	$(MAKE) top-finish top-gds top-handoff $(SIGNOFF_VIEWS)
 	@mkdir -p $(CHECKS_WORK)
 	@rm -f $(SIGNOFF_FAILED)
 	@for check in $(SIGNOFF_CHECKS); do \

@@ -1,0 +1,72 @@
+# ==========================================================================
+# views.tcl
+# Top hand-off views from the finished database
+# ==========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/abstract.tcl
+
+set view    [flow_env FLOW_STEP lef]
+set handoff [flow_env TOP_HANDOFF build/quinoa_mbe/handoff]
+file mkdir $handoff
+
+flow_require_file $results/10_finish.odb "database of stage 10_finish"
+read_db $results/10_finish.odb
+
+# Cell corners with the routed stage's parasitics of each. The finishing
+# stage adds filler alone, so these are final.
+set view_corners {
+  slow_1p08V_125C   9_droute.slow.spef
+  typ_1p20V_25C     9_droute.nominal.spef
+  fast_1p32V_m40C   9_droute.fast.spef
+}
+
+# ==========================================================================
+# Abstract
+# ==========================================================================
+
+# Signal routing reaches TopMetal1, and the TopMetal2 straps are the
+# supply pins.
+if {$view eq "lef"} {
+  write_block_abstract $handoff/$design.lef {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} TopMetal2 \
+    [list $power_net $ground_net]
+
+# ==========================================================================
+# Parasitics
+# ==========================================================================
+
+} elseif {$view eq "spef"} {
+  dict for {corner spef} $view_corners {
+    flow_require_file $results/$spef "parasitics of $corner"
+    file copy -force $results/$spef $handoff/$design.$corner.spef
+  }
+  puts "parasitics: [join [lmap corner [dict keys $view_corners] {format %s.%s.spef $design $corner}] {, }]"
+
+# ==========================================================================
+# Timing view of one corner
+# ==========================================================================
+
+# Each corner is written in a session of its own, with the lane's own
+# view of that corner, and without the driving cell lines, as for the
+# lane.
+} elseif {[dict exists $view_corners $view]} {
+  read_liberty $platform/lib/sg13g2_stdcell_$view.lib
+  set lane_lib $macro_libs/${lane_master}_$view.lib
+  flow_require_file $lane_lib "timing view of $lane_master"
+  read_liberty $lane_lib
+
+  set ::clock_tree_built 1
+  read_constraints $constraints {set_driving_cell}
+  set_propagated_clock [all_clocks]
+  set spef $handoff/$design.$view.spef
+  flow_require_file $spef "parasitics of $view"
+  read_spef $spef
+
+  set lib $handoff/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $lib
+  flow_require_file $lib "timing view"
+  puts "timing view: $lib, propagated clocks and extracted parasitics"
+
+} else {
+  error "unknown view $view, expected lef, spef or one of [dict keys $view_corners]"
+}
