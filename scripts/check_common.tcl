@@ -135,15 +135,32 @@ proc clock_root {iterm} {
 
 # Scan flops by instance, each marked 0 until a chain claims it. Flops
 # without a scan pin are faults.
-proc scan_flops {block} {
+# Flops whose names match one of the excluded patterns stay off the chains
+# by design and must not be scan flops.
+proc scan_flops {block {excluded {}}} {
   set flops {}
   set plain 0
+  set kept  0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_flop $master]} {
       continue
     }
-    if {[$master findMTerm SCD] eq "NULL"} {
+    set is_scan [expr {[$master findMTerm SCD] ne "NULL"}]
+    set left_out 0
+    foreach pattern $excluded {
+      if {[string match $pattern [$inst getName]]} {
+        set left_out 1
+      }
+    }
+    if {$left_out} {
+      if {$is_scan} {
+        fault scan "[$inst getName] is excluded from the chains but is a scan flop"
+      }
+      incr kept
+      continue
+    }
+    if {!$is_scan} {
       incr plain
       if {$plain <= 5} {
         fault scan "[$inst getName] ([$master getName]) is not a scan flop"
@@ -154,6 +171,13 @@ proc scan_flops {block} {
   }
   if {$plain > 5} {
     fault scan "$plain flops in all are not scan flops"
+  }
+  if {[llength $excluded] > 0} {
+    if {$kept == 0} {
+      fault scan "no flop matches the exclusions [join $excluded {, }]"
+    } else {
+      pass scan "$kept flops left out of the chains as excluded: [join $excluded {, }]"
+    }
   }
   return $flops
 }

@@ -399,7 +399,7 @@ proc net_loads {net} {
   return [lsort -unique $loads]
 }
 
-set flops [scan_flops $block]
+set flops [scan_flops $block $scan_excluded]
 set scan_faults 0
 
 # --------------------------------------------------------------------------
