@@ -272,6 +272,29 @@ $(BENCH_WORK)/verilator.passed: $(BENCH_WORK)/verilator/bench $(BENCH_WORK)/runs
 bench: $(BENCH_WORK)/simulator.passed $(BENCH_WORK)/verilator.passed
 
 # ==========================================================================
+# Pictures
+# ==========================================================================
+
+# The finished layouts of both levels, drawn by the open tools from their
+# DEFs, as the README shows them.
+ROUTED_PICTURES := $(LANE_PNR)/quinoa_lane_routed.png $(TOP_PNR)/quinoa_mbe_routed.png
+
+$(LANE_PNR)/quinoa_lane_routed.png: $(LANE_PNR)/10_finish.def flow/quinoa_lane/picture.tcl flow/common/picture.tcl
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LANE_PNR))/runtime PICTURE_STAGE=10_finish \
+	  $(LANE_ENV) $(OPENROAD) -exit flow/quinoa_lane/picture.tcl > $(LANE_PNR)/logs/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(LANE_PNR)/logs/picture_routed.log; exit 1; }
+	@echo "lane picture: $@"
+
+$(TOP_PNR)/quinoa_mbe_routed.png: $(TOP_PNR)/10_finish.def $(LANE_ABSTRACT) flow/quinoa_mbe/picture.tcl flow/common/picture.tcl
+	@QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(TOP_PNR))/runtime PICTURE_STAGE=10_finish \
+	  $(TOP_ENV) $(OPENROAD) -exit flow/quinoa_mbe/picture.tcl > $(TOP_PNR)/logs/picture_routed.log 2>&1 \
+	  || { tail -n 20 $(TOP_PNR)/logs/picture_routed.log; exit 1; }
+	@echo "top picture: $@"
+
+.PHONY: pictures
+pictures: $(ROUTED_PICTURES)
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
