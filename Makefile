@@ -222,8 +222,7 @@ BENCH_PERIOD    := $(call json_field,$(TOP_DESIGN),clocks 0 period_ns)
 BENCH_SOURCES   := $(TOP_RTL_ALL) $(filter-out $(TOP_RTL_ALL),$(BENCH_FILES))
 BENCH_LIBRARIES := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                    $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+                   tb/sram_model.sv
 
 # Passes on exit 0 with BENCH PASS as the last line of its own, and no
 # BENCH FAIL.

@@ -17,7 +17,8 @@ gds   = "$pnr/quinoa_lane.filled.gds"
 
 # window store SRAMs
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/sram_model.sv"
 
 # lane 0 under the top's steady 16-tap traffic
 [power]

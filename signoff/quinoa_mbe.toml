@@ -21,7 +21,8 @@ gds   = "$pnr/quinoa_mbe.filled.gds"
 
 # window store SRAMs inside the lanes
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/sram_model.sv"
 
 # steady 16-tap traffic between the run's own markers
 [power]
