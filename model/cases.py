@@ -69,6 +69,9 @@ FIGURE_RAMP        = 4
 
 NO_BLOCK = 0xFFFF
 
+# test_bist_fail bit of a lane
+LANE_0 = 0x1
+
 # register map
 CUR_A    = 0x000
 CUR_B    = 0x004
@@ -340,6 +343,9 @@ class Run:
 
     def op(self, code, a=0, b=0, c=0):
         self.script.append((code, a & 0xFFFFFF, b & 0xFFFFFFFF, c & 0xFFFFFFFFFFFFFFFF))
+
+    def bist(self, done_before=False, fail=0):
+        self.op(OP_BIST, int(done_before) | (fail << 4))
 
     def write(self, address, data, error=False, chain=False, size=2, kind=NONSEQ, select=True):
         flags = (size << 12) | (int(error) << 15) | (int(chain) << 16) | (kind << 17) | (int(not select) << 19)
@@ -644,8 +650,13 @@ def run_idle():
 
 def run_bist():
     run = Run("bist")
-    run.op(OP_BIST, 0)
-    run.op(OP_BIST, 1)
+
+    # The run's SRAM model holds a coupling fault in bank 0 of lane 0 until
+    # the first test ends. A read of address 4 that returns bit 0 low sets
+    # bit 0 of address 5, which only the reads of M5 find. The second test
+    # passes and must clear the result.
+    run.bist(fail=LANE_0)
+    run.bist(done_before=True)
     run.wait_cycles(8)
     run.core_reset()
     run.wait_cycles(4)
@@ -659,7 +670,7 @@ def run_bist():
 
     # again after traffic, then traffic with the result held
     run.wait_idle()
-    run.op(OP_BIST, 0)
+    run.bist()
     run.release()
     for index in range(8):
         run.tile(30 + index, 14, bank=index % 2, shape=(index // 2) % 2)

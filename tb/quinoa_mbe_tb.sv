@@ -241,6 +241,7 @@ module quinoa_mbe_tb;
 
   // SRAM test result, held until the next start or a core reset
   bit            bist_held;
+  logic [3:0]    bist_held_fail;
 
   // rate window
   real           rate_start_ns;
@@ -594,7 +595,7 @@ module quinoa_mbe_tb;
     // SRAM test result through later traffic
     if (!rst_n)
       bist_held = 1'b0;
-    else if (bist_held && (test_bist_done !== 1'b1 || test_bist_fail !== 4'b0000))
+    else if (bist_held && (test_bist_done !== 1'b1 || test_bist_fail !== bist_held_fail))
       fail($sformatf("SRAM test result changed to done %b fail %04b", test_bist_done, test_bist_fail));
 
     pixel_port();
@@ -821,8 +822,9 @@ module quinoa_mbe_tb;
   endtask
 
   // The start passes a two-flop synchronizer and two registers on its way
-  // to the lanes, and each lane is done 2,570 cycles after its start.
-  task automatic run_bist(input bit done_before);
+  // to the lanes, and each lane is done 2,570 cycles after its start. A
+  // lane fails only where the run's SRAM model holds a fault.
+  task automatic run_bist(input bit done_before, input logic [3:0] expected_fail);
     int waited;
     @(negedge clk);
     if (test_bist_done !== done_before)
@@ -847,11 +849,12 @@ module quinoa_mbe_tb;
       fail($sformatf("SRAM test not done after %0d cycles", waited));
     else if (waited != BIST_CYCLES)
       fail($sformatf("SRAM test took %0d cycles, %0d expected", waited, BIST_CYCLES));
-    if (test_bist_fail !== 4'b0000)
-      fail($sformatf("SRAM test failed in lanes %04b", test_bist_fail));
+    if (test_bist_fail !== expected_fail)
+      fail($sformatf("SRAM test failed in lanes %04b, %04b expected", test_bist_fail, expected_fail));
 
     // results hold until the next start, checked on every clk edge
-    bist_held = 1'b1;
+    bist_held      = 1'b1;
+    bist_held_fail = expected_fail;
     repeat (BIST_HOLD) @(negedge clk);
     hclk_aligned = 1'b0;
   endtask
@@ -1007,8 +1010,9 @@ module quinoa_mbe_tb;
           cmd_mode    = int'(a);
           cmd_percent = int'(b);
         end
+        // a[0] is test_bist_done before the start, a[7:4] the lanes that fail
         OP_BIST:
-          run_bist(a[0]);
+          run_bist(a[0], a[7:4]);
         OP_TEST_MODE: begin
           @(negedge clk);
           test_mode = a[0];
@@ -1102,6 +1106,7 @@ module quinoa_mbe_tb;
     release_offered   = 1'b0;
     release_taken     = 1'b0;
     bist_held         = 1'b0;
+    bist_held_fail    = 4'b0000;
     transfer_count    = 0;
     hclk_aligned      = 1'b0;
     pix_mode          = MODE_ALWAYS;
