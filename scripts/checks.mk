@@ -23,8 +23,7 @@ CHECK_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CHECK_GATES    := sg13g2_slgcp_1
 CHECK_MODELS    = $(CHECKS_WORK)/cells/liberty_cells.v \
                   $(CHECKS_WORK)/cells/clock_gates.v \
-                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-                  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+                  tb/sram_model.sv
 
 $(CHECKS_WORK)/cells/liberty_cells.v: $(CHECK_CELL_LIB)
 	@mkdir -p $(@D)
