@@ -62,7 +62,7 @@
       "+test=rate",
       "+test=correlated",
       "+test=idle",
-      "+test=bist +sram_fault=4:5:0:0:u_lane0.u_source_window.g_bank[0].u_sram.u_macro",
+      "+test=bist +sram_fault=4:5:0:0:*u_lane0.*g_bank[0].u_sram.u_macro",
       "+test=latency",
       "+test=core_reset",
       "+test=ahb_reset",

@@ -50,10 +50,11 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     // ======================================================================
 
     // +sram_fault=AGGRESSOR:VICTIM:BIT:VALUE:INSTANCE arms a read-disturb
-    // coupling fault in the instance whose path ends with INSTANCE. A read
-    // of AGGRESSOR that returns VALUE in BIT writes the complement of VALUE
-    // into that bit of VICTIM. The fault is cleared once the first SRAM test
-    // has ended, so that a later test of the same run passes.
+    // coupling fault in every instance whose path matches INSTANCE, in which
+    // * stands for any text. A read of AGGRESSOR that returns VALUE in BIT
+    // writes the complement of VALUE into that bit of VICTIM. The fault is
+    // cleared once the first SRAM test has ended, so that a later test of
+    // the same run passes.
     string  own_path;
     string  fault_text;
     string  fault_instance;
@@ -64,20 +65,41 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     reg     fault_armed;
     reg     test_seen;
 
-    // Escapes and blanks of netlist names are dropped from the path.
-    function automatic bit path_ends_with(input string path, input string tail);
-        string plain;
-        int    start;
-        plain = "";
+    // Netlists escape and rename the levels of a path differently, so the
+    // pattern is matched with escapes and blanks dropped.
+    function automatic bit path_matches(input string path, input string pattern);
+        string text;
+        int    place;
+        int    position;
+        int    star;
+        int    resume;
+        text = "";
         for (int index = 0; index < path.len(); index++)
             if (path[index] != "\\" && path[index] != " ")
-                plain = {plain, path.substr(index, index)};
-        start = plain.len() - tail.len();
-        if (tail.len() == 0 || start < 0)
-            return 1'b0;
-        if (start > 0 && plain[start - 1] != ".")
-            return 1'b0;
-        return plain.substr(start, plain.len() - 1) == tail;
+                text = {text, path.substr(index, index)};
+        place    = 0;
+        position = 0;
+        star     = -1;
+        resume   = 0;
+        while (place < text.len()) begin
+            if (position < pattern.len() && pattern[position] == "*") begin
+                star     = position;
+                position = position + 1;
+                resume   = place;
+            end else if (position < pattern.len() && pattern[position] == text[place]) begin
+                position = position + 1;
+                place    = place + 1;
+            end else if (star >= 0) begin
+                position = star + 1;
+                resume   = resume + 1;
+                place    = resume;
+            end else begin
+                return 1'b0;
+            end
+        end
+        while (position < pattern.len() && pattern[position] == "*")
+            position = position + 1;
+        return position == pattern.len();
     endfunction
 
     initial begin
@@ -94,7 +116,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
                 || victim > 255 || aggressor == victim || fault_bit < 0 || fault_bit > 47
                 || fault_value < 0 || fault_value > 1)
                 $fatal(1, "%m: +sram_fault=%s is not AGGRESSOR:VICTIM:BIT:VALUE:INSTANCE", fault_text);
-            if (path_ends_with(own_path, fault_instance)) begin
+            if (path_matches(own_path, fault_instance)) begin
                 fault_armed = 1'b1;
                 $display("SRAM fault in %m: a read of %0d returning %0d in bit %0d sets that bit of %0d to %0d",
                          aggressor, fault_value, fault_bit, victim, 1 - fault_value);
