@@ -635,7 +635,9 @@ with the model. It has the twelve runs listed below.
                      prints ``FIGURE correlated_mpix_s``, ``alternating_mpix_s`` and
                      ``ramp_mpix_s``, recorded as limits
    ``idle``          both clocks running and no tiles, gives the idle activity
-   ``bist``          SRAM test in all four lanes, done at its exact cycle and no fail
+   ``bist``          SRAM test in all four lanes at its exact cycle, first with a
+                     coupling fault in one SRAM of lane 0 that only element M5 finds
+                     and lane 0 alone reports, then a passing test that clears it
    ``latency``       window beats offered every cycle, N + 16 or less for every pixel,
                      1-tap pixels into one lane
    ``core_reset``    core reset alone in mid-traffic, in mid-window and with a commit
