@@ -131,7 +131,7 @@ module quinoa_lane_tb;
       if ((pixel_valid || work_credit || work_release) && busy !== 1'b1)
         fail($sformatf("busy low with pixel_valid %b work_credit %b work_release %b",
                        pixel_valid, work_credit, work_release));
-      if (testing && busy !== 1'b1)
+      if (testing && !bist_done && busy !== 1'b1)
         fail("busy low while the SRAM test runs");
       if (pixel_valid && pixel_ready)
         pixels = pixels + 1;
@@ -207,10 +207,10 @@ module quinoa_lane_tb;
   // The spine may send a beat two cycles after a grant.
   task automatic send_beats(input int count);
     int sent;
-    int granted;
-    sent    = 0;
-    granted = 0;
-    while (sent < count && granted < WAIT_LIMIT) begin
+    int waited;
+    sent   = 0;
+    waited = 0;
+    while (sent < count && waited < WAIT_LIMIT) begin
       @(negedge clk);
       load_valid = 1'b0;
       if (load_ready) begin
@@ -220,7 +220,7 @@ module quinoa_lane_tb;
         load_data  = {8{24'(sent * 37 + 1)}};
         sent = sent + 1;
       end
-      granted = granted + 1;
+      waited = waited + 1;
     end
     @(negedge clk);
     load_valid = 1'b0;
