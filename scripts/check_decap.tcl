@@ -142,6 +142,40 @@ if {$bare == 0 && $rows > 0} {
 }
 
 # ==========================================================================
+# Holes between rows
+# ==========================================================================
+
+# Two rows of one height that leave a hole narrower than the least hole
+# between them put the cells' implants too close (pSD.b), and nothing can
+# fill the hole.
+set least_hole 2.0
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set holes 0
+dict for {y spans} $segments {
+  set spans [lsort -integer -index 0 $spans]
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    set hole [expr {[lindex $spans $index 0] - [lindex $spans [expr {$index - 1}] 1]}]
+    if {$hole > 0 && [um $hole] < $least_hole} {
+      incr holes
+      if {$holes <= 5} {
+        fault holes [format "rows at y %.2f um leave a hole of %.2f um at x %.2f um" \
+          [um $y] [um $hole] [um [lindex $spans [expr {$index - 1}] 1]]]
+      }
+    }
+  }
+}
+if {$holes > 5} {
+  fault holes "$holes holes in all between rows"
+}
+if {$holes == 0} {
+  pass holes [format "no hole narrower than %.1f um between rows of one height" $least_hole]
+}
+
+# ==========================================================================
 # Verdict
 # ==========================================================================
 

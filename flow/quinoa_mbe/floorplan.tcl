@@ -107,14 +107,18 @@ place_macro -macro_name [lindex $lanes 3] -location [list $east_x $south_y] -ori
 # Cells stand in the spine, in the gap between the western lanes, where
 # the west ports' wires run east, and in the west margin beside those
 # ports. The rest of the margins and the eastern gap get no rows.
+#
+# The gap's rows end on the first site of the spine's rows, since a hole
+# of one site between them breaks the kit's pSD spacing (pSD.b).
+set site_width  [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set spine_row_x [expr {$core_lx + ceil(($spine_low + $lane_halo - $core_lx) / $site_width - 1e-6) * $site_width}]
 set row_boxes [list \
-  [list [expr {$spine_low + $lane_halo}] $core_ly [expr {$spine_high - $lane_halo}] $core_uy] \
+  [list $spine_row_x $core_ly [expr {$spine_high - $lane_halo}] $core_uy] \
   [list $core_lx [expr {$south_y + $lane_height + $lane_halo}] \
-        [expr {$spine_low + $lane_halo}] [expr {$north_y - $lane_halo}]] \
+        $spine_row_x [expr {$north_y - $lane_halo}]] \
   [list $core_lx [expr {$gap_middle - $west_span / 2}] \
         [expr {$west_x - $lane_halo}] [expr {$gap_middle + $west_span / 2}]]]
 
-set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_count 0
 foreach row [$block getRows] {
   set box  [$row getBBox]
