@@ -208,8 +208,10 @@ read_constraints $constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Setup repair keeps every buffer, since taking out a buffer of the
+# placement's repair left test_bist_start without a port buffer (run 11).
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
