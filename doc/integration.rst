@@ -16,10 +16,8 @@ These notes give what the surrounding chip must provide and what it can
 expect.
 
 Figures marked planned come from the specification (doc/specification.rst).
-Figures marked placed come from the placement runs of the lane and the top at
-FRACTION_BITS 5 (make targets check-lane-floorplan and check-top-floorplan).
-Both will be replaced by measured figures from the final sign-off run. Cells
-marked "to be filled" have no figure yet.
+Measured figures come from run 11 (runs/11_final_pass.rst), which took both
+levels of the frozen RTL to filled GDS and through sign-off.
 
 1. Clocks
 =========
@@ -39,8 +37,18 @@ No phase relation between ``clk`` and ``hclk`` is needed, and the chip must
 not time paths between them. Every crossing is synchronized inside the block.
 In scan shift both clocks run at 25 MHz. The block gates its own lanes and
 transform unit near its clock root, so the chip needs no clock gate in front
-of it. The clock insertion delay at the port registers is to be filled from
-the final sign-off run.
+of it. The clock insertion delay at the registers, as the flow's clock tree
+stage measures it in run 11, is listed below.
+
+.. table:: Clock insertion delay (run 11, clock tree stage)
+
+   ========  ==========================  ==========================
+   Clock     Slow corner                 Fast corner
+   ========  ==========================  ==========================
+   ``clk``   2.03 ns mean, 2.10 ns most  0.94 ns mean, 0.98 ns most
+   ``hclk``  0.84 ns mean, 0.89 ns most  0.43 ns mean, 0.44 ns most
+   ========  ==========================  ==========================
+
 
 2. Resets
 =========
@@ -172,14 +180,14 @@ operation.
 6. Physical data
 ================
 
-The die and pins are listed below, as planned and as placed.
+The die and pins are listed below, as planned and as built in run 11.
 
 .. table:: Die and pins
 
    ========================  ================================  ================================
-   Item                      Planned                           Placed
+   Item                      Planned                           Built
    ========================  ================================  ================================
-   Die                       about 3,060 x 1,870 um            3,590.40 x 1,989.12 um
+   Die                       about 3,060 x 1,870 um            3,542.40 x 1,989.12 um
    Lane outline              about 1,360 x 907 um              1,441.44 x 960.96 um
    North edge, on the spine  ``clk``, ``rst_n``, window load   window load (204 pins), Metal4
                              (206 pins)
@@ -196,16 +204,15 @@ The die and pins are listed below, as planned and as placed.
 
 Each supply rail has six taps on TopMetal2, three on the north edge and three
 on the south edge. The chip's grid must feed the block at those taps. Their
-placed positions, measured from the die's lower left corner, are listed
-below.
+positions, measured from the die's lower left corner, are listed below.
 
-.. table:: Supply taps (placed)
+.. table:: Supply taps
 
    ====  ==============================  ===============  ===============
    Net   x (um)                          North y (um)     South y (um)
    ====  ==============================  ===============  ===============
-   VDD   598.40, 1,795.20, 2,992.00      1,978.78         78.78
-   VSS   598.40, 1,795.20, 2,992.00      1,928.78         28.78
+   VDD   590.40, 1,771.20, 2,952.00      1,978.78         78.78
+   VSS   590.40, 1,771.20, 2,952.00      1,928.78         28.78
    ====  ==============================  ===============  ===============
 
 Measured from the taps, the block's static drop is limited to 1.6% of the
@@ -221,17 +228,17 @@ In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz. With ``test_mode`` high the SRAM functional ports are disabled. The
 resets act as in functional operation, and ``rst_n`` must be high for two
 ``clk`` edges before shift starts, so that the core reset is released. The
-two flops of the core reset synchronizer are not on a chain. The chains are listed below with their lengths in flops as
-stitched in the placement runs (placed).
+two flops of the core reset synchronizer are not on a chain. The chains are
+listed below with their lengths in flops as stitched in run 11.
 
 .. table:: Scan chains
 
    ==============  ============  ========  ==============================
-   Scan ports      Level         Clock     Length (placed)
+   Scan ports      Level         Clock     Length
    ==============  ============  ========  ==============================
    0 to 15         lane k owns   ``clk``   929, 928, 929, 928 for chains
                    4k to 4k+3              4k to 4k+3
-   16 to 18        top           ``clk``   1,636, 1,635, 1,635
+   16 to 18        top           ``clk``   1,635, 1,635, 1,635
    19              top           ``hclk``  598
    ==============  ============  ========  ==============================
 
@@ -245,7 +252,9 @@ lost.
 8. Hand-off views
 =================
 
-The Makefile builds the views below from a clean checkout. None of them is
+The Makefile builds the views below from a clean checkout, the lane's with
+make target ``lane-handoff`` and the top's with ``top-handoff``, in
+build/quinoa_lane/handoff and build/quinoa_mbe/handoff. None of them is
 committed.
 
 .. table:: Hand-off views
@@ -256,9 +265,11 @@ committed.
    GDS              lane, top          top merged with the lanes, fill, decap and
                                        spare cells in place
    LEF              lane, top          abstract with signal and supply pins
-   Liberty          lane, top          slow (1.08 V, 125 C) and fast corners
+   Liberty          lane, top          slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+                                       and fast (1.32 V, -40 C) corners, each
+                                       written in a session of its own
    Netlist          lane, top          final routed netlist
-   SPEF             lane, top          one for each extraction corner
+   SPEF             lane, top          one for each of the three corners
    SDC              lane, top          one for each mode (``func``, ``shift``)
    Spare-cell map   lane, top          location of every spare group
    ===============  =================  ============================================

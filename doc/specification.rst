@@ -66,8 +66,8 @@ per-tap work, which is four times as wide. The units are listed below.
 (1) Behind a root clock gate (section 5.2).
 
 The planned sizes are 17,000 cells per lane and 15,000 cells in the top's
-logic. Synthesis gives 16,496 cells per lane and 41,891 in the top's logic,
-and section 10 explains the excess at the top. Each lane holds four
+logic. Synthesis of the frozen RTL (section 12.3) gives 16,496 cells per lane
+and 33,447 in the top's logic, and section 10 explains the excess at the top. Each lane holds four
 RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs.
 
 3. Pipeline
@@ -416,17 +416,17 @@ run (make target check-top-floorplan) at FRACTION_BITS 5.
    ======================================  ===========================================
    Item                                    Size
    ======================================  ===========================================
-   Width                                   2 x 1,441.44 + 667.20 + 2 x 20.16 um
+   Width                                   2 x 1,441.44 + 619.20 + 2 x 20.16 um
    Height                                  2 x 960.96 + 26.88 + 2 x 20.16 um
-   Die                                     3,590.40 x 1,989.12 um
-   Spine                                   667.20 um wide, rows 1,980.72 um high
+   Die                                     3,542.40 x 1,989.12 um
+   Spine                                   619.20 um wide, rows 1,980.72 um high
    Gap between north and south lanes       26.88 um
-   Top logic, 0.602 mm² with 31% growth    0.788 mm², 60.0% of the spine's rows
-   Utilization after placement             54.4% of the rows
+   Top logic, 0.544 mm² with 33% growth    0.726 mm², 59.6% of the spine's rows
+   Utilization after placement             56.4% of the rows
    ======================================  ===========================================
 
-The spine is 667.20 um wide rather than the planned 300 um, because the top's
-logic synthesizes to about 42,000 cells instead of the planned 15,000
+The spine is 619.20 um wide rather than the planned 300 um, because the top's
+logic synthesizes to 33,447 cells instead of the planned 15,000
 (section 10).
 
 The pin sides are listed below. The west pins are spread on Metal5 around the
@@ -584,7 +584,9 @@ to 26,000 cells: six 32 x 11 dot-product multipliers, the reciprocal with two
 Newton steps and the quotient products, all held to about 25 bits of relative
 precision so that source positions keep their fraction bits over the whole
 field. That precision does not depend on ``FRACTION_BITS``. The top's larger
-logic area is also the reason for the wider spine (section 6.2).
+logic area is also the reason for the wider spine (section 6.2). Without the
+reset synchronizer's test-mode bypass, synthesis gates the clocks of the
+top's enabled registers, and the frozen RTL gives 33,447 top cells at 5.
 
 11. Changes after review
 ========================
@@ -619,7 +621,12 @@ plan as follows.
 A bit-exact model is written from the specifications and generates the test
 cases in tests/cases/. The self-checking top-level testbench is written from
 the specifications independently of the RTL and compares each output pixel
-with the model. It has the twelve runs listed below.
+with the model. It has the twelve runs listed below. The window store SRAMs
+are simulated on the project's own model of the macro (tb/sram_model.sv),
+written from the kit's datasheet, which can hold a coupling fault that a
+plusarg selects. A short lane testbench (tb/quinoa_lane_tb.sv, run
+``busy``) checks the lane's ``busy`` output at its own ports, which the
+top's testbench cannot see.
 
 .. table:: Testbench runs
 
@@ -659,15 +666,14 @@ with the model. It has the twelve runs listed below.
 
 Sign-off is the installed ``signoff`` command, with one configuration in
 signoff/ for each level (``quinoa_lane`` and ``quinoa_mbe``). On each landing,
-CI runs the lock, design and bench checks, the early check of each level, and
-the flow through global placement of the lane, which fails on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply. The last netlist of that flow is then proved equal to the
-RTL. Mutants are run from the first landing whose testbench passes, and
-coverage from RTL freeze on. A full sign-off run rebuilds both levels from a
-clean checkout to GDS and runs the command and the scripts below. The design
-is signed off when that run gives SIGNOFF PASS at both levels and the scripts
-pass.
+CI runs the lock, design, bench, coverage and mutant checks, the early check
+of each level, and the flow through detailed placement of both levels, which
+fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply. The lane's placed netlist is then
+proved equal to its RTL. A full sign-off run (make target ``signoff``)
+rebuilds both levels from a clean checkout to filled GDS and hand-off views,
+and runs the command and the scripts below. The design is signed off when
+that run gives SIGNOFF PASS at both levels and the scripts pass.
 
 Short scripts of the project cover what the command does not measure:
 
@@ -685,3 +691,31 @@ The extraction set-up script checks layer mapping, units and stack
 consistency, as set out in *Process files and extraction technology file
 preparation*, chapter 4, parts 4 and 6, and *Process technology files and
 rules explained*, chapter 4, part 2.
+
+12.3 RTL freeze
+---------------
+
+The RTL is frozen at commit 8416569, whose change releases the core reset
+through its synchronizer in test mode too. A later RTL change needs a reason
+from a report, a review or a failing test, and is listed in the table below
+with that reason. The outlines derived from the frozen netlist are listed
+first.
+
+.. table:: Outlines at RTL freeze
+
+   ===============  ========================  ============  ==============================
+   Level            Outline                   Area          Derived from
+   ===============  ========================  ============  ==============================
+   ``quinoa_lane``  1,441.44 x 960.96 um      1.385 mm²     16,496 cells, 53% with growth,
+                                                            1.5:1
+   ``quinoa_mbe``   3,542.40 x 1,989.12 um    7.046 mm²     four lanes, 619.20 um spine,
+                                                            26.88 um gaps
+   ===============  ========================  ============  ==============================
+
+.. table:: RTL changes after freeze
+
+   ========  ==========================================  ==============================
+   Commit    Change                                      Reason
+   ========  ==========================================  ==============================
+   none
+   ========  ==========================================  ==============================
