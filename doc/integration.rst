@@ -218,8 +218,20 @@ positions, measured from the die's lower left corner, are listed below.
 Measured from the taps, the block's static drop is limited to 1.6% of the
 supply at the 16-tap workload's power (0.8% at the top and 0.8% in a lane),
 which is 2% at 1.25 times that power. The drop of the chip's own grid up to
-the taps comes on top of that. The measured drop, the workload power and the
-idle power are to be filled from the final sign-off run.
+the taps comes on top of that. The figures measured in run 11 are listed
+below.
+
+.. table:: Supply figures (run 11)
+
+   ================================  ================================================
+   Figure                            Value
+   ================================  ================================================
+   Static drop at the top            0.716% on VDD, 0.667% on VSS, at the lanes' pins
+   Static drop in a lane             0.127% on VDD, 0.077% on VSS
+   Workload power, typical corner    190.5 mW, lanes and SRAMs included
+   Standard-cell power in idle       10.97 mW, against 109.61 mW in the workload
+   ================================  ================================================
+
 
 7. Test port
 ============

@@ -34,4 +34,9 @@ cell area without the SRAMs or the lane blocks.
    08   quinoa_lane  detailed place    +0.727  0.000   n/r     n/r       n/r  393,774     3b906b6   08_checks_flat_idle.rst
    08   quinoa_mbe   detailed place    +0.298  0.000   n/r     n/r       n/r  n/r         3b906b6   08_checks_flat_idle.rst
    10   quinoa_lane  sign-off FAIL     +0.715  0.000   +0.030  0         0    427,741     3b906b6   10_lane_signoff_rerun.rst
+   11   quinoa_lane  sign-off PASS     +0.693  0.000   +0.026  0         0    427,661     7aecf5b   11_final_pass.rst
+   11   quinoa_mbe   sign-off FAIL     +0.544  0.000   +0.077  1         2    736,195     2904b88   11_final_pass.rst
+   11   quinoa_lane  sign-off PASS     +0.693  0.000   +0.026  0         0    427,661     0416e2b   11_final_pass.rst
+   11   quinoa_mbe   sign-off FAIL     +0.574  0.000   +0.079  0         0    743,022     0416e2b   11_final_pass.rst
+   11   quinoa_mbe   sign-off PASS     +0.517  0.000   +0.086  0         0    751,826     bd22d8d   11_final_pass.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
