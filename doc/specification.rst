@@ -208,8 +208,8 @@ These two cases bound what the design is known to meet.
 
 The rates measured for each mix are listed below. Every part was run with
 window beats offered every cycle and ``pix_ready`` high, and every pixel was
-checked against the model. The rates below 62.2 Mpixel/s are the design's
-limits for such mixes and are not targets.
+checked against the model. The rate of 62.2 Mpixel/s is a target for every
+mix that meets the eight-tile rule, and the alternating mix misses it.
 
 .. table:: Measured rate by tap-count mix
 

@@ -21,3 +21,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.22]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 1,441.44 x 960.96 um, 1.5:1 at 53%
+max = 1385200

@@ -55,3 +55,11 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_rate_mpix_s"   # sustained rate at an average of 7 taps
 min = 62.2
+
+[[goal]]
+figure = "bench_alternating_mpix_s"   # 1 and 13 taps tile by tile, an average of 7
+min = 62.2
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 3,542.40 x 1,989.12 um
+max = 7046300
