@@ -203,7 +203,7 @@ are those of the testbench (specification, section 12.1).
      - The transform unit is held to about 25 bits of relative precision,
        which is what FRACTION_BITS 8 needs. At 5, about 22 bits would do, and
        the reciprocal and quotient multipliers shrink roughly with the square
-       of their width. The top is 2.8 times its planned size.
+       of their width. The top is 2.8 times its first planned size.
      - minor
      - Not made yet. Deriving the transform's widths from FRACTION_BITS
        would change its arithmetic, model and RTL together.

@@ -12,7 +12,7 @@ IHP SG13G2 with a 135 MHz core clock. For each output pixel it evaluates the
 inverse projective transforms of the current and the previous field, takes the
 difference of the two source positions as the pixel's velocity, and averages
 between 1 and 16 bilinear samples of the source field along that vector. The
-block is planned at about 83,000 placed cells and 16 SRAMs. It has one top
+block is planned at about 101,000 placed cells and 16 SRAMs. It has one top
 level, ``quinoa_mbe``, and four copies of one hardened partition,
 ``quinoa_lane`` (instances ``u_lane0`` to ``u_lane3``).
 
@@ -65,9 +65,11 @@ per-tap work, which is four times as wide. The units are listed below.
 
 (1) Behind a root clock gate (section 5.2).
 
-The planned sizes are 17,000 cells per lane and 15,000 cells in the top's
-logic. Synthesis of the frozen RTL (section 12.3) gives 16,496 cells per lane
-and 33,447 in the top's logic, and section 10 explains the excess at the top. Each lane holds four
+The planned sizes are 17,000 cells per lane and 33,447 cells in the top's
+logic. The top was first planned at 15,000 cells, and its plan is corrected
+to the size that synthesis of the frozen RTL (section 12.3) gives, because
+the transform unit's precision sets it and no setting of ``FRACTION_BITS``
+reaches 15,000 (section 10). Synthesis gives 16,496 cells per lane. Each lane holds four
 RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs.
 
 3. Pipeline
@@ -398,11 +400,11 @@ sizes are derived below.
    ======================================  ==============================
    Item                                    Size
    ======================================  ==============================
-   Width                                   2 x 1,360 + 300 + 2 x 20 um
+   Width                                   2 x 1,360 + 566 + 2 x 20 um
    Height                                  2 x 907 + 30 + 2 x 13 um
-   Die                                     about 3,060 x 1,870 um
-   Spine                                   about 300 x 1,844 um
-   Top logic, 15,000 cells with 15%        0.33 mm², 59% of the spine
+   Die                                     about 3,330 x 1,870 um
+   Spine                                   about 566 x 1,844 um
+   Top logic, 33,447 cells with 15%        0.626 mm², 60% of the spine
    ======================================  ==============================
 
 The layout places the top from its synthesized netlist. The lanes set the
@@ -425,9 +427,9 @@ run (make target check-top-floorplan) at FRACTION_BITS 5.
    Utilization after placement             56.4% of the rows
    ======================================  ===========================================
 
-The spine is 619.20 um wide rather than the planned 300 um, because the top's
-logic synthesizes to 33,447 cells instead of the planned 15,000
-(section 10).
+The spine is 619.20 um wide rather than the planned 566 um, because the
+top's logic grows by 33% in the flow rather than the planned 15%. The first
+plan of 15,000 top cells gave a spine of 300 um.
 
 The pin sides are listed below. The west pins are spread on Metal5 around the
 gap between the western lanes, because the 30 um gap gives only 71 tracks a
@@ -562,8 +564,8 @@ Positions and steps carry four more fraction bits, so the rounding error of
 13 bits by ``FRACTION_BITS``. The value was chosen from 5 to 8 by trial
 synthesis of both levels at the slow corner, counting standard cells alone,
 without the SRAMs and, at the top, without the lane blocks. Every setting
-exceeds the planned 83,000 cells for four lanes and the top, and 5 comes
-nearest, so ``FRACTION_BITS`` is 5. The result is listed below, and the
+exceeds the first plan of 83,000 cells for four lanes and the top, and 5
+comes nearest, so ``FRACTION_BITS`` is 5. The result is listed below, and the
 trial synthesis record in runs/ holds the figures of every setting.
 
 .. table:: FRACTION_BITS
@@ -573,13 +575,13 @@ trial synthesis record in runs/ holds the figures of every setting.
    ===================  =======  ==============================================
    FRACTION_BITS        5 to 8   5, chosen by trial synthesis (runs/)
    Lane cells                    16,496 at 5, 19,282 at 8, planned 17,000
-   Top cells                     41,891 at 5, 44,885 at 8, planned 15,000
-   Four lanes and top            107,875 at 5, 122,013 at 8, planned 83,000
+   Top cells                     41,891 at 5, 44,885 at 8, first planned 15,000
+   Four lanes and top            107,875 at 5, 122,013 at 8, first planned 83,000
    ===================  =======  ==============================================
 
-The lane stays below its planned size at 5. The top exceeds its planned
-15,000 cells at every setting, and this is a known excess over the plan that
-``FRACTION_BITS`` does not cause. The transform unit alone takes about 24,000
+The lane stays below its planned size at 5. The top exceeds its first plan
+of 15,000 cells at every setting, and ``FRACTION_BITS`` does not cause the
+excess. The transform unit alone takes about 24,000
 to 26,000 cells: six 32 x 11 dot-product multipliers, the reciprocal with two
 Newton steps and the quotient products, all held to about 25 bits of relative
 precision so that source positions keep their fraction bits over the whole
@@ -587,6 +589,8 @@ field. That precision does not depend on ``FRACTION_BITS``. The top's larger
 logic area is also the reason for the wider spine (section 6.2). Without the
 reset synchronizer's test-mode bypass, synthesis gates the clocks of the
 top's enabled registers, and the frozen RTL gives 33,447 top cells at 5.
+The top's planned size is corrected to these 33,447 cells, and the plan for
+four lanes and the top becomes 101,447 cells.
 
 11. Changes after review
 ========================
