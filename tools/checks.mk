@@ -25,3 +25,7 @@ activity_sim = $(SIM) sim --timescale 1ns/1ps --top $(1) $(addprefix -v ,$(2)) -
 # The status names the time of the last event before it.
 # $(1) status file
 activity_sim_stopped = test "$$(sed -n 2p $(1) | cut -d ' ' -f 1)" = timeout
+
+# Macros defined on a run's command line, after the sources
+# $(1) macro names
+sim_defines = $(addprefix +define+,$(1))
