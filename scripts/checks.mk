@@ -303,6 +303,88 @@ check-idle-power-placed: $(FLAT_PLACED)/quinoa_lane.spef $(FLAT_PLACED)/quinoa_m
 	  POWER_LANE_SPEF=$(FLAT_PLACED)/quinoa_lane.spef POWER_TOP_SPEF=$(FLAT_PLACED)/quinoa_mbe.spef
 
 # ==========================================================================
+# SRAM model against the kit's
+# ==========================================================================
+
+# tb/sram_compare.sv takes the macro's name and runs the project's model
+# and the kit's side by side in the top's testbench. Both models are
+# renamed into the work folder, the kit's from the PDK at every run, and
+# the kit's is run in its functional view and in its timing view.
+SRAM_COMPARE_WORK      := $(CHECKS_WORK)/sram_compare
+SRAM_COMPARE_MACROS    := 16
+SRAM_MACRO             := RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_KIT_VERILOG       := $(KIT)/sg13g2_sram/verilog
+SRAM_COMPARE_MODELS     = tb/sram_compare.sv $(SRAM_COMPARE_WORK)/models/project_sram.sv \
+                          $(SRAM_COMPARE_WORK)/models/kit_sram.v \
+                          $(SRAM_KIT_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SRAM_COMPARE_LIBRARIES  = $(abspath $(filter-out tb/sram_model.sv,$(BENCH_LIBRARIES)) $(SRAM_COMPARE_MODELS))
+
+# $(1) model, $(2) new module name
+define sram_rename
+	@mkdir -p $(@D)
+	@sed 's/^module $(SRAM_MACRO)\b/module $(2)/' $(1) > $@.part
+	@test "$$(grep -c '^module ' $@.part)" = 1 && grep -q '^module $(2) ' $@.part \
+	  || { echo "sram model: $(1) holds no single module $(SRAM_MACRO)"; exit 1; }
+	@mv $@.part $@
+endef
+
+$(SRAM_COMPARE_WORK)/models/project_sram.sv: tb/sram_model.sv
+	$(call sram_rename,$<,project_sram)
+
+$(SRAM_COMPARE_WORK)/models/kit_sram.v: $(SRAM_KIT_VERILOG)/$(SRAM_MACRO).v
+	$(call sram_rename,$<,kit_sram)
+
+# The bist run of the design file expects lane 0 to fail, which only the
+# project's model can bring about. The fault-free runs read the cases
+# through a folder in which every SRAM test of that run expects no failing
+# lane, so that the testbench goes on to its end.
+SRAM_CLEAN_CASES := $(SRAM_COMPARE_WORK)/clean/tests/cases
+
+$(SRAM_CLEAN_CASES)/bist.script.hex: tests/cases/bist.script.hex
+	@mkdir -p $(@D) $(SRAM_COMPARE_WORK)/original/tests
+	@ln -sfn $(abspath tests/cases) $(SRAM_COMPARE_WORK)/original/tests/cases
+	@for file in $(abspath $(wildcard tests/cases/*)); do ln -sfn $$file $(@D)/; done
+	@rm -f $@
+	@sed -E 's/^(11[0-9a-f]{4})[0-9a-f]/\10/' $< > $@.part
+	@mv $@.part $@
+
+# One line a run: name, view of the kit's model, expectation, faulty
+# instance and plusargs. The fault's pattern gains a level, because the
+# project's model sits one level below the macro's name here.
+$(SRAM_COMPARE_WORK)/runs.txt: $(TOP_DESIGN)
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; \
+	  runs = [run.split() for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]; \
+	  find = lambda name: [run for run in runs if "+test=" + name in run]; \
+	  workload, bist = find("workload"), find("bist"); \
+	  len(workload) == 1 and len(bist) == 1 or sys.exit("sram model: no single workload and bist run"); \
+	  faults = [word for word in bist[0] if word.startswith("+sram_fault=")]; \
+	  len(faults) == 1 or sys.exit("sram model: the bist run holds no single fault"); \
+	  clean = [word for word in bist[0] if word not in faults]; \
+	  [print(name + "_" + view, view, "clean -", " ".join(words)) \
+	   for view in ("functional", "timing") for name, words in (("workload", workload[0]), ("bist", clean))]; \
+	  print("bist_fault functional fault", faults[0].split(":", 4)[4], " ".join(clean + [faults[0] + ".*"]))' \
+	  $< > $@.part
+	@mv $@.part $@
+
+.PHONY: check-sram-model
+check-sram-model: $(SRAM_COMPARE_WORK)/runs.txt $(SRAM_COMPARE_MODELS) $(SRAM_CLEAN_CASES)/bist.script.hex \
+                  scripts/check_sram_model.tcl
+	@set -f; failed=0; while read -r name view expect instance plusargs; do \
+	  folder=clean; defines="$(call sim_defines,FUNCTIONAL)"; \
+	  if [ "$$expect" = fault ]; then folder=original; fi; \
+	  if [ "$$view" = timing ]; then defines=; fi; \
+	  log=$(abspath $(SRAM_COMPARE_WORK))/$$name.log; status=0; start=$$(date +%s); \
+	  ( cd $(SRAM_COMPARE_WORK)/$$folder && \
+	    $(call sim_command,$(BENCH_TOP),$(abspath $(TOP_INCLUDE)),$(SRAM_COMPARE_LIBRARIES),$(abspath $(SRAM_COMPARE_WORK))/cache_$$view) \
+	      $(abspath $(BENCH_SOURCES)) $$plusargs +period_ns=$(BENCH_PERIOD) $$defines ) < /dev/null > $$log 2>&1 || status=$$?; \
+	  echo "sram model: $$name, kit's $$view view, exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
+	  tclsh scripts/check_sram_model.tcl $$log $$status $$expect $(SRAM_COMPARE_MACROS) \
+	    $(SRAM_COMPARE_WORK)/$$name.table "$$instance" | sed "s/^/$$name: /" || failed=1; \
+	done < $<; test $$failed -eq 0
+	@echo "sram model check passed: every run as expected"
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
