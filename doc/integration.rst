@@ -17,7 +17,9 @@ expect.
 
 Figures marked planned come from the specification (doc/specification.rst).
 Measured figures come from run 11 (runs/11_final_pass.rst), which took both
-levels of the frozen RTL to filled GDS and through sign-off.
+levels of the frozen RTL to filled GDS and signed off the lane at commit
+0416e2b and the top at commit bd22d8d. The supply and power figures are
+derived in the results document (doc/results.rst).
 
 1. Clocks
 =========
@@ -37,18 +39,30 @@ No phase relation between ``clk`` and ``hclk`` is needed, and the chip must
 not time paths between them. Every crossing is synchronized inside the block.
 In scan shift both clocks run at 25 MHz. The block gates its own lanes and
 transform unit near its clock root, so the chip needs no clock gate in front
-of it. The clock insertion delay at the registers, as the flow's clock tree
-stage measures it in run 11, is listed below.
+of it.
 
-.. table:: Clock insertion delay (run 11, clock tree stage)
+The port budgets of section 4 are counted from the clock's arrival at the
+block's port registers, which the constraints take at the port register
+nearest the mean arrival (constraints/clock_arrival.tcl). Sign-off's mean
+arrival from the clock pin and the largest distance of a port register from
+that mean, in run 11 with extracted parasitics, are listed below. The
+corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C).
 
-   ========  ==========================  ==========================
-   Clock     Slow corner                 Fast corner
-   ========  ==========================  ==========================
-   ``clk``   2.03 ns mean, 2.10 ns most  0.94 ns mean, 0.98 ns most
-   ``hclk``  0.84 ns mean, 0.89 ns most  0.43 ns mean, 0.44 ns most
-   ========  ==========================  ==========================
+.. table:: Clock arrival at the port registers (run 11, sign-off)
 
+   ===============  ========  ========  ========  ========  =========  ===============
+   Level            Clock     Slow      Typical   Fast      Port regs  Spread, slow
+   ===============  ========  ========  ========  ========  =========  ===============
+   ``quinoa_mbe``   ``clk``   1.942 ns  1.249 ns  0.856 ns  926        0.059 ns
+   ``quinoa_mbe``   ``hclk``  0.833 ns  0.572 ns  0.420 ns  597        0.047 ns
+   ``quinoa_lane``  ``clk``   1.061 ns  0.681 ns  0.471 ns  1,481      0.047 ns
+   ===============  ========  ========  ========  ========  =========  ===============
+
+The lane's figures are counted from its own ``clk`` pin. In the top, with
+the lane's hand-off views, the lane branches arrive 15 to 33 ps after the
+spine's free-running registers at the slow corner and 46 to 55 ps after them
+at the fast corner.
 
 2. Resets
 =========
@@ -58,17 +72,35 @@ with or without a running clock. Each must be held low for at least two
 ``hclk`` cycles (20 ns), so that the other clock domain is sure to see it and
 the commit handshake is cleared on both sides. ``rst_n`` can also be released
 at any time, because the block synchronizes its release into ``clk`` with two
-flops. Its window and command ports accept transfers from the cycle after
-that internal release. ``hresetn`` must be released in step with ``hclk``, as
-an AHB fabric does. It has the AHB input budget, its release is timed inside
-the block as a recovery path against ``hclk``, and the slave accepts a
-transfer in the first cycle after it.
+flops. ``hresetn`` must be released in step with ``hclk``, as an AHB fabric
+does. It has the AHB input budget, and its release is timed inside the block
+as a recovery path against ``hclk``.
 
-Either reset can be applied alone. A core reset clears the datapath and the
-active coefficient banks and cancels a pending commit, and leaves the AHB
-registers as they were. An AHB reset clears the commit status and leaves the
-core running. The full list is in the interface specification, section 6. The
-staging bank has no reset, so its contents are unknown after power-up.
+Either reset can be applied alone. The reset of each part of the block is
+listed below. The full list of states is in the interface specification,
+section 6.
+
+.. table:: Reset of each part
+
+   ================  ===========  ====================================  ==================================
+   Part              Reset        Release                               First access after release
+   ================  ===========  ====================================  ==================================
+   Core and lanes    ``rst_n``    through two flops on ``clk``, done    a waiting command at the 4th
+                                  at the 2nd ``clk`` edge after         ``clk`` edge, the first window
+                                  ``rst_n`` rises, in test mode too     beat at the 5th
+   AHB slave         ``hresetn``  as received, in step with ``hclk``    a transfer in the first ``hclk``
+                                                                        cycle
+   Commit handshake  either       each reset reaches the other domain   a commit once both sides are
+                                  through two flops as a clear          clear
+   Active banks      ``rst_n``    both banks zero                       a commit of each bank
+   SRAM test result  ``rst_n``    ``test_bist_done`` and                the next test start
+                                  ``test_bist_fail`` cleared
+   Staging bank      none         unknown after power-up                a write over AHB
+   ================  ===========  ====================================  ==================================
+
+A core reset clears the datapath and the active coefficient banks and
+cancels a pending commit, and leaves the AHB registers as they were. An AHB
+reset clears the commit status and leaves the core running.
 
 3. Interfaces
 =============
@@ -119,8 +151,8 @@ cycle, because their tags match no waiting command, and the reader may also
 stop them at any beat. A tag of a discarded tile must not be used for a new
 command until no beat of its old window can still arrive.
 
-4. Coefficient commit
-=====================
+3.2 Coefficient commit
+----------------------
 
 Coefficients are written into the staging bank over AHB and copied into one of
 the two active banks by a commit. Tiles of one field name one bank, and
@@ -145,13 +177,14 @@ again before sending tiles. An AHB reset during a pending commit clears
 ``PENDING``, and the copy has then either been made completely or not at all.
 Software cannot tell which, so it must commit that bank again.
 
-5. Port budgets
+4. Port budgets
 ===============
 
-Every budget is counted from the mean clock arrival at the block's port
-registers. The budgets are the specification's and are listed below. The ready
-signals have their own budgets, in the direction opposite to the rest of their
-group.
+Every budget is counted from the clock's arrival at the block's port
+registers (section 1), with an sg13g2_buf_4 driving each input and 10 fF on
+each output. The budgets are the specification's and are listed below. The
+ready signals have their own budgets, in the direction opposite to the rest
+of their group.
 
 .. table:: Port budgets
 
@@ -174,37 +207,130 @@ group.
 ``win_ready`` and ``cmd_ready`` come straight from registers. ``pix_ready``
 passes a few gates into the output register, its skid entry and the lane
 grant registers, and never reaches a lane. ``rst_n`` and ``test_bist_start``
-are asynchronous, and ``test_mode`` and ``scan_en`` are static in functional
-operation.
+are asynchronous, and each is bounded to one ``clk`` period (7.407 ns) up to
+its synchronizer. ``test_mode`` and ``scan_en`` are static in functional
+operation. There they and the scan ports keep the window budget, and the
+ports of chain 19 the AHB budget, so that every port is constrained.
 
-6. Physical data
+In scan shift every scan port has 8.0 ns input or output delay, a fifth of
+the 40 ns shift period, against ``clk`` for chains 0 to 18 and against
+``hclk`` for chain 19. The other ports keep their functional budgets.
+
+The lane's ports meet spine registers next to its port group. Its own
+budgets, for use of the partition on its own, are 1.5 ns input and 2.5 ns
+output delay, 2.5 ns on ``rst_n`` and 10.0 ns on the scan ports in shift
+(signoff/quinoa_lane.toml).
+
+5. Physical data
 ================
 
-The die and pins are listed below, as planned and as built in run 11.
+5.1 Outline and layers
+----------------------
 
-.. table:: Die and pins
+The die, the lane outline and the layers are listed below, as planned and as
+built in run 11.
+
+.. table:: Outline and layers
 
    ========================  ================================  ================================
    Item                      Planned                           Built
    ========================  ================================  ================================
    Die                       about 3,060 x 1,870 um            3,542.40 x 1,989.12 um
    Lane outline              about 1,360 x 907 um              1,441.44 x 960.96 um
-   North edge, on the spine  ``clk``, ``rst_n``, window load   window load (204 pins), Metal4
-                             (206 pins)
-   South edge, on the spine  pixel output (66 pins)            pixel output (66 pins), Metal4
-   West edge, on Metal5      AHB with ``hclk`` and             AHB with ``hclk`` and
-                             ``hresetn``, tile commands, test  ``hresetn``, ``clk``,
-                             port (209 pins) over about        ``rst_n``, tile commands, test
-                             200 um around the gap between     port (211 pins) over 187 um
-                             the western lanes                 centred on that gap
-   East edge                 no pins                           no pins
-   Signal layers             up to TopMetal1                   up to TopMetal1
+   Lanes                     two west and two east of the      ``u_lane0`` and ``u_lane1`` at
+                             spine, the eastern pair mirrored  x 20.16 um, ``u_lane2`` and
+                                                               ``u_lane3`` at x 2,080.80 um
+                                                               (mirrored), the northern pair
+                                                               at y 1,008.00 um, the southern
+                                                               at y 20.16 um
+   Gap between the lanes     30 um or less                     26.88 um
+   Top signal layers         up to TopMetal1                   up to TopMetal1
+   Lane signal layers        Metal1 to Metal4                  Metal2 to Metal4 routed
    Power layer               TopMetal2 alone                   TopMetal2 alone
    ========================  ================================  ================================
 
-Each supply rail has six taps on TopMetal2, three on the north edge and three
-on the south edge. The chip's grid must feed the block at those taps. Their
-positions, measured from the die's lower left corner, are listed below.
+5.2 Pins
+--------
+
+The pins below are read from the final DEF of each level with
+``scripts/pin_table.py build/quinoa_mbe/pnr/10_finish.def
+build/quinoa_lane/pnr/10_finish.def`` (run 11). Positions are pin centres,
+measured along the edge from its lower or left end. The top's pins are
+listed first.
+
+.. table:: Pins of quinoa_mbe (3542.40 x 1989.12 um), along each edge from its lower or left end
+
+   =====  ======  ===========  ====  =========  =======  ==========
+   Edge   Layer   Group        Pins  From (um)  To (um)  Pitch (um)
+   =====  ======  ===========  ====  =========  =======  ==========
+   north  Metal4  ``win_*``    204   1478.88    2063.52  2.88
+   west   Metal5  ``test_*``   7     901.32     906.36   0.84
+   west   Metal5  ``scan_*``   41    907.20     940.80   0.84
+   west   Metal5  ``cmd_*``    66    945.00     999.60   0.84
+   west   Metal5  ``rst_n``    1     1003.80    1003.80
+   west   Metal5  ``clk``      1     1004.64    1004.64
+   west   Metal5  ``hresetn``  1     1008.84    1008.84
+   west   Metal5  ``hclk``     1     1009.68    1009.68
+   west   Metal5  ``ahb_*``    93    1010.52    1087.80  0.84
+   south  Metal4  ``pix_*``    66    1475.04    2067.84  9.12
+   =====  ======  ===========  ====  =========  =======  ==========
+
+The window load pins are spread over 584.64 um of the north edge above the
+spine and the pixel pins over 592.80 um of the south edge. The west pins,
+AHB with ``hclk`` and ``hresetn``, ``clk``, ``rst_n``, the tile commands and
+the test port, take 186.48 um centred on the gap between the western lanes
+(981.12 to 1,008.00 um). The east edge has no pins. The lane's pins are
+listed below. They are all on its east edge, which faces the spine in
+``u_lane0`` and ``u_lane1`` and, mirrored, in ``u_lane2`` and ``u_lane3``.
+
+.. table:: Pins of quinoa_lane (1441.44 x 960.96 um), along each edge from its lower or left end
+
+   ====  ======  =============  ====  =========  =======  ==========
+   Edge  Layer   Group          Pins  From (um)  To (um)  Pitch (um)
+   ====  ======  =============  ====  =========  =======  ==========
+   east  Metal3  ``pixel_*``    66    64.26      200.76   2.10
+   east  Metal3  ``test_mode``  1     220.92     220.92
+   east  Metal3  ``scan_*``     9     223.02     239.82   2.10
+   east  Metal3  ``rst_n``      1     241.92     241.92
+   east  Metal3  ``clk``        1     244.02     244.02
+   east  Metal3  ``busy``       1     246.12     246.12
+   east  Metal3  ``bist_*``     3     248.22     252.42   2.10
+   east  Metal3  ``work_*``     93    272.58     465.78   2.10
+   east  Metal3  ``load_*``     196   485.94     895.44   2.10
+   ====  ======  =============  ====  =========  =======  ==========
+
+5.3 Supply
+----------
+
+The supply pins of both levels are straps. The top's are its TopMetal2
+straps and the lane's its Metal5 straps, which the top's TopMetal1 straps
+(4 um wide, 100 um apart on each net) cross and join. They are listed
+below from the same DEF files.
+
+.. table:: Supply pins of quinoa_mbe, first and last strap from the lower or left edge
+
+   ===  =========  =========  ======  ==========  ==========  ===========  ==========  =========
+   Net  Layer      Direction  Shapes  Width (um)  Pitch (um)  Length (um)  First (um)  Last (um)
+   ===  =========  =========  ======  ==========  ==========  ===========  ==========  =========
+   VDD  TopMetal2  east-west  20      10.00       100.00      3532.80      78.78       1978.78
+   VSS  TopMetal2  east-west  20      10.00       100.00      3532.80      28.78       1928.78
+   ===  =========  =========  ======  ==========  ==========  ===========  ==========  =========
+
+.. table:: Supply pins of quinoa_lane, first and last strap from the lower or left edge
+
+   ===  ======  =========  ======  ==========  ==========  ===========  ==========  =========
+   Net  Layer   Direction  Shapes  Width (um)  Pitch (um)  Length (um)  First (um)  Last (um)
+   ===  ======  =========  ======  ==========  ==========  ===========  ==========  =========
+   VDD  Metal5  east-west  31      2.00        30.24       1431.84      26.46       933.66
+   VSS  Metal5  east-west  32      2.00        30.24       1431.84      11.34       948.78
+   ===  ======  =========  ======  ==========  ==========  ===========  ==========  =========
+
+Each rail has six taps on TopMetal2, three on the north edge and three on
+the south edge. The chip's grid must feed the block at those taps, because
+sign-off solved the top's drop with the block fed there alone. The abstract
+shows every TopMetal2 strap as a supply pin, and more connections can only
+lower the drop. The taps, measured from the die's lower left corner, are
+listed below.
 
 .. table:: Supply taps
 
@@ -218,32 +344,46 @@ positions, measured from the die's lower left corner, are listed below.
 Measured from the taps, the block's static drop is limited to 1.6% of the
 supply at the 16-tap workload's power (0.8% at the top and 0.8% in a lane),
 which is 2% at 1.25 times that power. The drop of the chip's own grid up to
-the taps comes on top of that. The figures measured in run 11 are listed
-below.
+the taps comes on top of that. The figures of run 11 are listed below. They
+rest on the typical corner alone (1.20 V, 25 C) and on the project's SRAM
+model, and are derived in the results document.
 
-.. table:: Supply figures (run 11)
+.. table:: Supply figures (run 11, typical corner, project's SRAM model)
 
-   ================================  ================================================
-   Figure                            Value
-   ================================  ================================================
-   Static drop at the top            0.716% on VDD, 0.667% on VSS, at the lanes' pins
-   Static drop in a lane             0.127% on VDD, 0.077% on VSS
-   Workload power, typical corner    190.5 mW, lanes and SRAMs included
-   Standard-cell power in idle       10.97 mW, against 109.61 mW in the workload
-   ================================  ================================================
+   ==================================  ================================================
+   Figure                              Value
+   ==================================  ================================================
+   Workload power                      190.5 mW, lanes and SRAMs included
+   Current a tap                       22.2 to 29.3 mA, 36.7 mA at most at 1.25 times
+   Static drop at the top              0.716% on VDD, 0.667% on VSS, at the lanes' pins
+   Static drop in a lane               0.127% on VDD, 0.077% on VSS
+   Summed drop at a lane's cells       0.843% on VDD, 0.744% on VSS
+   Summed drop at 1.25 times           1.053% on VDD, 0.930% on VSS, limit 2%
+   Standard-cell power in idle         10.97 mW, 0.100 of the workload's 109.61 mW
+   ==================================  ================================================
 
+The workload run is the peak of the per-tap work, as the specification
+defines the peak. A stream of 7-tap pixels runs the per-pixel units about
+twice as often, and its drop is estimated, not measured (results document,
+section 4.2).
 
-7. Test port
+6. Test port
 ============
+
+6.1 Scan
+--------
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 25 MHz. With ``test_mode`` high the SRAM functional ports are disabled. The
-resets act as in functional operation, and ``rst_n`` must be high for two
-``clk`` edges before shift starts, so that the core reset is released. The
-two flops of the core reset synchronizer are not on a chain. The chains are
-listed below with their lengths in flops as stitched in run 11.
+resets act as in functional operation, and ``rst_n`` and ``hresetn`` must be
+high, with ``rst_n`` high for two ``clk`` edges before shift starts, so that
+the core reset is released. The two flops of the core reset synchronizer are
+not on a chain. Scan ports 4k to 4k+3 pass straight through lane k. The
+chains are listed below with their lengths in flops, as the scan-shift check
+(make target ``check-scan-shift``) shifted a pattern through each of them on
+the final netlists of run 11.
 
-.. table:: Scan chains
+.. table:: Scan chains (run 11, check-scan-shift)
 
    ==============  ============  ========  ==============================
    Scan ports      Level         Clock     Length
@@ -254,12 +394,67 @@ listed below with their lengths in flops as stitched in run 11.
    19              top           ``hclk``  598
    ==============  ============  ========  ==============================
 
-The SRAM test is started by a rising edge of ``test_bist_start``, with
-``test_mode`` at 0 and ``clk`` running. The block must be idle, with no tile
-in flight. The test runs in all four lanes at once and takes about 2,570
-``clk`` cycles. When ``test_bist_done`` rises, ``test_bist_fail`` gives one
-result bit per lane, held until the next start. The window store contents are
-lost.
+The chains hold every flop of the synthesized netlists but those two, 3,714
+in each lane and 5,503 in the top. The spare flops are on no chain. The
+longest chain needs 1,635 shift cycles, 65.4 us at 25 MHz.
+
+6.2 SRAM test
+-------------
+
+Each lane tests its four SRAMs with March C- through their test ports, and
+all four lanes run at once. The test port is used as follows.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0, keep ``clk`` running and both
+   resets released.
+2. Wait until the block is idle, with every pixel of every accepted tile
+   delivered, and send no tile command until the test is done.
+3. Raise ``test_bist_start`` and hold it high for at least three ``clk``
+   cycles. It is synchronized into ``clk``, so it may come from any clock.
+4. ``test_bist_done`` falls as the lanes start, and rises 2,574 ``clk``
+   cycles after ``test_bist_start`` rose (testbench run ``bist``, run 11).
+5. Read ``test_bist_fail``, whose bit k is 1 when lane k found a fault.
+
+``test_bist_done`` and ``test_bist_fail`` hold until the next start or a
+core reset, which clears them. The window store contents are lost, and every
+later tile brings its own window as usual.
+
+7. Limits and open items
+========================
+
+7.1 Known limits
+----------------
+
+The limits below stand for the built block.
+
+- Tiles that alternate 1 and 13 taps keep every eight-tile mean at 7 taps
+  and still run at 57.43 Mpixel/s against the required 62.2 (testbench run
+  ``correlated``, run 11), because each lane holds only two window halves.
+  The row stands in signoff/pending as a deviation to be agreed with the
+  customer. The ``rate`` mix, with tap counts from 3 to 11, runs at 62.84
+  Mpixel/s. Heavier traffic stalls the dispatcher, which holds ``cmd_ready``
+  low, and no pixel is lost.
+- The top's worst slew is 0.972 ns against the 1.0 ns limit, at the input
+  of a repair buffer at the slow corner (run 11), so little margin is left.
+- The 2% drop limit is shown for the 16-tap workload and for an estimate of
+  a 7-tap stream, but not for every traffic, and the figures rest on the
+  typical corner (results document, section 4).
+- The block must be idle for the SRAM test, and the test erases the window
+  store.
+
+7.2 Not checked
+---------------
+
+The following were not checked:
+
+- timing with the capacitance of the metal fill, at either level
+- power and static drop at the slow and fast corners, with the kit's SRAM
+  model, in the SRAM test and in scan shift
+- the project's SRAM model against the kit's, cycle by cycle
+- current density and electromigration in either grid
+- the chip's grid up to the taps, and the block in a timing or drop
+  analysis of the whole chip
+- the three top mutants that survive, argued equivalent at the ports and
+  not proved
 
 8. Hand-off views
 =================
