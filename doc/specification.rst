@@ -446,7 +446,7 @@ the north edge and are placed on the west edge with the other control pins.
    ==================================  =====  ====================  ==============================
    ``clk``, ``rst_n``                  2      north, on the spine   west, Metal5
    Window load                         204    north, on the spine   north, Metal4, 2.88 um apart
-   Pixel output                        66     south, on the spine   south, Metal4, 10.08 um apart
+   Pixel output                        66     south, on the spine   south, Metal4, 9.12 um apart
    AHB with ``hclk`` and ``hresetn``   95     west, Metal5          west, Metal5
    Tile commands                       66     west, Metal5          west, Metal5
    Test port                           48     west, Metal5          west, Metal5
