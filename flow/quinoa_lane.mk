@@ -219,13 +219,16 @@ LANE_HANDOFF_SDC     := $(LANE_HANDOFF)/quinoa_lane.func.sdc $(LANE_HANDOFF)/qui
                         $(LANE_HANDOFF)/clock_arrival.tcl
 LANE_HANDOFF_VIEWS   := $(LANE_HANDOFF)/quinoa_lane.lef $(LANE_HANDOFF)/quinoa_lane.v $(LANE_HANDOFF_SPEFS) \
                         $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SDC) $(LANE_HANDOFF)/quinoa_lane.gds \
-                        $(LANE_HANDOFF)/quinoa_lane.spares.txt
+                        $(LANE_HANDOFF)/quinoa_lane.spares.txt $(LANE_HANDOFF)/quinoa_lane.physical.v
 
 $(LANE_HANDOFF)/quinoa_lane.lef: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
 	$(call lane_stage,views,lef,handoff_lef)
 
 $(LANE_HANDOFF)/quinoa_lane.v: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
 	$(call lane_stage,views,netlist,handoff_netlist)
+
+$(LANE_HANDOFF)/quinoa_lane.physical.v: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
+	$(call lane_stage,views,physical,handoff_physical)
 
 $(LANE_HANDOFF_SPEFS) &: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
 	$(call lane_stage,views,spef,handoff_spef)
@@ -242,8 +245,13 @@ $(LANE_HANDOFF)/clock_arrival.tcl: constraints/clock_arrival.tcl
 $(LANE_HANDOFF)/quinoa_lane.gds: $(LANE_FILLED_GDS)
 	$(publish)
 
-$(LANE_HANDOFF)/quinoa_lane.spares.txt: $(LANE_PNR)/quinoa_lane.spares.txt
-	$(publish)
+# The spare map takes its figures from the spare check's own procedures.
+SPARE_MAP_FILES := scripts/spare_map.tcl scripts/spare_figures.tcl scripts/check_common.tcl
+
+$(LANE_HANDOFF)/quinoa_lane.spares.txt: $(LANE_PNR)/10_finish.odb $(SPARE_MAP_FILES)
+	@$(LANE_ENV) SPARE_MAP=$@ $(PNR) scripts/spare_map.tcl > $(LANE_PNR)/logs/handoff_spares.log 2>&1 \
+	  || { tail -n 20 $(LANE_PNR)/logs/handoff_spares.log; exit 1; }
+	@grep "^spare map" $(LANE_PNR)/logs/handoff_spares.log
 
 # --------------------------------------------------------------------------
 # Targets

@@ -269,7 +269,8 @@ TOP_HANDOFF_SPEFS   := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/qu
 TOP_HANDOFF_LIBS    := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/quinoa_mbe_$(corner).lib)
 TOP_HANDOFF_VIEWS   := $(TOP_HANDOFF)/quinoa_mbe.lef $(TOP_HANDOFF)/quinoa_mbe.v $(TOP_HANDOFF_SPEFS) $(TOP_HANDOFF_LIBS) \
                        $(TOP_HANDOFF)/quinoa_mbe.func.sdc $(TOP_HANDOFF)/quinoa_mbe.shift.sdc \
-                       $(TOP_HANDOFF)/clock_arrival.tcl $(TOP_HANDOFF)/quinoa_mbe.gds $(TOP_HANDOFF)/quinoa_mbe.spares.txt
+                       $(TOP_HANDOFF)/clock_arrival.tcl $(TOP_HANDOFF)/quinoa_mbe.gds $(TOP_HANDOFF)/quinoa_mbe.spares.txt \
+                       $(TOP_HANDOFF)/quinoa_mbe.physical.v
 
 $(TOP_HANDOFF)/quinoa_mbe.lef: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/views.tcl
 	$(call top_late_stage,views,lef,handoff_lef)
@@ -279,6 +280,9 @@ $(TOP_HANDOFF_SPEFS) &: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/views.tcl
 
 $(TOP_HANDOFF)/quinoa_mbe_%.lib: $(TOP_HANDOFF)/quinoa_mbe.%.spef $(TOP_LATE_VIEWS) $(TOP_SDC)
 	$(call top_late_stage,views,$*,handoff_$*)
+
+$(TOP_HANDOFF)/quinoa_mbe.physical.v: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/views.tcl
+	$(call top_late_stage,views,physical,handoff_physical)
 
 $(TOP_HANDOFF)/quinoa_mbe.v: $(TOP_PNR)/10_finish.v
 	$(publish)
@@ -292,8 +296,10 @@ $(TOP_HANDOFF)/clock_arrival.tcl: constraints/clock_arrival.tcl
 $(TOP_HANDOFF)/quinoa_mbe.gds: $(TOP_FILLED_GDS)
 	$(publish)
 
-$(TOP_HANDOFF)/quinoa_mbe.spares.txt: $(TOP_PNR)/quinoa_mbe.spares.txt
-	$(publish)
+$(TOP_HANDOFF)/quinoa_mbe.spares.txt: $(TOP_PNR)/10_finish.odb $(SPARE_MAP_FILES)
+	@$(TOP_LATE_ENV) SPARE_LEVEL=quinoa_mbe SPARE_MAP=$@ $(PNR) scripts/spare_map.tcl \
+	  > $(TOP_PNR)/logs/handoff_spares.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/handoff_spares.log; exit 1; }
+	@grep "^spare map" $(TOP_PNR)/logs/handoff_spares.log
 
 .PHONY: top-handoff
 top-handoff: $(TOP_HANDOFF_VIEWS)

@@ -53,6 +53,12 @@ if {$view eq "lef"} {
   write_verilog -remove_cells $physical $handoff/$design.v
   puts "netlist: $handoff/$design.v"
 
+# The physical netlist keeps every cell that the GDS holds, fill, decap
+# and antenna diodes included, with the supply pins, for LVS.
+} elseif {$view eq "physical"} {
+  write_verilog -include_pwr_gnd $handoff/$design.physical.v
+  puts "physical netlist: [llength [[ord::get_db_block] getInsts]] cells, $handoff/$design.physical.v"
+
 # ==========================================================================
 # Timing view of one corner
 # ==========================================================================
@@ -80,5 +86,5 @@ if {$view eq "lef"} {
   puts "timing view: $lib, propagated clocks and extracted parasitics"
 
 } else {
-  error "unknown view $view, expected lef, spef, netlist or one of [dict keys $view_corners]"
+  error "unknown view $view, expected lef, spef, netlist, physical or one of [dict keys $view_corners]"
 }

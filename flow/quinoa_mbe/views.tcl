@@ -43,6 +43,17 @@ if {$view eq "lef"} {
   puts "parasitics: [join [lmap corner [dict keys $view_corners] {format %s.%s.spef $design $corner}] {, }]"
 
 # ==========================================================================
+# Physical netlist
+# ==========================================================================
+
+# Every cell that the GDS holds, fill, decap and antenna diodes included,
+# with the supply pins, for LVS. The lanes stay instances of their own
+# physical netlist.
+} elseif {$view eq "physical"} {
+  write_verilog -include_pwr_gnd $handoff/$design.physical.v
+  puts "physical netlist: [llength [[ord::get_db_block] getInsts]] cells, $handoff/$design.physical.v"
+
+# ==========================================================================
 # Timing view of one corner
 # ==========================================================================
 
@@ -68,5 +79,5 @@ if {$view eq "lef"} {
   puts "timing view: $lib, propagated clocks and extracted parasitics"
 
 } else {
-  error "unknown view $view, expected lef, spef or one of [dict keys $view_corners]"
+  error "unknown view $view, expected lef, spef, physical or one of [dict keys $view_corners]"
 }
