@@ -22,6 +22,7 @@ help:
 	@echo "equiv-lane equiv-lane-place          equivalence with the lane's RTL"
 	@echo "bench                                testbench runs in both simulators"
 	@echo "signoff-function signoff-early       sign-off's bench and constraint checks"
+	@echo "handoff check-handoff                hand-off views of both levels and their manifests"
 	@echo "test                                 the continuous integration run"
 
 # ==========================================================================
@@ -319,6 +320,29 @@ signoff-mutants: lane-views
 signoff-early: $(LANE_EARLY_INPUT) $(TOP_EARLY_INPUT) lane-views
 	signoff run signoff/quinoa_lane.toml --early $(LANE_EARLY_INPUT)
 	signoff run signoff/quinoa_mbe.toml --early $(TOP_EARLY_INPUT) $(TOP_EARLY_VIEWS)
+
+# ==========================================================================
+# Hand-off
+# ==========================================================================
+
+# The lane's views come first, since the top is routed against them. The
+# lane's spares and decap are checked on its way to GDS, the top's here.
+HANDOFF_FOLDERS ?= $(LANE_HANDOFF) $(TOP_HANDOFF)
+HANDOFF_LANE     = LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF)
+
+.PHONY: handoff check-handoff
+handoff:
+	$(MAKE) lane-handoff
+	$(MAKE) top-gds top-handoff $(HANDOFF_LANE)
+	$(MAKE) --no-print-directory check-top-spares check-top-decap $(HANDOFF_LANE)
+	$(MAKE) --no-print-directory check-handoff
+
+# Each folder must match its manifest, every folder is checked, and the
+# target fails if any of them does not.
+check-handoff:
+	@failed=0; for folder in $(HANDOFF_FOLDERS); do \
+	  tclsh scripts/manifest.tcl check $$folder || failed=1; \
+	done; test $$failed -eq 0
 
 # ==========================================================================
 # Continuous integration

@@ -253,6 +253,10 @@ $(LANE_HANDOFF)/quinoa_lane.spares.txt: $(LANE_PNR)/10_finish.odb $(SPARE_MAP_FI
 	  || { tail -n 20 $(LANE_PNR)/logs/handoff_spares.log; exit 1; }
 	@grep "^spare map" $(LANE_PNR)/logs/handoff_spares.log
 
+# The manifest lists every view with its size, checksum and commit.
+$(LANE_HANDOFF)/MANIFEST.tsv: $(LANE_HANDOFF_VIEWS) scripts/manifest.tcl FORCE
+	@tclsh scripts/manifest.tcl write $(@D) $(notdir $(LANE_HANDOFF_VIEWS))
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
@@ -264,7 +268,7 @@ lane-route:   $(LANE_PNR)/9_droute.clean
 lane-finish:  $(LANE_PNR)/9_droute.clean $(LANE_FILLED_GDS)
 	$(MAKE) check-lane-spares
 	$(MAKE) check-lane-decap
-lane-handoff: lane-finish $(LANE_HANDOFF_VIEWS)
+lane-handoff: lane-finish $(LANE_HANDOFF_VIEWS) $(LANE_HANDOFF)/MANIFEST.tsv
 	@echo "lane hand-off views in $(LANE_HANDOFF)"
 
 # The whole sign-off of the lane takes about 40 minutes. It reads the

@@ -301,7 +301,10 @@ $(TOP_HANDOFF)/quinoa_mbe.spares.txt: $(TOP_PNR)/10_finish.odb $(SPARE_MAP_FILES
 	  > $(TOP_PNR)/logs/handoff_spares.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/handoff_spares.log; exit 1; }
 	@grep "^spare map" $(TOP_PNR)/logs/handoff_spares.log
 
+$(TOP_HANDOFF)/MANIFEST.tsv: $(TOP_HANDOFF_VIEWS) scripts/manifest.tcl FORCE
+	@tclsh scripts/manifest.tcl write $(@D) $(notdir $(TOP_HANDOFF_VIEWS))
+
 .PHONY: top-handoff
-top-handoff: $(TOP_HANDOFF_VIEWS)
+top-handoff: $(TOP_HANDOFF_VIEWS) $(TOP_HANDOFF)/MANIFEST.tsv
 	@echo "top hand-off views in $(TOP_HANDOFF)"
 
