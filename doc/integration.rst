@@ -17,7 +17,9 @@ expect.
 
 Figures marked planned come from the specification (doc/specification.rst).
 Measured figures come from run 11 (runs/11_final_pass.rst), which took both
-levels of the frozen RTL to filled GDS and through sign-off.
+levels of the frozen RTL to filled GDS and through sign-off. The figures of
+the hand-off package and its spare maps come from run 12
+(runs/12_handoff.rst).
 
 1. Clocks
 =========
@@ -261,27 +263,214 @@ in flight. The test runs in all four lanes at once and takes about 2,570
 result bit per lane, held until the next start. The window store contents are
 lost.
 
-8. Hand-off views
-=================
+8. Hand-off package
+===================
 
-The Makefile builds the views below from a clean checkout, the lane's with
-make target ``lane-handoff`` and the top's with ``top-handoff``, in
-build/quinoa_lane/handoff and build/quinoa_mbe/handoff. None of them is
-committed.
+Each level is handed over as one folder, build/quinoa_lane/handoff for the
+lane and build/quinoa_mbe/handoff for the top. ``make handoff`` builds both
+from a clean checkout. The lane is built first, the top is then routed and
+filled against the lane's views in the lane's folder, the top's spares and
+decap are checked, and both folders are checked against their manifests.
+None of the files is committed.
 
-.. table:: Hand-off views
+Each folder holds the files listed below, where LEVEL stands for
+``quinoa_lane`` or ``quinoa_mbe``.
 
-   ===============  =================  ============================================
-   View             Levels             Content
-   ===============  =================  ============================================
-   GDS              lane, top          top merged with the lanes, fill, decap and
-                                       spare cells in place
-   LEF              lane, top          abstract with signal and supply pins
-   Liberty          lane, top          slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-                                       and fast (1.32 V, -40 C) corners, each
-                                       written in a session of its own
-   Netlist          lane, top          final routed netlist
-   SPEF             lane, top          one for each of the three corners
-   SDC              lane, top          one for each mode (``func``, ``shift``)
-   Spare-cell map   lane, top          location of every spare group
-   ===============  =================  ============================================
+.. table:: Files of each hand-off folder
+
+   ================================  ==========================================================
+   File                              Content
+   ================================  ==========================================================
+   LEVEL.gds                         layout with filler, decap and spare cells and with metal,
+                                     active and poly fill, the top's with the lanes' own GDS
+                                     merged in
+   LEVEL.lef                         abstract with signal pins and supply pins, Metal5 at the
+                                     lane and TopMetal2 at the top
+   LEVEL_slow_1p08V_125C.lib         timing view at 1.08 V, 125 C
+   LEVEL_typ_1p20V_25C.lib           timing view at 1.20 V, 25 C
+   LEVEL_fast_1p32V_m40C.lib         timing view at 1.32 V, -40 C
+   LEVEL.v                           routed netlist with spare and tie cells, without fill and
+                                     decap, for timing and simulation
+   LEVEL.physical.v                  physical netlist with supply pins and every cell of the
+                                     layout, for LVS
+   LEVEL.slow_1p08V_125C.spef,       parasitics of each corner
+   LEVEL.typ_1p20V_25C.spef,
+   LEVEL.fast_1p32V_m40C.spef
+   LEVEL.func.sdc, LEVEL.shift.sdc   constraints of the functional and scan shift modes
+   clock_arrival.tcl                 clock arrival helper, sourced by both SDC files
+   LEVEL.spares.txt                  spare-cell map (section 9.1)
+   MANIFEST.tsv                      size, checksum and commit of every other file (section 8.1)
+   ================================  ==========================================================
+
+Each timing view is written in a session of its own, with propagated clocks
+and the level's extracted parasitics of that corner. The top's views hold
+the lane's view of the same corner. The parasitics are extracted after
+detailed routing without metal fill. The slow and fast files are the
+nominal extraction with every capacitance scaled by 1.12 and 0.88.
+
+The physical netlist is written with ``write_verilog -include_pwr_gnd`` and
+no cell left out, so it holds the fill, decap, antenna diode, tie and spare
+cells that the GDS holds, each with its ``VDD`` and ``VSS`` pins. The kit
+has no well tap or end cap cells, so the layout holds none. At the top, each lane is an instance of ``quinoa_lane``, whose physical netlist is
+the one in the lane's folder. Metal, active and poly fill are drawn into
+the GDS alone and hold no device.
+
+Both SDC files source clock_arrival.tcl from their own folder. That helper
+loads the mean clock arrival procedure of the sign-off command, found
+through ``PATH`` or ``SIGNOFF_HOME``, so a tool that reads these SDC files
+needs the sign-off command installed.
+
+8.1 Manifest
+------------
+
+MANIFEST.tsv is written by make after every file of its folder is up to
+date. It is a tab-separated table with a column line and one line for each
+file, in the columns listed below.
+
+.. table:: Manifest columns
+
+   ==========  ==================================================================
+   Column      Content
+   ==========  ==================================================================
+   file        name within the folder
+   bytes       size in bytes
+   sha256      SHA-256 checksum in hexadecimal
+   commit      commit of the checkout that built the file, followed by
+               ``-dirty`` if that checkout held changes that were not committed
+   ==========  ==================================================================
+
+A file keeps its commit for as long as its size and checksum stay the same,
+so a commit that rebuilds only some of the files changes only their lines.
+A file listed from a dirty checkout takes the present commit when it is
+listed again from a clean one. The writer refuses a folder that holds a
+file the build does not make.
+
+``make check-handoff`` checks both folders, or those named in
+``HANDOFF_FOLDERS``, and fails if a listed file is missing or differs in
+size or checksum, if the folder holds a file that is not listed, or if a
+line of the manifest does not parse. ``make handoff`` ends with this check.
+
+9. Spare cells
+==============
+
+Each level carries its own spare cells for metal-only changes, in groups
+placed on a grid of 190 um over the level's flops. The cells of one group
+are listed below.
+
+.. table:: Cells of a spare group
+
+   ===================  =====
+   Cell                 Count
+   ===================  =====
+   ``sg13g2_inv_1``     2
+   ``sg13g2_inv_4``     1
+   ``sg13g2_buf_4``     1
+   ``sg13g2_nand2_1``   2
+   ``sg13g2_nor2_1``    2
+   ``sg13g2_a21oi_1``   1
+   ``sg13g2_o21ai_1``   1
+   ``sg13g2_mux2_1``    1
+   ``sg13g2_xor2_1``    1
+   ``sg13g2_dfrbpq_1``  2
+   ===================  =====
+
+Every input of a spare is tied low by an ``sg13g2_tielo`` cell of its
+group, except the flops' ``RESET_B``, which is tied high by an
+``sg13g2_tiehi`` cell. Each tie cell drives at most eight pins. The clock
+pins of the spare flops hang on a leaf net of the clock tree, so a spare
+flop is already clocked and timed. Every output is left open.
+
+The specification asks for spares of 1% or more of the cell area at each
+level, with no flop farther than 150 um from a group. The figures of run 12
+(runs/12_handoff.rst) are listed below.
+
+.. table:: Spare figures (run 12)
+
+   ===========  ======  ========================  ================
+   Level        Groups  Unused spares             Farthest flop
+   ===========  ======  ========================  ================
+   quinoa_lane  28      1.40% of 427,661 um2      131.1 um
+   quinoa_mbe   49      1.40% of 751,826 um2      130.0 um
+   ===========  ======  ========================  ================
+
+The share counts the spares that are still unused, without their tie
+cells, against every standard cell other than fill and decap. The distance
+runs from the centre of each flop to the mean centre of the unused spares
+of the nearest group. The flow's own stage summary counts the tie cells too,
+and so gives 1.64% and 1.63%.
+
+9.1 Spare-cell map
+------------------
+
+LEVEL.spares.txt is generated by scripts/spare_map.tcl from the level's
+final database, with the figures of the spare check. Its head lines start
+with ``#``. The first names the level and the script, and the next give the
+share, the farthest flop with its group, the counts of groups, spare cells,
+tie cells, spares in use and untied inputs, and a note on the columns. A
+column line follows, then one line for every pin of every spare and tie
+cell, sorted by group and instance. The columns are listed below.
+
+.. table:: Spare-cell map columns
+
+   ==========  ==================================================================
+   Column      Content
+   ==========  ==================================================================
+   group       group number
+   instance    instance name, ``spare_`` followed by the group number
+   master      cell
+   x_um, y_um  origin of the cell in um, from the level's origin
+   orient      orientation of the cell
+   power       net on the cell's ``VDD`` pin
+   ground      net on the cell's ``VSS`` pin
+   pin         pin of the cell
+   dir         ``in`` or ``out``
+   net         net on the pin, or ``-`` where there is none
+   source      for an input, the instance that drives its net (a tie cell or
+               a clock buffer) or the supply net it is on
+   state       for an input, ``low`` or ``high`` when tied by a tie cell or
+               on a supply net, ``clock`` on the clock tree and ``open`` when
+               unconnected, for an output of a spare ``free`` or ``used``, and
+               for the output of a tie cell its level
+   ==========  ==================================================================
+
+The lines of one spare flop in the lane's map of run 12 are shown below.
+
+.. code-block:: text
+
+   group instance                     master                x_um      y_um orient power ground pin     dir net                            source                       state
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     198.72    189.00 MX     VDD   VSS    CLK     in  clknet_leaf_88_clk             clkbuf_leaf_88_clk           clock
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     198.72    189.00 MX     VDD   VSS    D       in  spare_0_tielow_2_net           spare_0_tielow_2             low
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     198.72    189.00 MX     VDD   VSS    RESET_B in  spare_0_tiehigh_0_net          spare_0_tiehigh_0            high
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     198.72    189.00 MX     VDD   VSS    Q       out -                              -                            free
+
+9.2 Metal-only changes
+----------------------
+
+A metal-only change takes spares from the map of the level whose logic
+changes. A change inside a lane uses the lane's spares and changes the
+lane's GDS, which the top then merges again. A change in the top's own
+logic uses the top's spares. No cell is added, moved or removed, so only
+metal and via layers change. The steps are:
+
+1. Choose a spare of the needed cell near the logic that changes, with its
+   output ``free``. Every flop lies within 150 um of a group.
+2. Disconnect each input that the new function uses from its tie net, as
+   named in the map's source column, and connect it to its new net. Connect
+   the output to its loads. Unused inputs stay tied, and a spare flop keeps
+   its clock and its ``RESET_B`` tie unless the change needs them.
+3. Route again only the nets whose connections changed, with every other
+   wire kept as it is.
+4. Run the finishing stage and the sign-off of the level again: the GDS is
+   streamed and filled again, since fill is drawn only into the GDS, the
+   parasitics are extracted again, the hand-off package with its manifest
+   and spare map is written again, and sign-off checks timing in every mode
+   and corner, DRC, and LVS against the new physical netlist.
+
+The ECO stage does steps 2 and 3 with the procedure named below.
+
+.. code-block:: text
+
+   ECO_PROC
+
+A spare that has been taken shows ``used`` on its output in the new map,
+and the spare check no longer counts it in the share.
