@@ -428,9 +428,10 @@ cell, sorted by group and instance. The columns are listed below.
    source      for an input, the instance that drives its net (a tie cell or
                a clock buffer) or the supply net it is on
    state       for an input, ``low`` or ``high`` when tied by a tie cell or
-               on a supply net, ``clock`` on the clock tree and ``open`` when
-               unconnected, for an output of a spare ``free`` or ``used``, and
-               for the output of a tie cell its level
+               on a supply net, ``clock`` on the clock tree, ``driven`` by any
+               other cell and ``open`` when unconnected, for an output of a
+               spare ``free`` or ``used``, and for the output of a tie cell
+               its level
    ==========  ==================================================================
 
 The lines of one spare flop in the lane's map of run 12 are shown below.
