@@ -311,8 +311,9 @@ nominal extraction with every capacitance scaled by 1.12 and 0.88.
 The physical netlist is written with ``write_verilog -include_pwr_gnd`` and
 no cell left out, so it holds the fill, decap, antenna diode, tie and spare
 cells that the GDS holds, each with its ``VDD`` and ``VSS`` pins. The kit
-has no well tap or end cap cells, so the layout holds none. At the top, each lane is an instance of ``quinoa_lane``, whose physical netlist is
-the one in the lane's folder. Metal, active and poly fill are drawn into
+has no well tap or end cap cells, so the layout holds none. At the top,
+each lane is an instance of ``quinoa_lane``, whose physical netlist is the
+one in the lane's folder. Metal, active and poly fill are drawn into
 the GDS alone and hold no device.
 
 Both SDC files source clock_arrival.tcl from their own folder. That helper
@@ -461,11 +462,11 @@ metal and via layers change. The steps are:
    its clock and its ``RESET_B`` tie unless the change needs them.
 3. Route again only the nets whose connections changed, with every other
    wire kept as it is.
-4. Run the finishing stage and the sign-off of the level again: the GDS is
-   streamed and filled again, since fill is drawn only into the GDS, the
-   parasitics are extracted again, the hand-off package with its manifest
-   and spare map is written again, and sign-off checks timing in every mode
-   and corner, DRC, and LVS against the new physical netlist.
+4. Run the finishing stage, the hand-off package and the sign-off of the
+   level again. The GDS is streamed and filled again, because fill is drawn
+   only into the GDS. The parasitics, netlists, spare map and manifest are
+   written again, and sign-off checks timing in every mode and corner, DRC
+   and LVS on the new GDS.
 
 The ECO stage does steps 2 and 3 with the procedure named below.
 
