@@ -13,7 +13,7 @@ LANE_COMMON  := $(wildcard flow/common/*.tcl) flow/quinoa_lane/setup.tcl flow/qu
 LANE_ENV     := LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC) LANE_PNR=$(LANE_PNR) LANE_KIT=$(LANE_KIT)
 LANE_SRAM    := RM_IHPSG13_1P_256x48_c2_bm_bist
 LANE_VIEWS   := $(LANE_KIT)/$(LANE_SRAM)_slow_1p08V_125C.lib
-LANE_SUMMARY := ^(outline|cells|scan|clock tree|clock gates|scan_en tree|hold repair|setup repair|growth|macros|utilization|pins|area|timing|supplies|endpoints|spares|electrical|overflow|antenna|decap|router|filler|wall)
+LANE_SUMMARY := ^(outline|cells|scan|clock tree|clock gates|scan_en tree|hold repair|setup repair|growth|macros|utilization|pins|area|timing|supplies|endpoints|spares|electrical|overflow|antenna|decap|router|filler|eco|wall)
 
 # --------------------------------------------------------------------------
 # Stage runner
@@ -128,7 +128,10 @@ $(LANE_STAMPS)/8_groute.md5: $(LANE_PNR)/7_clock.odb $(LANE_LATE_INPUTS) FORCE
 $(LANE_STAMPS)/9_droute.md5: $(LANE_PNR)/8_groute.odb $(LANE_LATE_INPUTS) FORCE
 	$(call stamp_inputs,$(filter-out FORCE,$^) flow/quinoa_lane/route.tcl,$(PNR))
 
-$(LANE_STAMPS)/10_finish.md5: $(LANE_PNR)/9_droute.clean $(LANE_PNR)/9_droute.odb $(LANE_LATE_INPUTS) FORCE
+$(LANE_STAMPS)/9_eco.md5: $(LANE_PNR)/9_droute.clean $(LANE_PNR)/9_droute.odb $(LANE_LATE_INPUTS) FORCE
+	$(call stamp_inputs,$(filter-out FORCE %.clean,$^) flow/quinoa_lane/eco.tcl,$(PNR))
+
+$(LANE_STAMPS)/10_finish.md5: $(LANE_PNR)/9_eco.clean $(LANE_PNR)/9_eco.odb $(LANE_LATE_INPUTS) FORCE
 	$(call stamp_inputs,$(filter-out FORCE %.clean,$^) flow/quinoa_lane/finish.tcl,$(PNR))
 
 $(LANE_PNR)/7_clock.odb: $(LANE_STAMPS)/7_clock.md5
@@ -140,19 +143,31 @@ $(LANE_PNR)/8_groute.odb: $(LANE_STAMPS)/8_groute.md5
 $(LANE_PNR)/9_droute.odb: $(LANE_STAMPS)/9_droute.md5
 	$(call lane_stage,route,detail,9_droute)
 
+$(LANE_PNR)/9_eco.odb: $(LANE_STAMPS)/9_eco.md5
+	$(call lane_stage,eco,,9_eco)
+
 $(LANE_PNR)/10_finish.odb: $(LANE_STAMPS)/10_finish.md5
 	$(call lane_stage,finish,,10_finish)
 
 $(LANE_PNR)/10_finish.def $(LANE_PNR)/quinoa_lane.spares.txt: $(LANE_PNR)/10_finish.odb
 	@test -f $@
 
-# The routed lane must be clean before it is finished.
-$(LANE_PNR)/9_droute.clean: $(LANE_PNR)/9_droute.odb
-	@grep -qx "router 9_droute: 0 violations" $(LANE_PNR)/logs/9_droute.log \
-	  || { echo "router violations left, see $(LANE_PNR)/reports/9_droute.check.rpt"; exit 1; }
-	@grep -qx "antenna 9_droute: 0 nets" $(LANE_PNR)/logs/9_droute.log \
-	  || { echo "antenna violations left, see $(LANE_PNR)/reports/9_droute.antenna.rpt"; exit 1; }
+# The routed lane must be clean before the ECO, and again before it is
+# finished.
+# $(1) stage
+define lane_route_clean
+	@grep -qx "router $(1): 0 violations" $(LANE_PNR)/logs/$(1).log \
+	  || { echo "router violations left, see $(LANE_PNR)/reports/$(1).check.rpt"; exit 1; }
+	@grep -qx "antenna $(1): 0 nets" $(LANE_PNR)/logs/$(1).log \
+	  || { echo "antenna violations left, see $(LANE_PNR)/reports/$(1).antenna.rpt"; exit 1; }
 	@touch $@
+endef
+
+$(LANE_PNR)/9_droute.clean: $(LANE_PNR)/9_droute.odb
+	$(call lane_route_clean,9_droute)
+
+$(LANE_PNR)/9_eco.clean: $(LANE_PNR)/9_eco.odb
+	$(call lane_route_clean,9_eco)
 
 # --------------------------------------------------------------------------
 # GDS
@@ -249,11 +264,12 @@ $(LANE_HANDOFF)/quinoa_lane.spares.txt: $(LANE_PNR)/quinoa_lane.spares.txt
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: lane-clock lane-route lane-finish lane-handoff lane-signoff
+.PHONY: lane-clock lane-route lane-eco lane-finish lane-handoff lane-signoff
 
 lane-clock:   $(LANE_PNR)/7_clock.odb
 lane-route:   $(LANE_PNR)/9_droute.clean
-lane-finish:  $(LANE_PNR)/9_droute.clean $(LANE_FILLED_GDS)
+lane-eco:     $(LANE_PNR)/9_eco.clean
+lane-finish:  $(LANE_PNR)/9_eco.clean $(LANE_FILLED_GDS)
 	$(MAKE) check-lane-spares
 	$(MAKE) check-lane-decap
 lane-handoff: lane-finish $(LANE_HANDOFF_VIEWS)

@@ -136,7 +136,7 @@ TOP_STAMPS        = $(TOP_PNR)/stamps
 # western gap keeps one to four such edges, which the detailed route
 # clears (runs 07 and 11).
 TOP_ROUTE_OVERFLOW ?= 4
-TOP_LATE_SUMMARY := ^(root gate|clock tree|clock gates|scan_en tree|branch|timing|electrical|area|macros|supplies|endpoints|overflow|antenna|router|decap|filler|spares|stream|wall)
+TOP_LATE_SUMMARY := ^(root gate|clock tree|clock gates|scan_en tree|branch|timing|electrical|area|macros|supplies|endpoints|overflow|antenna|router|decap|filler|spares|stream|eco|wall)
 
 # As top_stage, with the late stages' lane views.
 # $(1) script, $(2) step, $(3) stage name
@@ -160,7 +160,11 @@ $(TOP_STAMPS)/8_groute.md5: $(TOP_PNR)/7_clock.odb $(TOP_LATE_INPUTS) flow/quino
 $(TOP_STAMPS)/9_droute.md5: $(TOP_PNR)/8_groute.odb $(TOP_LATE_INPUTS) flow/quinoa_mbe/route.tcl FORCE
 	$(call stamp_inputs,$(filter-out FORCE,$^),$(PNR))
 
-$(TOP_STAMPS)/10_finish.md5: $(TOP_PNR)/9_droute.clean $(TOP_PNR)/9_droute.odb $(TOP_LATE_INPUTS) \
+$(TOP_STAMPS)/9_eco.md5: $(TOP_PNR)/9_droute.clean $(TOP_PNR)/9_droute.odb $(TOP_LATE_INPUTS) \
+                          flow/quinoa_mbe/eco.tcl FORCE
+	$(call stamp_inputs,$(filter-out FORCE %.clean,$^),$(PNR) overflow $(TOP_ROUTE_OVERFLOW))
+
+$(TOP_STAMPS)/10_finish.md5: $(TOP_PNR)/9_eco.clean $(TOP_PNR)/9_eco.odb $(TOP_LATE_INPUTS) \
                              flow/quinoa_mbe/finish.tcl FORCE
 	$(call stamp_inputs,$(filter-out FORCE %.clean,$^),$(PNR))
 
@@ -172,6 +176,9 @@ $(TOP_PNR)/8_groute.odb: $(TOP_STAMPS)/8_groute.md5
 
 $(TOP_PNR)/9_droute.odb: $(TOP_STAMPS)/9_droute.md5
 	$(call top_late_stage,route,detail,9_droute)
+
+$(TOP_PNR)/9_eco.odb: $(TOP_STAMPS)/9_eco.md5
+	$(call top_late_stage,eco,,9_eco)
 
 $(TOP_PNR)/10_finish.odb: $(TOP_STAMPS)/10_finish.md5
 	$(call top_late_stage,finish,,10_finish)
@@ -185,18 +192,28 @@ $(TOP_PNR)/9_droute.def: $(TOP_PNR)/9_droute.odb
 $(TOP_PNR)/10_finish.def $(TOP_PNR)/10_finish.v $(TOP_PNR)/quinoa_mbe.spares.txt: $(TOP_PNR)/10_finish.odb
 	@test -f $@
 
-# The routed top must be clean before it is finished.
-$(TOP_PNR)/9_droute.clean: $(TOP_PNR)/9_droute.odb
-	@grep -qx "router 9_droute: 0 violations" $(TOP_PNR)/logs/9_droute.log \
-	  || { echo "router violations left, see $(TOP_PNR)/reports/9_droute.check.rpt"; exit 1; }
-	@grep -qx "antenna 9_droute: 0 nets" $(TOP_PNR)/logs/9_droute.log \
-	  || { echo "antenna violations left, see $(TOP_PNR)/reports/9_droute.antenna.rpt"; exit 1; }
+# The routed top must be clean before the ECO, and again before it is
+# finished.
+# $(1) stage
+define top_route_clean
+	@grep -qx "router $(1): 0 violations" $(TOP_PNR)/logs/$(1).log \
+	  || { echo "router violations left, see $(TOP_PNR)/reports/$(1).check.rpt"; exit 1; }
+	@grep -qx "antenna $(1): 0 nets" $(TOP_PNR)/logs/$(1).log \
+	  || { echo "antenna violations left, see $(TOP_PNR)/reports/$(1).antenna.rpt"; exit 1; }
 	@touch $@
+endef
 
-.PHONY: top-clock top-route top-finish
+$(TOP_PNR)/9_droute.clean: $(TOP_PNR)/9_droute.odb
+	$(call top_route_clean,9_droute)
+
+$(TOP_PNR)/9_eco.clean: $(TOP_PNR)/9_eco.odb
+	$(call top_route_clean,9_eco)
+
+.PHONY: top-clock top-route top-eco top-finish
 
 top-clock:  $(TOP_PNR)/7_clock.odb
 top-route:  $(TOP_PNR)/9_droute.clean
+top-eco:    $(TOP_PNR)/9_eco.clean
 top-finish: $(TOP_PNR)/10_finish.def
 
 # --------------------------------------------------------------------------

@@ -145,8 +145,8 @@ FLAT_LANE_NETLIST     ?= $(LANE_HANDOFF)/quinoa_lane.v
 FLAT_TOP_NETLIST      ?= $(TOP_PNR)/10_finish.v
 FLAT_LANE_SPEF_SLOW   ?= $(LANE_HANDOFF)/quinoa_lane.slow_1p08V_125C.spef
 FLAT_LANE_SPEF_FAST   ?= $(LANE_HANDOFF)/quinoa_lane.fast_1p32V_m40C.spef
-FLAT_TOP_SPEF_SLOW    ?= $(TOP_PNR)/9_droute.slow.spef
-FLAT_TOP_SPEF_FAST    ?= $(TOP_PNR)/9_droute.fast.spef
+FLAT_TOP_SPEF_SLOW    ?= $(TOP_PNR)/9_eco.slow.spef
+FLAT_TOP_SPEF_FAST    ?= $(TOP_PNR)/9_eco.fast.spef
 FLAT_SRAM_VIEWS       := $(FLAT_SRAM)_slow_1p08V_125C.lib $(FLAT_SRAM)_fast_1p32V_m55C.lib
 
 # $(1) work folder, $(2) max or min, $(3) extracted or estimated,
@@ -220,7 +220,7 @@ check-flat-timing-placed: check-flat-timing-placed-setup check-flat-timing-place
 POWER_LANE_NETLIST ?= $(FLAT_LANE_NETLIST)
 POWER_TOP_NETLIST  ?= $(FLAT_TOP_NETLIST)
 POWER_LANE_SPEF    ?= $(LANE_HANDOFF)/quinoa_lane.typ_1p20V_25C.spef
-POWER_TOP_SPEF     ?= $(TOP_PNR)/9_droute.nominal.spef
+POWER_TOP_SPEF     ?= $(TOP_PNR)/9_eco.nominal.spef
 POWER_PARASITICS   ?= extracted
 POWER_WORK         ?= $(CHECKS_WORK)/power
 POWER_WINDOWS      := $(CHECKS_WORK)/power_windows

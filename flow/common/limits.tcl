@@ -37,8 +37,9 @@ proc limit_violator_nets {} {
 # A repair of the whole design on the routed estimate buffers hundreds of
 # nets that meet their limits, and the new wires overflow a crowded route.
 # Every other net is held for this repair, so that only the violators get
-# buffers or sizes. Returns the count of nets repaired.
-proc repair_violator_nets {} {
+# buffers or sizes, with the given share of each slew limit in hand.
+# Returns the count of nets repaired.
+proc repair_violator_nets {{slew_margin 0}} {
   set nets [limit_violator_nets]
   if {[llength $nets] == 0} {
     return 0
@@ -54,7 +55,7 @@ proc repair_violator_nets {} {
       lappend held $net
     }
   }
-  repair_design
+  repair_design -slew_margin $slew_margin
   foreach net $held {
     $net setDoNotTouch 0
   }

@@ -117,3 +117,17 @@ set place_density       0.60
 set ocv_derate          0.05
 set placement_wns_limit -0.37
 set report_path_count   20
+
+# --------------------------------------------------------------------------
+# ECO on the routed database
+# --------------------------------------------------------------------------
+
+# Repairs start only where the extracted design misses, and then aim past
+# the limit. Sign-off read hold 6 ps under the flow's extraction in run 11
+# and setup 87 ps over it, so hold keeps 30 ps in hand and setup none.
+# Slew keeps a tenth of its limit, as a 1.7 mm wire at the top read 4%
+# more in sign-off than in the flow.
+set test_ports          {scan_en test_mode}
+set eco_setup_margin    0.0
+set eco_hold_margin     0.03
+set eco_slew_margin     10

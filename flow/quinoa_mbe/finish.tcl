@@ -9,8 +9,8 @@ source $flow_dir/common/routes.tcl
 source $flow_dir/common/decap.tcl
 source $flow_dir/common/diodes.tcl
 
-flow_require_file $results/9_droute.odb "database of stage 9_droute"
-read_db $results/9_droute.odb
+flow_require_file $results/9_eco.odb "database of stage 9_eco"
+read_db $results/9_eco.odb
 
 # --------------------------------------------------------------------------
 # Filler

@@ -158,3 +158,15 @@ set place_density       0.65
 set ocv_derate          0.05
 set placement_wns_limit -0.37
 set report_path_count   20
+
+# --------------------------------------------------------------------------
+# ECO on the routed database
+# --------------------------------------------------------------------------
+
+# Repairs start only where the extracted design misses, and then aim past
+# the limit, with the lane's margins. Sign-off read the top's hold 7 ps
+# over the flow's and setup 94 ps over it in run 11, and the AHB input
+# wire's slew 4% over it.
+set eco_setup_margin    0.0
+set eco_hold_margin     0.03
+set eco_slew_margin     10

@@ -13,12 +13,12 @@ file mkdir $handoff
 flow_require_file $results/10_finish.odb "database of stage 10_finish"
 read_db $results/10_finish.odb
 
-# Cell corners with the routed stage's parasitics of each. The finishing
+# Cell corners with the ECO stage's parasitics of each. The finishing
 # stage adds filler alone, so these are final.
 set view_corners {
-  slow_1p08V_125C   9_droute.slow.spef
-  typ_1p20V_25C     9_droute.nominal.spef
-  fast_1p32V_m40C   9_droute.fast.spef
+  slow_1p08V_125C   9_eco.slow.spef
+  typ_1p20V_25C     9_eco.nominal.spef
+  fast_1p32V_m40C   9_eco.fast.spef
 }
 
 # ==========================================================================
