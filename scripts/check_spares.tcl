@@ -45,9 +45,11 @@ proc is_physical {master} {
 # Spares and their inputs
 # ==========================================================================
 
-# A spare is unused while none of its outputs drives a pin. Its inputs
-# must be driven by a tie cell, except a flop's clock, which must be on a
-# driven clock net. Tie cells themselves do not count towards the share.
+# A spare is unused while none of its outputs drives a pin. The inputs of
+# an unused spare must be driven by a tie cell, except a flop's clock,
+# which must be on a driven clock net. A spare that a metal-only change
+# has taken into the logic is counted as used, and its inputs are free.
+# Tie cells themselves do not count towards the share.
 set cell_area  0.0
 set spare_area 0.0
 set groups     {}
@@ -69,17 +71,23 @@ foreach inst [$block getInsts] {
 
   set in_use 0
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} &&
+        $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set in_use 1
+    }
+  }
+  if {$in_use} {
+    incr used
+    continue
+  }
+
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm getIoType] eq "OUTPUT"} {
       continue
     }
     set net  [$iterm getNet]
     set pin  [[$iterm getMTerm] getName]
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        set in_use 1
-      }
-      continue
-    }
     set driver ""
     if {$net ne "NULL"} {
       foreach other [$net getITerms] {
@@ -97,10 +105,6 @@ foreach inst [$block getInsts] {
         fault ties "[$inst getName]/$pin is driven by [expr {$driver eq {} ? {nothing} : $driver}], not a tie cell"
       }
     }
-  }
-  if {$in_use} {
-    incr used
-    continue
   }
   set spare_area [expr {$spare_area + $area}]
   dict lappend groups $group [centre $inst]
