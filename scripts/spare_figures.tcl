@@ -48,7 +48,9 @@ proc input_driver {iterm} {
 
 # A spare is unused while none of its outputs drives a pin. Its inputs
 # must be driven by a tie cell, except a flop's clock, which must be on a
-# driven clock net. Tie cells themselves do not count towards the share.
+# driven clock net. A spare that a metal-only change has taken into the
+# logic is counted as used, and its inputs are free. Tie cells themselves
+# do not count towards the share.
 # Gives the cell and unused spare areas in um2, the count of spares in
 # use, the centres of the unused spares by group, and every loose input
 # as instance, pin and driver.
@@ -73,6 +75,7 @@ proc spare_census {block prefix tie_masters} {
     }
 
     set in_use 0
+    set open   {}
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
         continue
@@ -90,13 +93,14 @@ proc spare_census {block prefix tie_masters} {
         continue
       }
       if {$driver ni $tie_masters} {
-        lappend loose [list [$inst getName] $pin $driver]
+        lappend open [list [$inst getName] $pin $driver]
       }
     }
     if {$in_use} {
       incr used
       continue
     }
+    lappend loose {*}$open
     set spare_area [expr {$spare_area + $area}]
     dict lappend groups $group [inst_centre $inst]
   }
