@@ -662,11 +662,16 @@ metal and via layers change. The steps are:
    written again, and sign-off checks timing in every mode and corner, DRC
    and LVS on the new GDS.
 
-The ECO stage does steps 2 and 3 with the procedure named below.
+Steps 2 and 3 are done by the procedure ``reconnect_spare`` of
+flow/common/eco.tcl, called in a session on the routed database of the
+level. Its connections are pairs of a spare pin and either a net, which the
+pin joins, or a load pin, ahead of which the spare is spliced. It fails if
+any cell was added, moved or resized. An example call is shown below.
 
 .. code-block:: text
 
-   ECO_PROC
+   reconnect_spare spare_0_buf_4_3 {A u_source_window.capture_data[110] X rebuffer1569/A} \
+     spare_ $signal_layers $congestion_report $drc_report
 
 A spare that has been taken shows ``used`` on its output in the new map,
 and the spare check no longer counts it in the share.
