@@ -69,7 +69,7 @@ if {$step eq "global"} {
   # repairs split get their diodes back.
   global_route -start_incremental
   if {$setup_wns < 0.0} {
-    repair_timing -setup -skip_pin_swap -few_cells -skip_buffer_removal
+    repair_timing -setup -skip_pin_swap -skip_buffer_removal -max_repairs_per_pass 1
   }
   if {$hold_wns < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
