@@ -11,6 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from lane import lane_pixel, pixel_word  # noqa: E402
 from transform import transform_pixel  # noqa: E402
 
+# The block's cycle timing and pixel rate are modelled in cycles.py, which
+# takes its tap counts from pixel_work below.
+
 # --------------------------------------------------------------------------
 # Formats
 # --------------------------------------------------------------------------
