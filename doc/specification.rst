@@ -209,7 +209,8 @@ These two cases bound what the design is known to meet.
 The rates measured for each mix are listed below. Every part was run with
 window beats offered every cycle and ``pix_ready`` high, and every pixel was
 checked against the model. The rate of 62.2 Mpixel/s is a target for every
-mix that meets the eight-tile rule, and the alternating mix misses it.
+mix that meets the eight-tile rule, and the alternating and clustered mixes
+miss it.
 
 .. table:: Measured rate by tap-count mix
 
@@ -218,6 +219,7 @@ mix that meets the eight-tile rule, and the alternating mix misses it.
    ==========================================  ===============  ========  ======================================
    3.5 to 10.5 taps, light and heavy in turn   7 at most        62.84     ``rate``, ``rate_mpix_s``
    1 and 13 taps, tile by tile                 exactly 7        57.43     ``correlated``, ``alternating_mpix_s``
+   16, 16, 16, 3, 1, 1, 1, 1 and 2 taps        7 at most        50.25     ``correlated``, ``clustered_mpix_s``
    24 tiles at 5 taps, then 24 at 9            up to 9          60.21     ``correlated``, ``correlated_mpix_s``
    1 to 13 taps, ramp across each tile row     up to 13         55.97     ``correlated``, ``ramp_mpix_s``
    16 taps on every pixel                      16               31.75     ``workload``, ``workload_mpix_s``
@@ -228,6 +230,12 @@ sharing between tiles the mix would run at 49.1 Mpixel/s, and with full
 sharing at 67.5. The two window halves of a lane allow part of that sharing,
 and the design reaches 57.43. The lanes settle into a pattern that repeats
 every 56 tiles, so the figure is taken over 112 tiles.
+
+The clustered mix repeats three 16-tap tiles and six light ones. Of the
+mixes that meet the eight-tile rule, it gave the lowest rate in a search
+with the cycle model (model/cycles.py, run 12). Its heavy tiles take three
+lanes for about 2,200 cycles each, and the light tiles behind them wait in
+the same lanes. The figure is taken over twelve repeats.
 
 The other two mixes of the ``correlated`` run lie outside the eight-tile
 rule. Eight consecutive 9-tap tiles average 9 taps, and the last tiles of a
@@ -638,9 +646,10 @@ top's testbench cannot see.
    ``rate``          tap counts varying inside and between tiles, mean 7 over every
                      eight tiles, prints ``FIGURE rate_mpix_s``
    ``correlated``    24 tiles at 5 taps then 24 at 9, 1 and 13 taps alternating tile
-                     by tile, then taps ramping from 1 to 13 across two tile rows,
-                     prints ``FIGURE correlated_mpix_s``, ``alternating_mpix_s`` and
-                     ``ramp_mpix_s``, recorded as limits
+                     by tile, taps ramping from 1 to 13 across two tile rows, then
+                     the clustered mix, prints ``FIGURE correlated_mpix_s``,
+                     ``alternating_mpix_s``, ``ramp_mpix_s`` and
+                     ``clustered_mpix_s``, recorded as limits
    ``idle``          both clocks running and no tiles, gives the idle activity
    ``bist``          SRAM test in all four lanes at its exact cycle, first with a
                      coupling fault in one SRAM of lane 0 that only element M5 finds

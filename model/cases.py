@@ -66,6 +66,7 @@ FIGURE_CORRELATED  = 1
 FIGURE_WORKLOAD    = 2
 FIGURE_ALTERNATING = 3
 FIGURE_RAMP        = 4
+FIGURE_CLUSTERED   = 5
 
 NO_BLOCK = 0xFFFF
 
@@ -240,6 +241,10 @@ define("tall_seam", shifted(IDENTITY, 0.5, 0.0), shifted(IDENTITY, 0.5, 12.25))
 define("right13",   *moving(12.5, 0.0))
 define("ramp13",    shifted(IDENTITY, 0.25, 0.125),
                     (1.0 + 13.0 / 1920.0, 0.0, 0.25 + 6.5 / 1920.0, 0.0, 1.0, 0.125, 0.0, 0.0, 1.0))
+# velocity of 0.5 to 3.5 across the field width, so that a tile column
+# chosen with it has 1, 2 or 3 taps on every pixel
+define("steps3",    shifted(IDENTITY, 0.25, 0.125),
+                    (1.0 + 3.0 / 1920.0, 0.0, 0.75, 0.0, 1.0, 0.125, 0.0, 0.0, 1.0))
 
 SET_IDS = {name: index for index, name in enumerate(SET_NAMES)}
 
@@ -580,6 +585,9 @@ def take_rate(run, first, start, stop, figure):
     run.op(OP_RATE_STOP, figure)
 
 
+CLUSTERED_PATTERN = [16, 16, 16, 3, 1, 1, 1, 1, 2]
+
+
 def run_correlated():
     run = Run("correlated")
 
@@ -617,6 +625,30 @@ def run_correlated():
     assert abs(sum(counts) / len(counts) - 7.0) < 0.05, sum(counts) / len(counts)
     run.notes.append("ramp mean %.3f taps" % (sum(counts) / len(counts)))
     take_rate(run, first, 60 * 128, 180 * 128, FIGURE_RAMP)
+
+    # Three 16-tap tiles, then 3, 1, 1, 1, 1 and 2 taps, repeated. Every
+    # eight consecutive tiles average 7 taps or fewer, and of the mixes that
+    # do, this one gave the lowest rate in the cycle model (run 12). The
+    # rate is taken over twelve repeats.
+    run.wait_idle()
+    setup(run, "steps3", "right16")
+    run.release()
+    first = run.pixel_count()
+    pattern = CLUSTERED_PATTERN
+    columns = {1: 8, 2: 40, 3: 80}
+    tiles = []
+    for index in range(15 * len(pattern)):
+        taps = pattern[index % len(pattern)]
+        tile_y = 10 + index // len(pattern)
+        if taps == 16:
+            tiles.append(run.tile(index % 120, tile_y, bank=1))
+        else:
+            tiles.append(run.tile(columns[taps] + index % 8, tile_y, bank=0))
+    counts = [sorted(set(taps for taps, _ in tile_taps(tile["fields"], tile["old"]))) for tile in tiles]
+    assert counts == [[pattern[index % len(pattern)]] for index in range(len(tiles))], counts
+    means = [pattern[index % len(pattern)] for index in range(len(tiles))]
+    assert max(sum(means[index:index + 8]) for index in range(len(means) - 7)) <= 56
+    take_rate(run, first, 2 * len(pattern) * 128, 14 * len(pattern) * 128, FIGURE_CLUSTERED)
     return run
 
 

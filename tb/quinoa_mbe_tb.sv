@@ -870,6 +870,7 @@ module quinoa_mbe_tb;
       2:       $display("FIGURE workload_mpix_s %0.2f", rate);
       3:       $display("FIGURE alternating_mpix_s %0.2f", rate);
       4:       $display("FIGURE ramp_mpix_s %0.2f", rate);
+      5:       $display("FIGURE clustered_mpix_s %0.2f", rate);
       default: $display("FIGURE steady_mpix_s %0.2f", rate);
     endcase
     if (figure == 2) begin
