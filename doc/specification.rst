@@ -200,7 +200,12 @@ meets it, because each lane holds only two window halves, the tile being
 read and the next one. While all four lanes read heavy tiles, the block
 runs at their tap rate (38.6 Mpixel/s at 13 taps), and each lane can take
 only one more tile, so light tiles cannot make up the difference. More is
-lost as the spread of tap counts grows. Where every tile has 7 taps or
+lost as the spread of tap counts grows. Three changes were tried in the
+cycle model (run 12): pixels issued from both loaded halves of a lane, each
+window streamed in whole, and windows of half size for light tiles, so that
+a lane holds up to four. Together they bring the alternating mix to 63.83
+Mpixel/s, but the worst in-rule mix found for them still runs at 61.17, so
+none was carried into the RTL. Where every tile has 7 taps or
 fewer, no pixel costs more than the transform unit's two cycles, and the
 cycle formula gives 67.5 Mpixel/s, although no run measures such a load.
 Where tap counts keep a narrow spread around 7, the ``rate`` run measures
