@@ -872,9 +872,17 @@ module quinoa_mbe_tb;
       4:       $display("FIGURE ramp_mpix_s %0.2f", rate);
       default: $display("FIGURE steady_mpix_s %0.2f", rate);
     endcase
+    if (figure == 0) begin
+      $display("FIGURE rate_start_ns %0.1f", rate_start_ns);
+      $display("FIGURE rate_end_ns %0.1f", $realtime);
+    end
     if (figure == 2) begin
       $display("FIGURE workload_start_ns %0.1f", rate_start_ns);
       $display("FIGURE workload_end_ns %0.1f", $realtime);
+    end
+    if (figure == 3) begin
+      $display("FIGURE alternating_start_ns %0.1f", rate_start_ns);
+      $display("FIGURE alternating_end_ns %0.1f", $realtime);
     end
   endtask
 
