@@ -229,6 +229,10 @@ POWER_CELLS         = $(filter $(CHECKS_WORK)/cells/%,$(CHECK_MODELS))
 POWER_MACROS        = $(filter-out $(CHECKS_WORK)/cells/%,$(CHECK_MODELS))
 POWER_DUT          := dut
 
+# A window named after a part of a run, with the run that holds it
+POWER_RUN_alternating := correlated
+power_run = $(or $(POWER_RUN_$(1)),$(1))
+
 # --------------------------------------------------------------------------
 # Windows from the RTL
 # --------------------------------------------------------------------------
@@ -239,7 +243,7 @@ $(POWER_WINDOWS)/inputs.md5: FORCE
 # Start and end of a run's window in ps
 $(POWER_WINDOWS)/%.window: $(POWER_WINDOWS)/inputs.md5
 	@status=0; $(call sim_command,$(BENCH_TOP),$(TOP_INCLUDE),$(BENCH_LIBRARIES),$(@D)/cache_$*) \
-	  $(BENCH_SOURCES) +test=$* +period_ns=$(BENCH_PERIOD) < /dev/null > $(@D)/$*.log 2>&1 || status=$$?; \
+	  $(BENCH_SOURCES) +test=$(call power_run,$*) +period_ns=$(BENCH_PERIOD) < /dev/null > $(@D)/$*.log 2>&1 || status=$$?; \
 	  { test $$status -eq 0 && $(call bench_verdict,$(@D)/$*.log); } \
 	  || { echo "idle power: the $* run fails on the RTL, log $(@D)/$*.log"; exit 1; }
 	@awk -v run=$* '$$1 == "FIGURE" && $$2 == run "_start_ns" {start = $$3} \
@@ -260,7 +264,8 @@ $(POWER_WORK)/%/activity.saif: $(POWER_WINDOWS)/%.window $(CHECK_MODELS) $(POWER
 	@read start end < $<; stop=$$((end + 100)); echo "idle power: $* run on the netlist from $$start to $$end ps"; \
 	  begin=$$(date +%s); status=0; \
 	  $(call activity_sim,$(BENCH_TOP),$(POWER_MACROS),$(@D)/cache,$@.part,$(BENCH_TOP).$(POWER_DUT),$$start,$$stop,$(@D)/status.txt) \
-	    $(POWER_CELLS) $(POWER_LANE_NETLIST) $(POWER_TOP_NETLIST) $(BENCH_FILES) +test=$* +period_ns=$(BENCH_PERIOD) \
+	    $(POWER_CELLS) $(POWER_LANE_NETLIST) $(POWER_TOP_NETLIST) $(BENCH_FILES) +test=$(call power_run,$*) \
+	    +period_ns=$(BENCH_PERIOD) \
 	    < /dev/null > $(@D)/sim.log 2>&1 || status=$$?; \
 	  echo "idle power: $* run took $$(( $$(date +%s) - begin )) s, log $(@D)/sim.log"; \
 	  $(call activity_sim_stopped,$(@D)/status.txt) \
@@ -290,6 +295,24 @@ check-idle-power: $(POWER_WORK)/idle/power.txt $(POWER_WORK)/workload/power.txt
 	  tclsh scripts/idle_power.tcl > $(POWER_WORK)/compare.log 2>&1; status=$$?; \
 	  cat $(POWER_WORK)/compare.log; \
 	  test $$status -eq 0 && grep -q "^idle power check passed" $(POWER_WORK)/compare.log
+
+# --------------------------------------------------------------------------
+# Peak power
+# --------------------------------------------------------------------------
+
+# Sign-off solves the drop of both levels at the workload run's power. The
+# run of traffic that draws the most scales those drops, and 1.25 times it
+# must stay within the summed limit.
+PEAK_SIGNOFF ?= build/signoff
+PEAK_RUNS    := workload rate alternating
+
+.PHONY: check-peak-power
+check-peak-power: $(foreach run,$(PEAK_RUNS),$(CHECKS_WORK)/power/$(run)/power.txt) scripts/peak_power.py \
+                  scripts/ir_summary.py
+	@status=0; python3 scripts/peak_power.py $(PEAK_SIGNOFF) $(CHECKS_WORK) > $(CHECKS_WORK)/power/peak.log 2>&1 \
+	  || status=$$?; \
+	  cat $(CHECKS_WORK)/power/peak.log; \
+	  test $$status -eq 0 && grep -q "^peak power check passed" $(CHECKS_WORK)/power/peak.log
 
 # --------------------------------------------------------------------------
 # Trial on the placed netlists
@@ -392,7 +415,8 @@ check-sram-model: $(SRAM_COMPARE_WORK)/runs.txt $(SRAM_COMPARE_MODELS) $(SRAM_CL
 # top then reads the routed lane's own views. The project's own checks and
 # the sign-off command of each level all run, with the scan shift on the
 # final netlists, and the target fails at the end if any of them did, so
-# that one run lists every open item.
+# that one run lists every open item. The peak power check reads the
+# sign-off reports, so it runs last.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
                   check-lane-floorplan check-top-floorplan check-top-spares check-top-decap
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
@@ -416,5 +440,6 @@ signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml || echo "signoff:$$level" >> $(SIGNOFF_FAILED); \
 	done
+	@$(MAKE) --no-print-directory check-peak-power $(SIGNOFF_VIEWS) || echo "check-peak-power" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff passed: both levels and every own check"

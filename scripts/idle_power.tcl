@@ -1,6 +1,6 @@
 # ==========================================================================
 # idle_power.tcl
-# Standard-cell power of the idle and workload runs
+# Power of the testbench's power runs
 # ==========================================================================
 
 # --------------------------------------------------------------------------
@@ -20,16 +20,21 @@ proc require_file {path what} {
   }
 }
 
-# Standard-cell power of one run, in watts, as written by the power step
-proc read_figure {path} {
+# One figure of a run, in watts, as written by the power step
+proc read_figure {path name} {
   require_file $path "power figure"
   set file [open $path]
-  set words [split [string trim [read $file]]]
+  set lines [split [string trim [read $file]] \n]
   close $file
-  if {[llength $words] != 2 || [lindex $words 0] ne "cells_w" || ![string is double [lindex $words 1]]} {
-    error "idle power: $path holds no power figure"
+  foreach line $lines {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "idle power: unparsed line in $path: $line"
+    }
+    if {[lindex $line 0] eq $name} {
+      return [lindex $line 1]
+    }
   }
-  return [lindex $words 1]
+  error "idle power: $path holds no $name figure"
 }
 
 set step [setting POWER_STEP]
@@ -45,8 +50,8 @@ set idle_limit 0.15
 
 if {$step eq "compare"} {
   set parasitics [setting POWER_PARASITICS]
-  set idle     [read_figure $work/idle/power.txt]
-  set workload [read_figure $work/workload/power.txt]
+  set idle     [read_figure $work/idle/power.txt cells_w]
+  set workload [read_figure $work/workload/power.txt cells_w]
   if {$workload <= 0.0} {
     puts "FAIL power: the workload draws [format %.4g $workload] W"
     exit 1
@@ -179,7 +184,8 @@ puts "activity: $annotated pins from the run, every cell pin covered"
 # Power
 # ==========================================================================
 
-# The standard cells are every group but the macros and pads.
+# The standard cells are every group but the macros and pads. The macros
+# are the SRAMs, because the lanes are linked in as netlists.
 package require json
 
 report_power -digits 4 > $work/power.rpt
@@ -193,8 +199,66 @@ foreach group {Total Macro Pad} {
 set total [dict get $groups Total total]
 set cells [expr {$total - [dict get $groups Macro total] - [dict get $groups Pad total]}]
 
+# --------------------------------------------------------------------------
+# Power by unit
+# --------------------------------------------------------------------------
+
+# Synthesis flattens each level, so a cell's unit is the part of its name
+# before the first dot.
+set scene [sta::cmd_scene]
+set units {}
+set part_power {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  set path [split [get_full_name $cell] /]
+  set part [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}]
+  set name [lindex $path end]
+  if {![string match sg13g2_* [get_property $cell ref_name]]} {
+    set unit sram
+  } elseif {[regexp {^(clkbuf|clockgate|clkload)} $name]} {
+    set unit clock_tree
+  } elseif {[string first . $name] > 0} {
+    set unit [string range $name 0 [expr {[string first . $name] - 1}]]
+  } else {
+    set unit flattened
+  }
+  set watts [lindex [sta::instance_power $cell $scene] 3]
+  foreach {table key} [list units "$part $unit" part_power $part] {
+    if {![dict exists [set $table] $key]} {
+      dict set $table $key 0.0
+    }
+    dict set $table $key [expr {[dict get [set $table] $key] + $watts}]
+  }
+}
+
+# The cells must add up to the report's total.
+set sum [tcl::mathop::+ {*}[dict values $part_power]]
+if {abs($sum - $total) > 1e-3 * $total} {
+  error "idle power: the cells add up to [format %.6g $sum] W against a total of [format %.6g $total] W"
+}
+foreach lane $lanes {
+  if {![dict exists $part_power $lane]} {
+    error "idle power: no cell of $lane in the design"
+  }
+}
+
+set file [open $work/units.txt w]
+foreach key [lsort [dict keys $units]] {
+  puts $file "$key [dict get $units $key]"
+}
+close $file
+
 set file [open $work/power.txt w]
 puts $file "cells_w $cells"
+puts $file "sram_w [dict get $groups Macro total]"
+puts $file "total_w $total"
+foreach lane $lanes {
+  puts $file "${lane}_w [dict get $part_power $lane]"
+}
 close $file
+
 puts [format "power: standard cells %.3f mW of %.3f mW, clock group %.3f mW" \
   [expr {$cells * 1e3}] [expr {$total * 1e3}] [expr {[dict get $groups Clock total] * 1e3}]]
+puts "power: lanes [join [lmap lane $lanes {format "%s %.3f mW" $lane [expr {[dict get $part_power $lane] * 1e3}]}] {, }]"

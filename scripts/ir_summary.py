@@ -24,10 +24,12 @@ LOAD_FACTOR  = 1.25
 LIMIT_PCT    = 2.0
 SHARE_PCT    = 0.8
 
-# Throughput of the design
+# Design and the power check's runs of traffic, the workload first
 LANES            = 4
 TRANSFORM_CYCLES = 2
 WORKLOAD_TAPS    = 16
+RATE_TAPS        = 7
+PEAK_RUNS        = ("workload", "rate", "alternating")
 
 # Units of the lane that run once a tap or once a pixel, by instance prefix
 TAP_UNITS   = ("u_tap_stepper", "u_window_address", "u_source_window", "u_interpolate", "u_accumulate")
@@ -38,8 +40,12 @@ FILL_CELLS  = ("DECAP", "FILLER", "ANTENNA", "spare")
 NEIGHBOURHOOD_UM = 25.0
 
 
+# Name in the messages, which a script that imports this one may change
+NAME = "ir summary"
+
+
 def fail(text):
-    sys.exit("ir summary: " + text)
+    sys.exit("%s: %s" % (NAME, text))
 
 
 def need(path):
@@ -67,6 +73,8 @@ def figure(report, name):
 
 
 def check_item(report, check, item):
+    if check not in report["checks"]:
+        fail("%s has no check %s" % (report["name"], check))
     for entry in report["checks"][check]["items"]:
         if entry["name"] == item:
             return entry["text"]
@@ -191,12 +199,100 @@ def sram_energies(folder):
     fail("no SRAM read and write energies in %s/power" % folder)
 
 
-def read_word(path, word):
+# Figures of one run of the power check, in watts
+def read_power(path):
+    figures = {}
+    with open(need(path)) as handle:
+        for line in handle:
+            words = line.split()
+            try:
+                name, value = words
+                figures[name] = float(value)
+            except ValueError:
+                fail("unparsed line in %s: %s" % (path, line.strip()))
+    for name in ["cells_w", "sram_w", "total_w"] + ["u_lane%d_w" % lane for lane in range(LANES)]:
+        if name not in figures:
+            fail("%s holds no %s figure" % (path, name))
+    return figures
+
+
+# Power of the check's runs by level and unit, in watts
+def read_units(path):
+    units = {}
+    with open(need(path)) as handle:
+        for line in handle:
+            words = line.split()
+            try:
+                part, unit, value = words
+                units[part, unit] = float(value)
+            except ValueError:
+                fail("unparsed line in %s: %s" % (path, line.strip()))
+    return units
+
+
+# Start and end of a run's window in ns
+def read_window(checks, run):
+    path = os.path.join(checks, "power_windows", run + ".window")
     with open(need(path)) as handle:
         words = handle.read().split()
-    if len(words) != 2 or words[0] != word:
-        fail("%s holds no %s figure" % (path, word))
-    return float(words[1])
+    if len(words) != 2 or not all(word.isdigit() for word in words):
+        fail("no window in " + path)
+    return tuple(int(word) / 1000.0 for word in words)
+
+
+# ==========================================================================
+# Drops
+# ==========================================================================
+
+# Supply, nodes and worst node of each level and net, and the top's drop at
+# the node of each lane instance, in volts
+def read_drops(levels, cells):
+    supply = {}
+    nodes = {}
+    worst = {}
+    for name, folder in levels.items():
+        for net in NETS:
+            # The ground's drop is counted against the supply as well.
+            supply[name, net] = read_supply(folder, "VDD")
+            nodes[name, net] = read_nodes(folder, net, supply[name, net])
+            worst[name, net] = max(nodes[name, net], key=lambda node: (round(node[3], 7), unit_of(node[0]) != "fill"))
+
+    instances = sorted(instance for instance, (cell, _) in cells[TOP].items() if cell == BLOCK)
+    if len(instances) != LANES:
+        fail("%d instances of %s in the top, %d expected" % (len(instances), BLOCK, LANES))
+    at_pins = {}
+    for instance in instances:
+        for net in NETS:
+            found = [node[3] for node in nodes[TOP, net] if node[0] == instance]
+            if len(found) != 1:
+                fail("%s has %d %s nodes in the top's report" % (instance, len(found), net))
+            at_pins[instance, net] = found[0]
+    return supply, nodes, worst, instances, at_pins
+
+
+# Summed drop at each lane and net at 1.25 times a run of the power check.
+# The top's grid carries the whole block's current, so its drop is scaled by
+# the block's power. The lane's own drop was solved at lane 0's workload
+# power, so it is scaled by the instance's power against that, or by the
+# block's factor where that is larger.
+def scaled_sums(drops, powers, run):
+    supply, _, worst, instances, at_pins = drops
+    workload = powers["workload"]
+    block = powers[run]["total_w"] / workload["total_w"]
+    sums = {}
+    for instance in instances:
+        lane = max(block, powers[run][instance + "_w"] / workload["u_lane0_w"])
+        for net in NETS:
+            top, own = at_pins[instance, net], worst[BLOCK, net][3]
+            volts = block * top + lane * own
+            sums[instance, net] = dict(top=top, own=own, block=block, lane=lane, volts=volts,
+                                       pct=100 * LOAD_FACTOR * volts / supply[TOP, net])
+    return sums
+
+
+# The run of the largest total power
+def peak_run(powers):
+    return max(powers, key=lambda run: powers[run]["total_w"])
 
 
 # ==========================================================================
@@ -318,18 +414,12 @@ def main():
     # Drop at the workload's power
     # ----------------------------------------------------------------------
 
-    supply = {}
-    nodes = {}
-    worst = {}
+    drops = read_drops(levels, cells)
+    supply, nodes, worst, instances, at_pins = drops
     macros = {}
     scales = {}
     for name, folder in levels.items():
         macros[name], scales[name] = read_macros(folder)
-        for net in NETS:
-            # The ground's drop is counted against the supply as well.
-            supply[name, net] = read_supply(folder, "VDD")
-            nodes[name, net] = read_nodes(folder, net, supply[name, net])
-            worst[name, net] = max(nodes[name, net], key=lambda node: (round(node[3], 7), unit_of(node[0]) != "fill"))
 
     rows = []
     for name in (BLOCK, TOP):
@@ -362,21 +452,16 @@ def main():
     # Sum of the levels
     # ----------------------------------------------------------------------
 
-    instances = sorted(instance for instance, (cell, _) in cells[TOP].items() if cell == BLOCK)
-    if len(instances) != LANES:
-        fail("%d instances of %s in the top, %d expected" % (len(instances), BLOCK, LANES))
     rows = []
     sums = {}
     for instance in instances:
         row = [instance]
         for net in NETS:
-            at_pins = [node[3] for node in nodes[TOP, net] if node[0] == instance]
-            if len(at_pins) != 1:
-                fail("%s has %d %s nodes in the top's report" % (instance, len(at_pins), net))
             own = worst[BLOCK, net][3]
-            total = at_pins[0] + own
+            total = at_pins[instance, net] + own
             sums[instance, net] = 100 * total / supply[TOP, net]
-            row += ["%.3f + %.3f = %.3f" % (at_pins[0] * 1e3, own * 1e3, total * 1e3), pct(sums[instance, net])]
+            row += ["%.3f + %.3f = %.3f" % (at_pins[instance, net] * 1e3, own * 1e3, total * 1e3),
+                    pct(sums[instance, net])]
         rows.append(row)
     table("Summed drop at each lane, the top's at the lane's pins plus the lane's own worst",
           ["Lane", "VDD (mV)", "VDD", "VSS (mV)", "VSS"], rows)
@@ -420,90 +505,116 @@ def main():
     # Peak traffic
     # ----------------------------------------------------------------------
 
-    # The transform unit takes a pixel every two cycles. The lanes stay busy
-    # every cycle down to the tap count at which four lanes, each spending
-    # N + 1 cycles a pixel, just keep up with it.
     period = figure(reports[TOP], "period_clk_ns")
+    powers = {run: read_power(os.path.join(checks, "power", run, "power.txt")) for run in PEAK_RUNS + ("idle",)}
+    traffic = {run: powers[run] for run in PEAK_RUNS}
+    rows = []
+    for run in PEAK_RUNS:
+        start, end = read_window(checks, run)
+        watts = powers[run]
+        rows.append((run, "%.1f to %.1f" % (start, end), "%d" % round((end - start) / period),
+                     "%.2f" % figure(reports[TOP], "bench_%s_mpix_s" % run), "%.3f" % (1e3 * watts["cells_w"]),
+                     "%.3f" % (1e3 * watts["sram_w"]), "%.3f" % (1e3 * watts["total_w"]),
+                     "%.3f" % (watts["total_w"] / powers["workload"]["total_w"])))
+    table("Power of the traffic runs",
+          ["Run", "Window (ns)", "Cycles", "Mpixel/s", "Cells (mW)", "SRAMs (mW)", "Total (mW)", "Against workload"],
+          rows)
+
+    groups = (
+        ("Top, per-pixel units", lambda part, unit: part == "top" and unit in PIXEL_UNITS),
+        ("Top, clock tree", lambda part, unit: part == "top" and unit == "clock_tree"),
+        ("Top, other cells", lambda part, unit: part == "top" and unit not in PIXEL_UNITS + ("clock_tree",)),
+        ("Lanes, SRAMs", lambda part, unit: part != "top" and unit == "sram"),
+        ("Lanes, per-tap units", lambda part, unit: part != "top" and unit in TAP_UNITS),
+        ("Lanes, per-pixel units", lambda part, unit: part != "top" and unit in PIXEL_UNITS),
+        ("Lanes, clock trees", lambda part, unit: part != "top" and unit == "clock_tree"),
+        ("Lanes, other cells", lambda part, unit: part != "top"
+         and unit not in TAP_UNITS + PIXEL_UNITS + ("sram", "clock_tree")),
+    )
+    units = {run: read_units(os.path.join(checks, "power", run, "units.txt")) for run in PEAK_RUNS}
+    rows = []
+    for title, chosen in groups + (("All", lambda part, unit: True),):
+        watts = {run: sum(value for key, value in units[run].items() if chosen(*key)) for run in PEAK_RUNS}
+        rows.append([title] + ["%.2f" % (1e3 * watts[run]) for run in PEAK_RUNS]
+                    + ["%.3f" % (watts[run] / watts["workload"]) for run in PEAK_RUNS[1:]])
+    table("Power by unit (mW)", ["Part"] + list(PEAK_RUNS) + ["%s / workload" % run for run in PEAK_RUNS[1:]], rows)
+
+    rows = []
+    for run in PEAK_RUNS:
+        scaled = scaled_sums(drops, traffic, run)
+        row = [run, "%.3f" % scaled[instances[0], NETS[0]]["block"],
+               "%.3f" % max(scaled[instance, NETS[0]]["lane"] for instance in instances)]
+        for net in NETS:
+            instance = max(instances, key=lambda item: scaled[item, net]["pct"])
+            row.append("%s at %s" % (pct(scaled[instance, net]["pct"]), instance))
+        rows.append(row + [pct(LIMIT_PCT)])
+
+    # A stream of 7-tap pixels keeps every lane busy at the transform unit's
+    # rate. The rate run's SRAMs and per-tap units are scaled up to every
+    # cycle and all its other cells by the pixel rate, which overstates the
+    # cells whose power does not follow the pixels.
+    rate = figure(reports[TOP], "bench_rate_mpix_s")
+    busy = rate * (RATE_TAPS + 1) / (LANES * 1000.0 / period)
     ceiling = 1000.0 / (TRANSFORM_CYCLES * period)
-    workload_rate = figure(reports[TOP], "bench_workload_mpix_s")
-    rate_factor = ceiling / workload_rate
-    peak_taps = LANES * TRANSFORM_CYCLES - 1
+    per_tap = sum(value for (part, unit), value in units["rate"].items()
+                  if part != "top" and unit in TAP_UNITS + ("sram",))
+    bound = per_tap / busy + (powers["rate"]["total_w"] - per_tap) * ceiling / rate
+    factor = bound / powers["workload"]["total_w"]
+    row = ["%d-tap stream, bound" % RATE_TAPS, "%.3f" % factor, "%.3f" % factor]
+    for net in NETS:
+        instance = max(instances, key=lambda item: at_pins[item, net])
+        volts = factor * (at_pins[instance, net] + worst[BLOCK, net][3])
+        row.append("%s at %s" % (pct(100 * LOAD_FACTOR * volts / supply[TOP, net]), instance))
+    rows.append(row + [pct(LIMIT_PCT)])
+    table("Summed drop at %.2f times each traffic run" % LOAD_FACTOR,
+          ["Run", "Block factor", "Lane factor", "VDD", "VSS", "Limit"], rows)
+
+    peak = peak_run(traffic)
+    scaled = scaled_sums(drops, traffic, peak)
+    rows = []
+    for net in NETS:
+        instance = max(instances, key=lambda item: scaled[item, net]["pct"])
+        item = scaled[instance, net]
+        rows.append((net, instance, "%.3f x %.3f" % (item["top"] * 1e3, item["block"]),
+                     "%.3f x %.3f" % (item["own"] * 1e3, item["lane"]), "%.3f" % (item["volts"] * 1e3),
+                     pct(item["pct"] / LOAD_FACTOR), pct(item["pct"])))
+    table("Summed drop at the power of the %s run" % peak,
+          ["Net", "Lane", "Top (mV)", "Lane's own (mV)", "Sum (mV)", "Sum", "x %.2f" % LOAD_FACTOR], rows)
+
+    print(".. %d-tap stream: lanes busy in %.3f of the rate run's cycles, bound %.1f mW from the rate run's %.1f mW" % (
+        RATE_TAPS, busy, 1e3 * bound, 1e3 * powers["rate"]["total_w"]))
+    print()
+
     read, write, view = sram_energies(levels[BLOCK])
     workload_energy = (WORKLOAD_TAPS * read + write) / (WORKLOAD_TAPS + 1)
-    peak_energy = (peak_taps * read + write) / (peak_taps + 1)
-
-    def share(name, units):
-        named = {}
-        for instance, (cell, watts) in cells[name].items():
-            unit = unit_of(instance, cell)
-            named[unit] = named.get(unit, 0.0) + watts
-        logic = sum(watts for unit, watts in named.items() if unit.startswith("u_"))
-        chosen = sum(named.get(unit, 0.0) for unit in units)
-        # Flattened cells are shared out in proportion to the named units.
-        return 1e3 * (chosen + named.get("flattened", 0.0) * chosen / logic)
-
-    lane_tap = share(BLOCK, TAP_UNITS)
-    lane_pixel = share(BLOCK, PIXEL_UNITS)
-    top_pixel = share(TOP, PIXEL_UNITS)
-    rows = [
-        ("SRAM read and write", "%.2f and %.2f pJ" % (read, write), "%.2f and %.2f pJ" % (read, write)),
-        ("SRAM energy a cycle", "%.2f pJ, %d reads a write" % (workload_energy, WORKLOAD_TAPS),
-         "%.2f pJ, %d reads a write" % (peak_energy, peak_taps)),
-        ("Pixel rate", "%.2f Mpixel/s" % workload_rate, "%.2f Mpixel/s, x %.3f" % (ceiling, rate_factor)),
-        ("Lane, per-tap units", "%.2f mW" % lane_tap, "%.2f mW" % lane_tap),
-        ("Lane, per-pixel units", "%.2f mW" % lane_pixel, "%.2f mW" % (rate_factor * lane_pixel)),
-        ("Top, per-pixel units", "%.2f mW" % top_pixel, "%.2f mW" % (rate_factor * top_pixel)),
-    ]
-    table("Workload against a stream of %d-tap pixels" % peak_taps,
-          ["Item", "Workload, %d taps" % WORKLOAD_TAPS, "%d taps" % peak_taps], rows)
     print(".. SRAM energies from %s" % view)
     print(".. SRAM test, half writes: %.2f pJ a cycle, %.3f times the workload's" % (
         (read + write) / 2, (read + write) / 2 / workload_energy))
     print()
-
-    added = (LANES * figure(reports[BLOCK], "macro_power_mw") * (peak_energy / workload_energy - 1)
-             + (rate_factor - 1) * (LANES * lane_pixel + top_pixel))
-    estimate = figure(reports[TOP], "power_mw") + added
-    load = estimate / figure(reports[TOP], "power_mw")
-    standard = top_cells + LANES * lane_cells
-    bound = (figure(reports[TOP], "power_mw") + (rate_factor - 1) * standard
-             + LANES * figure(reports[BLOCK], "macro_power_mw") * (peak_energy / workload_energy - 1))
-    worst_sum = max(sums.values())
-    rows = [
-        ("Workload", "%.1f" % figure(reports[TOP], "power_mw"), "1.000", pct(worst_sum), pct(LOAD_FACTOR * worst_sum)),
-        ("%d-tap stream, estimate" % peak_taps, "%.1f" % estimate, "%.3f" % load,
-         pct(load * worst_sum), pct(LOAD_FACTOR * load * worst_sum)),
-        ("All cells x %.3f" % rate_factor, "%.1f" % bound, "%.3f" % rate_factor,
-         pct(rate_factor * worst_sum), pct(LOAD_FACTOR * rate_factor * worst_sum)),
-    ]
-    table("Peak estimate", ["Load", "mW", "Current factor", "Summed drop", "x %.2f" % LOAD_FACTOR], rows)
 
     # ----------------------------------------------------------------------
     # Idle power
     # ----------------------------------------------------------------------
 
     rows = []
-    powers = {}
     for run in ("workload", "idle"):
-        with open(need(os.path.join(checks, "power_windows", run + ".window"))) as handle:
-            start, end = (int(value) / 1000.0 for value in handle.read().split())
-        powers[run] = 1e3 * read_word(os.path.join(checks, "power", run, "power.txt"), "cells_w")
+        start, end = read_window(checks, run)
         clock = None
         with open(need(os.path.join(checks, "power", run, "power.log"))) as handle:
             for line in handle:
-                match = re.match(r"power: standard cells \S+ mW of (\S+) mW, clock group (\S+) mW", line)
+                match = re.match(r"power: standard cells \S+ mW of \S+ mW, clock group (\S+) mW", line)
                 if match:
-                    total, clock = float(match.group(1)), float(match.group(2))
+                    clock = float(match.group(1))
         if clock is None:
             fail("no power line in %s/power/%s/power.log" % (checks, run))
         rows.append((run, "%.1f to %.1f" % (start, end), "%d" % round((end - start) / period),
-                     "%.3f" % powers[run], "%.3f" % clock, "%.3f" % total))
+                     "%.3f" % (1e3 * powers[run]["cells_w"]), "%.3f" % clock, "%.3f" % (1e3 * powers[run]["total_w"])))
     with open(need(os.path.join(checks, "power", "compare.log"))) as handle:
         verdict = handle.readline().strip()
     table("Standard-cell power of the idle and workload runs",
           ["Run", "Window (ns)", "Cycles", "Cells (mW)", "Clock group (mW)", "With SRAMs (mW)"], rows)
     print(".. idle check: %s" % verdict)
-    print(".. ratio %.4f against at most 0.15" % (powers["idle"] / powers["workload"]))
+    print(".. ratio %.4f against at most 0.15" % (powers["idle"]["cells_w"] / powers["workload"]["cells_w"]))
 
 
 if __name__ == "__main__":
