@@ -345,28 +345,32 @@ listed below.
 Measured from the taps, the block's static drop is limited to 1.6% of the
 supply at the 16-tap workload's power (0.8% at the top and 0.8% in a lane),
 which is 2% at 1.25 times that power. The drop of the chip's own grid up to
-the taps comes on top of that. The figures of run 11 are listed below. They
-rest on the typical corner alone (1.20 V, 25 C) and on the project's SRAM
-model, and are derived in the results document.
+the taps comes on top of that. The figures of runs 11 and 19 are listed
+below. They rest on the typical corner alone (1.20 V, 25 C) and on the
+project's SRAM model, and are derived in the results document.
 
-.. table:: Supply figures (run 11, typical corner, project's SRAM model)
+.. table:: Supply figures (runs 11 and 19, typical corner, project's SRAM model)
 
-   ==================================  ================================================
+   ==================================  =====================================================
    Figure                              Value
-   ==================================  ================================================
+   ==================================  =====================================================
    Workload power                      190.5 mW, lanes and SRAMs included
    Current a tap                       22.2 to 29.3 mA, 36.7 mA at most at 1.25 times
    Static drop at the top              0.716% on VDD, 0.667% on VSS, at the lanes' pins
    Static drop in a lane               0.127% on VDD, 0.077% on VSS
    Summed drop at a lane's cells       0.843% on VDD, 0.744% on VSS
    Summed drop at 1.25 times           1.053% on VDD, 0.930% on VSS, limit 2%
+   Peak power (``rate`` run, run 19)   191.1 mW, 1.006 times the workload in the power check
+   Summed drop at 1.25 times the peak  1.060% on VDD, 0.936% on VSS, limit 2%
    Standard-cell power in idle         10.97 mW, 0.100 of the workload's 109.61 mW
-   ==================================  ================================================
+   ==================================  =====================================================
 
 The workload run is the peak of the per-tap work, as the specification
-defines the peak. A stream of 7-tap pixels runs the per-pixel units about
-twice as often, and its drop is estimated, not measured (results document,
-section 4.2).
+defines the peak. The ``rate`` run, at a mean of 7 taps, runs the per-pixel
+units about twice as often and draws slightly more, so the drop at 1.25
+times the peak is taken from it (run 19). A stream at 7 taps on every pixel
+is bounded at 1.139% on VDD but not measured (results document, section
+4.3).
 
 6. Test port
 ============

@@ -17,43 +17,49 @@ workload, shared as 0.8% at the top and 0.8% in each lane at the workload's
 own power (specification, section 7), and the standard-cell power in idle
 to 15% of the 16-tap workload's (section 8).
 
-The figures come from run 11 (runs/11_final_pass.rst), in which the lane
-was signed off at commit 0416e2b and the top at commit bd22d8d, both with
-SIGNOFF PASS, and the project's idle-power check ran on the same netlists.
-Every table below is printed by the command
+The sign-off figures come from run 11 (runs/11_final_pass.rst), in which
+the lane was signed off at commit 0416e2b and the top at commit bd22d8d,
+both with SIGNOFF PASS. The power check's figures come from run 19
+(runs/19_peak_power.rst), in which the check ran at commit b6b3066 on the
+same final netlists. Every table below is printed by the command
 
 ::
 
     scripts/ir_summary.py build/signoff build/checks
 
-which reads the sign-off report of each level and the outputs of the idle
-power check. The tables of the release run are made by the same command.
+which reads the sign-off report of each level and the outputs of the power
+check. The tables of the release run are made by the same command.
 
 Sign-off computes power and drop at the typical corner alone (1.20 V,
 25 C), with the kit's typical timing views of the standard cells and of the
 SRAM. Its switching activity comes from the testbench simulated on the final
 netlists with the project's own SRAM model (tb/sram_model.sv) in place of
-the kit's. The idle-power check uses the same corner and model. Every power
+the kit's. The power check uses the same corner and model. Every power
 and drop figure below therefore rests on the typical corner alone and on the
 project's SRAM model, and is to be read as an estimate.
 
 1. Runs
 =======
 
-Sign-off and the idle-power check take their switching activity from two
-runs of the top-level testbench, between markers that the runs print. The
-two runs are listed below.
+Sign-off takes its switching activity from the ``workload`` run of the
+top-level testbench, and the project's power check from four runs, each
+between markers that the run prints. The runs are listed below.
 
-.. table:: Power runs (run 11)
+.. table:: Power runs (runs 11 and 19)
 
-   ============  =======================  ======  ====================================================
-   Run           Window (ns)              Cycles  Traffic
-   ============  =======================  ======  ====================================================
-   ``workload``  19,502.6 to 116,267.7    13,064  32 tiles of 16-tap pixels, window beats offered every
-                                                  cycle, ``pix_ready`` high, no AHB transfer
-   ``idle``      829.6 to 30,457.6        4,000   no tile, no window beat and no AHB transfer, both
-                                                  clocks running, resets released
-   ============  =======================  ======  ====================================================
+   ===============  =======================  ======  ====================================================
+   Run              Window (ns)              Cycles  Traffic
+   ===============  =======================  ======  ====================================================
+   ``workload``     19,502.6 to 116,267.7    13,064  32 tiles of 16-tap pixels, window beats offered every
+                                                     cycle, ``pix_ready`` high, no AHB transfer
+   ``rate``         18,517.5 to 116,289.9    13,200  64 tiles of 3.5 to 10.5 taps on average, light and
+                                                     heavy in turn, 7 taps over every eight tiles, beats
+                                                     offered every cycle, ``pix_ready`` high
+   ``alternating``  145,777.2 to 395,415.3   33,703  part of the ``correlated`` run, 112 tiles of 1 and 13
+                                                     taps in turn, otherwise as ``rate``
+   ``idle``         829.6 to 30,457.6        4,000   no tile, no window beat and no AHB transfer, both
+                                                     clocks running, resets released
+   ===============  =======================  ======  ====================================================
 
 The ``workload`` run loads the coefficient sets ``right16`` and ``down16``
 into banks 0 and 1 and commits them before any tile. It then sends 32
@@ -63,6 +69,15 @@ so every pixel has 16 taps. The window runs from the 512th to the 3,584th output
 four lanes are loaded. The run measures 31.75 Mpixel/s, which is the 540/17
 Mpixel/s of four lanes that spend 16 tap cycles and one beat cycle on each
 pixel.
+
+The ``rate`` run commits the set ``ramp`` alone and sends eight rounds of
+the same eight wide tiles, whose mean tap counts go light and heavy in turn.
+Its window runs from the 1,024th to the 7,168th output pixel and measures
+62.84 Mpixel/s. The ``alternating`` window lies in the second part of the
+``correlated`` run, whose tiles alternate 1 and 13 taps on two banks. It
+runs from the 16th to the 128th tile of that part and measures 57.43
+Mpixel/s. Both windows print ``FIGURE`` lines named after the window
+(``rate_start_ns``, ``alternating_start_ns`` and their ends).
 
 The ``idle`` run commits two coefficient sets and waits 16 cycles. Its
 window then lasts 4,000 ``clk`` cycles, with ``clk`` at 135 MHz and
@@ -196,70 +211,120 @@ at the workload is 1.0% at 1.25 times, and the sum is held to 2%.
 
 The specification names the peak workload as all lanes on 16-tap pixels
 with window beats offered in each cycle and ``pix_ready`` high, which is the
-``workload`` run (specification, section 12.1). The per-tap
-work is at its highest there. A lane spends every cycle on one tap or on one
-window beat (specification, section 3.3), and each of them enables all four
-SRAMs at once, a read for a tap and a write for a beat. At 31.75 Mpixel/s
-each lane is busy in all cycles of the window, so all SRAMs are accessed in
-each cycle, and the stepper, address, capture, interpolation and accumulate
-stages take a new tap whenever no beat is written. No traffic can do more of
-that work, because a lane takes at most one tap or one beat a cycle.
+``workload`` run (specification, section 12.1). That run is the peak of the
+per-tap work. A lane spends every cycle on one tap or on one window beat
+(specification, section 3.3), each of which enables all four SRAMs, and in
+the workload's window every lane is busy in every cycle. It is not the peak
+of the per-pixel work. The transform unit, the dispatcher, the load spine
+and the pixel merge at the top, and the work queue, load port, normalizer
+and output queue of each lane, run once a pixel, and the workload's 31.75
+Mpixel/s is 47% of the transform unit's 67.5 Mpixel/s. Mixes near 7 taps
+run these units about twice as often.
 
-The per-pixel work is not at its highest in that run. The transform unit,
-the dispatcher, the load spine and the pixel merge at the top, and the work
-queue, load port, normalizer and output queue of each lane, run once a
-pixel. The workload's pixel rate is 47% of the 67.5 Mpixel/s of the
-transform unit. A stream of 7-tap pixels keeps the lanes just as busy,
-since four lanes at 8 cycles a pixel match the transform unit's two, and it
-runs the per-pixel units 2.126 times as often. Its SRAMs
-also see one write in eight accesses rather than one in seventeen. The
-comparison below takes the SRAM energies from the kit's typical view and
-the units' power from sign-off's power of each instance in run 11 (typical
-corner, project's SRAM model). Flattened cells are shared out among the
-units in proportion to the named registers' power.
+The power check therefore also measures the ``rate`` run and the
+alternating part of the ``correlated`` run on the final netlists, in the
+same way as the workload (section 6). The SRAMs are the kit's typical
+timing view, driven by the activity of the project's SRAM model. The
+figures of run 19 are listed below (typical corner, project's SRAM model).
 
-.. table:: Workload against a stream of 7-tap pixels
+.. table:: Power of the traffic runs
 
-   =====================  ==========================  =========================
-   Item                   Workload, 16 taps           7 taps
-   =====================  ==========================  =========================
-   SRAM read and write    37.82 and 48.44 pJ          37.82 and 48.44 pJ
-   SRAM energy a cycle    38.44 pJ, 16 reads a write  39.15 pJ, 7 reads a write
-   Pixel rate             31.75 Mpixel/s              67.50 Mpixel/s, x 2.126
-   Lane, per-tap units    11.59 mW                    11.59 mW
-   Lane, per-pixel units  1.56 mW                     3.32 mW
-   Top, per-pixel units   11.80 mW                    25.09 mW
-   =====================  ==========================  =========================
+   ===========  ====================  ======  ========  ==========  ==========  ==========  ================
+   Run          Window (ns)           Cycles  Mpixel/s  Cells (mW)  SRAMs (mW)  Total (mW)  Against workload
+   ===========  ====================  ======  ========  ==========  ==========  ==========  ================
+   workload     19502.6 to 116267.7   13064   31.75     109.606     80.268      189.874     1.000
+   rate         18517.5 to 116289.9   13200   62.84     117.233     73.837      191.069     1.006
+   alternating  145777.2 to 395415.3  33703   57.43     108.285     67.596      175.882     0.926
+   ===========  ====================  ======  ========  ==========  ==========  ==========  ================
 
-The estimate of the 7-tap stream below keeps the per-tap units, the clock
-trees and the AHB slave at their workload power, although the clock
-branches behind the leaf gates of the per-pixel registers would switch more
-often. The last row scales all standard cells of both levels by the
-pixel-rate factor instead, which overstates each unit that is already at
-its limit. The summed drop is scaled by the total current, although the
-added current of the estimate sits mostly in the spine.
+The ``rate`` run draws the most, 191.07 mW, which is 1.006 times the
+workload's 189.87 mW, so it is the peak of the measured runs. Its standard
+cells draw 7.0% more than the workload's and its SRAMs 8.0% less. The power
+of each part in the three runs is listed below. A cell is counted with the
+unit that its name carries after synthesis, and the cells whose names carry
+no unit are counted as other cells.
 
-.. table:: Peak estimate
+.. table:: Power by unit (mW)
 
-   ======================  =====  ==============  ===========  ======
-   Load                    mW     Current factor  Summed drop  x 1.25
-   ======================  =====  ==============  ===========  ======
-   Workload                190.5  1.000           0.843%       1.053%
-   7-tap stream, estimate  212.3  1.114           0.939%       1.174%
-   All cells x 2.126       315.8  2.126           1.792%       2.240%
-   ======================  =====  ==============  ===========  ======
+   ======================  ========  ======  ===========  ===============  ======================
+   Part                    workload  rate    alternating  rate / workload  alternating / workload
+   ======================  ========  ======  ===========  ===============  ======================
+   Top, per-pixel units    8.55      11.74   10.69        1.373            1.250
+   Top, clock tree         11.19     12.24   12.06        1.093            1.077
+   Top, other cells        7.64      10.49   8.81         1.373            1.154
+   Lanes, SRAMs            80.27     73.84   67.60        0.920            0.842
+   Lanes, per-tap units    30.05     27.11   24.65        0.902            0.820
+   Lanes, per-pixel units  4.17      6.46    5.78         1.548            1.385
+   Lanes, clock trees      27.99     28.37   27.81        1.013            0.993
+   Lanes, other cells      20.00     20.83   18.49        1.041            0.924
+   All                     189.87    191.07  175.88       1.006            0.926
+   ======================  ========  ======  ===========  ===============  ======================
 
-The 2% limit holds for the ``workload`` run as the specification defines it
-(1.053%) and for the 7-tap estimate (1.174%). It is not shown for all
-traffic, because the bound that scales all cells by 2.126 reaches 2.240%.
-No run measures the 7-tap stream. The ``rate`` run comes nearest (62.84
-Mpixel/s at a mean of 7 taps), but it prints no power window.
+The per-pixel units draw 1.37 times (top) and 1.55 times (lanes) the
+workload's power at 1.98 times its pixel rate, because their clock pins and
+held registers draw the same in both runs. The lanes are busy in only 93%
+of the cycles of the ``rate`` window (62.84 Mpixel/s at 8 cycles a pixel
+over four lanes at 135 MHz), so their SRAMs and per-tap units draw 8% and
+10% less than in the workload. The two changes nearly cancel. The
+alternating mix draws less again, because its lanes wait more.
 
-4.3 Traffic not covered
+4.3 Drop at 1.25 times the peak
+-------------------------------
+
+Sign-off solves both levels once, at the workload's power. The top's grid
+carries the whole block's current, so the top's drop at a lane's node is
+scaled by the block's power against the workload's (block factor). The
+lane's own drop was solved at lane 0's workload power, so it is scaled by
+the lane instance's power against that, or by the block factor where that
+is larger (lane factor). The sums at 1.25 times each run are listed below
+against the limit (typical corner, project's SRAM model). The last row is
+the bound of a stream of 7-tap pixels given further below.
+
+.. table:: Summed drop at 1.25 times each traffic run
+
+   ===================  ============  ===========  =================  =================  ======
+   Run                  Block factor  Lane factor  VDD                VSS                Limit
+   ===================  ============  ===========  =================  =================  ======
+   workload             1.000         1.003        1.053% at u_lane0  0.930% at u_lane3  2.000%
+   rate                 1.006         1.006        1.060% at u_lane0  0.936% at u_lane3  2.000%
+   alternating          0.926         0.933        0.976% at u_lane0  0.862% at u_lane3  2.000%
+   7-tap stream, bound  1.081         1.081        1.139% at u_lane0  1.006% at u_lane3  2.000%
+   ===================  ============  ===========  =================  =================  ======
+
+The terms of the sums at the ``rate`` run's power are listed below.
+
+.. table:: Summed drop at the power of the rate run
+
+   ===  =======  =============  ===============  ========  ======  ======
+   Net  Lane     Top (mV)       Lane's own (mV)  Sum (mV)  Sum     x 1.25
+   ===  =======  =============  ===============  ========  ======  ======
+   VDD  u_lane0  8.592 x 1.006  1.521 x 1.006    10.177    0.848%  1.060%
+   VSS  u_lane3  8.001 x 1.006  0.929 x 1.006    8.986     0.749%  0.936%
+   ===  =======  =============  ===============  ========  ======  ======
+
+The 2% limit holds at 1.25 times the peak, with 1.060% on VDD at
+``u_lane0`` and 0.936% on VSS at ``u_lane3``. The top's part alone is 0.900%
+on VDD and the lane's part 0.159%, each within the 1.0% share of its level.
+The make target ``check-peak-power`` (scripts/peak_power.py) forms the same
+sums from the sign-off reports and the power check, takes the run of the
+largest power as the peak and fails above 2%.
+
+No run measures a stream at exactly 7 taps, which would keep the lanes
+busy in every cycle at 67.5 Mpixel/s. The bound takes the ``rate`` run,
+scales its SRAMs and per-tap units by 1/0.931 and all its other cells by
+67.5/62.84. This overstates the cells whose power does not follow the pixel
+rate. It gives 205.2 mW, 1.081 times the workload, and 1.139% on VDD at
+1.25 times. The estimate of run 11 (212.3 mW) was higher, because it
+scaled the workload's per-pixel units by the full ratio of pixel rates,
+2.126, where the ``rate`` run shows rises of 1.37 and 1.55 times at 1.98
+times the rate.
+
+4.4 Traffic not covered
 -----------------------
 
 The following traffic and conditions are not covered by the figures above:
 
+- A stream at 7 taps on every pixel, which is bounded above but not run.
 - The SRAM test. March C- accesses all four SRAMs of each lane in each
   cycle, and half of the accesses are writes, which takes 43.13 pJ a cycle,
   1.122 times the workload's. The stepper, interpolator, accumulator,
@@ -269,8 +334,9 @@ The following traffic and conditions are not covered by the figures above:
 - AHB transfers during pixel traffic. The workload's window has none.
 - Source images other than the testbench's windows, whose data sets the
   switching of the datapath.
-- The slow and fast corners, and a different activity in each of the four
-  lanes, which sign-off counts with lane 0's power.
+- The slow and fast corners.
+- The spread of power inside each lane. A lane's own drop is solved once,
+  with lane 0's workload activity, and only scaled to each lane's power.
 - The spread of the top's voltage along a lane's Metal5 pins, for which
   sign-off reports one node.
 
@@ -313,13 +379,15 @@ middle ones over the spine.
 6. Idle power
 =============
 
-The idle-power check (make target ``check-idle-power``, scripts/idle_power.tcl)
-computes the standard-cell power of the top's final netlist with the lane's
-final netlist in all four instances, with the extracted parasitics of both
-levels at the typical corner. Its activity comes from the ``idle`` and
-``workload`` runs (section 1) simulated on those netlists with the project's
-SRAM model, and the standard cells are all cells but the SRAMs. The figures
-of run 11 are listed below (typical corner, project's SRAM model).
+The power check (scripts/idle_power.tcl) computes the power of the top's
+final netlist with the lane's final netlist in all four instances, with the
+extracted parasitics of both levels at the typical corner. Its activity
+comes from the runs of section 1 simulated on those netlists with the
+project's SRAM model, and the standard cells are all cells but the SRAMs.
+The make target ``check-idle-power`` compares the ``idle`` and
+``workload`` runs. The figures of run 11 are listed below (typical corner,
+project's SRAM model), and run 19 gave the same figures on the same
+netlists.
 
 .. table:: Standard-cell power of the idle and workload runs
 
@@ -343,8 +411,10 @@ agrees within 0.4% with sign-off's, which counts lane 0's four times
 
 - Power and drop at the slow and fast corners.
 - Power and drop with the kit's SRAM model in place of the project's.
-- A measured power and drop of the 7-tap stream, the SRAM test and scan
-  shift (section 4.3).
+- A measured power and drop of a stream at 7 taps on every pixel, the SRAM
+  test and scan shift (section 4.4).
+- A drop solved at the activity of the ``rate`` run. Its drop is the
+  workload's, scaled by power (section 4.3).
 - Current density and electromigration, which sign-off does not judge.
 - The drop of the chip's own grid up to the taps, which comes on top of
   these figures.
