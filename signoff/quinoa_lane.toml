@@ -20,12 +20,12 @@ gds   = "$pnr/quinoa_lane.filled.gds"
 name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = "tb/sram_model.sv"
 
-# busy at the lane's own ports, which the top's testbench cannot see
+# busy and latency at the lane's own ports, which the top's testbench cannot see
 [[extra_bench]]
 top      = "quinoa_lane_tb"
 files    = ["tb/quinoa_lane_tb.sv"]
 inc      = ["rtl"]
-plusargs = ["+test=busy"]
+plusargs = ["+test=busy", "+test=latency"]
 
 # lane 0 under the top's steady 16-tap traffic
 [power]

@@ -1,6 +1,6 @@
 // ==========================================================================
 // quinoa_lane_tb.sv
-// Lane testbench of the busy output
+// Lane testbench of busy and latency at the ports
 // ==========================================================================
 
 `timescale 1ns / 1ps
@@ -157,6 +157,97 @@ module quinoa_lane_tb;
   endtask
 
   // ========================================================================
+  // Latency checks
+  // ========================================================================
+
+  // The stepper takes an item in the cycle before work_credit pulses, so
+  // the take is exact at the ports for every item, queued or not. An item
+  // offered into a quiet lane must be taken two cycles after its
+  // handshake. The run holds pixel_ready high, so a pixel is valid at the
+  // port in the one cycle in which it leaves.
+  localparam int LATENCY_LIMIT = 16;
+  localparam int QUIET_TAKE    = 2;
+  localparam int CREDITS       = 8;
+
+  typedef struct {
+    int index;
+    int taps;
+    int offered;
+    int taken;
+    bit quiet;
+  } flight_t;
+
+  flight_t offered_items[$];
+  flight_t taken_items[$];
+  bit      measuring;
+  bit      loading;
+  bit      busy_seen;
+  int      cycle;
+  int      sent;
+  int      returned;
+  int      shortest [1:16];
+  int      longest  [1:16];
+  int      measured [1:16];
+
+  always @(posedge clk) begin
+    flight_t item;
+    if (measuring && work_valid) begin
+      item.index   = int'(work_data[TAPS + 6 +: 7]);
+      item.taps    = int'(work_data[TAPS +: 4]) + 1;
+      item.offered = cycle;
+      item.taken   = -1;
+      item.quiet   = !busy_seen && !loading && offered_items.size() == 0 && taken_items.size() == 0;
+      offered_items.push_back(item);
+    end
+    cycle = cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    flight_t item;
+    int      latency;
+    busy_seen = busy === 1'b1;
+    if (measuring) begin
+
+      // take
+      if (work_credit === 1'b1) begin
+        returned = returned + 1;
+        if (offered_items.size() == 0) begin
+          fail("work_credit with no item offered");
+        end else begin
+          item       = offered_items.pop_front();
+          item.taken = cycle - 1;
+          if (item.quiet && item.taken != item.offered + QUIET_TAKE)
+            fail($sformatf("item %0d offered into a quiet lane taken %0d cycles after its handshake",
+                           item.index, item.taken - item.offered));
+          taken_items.push_back(item);
+        end
+      end
+
+      // pixel at the port
+      if (pixel_valid === 1'b1) begin
+        if (pixel_ready !== 1'b1)
+          fail("pixel_ready low while latency is measured");
+        if (taken_items.size() == 0) begin
+          fail("pixel with no item taken");
+        end else begin
+          item    = taken_items.pop_front();
+          latency = cycle - item.taken;
+          if (int'(pixel_data[54:48]) != item.index)
+            fail($sformatf("pixel index %0d where item %0d was next", pixel_data[54:48], item.index));
+          if (latency > item.taps + LATENCY_LIMIT)
+            fail($sformatf("item %0d of %0d taps valid at the port N + %0d cycles after its take",
+                           item.index, item.taps, latency - item.taps));
+          if (measured[item.taps] == 0 || latency < shortest[item.taps])
+            shortest[item.taps] = latency;
+          if (measured[item.taps] == 0 || latency > longest[item.taps])
+            longest[item.taps] = latency;
+          measured[item.taps] = measured[item.taps] + 1;
+        end
+      end
+    end
+  end
+
+  // ========================================================================
   // Stimulus
   // ========================================================================
 
@@ -246,6 +337,136 @@ module quinoa_lane_tb;
       fail($sformatf("SRAM test done %b fail %b after %0d cycles", bist_done, bist_fail, waited));
   endtask
 
+  // ========================================================================
+  // Latency run
+  // ========================================================================
+
+  function automatic logic [WORK_BITS-1:0] shaped_item(input int taps, input bit shape, input bit last);
+    logic [WORK_BITS-1:0] item;
+    item           = work_item(taps, sent % 128, last);
+    item[TAPS + 4] = shape;
+    return item;
+  endfunction
+
+  // Items go out in consecutive cycles while the lane holds a credit.
+  task automatic stream_work(input int taps_list[$], input bit shape);
+    int position;
+    position = 0;
+    while (position < taps_list.size()) begin
+      @(negedge clk);
+      if (sent - returned < CREDITS) begin
+        work_valid = 1'b1;
+        work_data  = shaped_item(taps_list[position], shape, position == taps_list.size() - 1);
+        sent       = sent + 1;
+        position   = position + 1;
+      end else begin
+        work_valid = 1'b0;
+      end
+    end
+    @(negedge clk);
+    work_valid = 1'b0;
+  endtask
+
+  // A beat goes out in every cycle that was granted two cycles earlier.
+  task automatic stream_beats(input int count);
+    bit grant_one;
+    bit grant_two;
+    bit granted;
+    int beat;
+    int waited;
+    grant_one = 1'b0;
+    grant_two = 1'b0;
+    beat      = 0;
+    waited    = 0;
+    while (beat < count && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      granted   = grant_two;
+      grant_two = grant_one;
+      grant_one = load_ready === 1'b1;
+      load_valid = granted;
+      load_first = granted && beat == 0;
+      load_data  = {8{24'(beat * 53 + 7)}};
+      if (granted)
+        beat = beat + 1;
+      waited = waited + 1;
+    end
+    @(negedge clk);
+    load_valid = 1'b0;
+    load_first = 1'b0;
+    if (beat < count)
+      fail($sformatf("only %0d of %0d beats granted", beat, count));
+  endtask
+
+  task automatic drain(input string what);
+    int waited;
+    waited = 0;
+    while ((offered_items.size() != 0 || taken_items.size() != 0) && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (offered_items.size() != 0 || taken_items.size() != 0)
+      fail($sformatf("%0d items still in the lane after %s",
+                     offered_items.size() + taken_items.size(), what));
+    expect_quiet(what);
+  endtask
+
+  task automatic measure_latency();
+    int taps_list[$];
+    measuring = 1'b1;
+    send_beats(6);
+    expect_quiet("the window beats");
+
+    // single items into a quiet lane
+    for (int shape = 0; shape < 2; shape++) begin
+      for (int taps = 1; taps <= 16; taps++) begin
+        taps_list = '{taps};
+        stream_work(taps_list, shape[0]);
+        drain($sformatf("a single %0d-tap item", taps));
+      end
+    end
+
+    // back-to-back items, room-limited at N = 1
+    taps_list = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+    stream_work(taps_list, 1'b0);
+    taps_list = '{16, 1, 16, 1, 16, 1, 16, 1, 1, 16, 1, 16, 16, 16, 16, 16};
+    stream_work(taps_list, 1'b1);
+    drain("back-to-back items");
+
+    // window beats offered in every granted cycle
+    load_half = 1'b1;
+    loading   = 1'b1;
+    fork
+      stream_beats(40);
+      begin
+        taps_list = '{3, 1, 16, 7, 1, 1, 12, 16, 2, 1, 9, 16, 1, 5, 16, 1};
+        stream_work(taps_list, 1'b0);
+        stream_work(taps_list, 1'b1);
+      end
+    join
+    drain("items between window beats");
+    loading   = 1'b0;
+    load_half = 1'b0;
+
+    measuring = 1'b0;
+    for (int taps = 1; taps <= 16; taps++) begin
+      if (measured[taps] == 0)
+        fail($sformatf("no %0d-tap pixel measured", taps));
+      else
+        $display("LATENCY taps %2d pixels %3d from take N + %0d to N + %0d",
+                 taps, measured[taps], shortest[taps] - taps, longest[taps] - taps);
+    end
+  endtask
+
+  task automatic close_run();
+    if (errors != 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $error("testbench run %s failed", test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
   initial begin
     rst_n       = 1'b0;
     load_valid  = 1'b0;
@@ -259,12 +480,28 @@ module quinoa_lane_tb;
     errors      = 0;
     pixels      = 0;
     testing     = 1'b0;
+    measuring   = 1'b0;
+    loading     = 1'b0;
+    busy_seen   = 1'b0;
+    cycle       = 0;
+    sent        = 0;
+    returned    = 0;
+    foreach (measured[taps]) begin
+      shortest[taps] = 0;
+      longest[taps]  = 0;
+      measured[taps] = 0;
+    end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "busy";
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     expect_quiet("reset");
+
+    if (test_name == "latency") begin
+      measure_latency();
+      close_run();
+    end
 
     // window beats
     send_beats(6);
@@ -292,13 +529,7 @@ module quinoa_lane_tb;
     run_test();
     expect_quiet("the SRAM test");
 
-    if (errors != 0) begin
-      $display("BENCH FAIL %s: %0d errors", test_name, errors);
-      $error("testbench run %s failed", test_name);
-    end else begin
-      $display("BENCH PASS");
-    end
-    $finish;
+    close_run();
   end
 
   // ========================================================================
