@@ -80,8 +80,8 @@ are those of the testbench (specification, section 12.1).
      - Beats are written only between pixels. Lane latency counts from the
        first tap (N + 12 cycles). A skid buffer at the lane's load port
        covers the spine's registers.
-     - ``latency`` run, at most N + 16 for every pixel with beats offered
-       every cycle
+     - lane testbench's ``latency`` run, at most N + 16 from the take for
+       every pixel, with beats sent in every granted cycle
    * - 6
      - A pixel costs max(2, (N + 1)/4) cycles and only eight tiles are in
        flight. A tile row with 5-tap and 9-tap halves (mean 7) runs at

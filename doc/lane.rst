@@ -57,6 +57,11 @@ assertion in the RTL checks that every pixel is written into the output
 queue exactly 11 cycles after the cycle in which its last tap position is
 held in the stepper register, which is cycle N.
 
+The take is seen at the ports as the cycle before the item's
+``work_credit`` pulse (section 2). An item written into an empty queue
+while the stepper is idle is taken two cycles after its ``work_valid``
+cycle, so its pixel is valid at the port N + 14 cycles after the handshake.
+
 Backpressure from ``pixel_ready`` and window loads only delay the start of
 a work item. A pixel in progress is never stopped.
 

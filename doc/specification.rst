@@ -528,7 +528,7 @@ ones that sign-off reads.
    AHB                         5.0 ns each way                                 sign-off, sdc
    Ready signals               section 9.1                                     sign-off, constrained
    Rate at a mean of 7 taps    62.2 Mpixel/s or more                           ``rate`` run, goal
-   Lane latency                N + 16 cycles or less                           ``latency`` run
+   Lane latency                N + 16 cycles or less                           lane ``latency`` run
    Idle power                  15% of the 16-tap workload or less              project script
    Partition                   1.5:1, 53% utilization, ports on spine edge     project script
    Partition routing           Metal1 to Metal4                                sign-off, routing
@@ -641,9 +641,8 @@ the specifications independently of the RTL and compares each output pixel
 with the model. It has the twelve runs listed below. The window store SRAMs
 are simulated on the project's own model of the macro (tb/sram_model.sv),
 written from the kit's datasheet, which can hold a coupling fault that a
-plusarg selects. A short lane testbench (tb/quinoa_lane_tb.sv, run
-``busy``) checks the lane's ``busy`` output at its own ports, which the
-top's testbench cannot see.
+plusarg selects. A short lane testbench (tb/quinoa_lane_tb.sv) checks what
+only the lane's own ports show, in the two runs of the second table.
 
 .. table:: Testbench runs
 
@@ -663,8 +662,10 @@ top's testbench cannot see.
    ``bist``          SRAM test in all four lanes at its exact cycle, first with a
                      coupling fault in one SRAM of lane 0 that only element M5 finds
                      and lane 0 alone reports, then a passing test that clears it
-   ``latency``       window beats offered every cycle, N + 16 or less for every pixel,
-                     1-tap pixels into one lane
+   ``latency``       four single tiles of both shapes, then 16 tiles on the still and
+                     ramp banks with window beats offered every cycle, every pixel
+                     compared with the model (the lane testbench's ``latency`` run
+                     measures the latency)
    ``core_reset``    core reset alone in mid-traffic, in mid-window and with a commit
                      pending, stale windows, a command taken at the first edge that
                      the release allows
@@ -677,6 +678,24 @@ top's testbench cannot see.
    ``short_tiles``   the 4-row tiles of the last tile row, pixel count and indices,
                      Y and key just below full scale in every lane
    ``backpressure``  random ``pix_ready``, no pixel lost or repeated, raster order
+   ================  ==================================================================
+
+The lane testbench's runs are listed below. It reads ports alone, so both
+runs also serve the netlist.
+
+.. table:: Lane testbench runs
+
+   ================  ==================================================================
+   Run               Case
+   ================  ==================================================================
+   ``busy``          ``busy`` high in the cycle after every input and while the lane
+                     holds work, a pixel or a test, low within 32 cycles once empty
+   ``latency``       ``pixel_ready`` high, every pixel valid at the port at most
+                     N + 16 cycles after its take, which is the cycle before its
+                     ``work_credit`` pulse, and an item offered into a quiet lane
+                     taken two cycles after its ``work_valid`` cycle. Single items of
+                     1 to 16 taps in both shapes, 32 items back to back, and 32 more
+                     with window beats sent in every granted cycle
    ================  ==================================================================
 
 12.2 Sign-off
