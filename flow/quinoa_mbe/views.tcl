@@ -39,6 +39,8 @@ if {$view eq "lef"} {
   dict for {corner spef} $view_corners {
     flow_require_file $results/$spef "parasitics of $corner"
     file copy -force $results/$spef $handoff/$design.$corner.spef
+    # The copy keeps the source's date, which is older than the database.
+    file mtime $handoff/$design.$corner.spef [clock seconds]
   }
   puts "parasitics: [join [lmap corner [dict keys $view_corners] {format %s.%s.spef $design $corner}] {, }]"
 
