@@ -415,31 +415,47 @@ check-sram-model: $(SRAM_COMPARE_WORK)/runs.txt $(SRAM_COMPARE_MODELS) $(SRAM_CL
 # top then reads the routed lane's own views. The project's own checks and
 # the sign-off command of each level all run, with the scan shift on the
 # final netlists, and the target fails at the end if any of them did, so
-# that one run lists every open item. The peak power check reads the
-# sign-off reports, so it runs last.
+# that one run lists every open item. The sign-off runs go in the
+# background, lane first, while the own checks run, and each run's output
+# is kept in its log and its verdict lines printed at the end. The peak
+# power check reads the sign-off reports, so it runs last.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
-                  check-lane-floorplan check-top-floorplan check-top-spares check-top-decap
+                  check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
+                  check-top-spares check-top-decap check-handoff
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
+SIGNOFF_FLAGS  ?= --record
 SIGNOFF_VIEWS   = LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF) \
                   SCAN_LANE_NETLIST=$(FLAT_LANE_NETLIST) SCAN_TOP_NETLIST=$(FLAT_TOP_NETLIST)
 
 # The sign-off command has a line of its own, so that make -n prints it
 # and never runs it.
 SIGNOFF_FAILED := $(CHECKS_WORK)/signoff.failed
+SIGNOFF_LOGS   := $(CHECKS_WORK)/signoff
 
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-finish
 	$(MAKE) lane-handoff
 	$(MAKE) top-finish top-gds top-handoff $(SIGNOFF_VIEWS)
-	@mkdir -p $(CHECKS_WORK)
+	@mkdir -p $(CHECKS_WORK) $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_FAILED)
-	@for check in $(SIGNOFF_CHECKS); do \
+	@rm -f $(SIGNOFF_LOGS)/runs.done
+	@( for level in $(SIGNOFF_LEVELS); do \
+	    start=$$(date +%s); \
+	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 \
+	      || echo "signoff:$$level" >> $(SIGNOFF_FAILED); \
+	    echo "sign-off of $$level took $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_LOGS)/$$level.log; \
+	  done; touch $(SIGNOFF_LOGS)/runs.done ) < /dev/null > /dev/null 2>&1 &
+	@begin=$$(date +%s); for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_VIEWS) || echo "$$check" >> $(SIGNOFF_FAILED); \
-	done
+	done; echo "own checks took $$(( $$(date +%s) - begin )) s"
+	@while [ ! -e $(SIGNOFF_LOGS)/runs.done ]; do sleep 30; done
 	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml || echo "signoff:$$level" >> $(SIGNOFF_FAILED); \
+	  echo "sign-off of $$level, log $(SIGNOFF_LOGS)/$$level.log"; \
+	  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|sign-off of) " $(SIGNOFF_LOGS)/$$level.log \
+	    || { echo "no verdict in $(SIGNOFF_LOGS)/$$level.log"; tail -n 20 $(SIGNOFF_LOGS)/$$level.log; \
+	         echo "signoff:$$level" >> $(SIGNOFF_FAILED); }; \
 	done
 	@$(MAKE) --no-print-directory check-peak-power $(SIGNOFF_VIEWS) || echo "check-peak-power" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed: $$(sort -u $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff passed: both levels and every own check"
