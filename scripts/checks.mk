@@ -303,6 +303,107 @@ check-idle-power-placed: $(FLAT_PLACED)/quinoa_lane.spef $(FLAT_PLACED)/quinoa_m
 	  POWER_LANE_SPEF=$(FLAT_PLACED)/quinoa_lane.spef POWER_TOP_SPEF=$(FLAT_PLACED)/quinoa_mbe.spef
 
 # ==========================================================================
+# Timing with fill
+# ==========================================================================
+
+# Sign-off extracts from the DEF, which holds no fill. Each level is
+# extracted here with and without the fill boxes of its filled GDS, and
+# timed at both corners from its final DEF. The top reads lane views
+# written from the lane's own extraction of the same state.
+FILL_WORK     ?= $(CHECKS_WORK)/fill_timing
+FILL_LANE_GDS ?= $(LANE_PNR)/quinoa_lane.filled.gds
+FILL_TOP_GDS  ?= $(TOP_PNR)/quinoa_mbe.filled.gds
+FILL_LANE_DEF ?= $(LANE_PNR)/10_finish.def
+FILL_TOP_DEF  ?= $(TOP_PNR)/10_finish.def
+FILL_LANE_LEF ?= $(LANE_HANDOFF)/quinoa_lane.lef
+FILL_LEVELS   ?= quinoa_lane quinoa_mbe
+FILL_INPUTS    = scripts/fill_timing.tcl flow/common/corners.tcl
+FILL_LANE_IN   = $(FILL_INPUTS) $(FILL_LANE_DEF) $(LANE_SDC) $(LANE_CORNER_SRAMS)
+FILL_TOP_IN    = $(FILL_INPUTS) $(FILL_TOP_DEF) $(FILL_LANE_LEF) $(TOP_SDC)
+
+# $(1) step, $(2) level, $(3) state, $(4) corner, $(5) DEF, $(6) log
+define fill_session
+	@mkdir -p $(FILL_WORK)
+	@FILL_STEP=$(1) FILL_WORK=$(FILL_WORK) FILL_LEVEL=$(2) FILL_STATE=$(3) FILL_CORNER=$(4) FILL_DEF=$(5) \
+	  FILL_BOXES=$(FILL_WORK)/$(2).boxes LANE_ABSTRACT=$(FILL_LANE_LEF) LANE_KIT=$(LANE_KIT) \
+	  $(OPENROAD) -exit scripts/fill_timing.tcl < /dev/null > $(6) 2>&1 || { tail -n 20 $(6); exit 1; }
+	@grep -E "^(fill|extraction|timing)" $(6) || true
+endef
+
+# --------------------------------------------------------------------------
+# Fill boxes
+# --------------------------------------------------------------------------
+
+$(FILL_WORK)/quinoa_lane.boxes: $(FILL_LANE_GDS) scripts/fill_boxes.py
+	@mkdir -p $(@D)
+	@klayout -b -r scripts/fill_boxes.py -rd gds_file=$< -rd top=quinoa_lane -rd boxes_file=$@.part \
+	  > $@.log 2>&1 || { tail -n 20 $@.log; rm -f $@.part; exit 1; }
+	@grep "boxes in" $@.log
+	@mv $@.part $@
+
+$(FILL_WORK)/quinoa_mbe.boxes: $(FILL_TOP_GDS) scripts/fill_boxes.py
+	@mkdir -p $(@D)
+	@klayout -b -r scripts/fill_boxes.py -rd gds_file=$< -rd top=quinoa_mbe -rd boxes_file=$@.part \
+	  > $@.log 2>&1 || { tail -n 20 $@.log; rm -f $@.part; exit 1; }
+	@grep "boxes in" $@.log
+	@mv $@.part $@
+
+# --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+
+$(FILL_WORK)/quinoa_lane.bare.wire: $(FILL_LANE_IN)
+	$(call fill_session,extract,quinoa_lane,bare,,$(FILL_LANE_DEF),$(FILL_WORK)/quinoa_lane.bare.extract.log)
+
+$(FILL_WORK)/quinoa_lane.filled.wire: $(FILL_LANE_IN) $(FILL_WORK)/quinoa_lane.boxes
+	$(call fill_session,extract,quinoa_lane,filled,,$(FILL_LANE_DEF),$(FILL_WORK)/quinoa_lane.filled.extract.log)
+
+$(FILL_WORK)/quinoa_mbe.bare.wire: $(FILL_TOP_IN)
+	$(call fill_session,extract,quinoa_mbe,bare,,$(FILL_TOP_DEF),$(FILL_WORK)/quinoa_mbe.bare.extract.log)
+
+$(FILL_WORK)/quinoa_mbe.filled.wire: $(FILL_TOP_IN) $(FILL_WORK)/quinoa_mbe.boxes
+	$(call fill_session,extract,quinoa_mbe,filled,,$(FILL_TOP_DEF),$(FILL_WORK)/quinoa_mbe.filled.extract.log)
+
+# --------------------------------------------------------------------------
+# Lane views and corner sessions
+# --------------------------------------------------------------------------
+
+$(FILL_WORK)/quinoa_lane.%.slow_1p08V_125C.lib: $(FILL_WORK)/quinoa_lane.%.wire
+	$(call fill_session,view,quinoa_lane,$*,slow,$(FILL_LANE_DEF),$(FILL_WORK)/quinoa_lane.$*.slow.view.log)
+
+$(FILL_WORK)/quinoa_lane.%.fast_1p32V_m40C.lib: $(FILL_WORK)/quinoa_lane.%.wire
+	$(call fill_session,view,quinoa_lane,$*,fast,$(FILL_LANE_DEF),$(FILL_WORK)/quinoa_lane.$*.fast.view.log)
+
+$(FILL_WORK)/quinoa_lane.%.slow.result: $(FILL_WORK)/quinoa_lane.%.wire
+	$(call fill_session,time,quinoa_lane,$*,slow,$(FILL_LANE_DEF),$(FILL_WORK)/quinoa_lane.$*.slow.time.log)
+
+$(FILL_WORK)/quinoa_lane.%.fast.result: $(FILL_WORK)/quinoa_lane.%.wire
+	$(call fill_session,time,quinoa_lane,$*,fast,$(FILL_LANE_DEF),$(FILL_WORK)/quinoa_lane.$*.fast.time.log)
+
+$(FILL_WORK)/quinoa_mbe.%.slow.result: $(FILL_WORK)/quinoa_mbe.%.wire $(FILL_WORK)/quinoa_lane.%.slow_1p08V_125C.lib
+	$(call fill_session,time,quinoa_mbe,$*,slow,$(FILL_TOP_DEF),$(FILL_WORK)/quinoa_mbe.$*.slow.time.log)
+
+$(FILL_WORK)/quinoa_mbe.%.fast.result: $(FILL_WORK)/quinoa_mbe.%.wire $(FILL_WORK)/quinoa_lane.%.fast_1p32V_m40C.lib
+	$(call fill_session,time,quinoa_mbe,$*,fast,$(FILL_TOP_DEF),$(FILL_WORK)/quinoa_mbe.$*.fast.time.log)
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+
+FILL_RESULTS = $(foreach level,$(FILL_LEVELS),$(foreach state,bare filled,$(foreach corner,slow fast,\
+                 $(FILL_WORK)/$(level).$(state).$(corner).result)))
+
+.PHONY: check-fill-timing check-fill-timing-lane
+check-fill-timing: $(FILL_RESULTS)
+	@FILL_STEP=compare FILL_WORK=$(FILL_WORK) FILL_LEVELS="$(FILL_LEVELS)" \
+	  tclsh scripts/fill_timing.tcl > $(FILL_WORK)/compare.log 2>&1; status=$$?; \
+	  cat $(FILL_WORK)/compare.log; \
+	  test $$status -eq 0 && grep -q "^fill timing check passed" $(FILL_WORK)/compare.log
+
+check-fill-timing-lane:
+	@$(MAKE) --no-print-directory check-fill-timing FILL_LEVELS=quinoa_lane
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
@@ -312,7 +413,7 @@ check-idle-power-placed: $(FLAT_PLACED)/quinoa_lane.spef $(FLAT_PLACED)/quinoa_m
 # final netlists, and the target fails at the end if any of them did, so
 # that one run lists every open item.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
-                  check-lane-floorplan check-top-floorplan check-top-spares check-top-decap
+                  check-fill-timing check-lane-floorplan check-top-floorplan check-top-spares check-top-decap
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
 SIGNOFF_VIEWS   = LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF) \
                   SCAN_LANE_NETLIST=$(FLAT_LANE_NETLIST) SCAN_TOP_NETLIST=$(FLAT_TOP_NETLIST)
