@@ -133,11 +133,11 @@ set tie_separation      1.0
 set test_ports          {scan_en test_mode}
 set test_slew_margin    20
 
-# Slew that the global route's repair holds every signal net to, a fifth
-# below the constraints' 1.0 ns: a 1.7 mm AHB input wire that the global
-# route's estimate held under 0.9 ns read 0.967 ns after detailed routing
-# and 1.004 ns in sign-off's extraction (run 11).
-set routed_slew_target  0.8
+# Slew that the global route's repair holds every signal net to, 30%
+# below the constraints' 1.0 ns. The routed estimate reads long wires low:
+# a 1.6 mm net that it held under 0.8 ns read 0.972 ns in sign-off's
+# extraction and 0.997 ns with the metal fill grounded (run 13).
+set routed_slew_target  0.7
 
 # --------------------------------------------------------------------------
 # Placement and routing resources
