@@ -303,6 +303,24 @@ check-idle-power-placed: $(FLAT_PLACED)/quinoa_lane.spef $(FLAT_PLACED)/quinoa_m
 	  POWER_LANE_SPEF=$(FLAT_PLACED)/quinoa_lane.spef POWER_TOP_SPEF=$(FLAT_PLACED)/quinoa_mbe.spef
 
 # ==========================================================================
+# Metal5 across the lane edge
+# ==========================================================================
+
+# The top's Metal5 over and beside the lanes against the lanes' own Metal5
+# in the merged GDS, which sign-off reads with the lanes left out.
+METAL5_GDS ?= $(TOP_PNR)/quinoa_mbe.filled.gds
+
+.PHONY: check-lane-metal5
+check-lane-metal5: $(METAL5_GDS) scripts/check_lane_metal5.py
+	@mkdir -p $(CHECKS_WORK)/lane_metal5
+	@start=$$(date +%s); status=0; \
+	  klayout -b -r scripts/check_lane_metal5.py -rd gds_file=$(METAL5_GDS) -rd top=quinoa_mbe -rd lane=quinoa_lane \
+	    < /dev/null > $(CHECKS_WORK)/lane_metal5/check.log 2>&1 || status=$$?; \
+	  grep -E "^(pass|FAIL|lane metal5)" $(CHECKS_WORK)/lane_metal5/check.log || tail -n 20 $(CHECKS_WORK)/lane_metal5/check.log; \
+	  echo "lane metal5: exit $$status after $$(( $$(date +%s) - start )) s, log $(CHECKS_WORK)/lane_metal5/check.log"; \
+	  test $$status -eq 0 && grep -q "^lane metal5 check passed" $(CHECKS_WORK)/lane_metal5/check.log
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
