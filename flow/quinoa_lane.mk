@@ -15,6 +15,14 @@ LANE_SRAM    := RM_IHPSG13_1P_256x48_c2_bm_bist
 LANE_VIEWS   := $(LANE_KIT)/$(LANE_SRAM)_slow_1p08V_125C.lib
 LANE_SUMMARY := ^(outline|cells|scan|clock tree|clock gates|scan_en tree|hold repair|setup repair|growth|macros|utilization|pins|area|timing|supplies|endpoints|spares|electrical|overflow|antenna|decap|router|filler|wall)
 
+# Metal5 within 150 um of the lane's north and south edges is left to the
+# top, whose west wires cross the western lanes there on their way to the
+# western gap. The abstract closes Metal5 between the two bands, and the
+# lane fills Metal5 there alone. The straps alone cover 13% of the lane,
+# under the kit's minimum of 35%, so the lane keeps that fill.
+LANE_METAL5_OPEN := 150
+LANE_ENV         += LANE_METAL5_OPEN=$(LANE_METAL5_OPEN)
+
 # --------------------------------------------------------------------------
 # Stage runner
 # --------------------------------------------------------------------------
@@ -74,7 +82,7 @@ $(LANE_PNR)/6_dplace.def $(LANE_PNR)/6_dplace.v: $(LANE_PNR)/6_dplace.odb
 # Views and checks
 # --------------------------------------------------------------------------
 
-$(LANE_PNR)/quinoa_lane.lef: $(LANE_PNR)/6_dplace.odb flow/quinoa_lane/abstract.tcl
+$(LANE_PNR)/quinoa_lane.lef: $(LANE_PNR)/6_dplace.odb flow/quinoa_lane/abstract.tcl $(LANE_COMMON)
 	$(call lane_stage,abstract,,abstract)
 
 # The picture is drawn by the open tools, which read the DEF.
@@ -175,16 +183,18 @@ $(LANE_GDS): $(LANE_PNR)/10_finish.def flow/common/stream.py
 	@mv $@.part $@
 
 # Metal, active and poly fill go into the lane's own top cell, in tiles,
-# on four threads, on the layers that the lane owns: its abstract blocks
-# Metal1 to Metal5, and the top's grid and wires run on TopMetal1 and
-# TopMetal2 above it. The filled GDS is the one that sign-off reads and
-# the one handed to the top.
+# on four threads, where the lane's abstract blocks the layer: Metal1 to
+# Metal4 over the whole lane, and Metal5 outside the bands left to the
+# top. The top's grid and wires run on TopMetal1 and TopMetal2 above it.
+# The filled GDS is the one that sign-off reads and the one handed to the
+# top.
 LANE_FILLED_GDS := $(LANE_PNR)/quinoa_lane.filled.gds
 LANE_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Activ GatPoly
 
-$(LANE_FILLED_GDS): $(LANE_GDS) flow/common/fill.py
+$(LANE_FILLED_GDS): $(LANE_GDS) flow/common/fill.py flow/quinoa_lane.mk
 	@klayout -b -r flow/common/fill.py -rd input_file=$< -rd output_file=$@.part -rd top=quinoa_lane \
-	  -rd layers="$(LANE_FILL_LAYERS)" > $(LANE_PNR)/logs/fill.log 2>&1 || { tail -n 20 $(LANE_PNR)/logs/fill.log; rm -f $@.part; exit 1; }
+	  -rd layers="$(LANE_FILL_LAYERS)" -rd open_edges=Metal5:$(LANE_METAL5_OPEN) \
+	  > $(LANE_PNR)/logs/fill.log 2>&1 || { tail -n 20 $(LANE_PNR)/logs/fill.log; rm -f $@.part; exit 1; }
 	@grep -E "^fill: .*(density|wrote)" $(LANE_PNR)/logs/fill.log
 	@mv $@.part $@
 
@@ -221,7 +231,7 @@ LANE_HANDOFF_VIEWS   := $(LANE_HANDOFF)/quinoa_lane.lef $(LANE_HANDOFF)/quinoa_l
                         $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SDC) $(LANE_HANDOFF)/quinoa_lane.gds \
                         $(LANE_HANDOFF)/quinoa_lane.spares.txt
 
-$(LANE_HANDOFF)/quinoa_lane.lef: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
+$(LANE_HANDOFF)/quinoa_lane.lef: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl $(LANE_COMMON)
 	$(call lane_stage,views,lef,handoff_lef)
 
 $(LANE_HANDOFF)/quinoa_lane.v: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl

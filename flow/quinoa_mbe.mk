@@ -245,12 +245,14 @@ $(TOP_GDS): $(TOP_PNR)/10_finish.def $(LANE_ABSTRACT) $(TOP_LANE_GDS) flow/commo
 
 # Metal, active and poly fill go into the top cell, in tiles, on four
 # threads. The lanes carry their own fill on the layers that they draw;
-# the top fills around them and over them on the layers above.
+# the top fills around them and over them on the layers above. Metal5 is
+# shared: the lanes fill it in their middle, and the top fills the bands
+# along their edges around its own wires and the lanes' shapes.
 TOP_FILLED_GDS := $(TOP_PNR)/quinoa_mbe.filled.gds
 
 $(TOP_FILLED_GDS): $(TOP_GDS) flow/common/fill.py
 	@klayout -b -r flow/common/fill.py -rd input_file=$< -rd output_file=$@.part -rd top=quinoa_mbe \
-	  > $(TOP_PNR)/logs/fill.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/fill.log; rm -f $@.part; exit 1; }
+	  -rd shared=Metal5 > $(TOP_PNR)/logs/fill.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/fill.log; rm -f $@.part; exit 1; }
 	@grep -E "^fill: .*(density|wrote)" $(TOP_PNR)/logs/fill.log
 	@mv $@.part $@
 

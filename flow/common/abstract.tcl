@@ -4,9 +4,12 @@
 # ==========================================================================
 
 # The closed layers are blocked over the whole die. The supply pin layer
-# is blocked only under the supply straps, which are also the supply
-# pins, so that the parent's wires can cross the block between them.
-proc write_block_abstract {lef closed_layers supply_pin_layer supply_nets} {
+# is blocked under the supply straps, which are also the supply pins, so
+# that the parent's wires can cross the block between them. With an
+# open_edge, it is blocked as well over the whole width between two bands
+# of that many um along the north and south edges, so that the parent's
+# wires cross in those bands and the block can fill the middle.
+proc write_block_abstract {lef closed_layers supply_pin_layer supply_nets {open_edge 0}} {
   write_abstract_lef -bloat_occupied_layers $lef.part
 
   set block [ord::get_db_block]
@@ -20,6 +23,15 @@ proc write_block_abstract {lef closed_layers supply_pin_layer supply_nets} {
     append obstructions "    LAYER $layer ;\n      RECT $whole ;\n"
   }
   append obstructions "    LAYER $supply_pin_layer ;\n"
+  if {$open_edge > 0} {
+    set middle_low  [expr {[ord::dbu_to_microns [$die yMin]] + $open_edge}]
+    set middle_high [expr {[ord::dbu_to_microns [$die yMax]] - $open_edge}]
+    if {$middle_high <= $middle_low} {
+      error "open bands of $open_edge um leave no middle to close"
+    }
+    append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
+      [ord::dbu_to_microns [$die xMin]] $middle_low [ord::dbu_to_microns [$die xMax]] $middle_high]
+  }
   set straps 0
   foreach net $supply_nets {
     foreach bpin [[$block findBTerm $net] getBPins] {
@@ -55,5 +67,5 @@ proc write_block_abstract {lef closed_layers supply_pin_layer supply_nets} {
   puts -nonewline $handle $text
   close $handle
   file delete $lef.part
-  puts "abstract: $lef, $straps supply straps on $supply_pin_layer"
+  puts "abstract: $lef, $straps supply straps on $supply_pin_layer, open bands of $open_edge um"
 }

@@ -4,8 +4,12 @@
 # ==========================================================================
 
 # Run by KLayout in batch mode, with input_file, output_file and top given
-# as -rd variables, and optionally layers, a blank-separated subset of the
-# rules table below.
+# as -rd variables, and optionally:
+#   layers      a blank-separated subset of the rules table below
+#   shared      layers that a hardened partition fills only in part, which
+#               are filled over it around its shapes and fill
+#   open_edges  LAYER:WIDTH items, a layer left unfilled within WIDTH um of
+#               the die's north and south edges
 
 import sys
 import time
@@ -84,7 +88,15 @@ for name in ("input_file", "output_file", "top"):
         fail("%s is not given" % name)
 
 chosen = globals().get("layers", " ".join(rule[0] for rule in LAYERS)).split()
-unknown = sorted(set(chosen) - set(rule[0] for rule in LAYERS))
+shared = globals().get("shared", "").split()
+edge_bands = {}
+for item in globals().get("open_edges", "").split():
+    name, _, width = item.partition(":")
+    try:
+        edge_bands[name] = float(width)
+    except ValueError:
+        fail("open edge %s is not LAYER:WIDTH" % item)
+unknown = sorted(set(chosen + shared + list(edge_bands)) - set(rule[0] for rule in LAYERS))
 if unknown:
     fail("no rules for %s" % ", ".join(unknown))
 
@@ -133,9 +145,9 @@ def draws(cell, layer_indexes):
 
 # Via cells hold metal alone. A cell with devices that carries fill of its
 # own (a hardened partition) has filled the layers that it owns, and the
-# rest are filled over it around its shapes. A cell with devices and no
-# fill (a standard cell or a memory) keeps fill off its outline on every
-# layer that it draws.
+# rest are filled over it around its shapes, as are the shared layers. A
+# cell with devices and no fill (a standard cell or a memory) keeps fill
+# off its outline on every layer that it draws.
 device_indexes = [index for number in DEVICE_LAYERS for index in indexes(number)]
 device_indexes += indexes(BOUNDARY_LAYER)
 fill_indexes = [index for index in layout.layer_indexes()
@@ -155,7 +167,8 @@ def outline_cells(name, number):
     for cell in others:
         index = cell.cell_index()
         if draws(cell, own):
-            cells.add(index)
+            if name not in shared:
+                cells.add(index)
         elif index in with_devices and index not in with_fill and draws(cell, every):
             cells.add(index)
     return cells
@@ -265,6 +278,12 @@ for name, number, keepout, passes in LAYERS:
     # Cells kept out by their outline
     cells = outline_cells(name, number)
     exclude += outline_region(cells).sized(units(keepout), 5)
+
+    # Bands along the north and south edges left to the level above
+    if name in edge_bands:
+        band = units(edge_bands[name] + keepout)
+        exclude.insert(pya.Box(die.left, die.bottom, die.right, die.bottom + band))
+        exclude.insert(pya.Box(die.left, die.top - band, die.right, die.top))
 
     # Shapes kept out one by one
     numbers = DEVICE_LAYERS if name in FRONT_END else (number,)

@@ -4,6 +4,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/abstract.tcl
 
 # --------------------------------------------------------------------------
 # Views
@@ -27,60 +28,13 @@ read_db $results/$stage.odb
 # Abstract
 # ==========================================================================
 
-# Metal1 to Metal4 are closed over the whole lane. Metal5 is closed only
-# under the supply straps, which are also the supply pins, so that the
-# top's wires can cross the lane between them.
+# Metal1 to Metal4 are closed over the whole lane. Metal5 is closed under
+# the supply straps, which are also the supply pins, and over the middle,
+# so that the top's wires cross the lane between the straps of the bands
+# along its north and south edges.
 if {$view eq "lef"} {
-  set lef $results/$design.lef
-  write_abstract_lef -bloat_occupied_layers $lef.part
-
-  set block [ord::get_db_block]
-  set die   [$block getDieArea]
-  set whole [format "%.3f %.3f %.3f %.3f" \
-    [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
-    [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-
-  set obstructions "  OBS\n"
-  foreach layer $closed_layers {
-    append obstructions "    LAYER $layer ;\n      RECT $whole ;\n"
-  }
-  append obstructions "    LAYER $supply_pin_layer ;\n"
-  set straps 0
-  foreach net [list $power_net $ground_net] {
-    foreach bpin [[$block findBTerm $net] getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
-          continue
-        }
-        append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" \
-          [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-        incr straps
-      }
-    }
-  }
-  append obstructions "  END\n"
-  if {$straps == 0} {
-    error "no $supply_pin_layer supply straps to write"
-  }
-
-  set handle [open $lef.part]
-  set text [read $handle]
-  close $handle
-  if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
-    error "the written abstract holds no obstruction section"
-  }
-
-  # The eastern lanes stand mirrored about the y axis.
-  if {![regsub {(\n  CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
-    error "the written abstract has no CLASS BLOCK line"
-  }
-
-  set handle [open $lef w]
-  puts -nonewline $handle $text
-  close $handle
-  file delete $lef.part
-  puts "abstract: $lef, $straps supply straps on $supply_pin_layer"
+  write_block_abstract $results/$design.lef $closed_layers $supply_pin_layer \
+    [list $power_net $ground_net] [metal5_open_edge]
 
 # ==========================================================================
 # Timing view of one corner

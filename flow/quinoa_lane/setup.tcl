@@ -87,6 +87,17 @@ set strap_m5_width      2.0
 set strap_m5_pitch      30.0
 set strap_m5_offset     7.5
 
+# The make fragment sets the Metal5 bands along the north and south edges
+# that the lane's abstract leaves open to the top, because the lane's
+# Metal5 fill must keep out of the same bands.
+proc metal5_open_edge {} {
+  set edge [flow_env LANE_METAL5_OPEN ""]
+  if {![string is double -strict $edge] || $edge <= 0} {
+    error "LANE_METAL5_OPEN is not set to a width in um: '$edge'"
+  }
+  return $edge
+}
+
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------

@@ -28,7 +28,7 @@ set view_corners {
 
 if {$view eq "lef"} {
   write_block_abstract $handoff/$design.lef {Metal1 Metal2 Metal3 Metal4} Metal5 \
-    [list $power_net $ground_net]
+    [list $power_net $ground_net] [metal5_open_edge]
 
 # ==========================================================================
 # Parasitics and netlist
