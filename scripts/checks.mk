@@ -321,6 +321,72 @@ check-lane-metal5: $(METAL5_GDS) scripts/check_lane_metal5.py
 	  test $$status -eq 0 && grep -q "^lane metal5 check passed" $(CHECKS_WORK)/lane_metal5/check.log
 
 # ==========================================================================
+# Antennas on the final GDS
+# ==========================================================================
+
+# The kit's antenna deck takes a net as protected when any diode is on it,
+# even one that only a higher metal joins, and the router's own check does
+# not see the gates behind a lane's pins. A copy of the deck is made at run
+# time in which each layer counts only while no diode is yet joined below
+# it, and the flag that exempts a whole net is cleared. Every marker then
+# stands against the 200 of Ant.b and the 20 of Ant.d.
+ANTENNA_DECKS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_WORK     ?= $(CHECKS_WORK)/antenna
+ANTENNA_DECK     := $(ANTENNA_WORK)/strict.drc
+ANTENNA_TOP_GDS  ?= $(TOP_PNR)/quinoa_mbe.filled.gds
+ANTENNA_LANE_GDS ?= $(LANE_PNR)/quinoa_lane.filled.gds
+
+$(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.part
+	@grep -q "\"d\" => diode, var =>" $@.part && grep -q "area(d) > 0.16 ? 0 : area(#{var})" $@.part \
+	  && grep -q "^script_dir = '$(ANTENNA_DECKS)'" $@.part && ! grep -q "area(d) > 0.16 ? 1 : 0" $@.part \
+	  || { echo "antenna: the kit's deck no longer takes the changes, see $@.part"; exit 1; }
+	@mv $@.part $@
+
+# The deck reads the GDS at its start and takes up to an hour, so a GDS
+# written again meanwhile fails the run rather than leave a report older
+# than its input.
+# $(1) level, $(2) GDS
+define antenna_run
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/run.lyrdb
+	@touch $(@D)/started
+	@echo "antenna: $(1) from $(2)"
+	@start=$$(date +%s); status=0; \
+	  klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(2)) -rd topcell=$(1) -rd report=$(abspath $(@D))/run.lyrdb \
+	    -rd threads=4 -rd log=$(abspath $(@D))/deck.log < /dev/null > $(@D)/run.log 2>&1 || status=$$?; \
+	  echo "antenna: $(1) deck exit $$status after $$(( $$(date +%s) - start )) s, log $(@D)/run.log"; \
+	  test $$status -eq 0 || { tail -n 20 $(@D)/run.log; exit 1; }
+	@test ! $(2) -nt $(@D)/started || { echo "antenna: $(2) was written again during the run"; exit 1; }
+	@mv $(@D)/run.lyrdb $@
+endef
+
+$(ANTENNA_WORK)/quinoa_mbe/antenna.lyrdb: $(ANTENNA_TOP_GDS) $(ANTENNA_DECK)
+	$(call antenna_run,quinoa_mbe,$<)
+
+$(ANTENNA_WORK)/quinoa_lane/antenna.lyrdb: $(ANTENNA_LANE_GDS) $(ANTENNA_DECK)
+	$(call antenna_run,quinoa_lane,$<)
+
+# $(1) level
+define antenna_verdict
+	@python3 scripts/check_antennas.py $(ANTENNA_WORK)/$(1)/antenna.lyrdb $(1) \
+	  > $(ANTENNA_WORK)/$(1)/check.log 2>&1; status=$$?; \
+	  cat $(ANTENNA_WORK)/$(1)/check.log; \
+	  test $$status -eq 0 && grep -q "^antenna check passed" $(ANTENNA_WORK)/$(1)/check.log
+endef
+
+.PHONY: check-antennas check-antennas-top check-antennas-lane
+check-antennas-top: $(ANTENNA_WORK)/quinoa_mbe/antenna.lyrdb scripts/check_antennas.py
+	$(call antenna_verdict,quinoa_mbe)
+
+check-antennas-lane: $(ANTENNA_WORK)/quinoa_lane/antenna.lyrdb scripts/check_antennas.py
+	$(call antenna_verdict,quinoa_lane)
+
+check-antennas: check-antennas-lane check-antennas-top
+
+# ==========================================================================
 # Sign-off
 # ==========================================================================
 
@@ -330,7 +396,8 @@ check-lane-metal5: $(METAL5_GDS) scripts/check_lane_metal5.py
 # final netlists, and the target fails at the end if any of them did, so
 # that one run lists every open item.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
-                  check-lane-floorplan check-top-floorplan check-top-spares check-top-decap
+                  check-lane-floorplan check-top-floorplan check-top-spares check-top-decap \
+                  check-lane-metal5 check-antennas
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
 SIGNOFF_VIEWS   = LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF) \
                   SCAN_LANE_NETLIST=$(FLAT_LANE_NETLIST) SCAN_TOP_NETLIST=$(FLAT_TOP_NETLIST)
