@@ -434,7 +434,10 @@ gap between the western lanes, because the 30 um gap gives only 71 tracks a
 layer. The plan allowed about 200 um for them, and the placed pins, 0.84 um
 apart, take 187 um centred on the gap. Their input buffers stand in the mouth
 of that gap, and their wires run east to the spine in the gap and over the
-western lanes on free Metal5 tracks. ``clk`` and ``rst_n`` were planned on
+western lanes on free Metal5 tracks. The lane's abstract leaves Metal5 open
+between its straps only within 150 um of its north and south edges, where
+those wires cross, and closes it over the middle, where the lane places its
+own Metal5 fill. ``clk`` and ``rst_n`` were planned on
 the north edge and are placed on the west edge with the other control pins.
 
 .. table:: Top pin sides
@@ -522,13 +525,16 @@ ones that sign-off reads.
    Top routing                 up to TopMetal1, TopMetal2 for power            sign-off, routing
    Supply taps                 six per rail on TopMetal2, three N, three S     sign-off, grid
    Static IR drop              0.8% top, 0.8% lane at the workload's power     sign-off, ir
-   Antenna                     no violation                                    sign-off, antenna
+   Antenna                     no violation                                    sign-off, antenna;
+                                                                               project script on the GDS
    Fill                        the PDK's density rules on the final GDS        sign-off, drc
    Spare cells                 1% of cell area or more at each level,          project script
                                inputs tied, every flop within 150 um
    Decap                       every free row gap that fits the smallest       project script
                                decap, filler elsewhere
-   DRC and LVS                 clean on the final GDS                          sign-off, drc and lvs
+   DRC and LVS                 clean on the final GDS                          sign-off, drc and lvs;
+                                                                               project script for Metal5
+                                                                               across the lane edge
    SRAM BIST                   passes on the final netlist                     ``bist`` run, gatesim
    ==========================  ==============================================  ==========================
 
