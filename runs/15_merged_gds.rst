@@ -205,10 +205,13 @@ therefore under 0.1%.
 4. Not checked
 ==============
 
-- Neither level was given a whole sign-off run after the change. The
-  lane's drc and lvs passed on its new GDS (``signoff run --only drc,lvs``
-  into build/signoff/quinoa_lane_run15, 3 of 3 and 10 of 10 items), and
-  that run notes that density is not checked.
+- Neither level was given a whole sign-off run after the change. Only
+  drc and lvs were run on the new GDS of each level, with ``signoff run
+  --only drc,lvs`` into build/signoff/quinoa_lane_run15 and
+  build/signoff/quinoa_mbe_run15. Both levels pass (drc 3 of 3 items,
+  lvs 10 of 10), the top's drc with the density rules and the lane as a
+  black box that passed the first of these runs. The lane's run notes
+  that density is not checked there.
 - The Metal5 check holds Mn.b, not the wide-metal spaces Mn.e and Mn.f.
   The router keeps the technology LEF's spacing from the abstract's
   straps.
