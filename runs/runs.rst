@@ -39,14 +39,11 @@ cell area without the SRAMs or the lane blocks.
    11   quinoa_lane  sign-off PASS     +0.693  0.000   +0.026  0         0    427,661     0416e2b   11_final_pass.rst
    11   quinoa_mbe   sign-off FAIL     +0.574  0.000   +0.079  0         0    743,022     0416e2b   11_final_pass.rst
    11   quinoa_mbe   sign-off PASS     +0.517  0.000   +0.086  0         0    751,826     bd22d8d   11_final_pass.rst
-<<<<<<< HEAD
    13   quinoa_mbe   sign-off OPEN     +0.518  0.000   +0.088  0         0    751,904     0cb1474   13_fill_timing.rst
    14   quinoa_lane  partial SO PASS   +0.693  0.000   +0.026  0         0    427,661     1aeb0ca   14_eco_stage.rst
    14   quinoa_mbe   partial SO PASS   +0.517  0.000   +0.086  0         0    751,826     1aeb0ca   14_eco_stage.rst
-   18   quinoa_lane  hand-off          +0.606  0.000   +0.032  0         0    427,661     55228ab   18_handoff.rst
-   18   quinoa_mbe   hand-off          +0.423  0.000   +0.079  0         0    751,826     55228ab   18_handoff.rst
-=======
    15   quinoa_lane  filled GDS        +0.606  0.000   +0.032  0         0    427,661     7dfdba5   15_merged_gds.rst
    15   quinoa_mbe   filled GDS        +0.559  0.000   +0.074  1         0    750,042     7dfdba5   15_merged_gds.rst
->>>>>>> merged-gds
+   18   quinoa_lane  hand-off          +0.606  0.000   +0.032  0         0    427,661     55228ab   18_handoff.rst
+   18   quinoa_mbe   hand-off          +0.423  0.000   +0.079  0         0    751,826     55228ab   18_handoff.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
