@@ -87,11 +87,13 @@ LANE_PLACED_DEF     ?= $(LANE_PNR)/6_dplace.def
 # A stage depends on a stamp that holds the md5 of its inputs and settings.
 # The stamp is rewritten only when that changes, so a stage is redone for
 # new content and never for a new date alone.
+# Each make writes its own temporary stamp, since make signoff runs
+# several makes at once over the same stamps.
 # $(1) input files, $(2) settings
 define stamp_inputs
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo "settings: $(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { md5sum $(1); echo "settings: $(2)"; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 endef
 
 # A copy that keeps its date while its content stays the same
