@@ -1,11 +1,16 @@
 name,figure,value
+quinoa_lane,bench_alternating_end_ns,395415
 quinoa_lane,bench_alternating_mpix_s,57.43
+quinoa_lane,bench_alternating_start_ns,145777
 quinoa_lane,bench_bist_cycles,2574
+quinoa_lane,bench_clustered_mpix_s,50.25
 quinoa_lane,bench_correlated_mpix_s,60.21
 quinoa_lane,bench_idle_end_ns,30457.6
 quinoa_lane,bench_idle_start_ns,829.6
 quinoa_lane,bench_ramp_mpix_s,55.97
+quinoa_lane,bench_rate_end_ns,116290
 quinoa_lane,bench_rate_mpix_s,62.84
+quinoa_lane,bench_rate_start_ns,18517.5
 quinoa_lane,bench_workload_end_ns,116268
 quinoa_lane,bench_workload_mpix_s,31.75
 quinoa_lane,bench_workload_start_ns,19502.6
