@@ -21,6 +21,7 @@ help:
 	@echo "synth-lane synth-top synth-trials    synthesis at the slow corner"
 	@echo "equiv-lane equiv-lane-place          equivalence with the lane's RTL"
 	@echo "bench                                testbench runs in both simulators"
+	@echo "check-mutant-proofs                  proofs that surviving mutants change no port"
 	@echo "signoff-function signoff-early       sign-off's bench and constraint checks"
 	@echo "test                                 the continuous integration run"
 

@@ -115,6 +115,58 @@ check-reset-x-placed: $(CHECK_MODELS) scripts/reset_x.sv $(LANE_PNR)/6_dplace.v 
 check-reset-x: check-reset-x-rtl check-reset-x-synth check-reset-x-placed
 
 # ==========================================================================
+# Mutant proofs
+# ==========================================================================
+
+# Surviving mutants of the top that no test can reach are proved to change
+# no port. Each gets a miter of the RTL with and without it, which the model
+# checker must prove within its time. Mutant 29 rests on two masks, root
+# and drain, which are proved the same way. Mutant 102 (cmd_ready stuck at
+# 0) is caught by the testbench, so its miter must show a difference.
+MUTANT_WORK    := build/mutant_proofs
+MUTANT_PROVED  := 6 13 29 root drain
+MUTANT_REFUTED := 102
+MUTANT_SECONDS ?= 1800
+YOSYS_ABC      ?= yosys-abc
+
+MUTANT_INPUTS = scripts/mutant_proof.tcl scripts/sram_proof_model.v $(CHECKS_WORK)/cells/clock_gates.v \
+                $(TOP_RTL_ALL) $(HEADERS) $(TOP_DESIGN)
+
+$(MUTANT_WORK)/%/miter.aig: $(MUTANT_INPUTS)
+	@mkdir -p $(@D)
+	@tclsh scripts/mutant_proof.tcl $* $(@D) $(CHECKS_WORK)/cells/clock_gates.v
+	@$(YOSYS) -q -l $(@D)/miter.log $(@D)/miter.ys > /dev/null 2>&1 \
+	  || { grep -m 5 ERROR $(@D)/miter.log; exit 1; }
+
+# Signal correspondence merges what the two copies share, and property
+# directed reachability proves the rest or finds a trace. Where nothing is
+# left after the merge and no output is asserted, the outputs are constant
+# 0, which the reachability step reports as solved but not as proved.
+# Anything else, a time-out included, is no answer.
+$(MUTANT_WORK)/%/verdict.txt: $(MUTANT_WORK)/%/miter.aig
+	@start=$$(date +%s); status=0; \
+	  $(YOSYS_ABC) -c "read_aiger $<; print_stats; &get; &scorr; &put; print_stats; pdr -T $(MUTANT_SECONDS)" \
+	    > $(@D)/check.log 2>&1 || status=$$?; \
+	  merged=$$(grep "i/o =" $(@D)/check.log | sed -n 2p | grep -c "lat = *0  *and = *0 " || true); \
+	  if grep -q "was asserted in frame" $(@D)/check.log; then verdict=differs; \
+	  elif grep -q "^Property proved" $(@D)/check.log; then verdict=proved; \
+	  elif [ "$$merged" = 1 ] && grep -q "^All outputs solved" $(@D)/check.log; then verdict=proved; \
+	  else verdict=open; fi; \
+	  echo "$$verdict after $$(( $$(date +%s) - start )) s, exit $$status" > $@
+	@echo "mutant $*: $$(cat $@), log $(@D)/check.log"
+
+.PHONY: check-mutant-proofs
+check-mutant-proofs: $(foreach number,$(MUTANT_PROVED) $(MUTANT_REFUTED),$(MUTANT_WORK)/$(number)/verdict.txt)
+	@failed=0; \
+	  for number in $(MUTANT_PROVED); do \
+	    grep -q "^proved " $(MUTANT_WORK)/$$number/verdict.txt || { echo "FAIL  mutant $$number not proved"; failed=1; }; \
+	  done; \
+	  for number in $(MUTANT_REFUTED); do \
+	    grep -q "^differs " $(MUTANT_WORK)/$$number/verdict.txt || { echo "FAIL  mutant $$number shows no difference"; failed=1; }; \
+	  done; \
+	  test $$failed -eq 0 && echo "mutant proofs passed: $(MUTANT_PROVED) proved, $(MUTANT_REFUTED) differs"
+
+# ==========================================================================
 # Extraction set-up
 # ==========================================================================
 
@@ -312,7 +364,8 @@ check-idle-power-placed: $(FLAT_PLACED)/quinoa_lane.spef $(FLAT_PLACED)/quinoa_m
 # final netlists, and the target fails at the end if any of them did, so
 # that one run lists every open item.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
-                  check-lane-floorplan check-top-floorplan check-top-spares check-top-decap
+                  check-lane-floorplan check-top-floorplan check-top-spares check-top-decap \
+                  check-mutant-proofs
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
 SIGNOFF_VIEWS   = LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF) \
                   SCAN_LANE_NETLIST=$(FLAT_LANE_NETLIST) SCAN_TOP_NETLIST=$(FLAT_TOP_NETLIST)
