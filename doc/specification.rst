@@ -686,6 +686,7 @@ Short scripts of the project cover what the command does not measure:
 - partition outline, utilization, keep-outs, macro orientation, scan chains
   and routing layers of the placed design
 - the extraction set-up behind the flow's parasitics
+- a proof that each surviving mutant of the top changes no port
 
 The extraction set-up script checks layer mapping, units and stack
 consistency, as set out in *Process files and extraction technology file

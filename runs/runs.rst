@@ -39,4 +39,6 @@ cell area without the SRAMs or the lane blocks.
    11   quinoa_lane  sign-off PASS     +0.693  0.000   +0.026  0         0    427,661     0416e2b   11_final_pass.rst
    11   quinoa_mbe   sign-off FAIL     +0.574  0.000   +0.079  0         0    743,022     0416e2b   11_final_pass.rst
    11   quinoa_mbe   sign-off PASS     +0.517  0.000   +0.086  0         0    751,826     bd22d8d   11_final_pass.rst
+   16   quinoa_lane  mutants, bench    n/r     n/r     n/r     n/r       n/r  n/r         296de79   16_mutants.rst
+   16   quinoa_mbe   mutants, bench    n/r     n/r     n/r     n/r       n/r  n/r         296de79   16_mutants.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
