@@ -44,6 +44,8 @@ cell area without the SRAMs or the lane blocks.
    14   quinoa_mbe   partial SO PASS   +0.517  0.000   +0.086  0         0    751,826     1aeb0ca   14_eco_stage.rst
    15   quinoa_lane  filled GDS        +0.606  0.000   +0.032  0         0    427,661     7dfdba5   15_merged_gds.rst
    15   quinoa_mbe   filled GDS        +0.559  0.000   +0.074  1         0    750,042     7dfdba5   15_merged_gds.rst
+   16   quinoa_lane  mutants, bench    n/r     n/r     n/r     n/r       n/r  n/r         296de79   16_mutants.rst
+   16   quinoa_mbe   mutants, bench    n/r     n/r     n/r     n/r       n/r  n/r         296de79   16_mutants.rst
    18   quinoa_lane  hand-off          +0.606  0.000   +0.032  0         0    427,661     55228ab   18_handoff.rst
    18   quinoa_mbe   hand-off          +0.423  0.000   +0.079  0         0    751,826     55228ab   18_handoff.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
