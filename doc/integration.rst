@@ -16,11 +16,14 @@ These notes give what the surrounding chip must provide and what it can
 expect.
 
 Figures marked planned come from the specification (doc/specification.rst).
-Measured figures come from run 11 (runs/11_final_pass.rst), which took both
-levels of the frozen RTL to filled GDS and signed off the lane at commit
-0416e2b and the top at commit bd22d8d. The supply and power figures are
-derived in the results document (doc/results.rst). The figures of the
-hand-off package and its spare maps come from run 18 (runs/18_handoff.rst).
+Measured figures come from run 21 (runs/21_release.rst), the release run,
+which built both levels of the frozen RTL from a clean checkout at commit
+d9f7b79 to filled GDS and hand-off views and ran sign-off and the project's
+own checks on them. The lane gave SIGNOFF PASS and the top SIGNOFF OPEN,
+with the rate of the alternating mix (section 7.1) as its one open item.
+The supply and power figures are derived in the results document
+(doc/results.rst). The hand-off package and its spare maps are those of the
+same run.
 
 1. Clocks
 =========
@@ -46,24 +49,24 @@ The port budgets of section 4 are counted from the clock's arrival at the
 block's port registers, which the constraints take at the port register
 nearest the mean arrival (constraints/clock_arrival.tcl). Sign-off's mean
 arrival from the clock pin and the largest distance of a port register from
-that mean, in run 11 with extracted parasitics, are listed below. The
+that mean, in run 21 with extracted parasitics, are listed below. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C).
 
-.. table:: Clock arrival at the port registers (run 11, sign-off)
+.. table:: Clock arrival at the port registers (run 21, sign-off)
 
    ===============  ========  ========  ========  ========  =========  ===============
    Level            Clock     Slow      Typical   Fast      Port regs  Spread, slow
    ===============  ========  ========  ========  ========  =========  ===============
-   ``quinoa_mbe``   ``clk``   1.942 ns  1.249 ns  0.856 ns  926        0.059 ns
-   ``quinoa_mbe``   ``hclk``  0.833 ns  0.572 ns  0.420 ns  597        0.047 ns
+   ``quinoa_mbe``   ``clk``   1.980 ns  1.275 ns  0.875 ns  927        0.056 ns
+   ``quinoa_mbe``   ``hclk``  0.937 ns  0.617 ns  0.435 ns  597        0.023 ns
    ``quinoa_lane``  ``clk``   1.061 ns  0.681 ns  0.471 ns  1,481      0.047 ns
    ===============  ========  ========  ========  ========  =========  ===============
 
-The lane's figures are counted from its own ``clk`` pin. In the top, with
-the lane's hand-off views, the lane branches arrive 15 to 33 ps after the
-spine's free-running registers at the slow corner and 46 to 55 ps after them
-at the fast corner.
+The lane's figures are counted from its own ``clk`` pin. In the top's clock
+tree stage of run 21, with the lane's hand-off views, the lane branches
+arrive 32 to 34 ps after the spine's free-running registers at the slow
+corner and 45 to 53 ps after them at the fast corner.
 
 2. Resets
 =========
@@ -229,7 +232,7 @@ output delay, 2.5 ns on ``rst_n`` and 10.0 ns on the scan ports in shift
 ----------------------
 
 The die, the lane outline and the layers are listed below, as planned and as
-built in run 11.
+built in run 21.
 
 .. table:: Outline and layers
 
@@ -255,7 +258,7 @@ built in run 11.
 
 The pins below are read from the final DEF of each level with
 ``scripts/pin_table.py build/quinoa_mbe/pnr/10_finish.def
-build/quinoa_lane/pnr/10_finish.def`` (run 11). Positions are pin centres,
+build/quinoa_lane/pnr/10_finish.def`` (run 21). Positions are pin centres,
 measured along the edge from its lower or left end. The top's pins are
 listed first.
 
@@ -345,24 +348,24 @@ listed below.
 Measured from the taps, the block's static drop is limited to 1.6% of the
 supply at the 16-tap workload's power (0.8% at the top and 0.8% in a lane),
 which is 2% at 1.25 times that power. The drop of the chip's own grid up to
-the taps comes on top of that. The figures of runs 11 and 19 are listed
+the taps comes on top of that. The figures of run 21 are listed
 below. They rest on the typical corner alone (1.20 V, 25 C) and on the
 project's SRAM model, and are derived in the results document.
 
-.. table:: Supply figures (runs 11 and 19, typical corner, project's SRAM model)
+.. table:: Supply figures (run 21, typical corner, project's SRAM model)
 
    ==================================  =====================================================
    Figure                              Value
    ==================================  =====================================================
-   Workload power                      190.5 mW, lanes and SRAMs included
-   Current a tap                       22.2 to 29.3 mA, 36.7 mA at most at 1.25 times
+   Workload power                      190.7 mW, lanes and SRAMs included
+   Current a tap                       22.1 to 29.3 mA, 36.7 mA at most at 1.25 times
    Static drop at the top              0.716% on VDD, 0.667% on VSS, at the lanes' pins
    Static drop in a lane               0.127% on VDD, 0.077% on VSS
    Summed drop at a lane's cells       0.843% on VDD, 0.744% on VSS
-   Summed drop at 1.25 times           1.053% on VDD, 0.930% on VSS, limit 2%
+   Summed drop at 1.25 times           1.054% on VDD, 0.930% on VSS, limit 2%
    Peak power (``rate`` run, run 19)   191.1 mW, 1.006 times the workload in the power check
    Summed drop at 1.25 times the peak  1.060% on VDD, 0.936% on VSS, limit 2%
-   Standard-cell power in idle         10.97 mW, 0.100 of the workload's 109.61 mW
+   Standard-cell power in idle         11.25 mW, 0.103 of the workload's 109.76 mW
    ==================================  =====================================================
 
 The workload run is the peak of the per-tap work, as the specification
@@ -384,11 +387,12 @@ resets act as in functional operation, and ``rst_n`` and ``hresetn`` must be
 high, with ``rst_n`` high for two ``clk`` edges before shift starts, so that
 the core reset is released. The two flops of the core reset synchronizer are
 not on a chain. Scan ports 4k to 4k+3 pass straight through lane k. The
-chains are listed below with their lengths in flops, as the scan-shift check
-(make target ``check-scan-shift``) shifted a pattern through each of them on
-the final netlists of run 11.
+chains are listed below with their lengths in flops, as the scan step of the
+flow built them and the floorplan checks counted them in run 21. The final
+netlists of run 21 hold the same chains, traced from each scan output back
+to its scan input.
 
-.. table:: Scan chains (run 11, check-scan-shift)
+.. table:: Scan chains (run 21)
 
    ==============  ============  ========  ==============================
    Scan ports      Level         Clock     Length
@@ -401,7 +405,9 @@ the final netlists of run 11.
 
 The chains hold every flop of the synthesized netlists but those two, 3,714
 in each lane and 5,503 in the top. The spare flops are on no chain. The
-longest chain needs 1,635 shift cycles, 65.4 us at 25 MHz.
+longest chain needs 1,635 shift cycles, 65.4 us at 25 MHz. The scan-shift
+check (make target ``check-scan-shift``) shifted a pattern through every
+chain of the same lengths in run 11.
 
 6.2 SRAM test
 -------------
@@ -416,7 +422,7 @@ all four lanes run at once. The test port is used as follows.
 3. Raise ``test_bist_start`` and hold it high for at least three ``clk``
    cycles. It is synchronized into ``clk``, so it may come from any clock.
 4. ``test_bist_done`` falls as the lanes start, and rises 2,574 ``clk``
-   cycles after ``test_bist_start`` rose (testbench run ``bist``, run 11).
+   cycles after ``test_bist_start`` rose (testbench run ``bist``, run 21).
 5. Read ``test_bist_fail``, whose bit k is 1 when lane k found a fault.
 
 ``test_bist_done`` and ``test_bist_fail`` hold until the next start or a
@@ -431,35 +437,65 @@ later tile brings its own window as usual.
 
 The limits below stand for the built block.
 
-- Tiles that alternate 1 and 13 taps keep every eight-tile mean at 7 taps
-  and still run at 57.43 Mpixel/s against the required 62.2 (testbench run
-  ``correlated``, run 11), because each lane holds only two window halves.
-  The row stands in signoff/pending as a deviation to be agreed with the
-  customer. The ``rate`` mix, with tap counts from 3 to 11, runs at 62.84
-  Mpixel/s. Heavier traffic stalls the dispatcher, which holds ``cmd_ready``
-  low, and no pixel is lost.
-- The top's worst slew is 0.972 ns against the 1.0 ns limit, at the input
-  of a repair buffer at the slow corner (run 11), so little margin is left.
-- The 2% drop limit is shown for the 16-tap workload and for an estimate of
-  a 7-tap stream, but not for every traffic, and the figures rest on the
-  typical corner (results document, section 4).
+- The four lanes hold the 62.2 Mpixel/s of 1080i for the ``rate`` mix, but
+  not for every mix whose eight-tile mean stays at or below 7 taps, because
+  each lane holds only two window halves. The rates are listed below, and
+  runs/12_rate_attempts.rst gives the cause and three attempts. Both missed
+  rows stand in signoff/pending as a deviation to be agreed with the
+  customer. Heavier traffic stalls the dispatcher, which holds
+  ``cmd_ready`` low, and no pixel is lost.
+- The kit's antenna rules find no marker on either filled GDS (run 21),
+  but the top's worst gate reads 199.9 against the limit of 200 (run 15,
+  a run of the same rules with lowered limits).
+  A small change of the top's routing can break the rule.
+- The lane's worst slew is 0.891 ns against the 1.0 ns limit at the slow
+  corner, and 0.916 ns with the fill extracted, at a scan flop of the
+  source window (run 21, sign-off and ``check-fill-timing``). Less than
+  0.1 ns of margin is left. The top's worst is 0.754 ns, and 0.775 ns
+  with the fill, at the input of a repair buffer.
+- Both SDC files of each hand-off folder source clock_arrival.tcl, which
+  loads the sign-off command's sdc.tcl, found through ``PATH`` or
+  ``SIGNOFF_HOME`` (section 8). An integrator's flow must provide that
+  file or replace the helper with its own mean arrival procedure.
+- The 2% drop limit is shown for the measured traffic runs and for a bound
+  of a 7-tap stream, not for every traffic, and the figures rest on the
+  typical corner and the project's SRAM model (results document, section
+  4).
 - The block must be idle for the SRAM test, and the test erases the window
   store.
+
+The sustained rates of run 21 for mixes whose every eight tiles average 7
+taps or less are listed below against the specification's 62.2 Mpixel/s,
+as sign-off's bench check took them from the testbench runs ``rate`` and
+``correlated``.
+
+.. table:: Sustained rates (run 21)
+
+   ===========  ============================================  ========  ======
+   Mix          Tap counts of successive tiles                Mpixel/s  State
+   ===========  ============================================  ========  ======
+   rate         means of 3.5 to 10.5 a tile, light and heavy  62.84     met
+                in turn
+   alternating  1 and 13 in turn                              57.43     missed
+   clustered    16, 16, 16, 3, 1, 1, 1, 1 and 2, repeated     50.25     missed
+   ===========  ============================================  ========  ======
 
 7.2 Not checked
 ---------------
 
 The following were not checked:
 
-- timing with the capacitance of the metal fill, at either level
 - power and static drop at the slow and fast corners, with the kit's SRAM
   model, in the SRAM test and in scan shift
-- the project's SRAM model against the kit's, cycle by cycle
 - current density and electromigration in either grid
 - the chip's grid up to the taps, and the block in a timing or drop
   analysis of the whole chip
 - the three top mutants that survive, argued equivalent at the ports and
   not proved
+- timing with the metal fill in sign-off itself, which extracts from the
+  DEF and cannot read the fill. The make target ``check-fill-timing``
+  times both levels at the slow and fast corners with the fill extracted
+  as grounded instead, and passed in run 21.
 
 8. Hand-off package
 ===================
@@ -499,6 +535,30 @@ Each folder holds the files listed below, where LEVEL stands for
    LEVEL.spares.txt                  spare-cell map (section 9.1)
    MANIFEST.tsv                      size, checksum and commit of every other file (section 8.1)
    ================================  ==========================================================
+
+The sizes of the files of run 21, as its manifests list them, are given
+below.
+
+.. table:: Sizes of the hand-off files (run 21)
+
+   ==========================  ===================  ==================
+   File                        quinoa_lane (bytes)  quinoa_mbe (bytes)
+   ==========================  ===================  ==================
+   LEVEL.gds                            43,886,148         133,411,312
+   LEVEL.lef                               173,056             216,604
+   LEVEL_slow_1p08V_125C.lib               931,031           1,193,156
+   LEVEL_typ_1p20V_25C.lib                 931,468           1,192,388
+   LEVEL_fast_1p32V_m40C.lib               932,734           1,183,905
+   LEVEL.v                               3,015,391           5,705,138
+   LEVEL.physical.v                      7,009,624          10,411,287
+   LEVEL.slow_1p08V_125C.spef           35,394,844          73,542,208
+   LEVEL.typ_1p20V_25C.spef             35,394,843          73,542,205
+   LEVEL.fast_1p32V_m40C.spef           35,394,844          73,542,208
+   LEVEL.func.sdc                            3,832               8,677
+   LEVEL.shift.sdc                           3,018               8,214
+   clock_arrival.tcl                         1,113               1,113
+   LEVEL.spares.txt                        227,074             396,858
+   ==========================  ===================  ==================
 
 Each timing view is written in a session of its own, with propagated clocks
 and the level's extracted parasitics of that corner. The top's views hold
@@ -580,23 +640,24 @@ pins of the spare flops hang on a leaf net of the clock tree, so a spare
 flop is already clocked and timed. Every output is left open.
 
 The specification asks for spares of 1% or more of the cell area at each
-level, with no flop farther than 150 um from a group. The figures of run 18
-(runs/18_handoff.rst) are listed below.
+level, with no flop farther than 150 um from a group. The figures of run 21
+are listed below, as the head lines of each level's spare-cell map give
+them.
 
-.. table:: Spare figures (run 18)
+.. table:: Spare figures (run 21)
 
-   ===========  ======  ========================  ================
-   Level        Groups  Unused spares             Farthest flop
-   ===========  ======  ========================  ================
-   quinoa_lane  28      1.40% of 427,661 um2      131.1 um
-   quinoa_mbe   49      1.40% of 751,826 um2      130.0 um
-   ===========  ======  ========================  ================
+   ===========  ======  ======  =====  ====================================  ========================
+   Level        Groups  Spares  Ties   Unused spares                         Farthest flop
+   ===========  ======  ======  =====  ====================================  ========================
+   quinoa_lane  28      392     140    1.40%, 5,995 of 427,661 um2           131.1 um, of 3,714 flops
+   quinoa_mbe   49      686     245    1.40%, 10,491 of 750,260 um2          129.4 um, of 5,505 flops
+   ===========  ======  ======  =====  ====================================  ========================
 
 The share counts the spares that are still unused, without their tie
 cells, against every standard cell other than fill and decap. The distance
 runs from the centre of each flop to the mean centre of the unused spares
 of the nearest group. The flow's own stage summary counts the tie cells too,
-and so gives 1.64% and 1.63%.
+and so gives 1.64% at both levels.
 
 9.1 Spare-cell map
 ------------------
@@ -633,7 +694,7 @@ cell, sorted by group and instance. The columns are listed below.
                its level
    ==========  ==================================================================
 
-The lines of one spare flop in the lane's map of run 18 are shown below.
+The lines of one spare flop in the lane's map of run 21 are shown below.
 
 .. code-block:: text
 
