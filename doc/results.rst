@@ -17,24 +17,31 @@ workload, shared as 0.8% at the top and 0.8% in each lane at the workload's
 own power (specification, section 7), and the standard-cell power in idle
 to 15% of the 16-tap workload's (section 8).
 
-The sign-off figures come from run 11 (runs/11_final_pass.rst), in which
-the lane was signed off at commit 0416e2b and the top at commit bd22d8d,
-both with SIGNOFF PASS. The power check's figures come from run 19
-(runs/19_peak_power.rst), in which the check ran at commit b6b3066 on the
-same final netlists. Every table below is printed by the command
+Every figure below comes from run 21 (runs/21_release.rst), the release
+run, which built both levels from a clean checkout at commit d9f7b79 and
+ran sign-off and the project's power check on the final layouts. The lane
+gave SIGNOFF PASS and the top SIGNOFF OPEN, whose one open item is the
+sustained rate of one tap mix and has no bearing on power or drop. Every
+table below is printed by the command
 
 ::
 
     scripts/ir_summary.py build/signoff build/checks
 
 which reads the sign-off report of each level and the outputs of the power
-check. The tables of the release run are made by the same command.
+check. The peak figures of section 4.3 are also printed by the make target
+``check-peak-power`` (scripts/peak_power.py).
 
 Sign-off computes power and drop at the typical corner alone (1.20 V,
 25 C), with the kit's typical timing views of the standard cells and of the
 SRAM. Its switching activity comes from the testbench simulated on the final
 netlists with the project's own SRAM model (tb/sram_model.sv) in place of
-the kit's. The power check uses the same corner and model. Every power
+the kit's. The power check uses the same corner and model. The project's
+model gives the kit's read data at the ports on every cycle of the
+``workload`` and ``bist`` runs, in both the kit's functional and timing
+views (make target ``check-sram-model``, runs/17_sram_model.rst, passed
+again in run 21), so the macros' pin activity is that of the kit's model.
+Their power still comes from the kit's typical view alone. Every power
 and drop figure below therefore rests on the typical corner alone and on the
 project's SRAM model, and is to be read as an estimate.
 
@@ -45,7 +52,7 @@ Sign-off takes its switching activity from the ``workload`` run of the
 top-level testbench, and the project's power check from four runs, each
 between markers that the run prints. The runs are listed below.
 
-.. table:: Power runs (runs 11 and 19)
+.. table:: Power runs (run 21)
 
    ===============  =======================  ======  ====================================================
    Run              Window (ns)              Cycles  Traffic
@@ -90,7 +97,7 @@ which the window leaves out.
 2. Workload power
 =================
 
-Sign-off's power of each level in the ``workload`` run of run 11 is listed
+Sign-off's power of each level in the ``workload`` run of run 21 is listed
 below (typical corner, project's SRAM model). The lane's figure is that of
 lane 0 (``dut.u_lane0``), and the top counts each of its four lanes with it.
 
@@ -102,9 +109,9 @@ lane 0 (``dut.u_lane0``), and the top counts each of its four lanes with it.
    Lane, SRAMs           20.12   four macros
    Lane, standard cells  20.69   clock tree 6.90, sequential 9.32, combinational 4.48
    Lane, total           40.82   lane 0's activity
-   Top, standard cells   27.22   clock tree 11.07, sequential 11.86, combinational 4.29
+   Top, standard cells   27.39   clock tree 11.20, sequential 11.87, combinational 4.31
    Top, lanes            163.27  4 lanes at the lane's total
-   Top, total            190.49  the block
+   Top, total            190.66  the block
    ====================  ======  ======================================================
 
 3. Static drop at the workload's power
@@ -119,7 +126,7 @@ The top is fed at its six taps a rail, and each lane draws its current from
 the top's grid through its own Metal5 pins. Sign-off reports one node for
 each lane instance, on the lane's Metal5 straps at its centre, and that
 node's drop is taken as the top's drop at the lane's pins. The worst node of
-each level and rail in run 11 is listed below (typical corner, project's
+each level and rail in run 21 is listed below (typical corner, project's
 SRAM model). The ground's drop is its rise above 0 V, as a share of the
 1.20 V supply.
 
@@ -130,8 +137,8 @@ SRAM model). The ground's drop is its rise above 0 V, as a share of the
    ===========  ===  =====  ======  ===============  =======================  ======================================================  ======================================================
    quinoa_lane  VDD  1.521  0.127%  525.36, 332.31   _19108_ (sg13g2_xor2_1)  between g_bank[2] and g_bank[0], 210 um from g_bank[2]  clock tree 56 uW, flattened 43 uW, u_interpolate 17 uW
    quinoa_lane  VSS  0.929  0.077%  484.88, 344.31   _18835_ (sg13g2_xor2_1)  between g_bank[2] and g_bank[0], 222 um from g_bank[2]  flattened 71 uW, clock tree 52 uW, u_interpolate 9 uW
-   quinoa_mbe   VDD  8.592  0.716%  740.88, 1488.06  u_lane0 (quinoa_lane)    node of the block's current
-   quinoa_mbe   VSS  8.001  0.667%  2801.52, 500.22  u_lane3 (quinoa_lane)    node of the block's current
+   quinoa_mbe   VDD  8.598  0.716%  740.88, 1488.06  u_lane0 (quinoa_lane)    node of the block's current
+   quinoa_mbe   VSS  8.002  0.667%  2801.52, 500.22  u_lane3 (quinoa_lane)    node of the block's current
    ===========  ===  =====  ======  ===============  =======================  ======================================================  ======================================================
 
 The lane's drop peaks in the logic band between the SRAM pairs, in its
@@ -144,17 +151,18 @@ among the top's own cells are listed below.
 
 .. table:: Worst node among the top's own cells
 
-   ==========  ===  =====  ===============  ====================================  ================================================  ========================================================
-   Level       Net  mV     x, y (um)        Worst node                            Place                                             Power within 25 um
-   ==========  ===  =====  ===============  ====================================  ================================================  ========================================================
-   quinoa_mbe  VDD  8.219  1158.79, 989.92  clkbuf_2_0__f_clk (sg13g2_inv_16)     between u_lane1 and u_lane0, 9 um from u_lane1    clock tree 75 uW, u_ahb_slave 9 uW, u_banks 6 uW
-   quinoa_mbe  VSS  7.950  1769.52, 978.63  clkbuf_2_0_0__00322_ (sg13g2_buf_16)  between u_lane1 and u_lane3, 308 um from u_lane1  clock tree 144 uW, u_ahb_slave 34 uW, u_clock_root 34 uW
-   ==========  ===  =====  ===============  ====================================  ================================================  ========================================================
+   ==========  ===  =====  ================  ==================================  ================================================  ======================================================
+   Level       Net  mV     x, y (um)         Worst node                          Place                                             Power within 25 um
+   ==========  ===  =====  ================  ==================================  ================================================  ======================================================
+   quinoa_mbe  VDD  8.351  1820.12, 1057.95  clkbuf_leaf_38_hclk (sg13g2_buf_8)  between u_lane0 and u_lane2, 261 um from u_lane2  u_ahb_slave 43 uW, clock tree 25 uW, flattened 0 uW
+   quinoa_mbe  VSS  7.681  1484.27, 964.15   _29966_ (sg13g2_inv_1)              between u_lane1 and u_lane3, 23 um from u_lane1   clock tree 41 uW, u_ahb_slave 39 uW, u_load_spine 4 uW
+   ==========  ===  =====  ================  ==================================  ================================================  ======================================================
 
-Both lie at mid-height of the die, as far as any point from the north and
-south taps, and both are buffers of the clock tree. The VDD node is in the
-gap between the western lanes, 303 um west of the spine, and the VSS node is
-at the clock root in the middle of the spine.
+Both lie in the spine near mid-height of the die, as far as any point from
+the north and south taps. The VDD node is a leaf buffer of the ``hclk`` tree
+beside the AHB slave, 49 um east of the spine's centre line. The VSS node is
+an inverter at the spine's western edge, 23 um east of ``u_lane1``, among
+clock tree buffers and cells of the AHB slave.
 
 3.2 Sum of the levels
 ---------------------
@@ -164,7 +172,7 @@ on top of it. For each lane instance the sum is formed as the top's drop at
 that instance's node plus the lane's worst drop anywhere in the lane. This
 adds two worst cases that need not lie at the same place, so it is an upper
 bound of the drop at any lane cell, as far as the top's single node stands
-for all of the lane's pins. The sums in run 11 are listed below (typical
+for all of the lane's pins. The sums in run 21 are listed below (typical
 corner, project's SRAM model).
 
 .. table:: Summed drop at each lane, the top's at the lane's pins plus the lane's own worst
@@ -172,14 +180,14 @@ corner, project's SRAM model).
    =======  ======================  ======  =====================  ======
    Lane     VDD (mV)                VDD     VSS (mV)               VSS
    =======  ======================  ======  =====================  ======
-   u_lane0  8.592 + 1.521 = 10.113  0.843%  7.537 + 0.929 = 8.466  0.705%
-   u_lane1  8.232 + 1.521 = 9.753   0.813%  7.647 + 0.929 = 8.576  0.715%
-   u_lane2  8.328 + 1.521 = 9.849   0.821%  7.898 + 0.929 = 8.827  0.736%
-   u_lane3  7.979 + 1.521 = 9.500   0.792%  8.001 + 0.929 = 8.930  0.744%
+   u_lane0  8.598 + 1.521 = 10.119  0.843%  7.542 + 0.929 = 8.471  0.706%
+   u_lane1  8.233 + 1.521 = 9.754   0.813%  7.648 + 0.929 = 8.577  0.715%
+   u_lane2  8.329 + 1.521 = 9.850   0.821%  7.899 + 0.929 = 8.828  0.736%
+   u_lane3  7.980 + 1.521 = 9.501   0.792%  8.002 + 0.929 = 8.931  0.744%
    =======  ======================  ======  =====================  ======
 
-The cells of the top itself see the top's drop alone, at most 0.685% on VDD
-(8.219 mV) and 0.663% on VSS (7.950 mV).
+The cells of the top itself see the top's drop alone, at most 0.696% on VDD
+(8.351 mV) and 0.640% on VSS (7.681 mV).
 
 4. Drop at 1.25 times the peak workload
 =======================================
@@ -189,7 +197,7 @@ The cells of the top itself see the top's drop alone, at most 0.685% on VDD
 
 The grid is resistive and its sources are fixed, so every node's drop is
 proportional to the current when all currents scale together. The figures
-of run 11 scaled to 1.25 times the workload are listed below against the
+of run 21 scaled to 1.25 times the workload are listed below against the
 limits (typical corner, project's SRAM model). Each level's share of 0.8%
 at the workload is 1.0% at 1.25 times, and the sum is held to 2%.
 
@@ -200,9 +208,9 @@ at the workload is 1.0% at 1.25 times, and the sum is held to 2%.
    ===================  ========  ======  ======
    quinoa_lane, VDD     0.127%    0.158%  1.000%
    quinoa_lane, VSS     0.077%    0.097%  1.000%
-   quinoa_mbe, VDD      0.716%    0.895%  1.000%
-   quinoa_mbe, VSS      0.667%    0.833%  1.000%
-   sum at u_lane0, VDD  0.843%    1.053%  2.000%
+   quinoa_mbe, VDD      0.716%    0.896%  1.000%
+   quinoa_mbe, VSS      0.667%    0.834%  1.000%
+   sum at u_lane0, VDD  0.843%    1.054%  2.000%
    sum at u_lane3, VSS  0.744%    0.930%  2.000%
    ===================  ========  ======  ======
 
@@ -225,48 +233,51 @@ The power check therefore also measures the ``rate`` run and the
 alternating part of the ``correlated`` run on the final netlists, in the
 same way as the workload (section 6). The SRAMs are the kit's typical
 timing view, driven by the activity of the project's SRAM model. The
-figures of run 19 are listed below (typical corner, project's SRAM model).
+figures of run 21 are listed below (typical corner, project's SRAM model).
 
 .. table:: Power of the traffic runs
 
-   ===========  ====================  ======  ========  ==========  ==========  ==========  ================
-   Run          Window (ns)           Cycles  Mpixel/s  Cells (mW)  SRAMs (mW)  Total (mW)  Against workload
-   ===========  ====================  ======  ========  ==========  ==========  ==========  ================
-   workload     19502.6 to 116267.7   13064   31.75     109.606     80.268      189.874     1.000
-   rate         18517.5 to 116289.9   13200   62.84     117.233     73.837      191.069     1.006
-   alternating  145777.2 to 395415.3  33703   57.43     108.285     67.596      175.882     0.926
-   ===========  ====================  ======  ========  ==========  ==========  ==========  ================
+   ========  ===================  ======  ========  ==========  ==========  ==========  ================
+   Run       Window (ns)          Cycles  Mpixel/s  Cells (mW)  SRAMs (mW)  Total (mW)  Against workload
+   ========  ===================  ======  ========  ==========  ==========  ==========  ================
+   workload  19502.6 to 116267.7  13064   31.75     109.757     80.268      190.025     1.000
+   rate      18517.5 to 116289.9  13200   62.84     117.424     73.837      191.260     1.007
+   ========  ===================  ======  ========  ==========  ==========  ==========  ================
 
-The ``rate`` run draws the most, 191.07 mW, which is 1.006 times the
-workload's 189.87 mW, so it is the peak of the measured runs. Its standard
+The ``rate`` run draws the most, 191.26 mW, which is 1.007 times the
+workload's 190.03 mW, so it is the peak of the measured runs. Its standard
 cells draw 7.0% more than the workload's and its SRAMs 8.0% less. The power
-of each part in the three runs is listed below. A cell is counted with the
+of each part in the measured runs is listed below. A cell is counted with the
 unit that its name carries after synthesis, and the cells whose names carry
 no unit are counted as other cells.
 
 .. table:: Power by unit (mW)
 
-   ======================  ========  ======  ===========  ===============  ======================
-   Part                    workload  rate    alternating  rate / workload  alternating / workload
-   ======================  ========  ======  ===========  ===============  ======================
-   Top, per-pixel units    8.55      11.74   10.69        1.373            1.250
-   Top, clock tree         11.19     12.24   12.06        1.093            1.077
-   Top, other cells        7.64      10.49   8.81         1.373            1.154
-   Lanes, SRAMs            80.27     73.84   67.60        0.920            0.842
-   Lanes, per-tap units    30.05     27.11   24.65        0.902            0.820
-   Lanes, per-pixel units  4.17      6.46    5.78         1.548            1.385
-   Lanes, clock trees      27.99     28.37   27.81        1.013            0.993
-   Lanes, other cells      20.00     20.83   18.49        1.041            0.924
-   All                     189.87    191.07  175.88       1.006            0.926
-   ======================  ========  ======  ===========  ===============  ======================
+   ======================  ========  ======  ===============
+   Part                    workload  rate    rate / workload
+   ======================  ========  ======  ===============
+   Top, per-pixel units    8.56      11.75   1.372
+   Top, clock tree         11.32     12.37   1.093
+   Top, other cells        7.66      10.56   1.378
+   Lanes, SRAMs            80.27     73.84   0.920
+   Lanes, per-tap units    30.05     27.11   0.902
+   Lanes, per-pixel units  4.17      6.46    1.548
+   Lanes, clock trees      27.99     28.37   1.013
+   Lanes, other cells      19.99     20.81   1.041
+   All                     190.02    191.26  1.007
+   ======================  ========  ======  ===============
 
 The per-pixel units draw 1.37 times (top) and 1.55 times (lanes) the
 workload's power at 1.98 times its pixel rate, because their clock pins and
 held registers draw the same in both runs. The lanes are busy in only 93%
 of the cycles of the ``rate`` window (62.84 Mpixel/s at 8 cycles a pixel
 over four lanes at 135 MHz), so their SRAMs and per-tap units draw 8% and
-10% less than in the workload. The two changes nearly cancel. The
-alternating mix draws less again, because its lanes wait more.
+10% less than in the workload. The two changes nearly cancel.
+
+The alternating part of the ``correlated`` run is not in the tables of run
+21. In run 19 (runs/19_peak_power.rst), on the earlier layouts, it drew
+175.88 mW, 0.926 times the workload, and gave 0.976% on VDD at 1.25 times,
+because its lanes wait more than in the ``rate`` run.
 
 4.3 Drop at 1.25 times the peak
 -------------------------------
@@ -285,10 +296,9 @@ the bound of a stream of 7-tap pixels given further below.
    ===================  ============  ===========  =================  =================  ======
    Run                  Block factor  Lane factor  VDD                VSS                Limit
    ===================  ============  ===========  =================  =================  ======
-   workload             1.000         1.003        1.053% at u_lane0  0.930% at u_lane3  2.000%
-   rate                 1.006         1.006        1.060% at u_lane0  0.936% at u_lane3  2.000%
-   alternating          0.926         0.933        0.976% at u_lane0  0.862% at u_lane3  2.000%
-   7-tap stream, bound  1.081         1.081        1.139% at u_lane0  1.006% at u_lane3  2.000%
+   workload             1.000         1.003        1.054% at u_lane0  0.930% at u_lane3  2.000%
+   rate                 1.007         1.007        1.061% at u_lane0  0.936% at u_lane3  2.000%
+   7-tap stream, bound  1.081         1.081        1.140% at u_lane0  1.006% at u_lane3  2.000%
    ===================  ============  ===========  =================  =================  ======
 
 The terms of the sums at the ``rate`` run's power are listed below.
@@ -298,12 +308,12 @@ The terms of the sums at the ``rate`` run's power are listed below.
    ===  =======  =============  ===============  ========  ======  ======
    Net  Lane     Top (mV)       Lane's own (mV)  Sum (mV)  Sum     x 1.25
    ===  =======  =============  ===============  ========  ======  ======
-   VDD  u_lane0  8.592 x 1.006  1.521 x 1.006    10.177    0.848%  1.060%
-   VSS  u_lane3  8.001 x 1.006  0.929 x 1.006    8.986     0.749%  0.936%
+   VDD  u_lane0  8.598 x 1.007  1.521 x 1.007    10.185    0.849%  1.061%
+   VSS  u_lane3  8.002 x 1.007  0.929 x 1.007    8.989     0.749%  0.936%
    ===  =======  =============  ===============  ========  ======  ======
 
-The 2% limit holds at 1.25 times the peak, with 1.060% on VDD at
-``u_lane0`` and 0.936% on VSS at ``u_lane3``. The top's part alone is 0.900%
+The 2% limit holds at 1.25 times the peak, with 1.061% on VDD at
+``u_lane0`` and 0.936% on VSS at ``u_lane3``. The top's part alone is 0.901%
 on VDD and the lane's part 0.159%, each within the 1.0% share of its level.
 The make target ``check-peak-power`` (scripts/peak_power.py) forms the same
 sums from the sign-off reports and the power check, takes the run of the
@@ -313,7 +323,7 @@ No run measures a stream at exactly 7 taps, which would keep the lanes
 busy in every cycle at 67.5 Mpixel/s. The bound takes the ``rate`` run,
 scales its SRAMs and per-tap units by 1/0.931 and all its other cells by
 67.5/62.84. This overstates the cells whose power does not follow the pixel
-rate. It gives 205.2 mW, 1.081 times the workload, and 1.139% on VDD at
+rate. It gives 205.5 mW, 1.081 times the workload, and 1.140% on VDD at
 1.25 times. The estimate of run 11 (212.3 mW) was higher, because it
 scaled the workload's per-pixel units by the full ratio of pixel rates,
 2.126, where the ``rate`` run shows rises of 1.37 and 1.55 times at 1.98
@@ -347,7 +357,7 @@ The taps are written by the top's grid script for the placed die, at a
 sixth, a half and five sixths of the die's width on the northmost and the
 southmost TopMetal2 strap of each net, and sign-off takes them as the power
 sources of the top (signoff/quinoa_mbe.toml, ``[power]``). Each is a 10 x
-10 um source box on its strap. The taps of run 11 are listed below with the
+10 um source box on its strap. The taps of run 21 are listed below with the
 current that each feeds into the grid (typical corner, project's SRAM
 model), summed over the grid segments that leave its box.
 
@@ -356,23 +366,23 @@ model), summed over the grid segments that leave its box.
    ===  =====  =======  =======  =========  =====  =========
    Net  Edge   x (um)   y (um)   Layer      mA     mA x 1.25
    ===  =====  =======  =======  =========  =====  =========
-   VDD  north  590.40   1978.78  TopMetal2  26.6   33.2
-   VDD  north  1771.20  1978.78  TopMetal2  23.2   29.0
+   VDD  north  590.40   1978.78  TopMetal2  26.6   33.3
+   VDD  north  1771.20  1978.78  TopMetal2  23.3   29.1
    VDD  north  2952.00  1978.78  TopMetal2  26.6   33.3
    VDD  south  590.40   78.78    TopMetal2  29.3   36.6
-   VDD  south  1771.20  78.78    TopMetal2  23.7   29.7
+   VDD  south  1771.20  78.78    TopMetal2  23.7   29.6
    VDD  south  2952.00  78.78    TopMetal2  29.3   36.7
-   VDD  all                                 158.7  198.4
-   VSS  north  590.40   1928.78  TopMetal2  29.1   36.4
-   VSS  north  1771.20  1928.78  TopMetal2  22.7   28.4
+   VDD  all                                 158.8  198.6
+   VSS  north  590.40   1928.78  TopMetal2  29.2   36.4
+   VSS  north  1771.20  1928.78  TopMetal2  22.8   28.5
    VSS  north  2952.00  1928.78  TopMetal2  29.1   36.4
    VSS  south  590.40   28.78    TopMetal2  28.0   35.0
-   VSS  south  1771.20  28.78    TopMetal2  22.2   27.7
+   VSS  south  1771.20  28.78    TopMetal2  22.1   27.7
    VSS  south  2952.00  28.78    TopMetal2  27.7   34.6
-   VSS  all                                 158.7  198.4
+   VSS  all                                 158.9  198.6
    ===  =====  =======  =======  =========  =====  =========
 
-The sum of each rail is the workload's 190.5 mW at 1.20 V. The outer taps
+The sum of each rail is the workload's 190.7 mW at 1.20 V. The outer taps
 stand over the lanes, which draw 163.27 mW of it, and carry more than the
 middle ones over the spine.
 
@@ -385,26 +395,26 @@ extracted parasitics of both levels at the typical corner. Its activity
 comes from the runs of section 1 simulated on those netlists with the
 project's SRAM model, and the standard cells are all cells but the SRAMs.
 The make target ``check-idle-power`` compares the ``idle`` and
-``workload`` runs. The figures of run 11 are listed below (typical corner,
-project's SRAM model), and run 19 gave the same figures on the same
-netlists.
+``workload`` runs. The figures of run 21 are listed below (typical corner,
+project's SRAM model).
 
 .. table:: Standard-cell power of the idle and workload runs
 
    ========  ===================  ======  ==========  ================  ===============
    Run       Window (ns)          Cycles  Cells (mW)  Clock group (mW)  With SRAMs (mW)
    ========  ===================  ======  ==========  ================  ===============
-   workload  19502.6 to 116267.7  13064   109.606     39.219            189.874
-   idle      829.6 to 30457.6     4000    10.972      6.975             10.974
+   workload  19502.6 to 116267.7  13064   109.757     39.346            190.025
+   idle      829.6 to 30457.6     4000    11.253      7.256             11.255
    ========  ===================  ======  ==========  ================  ===============
 
-Idle draws 0.100 of the workload's standard-cell power, against at most
-0.15. Of its 10.972 mW, 6.975 mW is in the clock tree up to the five root
+Idle draws 0.103 of the workload's standard-cell power, against at most
+0.15. Of its 11.253 mW, 7.256 mW is in the clock tree up to the five root
 gates and in the free-running branches of the spine and the AHB slave, and
 nearly all the rest is the clock pins of the registers on those branches.
 The check's workload figure counts the activity of all four lanes, and
 agrees within 0.4% with sign-off's, which counts lane 0's four times
-(27.22 + 4 x 20.69 = 110.0 mW).
+(27.39 + 4 x 20.69 = 110.2 mW). Run 11 gave 0.100 (10.972 of 109.606 mW)
+on the earlier layouts.
 
 7. Not checked
 ==============
