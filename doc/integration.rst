@@ -363,17 +363,17 @@ project's SRAM model, and are derived in the results document.
    Static drop in a lane               0.127% on VDD, 0.077% on VSS
    Summed drop at a lane's cells       0.843% on VDD, 0.744% on VSS
    Summed drop at 1.25 times           1.054% on VDD, 0.930% on VSS, limit 2%
-   Peak power (``rate`` run, run 19)   191.1 mW, 1.006 times the workload in the power check
-   Summed drop at 1.25 times the peak  1.060% on VDD, 0.936% on VSS, limit 2%
+   Peak power (``rate`` run)           191.3 mW, 1.007 times the workload in the power check
+   Summed drop at 1.25 times the peak  1.061% on VDD, 0.936% on VSS, limit 2%
    Standard-cell power in idle         11.25 mW, 0.103 of the workload's 109.76 mW
    ==================================  =====================================================
 
 The workload run is the peak of the per-tap work, as the specification
 defines the peak. The ``rate`` run, at a mean of 7 taps, runs the per-pixel
 units about twice as often and draws slightly more, so the drop at 1.25
-times the peak is taken from it (run 19). A stream at 7 taps on every pixel
-is bounded at 1.139% on VDD but not measured (results document, section
-4.3).
+times the peak is taken from it (run 19, and again in run 21). A stream at
+7 taps on every pixel is bounded at 1.140% on VDD but not measured (results
+document, section 4.3).
 
 6. Test port
 ============
