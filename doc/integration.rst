@@ -446,8 +446,8 @@ The limits below stand for the built block.
   ``cmd_ready`` low, and no pixel is lost.
 - The kit's antenna rules find no marker on either filled GDS (run 21),
   but the top's worst gate reads 199.9 against the limit of 200 (run 15,
-  a run of the same rules with lowered limits).
-  A small change of the top's routing can break the rule.
+  a run of the same rules with lowered limits). A small change of the
+  top's routing can break the rule.
 - The lane's worst slew is 0.891 ns against the 1.0 ns limit at the slow
   corner, and 0.916 ns with the fill extracted, at a scan flop of the
   source window (run 21, sign-off and ``check-fill-timing``). Less than
@@ -493,9 +493,8 @@ The following were not checked:
 - the three top mutants that survive, argued equivalent at the ports and
   not proved
 - timing with the metal fill in sign-off itself, which extracts from the
-  DEF and cannot read the fill. The make target ``check-fill-timing``
-  times both levels at the slow and fast corners with the fill extracted
-  as grounded instead, and passed in run 21.
+  DEF (``check-fill-timing`` times both levels at the slow and fast corners
+  with the fill extracted as grounded instead, and passed in run 21)
 
 8. Hand-off package
 ===================
