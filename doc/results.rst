@@ -237,12 +237,13 @@ figures of run 21 are listed below (typical corner, project's SRAM model).
 
 .. table:: Power of the traffic runs
 
-   ========  ===================  ======  ========  ==========  ==========  ==========  ================
-   Run       Window (ns)          Cycles  Mpixel/s  Cells (mW)  SRAMs (mW)  Total (mW)  Against workload
-   ========  ===================  ======  ========  ==========  ==========  ==========  ================
-   workload  19502.6 to 116267.7  13064   31.75     109.757     80.268      190.025     1.000
-   rate      18517.5 to 116289.9  13200   62.84     117.424     73.837      191.260     1.007
-   ========  ===================  ======  ========  ==========  ==========  ==========  ================
+   ===========  ====================  ======  ========  ==========  ==========  ==========  ================
+   Run          Window (ns)           Cycles  Mpixel/s  Cells (mW)  SRAMs (mW)  Total (mW)  Against workload
+   ===========  ====================  ======  ========  ==========  ==========  ==========  ================
+   workload     19502.6 to 116267.7   13064   31.75     109.757     80.268      190.025     1.000
+   rate         18517.5 to 116289.9   13200   62.84     117.424     73.837      191.260     1.007
+   alternating  145777.2 to 395415.3  33703   57.43     108.467     67.596      176.064     0.927
+   ===========  ====================  ======  ========  ==========  ==========  ==========  ================
 
 The ``rate`` run draws the most, 191.26 mW, which is 1.007 times the
 workload's 190.03 mW, so it is the peak of the measured runs. Its standard
@@ -253,19 +254,19 @@ no unit are counted as other cells.
 
 .. table:: Power by unit (mW)
 
-   ======================  ========  ======  ===============
-   Part                    workload  rate    rate / workload
-   ======================  ========  ======  ===============
-   Top, per-pixel units    8.56      11.75   1.372
-   Top, clock tree         11.32     12.37   1.093
-   Top, other cells        7.66      10.56   1.378
-   Lanes, SRAMs            80.27     73.84   0.920
-   Lanes, per-tap units    30.05     27.11   0.902
-   Lanes, per-pixel units  4.17      6.46    1.548
-   Lanes, clock trees      27.99     28.37   1.013
-   Lanes, other cells      19.99     20.81   1.041
-   All                     190.02    191.26  1.007
-   ======================  ========  ======  ===============
+   ======================  ========  ======  ===========  ===============  ======================
+   Part                    workload  rate    alternating  rate / workload  alternating / workload
+   ======================  ========  ======  ===========  ===============  ======================
+   Top, per-pixel units    8.56      11.75   10.70        1.372            1.249
+   Top, clock tree         11.32     12.37   12.19        1.093            1.077
+   Top, other cells        7.66      10.56   8.87         1.378            1.158
+   Lanes, SRAMs            80.27     73.84   67.60        0.920            0.842
+   Lanes, per-tap units    30.05     27.11   24.65        0.902            0.820
+   Lanes, per-pixel units  4.17      6.46    5.78         1.548            1.385
+   Lanes, clock trees      27.99     28.37   27.81        1.013            0.993
+   Lanes, other cells      19.99     20.81   18.48        1.041            0.924
+   All                     190.02    191.26  176.06       1.007            0.927
+   ======================  ========  ======  ===========  ===============  ======================
 
 The per-pixel units draw 1.37 times (top) and 1.55 times (lanes) the
 workload's power at 1.98 times its pixel rate, because their clock pins and
@@ -274,10 +275,9 @@ of the cycles of the ``rate`` window (62.84 Mpixel/s at 8 cycles a pixel
 over four lanes at 135 MHz), so their SRAMs and per-tap units draw 8% and
 10% less than in the workload. The two changes nearly cancel.
 
-The alternating part of the ``correlated`` run is not in the tables of run
-21. In run 19 (runs/19_peak_power.rst), on the earlier layouts, it drew
-175.88 mW, 0.926 times the workload, and gave 0.976% on VDD at 1.25 times,
-because its lanes wait more than in the ``rate`` run.
+The alternating part of the ``correlated`` run draws 176.06 mW, 0.927
+times the workload, because its lanes wait more than in the ``rate``
+run.
 
 4.3 Drop at 1.25 times the peak
 -------------------------------
@@ -298,6 +298,7 @@ the bound of a stream of 7-tap pixels given further below.
    ===================  ============  ===========  =================  =================  ======
    workload             1.000         1.003        1.054% at u_lane0  0.930% at u_lane3  2.000%
    rate                 1.007         1.007        1.061% at u_lane0  0.936% at u_lane3  2.000%
+   alternating          0.927         0.933        0.977% at u_lane0  0.862% at u_lane3  2.000%
    7-tap stream, bound  1.081         1.081        1.140% at u_lane0  1.006% at u_lane3  2.000%
    ===================  ============  ===========  =================  =================  ======
 
