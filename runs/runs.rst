@@ -39,6 +39,7 @@ cell area without the SRAMs or the lane blocks.
    11   quinoa_lane  sign-off PASS     +0.693  0.000   +0.026  0         0    427,661     0416e2b   11_final_pass.rst
    11   quinoa_mbe   sign-off FAIL     +0.574  0.000   +0.079  0         0    743,022     0416e2b   11_final_pass.rst
    11   quinoa_mbe   sign-off PASS     +0.517  0.000   +0.086  0         0    751,826     bd22d8d   11_final_pass.rst
+   12   quinoa_mbe   cycle model       n/r     n/r     n/r     n/r       n/r  n/r         a518e8f   12_rate_attempts.rst
    13   quinoa_mbe   sign-off OPEN     +0.518  0.000   +0.088  0         0    751,904     0cb1474   13_fill_timing.rst
    14   quinoa_lane  partial SO PASS   +0.693  0.000   +0.026  0         0    427,661     1aeb0ca   14_eco_stage.rst
    14   quinoa_mbe   partial SO PASS   +0.517  0.000   +0.086  0         0    751,826     1aeb0ca   14_eco_stage.rst
@@ -46,6 +47,15 @@ cell area without the SRAMs or the lane blocks.
    15   quinoa_mbe   filled GDS        +0.559  0.000   +0.074  1         0    750,042     7dfdba5   15_merged_gds.rst
    16   quinoa_lane  mutants, bench    n/r     n/r     n/r     n/r       n/r  n/r         296de79   16_mutants.rst
    16   quinoa_mbe   mutants, bench    n/r     n/r     n/r     n/r       n/r  n/r         296de79   16_mutants.rst
+   17   quinoa_mbe   SRAM model        n/r     n/r     n/r     n/r       n/r  n/r         dc7e7ef   17_sram_model.rst
    18   quinoa_lane  hand-off          +0.606  0.000   +0.032  0         0    427,661     55228ab   18_handoff.rst
    18   quinoa_mbe   hand-off          +0.423  0.000   +0.079  0         0    751,826     55228ab   18_handoff.rst
+   19   quinoa_mbe   peak power        n/r     n/r     n/r     n/r       n/r  n/r         b6b3066   19_peak_power.rst
+   20   quinoa_lane  lane bench        n/r     n/r     n/r     n/r       n/r  n/r         f01b855   20_latency.rst
+   21   quinoa_lane  sign-off PASS     +0.693  0.000   +0.026  0         0    427,661     8e3a598   21_release.rst
+   21   quinoa_mbe   sign-off OPEN     +0.635  0.000   +0.078  0         0    750,260     8e3a598   21_release.rst
+   21   quinoa_lane  sign-off PASS     +0.693  0.000   +0.026  0         0    427,661     d9f7b79   21_release.rst
+   21   quinoa_mbe   sign-off OPEN     +0.635  0.000   +0.078  0         0    750,260     d9f7b79   21_release.rst
+   21   quinoa_lane  release PASS      +0.693  0.000   +0.026  0         0    427,661     d9f7b79   21_release.rst
+   21   quinoa_mbe   release FAIL      +0.635  0.000   +0.078  0         0    750,260     d9f7b79   21_release.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================

@@ -26,26 +26,31 @@ quinoa_lane,setup_slack_ns,0.69336
 quinoa_lane,synth_cells,16496
 quinoa_lane,timed_endpoints,18128
 quinoa_lane,wire_length_um,1.34427e+06
+quinoa_mbe,bench_alternating_end_ns,395415
 quinoa_mbe,bench_alternating_mpix_s,57.43
+quinoa_mbe,bench_alternating_start_ns,145777
 quinoa_mbe,bench_bist_cycles,2574
+quinoa_mbe,bench_clustered_mpix_s,50.25
 quinoa_mbe,bench_correlated_mpix_s,60.21
 quinoa_mbe,bench_idle_end_ns,30457.6
 quinoa_mbe,bench_idle_start_ns,829.6
 quinoa_mbe,bench_ramp_mpix_s,55.97
+quinoa_mbe,bench_rate_end_ns,116290
 quinoa_mbe,bench_rate_mpix_s,62.84
+quinoa_mbe,bench_rate_start_ns,18517.5
 quinoa_mbe,bench_workload_end_ns,116268
 quinoa_mbe,bench_workload_mpix_s,31.75
 quinoa_mbe,bench_workload_start_ns,19502.6
-quinoa_mbe,cell_area_um2,751826
+quinoa_mbe,cell_area_um2,750260
 quinoa_mbe,core_area_um2,4.10722e+06
 quinoa_mbe,die_area_um2,7.04626e+06
 quinoa_mbe,excepted_endpoints,4642
 quinoa_mbe,exceptions,30
-quinoa_mbe,hold_slack_ns,0.086224
+quinoa_mbe,hold_slack_ns,0.078306
 quinoa_mbe,max_delays_ns,17.407
 quinoa_mbe,period_ns,7.407
-quinoa_mbe,power_mw,190.488
-quinoa_mbe,setup_slack_ns,0.51661
+quinoa_mbe,power_mw,190.655
+quinoa_mbe,setup_slack_ns,0.634685
 quinoa_mbe,synth_cells,33443
 quinoa_mbe,timed_endpoints,28670
-quinoa_mbe,wire_length_um,3.13009e+06
+quinoa_mbe,wire_length_um,3.12072e+06
