@@ -406,8 +406,8 @@ to its scan input.
 The chains hold every flop of the synthesized netlists but those two, 3,714
 in each lane and 5,503 in the top. The spare flops are on no chain. The
 longest chain needs 1,635 shift cycles, 65.4 us at 25 MHz. The scan-shift
-check (make target ``check-scan-shift``) shifted a pattern through every
-chain of the same lengths in run 11.
+check (make target ``check-scan-shift``) shifted a pattern through all 4
+lane chains and all 20 top chains of the final netlists in run 21.
 
 6.2 SRAM test
 -------------
