@@ -61,5 +61,9 @@ figure = "bench_alternating_mpix_s"   # 1 and 13 taps tile by tile, an average o
 min = 62.2
 
 [[goal]]
+figure = "bench_clustered_mpix_s"     # 16, 16, 16, 3, 1, 1, 1, 1, 2 taps, every eight tiles 7 or less
+min = 62.2
+
+[[goal]]
 figure = "die_area_um2"        # outline at RTL freeze: 3,542.40 x 1,989.12 um
 max = 7046300
