@@ -15,7 +15,7 @@ OPENROAD      ?= openroad -no_init -threads 4
 TOP_COMMON  := $(wildcard flow/common/*.tcl) flow/quinoa_mbe/setup.tcl flow/quinoa_mbe.mk
 TOP_ENV      = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_PNR_SDC) TOP_PNR=$(TOP_PNR) \
                LANE_ABSTRACT=$(LANE_ABSTRACT) LANE_VIEWS=$(LANE_PNR)
-TOP_SUMMARY := ^(die|electrical|spine|rows|cells|scan|clock tree|scan_en tree|hold repair|setup repair|growth|utilization|pins|area|macros:|supplies|endpoints|timing|ties|taps|wall)
+TOP_SUMMARY := ^(die|electrical|spine|rows|cells|scan|clock tree|scan_en tree|reset tree|hold repair|setup repair|growth|utilization|pins|area|macros:|supplies|endpoints|timing|ties|taps|wall)
 
 # --------------------------------------------------------------------------
 # Lane views
@@ -136,7 +136,7 @@ TOP_STAMPS        = $(TOP_PNR)/stamps
 # western gap keeps one to four such edges, which the detailed route
 # clears (runs 07 and 11).
 TOP_ROUTE_OVERFLOW ?= 4
-TOP_LATE_SUMMARY := ^(root gate|clock tree|clock gates|scan_en tree|branch|timing|electrical|area|macros|supplies|endpoints|overflow|antenna|router|decap|filler|spares|stream|eco|wall)
+TOP_LATE_SUMMARY := ^(root gate|clock tree|clock gates|scan_en tree|reset tree|branch|timing|electrical|area|macros|supplies|endpoints|overflow|antenna|router|decap|filler|spares|stream|eco|wall)
 
 # As top_stage, with the late stages' lane views.
 # $(1) script, $(2) step, $(3) stage name

@@ -50,11 +50,20 @@ proc block_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# A net that is kept from repair, such as a planned reset tree, takes its
+# diode all the same.
+proc connect_diode {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
 proc add_diode {block master name net x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
+  connect_diode [$inst findITerm A] $net
   return $inst
 }
 
@@ -164,7 +173,7 @@ proc reattach_block_diodes {block_master prefix} {
       }
       set pin [[dict get $diodes [block_pin_name $iterm]] findITerm A]
       $pin disconnect
-      $pin connect $net
+      connect_diode $pin $net
       incr count
     }
   }

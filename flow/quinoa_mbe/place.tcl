@@ -34,6 +34,25 @@ if {$step eq "global"} {
   set_routing_layers -signal $signal_layers
   set_layer_adjustments $layer_adjustments
 
+  # Reset and scan enable trees
+  # Global placement buffered these nets for its own estimate, in chains
+  # of the smallest cells. Each is rebuilt as a tree of at most 8 loads a
+  # buffer, grouped by place, and kept from later repair, so that its
+  # slews and its recovery and removal margins follow from the plan.
+  source $flow_dir/common/trees.tcl
+  source $flow_dir/common/buffer_tree.tcl
+  set tree_fanout  8
+  set tree_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+  set tree_spans   {150 400 0}
+  report_buffer_tree "reset tree" rst_n \
+    [plan_buffer_tree rst_n reset_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
+  report_buffer_tree "reset tree" u_reset_sync.stage_two \
+    [plan_buffer_tree u_reset_sync.stage_two core_reset_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
+  report_buffer_tree "reset tree" hresetn \
+    [plan_buffer_tree hresetn ahb_reset_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
+  report_buffer_tree "scan_en tree" $scan_enable_port \
+    [plan_buffer_tree $scan_enable_port scan_en_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
+
   # Fanout buffers that design repair puts on the transform unit's long
   # paths cost up to 1 ns, which timing repair then wins back. It keeps the
   # logic's form, so that the netlist stays close to synthesis.
