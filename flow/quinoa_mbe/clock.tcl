@@ -210,8 +210,12 @@ estimate_parasitics -placement
 
 # Setup repair keeps every buffer, since taking out a buffer of the
 # placement's repair left test_bist_start without a port buffer (run 11).
+# It aims 0.7 ns past the limit. Without a margin it starts only where a
+# path fails, and the transform unit's paths were left from 0.24 to
+# 0.44 ns by a placement that met timing, against 0.68 ns in run 21.
+set setup_margin 0.7
 repair_design
-repair_timing -setup -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
