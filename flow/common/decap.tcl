@@ -112,3 +112,16 @@ proc report_cell_utilization {stage} {
     $stage $count $cells $macros [expr {100.0 * ($cells + $macros) / $core_area}] \
     [expr {100.0 * ($cells + $physical) / $rows}]]
 }
+
+# The router's own antenna repair takes decap out for its diodes and
+# fills round them with plain filler, which can leave room for decap.
+# That filler is taken out and decap put into every gap that holds one,
+# for the router to run over again. Returns the count of decap cells.
+proc refill_router_gaps {filler_prefix masters prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "$filler_prefix*" [$inst getName]] && [regexp {^sg13g2_fill_} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  return [lindex [insert_decap $masters $prefix] 0]
+}

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/routes.tcl
 source $flow_dir/common/decap.tcl
+source $flow_dir/common/limits.tcl
 
 set step [flow_env FLOW_STEP global]
 
@@ -42,6 +43,14 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
+
+  # Nets near their slew limit are taken as over it, as at the top. A
+  # 450 um window store wire from a small flop read 0.79 ns after
+  # extraction, and the metal fill adds about 3%.
+  set_max_transition $routed_slew_target [current_design]
+  puts "electrical 8_groute: [repair_violator_nets] nets over their limits repaired, slew target $routed_slew_target ns"
+  read_constraints $constraints
+  set_propagated_clock [all_clocks]
   detailed_placement
   set overflow [route_with_congestion_count $congestion -end_incremental]
   puts "overflow 8_groute: $overflow gcell edges after the repairs"
@@ -88,6 +97,15 @@ if {$step eq "global"} {
   lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -output_drc $results/reports/9_droute.drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+  # Decap back where the router's diodes left room for it, and the router
+  # once more over the cells that this adds
+  set refilled [refill_router_gaps FILLER_ANT {sg13g2_decap_8 sg13g2_decap_4} DECAP_ANT_]
+  puts "decap 9_droute: $refilled cells put back beside the router's diodes"
+  if {$refilled > 0} {
+    detailed_route -output_drc $results/reports/9_droute.drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
   set_thread_count 4
 
   set markers [count_route_markers $results/reports/9_droute.check.rpt]

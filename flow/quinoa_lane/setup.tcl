@@ -119,6 +119,10 @@ set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set layer_adjustments   {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 set place_density       0.60
 
+# Slew that the global route's repair holds every signal net to, 30%
+# below the constraints' 1.0 ns, as at the top
+set routed_slew_target  0.7
+
 # --------------------------------------------------------------------------
 # Timing
 # --------------------------------------------------------------------------

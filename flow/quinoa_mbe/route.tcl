@@ -134,6 +134,15 @@ if {$step eq "global"} {
   detailed_route -output_drc $results/reports/9_droute.drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+  # Decap back where the router's diodes left room for it, and the router
+  # once more over the cells that this adds
+  set refilled [refill_router_gaps FILLER_ANT {sg13g2_decap_8 sg13g2_decap_4} DECAP_ANT_]
+  puts "decap 9_droute: $refilled cells put back beside the router's diodes"
+  if {$refilled > 0} {
+    detailed_route -output_drc $results/reports/9_droute.drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  }
+
   set markers [count_route_markers $results/reports/9_droute.check.rpt]
   puts "router 9_droute: $markers violations"
   set antennas [check_antennas -report_file $results/reports/9_droute.antenna.rpt]
