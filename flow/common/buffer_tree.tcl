@@ -240,3 +240,78 @@ proc report_buffer_tree {label net_name counts} {
   puts [format "%-15s %s: %d buffers, levels %s from the root" $label $net_name \
     [tcl::mathop::+ {*}$counts] [join $counts " "]]
 }
+
+# Replaces each tie cell with one tie cell for every group of at most
+# fanout loads, grouped by place, of the value that the group's loads
+# take. Global placement buffers the kit's one tie cell a value for its
+# own estimate, and the slews of those chains end at reset and SRAM pins.
+# A tie net that reaches a port is left as it is. Returns the count of tie
+# cells before and after.
+proc plan_tie_cells {prefix fanout span halo} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set masters [dict create 1 [$db findMaster sg13g2_tiehi] 0 [$db findMaster sg13g2_tielo]]
+  set pins    {1 L_HI 0 L_LO}
+  set span    [ord::microns_to_dbu $span]
+  set halo    [ord::microns_to_dbu $halo]
+
+  set ties {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name eq "sg13g2_tiehi"} {
+      lappend ties [list $inst 1]
+    } elseif {$name eq "sg13g2_tielo"} {
+      lappend ties [list $inst 0]
+    }
+  }
+
+  set before [llength $ties]
+  set after  0
+  set index  0
+  foreach tie $ties {
+    lassign $tie inst value
+    set net [[$inst findITerm [dict get $pins $value]] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [catch {tree_loads $net} found]} {
+      incr after
+      continue
+    }
+    lassign $found loads cells inner_nets
+
+    set points {0 {} 1 {}}
+    foreach load $loads {
+      lassign $load iterm inversions
+      lassign [pin_point $iterm] x y
+      dict lappend points [expr {$value ^ ($inversions % 2)}] [list $x $y $iterm]
+      $iterm disconnect
+    }
+    foreach cell $cells {
+      odb::dbInst_destroy $cell
+    }
+    foreach inner $inner_nets {
+      odb::dbNet_destroy $inner
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+
+    dict for {level group_points} $points {
+      if {[llength $group_points] == 0} {
+        continue
+      }
+      foreach group [tree_groups $group_points $fanout $span] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+        lassign [point_off_macros $x $y $halo] x y
+        set cell   [place_tree_buffer $block [dict get $masters $level] [format "%s%d" $prefix $index] $x $y]
+        set output [odb::dbNet_create $block [format "%snet%d" $prefix $index]]
+        incr index
+        incr after
+        [$cell findITerm [dict get $pins $level]] connect $output
+        foreach point $group {
+          [lindex $point 2] connect $output
+        }
+      }
+    }
+  }
+  global_connect
+  return [list $before $after]
+}

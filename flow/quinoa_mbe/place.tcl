@@ -53,6 +53,12 @@ if {$step eq "global"} {
   report_buffer_tree "scan_en tree" $scan_enable_port \
     [plan_buffer_tree $scan_enable_port scan_en_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
 
+  # Tie cells
+  # Global placement also buffered the one tie cell of each value. Every
+  # group of 8 loads gets a tie cell of its own instead.
+  lassign [plan_tie_cells tie_ $tree_fanout [lindex $tree_spans 0] $lane_halo] ties_before ties_after
+  puts "ties            $ties_before tie cells and their buffers replaced by $ties_after tie cells"
+
   # Fanout buffers that design repair puts on the transform unit's long
   # paths cost up to 1 ns, which timing repair then wins back. It keeps the
   # logic's form, so that the netlist stays close to synthesis.
