@@ -240,8 +240,9 @@ check-lane-decap: $(LANE_PNR)/10_finish.def
 LANE_HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LANE_HANDOFF_SPEFS   := $(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_HANDOFF)/quinoa_lane.$(corner).spef)
 LANE_HANDOFF_LIBS    := $(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_HANDOFF)/quinoa_lane_$(corner).lib)
-LANE_HANDOFF_SDC     := $(LANE_HANDOFF)/quinoa_lane.func.sdc $(LANE_HANDOFF)/quinoa_lane.shift.sdc \
-                        $(LANE_HANDOFF)/clock_arrival.tcl
+LANE_HANDOFF_MODES   := func shift
+LANE_HANDOFF_SDC     := $(foreach mode,$(LANE_HANDOFF_MODES),$(foreach corner,$(LANE_HANDOFF_CORNERS),\
+                          $(LANE_HANDOFF)/quinoa_lane.$(mode).$(corner).sdc))
 LANE_HANDOFF_VIEWS   := $(LANE_HANDOFF)/quinoa_lane.lef $(LANE_HANDOFF)/quinoa_lane.v $(LANE_HANDOFF_SPEFS) \
                         $(LANE_HANDOFF_LIBS) $(LANE_HANDOFF_SDC) $(LANE_HANDOFF)/quinoa_lane.gds \
                         $(LANE_HANDOFF)/quinoa_lane.spares.txt $(LANE_HANDOFF)/quinoa_lane.physical.v
@@ -261,11 +262,26 @@ $(LANE_HANDOFF_SPEFS) &: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
 $(LANE_HANDOFF)/quinoa_lane_%.lib: $(LANE_HANDOFF)/quinoa_lane.%.spef $(LANE_CORNER_SRAMS) $(LANE_SDC)
 	$(call lane_stage,views,$*,handoff_$*)
 
-$(LANE_HANDOFF)/%.sdc: constraints/%.sdc
-	$(publish)
+# One SDC a mode and corner, in which the clock arrival at the port
+# registers stands as numbers, so that a reader needs neither the sign-off
+# command nor its helper. The arrivals are taken on the open extractor's
+# parasitics of the final DEF, the ones that sign-off extracts.
+LANE_SDC_STEM    := $(LANE_PNR)/sdc_parasitics/quinoa_lane
+LANE_SDC_SPEFS   := $(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_SDC_STEM).$(corner).spef)
+LANE_SDC_SOURCES := $(foreach mode,$(LANE_HANDOFF_MODES),constraints/quinoa_lane.$(mode).sdc) constraints/clock_arrival.tcl
 
-$(LANE_HANDOFF)/clock_arrival.tcl: constraints/clock_arrival.tcl
-	$(publish)
+$(LANE_SDC_SPEFS) &: $(LANE_PNR)/10_finish.def scripts/sdc_parasitics.tcl flow/common/corners.tcl
+	@mkdir -p $(LANE_PNR)/logs
+	@EXTRACT_DEF=$< EXTRACT_LEFS="$(LANE_LEFS)" EXTRACT_STEM=$(LANE_SDC_STEM) $(OPENROAD) -exit scripts/sdc_parasitics.tcl \
+	  > $(LANE_PNR)/logs/sdc_parasitics.log 2>&1 || { tail -n 20 $(LANE_PNR)/logs/sdc_parasitics.log; exit 1; }
+	@grep "^sdc parasitics" $(LANE_PNR)/logs/sdc_parasitics.log
+
+$(LANE_HANDOFF)/quinoa_lane.%.sdc: $(LANE_PNR)/10_finish.odb $(LANE_SDC_SPEFS) $(LANE_CORNER_SRAMS) $(LANE_SDC_SOURCES) \
+                                   scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(LANE_PNR)/logs
+	@$(LANE_ENV) SDC_VIEW=$* SDC_OUT=$@ SDC_SPEF_STEM=$(LANE_SDC_STEM) $(PNR) scripts/handoff_sdc.tcl \
+	  > $(LANE_PNR)/logs/handoff_sdc_$*.log 2>&1 || { tail -n 20 $(LANE_PNR)/logs/handoff_sdc_$*.log; exit 1; }
+	@grep "^hand-off sdc" $(LANE_PNR)/logs/handoff_sdc_$*.log
 
 $(LANE_HANDOFF)/quinoa_lane.gds: $(LANE_FILLED_GDS)
 	$(publish)
@@ -278,8 +294,13 @@ $(LANE_HANDOFF)/quinoa_lane.spares.txt: $(LANE_PNR)/10_finish.odb $(SPARE_MAP_FI
 	  || { tail -n 20 $(LANE_PNR)/logs/handoff_spares.log; exit 1; }
 	@grep "^spare map" $(LANE_PNR)/logs/handoff_spares.log
 
-# The manifest lists every view with its size, checksum and commit.
+# The manifest lists every view with its size, checksum and commit. The
+# copied SDC files and their helper of earlier hand-offs are removed first,
+# since the manifest refuses a file that the build does not make.
+LANE_HANDOFF_RETIRED := quinoa_lane.func.sdc quinoa_lane.shift.sdc clock_arrival.tcl
+
 $(LANE_HANDOFF)/MANIFEST.tsv: $(LANE_HANDOFF_VIEWS) scripts/manifest.tcl FORCE
+	@rm -f $(addprefix $(@D)/,$(LANE_HANDOFF_RETIRED))
 	@tclsh scripts/manifest.tcl write $(@D) $(notdir $(LANE_HANDOFF_VIEWS))
 
 # --------------------------------------------------------------------------

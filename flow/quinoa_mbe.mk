@@ -286,9 +286,11 @@ TOP_HANDOFF         ?= build/quinoa_mbe/handoff
 TOP_HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_HANDOFF_SPEFS   := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/quinoa_mbe.$(corner).spef)
 TOP_HANDOFF_LIBS    := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_HANDOFF)/quinoa_mbe_$(corner).lib)
+TOP_HANDOFF_MODES   := func shift
+TOP_HANDOFF_SDC     := $(foreach mode,$(TOP_HANDOFF_MODES),$(foreach corner,$(TOP_HANDOFF_CORNERS),\
+                         $(TOP_HANDOFF)/quinoa_mbe.$(mode).$(corner).sdc))
 TOP_HANDOFF_VIEWS   := $(TOP_HANDOFF)/quinoa_mbe.lef $(TOP_HANDOFF)/quinoa_mbe.v $(TOP_HANDOFF_SPEFS) $(TOP_HANDOFF_LIBS) \
-                       $(TOP_HANDOFF)/quinoa_mbe.func.sdc $(TOP_HANDOFF)/quinoa_mbe.shift.sdc \
-                       $(TOP_HANDOFF)/clock_arrival.tcl $(TOP_HANDOFF)/quinoa_mbe.gds $(TOP_HANDOFF)/quinoa_mbe.spares.txt \
+                       $(TOP_HANDOFF_SDC) $(TOP_HANDOFF)/quinoa_mbe.gds $(TOP_HANDOFF)/quinoa_mbe.spares.txt \
                        $(TOP_HANDOFF)/quinoa_mbe.physical.v
 
 $(TOP_HANDOFF)/quinoa_mbe.lef: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/views.tcl
@@ -306,11 +308,26 @@ $(TOP_HANDOFF)/quinoa_mbe.physical.v: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/v
 $(TOP_HANDOFF)/quinoa_mbe.v: $(TOP_PNR)/10_finish.v
 	$(publish)
 
-$(TOP_HANDOFF)/%.sdc: constraints/%.sdc
-	$(publish)
+# One SDC a mode and corner with the clock arrivals as numbers, as for the
+# lane, taken with the lanes' views of the same corner.
+TOP_SDC_STEM    := $(TOP_PNR)/sdc_parasitics/quinoa_mbe
+TOP_SDC_SPEFS   := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_SDC_STEM).$(corner).spef)
+TOP_SDC_SOURCES := $(foreach mode,$(TOP_HANDOFF_MODES),constraints/quinoa_mbe.$(mode).sdc) constraints/clock_arrival.tcl
+TOP_SDC_VIEWS    = $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_LANE_VIEWS)/quinoa_lane_$(corner).lib)
+TOP_SDC_LEFS     = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_ABSTRACT)
 
-$(TOP_HANDOFF)/clock_arrival.tcl: constraints/clock_arrival.tcl
-	$(publish)
+$(TOP_SDC_SPEFS) &: $(TOP_PNR)/10_finish.def $(LANE_ABSTRACT) scripts/sdc_parasitics.tcl flow/common/corners.tcl
+	@mkdir -p $(TOP_PNR)/logs
+	@EXTRACT_DEF=$< EXTRACT_LEFS="$(TOP_SDC_LEFS)" EXTRACT_STEM=$(TOP_SDC_STEM) $(OPENROAD) -exit scripts/sdc_parasitics.tcl \
+	  > $(TOP_PNR)/logs/sdc_parasitics.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/sdc_parasitics.log; exit 1; }
+	@grep "^sdc parasitics" $(TOP_PNR)/logs/sdc_parasitics.log
+
+$(TOP_HANDOFF)/quinoa_mbe.%.sdc: $(TOP_PNR)/10_finish.odb $(TOP_SDC_SPEFS) $(TOP_SDC_VIEWS) $(TOP_SDC_SOURCES) \
+                                 scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(TOP_PNR)/logs
+	@$(TOP_LATE_ENV) SDC_LEVEL=quinoa_mbe SDC_VIEW=$* SDC_OUT=$@ SDC_SPEF_STEM=$(TOP_SDC_STEM) $(PNR) scripts/handoff_sdc.tcl \
+	  > $(TOP_PNR)/logs/handoff_sdc_$*.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/handoff_sdc_$*.log; exit 1; }
+	@grep "^hand-off sdc" $(TOP_PNR)/logs/handoff_sdc_$*.log
 
 $(TOP_HANDOFF)/quinoa_mbe.gds: $(TOP_FILLED_GDS)
 	$(publish)
@@ -320,7 +337,11 @@ $(TOP_HANDOFF)/quinoa_mbe.spares.txt: $(TOP_PNR)/10_finish.odb $(SPARE_MAP_FILES
 	  > $(TOP_PNR)/logs/handoff_spares.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/handoff_spares.log; exit 1; }
 	@grep "^spare map" $(TOP_PNR)/logs/handoff_spares.log
 
+# Files of earlier hand-offs go first, as for the lane.
+TOP_HANDOFF_RETIRED := quinoa_mbe.func.sdc quinoa_mbe.shift.sdc clock_arrival.tcl
+
 $(TOP_HANDOFF)/MANIFEST.tsv: $(TOP_HANDOFF_VIEWS) scripts/manifest.tcl FORCE
+	@rm -f $(addprefix $(@D)/,$(TOP_HANDOFF_RETIRED))
 	@tclsh scripts/manifest.tcl write $(@D) $(notdir $(TOP_HANDOFF_VIEWS))
 
 .PHONY: top-handoff

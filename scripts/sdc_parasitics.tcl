@@ -1,0 +1,34 @@
+# ==========================================================================
+# sdc_parasitics.tcl
+# Open extraction of a final DEF by corner
+# ==========================================================================
+
+# The hand-off SDC takes its clock arrivals from these parasitics. The
+# router's own extraction reads about 3% more capacitance than the open
+# extractor that sign-off runs, which put the lane's clock arrival 9 ps
+# late at the slow corner (run 22). The SPEF files of the hand-off folders
+# stay the router's.
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/common/session.tcl
+source $root/flow/common/corners.tcl
+
+set def   [flow_env EXTRACT_DEF ""]
+set lefs  [flow_env EXTRACT_LEFS ""]
+set stem  [flow_env EXTRACT_STEM ""]
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+if {$def eq "" || $lefs eq "" || $stem eq ""} {
+  error "EXTRACT_DEF, EXTRACT_LEFS and EXTRACT_STEM must be set"
+}
+
+# Cut resistances come from the technology LEF.
+foreach lef $lefs {
+  flow_require_file $lef "LEF"
+  read_lef $lef
+}
+flow_require_file $def "final DEF"
+read_def $def
+
+file mkdir [file dirname $stem]
+write_corner_spefs $rules $stem {slow_1p08V_125C 1.12 typ_1p20V_25C 1.00 fast_1p32V_m40C 0.88}
+file delete $stem.nominal.spef
+puts "sdc parasitics: [join [lmap corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {format %s.%s.spef [file tail $stem] $corner}] {, }]"
