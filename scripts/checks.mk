@@ -367,6 +367,33 @@ check-peak-power: $(foreach run,$(PEAK_RUNS),$(CHECKS_WORK)/power/$(run)/power.t
 	  test $$status -eq 0 && grep -q "^peak power check passed" $(CHECKS_WORK)/power/peak.log
 
 # --------------------------------------------------------------------------
+# Hand-off SDC against sign-off
+# --------------------------------------------------------------------------
+
+# The hand-off SDC of each mode and corner is read by OpenSTA from an
+# empty environment, so that the sign-off command and its helper are out
+# of reach, with the hand-off netlist and the Liberty and parasitics of
+# sign-off's own run. Every port slack of that run must
+# come out within 5 ps. The check reads the sign-off reports, so it runs
+# after them. The top's run reads the lane through its hand-off views.
+HANDOFF_SDC_WORK     := $(CHECKS_WORK)/handoff_sdc
+HANDOFF_SDC_LANE_RUN ?= build/signoff/quinoa_lane
+HANDOFF_SDC_TOP_RUN  ?= build/signoff/quinoa_mbe
+HANDOFF_SDC_VIEWS    ?= $(LANE_HANDOFF)
+HANDOFF_STA          := $(shell command -v sta)
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc: scripts/check_handoff_sdc.tcl scripts/check_handoff_sdc_session.tcl
+	@test -n "$(HANDOFF_STA)" || { echo "hand-off sdc: sta not found"; exit 1; }
+	@mkdir -p $(HANDOFF_SDC_WORK)
+	@status=0; tclsh scripts/check_handoff_sdc.tcl $(HANDOFF_SDC_WORK) sta $(HANDOFF_STA) \
+	  cells $(FLOW_HOME)/platforms/ihp-sg13g2/lib sram $(LANE_SRAM) \
+	  lane "$(LANE_HANDOFF) $(HANDOFF_SDC_LANE_RUN)" top "$(TOP_HANDOFF) $(HANDOFF_SDC_TOP_RUN)" \
+	  lane_views $(HANDOFF_SDC_VIEWS) > $(HANDOFF_SDC_WORK)/check.log 2>&1 || status=$$?; \
+	  cat $(HANDOFF_SDC_WORK)/check.log; \
+	  test $$status -eq 0 && grep -q "^hand-off sdc check passed" $(HANDOFF_SDC_WORK)/check.log
+
+# --------------------------------------------------------------------------
 # Trial on the placed netlists
 # --------------------------------------------------------------------------
 
@@ -655,7 +682,8 @@ check-antennas: check-antennas-lane check-antennas-top
 # that one run lists every open item. The sign-off runs go in the
 # background, lane first, while the own checks run, and each run's output
 # is kept in its log and its verdict lines printed at the end. The peak
-# power check reads the sign-off reports, so it runs last.
+# power and hand-off SDC checks read the sign-off reports, so they run
+# last.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
                   check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
                   check-top-spares check-top-decap check-handoff check-lane-metal5
@@ -701,5 +729,6 @@ signoff:
 	         echo "signoff:$$level" >> $(SIGNOFF_FAILED); }; \
 	done
 	@$(MAKE) --no-print-directory check-peak-power $(SIGNOFF_VIEWS) || echo "check-peak-power" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory check-handoff-sdc $(SIGNOFF_VIEWS) || echo "check-handoff-sdc" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed: $$(sort -u $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff passed: both levels and every own check"
