@@ -47,7 +47,8 @@ of it.
 
 The port budgets of section 4 are counted from the clock's arrival at the
 block's port registers, which the constraints take at the port register
-nearest the mean arrival (constraints/clock_arrival.tcl). Sign-off's mean
+nearest the mean arrival (constraints/clock_arrival.tcl). The hand-off SDC
+files hold that arrival as numbers (section 8.2). Sign-off's mean
 arrival from the clock pin and the largest distance of a port register from
 that mean, in run 21 with extracted parasitics, are listed below. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
@@ -453,10 +454,12 @@ The limits below stand for the built block.
   source window (run 21, sign-off and ``check-fill-timing``). Less than
   0.1 ns of margin is left. The top's worst is 0.754 ns, and 0.775 ns
   with the fill, at the input of a repair buffer.
-- Both SDC files of each hand-off folder source clock_arrival.tcl, which
-  loads the sign-off command's sdc.tcl, found through ``PATH`` or
-  ``SIGNOFF_HOME`` (section 8). An integrator's flow must provide that
-  file or replace the helper with its own mean arrival procedure.
+- The hand-off SDC files hold the clock arrival of sign-off's extraction.
+  The SPEF files of the package are the router's extraction, in which the
+  registers are clocked up to 8.9 ps (lane) and 37.3 ps (top) later at the
+  slow corner, so a flat analysis with those SPEF files and the hand-off
+  SDC sees the port paths that much apart from sign-off's (section 8.2,
+  run 22).
 - The 2% drop limit is shown for the measured traffic runs and for a bound
   of a 7-tap stream, not for every traffic, and the figures rest on the
   typical corner and the project's SRAM model (results document, section
@@ -529,14 +532,16 @@ Each folder holds the files listed below, where LEVEL stands for
    LEVEL.slow_1p08V_125C.spef,       parasitics of each corner
    LEVEL.typ_1p20V_25C.spef,
    LEVEL.fast_1p32V_m40C.spef
-   LEVEL.func.sdc, LEVEL.shift.sdc   constraints of the functional and scan shift modes
-   clock_arrival.tcl                 clock arrival helper, sourced by both SDC files
+   LEVEL.MODE.CORNER.sdc             constraints of the functional (``func``) and scan shift
+                                     (``shift``) modes at each corner of the timing views,
+                                     with the clock arrival as numbers (section 8.2)
    LEVEL.spares.txt                  spare-cell map (section 9.1)
    MANIFEST.tsv                      size, checksum and commit of every other file (section 8.1)
    ================================  ==========================================================
 
 The sizes of the files of run 21, as its manifests list them, are given
-below.
+below. The SDC files have been generated since run 22, and their sizes are
+given in section 8.2.
 
 .. table:: Sizes of the hand-off files (run 21)
 
@@ -553,9 +558,6 @@ below.
    LEVEL.slow_1p08V_125C.spef           35,394,844          73,542,208
    LEVEL.typ_1p20V_25C.spef             35,394,843          73,542,205
    LEVEL.fast_1p32V_m40C.spef           35,394,844          73,542,208
-   LEVEL.func.sdc                            3,832               8,677
-   LEVEL.shift.sdc                           3,018               8,214
-   clock_arrival.tcl                         1,113               1,113
    LEVEL.spares.txt                        227,074             396,858
    ==========================  ===================  ==================
 
@@ -572,11 +574,6 @@ has no well tap or end cap cells, so the layout holds none. At the top,
 each lane is an instance of ``quinoa_lane``, whose physical netlist is the
 one in the lane's folder. Metal, active and poly fill are drawn into
 the GDS alone and hold no device.
-
-Both SDC files source clock_arrival.tcl from their own folder. That helper
-loads the mean clock arrival procedure of the sign-off command, found
-through ``PATH`` or ``SIGNOFF_HOME``, so a tool that reads these SDC files
-needs the sign-off command installed.
 
 8.1 Manifest
 ------------
@@ -601,12 +598,98 @@ A file keeps its commit for as long as its size and checksum stay the same,
 so a commit that rebuilds only some of the files changes only their lines.
 A file listed from a dirty checkout takes the present commit when it is
 listed again from a clean one. The writer refuses a folder that holds a
-file the build does not make.
+file the build does not make, so make first removes the copied SDC files
+and clock_arrival.tcl that folders of earlier hand-offs hold.
 
 ``make check-handoff`` checks both folders, or those named in
 ``HANDOFF_FOLDERS``, and fails if a listed file is missing or differs in
 size or checksum, if the folder holds a file that is not listed, or if a
 line of the manifest does not parse. ``make handoff`` ends with this check.
+
+8.2 Constraints
+---------------
+
+Each folder holds one SDC file for each mode and corner. A file holds the
+clocks, uncertainties, derates, case analysis, drivers, loads, limits and
+exceptions of the level's own constraints (constraints/LEVEL.MODE.sdc),
+with every object named in full, and can be read by any SDC reader with
+nothing else installed.
+
+The level's own constraints count each port budget from the clock's
+arrival at the port register nearest the mean arrival (section 1), which
+sign-off's helper finds in the session. In the hand-off files that arrival
+is written as numbers. Every port delay counts from the clock's ideal edge
+at its port. An input delay is the budget plus the reference register's
+arrival, and an output delay is the budget minus it, with the late arrival
+in the ``-max`` delay and the early arrival in the ``-min`` delay. The
+timer takes a reference pin's arrival in the same way on both sides of a
+check and gives such a path no reconvergence credit, so the numbers time
+every port exactly as the reference pin does. The reference pin and its
+arrivals are written in the header of each file. Those of run 22 are
+listed below.
+
+.. table:: Reference register arrivals in the hand-off SDC files (run 22)
+
+   ===============  ========  ===========  ===================================================  ========  ========
+   Level            Clock     Corner       Reference pin                                        Early ns  Late ns
+   ===============  ========  ===========  ===================================================  ========  ========
+   ``quinoa_lane``  ``clk``   slow         ``u_interpolate.g_component[1].blend_bottom[5]``     1.008     1.114
+   ``quinoa_lane``  ``clk``   typical      ``u_work_queue.items[5][23]``                        0.647     0.715
+   ``quinoa_lane``  ``clk``   fast         ``u_load_port.beat_data[0][69]``                     0.447     0.494
+   ``quinoa_mbe``   ``clk``   slow         ``u_banks.bank0_coefficients[344]``                  1.881     2.079
+   ``quinoa_mbe``   ``clk``   typical      ``u_transform.result_work[79]``                      1.211     1.339
+   ``quinoa_mbe``   ``clk``   fast         ``u_banks.bank1_coefficients[11]``                   0.831     0.919
+   ``quinoa_mbe``   ``hclk``  slow         ``u_ahb_slave.staging[10][1]``                       0.890     0.984
+   ``quinoa_mbe``   ``hclk``  typical      ``u_ahb_slave.staging[4][10]``                       0.587     0.648
+   ``quinoa_mbe``   ``hclk``  fast         ``u_ahb_slave.staging[5][20]``                       0.414     0.457
+   ===============  ========  ===========  ===================================================  ========  ========
+
+Each pin is the clock pin of the named register. The files of both modes
+take the same pins and arrivals.
+
+A file is written by scripts/handoff_sdc.tcl in a router session of one
+corner on the level's final database, with that corner's Liberty, the
+lanes' timing views at the top, and the parasitics that
+scripts/sdc_parasitics.tcl extracts from the final DEF. That extraction is
+the open extractor's, which sign-off runs too. The router's own
+extraction, which the SPEF files of the package come from, reads about 3%
+more capacitance and puts the clock arrival at the slow corner 8.9 ps late
+in the lane and 37.3 ps late at the top (section 7.1).
+
+``make check-handoff-sdc`` reads the files of each level in OpenSTA, one
+session for each mode and corner, from an empty environment whose ``PATH``
+holds no sign-off command. Each session reads the hand-off netlist, the
+Liberty and the parasitics of sign-off's own run and the hand-off SDC
+alone, and compares the port slacks of that run: the worst slack at every
+output port and at every endpoint whose worst path starts at an input
+port. The check fails on a difference over 5 ps, on a port that has a port
+slack on one side only, on a missing file, on a line of sign-off's report
+that does not parse, and on a session that ends without its verdict.
+``make signoff`` runs it after the sign-off runs. The sizes of the files
+and the check's results in run 22 are listed below.
+
+.. table:: Hand-off SDC files and their check (run 22)
+
+   ===============  ======  ===========  ===========  =====  ======  =============
+   Level            Mode    Corner       Size, bytes  Ports  Slacks  Worst, ps
+   ===============  ======  ===========  ===========  =====  ======  =============
+   ``quinoa_lane``  func    slow              59,376    368   3,689  +0.2
+   ``quinoa_lane``  func    typical           59,370    368   3,949  -0.0
+   ``quinoa_lane``  func    fast              59,376    368   4,048  -0.0
+   ``quinoa_lane``  shift   slow              59,538    368   3,689  +0.2
+   ``quinoa_lane``  shift   typical           59,532    368   3,949  -0.0
+   ``quinoa_lane``  shift   fast              59,538    368   4,048  +0.0
+   ``quinoa_mbe``   func    slow             225,496    439   2,859  -0.3
+   ``quinoa_mbe``   func    typical          225,490    440   2,902  -0.3
+   ``quinoa_mbe``   func    fast             225,496    439   2,899  -0.1
+   ``quinoa_mbe``   shift   slow             225,335    439   2,859  +0.3
+   ``quinoa_mbe``   shift   typical          225,328    440   2,902  +0.3
+   ``quinoa_mbe``   shift   fast             225,334    439   2,899  +0.1
+   ===============  ======  ===========  ===========  =====  ======  =============
+
+Ports are those with a port slack on both sides, and slacks the compared
+rows of sign-off's report. The worst column gives the largest difference,
+the hand-off SDC's slack less sign-off's.
 
 9. Spare cells
 ==============
