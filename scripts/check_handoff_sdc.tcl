@@ -52,7 +52,8 @@ proc find_file {folder name} {
 # ==========================================================================
 
 # Each session starts from an empty environment, with a PATH that holds
-# no sign-off command, and reads its settings from a file of its own.
+# no sign-off command, and reads its settings from a file of its own. A
+# session that runs past half an hour is stopped and fails.
 set levels [list quinoa_lane $lane quinoa_mbe $top]
 set table {}
 foreach {level folders} $levels {
@@ -83,7 +84,7 @@ foreach {level folders} $levels {
       close $handle
 
       set status 0
-      if {[catch {exec env -i PATH=/usr/bin:/bin $sta -no_init -threads 4 -exit $work/$name.tcl > $log 2>@1} message options]} {
+      if {[catch {exec timeout 1800 env -i PATH=/usr/bin:/bin $sta -no_init -threads 4 -exit $work/$name.tcl > $log 2>@1} message options]} {
         set status [lindex [dict get $options -errorcode] end]
       }
       set handle [open $log r]
