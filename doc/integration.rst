@@ -673,18 +673,18 @@ and the check's results in run 22 are listed below.
    ===============  ======  ===========  ===========  =====  ======  =============
    Level            Mode    Corner       Size, bytes  Ports  Slacks  Worst, ps
    ===============  ======  ===========  ===========  =====  ======  =============
-   ``quinoa_lane``  func    slow              59,376    368   3,689  +0.2
-   ``quinoa_lane``  func    typical           59,370    368   3,949  -0.0
-   ``quinoa_lane``  func    fast              59,376    368   4,048  -0.0
-   ``quinoa_lane``  shift   slow              59,538    368   3,689  +0.2
-   ``quinoa_lane``  shift   typical           59,532    368   3,949  -0.0
-   ``quinoa_lane``  shift   fast              59,538    368   4,048  +0.0
-   ``quinoa_mbe``   func    slow             225,496    439   2,859  -0.3
-   ``quinoa_mbe``   func    typical          225,490    440   2,902  -0.3
-   ``quinoa_mbe``   func    fast             225,496    439   2,899  -0.1
-   ``quinoa_mbe``   shift   slow             225,335    439   2,859  +0.3
-   ``quinoa_mbe``   shift   typical          225,328    440   2,902  +0.3
-   ``quinoa_mbe``   shift   fast             225,334    439   2,899  +0.1
+   ``quinoa_lane``  func    slow              59,423    368   3,689  +0.2
+   ``quinoa_lane``  func    typical           59,417    368   3,949  -0.0
+   ``quinoa_lane``  func    fast              59,423    368   4,048  -0.0
+   ``quinoa_lane``  shift   slow              59,585    368   3,689  +0.2
+   ``quinoa_lane``  shift   typical           59,579    368   3,949  -0.0
+   ``quinoa_lane``  shift   fast              59,585    368   4,048  +0.0
+   ``quinoa_mbe``   func    slow             225,543    439   2,859  -0.3
+   ``quinoa_mbe``   func    typical          225,537    440   2,902  -0.3
+   ``quinoa_mbe``   func    fast             225,543    439   2,899  -0.1
+   ``quinoa_mbe``   shift   slow             225,382    439   2,859  +0.3
+   ``quinoa_mbe``   shift   typical          225,375    440   2,902  +0.3
+   ``quinoa_mbe``   shift   fast             225,381    439   2,899  +0.1
    ===============  ======  ===========  ===========  =====  ======  =============
 
 Ports are those with a port slack on both sides, and slacks the compared

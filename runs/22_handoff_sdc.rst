@@ -139,9 +139,11 @@ below.
    compared quinoa_mbe func slow_1p08V_125C: 439 ports (313 inputs, 126 outputs), 2859 slacks, worst difference -0.3 ps (win_tag[1] max at clockgate$_245/GATE)
    hand-off sdc check passed: 12 sessions, every port slack within 5.0 ps of sign-off's
 
-Each of the twelve sessions took about 13 s, and the check 2 min 42 s.
-The generated files hold 59 kB in the lane and 225 kB at the top, since
-the top's exceptions name each of their 578 registers.
+The check took 2 min 42 s, and 3 min 45 s on a busier machine. Commit
+eaef92b lists the input files of each SDC one to a line in its header,
+and its files gave the same figures. They hold 59 kB in the lane and
+225 kB at the top, since the top's exceptions name each of their 578
+registers.
 
 4. Check on bad input
 =====================
