@@ -24,6 +24,7 @@ help:
 	@echo "check-mutant-proofs                  proofs that surviving mutants change no port"
 	@echo "signoff-function signoff-early       sign-off's bench and constraint checks"
 	@echo "handoff check-handoff                hand-off views of both levels and their manifests"
+	@echo "check-handoff-sdc                    hand-off SDC against sign-off's port slacks"
 	@echo "test                                 the continuous integration run"
 
 # ==========================================================================

@@ -263,8 +263,8 @@ $(LANE_HANDOFF)/quinoa_lane_%.lib: $(LANE_HANDOFF)/quinoa_lane.%.spef $(LANE_COR
 	$(call lane_stage,views,$*,handoff_$*)
 
 # One SDC a mode and corner, in which the clock arrival at the port
-# registers stands as numbers, so that a reader needs neither the sign-off
-# command nor its helper. The arrivals are taken on the open extractor's
+# registers stands as numbers, so that a reader needs no procedure of the
+# sign-off command. The arrivals are taken on the open extractor's
 # parasitics of the final DEF, the ones that sign-off extracts.
 LANE_SDC_STEM    := $(LANE_PNR)/sdc_parasitics/quinoa_lane
 LANE_SDC_SPEFS   := $(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_SDC_STEM).$(corner).spef)
@@ -295,8 +295,8 @@ $(LANE_HANDOFF)/quinoa_lane.spares.txt: $(LANE_PNR)/10_finish.odb $(SPARE_MAP_FI
 	@grep "^spare map" $(LANE_PNR)/logs/handoff_spares.log
 
 # The manifest lists every view with its size, checksum and commit. The
-# copied SDC files and their helper of earlier hand-offs are removed first,
-# since the manifest refuses a file that the build does not make.
+# copied SDC files and clock_arrival.tcl of earlier hand-offs are removed
+# first, since the manifest refuses a file that the build does not make.
 LANE_HANDOFF_RETIRED := quinoa_lane.func.sdc quinoa_lane.shift.sdc clock_arrival.tcl
 
 $(LANE_HANDOFF)/MANIFEST.tsv: $(LANE_HANDOFF_VIEWS) scripts/manifest.tcl FORCE

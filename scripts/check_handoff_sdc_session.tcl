@@ -21,8 +21,8 @@ proc finish {} {
   exit 0
 }
 
-# A session that reaches sign-off's helper would read an SDC that still
-# needs it, so the helper must be out of reach.
+# A session that reaches the sign-off command's clock arrival procedures
+# would read an SDC that still needs them, so they must be out of reach.
 if {[auto_execok signoff] ne "" || [info exists ::env(SIGNOFF_HOME)]} {
   fault session "the sign-off command is reachable: PATH is $::env(PATH)"
   finish

@@ -371,9 +371,9 @@ check-peak-power: $(foreach run,$(PEAK_RUNS),$(CHECKS_WORK)/power/$(run)/power.t
 # --------------------------------------------------------------------------
 
 # The hand-off SDC of each mode and corner is read by OpenSTA from an
-# empty environment, so that the sign-off command and its helper are out
-# of reach, with the hand-off netlist and the Liberty and parasitics of
-# sign-off's own run. Every port slack of that run must
+# empty environment, so that the sign-off command and its clock arrival
+# procedures are out of reach, with the hand-off netlist and the Liberty
+# and parasitics of sign-off's own run. Every port slack of that run must
 # come out within 5 ps. The check reads the sign-off reports, so it runs
 # after them. The top's run reads the lane through its hand-off views.
 HANDOFF_SDC_WORK     := $(CHECKS_WORK)/handoff_sdc
