@@ -617,8 +617,8 @@ nothing else installed.
 
 The level's own constraints count each port budget from the clock's
 arrival at the port register nearest the mean arrival (section 1), which
-sign-off's helper finds in the session. In the hand-off files that arrival
-is written as numbers. Every port delay counts from the clock's ideal edge
+the sign-off command's clock arrival procedures (sdc.tcl) find in the
+session. In the hand-off files that arrival is written as numbers. Every port delay counts from the clock's ideal edge
 at its port. An input delay is the budget plus the reference register's
 arrival, and an output delay is the budget minus it, with the late arrival
 in the ``-max`` delay and the early arrival in the ``-min`` delay. The

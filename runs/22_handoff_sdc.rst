@@ -3,14 +3,14 @@
 .. Hand-off SDC that a plain reader takes
 .. ==========================================================================
 
-===============================================
-Run 22: hand-off SDC without the clock helper
-===============================================
+======================================
+Run 22: hand-off SDC that stands alone
+======================================
 
 Both SDC files of each hand-off folder were copies of the level's own
 constraints. These source constraints/clock_arrival.tcl, which loads the
 sign-off command's sdc.tcl through ``PATH``, so a timing tool without the
-sign-off command stopped at the helper and read no constraint. Commit 468f205
+sign-off command stopped at clock_arrival.tcl and read no constraint. Commit 468f205
 replaces the copies with one generated SDC for each mode and corner, in
 which the clock arrival at the port registers stands as numbers. Commit
 eea16d5 adds ``check-handoff-sdc``, which holds the port slacks of these
@@ -42,19 +42,19 @@ The check was then run on both hand-off folders against these two runs.
 2. Cause and fix
 ================
 
-An SDC that still sources the helper stops in a session whose ``PATH``
-holds no sign-off command. The check reported this on a copy of the lane's
+An SDC that still sources clock_arrival.tcl stops in a session whose
+``PATH`` holds no sign-off command. The check reported this on a copy of the lane's
 folder with the old copies in place of the generated files.
 
 .. code-block:: text
 
    quinoa_lane.func.slow_1p08V_125C: FAIL session: reading the hand-off views: Error: quinoa_lane.func.slow_1p08V_125C.sdc, 47 clock arrival helper not found: no sign-off command on PATH
-   FAIL session: quinoa_lane.func.slow_1p08V_125C: exit 1, no pass line, log build/checks/bad_sdc/work_helper/quinoa_lane.func.slow_1p08V_125C.log
+   FAIL session: quinoa_lane.func.slow_1p08V_125C: exit 1, no pass line, log build/checks/bad_sdc/work_sourcing/quinoa_lane.func.slow_1p08V_125C.log
    FAIL sessions: 6 of 12 sessions compared their port slacks
-   hand-off sdc check FAILED: 7 faults, logs in build/checks/bad_sdc/work_helper
+   hand-off sdc check FAILED: 7 faults, logs in build/checks/bad_sdc/work_sourcing
 
-Sign-off's effective SDC shows what the helper gives the timer: every port
-delay counts from the clock pin of one register, which sign-off's facts
+Sign-off's effective SDC shows what the clock arrival procedures give the
+timer. Every port delay counts from the clock pin of one register, which sign-off's facts
 name with its arrival. The lines of the lane's run at the slow corner are
 shown below.
 
@@ -113,7 +113,7 @@ the hand-off SDC's slack less sign-off's.
 .. table:: Hand-off SDC against sign-off, before and after
 
    ===========  ======  =======  ===============  ====================  ====================
-   Level        Mode    Corner   Copies (helper)  Router's parasitics   Open extraction
+   Level        Mode    Corner   Copies           Router's parasitics   Open extraction
    ===========  ======  =======  ===============  ====================  ====================
    quinoa_lane  func    slow     not read         368 ports, +8.9 ps    368 ports, +0.2 ps
    quinoa_lane  func    typical  not read         368 ports, -4.8 ps    368 ports, -0.0 ps
@@ -129,8 +129,8 @@ the hand-off SDC's slack less sign-off's.
    quinoa_mbe   shift   fast     not read         439 ports, +13.5 ps   439 ports, +0.1 ps
    ===========  ======  =======  ===============  ====================  ====================
 
-The copies needed the helper in every session, and the generated files
-need nothing beside them. The check's summary of the final files reads as
+The copies needed the sign-off command in every session, and the
+generated files need nothing beside them. The check's summary of the final files reads as
 below.
 
 .. code-block:: text
