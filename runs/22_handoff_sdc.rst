@@ -10,10 +10,10 @@ Run 22: hand-off SDC that stands alone
 Both SDC files of each hand-off folder were copies of the level's own
 constraints. These source constraints/clock_arrival.tcl, which loads the
 sign-off command's sdc.tcl through ``PATH``, so a timing tool without the
-sign-off command stopped at clock_arrival.tcl and read no constraint. Commit 468f205
+sign-off command stopped at clock_arrival.tcl and read no constraint. Commit a8ded9d
 replaces the copies with one generated SDC for each mode and corner, in
 which the clock arrival at the port registers stands as numbers. Commit
-eea16d5 adds ``check-handoff-sdc``, which holds the port slacks of these
+ec83855 adds ``check-handoff-sdc``, which holds the port slacks of these
 files to those of sign-off's own run.
 
 1. Method
@@ -107,7 +107,7 @@ generator ``u_interpolate.g_component[1].blend_bottom[5]``, at 1.1142 ns.
 
 The worst port slack difference of each session is listed below, for the
 copied files, for the first generated files and for the files of commit
-468f205. Ports are those with a port slack on both sides. A difference is
+a8ded9d. Ports are those with a port slack on both sides. A difference is
 the hand-off SDC's slack less sign-off's.
 
 .. table:: Hand-off SDC against sign-off, before and after
@@ -140,7 +140,7 @@ below.
    hand-off sdc check passed: 12 sessions, every port slack within 5.0 ps of sign-off's
 
 The check took 2 min 42 s, and 3 min 45 s on a busier machine. Commit
-eaef92b lists the input files of each SDC one to a line in its header,
+4575b58 lists the input files of each SDC one to a line in its header,
 and its files gave the same figures. They hold 59 kB in the lane and
 225 kB at the top, since the top's exceptions name each of their 578
 registers.

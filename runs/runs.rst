@@ -58,6 +58,6 @@ cell area without the SRAMs or the lane blocks.
    21   quinoa_mbe   sign-off OPEN     +0.635  0.000   +0.078  0         0    750,260     d9f7b79   21_release.rst
    21   quinoa_lane  release PASS      +0.693  0.000   +0.026  0         0    427,661     d9f7b79   21_release.rst
    21   quinoa_mbe   release FAIL      +0.635  0.000   +0.078  0         0    750,260     d9f7b79   21_release.rst
-   22   quinoa_lane  partial SO PASS   +0.693  0.000   +0.026  n/r       n/r  427,661     eea16d5   22_handoff_sdc.rst
-   22   quinoa_mbe   partial SO PASS   +0.635  0.000   +0.078  n/r       n/r  750,260     eea16d5   22_handoff_sdc.rst
+   22   quinoa_lane  partial SO PASS   +0.693  0.000   +0.026  n/r       n/r  427,661     ec83855   22_handoff_sdc.rst
+   22   quinoa_mbe   partial SO PASS   +0.635  0.000   +0.078  n/r       n/r  750,260     ec83855   22_handoff_sdc.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
