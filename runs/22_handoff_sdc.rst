@@ -97,8 +97,9 @@ scripts/sdc_parasitics.tcl now extracts the final DEF in that way for the
 generator. The SPEF files of the package stay the router's.
 
 The generator's reference pin is not always sign-off's, because the
-router's session ranks registers at equal distance from the mean in
-another order. At the lane's slow corner sign-off took
+router's session measures each register's distance from the mean by
+another route, and many registers lie within a fraction of a picosecond of
+it. At the lane's slow corner sign-off took
 ``u_work_queue.items[1][62]``, whose late arrival is 1.1144 ns, and the
 generator ``u_interpolate.g_component[1].blend_bottom[5]``, at 1.1142 ns.
 
