@@ -13,7 +13,7 @@ LANE_COMMON  := $(wildcard flow/common/*.tcl) flow/quinoa_lane/setup.tcl flow/qu
 LANE_ENV     := LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC) LANE_PNR=$(LANE_PNR) LANE_KIT=$(LANE_KIT)
 LANE_SRAM    := RM_IHPSG13_1P_256x48_c2_bm_bist
 LANE_VIEWS   := $(LANE_KIT)/$(LANE_SRAM)_slow_1p08V_125C.lib
-LANE_SUMMARY := ^(outline|cells|scan|clock tree|clock gates|scan_en tree|reset tree|ties|hold repair|setup repair|growth|macros|utilization|pins|area|timing|supplies|endpoints|spares|electrical|overflow|antenna|decap|router|filler|eco|wall)
+LANE_SUMMARY := ^(outline|tree |cells|scan|clock tree|clock gates|scan_en tree|reset tree|ties|hold repair|setup repair|growth|macros|utilization|pins|area|timing|supplies|endpoints|spares|electrical|overflow|antenna|decap|router|filler|eco|wall)
 
 # Metal5 within 150 um of the lane's north and south edges is left to the
 # top, whose west wires cross the western lanes there on their way to the

@@ -136,7 +136,7 @@ TOP_STAMPS        = $(TOP_PNR)/stamps
 # western gap keeps one to four such edges, which the detailed route
 # clears (runs 07 and 11).
 TOP_ROUTE_OVERFLOW ?= 4
-TOP_LATE_SUMMARY := ^(root gate|clock tree|clock gates|scan_en tree|reset tree|branch|timing|electrical|area|macros|supplies|endpoints|overflow|antenna|router|decap|filler|spares|stream|eco|wall)
+TOP_LATE_SUMMARY := ^(root gate|tree |clock tree|clock gates|scan_en tree|reset tree|branch|timing|electrical|area|macros|supplies|endpoints|overflow|antenna|router|decap|filler|spares|stream|eco|wall)
 
 # As top_stage, with the late stages' lane views.
 # $(1) script, $(2) step, $(3) stage name

@@ -209,6 +209,7 @@ proc plan_buffer_tree {net_name prefix fanout masters spans halo} {
       }
       lassign [point_off_macros $x $y $halo] x y
       set buffer [place_tree_buffer $block $master [format "%s%d" $prefix $index] $x $y]
+      odb::dbStringProperty_create $buffer planned_master $master_name
       set output [odb::dbNet_create $block [format "%snet%d" $prefix $index]]
       lappend tree_nets $output
       incr index
@@ -235,7 +236,6 @@ proc plan_buffer_tree {net_name prefix fanout masters spans halo} {
   return [lreverse $counts]
 }
 
-# The delay and the worst slew from a tree's source to its loads
 proc report_buffer_tree {label net_name counts} {
   puts [format "%-15s %s: %d buffers, levels %s from the root" $label $net_name \
     [tcl::mathop::+ {*}$counts] [join $counts " "]]
@@ -314,4 +314,28 @@ proc plan_tie_cells {prefix fanout span halo} {
   }
   global_connect
   return [list $before $after]
+}
+
+# Tree buffers that later repairs sized away from the planned cell, by
+# tree prefix
+proc report_tree_sizes {stage prefixes} {
+  set block [ord::get_db_block]
+  foreach prefix $prefixes {
+    set count   0
+    set resized 0
+    foreach inst [$block getInsts] {
+      if {![regexp "^${prefix}\\d+\$" [$inst getName]]} {
+        continue
+      }
+      set planned [odb::dbStringProperty_find $inst planned_master]
+      if {$planned eq "NULL"} {
+        continue
+      }
+      incr count
+      if {[$planned getValue] ne [[$inst getMaster] getName]} {
+        incr resized
+      }
+    }
+    puts [format "tree %s: %d buffers named %s, %d sized away from the plan" $stage $count $prefix $resized]
+  }
 }

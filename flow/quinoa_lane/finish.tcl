@@ -7,6 +7,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/spares.tcl
 source $flow_dir/common/routes.tcl
 source $flow_dir/common/decap.tcl
+source $flow_dir/common/trees.tcl
+source $flow_dir/common/buffer_tree.tcl
 
 flow_require_file $results/9_eco.odb "database of stage 9_eco"
 read_db $results/9_eco.odb
@@ -38,6 +40,7 @@ check_macros
 check_supplies [list $power_net $ground_net]
 report_cell_utilization 10_finish
 report_spares $spare_prefix 10_finish
+report_tree_sizes 10_finish {reset_tree_ scan_en_tree_}
 
 set markers [count_route_markers $results/reports/10_finish.check.rpt]
 puts "router 10_finish: $markers violations"

@@ -42,14 +42,19 @@ if {$step eq "global"} {
   source $flow_dir/common/trees.tcl
   source $flow_dir/common/buffer_tree.tcl
   set tree_fanout  8
-  set tree_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
   set tree_spans   {150 400 0}
+  set tree_masters {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+
+  # The reset trees start from the smallest buffers, since removal at the
+  # fast corner needs about 0.3 ns from the source to the flops. With the
+  # scan_en tree's cells, hold repair sized half of them down again.
+  set reset_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
   report_buffer_tree "reset tree" rst_n \
-    [plan_buffer_tree rst_n reset_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
+    [plan_buffer_tree rst_n reset_tree_ $tree_fanout $reset_masters $tree_spans $lane_halo]
   report_buffer_tree "reset tree" u_reset_sync.stage_two \
-    [plan_buffer_tree u_reset_sync.stage_two core_reset_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
+    [plan_buffer_tree u_reset_sync.stage_two core_reset_tree_ $tree_fanout $reset_masters $tree_spans $lane_halo]
   report_buffer_tree "reset tree" hresetn \
-    [plan_buffer_tree hresetn ahb_reset_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
+    [plan_buffer_tree hresetn ahb_reset_tree_ $tree_fanout $reset_masters $tree_spans $lane_halo]
   report_buffer_tree "scan_en tree" $scan_enable_port \
     [plan_buffer_tree $scan_enable_port scan_en_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
 
