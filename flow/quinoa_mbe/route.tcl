@@ -67,9 +67,14 @@ if {$step eq "global"} {
   # only on the nets that break them, because full repairs here changed
   # thousands of cells and overflowed the route again. Nets that the
   # repairs split get their diodes back.
+  # Setup aims 0.6 ns past the limit, as the tree stage does, since the
+  # routed estimate of long port wires to the lanes can lose 0.3 ns on the
+  # placement's (scan_in to a lane in run 24).
+  set routed_setup_margin 0.6
   global_route -start_incremental
-  if {$setup_wns < 0.0} {
-    repair_timing -setup -skip_pin_swap -skip_buffer_removal -max_repairs_per_pass 1
+  if {$setup_wns < $routed_setup_margin} {
+    repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_buffer_removal \
+      -max_repairs_per_pass 1
   }
   if {$hold_wns < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
