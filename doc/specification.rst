@@ -342,6 +342,59 @@ therefore carry no test multiplexer. ``test_bist_start`` is synchronized into
 pass in simulation on the final netlist at both levels. Its port behaviour is
 given in the interface specification, section 7.
 
+5.6 Reset and scan-enable trees
+-------------------------------
+
+Each reset and ``scan_en`` reach their flops through a buffer tree that
+the placement stage builds from the placed loads, at both levels. The
+loads are split into groups of at most 8, the kit's fanout limit, by
+halving along the longer side, and a group whose width and height add up
+to more than 150 um is halved again, so that scattered reset flops get
+short nets. Each group gets a buffer at its centre, and the buffers are
+grouped the same way, with a bound of 400 um one level up, until one
+buffer beside the source drives the rest. A pin of a lane gets a buffer of
+its own at the top. The nets of each tree are then kept from the repair
+steps, so that the slews and the recovery and removal margins are those
+of the plan. Global placement buffers these nets for its own estimate,
+and those buffers are taken out first.
+
+The cells of each level of a tree are given below, from the loads up.
+
+.. table:: Tree cells by level
+
+   ========  ==============  ==============  ======  ==========================================
+   Level     ``scan_en``     Reset           Span    Loads
+   ========  ==============  ==============  ======  ==========================================
+   1         sg13g2_buf_4    sg13g2_buf_1    150 um  up to 8 flops and clock gates, or one lane pin
+   2         sg13g2_buf_8    sg13g2_buf_2    400 um  up to 8 buffers of level 1
+   3         sg13g2_buf_16   sg13g2_buf_8    none    up to 8 buffers of level 2
+   4 and up  sg13g2_buf_16   sg13g2_buf_16   none    up to 8 buffers of the level below
+   ========  ==============  ==============  ======  ==========================================
+
+The root of each tree stands beside its port or its synchronizer flop. The
+reset trees start from the smallest buffers, because removal at the fast
+corner needs about 0.3 ns from the source to the flops. The repair steps
+may still resize a tree buffer, and the finish stage reports how many
+differ from the plan. Every flop without a reset takes ``RESET_B`` from a
+tie cell, and constant SRAM pins are tied too. Every group of at most 8
+such pins, grouped in the same way, gets a tie cell of its own.
+
+The trees of run 24 are listed below. Loads count flops, clock gates and
+lane pins, without the antenna diodes.
+
+.. table:: Trees of run 24
+
+   ======  ==========================  =====  =======  ===================
+   Block   Source                      Loads  Buffers  Buffers by level
+   ======  ==========================  =====  =======  ===================
+   Lane    ``rst_n``                   614    117      96, 17, 3, 1
+   Lane    ``scan_en``                 4,306  628      546, 70, 9, 2, 1
+   Top     ``rst_n``                   2      1        1
+   Top     core reset synchronizer     1,311  242      200, 36, 5, 1
+   Top     ``hresetn``                 20     6        5, 1
+   Top     ``scan_en``                 6,215  924      801, 106, 14, 2, 1
+   ======  ==========================  =====  =======  ===================
+
 6. Floorplan
 ============
 
