@@ -3,6 +3,7 @@
 # Verdict on the antenna deck's report of one level
 # ==========================================================================
 
+import json
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -39,9 +40,24 @@ def stop(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 3:
-    stop("usage: check_antennas.py REPORT LEVEL")
-report, level = sys.argv[1:]
+if len(sys.argv) != 4:
+    stop("usage: check_antennas.py REPORT LEVEL LIMITS")
+report, level, limits_file = sys.argv[1:]
+
+# --------------------------------------------------------------------------
+# Limits
+# --------------------------------------------------------------------------
+
+# The deck runs on a copy of the kit's rule values whose ratio limits are
+# lowered, and each section of the report must show the lowered limit.
+try:
+    with open(limits_file) as stream:
+        table = json.load(stream)
+    lowered = {rule: float(value) for rule, value in table["drc_rules"].items() if rule.startswith("Ant_")}
+    kit_limits = {rule: float(value) for rule, value in table["kit_limits"].items()}
+    margin = float(table["margin_percent"])
+except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+    stop("cannot read the limits %s: %s" % (limits_file, error))
 
 # --------------------------------------------------------------------------
 # Read
@@ -66,6 +82,21 @@ for category in root.iter("category"):
 missing = [rule for rule in RULES if rule not in limits]
 if missing:
     stop("the report has no section for %s" % ", ".join(missing))
+
+
+def limit_key(rule):
+    return rule.split("_")[0].replace(".", "_")
+
+
+for rule in RULES:
+    expected = lowered.get(limit_key(rule))
+    if limits[rule] is not None and (expected is None or abs(limits[rule] - expected) > 1e-6):
+        stop("the deck judged %s at %s, not at the limit %s of %s" % (rule, limits[rule], expected, limits_file))
+unjudged = [rule for rule in RATIOS if limits[rule] is None]
+if unjudged:
+    stop("the report gives no limit for %s" % ", ".join(unjudged))
+print("antenna: ratio limits %g%% under the kit's, %s" % (margin, ", ".join(
+    "%s %g against %g" % (key.replace("_", "."), lowered[key], kit_limits[key]) for key in ("Ant_b", "Ant_d"))))
 
 # --------------------------------------------------------------------------
 # Markers
@@ -108,7 +139,7 @@ for item in items.iter("item"):
 # --------------------------------------------------------------------------
 
 # Every marker fails, since the deck reports only ratios at or over the
-# limit of the layout rules.
+# lowered limits.
 total = sum(len(found) for found in markers.values())
 print("antenna: %s, %d rules, %d markers on %d gates" % (level, len(RULES), total, len(gates)))
 worst = None
@@ -116,17 +147,20 @@ for rule in RULES:
     found = markers[rule]
     if not found:
         continue
-    ratios = [ratio for ratio, _ in found if ratio is not None]
-    peak = max(ratios) if ratios else None
+    rated = [marker for marker in found if marker[0] is not None]
+    peak, place = max(rated) if rated else (None, found[0][1])
     if peak is not None and limits[rule] and (worst is None or peak / limits[rule] > worst[1] / worst[2]):
-        worst = (rule, peak, limits[rule])
-    faults.append("%s: %d markers, highest ratio %s against %s, first at %s"
+        worst = (rule, peak, limits[rule], place)
+    faults.append("%s: %d markers, highest ratio %s against %s, at %s"
                   % (rule, len(found), "%.1f" % peak if peak is not None else "not given",
-                     limits[rule], found[0][1]))
+                     limits[rule], place))
 
 for fault in faults:
     print("FAIL  " + fault)
 if worst:
-    print("antenna: worst %s, ratio %.1f against %.1f" % worst)
+    rule, peak, limit, place = worst
+    kit_limit = kit_limits[limit_key(rule)]
+    print("antenna: worst %s, ratio %.1f against %.1f, %.1f%% of the kit's %g, at %s"
+          % (rule, peak, limit, 100.0 * peak / kit_limit, kit_limit, place))
 print("antenna check %s" % ("failed" if faults else "passed"))
 sys.exit(1 if faults else 0)

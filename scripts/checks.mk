@@ -586,13 +586,25 @@ check-lane-metal5: $(METAL5_GDS) scripts/check_lane_metal5.py
 # even one that only a higher metal joins, and the router's own check does
 # not see the gates behind a lane's pins. A copy of the deck is made at run
 # time in which each layer counts only while no diode is yet joined below
-# it, and the flag that exempts a whole net is cleared. Every marker then
-# stands against the 200 of Ant.b and the 20 of Ant.d.
+# it, and the flag that exempts a whole net is cleared.
 ANTENNA_DECKS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_WORK     ?= $(CHECKS_WORK)/antenna
 ANTENNA_DECK     := $(ANTENNA_WORK)/strict.drc
 ANTENNA_TOP_GDS  ?= $(TOP_PNR)/quinoa_mbe.filled.gds
 ANTENNA_LANE_GDS ?= $(LANE_PNR)/quinoa_lane.filled.gds
+
+# The deck reads its rule values from a copy of the kit's table whose ratio
+# limits are 10% lower, 180 for Ant.b and 18 for Ant.d. A net that the
+# router leaves just under the kit's limit then fails here, before a small
+# change of routing takes it over.
+ANTENNA_MARGIN    ?= 10
+ANTENNA_KIT_RULES := $(ANTENNA_DECKS)/sg13g2_tech_default.json
+ANTENNA_LIMITS    := $(ANTENNA_WORK)/limits.json
+
+$(ANTENNA_LIMITS): $(ANTENNA_KIT_RULES) scripts/antenna_limits.py FORCE
+	@mkdir -p $(@D)
+	@new=$@.new.$$$$; python3 scripts/antenna_limits.py $< $(ANTENNA_MARGIN) $$new > /dev/null; \
+	  if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 $(ANTENNA_DECK): $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
@@ -614,22 +626,23 @@ define antenna_run
 	@echo "antenna: $(1) from $(2)"
 	@start=$$(date +%s); status=0; \
 	  klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $(2)) -rd topcell=$(1) -rd report=$(abspath $(@D))/run.lyrdb \
-	    -rd threads=4 -rd log=$(abspath $(@D))/deck.log < /dev/null > $(@D)/run.log 2>&1 || status=$$?; \
+	    -rd drc_json_default=$(abspath $(ANTENNA_LIMITS)) -rd threads=4 -rd log=$(abspath $(@D))/deck.log \
+	    < /dev/null > $(@D)/run.log 2>&1 || status=$$?; \
 	  echo "antenna: $(1) deck exit $$status after $$(( $$(date +%s) - start )) s, log $(@D)/run.log"; \
 	  test $$status -eq 0 || { tail -n 20 $(@D)/run.log; exit 1; }
 	@test ! $(2) -nt $(@D)/started || { echo "antenna: $(2) was written again during the run"; exit 1; }
 	@mv $(@D)/run.lyrdb $@
 endef
 
-$(ANTENNA_WORK)/quinoa_mbe/antenna.lyrdb: $(ANTENNA_TOP_GDS) $(ANTENNA_DECK)
+$(ANTENNA_WORK)/quinoa_mbe/antenna.lyrdb: $(ANTENNA_TOP_GDS) $(ANTENNA_DECK) $(ANTENNA_LIMITS)
 	$(call antenna_run,quinoa_mbe,$<)
 
-$(ANTENNA_WORK)/quinoa_lane/antenna.lyrdb: $(ANTENNA_LANE_GDS) $(ANTENNA_DECK)
+$(ANTENNA_WORK)/quinoa_lane/antenna.lyrdb: $(ANTENNA_LANE_GDS) $(ANTENNA_DECK) $(ANTENNA_LIMITS)
 	$(call antenna_run,quinoa_lane,$<)
 
 # $(1) level
 define antenna_verdict
-	@python3 scripts/check_antennas.py $(ANTENNA_WORK)/$(1)/antenna.lyrdb $(1) \
+	@python3 scripts/check_antennas.py $(ANTENNA_WORK)/$(1)/antenna.lyrdb $(1) $(ANTENNA_LIMITS) \
 	  > $(ANTENNA_WORK)/$(1)/check.log 2>&1; status=$$?; \
 	  cat $(ANTENNA_WORK)/$(1)/check.log; \
 	  test $$status -eq 0 && grep -q "^antenna check passed" $(ANTENNA_WORK)/$(1)/check.log
