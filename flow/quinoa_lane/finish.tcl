@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/spares.tcl
 source $flow_dir/common/routes.tcl
 source $flow_dir/common/decap.tcl
+source $flow_dir/common/antennas.tcl
 
 flow_require_file $results/9_eco.odb "database of stage 9_eco"
 read_db $results/9_eco.odb
@@ -41,6 +42,12 @@ report_spares $spare_prefix 10_finish
 
 set markers [count_route_markers $results/reports/10_finish.check.rpt]
 puts "router 10_finish: $markers violations"
+
+# Antenna ratios of the finished layout against the route stage's margin
+set within [report_antenna_margin 10_finish $results/reports/10_finish.antenna_margin.rpt $routed_antenna_margin]
+if {[llength $within] > 0} {
+  flow_fail "gate pins within $routed_antenna_margin % of their antenna limits" $within
+}
 
 save_stage $results 10_finish
 write_spare_map $spare_prefix $results/$design.spares.txt

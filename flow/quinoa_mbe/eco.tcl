@@ -11,6 +11,7 @@ source $flow_dir/common/diodes.tcl
 source $flow_dir/common/limits.tcl
 source $flow_dir/common/overflow.tcl
 source $flow_dir/common/eco.tcl
+source $flow_dir/common/antennas.tcl
 
 # Both corners share one session. The top has no generated clock, whose
 # latency would mix the corners there, and each corner reads the lane
@@ -97,6 +98,14 @@ if {!$edited} {
   puts "eco 9_eco: $added cells added, $removed removed, $resized resized, [llength $nets] nets rerouted"
   puts "overflow 9_eco: $overflow gcell edges after the repairs"
   check_route_overflow $congestion $overflow [flow_env TOP_ROUTE_OVERFLOW 0] 9_eco
+
+  # The rerouted nets held to the route stage's antenna margin again
+  lassign [split $signal_layers -] bottom_layer top_layer
+  set route_args [list -output_drc $drc_report -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1]
+  set rounds [repair_antenna_margin 9_eco $results/reports/9_eco.antenna_margin.rpt \
+    $routed_antenna_margin 3 sg13g2_antennanp {sg13g2_decap_8 sg13g2_decap_4} DECAP_ $route_args]
+  puts "antenna 9_eco: $rounds rounds of repair to $routed_antenna_margin % under the limits"
 }
 
 # ==========================================================================

@@ -8,6 +8,8 @@ source $flow_dir/common/corners.tcl
 source $flow_dir/common/routes.tcl
 source $flow_dir/common/decap.tcl
 source $flow_dir/common/diodes.tcl
+source $flow_dir/common/eco.tcl
+source $flow_dir/common/antennas.tcl
 source $flow_dir/common/endpoints.tcl
 source $flow_dir/common/limits.tcl
 source $flow_dir/common/overflow.tcl
@@ -131,8 +133,14 @@ if {$step eq "global"} {
 
   lassign [split $signal_layers -] bottom_layer top_layer
   file mkdir $results/reports
-  detailed_route -output_drc $results/reports/9_droute.drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set route_args [list -output_drc $results/reports/9_droute.drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]
+  detailed_route {*}$route_args
+
+  # Antenna ratios held under the limits by the margin
+  set rounds [repair_antenna_margin 9_droute $results/reports/9_droute.antenna_margin.rpt \
+    $routed_antenna_margin 3 sg13g2_antennanp {sg13g2_decap_8 sg13g2_decap_4} DECAP_ $route_args]
+  puts "antenna 9_droute: $rounds rounds of repair to $routed_antenna_margin % under the limits"
 
   set markers [count_route_markers $results/reports/9_droute.check.rpt]
   puts "router 9_droute: $markers violations"
