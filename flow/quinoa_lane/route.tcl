@@ -8,6 +8,9 @@ source $flow_dir/common/corners.tcl
 source $flow_dir/common/routes.tcl
 source $flow_dir/common/decap.tcl
 source $flow_dir/common/limits.tcl
+source $flow_dir/common/diodes.tcl
+source $flow_dir/common/eco.tcl
+source $flow_dir/common/antennas.tcl
 
 set step [flow_env FLOW_STEP global]
 
@@ -95,17 +98,22 @@ if {$step eq "global"} {
   set route_threads 6
   set_thread_count $route_threads
   lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $results/reports/9_droute.drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set route_args [list -output_drc $results/reports/9_droute.drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]
+  detailed_route {*}$route_args
 
   # Decap back where the router's diodes left room for it, and the router
   # once more over the cells that this adds
   set refilled [refill_router_gaps FILLER_ANT {sg13g2_decap_8 sg13g2_decap_4} DECAP_ANT_]
   puts "decap 9_droute: $refilled cells put back beside the router's diodes"
   if {$refilled > 0} {
-    detailed_route -output_drc $results/reports/9_droute.drc.rpt \
-      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    detailed_route {*}$route_args
   }
+
+  # Antenna ratios held under the limits by the margin
+  set rounds [repair_antenna_margin 9_droute $results/reports/9_droute.antenna_margin.rpt \
+    $routed_antenna_margin 3 sg13g2_antennanp {sg13g2_decap_8 sg13g2_decap_4} DECAP_ $route_args]
+  puts "antenna 9_droute: $rounds rounds of repair to $routed_antenna_margin % under the limits"
   set_thread_count 4
 
   set markers [count_route_markers $results/reports/9_droute.check.rpt]
