@@ -45,7 +45,8 @@ foreach corner $corners {
   incr setup_ends [lindex [dict get $before $corner setup] 2]
   incr hold_ends  [lindex [dict get $before $corner hold] 2]
 }
-set edited [expr {$limit_nets > 0 || $setup_ends > 0 || $hold_ends > 0}]
+set setup_short [expr {[lindex [dict get $before slow setup] 0] < $eco_setup_margin}]
+set edited [expr {$limit_nets > 0 || $setup_short || $hold_ends > 0}]
 
 # ==========================================================================
 # Repairs and incremental route
@@ -71,13 +72,14 @@ if {!$edited} {
   read_constraints $constraints
   set_propagated_clock [all_clocks]
 
-  if {$setup_ends > 0} {
+  if {$setup_short} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
   }
   if {$hold_ends > 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
-  puts "eco 9_eco: $repaired nets over their limits, $setup_ends setup and $hold_ends hold endpoints repaired"
+  set setup_note [expr {$setup_short ? "setup repaired to $eco_setup_margin ns" : "setup left as it is"}]
+  puts "eco 9_eco: $repaired nets over their limits, $setup_note, $hold_ends hold endpoints repaired"
 
   # Nets that the repairs split at the lane pins get their diodes back.
   set diode_prefix lane_diode_

@@ -163,10 +163,12 @@ set report_path_count   20
 # ECO on the routed database
 # --------------------------------------------------------------------------
 
-# Repairs start only where the extracted design misses, and then aim past
-# the limit, with the lane's margins. Sign-off read the top's hold 7 ps
-# over the flow's and setup 94 ps over it in run 11, and the AHB input
-# wire's slew 4% over it.
-set eco_setup_margin    0.0
+# Repairs start where the extracted design misses, and then aim past the
+# limit, with the lane's margins. Sign-off read the top's hold 7 ps over
+# the flow's and setup 94 ps over it in run 11, and the AHB input wire's
+# slew 4% over it. Setup is repaired where it is under 0.6 ns as well,
+# since the transform unit's paths came out of routing with 0.55 ns in
+# run 24, against 0.635 ns at sign-off in run 21.
+set eco_setup_margin    0.6
 set eco_hold_margin     0.03
 set eco_slew_margin     10
