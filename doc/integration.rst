@@ -444,10 +444,10 @@ The limits below stand for the built block.
   rows stand in signoff/pending as a deviation to be agreed with the
   customer. Heavier traffic stalls the dispatcher, which holds
   ``cmd_ready`` low, and no pixel is lost.
-- The kit's antenna rules find no marker on either filled GDS (run 21),
-  but the top's worst gate reads 199.9 against the limit of 200 (run 15,
-  a run of the same rules with lowered limits). A small change of the
-  top's routing can break the rule.
+- The flow holds every antenna ratio 20% under the kit's limits, also
+  after an ECO that reroutes nets, and the check on each filled GDS fails
+  at 10% under them. The worst gates read 159.9 at the top and 158.1 in
+  the lane, against 200 (run 23).
 - The lane's worst slew is 0.891 ns against the 1.0 ns limit at the slow
   corner, and 0.916 ns with the fill extracted, at a scan flop of the
   source window (run 21, sign-off and ``check-fill-timing``). Less than

@@ -58,4 +58,6 @@ cell area without the SRAMs or the lane blocks.
    21   quinoa_mbe   sign-off OPEN     +0.635  0.000   +0.078  0         0    750,260     d9f7b79   21_release.rst
    21   quinoa_lane  release PASS      +0.693  0.000   +0.026  0         0    427,661     d9f7b79   21_release.rst
    21   quinoa_mbe   release FAIL      +0.635  0.000   +0.078  0         0    750,260     d9f7b79   21_release.rst
+   23   quinoa_lane  partial SO PASS   +0.693  0.000   +0.026  0         0    427,661     42f4bc0   23_antenna_margin.rst
+   23   quinoa_mbe   partial SO PASS   +0.635  0.000   +0.078  1         0    750,314     42f4bc0   23_antenna_margin.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
