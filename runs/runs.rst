@@ -62,4 +62,6 @@ cell area without the SRAMs or the lane blocks.
    22   quinoa_mbe   partial SO PASS   +0.635  0.000   +0.078  n/r       n/r  750,260     ec83855   22_handoff_sdc.rst
    23   quinoa_lane  partial SO PASS   +0.693  0.000   +0.026  0         0    427,661     42f4bc0   23_antenna_margin.rst
    23   quinoa_mbe   partial SO PASS   +0.635  0.000   +0.078  1         0    750,314     42f4bc0   23_antenna_margin.rst
+   24   quinoa_lane  partial SO PASS   +0.895  0.000   +0.086  n/r       n/r  n/r         3d6da3b   24_planned_trees.rst
+   24   quinoa_mbe   partial SO PASS   +0.688  0.000   +0.082  n/r       n/r  n/r         3d6da3b   24_planned_trees.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
