@@ -449,11 +449,14 @@ The limits below stand for the built block.
   after an ECO that reroutes nets, and the check on each filled GDS fails
   at 10% under them. The worst gates read 159.9 at the top and 158.1 in
   the lane, against 200 (run 23).
-- The lane's worst slew is 0.891 ns against the 1.0 ns limit at the slow
-  corner, and 0.916 ns with the fill extracted, at a scan flop of the
-  source window (run 21, sign-off and ``check-fill-timing``). Less than
-  0.1 ns of margin is left. The top's worst is 0.754 ns, and 0.775 ns
-  with the fill, at the input of a repair buffer.
+- The worst slew with the fill extracted is 0.811 ns in the lane, on a
+  window store data wire, and 0.788 ns at the top, at an output port
+  buffer, against the 1.0 ns limit (run 24, ``check-fill-timing``). The
+  reset and scan-enable nets are planned trees (specification, section
+  5.6), so no test or reset net is among the worst.
+- With the fill extracted, the top's setup slack is +0.601 ns, 17 ps
+  under the +0.618 ns of run 21 (run 24). Sign-off's setup slack without
+  the fill is +0.688 ns.
 - The hand-off SDC files hold the clock arrival of sign-off's extraction.
   The SPEF files of the package are the router's extraction, in which the
   registers are clocked up to 8.9 ps (lane) and 37.3 ps (top) later at the
