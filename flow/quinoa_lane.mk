@@ -12,7 +12,7 @@ OPENROAD     ?= openroad -no_init -threads 4
 LANE_COMMON  := $(wildcard flow/common/*.tcl) flow/quinoa_lane/setup.tcl flow/quinoa_lane.mk
 LANE_ENV     := LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC) LANE_PNR=$(LANE_PNR) LANE_KIT=$(LANE_KIT)
 LANE_SRAM    := RM_IHPSG13_1P_256x48_c2_bm_bist
-LANE_VIEWS   := $(LANE_KIT)/$(LANE_SRAM)_slow_1p08V_125C.lib
+LANE_VIEWS   := $(LANE_KIT)/$(LANE_SRAM)_slow_1p08V_125C.lib $(LANE_KIT)/$(LANE_SRAM).lef
 LANE_SUMMARY := ^(outline|tree |cells|scan|clock tree|clock gates|scan_en tree|reset tree|ties|hold repair|setup repair|growth|macros|utilization|pins|area|timing|supplies|endpoints|spares|electrical|overflow|antenna|decap|router|filler|eco|wall)
 
 # Metal5 within 150 um of the lane's north and south edges is left to the
@@ -51,6 +51,16 @@ $(LANE_KIT)/$(LANE_SRAM)_%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(LANE_SRA
 	@mkdir -p $(@D)
 	sed 's/max_capacitance  *: "6.4e-14"/max_capacitance : "0.064"/' $< > $@.part
 	grep -q 'max_capacitance : "0.064"' $@.part
+	mv $@.part $@
+
+# The SRAM's LEF gives five inputs their gate area on Metal3, and the rest
+# on Metal2. The router then leaves out the Metal2 at those five pins,
+# which sign-off's antenna check counts, so the flow reads a copy that
+# gives every input its gate area on Metal2.
+$(LANE_KIT)/$(LANE_SRAM).lef: $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(LANE_SRAM).lef
+	@mkdir -p $(@D)
+	sed 's/\(ANTENNAGATEAREA [0-9.]*\) LAYER Metal3 ;/\1 LAYER Metal2 ;/' $< > $@.part
+	! grep -q 'ANTENNAGATEAREA [0-9.]* LAYER Metal3' $@.part
 	mv $@.part $@
 
 # --------------------------------------------------------------------------

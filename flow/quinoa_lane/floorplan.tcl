@@ -6,7 +6,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 flow_require_file $netlist "lane netlist"
-read_kit_lefs $platform $macros
+read_kit_lefs $platform {}
+
+# The SRAM's LEF gives five inputs their gate area on Metal3. The router
+# then leaves out the Metal2 at those pins, which sign-off's antenna check
+# counts, so the flow reads a copy with every gate area on Metal2.
+flow_require_file $macro_libs/$sram_master.lef "run-time LEF of $sram_master"
+read_lef $macro_libs/$sram_master.lef
 read_kit_libraries $platform $corner $macros $macro_libs
 read_verilog $netlist
 link_design $design
