@@ -15,7 +15,8 @@ source $root/flow/common/corners.tcl
 set def   [flow_env EXTRACT_DEF ""]
 set lefs  [flow_env EXTRACT_LEFS ""]
 set stem  [flow_env EXTRACT_STEM ""]
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set rules    $platform/IHP_rcx_patterns.rules
 if {$def eq "" || $lefs eq "" || $stem eq ""} {
   error "EXTRACT_DEF, EXTRACT_LEFS and EXTRACT_STEM must be set"
 }
