@@ -64,4 +64,8 @@ cell area without the SRAMs or the lane blocks.
    23   quinoa_mbe   partial SO PASS   +0.635  0.000   +0.078  1         0    750,314     42f4bc0   23_antenna_margin.rst
    24   quinoa_lane  partial SO PASS   +0.895  0.000   +0.086  n/r       n/r  n/r         3d6da3b   24_planned_trees.rst
    24   quinoa_mbe   partial SO PASS   +0.688  0.000   +0.082  n/r       n/r  n/r         3d6da3b   24_planned_trees.rst
+   25   quinoa_lane  sign-off FAIL     +0.895  0.000   +0.086  0         0    n/r         3d6da3b   25_release.rst
+   25   quinoa_lane  sign-off PASS     +0.895  0.000   +0.086  0         0    432,999     c3ef057   25_release.rst
+   25   quinoa_lane  release PASS      +0.895  0.000   +0.086  0         0    432,999     c3ef057   25_release.rst
+   25   quinoa_mbe   sign-off OPEN     +0.688  0.000   +0.082  0         0    762,150     c3ef057   25_release.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
