@@ -11,7 +11,8 @@ Release 1.0.1 brings together the hand-off SDC of run 22, the antenna
 margin of run 23 and the planned reset, scan-enable and tie distribution
 of run 24, on the RTL frozen at commit 8416569. Commit c3ef057 was cloned
 afresh into a folder beside the locked limits, with an empty build folder,
-and ``make signoff`` was called once. ``signoff run --release`` was then
+and ``make signoff`` was called once. It took 7,908 s and ended with exit
+2, with the extraction check as its only failure. ``signoff run --release`` was then
 started at each level on the same build, each with its own output folder,
 the lane's as soon as its recorded sign-off had ended. CI (.ci/run with an
 empty HOME) passed on a clean clone of commit 3d6da3b.
@@ -144,6 +145,15 @@ left out.
    lane metal5 check passed
    antenna: quinoa_mbe, 31 rules, 0 markers on 0 gates
    antenna check passed
+   mutant proofs passed: 6 13 29 root drain proved, 102 differs
+   power workload: 190.241 mW, cells 109.973 mW, SRAMs 80.268 mW, 1.000 times the workload's
+   power rate: 191.664 mW, cells 117.827 mW, SRAMs 73.837 mW, 1.007 times the workload's
+   power alternating: 176.426 mW, cells 108.829 mW, SRAMs 67.596 mW, 0.927 times the workload's
+   pass drop VDD: 1.056% at u_lane0 against at most 2.0%, 1.25 times the top's 8.607 mV x 1.007 and the lane's 1.458 mV x 1.007
+   pass drop VSS: 0.942% at u_lane3 against at most 2.0%, 1.25 times the top's 8.018 mV x 1.007 and the lane's 0.958 mV x 1.007
+   peak power check passed
+   hand-off sdc check passed: 12 sessions, every port slack within 5.0 ps of sign-off's
+   signoff failed: check-extraction
 
 The extraction check scans every flow and check script for the extraction
 rules that it names, and fails where it cannot resolve a path. The
@@ -185,6 +195,7 @@ run 21. Sign-off's figures are recorded in runs/signoff.csv.
    Worst antenna ratio             159.3 (198.7)       159.8 (199.9)       deck at half limits
    Static IR drop, VDD             0.122% (0.127%)     0.717% (0.717%)     sign-off
    Workload power                  40.98 (40.82) mW    190.85 (190.66) mW  sign-off
+   Peak drop at 1.25 times, VDD    summed, u_lane0     1.056% (1.061%)     check-peak-power
    Idle against workload power     whole block         0.096 (0.103)       check-idle-power
    Placed cells                    22,672 (22,961)     47,254 (47,777)     sign-off
    Cell area                       432,999 (427,661)   762,150 (750,260)   sign-off
@@ -212,8 +223,8 @@ SDC files were copies of the own constraints.
    ===============  =============================================  =============================================
 
 ``make check-handoff-sdc`` ran on the release build once the recorded
-sign-off runs had ended, beside the peak power check, whose run was
-still going when this record was written. Its last lines are shown below.
+sign-off runs had ended, and ``make signoff`` ran it again at its end with
+the same result. Its last lines are shown below.
 
 .. code-block:: text
 
@@ -229,8 +240,7 @@ Not checked
 ===========
 
 - The top's release run (``signoff run --release``) had not ended when
-  this record was written, nor had ``make signoff``'s peak power check.
-  The peak power and drop figures stand from run 21.
+  this record was written.
 - The extraction check failed in this run, and passed after commit
   b5695aa on the same build. No release run of that commit was made.
 - With the fill, the top's setup slack is +0.601 ns against +0.618 ns in
