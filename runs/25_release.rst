@@ -58,7 +58,7 @@ locked limits in every run of the release clone.
    quinoa_lane  ``make signoff``, sign-off          SIGNOFF PASS, 29 passed
    quinoa_lane  ``signoff run --release``           SIGNOFF PASS, 30 passed
    quinoa_mbe   ``make signoff``, sign-off          SIGNOFF OPEN, 29 passed, open: goals
-   quinoa_mbe   ``signoff run --release``           not ended when the run was stopped
+   quinoa_mbe   ``signoff run --release``           SIGNOFF FAIL, 30 passed, failed: goals
    both         own checks of ``make signoff``      all passed but the extraction check
    ===========  ==================================  =======================================================
 
@@ -90,8 +90,9 @@ below.
 The top's sign-off took 3,287 s. Its one open item is the pair of locked
 rate goals, ``bench_alternating_mpix_s`` at 57.43 and
 ``bench_clustered_mpix_s`` at 50.25 against 62.2 Mpixel/s, which stand in
-signoff/pending. Its release run started when the recorded runs had
-ended and had not ended when this record was written.
+signoff/pending. With the release bars it fails on those goals and on
+nothing else, and its record check found its figures within 2% of
+runs/signoff.csv.
 
 .. code-block:: text
 
@@ -107,6 +108,11 @@ ended and had not ended when this record was written.
    PASS  levels       1 of 1 items passed, 0 s
    OPEN  goals        2 of 4 items passed, 0 s
    SIGNOFF OPEN quinoa_mbe (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+   quinoa_mbe, signoff run --release
+   FAIL  goals        2 of 4 items passed, 0 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF FAIL quinoa_mbe (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
 
 Own checks
 ==========
@@ -239,8 +245,6 @@ the same result. Its last lines are shown below.
 Not checked
 ===========
 
-- The top's release run (``signoff run --release``) had not ended when
-  this record was written.
 - The extraction check failed in this run, and passed after commit
   b5695aa on the same build. No release run of that commit was made.
 - With the fill, the top's setup slack is +0.601 ns against +0.618 ns in
