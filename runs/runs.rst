@@ -69,4 +69,8 @@ cell area without the SRAMs or the lane blocks.
    25   quinoa_lane  release PASS      +0.895  0.000   +0.086  0         0    432,999     c3ef057   25_release.rst
    25   quinoa_mbe   sign-off OPEN     +0.688  0.000   +0.082  0         0    762,150     c3ef057   25_release.rst
    25   quinoa_mbe   release FAIL      +0.688  0.000   +0.082  0         0    762,150     c3ef057   25_release.rst
+   26   quinoa_lane  sign-off PASS     +0.895  0.000   +0.086  0         0    432,999     0810840   26_release.rst
+   26   quinoa_lane  release PASS      +0.895  0.000   +0.086  0         0    432,999     0810840   26_release.rst
+   26   quinoa_mbe   sign-off OPEN     +0.688  0.000   +0.082  0         0    762,150     0810840   26_release.rst
+   26   quinoa_mbe   release FAIL      +0.688  0.000   +0.082  0         0    762,150     0810840   26_release.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
