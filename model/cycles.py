@@ -709,13 +709,16 @@ def lower_to_rule(pattern, random):
 
 SEEDS = [[1, 13], [13, 13, 13, 13, 1, 1, 1, 1], [16, 16, 16, 4, 1, 1, 1, 1],
          [16, 1, 1, 16, 1, 1, 16, 4], [10, 10, 10, 10, 10, 2, 2, 2], [16, 16, 4, 4, 4, 4, 4, 4],
-         [12, 12, 12, 4, 4, 4, 4, 4], [16, 16, 16, 3, 1, 1, 1, 1, 2]]
+         [12, 12, 12, 4, 4, 4, 4, 4], [16, 16, 16, 3, 1, 1, 1, 1, 2],
+         [16, 16, 16, 3, 1, 1, 1, 2], [12, 10, 12, 10, 9, 1, 1, 1], [15, 14, 10, 13, 1, 1, 1, 1],
+         [2, 4, 1, 10, 10, 15, 13, 1], [16, 1, 1, 4, 1, 1, 16, 16]]
 
 
 def search(options, seconds, seed=1, report=None):
     """Repeated patterns of 2 to 16 tiles of 1 to 16 taps within the
     eight-tile rule, improved one change at a time from the seeds and from
-    random starts, for the lowest rate. Returns (rate, pattern)."""
+    random starts, for the lowest rate. Returns (rate, pattern, mixes
+    scored, seconds)."""
     import random as random_module
     import time
     random = random_module.Random(seed)
@@ -739,6 +742,10 @@ def search(options, seconds, seed=1, report=None):
                                      for _ in range(length)], random)
         restart += 1
         current_rate = score(current)
+        if best is None or current_rate < best[0]:
+            best = (current_rate, list(current))
+            if report:
+                report("%.2f %s after %.0f s" % (best[0], best[1], time.time() - start))
         for _ in range(40):
             trial = list(current)
             move = random.random()
@@ -758,10 +765,10 @@ def search(options, seconds, seed=1, report=None):
             if best is None or trial_rate < best[0]:
                 best = (trial_rate, trial)
                 if report:
-                    report("%.2f %s" % best)
+                    report("%.2f %s after %.0f s" % (best[0], best[1], time.time() - start))
             if time.time() - start > seconds:
                 break
-    return best
+    return best + (len(scores), time.time() - start)
 
 
 # --------------------------------------------------------------------------
@@ -859,7 +866,8 @@ def main():
 
     else:
         best = search(options, arguments.seconds, arguments.seed, report=print)
-        print(json.dumps(dict(design=arguments.design, rate=round(best[0], 2), mix=best[1])))
+        print(json.dumps(dict(design=arguments.design, seed=arguments.seed, rate=round(best[0], 2), mix=best[1],
+                              mixes=best[2], seconds=round(best[3]))))
 
 
 if __name__ == "__main__":
