@@ -17,6 +17,10 @@ module quinoa_mbe_tb;
   localparam int    WINDOW_COUNT   = 64;
   localparam int    SET_COUNT      = 64;
   localparam int    BEATS          = 128;
+  localparam int    SMALL_BEATS    = 64;
+  localparam int    SMALL_QUADS    = 60;
+  localparam int    SMALL_ROW      = 10;
+  localparam int    BLOCK_PIXELS   = 128;
   localparam int    SET_WORDS      = 18;
   localparam int    COMMIT_IDS     = 256;
   localparam real   HCLK_PERIOD_NS = 10.0;
@@ -159,8 +163,8 @@ module quinoa_mbe_tb;
   // Script line: operation [127:120], a [119:96], b [95:64], c [63:0].
   // Tile line: gate [119:112], commit [111:104], window [103:96], block for
   // the old set [95:80], block for the new set [79:64], command [63:0].
-  // A block is 128 expected pixels, and every case file is written by
-  // model/cases.py.
+  // A block is 128 expected pixels and a window 128 beats of its own shape,
+  // and every case file is written by model/cases.py.
   logic [127:0]  script_mem [0:SCRIPT_LINES-1];
   logic [127:0]  tile_mem   [0:TILE_LINES-1];
   logic [47:0]   pixel_mem  [0:PIXEL_LINES-1];
@@ -199,6 +203,8 @@ module quinoa_mbe_tb;
   // window reader, one job per accepted command
   int            job_window [0:TILE_LINES-1];
   int            job_tag    [0:TILE_LINES-1];
+  bit            job_small  [0:TILE_LINES-1];
+  bit            job_shape  [0:TILE_LINES-1];
   int            job_head;
   int            job_tail;
   int            beat;
@@ -369,6 +375,8 @@ module quinoa_mbe_tb;
     busy = busy + 1;
     job_window[job_tail % TILE_LINES] = tile_window(tile);
     job_tag[job_tail % TILE_LINES]    = tag;
+    job_small[job_tail % TILE_LINES]  = command[52];
+    job_shape[job_tail % TILE_LINES]  = command[41];
     job_tail = job_tail + 1;
     tag_pending[tag] = tag_pending[tag] + 1;
   endtask
@@ -426,10 +434,10 @@ module quinoa_mbe_tb;
       fail($sformatf("tile %0d tag 0x%03h: index %0d where %0d was due", tile, tag, index, tag_next[tag]));
       return;
     end
-    expect_old = pixel_mem[tile_block(tile, 0) * BEATS + index];
+    expect_old = pixel_mem[tile_block(tile, 0) * BLOCK_PIXELS + index];
     expect_new = expect_old;
     if (tile_block(tile, 1) != int'(NO_BLOCK))
-      expect_new = pixel_mem[tile_block(tile, 1) * BEATS + index];
+      expect_new = pixel_mem[tile_block(tile, 1) * BLOCK_PIXELS + index];
     choice = tag_choice[tag];
     if (value !== expect_old)
       choice[0] = 1'b0;
@@ -507,29 +515,44 @@ module quinoa_mbe_tb;
     end
   endtask
 
+  function automatic int job_beats(input int job);
+    return job_small[job] ? SMALL_BEATS : BEATS;
+  endfunction
+
+  // A small window is the top-left 10 x 6 quads of the tile's window, read
+  // in that window's own row length. Its four padding beats carry the
+  // window's words of the same numbers.
+  function automatic logic [191:0] window_beat(input int job, input int number);
+    int row;
+    if (!job_small[job] || number >= SMALL_QUADS)
+      return window_mem[job_window[job] * BEATS + number];
+    row = job_shape[job] ? 10 : 16;
+    return window_mem[job_window[job] * BEATS + (number / SMALL_ROW) * row + number % SMALL_ROW];
+  endfunction
+
   // The reader sends the windows of accepted commands in order and keeps
   // sending those of tiles that a core reset has discarded.
   task automatic window_port();
-    int slot;
+    int job;
     if (win_valid && win_ready) begin
       beats_sent = beats_sent + 1;
       beat = beat + 1;
-      if (beat == BEATS) begin
-        slot = job_head % TILE_LINES;
-        tag_pending[job_tag[slot]] = tag_pending[job_tag[slot]] - 1;
+      job = job_head % TILE_LINES;
+      if (beat == job_beats(job)) begin
+        tag_pending[job_tag[job]] = tag_pending[job_tag[job]] - 1;
         job_head = job_head + 1;
         beat = 0;
       end
     end
     if (win_valid && !win_ready)
       return;
-    slot = job_head % TILE_LINES;
+    job = job_head % TILE_LINES;
     if (job_head != job_tail && offer(win_mode, win_percent)) begin
       win_valid <= 1'b1;
       win_first <= (beat == 0);
-      win_data  <= window_mem[job_window[slot] * BEATS + beat];
+      win_data  <= window_beat(job, beat);
       // the tag is read on the first beat only
-      win_tag   <= (beat == 0) ? job_tag[slot][8:0] : ~job_tag[slot][8:0];
+      win_tag   <= (beat == 0) ? job_tag[job][8:0] : ~job_tag[job][8:0];
     end else begin
       win_valid <= 1'b0;
       win_first <= (win_mode == MODE_RANDOM) ? random_state[7] : 1'b0;
@@ -790,10 +813,17 @@ module quinoa_mbe_tb;
     hclk_aligned = 1'b0;
   endtask
 
+  // A count past the end of a small window waits for its last beat.
+  function automatic bit window_reached(input int count);
+    if (job_head == job_tail)
+      return 1'b0;
+    return beat >= count || beat == job_beats(job_head % TILE_LINES) - 1;
+  endfunction
+
   task automatic wait_until_beat(input int count);
     int waited;
     waited = 0;
-    while (!(job_head != job_tail && beat >= count) && waited < WAIT_LIMIT) begin
+    while (!window_reached(count) && waited < WAIT_LIMIT) begin
       @(negedge clk);
       waited = waited + 1;
     end
@@ -936,7 +966,7 @@ module quinoa_mbe_tb;
     end
     tile_count  = int'(script_mem[0][119:96]);
     block_count = int'(script_mem[0][95:64]);
-    if (tile_count > TILE_LINES || block_count * BEATS > PIXEL_LINES
+    if (tile_count > TILE_LINES || block_count * BLOCK_PIXELS > PIXEL_LINES
         || (tile_count > 0 && tile_mem[tile_count - 1] === '1)
         || (tile_count < TILE_LINES && tile_mem[tile_count] !== '1)) begin
       fail($sformatf("case files of run '%s' disagree with the script header", test_name));
