@@ -5,6 +5,10 @@
 
 `timescale 1ns / 1ps
 
+`ifdef QUINOA_LANE_PROBES
+`include "quinoa_defs.vh"
+`endif
+
 module quinoa_mbe_tb;
 
   // ========================================================================
@@ -476,6 +480,168 @@ module quinoa_mbe_tb;
     busy = 0;
   endtask
 
+`ifdef QUINOA_LANE_PROBES
+  // ========================================================================
+  // Lane port latency
+  // ========================================================================
+
+  // The probes reach into the lane instances, which sign-off's bench rules
+  // forbid and a netlist may flatten, so they are built only in RTL runs
+  // that define QUINOA_LANE_PROBES.
+
+  localparam int LANE_POSITION_BITS = `QUINOA_FRACTION_BITS + 4;
+  localparam int LANE_TAPS_BIT      = 2 * (10 + LANE_POSITION_BITS) + 2 * (5 + LANE_POSITION_BITS);
+  localparam int LANE_ITEMS         = 64;
+  localparam int LANE_LIMIT         = 16;
+
+  // work items of each lane, from the port to their pixels
+  int            lane_item_taps  [0:3][0:LANE_ITEMS-1];
+  logic [15:0]   lane_item_id    [0:3][0:LANE_ITEMS-1];
+  longint        lane_item_taken [0:3][0:LANE_ITEMS-1];
+  int            lane_sent  [0:3];
+  int            lane_taken [0:3];
+  int            lane_done  [0:3];
+  longint        lane_first [0:3];
+
+  // last cycle with pix_ready low, more than one tile in flight or reset
+  longint        crowded_cycle;
+
+  // worst latency beyond N, -1 before the first pixel
+  int            latency_run;
+  int            latency_run_pixels;
+  int            latency_alone;
+  int            latency_alone_pixels;
+  int            latency_window;
+  int            latency_window_pixels;
+  bit            latency_window_open;
+
+  function automatic string latency_text(input int worst, input int count);
+    if (count == 0)
+      return "none";
+    return $sformatf("N + %0d, %0d pixels", worst, count);
+  endfunction
+
+  function automatic string rate_name(input int figure);
+    case (figure)
+      0:       return "rate";
+      1:       return "correlated";
+      2:       return "workload";
+      3:       return "alternating";
+      4:       return "ramp";
+      5:       return "clustered";
+      default: return "steady";
+    endcase
+  endfunction
+
+  // The stepper takes an item in the cycle before its work_credit pulse,
+  // and a pixel leaves the lane in a cycle with pixel_valid and
+  // pixel_ready high. Samples are taken on the lane's own clock, which the
+  // root stops while the lane is empty.
+  task automatic lane_port(input int lane, input logic reset_n, input logic work_valid,
+                           input logic [127:0] work, input int work_bits, input logic credit,
+                           input logic pixel_valid, input logic pixel_ready, input logic [63:0] pixel);
+    int          item;
+    int          latency;
+    logic [15:0] id;
+    if (reset_n !== 1'b1) begin
+      lane_sent[lane]  = 0;
+      lane_taken[lane] = 0;
+      lane_done[lane]  = 0;
+      lane_first[lane] = -1;
+      return;
+    end
+
+    // item at the port
+    if (work_valid === 1'b1) begin
+      item = lane_sent[lane] % LANE_ITEMS;
+      if (lane_sent[lane] - lane_done[lane] == LANE_ITEMS)
+        fail($sformatf("bench: lane %0d holds more than %0d work items", lane, LANE_ITEMS));
+      lane_item_taps[lane][item] = int'(work[LANE_TAPS_BIT +: 4]) + 1;
+      lane_item_id[lane][item]   = 16'(work >> (work_bits - 17));
+      lane_sent[lane] = lane_sent[lane] + 1;
+    end
+
+    // take
+    if (credit === 1'b1) begin
+      if (lane_taken[lane] == lane_sent[lane]) begin
+        fail($sformatf("lane %0d: work_credit with no work item waiting", lane));
+      end else begin
+        lane_item_taken[lane][lane_taken[lane] % LANE_ITEMS] = cycle - 1;
+        lane_taken[lane] = lane_taken[lane] + 1;
+      end
+    end
+
+    // pixel at the port
+    if (pixel_valid !== 1'b1)
+      return;
+    if (lane_done[lane] == lane_taken[lane]) begin
+      fail($sformatf("lane %0d: pixel %016h at the port with no work item taken", lane, pixel));
+      return;
+    end
+    if (lane_first[lane] < 0)
+      lane_first[lane] = cycle;
+    if (pixel_ready !== 1'b1)
+      return;
+    item    = lane_done[lane] % LANE_ITEMS;
+    id      = lane_item_id[lane][item];
+    latency = int'(lane_first[lane] - lane_item_taken[lane][item]) - lane_item_taps[lane][item];
+    if (pixel[63:48] !== id)
+      fail($sformatf("lane %0d: pixel of tag 0x%03h index %0d where the item of tag 0x%03h index %0d was next",
+                     lane, pixel[63:55], pixel[54:48], id[15:7], id[6:0]));
+    if (latency > latency_run)
+      latency_run = latency;
+    latency_run_pixels = latency_run_pixels + 1;
+    if (latency_window_open) begin
+      if (latency > latency_window)
+        latency_window = latency;
+      latency_window_pixels = latency_window_pixels + 1;
+    end
+    if (crowded_cycle < lane_item_taken[lane][item]) begin
+      if (latency > LANE_LIMIT)
+        fail($sformatf("lane %0d: %0d-tap pixel of tag 0x%03h index %0d valid at the lane port N + %0d cycles after its take, alone and with pix_ready high",
+                       lane, lane_item_taps[lane][item], id[15:7], id[6:0], latency));
+      if (latency > latency_alone)
+        latency_alone = latency;
+      latency_alone_pixels = latency_alone_pixels + 1;
+    end
+    lane_done[lane]  = lane_done[lane] + 1;
+    lane_first[lane] = -1;
+  endtask
+
+  always @(negedge dut.u_lane0.clk)
+    lane_port(0, dut.u_lane0.rst_n, dut.u_lane0.work_valid, 128'(dut.u_lane0.work_data), $bits(dut.u_lane0.work_data),
+              dut.u_lane0.work_credit, dut.u_lane0.pixel_valid, dut.u_lane0.pixel_ready, dut.u_lane0.pixel_data);
+
+  always @(negedge dut.u_lane1.clk)
+    lane_port(1, dut.u_lane1.rst_n, dut.u_lane1.work_valid, 128'(dut.u_lane1.work_data), $bits(dut.u_lane1.work_data),
+              dut.u_lane1.work_credit, dut.u_lane1.pixel_valid, dut.u_lane1.pixel_ready, dut.u_lane1.pixel_data);
+
+  always @(negedge dut.u_lane2.clk)
+    lane_port(2, dut.u_lane2.rst_n, dut.u_lane2.work_valid, 128'(dut.u_lane2.work_data), $bits(dut.u_lane2.work_data),
+              dut.u_lane2.work_credit, dut.u_lane2.pixel_valid, dut.u_lane2.pixel_ready, dut.u_lane2.pixel_data);
+
+  always @(negedge dut.u_lane3.clk)
+    lane_port(3, dut.u_lane3.rst_n, dut.u_lane3.work_valid, 128'(dut.u_lane3.work_data), $bits(dut.u_lane3.work_data),
+              dut.u_lane3.work_credit, dut.u_lane3.pixel_valid, dut.u_lane3.pixel_ready, dut.u_lane3.pixel_data);
+
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_sent[lane]  = 0;
+      lane_taken[lane] = 0;
+      lane_done[lane]  = 0;
+      lane_first[lane] = -1;
+    end
+    crowded_cycle         = 0;
+    latency_run           = -1;
+    latency_run_pixels    = 0;
+    latency_alone         = -1;
+    latency_alone_pixels  = 0;
+    latency_window        = -1;
+    latency_window_pixels = 0;
+    latency_window_open   = 1'b0;
+  end
+`endif
+
   // ========================================================================
   // Core-clock ports
   // ========================================================================
@@ -642,6 +808,11 @@ module quinoa_mbe_tb;
       stall_cycles = stall_cycles + 1;
     if (stall_cycles == STALL_LIMIT)
       fail($sformatf("no transfer for %0d cycles with %0d tiles in flight", STALL_LIMIT, busy));
+
+`ifdef QUINOA_LANE_PROBES
+    if (pix_ready !== 1'b1 || busy > 1 || !rst_n)
+      crowded_cycle = cycle;
+`endif
   end
 
   // ========================================================================
@@ -892,6 +1063,10 @@ module quinoa_mbe_tb;
   task automatic rate_stop(input int figure);
     real elapsed_us;
     real rate;
+`ifdef QUINOA_LANE_PROBES
+    $display("LATENCY %s lane port %s", rate_name(figure), latency_text(latency_window, latency_window_pixels));
+    latency_window_open = 1'b0;
+`endif
     elapsed_us = ($realtime - rate_start_ns) / 1000.0;
     rate = real'(pixels - rate_start_pixels) / elapsed_us;
     case (figure)
@@ -942,6 +1117,10 @@ module quinoa_mbe_tb;
              test_name, tiles_done, tiles_discarded, pixels, beats_sent, cycle);
     $display("RUN %s: tiles across a commit used the old set %0d, the new set %0d, either %0d times",
              test_name, resolved[1], resolved[2], resolved[3]);
+`ifdef QUINOA_LANE_PROBES
+    $display("LATENCY run %s lane port %s", test_name, latency_text(latency_run, latency_run_pixels));
+    $display("LATENCY run %s alone lane port %s", test_name, latency_text(latency_alone, latency_alone_pixels));
+`endif
   endtask
 
   // ========================================================================
@@ -1081,6 +1260,11 @@ module quinoa_mbe_tb;
         OP_RATE_START: begin
           rate_start_ns     = $realtime;
           rate_start_pixels = pixels;
+`ifdef QUINOA_LANE_PROBES
+          latency_window        = -1;
+          latency_window_pixels = 0;
+          latency_window_open   = 1'b1;
+`endif
         end
         OP_RATE_STOP:
           rate_stop(int'(a));
