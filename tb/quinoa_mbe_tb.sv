@@ -22,7 +22,6 @@ module quinoa_mbe_tb;
   localparam int    SET_COUNT      = 64;
   localparam int    BEATS          = 128;
   localparam int    SMALL_BEATS    = 64;
-  localparam int    SMALL_QUADS    = 60;
   localparam int    SMALL_ROW      = 10;
   localparam int    BLOCK_PIXELS   = 128;
   localparam int    SET_WORDS      = 18;
@@ -686,11 +685,11 @@ module quinoa_mbe_tb;
   endfunction
 
   // A small window is the top-left 10 x 6 quads of the tile's window, read
-  // in that window's own row length. Its four padding beats carry the
-  // window's words of the same numbers.
+  // in that window's own row length. Its four padding beats continue into
+  // the seventh row of quads, as the case writer's model sends them.
   function automatic logic [191:0] window_beat(input int job, input int number);
     int row;
-    if (!job_small[job] || number >= SMALL_QUADS)
+    if (!job_small[job])
       return window_mem[job_window[job] * BEATS + number];
     row = job_shape[job] ? 10 : 16;
     return window_mem[job_window[job] * BEATS + (number / SMALL_ROW) * row + number % SMALL_ROW];
