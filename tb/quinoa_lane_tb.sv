@@ -1,6 +1,6 @@
 // ==========================================================================
 // quinoa_lane_tb.sv
-// Lane testbench of busy and latency at the ports
+// Lane testbench of busy, latency and window quarters
 // ==========================================================================
 
 `timescale 1ns / 1ps
@@ -13,8 +13,9 @@ module quinoa_lane_tb;
   // Sizes
   // ========================================================================
 
-  localparam int  P          = `QUINOA_FRACTION_BITS + 4;
-  localparam int  WORK_BITS  = 2 * (10 + P) + 2 * (5 + P) + 23;
+  localparam int  F          = `QUINOA_FRACTION_BITS;
+  localparam int  P          = F + 4;
+  localparam int  WORK_BITS  = 2 * (10 + P) + 2 * (5 + P) + 25;
   localparam int  TAPS       = 2 * (10 + P) + 2 * (5 + P);
   localparam int  FALL_LIMIT = 32;
   localparam int  QUIET      = 16;
@@ -31,13 +32,13 @@ module quinoa_lane_tb;
   logic                 load_valid;
   logic                 load_ready;
   logic                 load_first;
-  logic                 load_half;
+  logic [1:0]           load_slot;
   logic [191:0]         load_data;
   logic                 work_valid;
   logic [WORK_BITS-1:0] work_data;
   logic                 work_credit;
   logic                 work_release;
-  logic                 work_release_half;
+  logic [1:0]           work_release_slot;
   logic                 pixel_valid;
   logic                 pixel_ready;
   logic [63:0]          pixel_data;
@@ -57,13 +58,13 @@ module quinoa_lane_tb;
     .load_valid        (load_valid),
     .load_ready        (load_ready),
     .load_first        (load_first),
-    .load_half         (load_half),
+    .load_slot         (load_slot),
     .load_data         (load_data),
     .work_valid        (work_valid),
     .work_data         (work_data),
     .work_credit       (work_credit),
     .work_release      (work_release),
-    .work_release_half (work_release_half),
+    .work_release_slot (work_release_slot),
     .pixel_valid       (pixel_valid),
     .pixel_ready       (pixel_ready),
     .pixel_data        (pixel_data),
@@ -192,7 +193,7 @@ module quinoa_lane_tb;
   always @(posedge clk) begin
     flight_t item;
     if (measuring && work_valid) begin
-      item.index   = int'(work_data[TAPS + 6 +: 7]);
+      item.index   = int'(work_data[TAPS + 8 +: 7]);
       item.taps    = int'(work_data[TAPS +: 4]) + 1;
       item.offered = cycle;
       item.taken   = -1;
@@ -251,6 +252,18 @@ module quinoa_lane_tb;
   // Stimulus
   // ========================================================================
 
+  // Pseudo-random components, a new sequence for every beat and seed
+  function automatic logic [191:0] source_beat(input int seed, input int beat);
+    logic [191:0] data;
+    int unsigned  state;
+    state = 32'(seed * 4096 + beat + 1);
+    for (int part = 0; part < 16; part++) begin
+      state = state * 1103515245 + 12345;
+      data[12 * part +: 12] = state[27:16];
+    end
+    return data;
+  endfunction
+
   // One N-tap item at a fixed position inside the wide window
   function automatic logic [WORK_BITS-1:0] work_item(input int taps, input int index, input bit last);
     logic [WORK_BITS-1:0] item;
@@ -259,9 +272,9 @@ module quinoa_lane_tb;
     item[10 + P +: 10 + P]       = (10 + P)'(3 << P);
     item[2 * (10 + P) +: 5 + P]  = (5 + P)'(1 << (P - 2));
     item[TAPS +: 4]              = 4'(taps - 1);
-    item[TAPS + 6 +: 7]          = 7'(index);
-    item[TAPS + 13 +: 9]         = 9'h05A;
-    item[TAPS + 22]              = last;
+    item[TAPS + 8 +: 7]          = 7'(index);
+    item[TAPS + 15 +: 9]         = 9'h05A;
+    item[TAPS + 24]              = last;
     return item;
   endfunction
 
@@ -368,7 +381,7 @@ module quinoa_lane_tb;
   endtask
 
   // A beat goes out in every cycle that was granted two cycles earlier.
-  task automatic stream_beats(input int count);
+  task automatic stream_beats(input int count, input int seed);
     bit grant_one;
     bit grant_two;
     bit granted;
@@ -385,7 +398,7 @@ module quinoa_lane_tb;
       grant_one = load_ready === 1'b1;
       load_valid = granted;
       load_first = granted && beat == 0;
-      load_data  = {8{24'(beat * 53 + 7)}};
+      load_data  = source_beat(seed, beat);
       if (granted)
         beat = beat + 1;
       waited = waited + 1;
@@ -433,10 +446,10 @@ module quinoa_lane_tb;
     drain("back-to-back items");
 
     // window beats offered in every granted cycle
-    load_half = 1'b1;
+    load_slot = 2'd2;
     loading   = 1'b1;
     fork
-      stream_beats(40);
+      stream_beats(40, 1);
       begin
         taps_list = '{3, 1, 16, 7, 1, 1, 12, 16, 2, 1, 9, 16, 1, 5, 16, 1};
         stream_work(taps_list, 1'b0);
@@ -445,7 +458,7 @@ module quinoa_lane_tb;
     join
     drain("items between window beats");
     loading   = 1'b0;
-    load_half = 1'b0;
+    load_slot = 2'd0;
 
     measuring = 1'b0;
     for (int taps = 1; taps <= 16; taps++) begin
@@ -455,6 +468,286 @@ module quinoa_lane_tb;
         $display("LATENCY taps %2d pixels %3d from take N + %0d to N + %0d",
                  taps, measured[taps], shortest[taps] - taps, longest[taps] - taps);
     end
+  endtask
+
+  // ========================================================================
+  // Window quarters
+  // ========================================================================
+
+  // The bench keeps every window that it loads, by the quarter it starts
+  // in, and computes each pixel from it as the lane specification does.
+  logic [191:0] window_beats [0:3][0:127];
+
+  typedef struct {
+    int          index;
+    logic [47:0] pixel;
+  } expected_t;
+
+  expected_t expected_pixels[$];
+  int        release_slots[$];
+  int        beat_cycles[$];
+  int        credit_cycles[$];
+  bit        checking;
+  int        clock_count;
+  int        items_sent;
+  int        credits_back;
+  int        item_index;
+
+  always @(posedge clk) begin
+    int slot;
+    if (rst_n) begin
+      if (work_credit === 1'b1) begin
+        credits_back = credits_back + 1;
+        credit_cycles.push_back(clock_count);
+      end
+      if (load_valid === 1'b1)
+        beat_cycles.push_back(clock_count);
+      if (checking && work_release === 1'b1) begin
+        if (release_slots.size() == 0) begin
+          fail("work_release with no last item in the lane");
+        end else begin
+          slot = release_slots.pop_front();
+          if (work_release_slot !== 2'(slot))
+            fail($sformatf("work_release_slot %0d for a last item of quarter %0d", work_release_slot, slot));
+        end
+      end
+    end
+    clock_count = clock_count + 1;
+  end
+
+  always @(negedge clk) begin
+    expected_t pixel;
+    if (rst_n && checking && pixel_valid === 1'b1 && pixel_ready === 1'b1) begin
+      if (expected_pixels.size() == 0) begin
+        fail("pixel with no item sent");
+      end else begin
+        pixel = expected_pixels.pop_front();
+        if (int'(pixel_data[54:48]) != pixel.index)
+          fail($sformatf("pixel index %0d where item %0d was next", pixel_data[54:48], pixel.index));
+        else if (pixel_data[47:0] !== pixel.pixel)
+          fail($sformatf("item %0d pixel %h, expected %h", pixel.index, pixel_data[47:0], pixel.pixel));
+      end
+    end
+  end
+
+  // Truncated to F fraction bits and clamped to C - 1 - 2^-F
+  function automatic int clamp_position(input int position, input int size);
+    int value;
+    int limit;
+    value = position >>> (P - F);
+    limit = ((size - 1) << F) - 1;
+    if (value < 0)
+      value = 0;
+    if (value > limit)
+      value = limit;
+    return value;
+  endfunction
+
+  function automatic logic [47:0] source_pixel(input int slot, input int quads, input int column, input int row);
+    int beat;
+    int bank;
+    beat = (row / 2) * quads + column / 2;
+    bank = 2 * (row % 2) + column % 2;
+    return window_beats[slot][beat][48 * bank +: 48];
+  endfunction
+
+  function automatic logic [47:0] expected_pixel(input int slot, input bit small_window, input bit shape,
+                                                  input int position_u, input int position_v,
+                                                  input int step_u, input int step_v, input int taps);
+    logic [47:0] corner [4];
+    logic [47:0] pixel;
+    longint      total [4];
+    longint      mean;
+    int          columns;
+    int          rows;
+    int          quads;
+    int          u;
+    int          v;
+    int          left;
+    int          right;
+    int          top;
+    int          bottom;
+    int          reciprocal;
+    columns = small_window ? 20 : (shape ? 20 : 32);
+    rows    = small_window ? 12 : (shape ? 24 : 16);
+    quads   = (small_window || shape) ? 10 : 16;
+    foreach (total[part])
+      total[part] = 0;
+    for (int tap = 0; tap < taps; tap++) begin
+      u = clamp_position(position_u + tap * step_u, columns);
+      v = clamp_position(position_v + tap * step_v, rows);
+      corner[0] = source_pixel(slot, quads, u >> F, v >> F);
+      corner[1] = source_pixel(slot, quads, (u >> F) + 1, v >> F);
+      corner[2] = source_pixel(slot, quads, u >> F, (v >> F) + 1);
+      corner[3] = source_pixel(slot, quads, (u >> F) + 1, (v >> F) + 1);
+      for (int part = 0; part < 4; part++) begin
+        left   = int'(corner[0][12 * part +: 12]);
+        right  = int'(corner[1][12 * part +: 12]);
+        top    = ((left << F) + (right - left) * (u % (1 << F)) + (1 << (F - 3))) >>> (F - 2);
+        left   = int'(corner[2][12 * part +: 12]);
+        right  = int'(corner[3][12 * part +: 12]);
+        bottom = ((left << F) + (right - left) * (u % (1 << F)) + (1 << (F - 3))) >>> (F - 2);
+        total[part] += ((top << F) + (bottom - top) * (v % (1 << F)) + (1 << (F - 1))) >>> F;
+      end
+    end
+    reciprocal = ((1 << 18) + taps / 2) / taps;
+    for (int part = 0; part < 4; part++) begin
+      mean = (total[part] * reciprocal + (longint'(1) << 19)) >> 20;
+      pixel[12 * part +: 12] = mean > 4095 ? 12'hFFF : 12'(mean);
+    end
+    return pixel;
+  endfunction
+
+  // Granted beats of one window, 64 for a small one and 128 for a full one
+  task automatic load_window(input int slot, input bit small_window, input int seed);
+    int beats;
+    beats = small_window ? 64 : 128;
+    for (int beat = 0; beat < beats; beat++)
+      window_beats[slot][beat] = source_beat(seed, beat);
+    load_slot = 2'(slot);
+    stream_beats(beats, seed);
+  endtask
+
+  // One item offered as soon as the lane has a credit for it. Positions
+  // and steps are in source pixels.
+  task automatic offer_item(input int slot, input bit small_window, input bit shape, input real u, input real v,
+                            input real step_u, input real step_v, input int taps, input bit last);
+    logic [WORK_BITS-1:0] item;
+    expected_t            pixel;
+    int                   position_u;
+    int                   position_v;
+    int                   delta_u;
+    int                   delta_v;
+    position_u = $rtoi(u * (1 << P));
+    position_v = $rtoi(v * (1 << P));
+    delta_u    = $rtoi(step_u * (1 << P));
+    delta_v    = $rtoi(step_v * (1 << P));
+    item = '0;
+    item[0 +: 10 + P]                    = (10 + P)'(position_u);
+    item[10 + P +: 10 + P]               = (10 + P)'(position_v);
+    item[2 * (10 + P) +: 5 + P]          = (5 + P)'(delta_u);
+    item[2 * (10 + P) + 5 + P +: 5 + P]  = (5 + P)'(delta_v);
+    item[TAPS +: 4]                      = 4'(taps - 1);
+    item[TAPS + 4]                       = shape;
+    item[TAPS + 5]                       = small_window;
+    item[TAPS + 6 +: 2]                  = 2'(slot);
+    item[TAPS + 8 +: 7]                  = 7'(item_index);
+    item[TAPS + 15 +: 9]                 = 9'(slot);
+    item[TAPS + 24]                      = last;
+    pixel.index = item_index;
+    pixel.pixel = expected_pixel(slot, small_window, shape, position_u, position_v, delta_u, delta_v, taps);
+    @(negedge clk);
+    while (items_sent - credits_back >= CREDITS) begin
+      work_valid = 1'b0;
+      @(negedge clk);
+    end
+    work_valid = 1'b1;
+    work_data  = item;
+    items_sent = items_sent + 1;
+    item_index = (item_index + 1) % 128;
+    expected_pixels.push_back(pixel);
+    if (last)
+      release_slots.push_back(slot);
+  endtask
+
+  task automatic end_items();
+    @(negedge clk);
+    work_valid = 1'b0;
+  endtask
+
+  // Single taps on the corners, inside, on the clamp limits and beyond
+  // them on each side, then two blurs that run out of the window
+  task automatic probe_window(input int slot, input bit small_window, input bit shape);
+    real columns;
+    real rows;
+    columns = small_window ? 20.0 : (shape ? 20.0 : 32.0);
+    rows    = small_window ? 12.0 : (shape ? 24.0 : 16.0);
+    offer_item(slot, small_window, shape, 0.0, 0.0, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, columns - 2.0, rows - 2.0, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, columns - 1.5, 1.0, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, 1.0, rows - 1.5, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, columns / 2.0 + 0.40625, rows / 2.0 - 0.71875, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, 3.123046875, 5.998046875, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, columns - 1.0, rows - 1.0, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, columns + 3.25, -2.5, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, -0.03125, rows + 7.0, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, 21.0, 13.0, 0.0, 0.0, 1, 1'b0);
+    offer_item(slot, small_window, shape, columns - 6.0, rows - 5.0, 0.5, 0.375, 16, 1'b0);
+    offer_item(slot, small_window, shape, 3.0, 2.0, -0.5, -0.25, 9, 1'b1);
+    end_items();
+  endtask
+
+  task automatic drain_checked(input string what);
+    int waited;
+    waited = 0;
+    while ((expected_pixels.size() != 0 || release_slots.size() != 0) && waited < WAIT_LIMIT) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (expected_pixels.size() != 0 || release_slots.size() != 0)
+      fail($sformatf("%0d pixels and %0d releases missing after %s",
+                     expected_pixels.size(), release_slots.size(), what));
+  endtask
+
+  // Items wait in the queue while a small window streams in at one beat a
+  // cycle. Once the first beat has arrived, no item may be taken until the
+  // last beat has been written, and some item must still be waiting then.
+  task automatic check_burst();
+    int first_beat;
+    int last_beat;
+    int held;
+    beat_cycles.delete();
+    credit_cycles.delete();
+    for (int item = 0; item < CREDITS; item++)
+      offer_item(2, 1'b1, 1'b1, 4.0 + item, 3.0, 0.25, 0.5, 4, item == CREDITS - 1);
+    end_items();
+    load_window(3, 1'b1, 21);
+    drain_checked("items held for a window");
+    first_beat = beat_cycles[0];
+    last_beat  = beat_cycles[beat_cycles.size() - 1];
+    held       = 0;
+    foreach (credit_cycles[position]) begin
+      if (credit_cycles[position] >= first_beat + 2 && credit_cycles[position] <= last_beat + 2)
+        fail($sformatf("item taken %0d cycles after the first of 64 beats, which ended %0d cycles after it",
+                       credit_cycles[position] - 1 - first_beat, last_beat - first_beat));
+      if (credit_cycles[position] > last_beat + 2)
+        held = held + 1;
+    end
+    if (held == 0)
+      fail("no item waited for the window");
+    $display("BURST 64 beats in %0d cycles, %0d items held", last_beat - first_beat + 1, held);
+  endtask
+
+  task automatic check_windows();
+    items_sent = credits_back;
+    checking   = 1'b1;
+
+    // full wide window in quarters 2 and 3, small windows in 0 and 1
+    load_window(2, 1'b0, 11);
+    load_window(0, 1'b1, 12);
+    load_window(1, 1'b1, 13);
+    probe_window(2, 1'b0, 1'b0);
+    probe_window(0, 1'b1, 1'b0);
+    probe_window(1, 1'b1, 1'b1);
+    drain_checked("windows in quarters 0, 1 and 2");
+
+    // full tall window in quarters 0 and 1, small windows in 2 and 3
+    load_window(0, 1'b0, 14);
+    load_window(3, 1'b1, 15);
+    load_window(2, 1'b1, 16);
+    probe_window(0, 1'b0, 1'b1);
+    probe_window(3, 1'b1, 1'b0);
+    probe_window(2, 1'b1, 1'b1);
+    drain_checked("windows in quarters 0, 2 and 3");
+
+    // window burst, then the new window
+    check_burst();
+    probe_window(3, 1'b1, 1'b1);
+    probe_window(0, 1'b0, 1'b1);
+    drain_checked("the window loaded in a burst");
+
+    checking = 1'b0;
+    load_slot = 2'd0;
   endtask
 
   task automatic close_run();
@@ -468,24 +761,29 @@ module quinoa_lane_tb;
   endtask
 
   initial begin
-    rst_n       = 1'b0;
-    load_valid  = 1'b0;
-    load_first  = 1'b0;
-    load_half   = 1'b0;
-    load_data   = '0;
-    work_valid  = 1'b0;
-    work_data   = '0;
-    pixel_ready = 1'b1;
-    bist_start  = 1'b0;
-    errors      = 0;
-    pixels      = 0;
-    testing     = 1'b0;
-    measuring   = 1'b0;
-    loading     = 1'b0;
-    busy_seen   = 1'b0;
-    cycle       = 0;
-    sent        = 0;
-    returned    = 0;
+    rst_n        = 1'b0;
+    load_valid   = 1'b0;
+    load_first   = 1'b0;
+    load_slot    = 2'd0;
+    load_data    = '0;
+    work_valid   = 1'b0;
+    work_data    = '0;
+    pixel_ready  = 1'b1;
+    bist_start   = 1'b0;
+    errors       = 0;
+    pixels       = 0;
+    testing      = 1'b0;
+    measuring    = 1'b0;
+    checking     = 1'b0;
+    clock_count  = 0;
+    items_sent   = 0;
+    credits_back = 0;
+    item_index   = 0;
+    loading      = 1'b0;
+    busy_seen    = 1'b0;
+    cycle        = 0;
+    sent         = 0;
+    returned     = 0;
     foreach (measured[taps]) begin
       shortest[taps] = 0;
       longest[taps]  = 0;
@@ -524,6 +822,10 @@ module quinoa_lane_tb;
     pixel_ready = 1'b1;
     wait_pixels(2);
     expect_quiet("a held pixel");
+
+    // window quarters, clamps and bursts
+    check_windows();
+    expect_quiet("the window checks");
 
     // SRAM test
     run_test();

@@ -8,7 +8,7 @@
 module quinoa_lane #(
     parameter  FRACTION_BITS = `QUINOA_FRACTION_BITS,
     localparam POSITION_BITS = FRACTION_BITS + 4,
-    localparam WORK_BITS     = 2 * (10 + POSITION_BITS) + 2 * (5 + POSITION_BITS) + 23
+    localparam WORK_BITS     = 2 * (10 + POSITION_BITS) + 2 * (5 + POSITION_BITS) + 25
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
@@ -20,14 +20,14 @@ module quinoa_lane #(
     input  wire                 load_valid,
     output wire                 load_ready,
     input  wire                 load_first,
-    input  wire                 load_half,
+    input  wire [1:0]           load_slot,
     input  wire [191:0]         load_data,
 
     input  wire                 work_valid,
     input  wire [WORK_BITS-1:0] work_data,
     output wire                 work_credit,
     output wire                 work_release,
-    output wire                 work_release_half,
+    output wire [1:0]           work_release_slot,
 
     output wire                 pixel_valid,
     input  wire                 pixel_ready,
@@ -58,8 +58,9 @@ module quinoa_lane #(
     localparam STEP_V     = STEP_U + STEP_WIDTH;
     localparam TAPS       = STEP_V + STEP_WIDTH;
     localparam SHAPE      = TAPS + 4;
-    localparam HALF       = SHAPE + 1;
-    localparam INDEX      = HALF + 1;
+    localparam SMALL      = SHAPE + 1;
+    localparam SLOT       = SMALL + 1;
+    localparam INDEX      = SLOT + 2;
     localparam TAG        = INDEX + 7;
     localparam LAST       = TAG + 9;
 
@@ -69,7 +70,8 @@ module quinoa_lane #(
     wire [STEP_WIDTH-1:0]     item_step_v     = head[STEP_V +: STEP_WIDTH];
     wire [3:0]                item_taps       = head[TAPS +: 4];
     wire                      item_shape      = head[SHAPE];
-    wire                      item_half       = head[HALF];
+    wire                      item_small      = head[SMALL];
+    wire [1:0]                item_slot       = head[SLOT +: 2];
     wire [6:0]                item_index      = head[INDEX +: 7];
     wire [8:0]                item_tag        = head[TAG +: 9];
     wire                      item_last       = head[LAST];
@@ -90,7 +92,8 @@ module quinoa_lane #(
     wire                 tap_release;
     wire [3:0]           tap_taps;
     wire                 tap_shape;
-    wire                 tap_half;
+    wire                 tap_small;
+    wire [1:0]           tap_slot;
     wire [TAP_WIDTH-1:0] tap_u;
     wire [TAP_WIDTH-1:0] tap_v;
 
@@ -120,7 +123,8 @@ module quinoa_lane #(
         .item_step_v     (item_step_v),
         .item_taps       (item_taps),
         .item_shape      (item_shape),
-        .item_half       (item_half),
+        .item_small      (item_small),
+        .item_slot       (item_slot),
         .item_last       (item_last),
         .room            (room),
         .beats_waiting   (beats_waiting),
@@ -132,7 +136,8 @@ module quinoa_lane #(
         .tap_release     (tap_release),
         .tap_taps        (tap_taps),
         .tap_shape       (tap_shape),
-        .tap_half        (tap_half),
+        .tap_small       (tap_small),
+        .tap_slot        (tap_slot),
         .tap_u           (tap_u),
         .tap_v           (tap_v)
     );
@@ -143,7 +148,7 @@ module quinoa_lane #(
 
     wire         pop;
     wire         head_valid;
-    wire         head_half;
+    wire [1:0]   head_slot;
     wire [6:0]   head_beat;
     wire [191:0] head_data;
     wire         load_holding;
@@ -154,16 +159,19 @@ module quinoa_lane #(
         .load_valid (load_valid),
         .load_ready (load_ready),
         .load_first (load_first),
-        .load_half  (load_half),
+        .load_slot  (load_slot),
         .load_data  (load_data),
         .pop        (pop),
         .head_valid (head_valid),
-        .head_half  (head_half),
+        .head_slot  (head_slot),
         .head_beat  (head_beat),
         .head_data  (head_data),
-        .waiting    (beats_waiting),
         .holding    (load_holding)
     );
+
+    // No item is taken while a beat waits, so a window streamed at one beat
+    // a cycle is written whole between two pixels.
+    assign beats_waiting = head_valid;
 
     // --------------------------------------------------------------------
     // Clamp, addresses and window store
@@ -194,11 +202,12 @@ module quinoa_lane #(
         .tap_release     (tap_release),
         .tap_taps        (tap_taps),
         .tap_shape       (tap_shape),
-        .tap_half        (tap_half),
+        .tap_small       (tap_small),
+        .tap_slot        (tap_slot),
         .tap_u           (tap_u),
         .tap_v           (tap_v),
         .head_valid      (head_valid),
-        .head_half       (head_half),
+        .head_slot       (head_slot),
         .head_beat       (head_beat),
         .head_data       (head_data),
         .hold            (bist_running),
@@ -217,7 +226,7 @@ module quinoa_lane #(
         .read_fraction_u (read_fraction_u),
         .read_fraction_v (read_fraction_v),
         .release_valid   (work_release),
-        .release_half    (work_release_half)
+        .release_slot    (work_release_slot)
     );
 
     wire         bist_enable;
@@ -407,5 +416,8 @@ module quinoa_lane #(
         $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) &&
         $past(rst_n, 9) && $past(rst_n, 10) && $past(rst_n, 11)
         |-> pixel_complete == $past(tap_valid && tap_last, 11));
+
+    // A full window takes an aligned pair of quarters
+    full_window_slot: assert property (@(posedge clk) disable iff (!rst_n) take && !item_small |-> !item_slot[0]);
 
 endmodule

@@ -10,15 +10,14 @@ module quinoa_lane_load_port (
     input  wire         load_valid,
     output reg          load_ready,
     input  wire         load_first,
-    input  wire         load_half,
+    input  wire [1:0]   load_slot,
     input  wire [191:0] load_data,
 
     input  wire         pop,
     output wire         head_valid,
-    output wire         head_half,
+    output wire [1:0]   head_slot,
     output wire [6:0]   head_beat,
     output wire [191:0] head_data,
-    output wire         waiting,
     output wire         holding
 );
 
@@ -26,7 +25,7 @@ module quinoa_lane_load_port (
 
     reg [191:0] beat_data  [0:DEPTH-1];
     reg         beat_first [0:DEPTH-1];
-    reg         beat_half  [0:DEPTH-1];
+    reg [1:0]   beat_slot  [0:DEPTH-1];
     reg [1:0]   write_pointer;
     reg [1:0]   read_pointer;
     reg [2:0]   count;
@@ -43,7 +42,7 @@ module quinoa_lane_load_port (
         if (load_valid) begin
             beat_data[write_pointer]  <= load_data;
             beat_first[write_pointer] <= load_first;
-            beat_half[write_pointer]  <= load_half;
+            beat_slot[write_pointer]  <= load_slot;
         end
     end
 
@@ -67,7 +66,7 @@ module quinoa_lane_load_port (
 
     assign head_valid = count != 3'd0;
     assign head_data  = beat_data[read_pointer];
-    assign head_half  = beat_half[read_pointer];
+    assign head_slot  = beat_slot[read_pointer];
     assign head_beat  = beat_first[read_pointer] ? 7'd0 : beat_count;
 
     always @(posedge clk or negedge rst_n) begin
@@ -77,8 +76,6 @@ module quinoa_lane_load_port (
             beat_count <= head_beat + 7'd1;
     end
 
-    // A beat written this cycle no longer holds back the stepper
-    assign waiting = (count > 3'd1) | (head_valid & ~pop);
     assign holding = head_valid;
 
     // --------------------------------------------------------------------
@@ -106,5 +103,8 @@ module quinoa_lane_load_port (
 
     skid_overflow: assert property (@(posedge clk) disable iff (!rst_n) load_valid |-> count < DEPTH);
     beat_granted:  assert property (@(posedge clk) disable iff (!rst_n) load_valid |-> $past(load_ready, 2));
+
+    // Only a small window of 64 beats is loaded into an odd quarter
+    odd_quarter_beat: assert property (@(posedge clk) disable iff (!rst_n) head_valid && head_slot[0] |-> !head_beat[6]);
 
 endmodule

@@ -16,7 +16,8 @@ module quinoa_tap_stepper #(
     input  wire [8+FRACTION_BITS:0]     item_step_v,
     input  wire [3:0]                   item_taps,
     input  wire                         item_shape,
-    input  wire                         item_half,
+    input  wire                         item_small,
+    input  wire [1:0]                   item_slot,
     input  wire                         item_last,
 
     input  wire                         room,
@@ -30,7 +31,8 @@ module quinoa_tap_stepper #(
     output wire                         tap_release,
     output reg  [3:0]                   tap_taps,
     output reg                          tap_shape,
-    output reg                          tap_half,
+    output reg                          tap_small,
+    output reg  [1:0]                   tap_slot,
     output reg  [14+FRACTION_BITS:0]    tap_u,
     output reg  [14+FRACTION_BITS:0]    tap_v
 );
@@ -71,7 +73,8 @@ module quinoa_tap_stepper #(
         if (take) begin
             tap_taps  <= item_taps;
             tap_shape <= item_shape;
-            tap_half  <= item_half;
+            tap_small <= item_small;
+            tap_slot  <= item_slot;
             tile_last <= item_last;
             step_u    <= item_step_u;
             step_v    <= item_step_v;

@@ -15,12 +15,13 @@ module quinoa_window_address #(
     input  wire                       tap_release,
     input  wire [3:0]                 tap_taps,
     input  wire                       tap_shape,
-    input  wire                       tap_half,
+    input  wire                       tap_small,
+    input  wire [1:0]                 tap_slot,
     input  wire [14+FRACTION_BITS:0]  tap_u,
     input  wire [14+FRACTION_BITS:0]  tap_v,
 
     input  wire                       head_valid,
-    input  wire                       head_half,
+    input  wire [1:0]                 head_slot,
     input  wire [6:0]                 head_beat,
     input  wire [191:0]               head_data,
     input  wire                       hold,
@@ -42,7 +43,7 @@ module quinoa_window_address #(
     output reg  [FRACTION_BITS-1:0]   read_fraction_v,
 
     output reg                        release_valid,
-    output reg                        release_half
+    output reg  [1:0]                 release_slot
 );
 
     localparam F               = FRACTION_BITS;
@@ -51,11 +52,13 @@ module quinoa_window_address #(
     localparam TRUNCATED_WIDTH = TAP_WIDTH - DROPPED;
     localparam CLAMPED_WIDTH   = 5 + F;
 
-    // Largest clamped position, C - 1 - 2^-F, per shape
-    localparam [CLAMPED_WIDTH-1:0] WIDE_LIMIT_U = 31 * (1 << F) - 1;
-    localparam [CLAMPED_WIDTH-1:0] WIDE_LIMIT_V = 15 * (1 << F) - 1;
-    localparam [CLAMPED_WIDTH-1:0] TALL_LIMIT_U = 19 * (1 << F) - 1;
-    localparam [CLAMPED_WIDTH-1:0] TALL_LIMIT_V = 23 * (1 << F) - 1;
+    // Largest clamped position, C - 1 - 2^-F, per window
+    localparam [CLAMPED_WIDTH-1:0] WIDE_LIMIT_U  = 31 * (1 << F) - 1;
+    localparam [CLAMPED_WIDTH-1:0] WIDE_LIMIT_V  = 15 * (1 << F) - 1;
+    localparam [CLAMPED_WIDTH-1:0] TALL_LIMIT_U  = 19 * (1 << F) - 1;
+    localparam [CLAMPED_WIDTH-1:0] TALL_LIMIT_V  = 23 * (1 << F) - 1;
+    localparam [CLAMPED_WIDTH-1:0] SMALL_LIMIT_U = 19 * (1 << F) - 1;
+    localparam [CLAMPED_WIDTH-1:0] SMALL_LIMIT_V = 11 * (1 << F) - 1;
 
     // --------------------------------------------------------------------
     // Clamp stage
@@ -63,8 +66,10 @@ module quinoa_window_address #(
 
     wire [TRUNCATED_WIDTH-1:0] truncated_u = tap_u[TAP_WIDTH-1:DROPPED];
     wire [TRUNCATED_WIDTH-1:0] truncated_v = tap_v[TAP_WIDTH-1:DROPPED];
-    wire [CLAMPED_WIDTH-1:0]   limit_u     = tap_shape ? TALL_LIMIT_U : WIDE_LIMIT_U;
-    wire [CLAMPED_WIDTH-1:0]   limit_v     = tap_shape ? TALL_LIMIT_V : WIDE_LIMIT_V;
+    wire [CLAMPED_WIDTH-1:0]   shape_u     = tap_shape ? TALL_LIMIT_U : WIDE_LIMIT_U;
+    wire [CLAMPED_WIDTH-1:0]   shape_v     = tap_shape ? TALL_LIMIT_V : WIDE_LIMIT_V;
+    wire [CLAMPED_WIDTH-1:0]   limit_u     = tap_small ? SMALL_LIMIT_U : shape_u;
+    wire [CLAMPED_WIDTH-1:0]   limit_v     = tap_small ? SMALL_LIMIT_V : shape_v;
     wire                       below_u     = truncated_u[TRUNCATED_WIDTH-1];
     wire                       below_v     = truncated_v[TRUNCATED_WIDTH-1];
     wire                       above_u     = truncated_u[TRUNCATED_WIDTH-2:0] > {{(TRUNCATED_WIDTH-1-CLAMPED_WIDTH){1'b0}}, limit_u};
@@ -79,7 +84,8 @@ module quinoa_window_address #(
     reg         clamp_release;
     reg [3:0]   clamp_taps;
     reg         clamp_shape;
-    reg         clamp_half;
+    reg         clamp_small;
+    reg [1:0]   clamp_slot;
     reg [4:0]   clamp_column;
     reg [4:0]   clamp_row;
     reg [F-1:0] clamp_fraction_u;
@@ -100,7 +106,8 @@ module quinoa_window_address #(
             clamp_release    <= tap_release;
             clamp_taps       <= tap_taps;
             clamp_shape      <= tap_shape;
-            clamp_half       <= tap_half;
+            clamp_small      <= tap_small;
+            clamp_slot       <= tap_slot;
             clamp_column     <= clamped_u[CLAMPED_WIDTH-1:F];
             clamp_row        <= clamped_v[CLAMPED_WIDTH-1:F];
             clamp_fraction_u <= clamped_u[F-1:0];
@@ -119,11 +126,12 @@ module quinoa_window_address #(
     wire       odd_column  = clamp_column[0];
     wire       odd_row     = clamp_row[0];
 
-    // Quads per row are 16 (wide) or 10 (tall)
+    // Quads per row are 16 (wide) or 10 (tall and small)
+    wire       narrow     = clamp_shape | clamp_small;
     wire [6:0] row_wide   = {quad_row[2:0], 4'd0};
     wire [6:0] row_tall   = {quad_row, 3'd0} + {2'd0, quad_row, 1'b0};
-    wire [6:0] row_start  = clamp_shape ? row_tall : row_wide;
-    wire [6:0] row_length = clamp_shape ? 7'd10 : 7'd16;
+    wire [6:0] row_start  = narrow ? row_tall : row_wide;
+    wire [6:0] row_length = narrow ? 7'd10 : 7'd16;
     wire [6:0] row_down   = odd_row ? row_length : 7'd0;
 
     wire [6:0] base       = row_start + {3'd0, quad_column};
@@ -136,7 +144,10 @@ module quinoa_window_address #(
     // Window beats take the cycles the clamp stage leaves empty
     assign pop = ~clamp_valid_q & head_valid & ~hold;
 
-    wire [7:0] write_address = {head_half, head_beat};
+    // A full window takes an even quarter and the one above it, and a small
+    // window never reaches offset 64, so the quarter's low bit and offset
+    // bit 6 share one address bit.
+    wire [7:0] write_address = {head_slot[1], head_slot[0] | head_beat[6], head_beat[5:0]};
     wire       access        = clamp_valid_q | pop;
 
     always @(posedge clk or negedge rst_n) begin
@@ -151,10 +162,10 @@ module quinoa_window_address #(
 
     always @(posedge clk) begin
         if (clamp_valid_q) begin
-            bank_address[7:0]   <= {clamp_half, address_0};
-            bank_address[15:8]  <= {clamp_half, address_1};
-            bank_address[23:16] <= {clamp_half, address_2};
-            bank_address[31:24] <= {clamp_half, address_3};
+            bank_address[7:0]   <= {clamp_slot[1], clamp_slot[0] | address_0[6], address_0[5:0]};
+            bank_address[15:8]  <= {clamp_slot[1], clamp_slot[0] | address_1[6], address_1[5:0]};
+            bank_address[23:16] <= {clamp_slot[1], clamp_slot[0] | address_2[6], address_2[5:0]};
+            bank_address[31:24] <= {clamp_slot[1], clamp_slot[0] | address_3[6], address_3[5:0]};
         end else if (pop) begin
             bank_address <= {4{write_address}};
         end
@@ -173,12 +184,12 @@ module quinoa_window_address #(
         if (!rst_n) begin
             read_valid    <= 1'b0;
             release_valid <= 1'b0;
-            release_half  <= 1'b0;
+            release_slot  <= 2'd0;
         end else begin
             read_valid    <= clamp_valid_q;
             release_valid <= clamp_valid_q & clamp_release;
             if (clamp_valid_q)
-                release_half <= clamp_half;
+                release_slot <= clamp_slot;
         end
     end
 
