@@ -20,7 +20,13 @@ WINDOW_COLUMNS = {WIDE: 32, TALL: 20}
 WINDOW_ROWS    = {WIDE: 16, TALL: 24}
 QUADS_PER_ROW  = {WIDE: 16, TALL: 10}
 
+# small window, one quarter of a bank, for either shape
+SMALL_COLUMNS  = 20
+SMALL_ROWS     = 12
+SMALL_QUADS    = 10
+
 BEATS          = 128
+SMALL_BEATS    = 64
 COMPONENT_BITS = 12
 COMPONENT_MAX  = (1 << COMPONENT_BITS) - 1
 
@@ -58,6 +64,13 @@ def reciprocal(taps):
 RECIPROCAL_TABLE = [reciprocal(taps) for taps in range(1, 17)]
 
 
+def window_size(shape, small):
+    """Columns, rows, quads per row and beats of a tile's window."""
+    if small:
+        return SMALL_COLUMNS, SMALL_ROWS, SMALL_QUADS, SMALL_BEATS
+    return WINDOW_COLUMNS[shape], WINDOW_ROWS[shape], QUADS_PER_ROW[shape], BEATS
+
+
 def clamp(position, size):
     """Tap position truncated to FRACTION_BITS and clamped to the window.
 
@@ -70,9 +83,9 @@ def clamp(position, size):
     return value >> FRACTION_BITS, value & ((1 << FRACTION_BITS) - 1)
 
 
-def window_pixel(window, shape, column, row):
-    """48-bit source pixel at (column, row) of one window half."""
-    beat = (row >> 1) * QUADS_PER_ROW[shape] + (column >> 1)
+def window_pixel(window, quads, column, row):
+    """48-bit source pixel at (column, row) of a window of quads per row."""
+    beat = (row >> 1) * quads + (column >> 1)
     bank = 2 * (row & 1) + (column & 1)
     return window[beat][bank]
 
@@ -120,14 +133,15 @@ def tap_positions(position_u, position_v, step_u, step_v, taps):
     return [(position_u + k * step_u, position_v + k * step_v) for k in range(taps)]
 
 
-def tap_values(window, shape, position_u, position_v):
+def tap_values(window, shape, small, position_u, position_v):
     """Interpolated value of each component at one tap position."""
-    column, fraction_u = clamp(position_u, WINDOW_COLUMNS[shape])
-    row, fraction_v = clamp(position_v, WINDOW_ROWS[shape])
-    top_left = window_pixel(window, shape, column, row)
-    top_right = window_pixel(window, shape, column + 1, row)
-    bottom_left = window_pixel(window, shape, column, row + 1)
-    bottom_right = window_pixel(window, shape, column + 1, row + 1)
+    columns, rows, quads, _ = window_size(shape, small)
+    column, fraction_u = clamp(position_u, columns)
+    row, fraction_v = clamp(position_v, rows)
+    top_left = window_pixel(window, quads, column, row)
+    top_right = window_pixel(window, quads, column + 1, row)
+    bottom_left = window_pixel(window, quads, column, row + 1)
+    bottom_right = window_pixel(window, quads, column + 1, row + 1)
     return [bilinear(component(top_left, index), component(top_right, index),
                      component(bottom_left, index), component(bottom_right, index),
                      fraction_u, fraction_v)
@@ -138,24 +152,29 @@ def tap_values(window, shape, position_u, position_v):
 # Lane pixel
 # --------------------------------------------------------------------------
 
-def lane_pixel(window, shape, position_u, position_v, step_u, step_v, taps):
+def lane_pixel(window, shape, position_u, position_v, step_u, step_v, taps, small=0):
     """Blurred pixel of one work item as (y, cb, cr, key).
 
-    window is the 128 beats of one half, each [bank0, bank1, bank2, bank3]
-    as carried on the load port, shape is 0 (wide) or 1 (tall), positions
-    and steps are raw work item values with POSITION_BITS fraction bits,
-    and taps is the tap count, 1 to 16.
+    window is the beats of the tile's window as carried on the load port,
+    each [bank0, bank1, bank2, bank3], 128 for a full window and 64 for a
+    small one. shape is 0 (wide) or 1 (tall) and small is 1 for the 20x12
+    window, which the shape does not affect. Positions and steps are raw
+    work item values with POSITION_BITS fraction bits, and taps is the tap
+    count, 1 to 16.
     """
-    if len(window) != BEATS:
-        raise ValueError("a window half holds %d beats" % BEATS)
+    if small not in (0, 1):
+        raise ValueError("small must be 0 or 1")
     if shape not in (WIDE, TALL):
         raise ValueError("shape must be 0 or 1")
+    beats = window_size(shape, small)[3]
+    if len(window) != beats:
+        raise ValueError("a %s window holds %d beats" % ("small" if small else "full", beats))
     if not 1 <= taps <= 16:
         raise ValueError("taps must be 1 to 16")
 
     totals = [0, 0, 0, 0]
     for tap_u, tap_v in tap_positions(position_u, position_v, step_u, step_v, taps):
-        values = tap_values(window, shape, tap_u, tap_v)
+        values = tap_values(window, shape, small, tap_u, tap_v)
         totals = [total + value for total, value in zip(totals, values)]
 
     return tuple(normalize(total, taps) for total in totals)

@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lane import lane_pixel, pixel_word  # noqa: E402
+from lane import lane_pixel, pixel_word, window_size  # noqa: E402
 from transform import transform_pixel  # noqa: E402
 
 # The block's cycle timing and pixel rate are modelled in cycles.py, which
@@ -20,7 +20,6 @@ from transform import transform_pixel  # noqa: E402
 
 TILE_COLUMNS = 16
 TILE_ROWS    = 8
-BEATS        = 128
 SET_WORDS    = 9
 
 # tile command fields as (name, lowest bit, width)
@@ -33,6 +32,7 @@ COMMAND_FIELDS = [
     ("shape",    41, 1),
     ("bank",     42, 1),
     ("tag",      43, 9),
+    ("small",    52, 1),
 ]
 
 SIGNED_FIELDS = ("origin_x", "origin_y")
@@ -48,10 +48,10 @@ def _signed(value, width):
     return value
 
 
-def encode_command(tile_x, tile_y, height, origin_x, origin_y, shape, bank, tag):
+def encode_command(tile_x, tile_y, height, origin_x, origin_y, shape, bank, tag, small=0):
     """64-bit tile command; height is the field value, rows minus one."""
     values = dict(tile_x=tile_x, tile_y=tile_y, height=height, origin_x=origin_x,
-                  origin_y=origin_y, shape=shape, bank=bank, tag=tag)
+                  origin_y=origin_y, shape=shape, bank=bank, tag=tag, small=small)
     word = 0
     for name, low, width in COMMAND_FIELDS:
         value = values[name]
@@ -107,19 +107,22 @@ def tile_pixels(command, banks, window):
 
     command is the 64-bit tile command (or its decoded fields), banks the
     two active banks as (current, previous) pairs of nine raw register
-    values each, and window the 128 beats of the tile's window, each a list
-    of four 48-bit bank words.
+    values each, and window the beats of the tile's window as the reader
+    sends them (128, or 64 when the command's small bit is set), each a
+    list of four 48-bit bank words.
     """
     fields = decode_command(command) if isinstance(command, int) else command
-    if len(window) != BEATS:
-        raise ValueError("a window is %d beats" % BEATS)
+    small = fields.get("small", 0)
+    beats = window_size(fields["shape"], small)[3]
+    if len(window) != beats:
+        raise ValueError("the tile's window is %d beats" % beats)
     bank = banks[fields["bank"]]
     words = []
     for row in range(fields["height"] + 1):
         for column in range(TILE_COLUMNS):
             work = pixel_work(fields, bank, column, row)
             pixel = lane_pixel(window, fields["shape"], work["position_u"], work["position_v"],
-                               work["step_u"], work["step_v"], work["taps"])
+                               work["step_u"], work["step_v"], work["taps"], small)
             index = TILE_COLUMNS * row + column
             words.append(pixel_output(pixel_word(pixel), index, fields["tag"]))
     return words

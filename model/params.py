@@ -21,4 +21,4 @@ def _read_define(name):
 
 FRACTION_BITS = _read_define("QUINOA_FRACTION_BITS")
 POSITION_BITS = FRACTION_BITS + 4
-WORK_BITS = 2 * (10 + POSITION_BITS) + 2 * (5 + POSITION_BITS) + 4 + 1 + 1 + 7 + 9 + 1
+WORK_BITS = 2 * (10 + POSITION_BITS) + 2 * (5 + POSITION_BITS) + 4 + 1 + 1 + 2 + 7 + 9 + 1

@@ -289,7 +289,8 @@ WORK_FIELDS = [
     ("step_v",     STEP_WIDTH),
     ("taps",       4),
     ("shape",      1),
-    ("half",       1),
+    ("small",      1),
+    ("slot",       2),
     ("index",      7),
     ("tag",        9),
     ("last",       1),
@@ -298,11 +299,11 @@ WORK_FIELDS = [
 assert sum(width for _, width in WORK_FIELDS) == WORK_BITS
 
 
-def pack_work(result, shape, half, index, tag, last):
+def pack_work(result, shape, small, slot, index, tag, last):
     """The WORK_BITS-wide work item as an integer."""
     values = dict(result)
     values["taps"] = result["taps"] - 1
-    values.update(shape=shape, half=half, index=index, tag=tag, last=last)
+    values.update(shape=shape, small=small, slot=slot, index=index, tag=tag, last=last)
     word = 0
     offset = 0
     for name, width in WORK_FIELDS:
