@@ -13,8 +13,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import mbe  # noqa: E402
-from lane import (FRACTION_BITS, POSITION_BITS, QUADS_PER_ROW, TALL, WIDE,  # noqa: E402
-                  WINDOW_COLUMNS, WINDOW_ROWS, tap_positions)
+from lane import (FRACTION_BITS, POSITION_BITS, QUADS_PER_ROW, SMALL_BEATS, SMALL_QUADS,  # noqa: E402
+                  TALL, WIDE, WINDOW_COLUMNS, WINDOW_ROWS, tap_positions, window_size)
 from transform import QUOTIENT_FRACTION, coefficient_registers, transform_field  # noqa: E402
 
 ROOT    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -145,7 +145,21 @@ WINDOWS = [make_window(1000 + index, WIDE) for index in range(WINDOWS_PER_SHAPE)
         + [make_window(2000 + index, TALL) for index in range(WINDOWS_PER_SHAPE)] \
         + [make_window(3000, WIDE, bright=True), make_window(3001, TALL, bright=True)]
 
+WINDOW_SHAPES = [WIDE] * WINDOWS_PER_SHAPE + [TALL] * WINDOWS_PER_SHAPE + [WIDE, TALL]
+
 BRIGHT = {WIDE: 2 * WINDOWS_PER_SHAPE, TALL: 2 * WINDOWS_PER_SHAPE + 1}
+
+
+# The small window of a tile is the top-left 20x12 pixels of the window
+# named in its tile line, laid out with 10 quads a row. Small beat b is the
+# beat of quad (b mod 10, b div 10) in the named window's own layout, that
+# is windows.hex line 128 w + 16 (b div 10) + (b mod 10) for the wide shape
+# (command bit 41 low) and 128 w + b for the tall one. The testbench's
+# reader must send beats 0 to 63 by this rule. Beats 60 to 63 are padding,
+# quads (0, 6) to (3, 6) of the named window, and are never read.
+def small_window(window, shape):
+    quads = QUADS_PER_ROW[shape]
+    return [window[(beat // SMALL_QUADS) * quads + beat % SMALL_QUADS] for beat in range(SMALL_BEATS)]
 
 # ==========================================================================
 # Coefficient sets
@@ -276,9 +290,9 @@ def tile_taps(fields, bank):
 
 def clamped_taps(fields, bank):
     """Number of taps whose footprint leaves the window."""
-    shape = fields["shape"]
-    limit_u = ((WINDOW_COLUMNS[shape] - 1) << FRACTION_BITS) - 1
-    limit_v = ((WINDOW_ROWS[shape] - 1) << FRACTION_BITS) - 1
+    columns, rows, _, _ = window_size(fields["shape"], fields.get("small", 0))
+    limit_u = ((columns - 1) << FRACTION_BITS) - 1
+    limit_v = ((rows - 1) << FRACTION_BITS) - 1
     drop = POSITION_BITS - FRACTION_BITS
     count = 0
     for _, positions in tile_taps(fields, bank):
@@ -316,9 +330,37 @@ def place_origin(fields, bank):
     high_u = max(point[0] for point in points)
     low_v = min(point[1] for point in points)
     high_v = max(point[1] for point in points)
-    shape = fields["shape"]
-    return (trial["origin_x"] + fit_origin(low_u, high_u, WINDOW_COLUMNS[shape]),
-            trial["origin_y"] + fit_origin(low_v, high_v, WINDOW_ROWS[shape]))
+    columns, rows, _, _ = window_size(fields["shape"], fields.get("small", 0))
+    return (trial["origin_x"] + fit_origin(low_u, high_u, columns),
+            trial["origin_y"] + fit_origin(low_v, high_v, rows))
+
+
+def choose_window(fields, banks, origin=None, shift=(0, 0), small=None):
+    """Window size and origin of a tile by the DVE controller's rule.
+
+    The controller sends the small window where, at the origin it sends,
+    no tap of the tile is clamped by the small limits with any set that
+    the tile may see, and otherwise the full window of the tile's shape
+    and its own origin. small forces the size. The origin is placed with
+    the first of banks, or is the given one, and shift moves it.
+    """
+    for size in ((1, 0) if small is None else (int(small),)):
+        trial = dict(fields, small=size)
+        place = origin if origin is not None else place_origin(trial, banks[0])
+        trial["origin_x"] = place[0] + shift[0]
+        trial["origin_y"] = place[1] + shift[1]
+        if small is not None or not size or not any(clamped_taps(trial, bank) for bank in banks):
+            return trial
+
+
+def expected_words(fields, contents, window):
+    """Output words of a tile that sees the set contents in its bank."""
+    banks = [ZERO, ZERO]
+    banks[fields["bank"]] = contents
+    beats = WINDOWS[window]
+    if fields["small"]:
+        beats = small_window(beats, fields["shape"])
+    return mbe.tile_pixels(fields, banks, beats)
 
 # ==========================================================================
 # Runs
@@ -442,33 +484,37 @@ class Run:
         return sum(16 * (tile["fields"]["height"] + 1) for tile in self.tiles)
 
     def tile(self, tile_x, tile_y, bank, shape=WIDE, rows=8, window=None, origin=None,
-             shift=(0, 0), tag=None):
+             shift=(0, 0), tag=None, small=None):
         """A tile command gated by the last mark, using the bank contents
-        that it will find when it is accepted."""
+        that it will find when it is accepted. The window size follows the
+        controller's rule unless small forces it."""
         if tag is None:
             tag = self.tags[len(self.tiles) % len(self.tags)] if self.tags else (37 * len(self.tiles) + 5) % 512
         if window is None:
             window = shape * WINDOWS_PER_SHAPE + self.window_turn[shape] % WINDOWS_PER_SHAPE
             self.window_turn[shape] += 1
+        assert WINDOW_SHAPES[window] == shape, (window, shape)
         fields = dict(tile_x=tile_x, tile_y=tile_y, height=rows - 1, origin_x=0, origin_y=0,
-                      shape=shape, bank=bank, tag=tag)
+                      shape=shape, bank=bank, tag=tag, small=0)
         commit, new = 0, None
         if self.pending is not None and self.pending[1] == bank:
             commit, new = self.pending[0], self.pending[2]
         old = self.banks[bank]
-        if origin is None:
-            origin = place_origin(fields, old if old != ZERO or new is None else new)
-        fields["origin_x"] = origin[0] + shift[0]
-        fields["origin_y"] = origin[1] + shift[1]
+        seen = [old] if new is None else ([old, new] if old != ZERO else [new, old])
+        fields = choose_window(fields, seen, origin, shift, small)
         tile = dict(fields=fields, bank=bank, window=window, gate=self.marks,
                     commit=commit, old=old, new=new)
         self.tiles.append(tile)
         return tile
 
     def block(self, fields, contents, window):
-        banks = [ZERO, ZERO]
-        banks[fields["bank"]] = contents
-        words = mbe.tile_pixels(fields, banks, WINDOWS[window])
+        words = expected_words(fields, contents, window)
+
+        # A small window holds the top-left of the named window, so a tile
+        # that no small limit clamps must give the same pixels from the full
+        # window at the same origin.
+        if fields["small"] and not clamped_taps(fields, contents):
+            assert words == expected_words(dict(fields, small=0), contents, window), fields
         pixels = tuple(word & ((1 << 48) - 1) for word in words)
         key = pixels
         if key not in self.block_index:
@@ -805,6 +851,7 @@ def run_core_reset():
     run.core_release()
     for index in range(4):
         run.tile(100 + index, 14, bank=index % 2, shape=index % 2)
+
     return run
 
 
@@ -855,6 +902,7 @@ def run_ahb_reset():
     run.release()
     for index in range(8):
         run.tile(70 + index, 23, bank=index % 2)
+
     return run
 
 
@@ -1010,11 +1058,16 @@ def run_clamp():
     run.tile(71, 21, 1, TALL, origin=(1136, 168))
     run.wait_idle()
 
-    # tall shape across: within its reach, beyond it, and the seam case
+    # Tall shape across: within its reach, beyond it, and the seam case.
+    # The first tile would take the small window by the rule, so the tall
+    # one is forced, and the small one follows.
     setup(run, "tall_u4", "tall_u6")
     run.release()
-    expect(run.tile(40, 32, 0, TALL), False)
+    expect(run.tile(40, 32, 0, TALL, small=False), False)
     expect(run.tile(41, 32, 1, TALL), True)
+    tile = run.tile(42, 32, 0, TALL)
+    assert tile["fields"]["small"] == 1
+    expect(tile, False)
     run.wait_idle()
     run.load("tall_seam")
     run.commit(0)
@@ -1027,10 +1080,8 @@ def run_clamp():
 
 def count_near_full(tile):
     """Y and key results of a tile between 4088 and 4094."""
-    banks = [ZERO, ZERO]
-    banks[tile["bank"]] = tile["old"]
     count = 0
-    for word in mbe.tile_pixels(tile["fields"], banks, WINDOWS[tile["window"]]):
+    for word in expected_words(tile["fields"], tile["old"], tile["window"]):
         for index in (0, 3):
             if 4088 <= (word >> (12 * index)) & 0xFFF <= 4094:
                 count += 1
