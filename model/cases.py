@@ -259,6 +259,11 @@ define("ramp13",    shifted(IDENTITY, 0.25, 0.125),
 # chosen with it has 1, 2 or 3 taps on every pixel
 define("steps3",    shifted(IDENTITY, 0.25, 0.125),
                     (1.0 + 3.0 / 1920.0, 0.0, 0.75, 0.0, 1.0, 0.125, 0.0, 0.0, 1.0))
+# the small window's reach: five taps just inside, six just beyond
+define("small_reach_u",  shifted(IDENTITY, 0.0, 0.0), shifted(IDENTITY, 4.95, 0.0))
+define("small_beyond_u", shifted(IDENTITY, 0.0, 0.0), shifted(IDENTITY, 5.0, 0.0))
+define("small_reach_v",  shifted(IDENTITY, 0.0, 0.0), shifted(IDENTITY, 0.0, 4.95))
+define("small_beyond_v", shifted(IDENTITY, 0.0, 0.0), shifted(IDENTITY, 0.0, 5.0))
 
 SET_IDS = {name: index for index, name in enumerate(SET_NAMES)}
 
@@ -852,6 +857,33 @@ def run_core_reset():
     for index in range(4):
         run.tile(100 + index, 14, bank=index % 2, shape=index % 2)
 
+    # Small and full windows in flight, then a reset in the middle of a
+    # small window. Two full and twelve small windows take all sixteen
+    # quarters, and 600 cycles after the last acceptance the reader is
+    # about halfway through the small ones. The tiles waiting at the reset
+    # see zero banks and take small windows, so the first window after the
+    # reset is a small one, and the quarters cut in mid-load are then
+    # loaded again for tiles of both sizes.
+    run.wait_accepted()
+    run.wait_idle()
+    setup(run, "steps3", "slant7")
+    run.release()
+    mixed_tiles(run, "FSFSSSSSSSSSSS", 20, 16)
+    run.wait_accepted()
+    run.wait_cycles(600)
+    run.op(OP_WAIT_BEAT, 30)
+    run.core_reset()
+    run.release()
+    run.wait_cycles(3)
+    run.core_release()
+    for index in range(4):
+        tile = run.tile(110 + index, 15, bank=index % 2, shape=index % 2)
+        assert tile["fields"]["small"]
+    run.wait_accepted()
+    run.wait_idle()
+    setup(run, "steps3", "slant7")
+    run.release()
+    mixed_tiles(run, "SSFSSFSSSS", 60, 17)
     return run
 
 
@@ -903,6 +935,74 @@ def run_ahb_reset():
     for index in range(8):
         run.tile(70 + index, 23, bank=index % 2)
 
+    # reset with small and full windows in flight, then an access in the
+    # first cycle after it
+    run.wait_idle()
+    setup(run, "steps3", "slant12")
+    run.release()
+    mixed_tiles(run, "FSSFSSSSSSSSSS", 30, 24)
+    run.wait_accepted()
+    run.wait_cycles(300)
+    run.ahb_reset()
+    run.wait_hcycles(4)
+    run.ahb_release()
+    run.write(CUR_B, 0x0400_0777, chain=True)
+    run.read(STATUS, 0, PENDING | DONE | CANCELLED, chain=True)
+    run.read(CUR_B, 0x0400_0777)
+    return run
+
+
+def mixed_tiles(run, sizes, first_x, tile_y):
+    """Tiles of the given sizes (F full, S small) in order, the small ones
+    from the one to three taps of steps3 in bank 0, the full ones from
+    the set in bank 1, both shapes in turn."""
+    columns = (8, 40, 80)
+    tiles = []
+    for index, size in enumerate(sizes):
+        shape = (index // 2) % 2
+        if size == "F":
+            tile = run.tile(first_x + index, tile_y, bank=1, shape=shape)
+        else:
+            tile = run.tile(columns[index % 3] + index % 8, tile_y, bank=0, shape=shape)
+        assert tile["fields"]["small"] == (size == "S"), (size, tile["fields"])
+        tiles.append(tile)
+    return tiles
+
+
+def run_small_windows():
+    run = Run("small_windows")
+
+    # Both sizes in flight in one lane. With the pixel port held no tile
+    # ends, so the dispatcher places the first eleven tiles as lane 0: full,
+    # small, small; lane 1: small, small, full; lane 2: full, full; lane 3:
+    # small, small, small. The twelfth, a full window, then finds no room
+    # while a small one would fit, and waits for the pixel port.
+    setup(run, "steps3", "slant7")
+    run.mode(OP_PIX_MODE, NEVER)
+    run.release()
+    mixed_tiles(run, "FSFSSFSSFSS", 10, 2)
+    run.wait_accepted()
+    run.wait_cycles(400)
+    run.release()
+    mixed_tiles(run, "FSS", 30, 2)
+    run.wait_cycles(100)
+    run.mode(OP_PIX_MODE, ALWAYS)
+    run.wait_idle()
+
+    # random sizes, heights and shapes under backpressure on every port
+    rng = random.Random(11)
+    setup(run, "zoom", "rotate")
+    run.mode(OP_PIX_MODE, RANDOM, 50)
+    run.mode(OP_WIN_MODE, RANDOM, 60)
+    run.mode(OP_CMD_MODE, RANDOM, 50)
+    run.release()
+    tiles = [run.tile(rng.randrange(120), rng.randrange(67), bank=rng.randrange(2), shape=rng.randrange(2),
+                      rows=rng.choice((8, 8, 8, 5, 1)))
+             for _ in range(40)]
+    small = sum(tile["fields"]["small"] for tile in tiles)
+    assert 12 <= small <= 28, small
+    run.notes.append("%d of %d random tiles small" % (small, len(tiles)))
+    run.wait_accepted()
     return run
 
 
@@ -1036,6 +1136,31 @@ def run_clamp():
     for index, shift in enumerate(shifts):
         for bank, shape in ((0, WIDE), (1, TALL)):
             expect(run.tile(20 + index, 30, bank, shape, shift=shift), True)
+    for bank, shape in ((0, WIDE), (1, TALL)):
+        expect(run.tile(40 + bank, 30, bank, shape, small=True), True)
+    run.wait_idle()
+
+    # the small window at its reach, then just beyond it with small forced
+    cases = [("small_reach_u", WIDE, None), ("small_beyond_u", WIDE, True),
+             ("small_reach_v", TALL, None), ("small_beyond_v", TALL, True)]
+    for index, (name, shape, small) in enumerate(cases):
+        bank = index % 2
+        run.load(name)
+        run.commit(bank)
+        run.wait_done()
+        run.release()
+        tile_x, tile_y = 14 + index, 9 + index
+        tile = run.tile(tile_x, tile_y, bank, shape, origin=(16 * tile_x, 8 * tile_y), small=small)
+        assert tile["fields"]["small"] == 1
+        expect(tile, small is not None)
+        run.wait_idle()
+
+    # small windows forced and moved off one-tap taps in every direction
+    setup(run, "still", "steps3")
+    run.release()
+    shifts = [(3, 0), (-3, 0), (0, 3), (0, -3), (3, -3), (60, 40), (-300, 200), (700, -700)]
+    for index, shift in enumerate(shifts):
+        expect(run.tile(50 + index, 40 + index % 2, index % 2, index % 2 * TALL, shift=shift, small=True), True)
     run.wait_idle()
 
     # motion far beyond the reach in both directions
@@ -1152,7 +1277,8 @@ def run_backpressure():
 
 
 RUNS = [run_workload, run_rate, run_correlated, run_idle, run_bist, run_latency,
-        run_core_reset, run_ahb_reset, run_commit, run_clamp, run_short_tiles, run_backpressure]
+        run_core_reset, run_ahb_reset, run_commit, run_clamp, run_short_tiles, run_backpressure,
+        run_small_windows]
 
 # ==========================================================================
 # Main
