@@ -24,7 +24,8 @@ TAP_TO_OUTPUT = 11
 
 
 class Options:
-    """Design settings that govern the rate. The defaults are the RTL's."""
+    """Design settings that govern the rate. The defaults are release
+    1.1's RTL."""
 
     def __init__(self, **settings):
         self.work_depth = 8
@@ -38,23 +39,30 @@ class Options:
 
         # pixel issue: "in_order" (a lane's tiles one after the other) or
         # "every_window" (pixels of every loaded tile of a lane, in turn)
-        self.issue = "in_order"
+        self.issue = "every_window"
 
         # window beats: "hold" (an idle stepper takes no item while a beat
         # waits behind the one written now), "drain" (an idle stepper takes
         # its item while one beat is left, which the cycle after the take
         # writes) or "burst" (no item is taken while any beat waits, so a
         # window streams in whole between two pixels)
-        self.beats = "hold"
+        self.beats = "burst"
 
         # pixels the transform unit accepts a cycle: 0.5 in the RTL, or 1
         # with a second field unit, as a bound
         self.transform_rate = 0.5
 
-        # window store in quarters of 64 words a bank, with a 64-beat window
-        # for tiles whose pixels all have small_taps taps or fewer (0 keeps
-        # two halves and 128-beat windows for every tile)
-        self.small_taps = 0
+        # window store: "quarters" of 64 words a bank, with a 64-beat window
+        # for each tile whose command sets small, or "halves" with a
+        # 128-beat window for every tile
+        self.store = "quarters"
+
+        # A synthetic tile has no origin, so it takes the small window when
+        # none of its pixels has more than small_taps taps. This stands in
+        # for the controller's rule at unity scale, where a tile of uniform
+        # motion fits the small window at up to 4 taps and at some 5 and 6,
+        # so 3 is on the safe side by a tap.
+        self.small_taps = 3
 
         for name, value in settings.items():
             if not hasattr(self, name):
@@ -63,16 +71,23 @@ class Options:
 
     @property
     def slots(self):
-        return 4 if self.small_taps else 2
+        return 4 if self.store == "quarters" else 2
+
+    def small(self, tile):
+        if self.store == "halves":
+            return False
+        if tile.small is not None:
+            return tile.small
+        return max(tile.taps) <= self.small_taps
 
     def size(self, tile):
         """Window slots that a tile takes."""
-        if not self.small_taps:
+        if self.store == "halves":
             return 1
-        return 1 if max(tile.taps) <= self.small_taps else 2
+        return 1 if self.small(tile) else 2
 
     def beats_of(self, tile):
-        return SMALL_BEATS if self.size(tile) == 1 and self.small_taps else WINDOW_BEATS
+        return SMALL_BEATS if self.small(tile) else WINDOW_BEATS
 
 
 # --------------------------------------------------------------------------
@@ -80,11 +95,13 @@ class Options:
 # --------------------------------------------------------------------------
 
 class Tile:
-    """Tap count of every pixel of one tile, in raster order."""
+    """Tap count of every pixel of one tile, in raster order, and the
+    command's window size where the tile comes from a command."""
 
-    def __init__(self, taps, name=""):
+    def __init__(self, taps, name="", small=None):
         self.taps = list(taps)
         self.name = name
+        self.small = small
         assert all(1 <= count <= 16 for count in self.taps)
 
     @property
@@ -646,7 +663,7 @@ def bench_tile(tile):
     fields = tile["fields"]
     taps = [mbe.pixel_work(fields, tile["old"], column, row)["taps"]
             for row in range(fields["height"] + 1) for column in range(16)]
-    return Tile(taps, "tag %d" % fields["tag"])
+    return Tile(taps, "tag %d" % fields["tag"], small=bool(fields["small"]))
 
 
 def bench_parts(run):
@@ -776,12 +793,11 @@ def search(options, seconds, seed=1, report=None):
 # --------------------------------------------------------------------------
 
 DESIGNS = collections.OrderedDict([
-    ("frozen RTL",       dict()),
-    ("1 every window",   dict(issue="every_window")),
-    ("2 window bursts",  dict(beats="burst")),
-    ("1 and 2",          dict(issue="every_window", beats="burst")),
-    ("3 small windows",  dict(small_taps=3)),
-    ("1, 2 and 3",       dict(issue="every_window", beats="burst", small_taps=3)),
+    ("release 1.1",          dict()),
+    ("release 1.0.1",        dict(issue="in_order", beats="hold", store="halves")),
+    ("1.1 issuing in order", dict(issue="in_order")),
+    ("1.1 holding beats",    dict(beats="hold")),
+    ("1.1 in halves",        dict(store="halves")),
 ])
 
 
@@ -836,8 +852,10 @@ def main():
     import json
     parser = argparse.ArgumentParser(description="Cycle model of the engine's pixel rate.")
     parser.add_argument("command", choices=["figures", "trace", "search"])
-    parser.add_argument("--design", default="frozen RTL", choices=list(DESIGNS))
+    parser.add_argument("--design", default="release 1.1", choices=list(DESIGNS))
     parser.add_argument("--mix", help="repeated tap counts, such as [1,13]")
+    parser.add_argument("--window", default="alternating_mpix_s", choices=sorted(FIGURE_NAMES.values()),
+                        help="testbench rate window to trace where no mix is given")
     parser.add_argument("--seconds", type=float, default=600)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -850,7 +868,7 @@ def main():
             figures = ["%s %.2f" % (figure, rate(tiles, start, stop, design))
                        for figure, tiles, start, stop in windows]
             alone, shared = latency_run(design)
-            print("%-16s %s, latency N + %d alone, N + %d in four lanes"
+            print("%-20s %s, latency N + %d alone, N + %d in four lanes"
                   % (name, ", ".join(figures), alone, shared))
 
     elif arguments.command == "trace":
@@ -859,7 +877,7 @@ def main():
             start, stop = SEARCH_FIRST * 128, SEARCH_LAST * 128
         else:
             figure, tiles, start, stop = [window for window in rate_windows()
-                                          if window[0] == "alternating_mpix_s"][0]
+                                          if window[0] == arguments.window][0]
         value, engine, first, last = measure(tiles, start, stop, options, trace=True)
         print("%s: %.2f Mpixel/s over cycles %d to %d" % (arguments.design, value, first, last))
         print_breakdown(engine, first, last)
