@@ -47,17 +47,21 @@ rtl/top/ and rtl/common/.
                                  ``u_clock_root``
    ============================  =================  ======  ================================================
 
-The registers of each unit in the synthesized netlist at FRACTION_BITS 5
-are counted below. The three coefficient banks (staging and two active
-banks) hold 1,728 of them.
+The registers of each unit in the synthesized netlist of release 1.0.1 at
+FRACTION_BITS 5 are counted below. The three coefficient banks (staging and
+two active banks) hold 1,728 of them. The dispatcher's figure is counted
+for release 1.1 from its register list, about 600 more than the 970 of
+release 1.0.1, and will be corrected from synthesis. Release 1.1 widens the
+other units by a few bits.
 
 .. table:: Registers by unit
 
    ======================  =========  ==============================================
    Unit                    Registers  Main items
    ======================  =========  ==============================================
-   Dispatcher              970        eight tile records of 52 bits, four work port
-                                      registers of 89 bits, transform request
+   Dispatcher              1,570 (1)  16 tile records of 53 bits, 16 position
+                                      counters, 16-entry window queue, four work
+                                      port registers of 91 bits, transform request
    Load spine              1,184      north register of two entries, four lane port
                                       registers, each entry 192 bits of data
    Pixel merge             136        output register and one skid entry of 64 bits
@@ -65,6 +69,8 @@ banks) hold 1,728 of them.
    Coefficient banks       1,168      two active banks of 18 x 32 bits
    Clock root and resets   11         gate enables, test start, reset synchronizer
    ======================  =========  ==============================================
+
+(1) Estimate for release 1.1, to be corrected from synthesis.
 
 2. Tile commands
 ================
@@ -76,8 +82,8 @@ banks) hold 1,728 of them.
 following hold in cycle t:
 
 - ``cmd_valid`` is high and no command is accepted in cycle t.
-- After the acceptances and releases of cycle t, some lane holds fewer than
-  two tiles.
+- After the acceptances and releases of cycle t, some lane has room for the
+  offered command's window (section 2.2).
 - No coefficient copy is pending in cycle t + 1 for the bank that the
   offered command names (section 6.3).
 
@@ -87,26 +93,41 @@ its second cycle on the port, and at most one command is accepted in any two
 cycles. ``cmd_ready`` is low while the core reset is asserted and in the
 first cycle after it.
 
-2.2 Lane choice
----------------
+2.2 Lane and quarter choice
+---------------------------
 
-The accepted command goes to the lane that holds the fewest tiles, and to
-the lowest-numbered lane among those with equal counts. The choice is
-registered with ``cmd_ready`` in the cycle before the acceptance. A tile
-counts in its lane from the cycle after its acceptance until the lane's
-``work_release`` pulse for its last pixel.
+Each lane has four window quarters. A small window (``small`` set) takes
+one quarter, and a full window an aligned pair, quarters 0 and 1 or 2 and 3.
+A quarter is allocated from the cycle after its tile's acceptance until the
+lane's ``work_release`` pulse for the tile's last pixel.
 
-Each lane takes its tiles into its two window halves in turn, starting with
-half 0 after a core reset. Because a lane completes its tiles in order, the
-half that the next tile takes is always free when the lane holds fewer than
-two tiles.
+The accepted command goes to the lowest-numbered lane that holds no tile.
+When every lane holds one, it goes to the lowest-numbered lane with room
+for its window. Within the lane, a full window takes quarters 0 and 1 if
+both are free, and otherwise 2 and 3. A small window takes the lowest free
+quarter whose partner in its pair is allocated, so that whole pairs stay
+free for full windows, and otherwise the lowest free quarter.
+
+The lane and the quarter are chosen from the allocation after cycle t and
+the command on the port in cycle t, and are registered with ``cmd_ready``
+for the acceptance in cycle t + 1 or later. The allocation changes only by
+an acceptance, which drops ``cmd_ready``, and by a release, which only frees
+quarters, so the registered choice is still free when the command is taken.
+Tiles of a lane may finish in any order, so any quarter may be freed.
 
 2.3 Tile records
 ----------------
 
-Bits 51:0 of the command are kept for the tile in one of eight records, one
-for each lane and half, from its acceptance until the half is released. The
-records have no reset.
+Bits 52:0 of the command are kept for the tile in one of 16 records, one for
+each lane and quarter, from its acceptance until its release. A full
+window's tile uses the record of its even quarter. The records have no
+reset. The dispatcher also keeps an allocated flag for each quarter, and
+for each record a loaded flag (section 5.1) and the row and column of the
+tile's next pixel in counters of 3 and 4 bits.
+
+A ``work_release`` pulse of a lane frees the quarter on its
+``work_release_slot``, and the next quarter too when the record there is
+of a full window (bit 52 clear).
 
 3. Windows
 ==========
@@ -114,12 +135,13 @@ records have no reset.
 3.1 Framing
 -----------
 
-Accepted commands wait for their windows in a queue of up to eight entries,
-in the order of acceptance. The tag of the oldest waiting command is held in
-a register. ``win_ready`` is a register and is high in cycle t + 1 when,
-after cycle t, at least one command is waiting and the north register of
-the spine has room (section 4.1). It is therefore low while no command
-waits, while the core reset is asserted and in the first cycle after it.
+Accepted commands wait for their windows in a queue of up to 16 entries,
+in the order of acceptance. Each entry holds the tile's lane, quarter and
+window size. The tag of the oldest waiting command is held in a register.
+``win_ready`` is a register and is high in cycle t + 1 when, after cycle t,
+at least one command is waiting and the north register of the spine has
+room (section 4.1). It is therefore low while no command waits, while the
+core reset is asserted and in the first cycle after it.
 
 Every beat taken at the window port is handled as listed below. A beat is
 taken in a cycle with ``win_valid`` and ``win_ready`` high.
@@ -130,10 +152,10 @@ taken in a cycle with ``win_valid`` and ``win_ready`` high.
    Beat taken                                  Result
    ==========================================  ==========================================================
    ``win_first`` high, ``win_tag`` equal to    first beat of the oldest waiting command's window, sent
-   the oldest waiting command's tag            to that command's lane and half
-   the next 127 beats after such a first beat  rest of that window, sent whatever ``win_first`` and
-                                               ``win_tag`` are, and the command stops waiting with
-                                               the 128th beat
+   the oldest waiting command's tag            to that command's lane and quarter
+   the next 63 beats of a small window, or     rest of that window, sent whatever ``win_first`` and
+   127 of a full one, after such a first beat  ``win_tag`` are, and the command stops waiting with
+                                               the last beat (the 64th or the 128th)
    any other beat                              dropped
    ==========================================  ==========================================================
 
@@ -145,10 +167,10 @@ only on beats with ``win_first`` high.
 3.2 Completion
 --------------
 
-A window is complete in the cycle in which its 128th beat is presented to
-the lane (section 4.2). Its tile becomes active in the cycle after that, so
-every beat of a window reaches the lane before the first pixel of its tile
-is issued.
+A window is complete in the cycle in which its last beat, the 64th of a
+small window or the 128th of a full one, is presented to the lane (section
+4.2). Its tile is loaded from the cycle after that, so every beat of a
+window reaches the lane before the first pixel of its tile is issued.
 
 4. Load spine
 =============
@@ -157,7 +179,7 @@ is issued.
 ------------------
 
 Beats that the framing keeps enter the north register in the cycle after
-they are taken, with their lane, half, first and last flags. The register
+they are taken, with their lane, quarter, first and last flags. The register
 has a main and a skid entry, so that ``win_ready`` can be a register and
 still take one beat in every cycle. The north register has room in cycle
 t + 1 when its skid entry is empty after cycle t. Beats leave it in the
@@ -183,14 +205,13 @@ lane in cycle t + 2 at the earliest.
 5. Pixel issue
 ==============
 
-5.1 Active tiles
+5.1 Loaded tiles
 ----------------
 
-Each lane has one active tile at a time, the oldest tile of the lane whose
-window is complete and whose last pixel has not yet been requested. A tile
-stops being active in the cycle in which the request for its last pixel is
-made, and the lane's next tile becomes active then if its window is
-complete.
+A tile is loaded from the cycle after its window is complete until the
+cycle in which the request for its last pixel is made. A lane can hold up
+to four loaded tiles, and pixels of all of them are issued in turn
+(section 5.3).
 
 The pixels of a tile of height h are issued in raster order, row 0 to h and
 column 0 to 15 in each row. The request fields of the pixel in row r and
@@ -208,10 +229,11 @@ column c are listed below.
    ``request_origin_x``      ``origin_x`` of the command
    ``request_origin_y``      ``origin_y`` of the command
    ``request_shape``         ``shape`` of the command
+   ``request_small``         ``small`` of the command
    ``request_bank``          ``bank`` of the command
    ``request_tag``           ``tag`` of the command
    ``request_lane``          the tile's lane
-   ``request_half``          the tile's window half
+   ``request_slot``          the tile's quarter, the even one of a pair
    ========================  ==========================================
 
 5.2 Credits
@@ -226,13 +248,21 @@ so its work queue never overflows.
 5.3 Arbitration
 ---------------
 
-A lane is eligible in a cycle in which it has an active tile and holds a
-credit. In every cycle with no grant in the previous cycle, the dispatcher
-grants one eligible lane, taking the first in round-robin order after the
-lane granted last (lane 0 first after a core reset). A grant in cycle t
-takes the credit in cycle t, and the request with the fields of section 5.1
-follows with ``request_valid`` in cycle t + 2, the cycle from which the
-lane stands at its next pixel.
+A lane is eligible in a cycle in which any of its tiles is loaded and it
+holds a credit. In every cycle with no grant in the previous cycle, the
+dispatcher grants one eligible lane, taking the first in round-robin order
+after the lane granted last (lane 0 first after a core reset). A grant in
+cycle t takes the credit in cycle t.
+
+In cycle t + 1 the dispatcher issues the granted lane's next pixel. It
+takes the first loaded tile in turn order after the quarter it issued last
+for that lane, that is, of quarters last + 1, last + 2, last + 3 and
+last + 4, modulo 4 (quarter 0 first after a core reset). A full window's
+tile is found at its even quarter. The issue advances that tile's row and
+column and records its quarter as the lane's last, and the issue of a
+tile's last pixel clears its loaded flag. No issue takes place in cycle t,
+so the tile found is still loaded. The request with the fields of section
+5.1 follows with ``request_valid`` in cycle t + 2.
 
 Requests are therefore never in two adjacent cycles, and a request is made
 in every second cycle for as long as some lane is eligible. The unit issues
@@ -314,7 +344,7 @@ A commit to a bank with no user keeps ``PENDING`` set for about six
 6.3 Bank users and the copy
 ---------------------------
 
-Each active bank has a user count of 0 to 8. A tile adds a user of its bank
+Each active bank has a user count of 0 to 16. A tile adds a user of its bank
 in the cycle its command is accepted and removes it in the cycle its last
 pixel leaves the transform unit (``result_valid`` with ``result_last``).
 The copy into a bank is made only in a cycle in which its count is 0.

@@ -125,10 +125,16 @@ and data stable until the transfer. The groups are listed below.
    Test port              chip test controller    section 7
    =====================  ======================  ==============================
 
-The DVE controller sends one command per tile. A command is held while the
-coefficient bank it names has a commit pending, and commands are accepted in
-order, so a held command also holds those behind it. Every accepted command
-gives exactly 16 h pixels for a tile of h rows.
+The DVE controller sends one command per tile. It sets the command's
+``small`` bit where every tap footprint of the tile lies inside a window of
+20 x 12 pixels at the origin it sends, and otherwise asks for a full window
+of the shape that suits the tile. A lane's window store has four quarters,
+of which a small window takes one and a full window two, so light tiles
+sent with small windows let more tiles wait in the lanes. A command is held
+while the coefficient bank it names has a commit pending, or while no lane
+has room for its window, and commands are accepted in order, so a held
+command also holds those behind it. Every accepted command gives exactly
+16 h pixels for a tile of h rows.
 
 The pixel consumer may drive ``pix_ready`` in any pattern. No pixel is lost or
 repeated while it is low. Pixels of one tile leave in raster order, while
@@ -143,8 +149,9 @@ The field-store reader must keep the following rules:
 
 - one window for every accepted tile command, sent in the order in which the
   commands were accepted
-- every window 128 beats long, including the 8 padding beats of a tall
-  window
+- every window of a full-window command 128 beats long, including the 8
+  padding beats of a tall window, and every window of a small-window
+  command 64 beats long, including its 4 padding beats
 - ``win_first`` high on the first beat of each window and low on the others,
   with ``win_tag`` equal to the command's tag on that beat
 - a tag not reused for a new command while a window sent for an earlier
@@ -438,13 +445,18 @@ later tile brings its own window as usual.
 
 The limits below stand for the built block.
 
-- The four lanes hold the 62.2 Mpixel/s of 1080i for the ``rate`` mix, but
-  not for every mix whose eight-tile mean stays at or below 7 taps, because
-  each lane holds only two window halves. The rates are listed below, and
-  runs/12_rate_attempts.rst gives the cause and three attempts. Both missed
-  rows stand in signoff/pending as a deviation to be agreed with the
-  customer. Heavier traffic stalls the dispatcher, which holds
-  ``cmd_ready`` low, and no pixel is lost.
+- The RTL of release 1.0.1 holds the 62.2 Mpixel/s of 1080i for the
+  ``rate`` mix, but not for every mix whose eight-tile mean stays at or
+  below 7 taps, because each of its lanes held only two window halves. The
+  rates are listed below, and runs/12_rate_attempts.rst gives the cause and
+  three attempts. Release 1.1 takes those three attempts together (issue
+  from every loaded tile, windows in one burst, and small windows in window
+  quarters), for which the cycle model gives 63.83 and 65.70 Mpixel/s on
+  the two missed mixes and 61.17 on the lowest in-rule mix that its search
+  found (specification, section 4). The RTL of release 1.1 has not been
+  measured yet, and both missed rows stand in signoff/pending. Heavier
+  traffic stalls the dispatcher, which holds ``cmd_ready`` low, and no
+  pixel is lost.
 - The flow holds every antenna ratio 20% under the kit's limits, also
   after an ECO that reroutes nets, and the check on each filled GDS fails
   at 10% under them. The worst gates read 159.9 at the top and 158.1 in

@@ -88,22 +88,25 @@ A source or output pixel is a 48-bit word of four 12-bit unsigned components.
 
 A window is a block of source pixels whose top-left pixel lies at the
 window origin named in the tile command. Window coordinates (column u,
-row v) count from that origin. A window has one of two shapes.
+row v) count from that origin. A window is full or small, and a full window
+has one of two shapes. The command's ``small`` and ``shape`` bits select
+the window as listed below.
 
 .. table:: Window shapes
 
-   =====  =====  =======  ====  =====  =======  ============
-   Shape  Value  Columns  Rows  Quads  Beats    Padding
-   =====  =====  =======  ====  =====  =======  ============
-   wide   0      32       16    16x8   128      none
-   tall   1      20       24    10x12  120      beats 120-127
-   =====  =====  =======  ====  =====  =======  ============
+   =====  =========  =========  =======  ====  =====  =====  =============
+   Shape  ``small``  ``shape``  Columns  Rows  Quads  Sent   Padding
+   =====  =========  =========  =======  ====  =====  =====  =============
+   wide   0          0          32       16    16x8   128    none
+   tall   0          1          20       24    10x12  128    beats 120-127
+   small  1          either     20       12    10x6   64     beats 60-63
+   =====  =========  =========  =======  ====  =====  =====  =============
 
-A window is always sent as 128 beats. Beat b carries quad (qx, qy) =
-(b mod W, b div W), with W = 16 for the wide shape and 10 for the tall one,
-that is, the quad whose top-left pixel is at column 2 qx and row 2 qy. The
-eight padding beats of a tall window are written to the window store and
-never read.
+A full window is sent as 128 beats and a small window as 64. Beat b carries
+quad (qx, qy) = (b mod W, b div W), with W = 16 for the wide shape and 10
+for the tall and small ones, that is, the quad whose top-left pixel is at
+column 2 qx and row 2 qy. The padding beats of a tall or small window are
+written to the window store and never read.
 
 .. table:: Window beat (``win_data``)
 
@@ -133,11 +136,18 @@ command carries the tile height.
    16:14    ``height``      rows in the tile minus one, 0 to 7
    28:17    ``origin_x``    window origin column in the source field, signed
    40:29    ``origin_y``    window origin row in the source field, signed
-   41       ``shape``       window shape, 0 wide, 1 tall
+   41       ``shape``       shape of a full window, 0 wide, 1 tall
    42       ``bank``        active coefficient bank used by the tile
    51:43    ``tag``         tile tag, returned with every pixel
-   63:52    reserved        ignored, write zero
+   52       ``small``       window size, 0 full (128 beats), 1 small (64)
+   63:53    reserved        ignored, write zero
    =======  ==============  ==============================================
+
+The DVE controller sets ``small`` when, at the window origin it sends,
+every tap footprint of the tile lies inside a window of 20 x 12 pixels, so
+that the small window's limits clamp no tap. Otherwise it sends 0 with the
+full shape and origin that suit the tile. With ``small`` set, ``shape`` is
+kept with the tile but does not change the window.
 
 2.4 Output pixel
 ----------------
@@ -160,11 +170,16 @@ A tile of height h gives exactly 16 h pixels, with indices 0 to 16 h - 1.
 3.1 Tile commands and windows
 -----------------------------
 
-A tile command is accepted when a lane has a free window half and the
-command's bank has no coefficient copy pending (section 5). Windows must be
-sent in the order in which their commands were accepted, one window per
-command. ``win_first`` is high on the first beat of each window, and
-``win_tag`` is read on that beat only.
+Each lane holds its windows in four quarters. A small window takes one
+quarter, and a full window an aligned pair (quarters 0 and 1, or 2 and 3),
+so a lane holds up to four small windows, two full ones, or one full and
+two small. A tile command is accepted when a lane has room for its window
+(a free quarter for a small one, a free aligned pair for a full one) and
+the command's bank has no coefficient copy pending (section 5). Windows
+must be sent in the order in which their commands were accepted, one window
+per command, of 64 beats for a small window and 128 for a full one.
+``win_first`` is high on the first beat of each window, and ``win_tag`` is
+read on that beat only.
 
 When the first beat of a window arrives, its tag is compared with the tag of
 the oldest accepted command that has no window yet. A window whose tag
@@ -183,7 +198,9 @@ finished every window it had started for tiles that the reset discarded.
 ----------
 
 Pixels of one tile leave in raster order (index ascending). Pixels of
-different tiles may interleave in any order. Every accepted command gives
+different tiles may interleave in any order. This includes two tiles of
+one lane, whose pixels may alternate one by one in the order in which the
+dispatcher issues them. Every accepted command gives
 exactly 16 h pixels, whatever the coefficients and window contents. The
 block never drops or repeats a pixel while ``pix_ready`` is low.
 
@@ -193,6 +210,10 @@ block never drops or repeats a pixel while ``pix_ready`` is low.
 Every tap position is clamped to the window, so that its 2x2 footprint lies
 inside it. The reach of each shape and the arithmetic of the clamp are
 given in the lane specification.
+
+A tile sent with a small window whose taps fall outside it is not an error.
+Those taps are clamped to the small window's edge like any other, so the
+pixels are defined, and no tap reads a quarter of another tile.
 
 3.4 Requests that meet
 ----------------------
@@ -218,7 +239,15 @@ the outcome is fixed as listed below.
    tile command naming bank B accepted in the       the tile counts as a user of B, and the copy
    cycle the core first sees a commit to B          waits for its last pixel to leave the transform
    window beat and tap read on one SRAM bank        never in one cycle, since beats are written
-                                                    between pixels
+                                                    only in cycles without a tap read
+   release of a quarter while beats of a later      cannot happen, because the dispatcher frees a
+   window for that quarter wait in the lane's       quarter only at its release and sends beats
+   skid buffer                                      into it only for a command accepted into it,
+                                                    which is after the release
+   full-window command offered while a lane has     held until some lane has a free aligned pair,
+   free quarters but no free aligned pair           and the commands behind it with it
+   two loaded tiles of one lane                     pixels issued one a grant, the lane's tiles in
+                                                    turn, each tile in raster order
    pixels of two lanes ready in one cycle           taken in round-robin order, so the order
                                                     between tiles is free
    ===============================================  ================================================
@@ -312,6 +341,14 @@ release is accepted.
    AHB slave                           answers, commits get ERROR   idle, ``ahb_hreadyout`` high
    ==================================  ===========================  ==============================
 
+A core reset discards the tile records, the quarter allocations and the
+queued windows in the dispatcher, the spine and the lanes together. A
+quarter in mid-load is abandoned. Its words stay in the window store but
+are never read before a new window has filled the quarter for a command
+accepted after the reset. The reader must finish or drop the windows it
+had started, and tags of the discarded tiles follow the rule of section
+3.1. An AHB reset alone touches no window, tile record or lane.
+
 Each domain sees the other's reset through a two-flop synchronizer and uses
 it as a synchronous clear of its side of the commit handshake. A copy into an
 active bank is a single ``clk`` edge and is never cut by an AHB reset: it
@@ -350,9 +387,9 @@ ports face the spine.
 
 .. table:: Lane ports
 
-   =======================  =====  ==========  =====================================
+   =======================  =====  ==========  =============================================
    Port                     Dir    Width       Function
-   =======================  =====  ==========  =====================================
+   =======================  =====  ==========  =============================================
    ``clk``                  in     1           lane clock, gated at the root
    ``rst_n``                in     1           synchronized core reset
    ``test_mode``            in     1           test mode
@@ -362,13 +399,13 @@ ports face the spine.
    ``load_valid``           in     1           window beat valid
    ``load_ready``           out    1           grant for one beat two cycles later
    ``load_first``           in     1           first beat of a window
-   ``load_half``            in     1           window half written by this window
+   ``load_slot``            in     2           quarter of this window, even for a full one
    ``load_data``            in     192         window beat
    ``work_valid``           in     1           work item valid
    ``work_data``            in     WORK_BITS   work item, one output pixel
    ``work_credit``          out    1           one work item left the work queue
-   ``work_release``         out    1           a window half is free again
-   ``work_release_half``    out    1           the half that is free
+   ``work_release``         out    1           a tile's window is free again
+   ``work_release_slot``    out    2           quarter of that window, even for a full one
    ``pixel_valid``          out    1           output pixel valid
    ``pixel_ready``          in     1           output pixel accepted
    ``pixel_data``           out    64          output pixel, format of section 2.4
@@ -376,7 +413,7 @@ ports face the spine.
    ``bist_done``            out    1           SRAM test finished
    ``bist_fail``            out    1           SRAM test failed
    ``busy``                 out    1           the lane holds work, data or a test
-   =======================  =====  ==========  =====================================
+   =======================  =====  ==========  =============================================
 
 ``load_ready`` is a grant and not an acceptance. The lane writes every beat
 that arrives with ``load_valid`` high, and the spine may send a beat in cycle
@@ -386,34 +423,37 @@ of ``load_ready`` high grants one beat that the spine may also leave unused.
 
 ``work_valid`` has no ready. The spine holds one credit for each of the
 eight work queue entries and sends a work item only while it holds a credit.
-A work item whose half still has beats waiting to be written never starts,
-since window beats are written between pixels before the next pixel's first
-tap.
+The lane takes no work item while any accepted beat waits to be written, so
+a window streamed at one beat a cycle is written whole between two pixels,
+and every beat sent before a work item is written before its first tap.
 
 8.1 Work item
 -------------
 
 Positions and steps are two's complement fixed-point numbers with
 P = FRACTION_BITS + 4 fraction bits, in window coordinates (pixels from the
-window origin). FRACTION_BITS is 5, so P is 9 and WORK_BITS is 89. The
-position fields are then 19 bits wide and the step fields 14 bits.
+window origin). WORK_BITS is 2 (10 + P) + 2 (5 + P) + 25. FRACTION_BITS is
+5, so P is 9 and WORK_BITS is 91. The position fields are then 19 bits wide
+and the step fields 14 bits.
 
 .. table:: Work item (``work_data``), from bit 0 upwards
 
-   ==================  =========  ================================================
+   ==================  =========  ====================================================
    Field               Width      Meaning
-   ==================  =========  ================================================
+   ==================  =========  ====================================================
    ``position_u``      10 + P     first tap column, -512 to 512 - 2^-P
    ``position_v``      10 + P     first tap row, -512 to 512 - 2^-P
    ``step_u``          5 + P      column step, -16 to 16 - 2^-P
    ``step_v``          5 + P      row step, -16 to 16 - 2^-P
    ``taps``            4          tap count minus one, 0 to 15
-   ``shape``           1          window shape of the tile
-   ``half``            1          window half of the tile
+   ``shape``           1          shape of the tile's full window
+   ``small``           1          the tile has a small window
+   ``slot``            2          quarter of the tile's window, even for a full one
    ``index``           7          raster index in the tile
    ``tag``             9          tile tag
    ``last``            1          last pixel of the tile
-   ==================  =========  ================================================
+   ==================  =========  ====================================================
 
 ``work_release`` pulses once for each work item with ``last`` set, once
-that item's last tap has read the window.
+that item's last tap has read the window, with that item's ``slot`` on
+``work_release_slot``. A full window's release frees both of its quarters.

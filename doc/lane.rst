@@ -52,10 +52,10 @@ item.
 The lane latency, from the cycle in which the stepper takes a work item to
 the cycle in which its pixel is valid at ``pixel_data``, is therefore N + 12
 cycles when the output queue holds no older pixel. The requirement is at
-most N + 16. The pipeline after the stepper has a fixed length. An
-assertion in the RTL checks that every pixel is written into the output
-queue exactly 11 cycles after the cycle in which its last tap position is
-held in the stepper register, which is cycle N.
+most N + 16 without backpressure. The pipeline after the stepper has a
+fixed length. An assertion in the RTL checks that every pixel is written
+into the output queue exactly 11 cycles after the cycle in which its last
+tap position is held in the stepper register, which is cycle N.
 
 The take is seen at the ports as the cycle before the item's
 ``work_credit`` pulse (section 2). An item written into an empty queue
@@ -98,8 +98,8 @@ of the following hold:
 * the stepper is idle, or its current tap is the last one of its item;
 * the work queue is not empty;
 * fewer than 8 output queue entries are reserved (section 8);
-* no accepted window beat is waiting to be written, not counting a beat
-  written in the same cycle (section 5.2);
+* no accepted window beat waits in the load port's skid buffer, the beat
+  written in the same cycle included (section 5.2);
 * no SRAM test is running.
 
 When the last tap of an item issues and the next item can be taken, the
@@ -117,16 +117,18 @@ window:
 
    0 <= u <= C - 1 - 2^-F,   0 <= v <= R - 1 - 2^-F
 
-where C and R are the columns and rows of the window shape (32 and 16
-wide, 20 and 24 tall). The integer part of the clamped value gives the
-footprint's top-left pixel (x0, y0), with x0 at most C - 2 and y0 at most
-R - 2, and its F fraction bits give the blend weights fu and fv.
+where C and R are the columns and rows of the window (32 and 16 wide,
+20 and 24 tall, 20 and 12 small). A work item with ``small`` set uses the
+small window whatever its ``shape`` is. The integer part of the clamped
+value gives the footprint's top-left pixel (x0, y0), with x0 at most C - 2
+and y0 at most R - 2, and its F fraction bits give the blend weights fu and
+fv.
 
-The reach of a shape is the largest motion, taken over the taps of a
+The reach of a window is the largest motion, taken over the taps of a
 16 x 8 tile at unity scale, that needs no clamp when the window origin is
 placed at the footprint of the tile's first taps. The positions of one tile
 at unity scale span 15 columns and 7 rows, and the reach is what remains of
-the clamp range. The reach of each shape is listed below.
+the clamp range. The reach of each window is listed below.
 
 .. table:: Reach for a 16 x 8 tile
 
@@ -136,12 +138,15 @@ the clamp range. The reach of each shape is listed below.
    =====  ===========  ===========  ====================  ====================
    wide   31 - 2^-F    15 - 2^-F    16 - 2^-F columns     8 - 2^-F rows
    tall   19 - 2^-F    23 - 2^-F    4 - 2^-F columns      16 - 2^-F rows
+   small  19 - 2^-F    11 - 2^-F    4 - 2^-F columns      4 - 2^-F rows
    =====  ===========  ===========  ====================  ====================
 
 The taps of one pixel move by (N - 1) s, which is less than 15 pixels on
 each axis, so a horizontal blur always fits the wide shape and a vertical
-blur always fits the tall one.
-Taps beyond the reach are clamped to the window edge and are not an error.
+blur always fits the tall one. A small window is sent only for tiles whose
+every footprint fits it. Taps beyond the reach of any window are clamped to
+its edge and are not an error, and a tap clamped to a small window's edge
+reads its own quarter and never another tile's.
 
 5. Window store
 ===============
@@ -151,17 +156,21 @@ Taps beyond the reach are clamped to the window edge and are not an error.
 
 The window store is four 256 x 48 single-port SRAMs. Bank b = 2 r + c holds
 the window pixels of row parity r and column parity c, so the four pixels
-of any 2x2 footprint lie in four different banks. Each bank holds two
-window halves of 128 words. The word of quad (qx, qy) of half h is at
+of any 2x2 footprint lie in four different banks. Each bank holds four
+quarters of 64 words. A small window takes one quarter s, and a full window
+takes an aligned pair, quarters s and s + 1 with s even. The word of quad
+(qx, qy) of a window at quarter s is at
 
-   address = 128 h + qy W + qx
+   address = 64 s + qy W + qx
 
-with W = 16 quads per row (wide) or 10 (tall). This is also the beat
-number of the quad on the load port, so a load beat b is written at
-address 128 h + b in all four banks at once.
+with W = 16 quads per row (wide) or 10 (tall and small). This is also the
+beat number of the quad on the load port, so a load beat b is written at
+address 64 s + b in all four banks at once. The offset qy W + qx stays
+below 64 in a small window, and s is even for a full one, so the address
+is formed as {s[1], s[0] OR offset[6], offset[5:0]} without an adder.
 
-Every tap reads the half and uses the shape named in its work item. For a
-footprint at (x0, y0), let qx = x0 div 2, qy = y0 div 2, px = x0 mod 2
+Every tap reads the quarter and uses the window named in its work item.
+For a footprint at (x0, y0), let qx = x0 div 2, qy = y0 div 2, px = x0 mod 2
 and py = y0 mod 2. The banks are read at the addresses in the table below.
 A bank of even column parity moves one quad right when x0 is odd, and a
 bank of even row parity moves one quad down when y0 is odd.
@@ -169,7 +178,7 @@ bank of even row parity moves one quad down when y0 is odd.
 .. table:: Bank read addresses of a footprint
 
    ====  ==========  ==========  ==========================
-   Bank  Row parity  Column      Address within the half
+   Bank  Row parity  Column      Address within the window
                      parity
    ====  ==========  ==========  ==========================
    0     even        even        qy W + qx + px + py W
@@ -202,26 +211,30 @@ check that every beat was granted and that no beat arrives into a full
 buffer.
 
 A beat is written in a cycle in which the clamp stage holds no tap, which
-happens only between pixels. The stepper takes no work item while an
-accepted beat is waiting, so beats are written before the next pixel's
-first tap and never stop a pixel in progress. A window streamed at one beat
-a cycle therefore holds pixels back until it is written, and a slower
-stream lets one pixel run between beats.
+happens only between pixels. The stepper takes no work item while any
+accepted beat waits in the skid buffer, the beat written in that cycle
+included, so beats are written before the next pixel's first tap and never
+stop a pixel in progress. Once the stepper stops between two pixels, a
+window streamed at one beat a cycle is written whole before the next
+pixel starts. A slower stream lets pixels run between its beats.
 
 The beat number restarts at 0 on a beat with ``load_first`` high and
 otherwise counts up from the previous beat. The beat is written at address
-128 ``load_half`` + beat number. After a reset the count is 0. The spine
-must send every beat of a window before the first work item of its tile,
-so that no tap reads a word of its own window before it is written.
+64 ``load_slot`` + beat number, where ``load_slot`` names the window's
+quarter, the even one of a full window's pair. After a reset the count is
+0. The spine must send every beat of a window before the first work item
+of its tile, so that no tap reads a word of its own window before it is
+written.
 
 5.3 Window release
 ------------------
 
 ``work_release`` pulses for one cycle for each work item with ``last`` set,
 in the cycle in which the read of its last tap reaches the macros.
-``work_release_half`` gives the half of that item. Any beat written after
-the release reaches the macros after that read, so the spine can send the
-next window for that half as soon as it sees the pulse.
+``work_release_slot`` gives the quarter of that item, the even one for a
+full window. Any beat written after the release reaches the macros after
+that read, so the spine can send the next window for that quarter, or for
+the pair, as soon as it sees the pulse.
 
 6. Interpolation
 ================
@@ -335,14 +348,16 @@ in which any of them reaches the lane.
 
 ``rst_n`` is asserted asynchronously and released in step with ``clk`` by
 the spine. It clears the stepper, every queue, pointer, count and valid
-bit, the load port, the SRAM test, ``work_release_half`` and the output
+bit, the load port, the SRAM test, ``work_release_slot`` and the output
 queue including ``pixel_data``. Datapath registers, whose contents are
 qualified by a valid bit, are not reset. While ``rst_n`` is low,
 ``load_ready`` and ``pixel_valid`` are low, and ``load_valid`` and
 ``work_valid`` are ignored. A work item can be sent in the first cycle
 after the release, and ``load_ready`` rises in the second. The window store
 keeps its contents through a reset, but they must be reloaded, because the
-spine forgets which tile they belong to.
+spine forgets which tile they belong to. A quarter in mid-load is
+abandoned, and the spine sends no work item for it before a new window has
+filled it.
 
 11. Test
 ========

@@ -72,6 +72,15 @@ the transform unit's precision sets it and no setting of ``FRACTION_BITS``
 reaches 15,000 (section 10). Synthesis gives 16,496 cells per lane. Each lane holds four
 RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs.
 
+Release 1.1 enlarges the dispatcher (section 3.2). It keeps 16 tile records
+of 53 bits in place of 8 of 52, a row and column position for each record
+(16 counters of 7 bits in place of 4), and 16 window queue entries of 5 bits
+in place of 8 of 3. With the wider work port registers, this is an estimate
+of about 600 more registers, or about 1,570 in the dispatcher against 970 in
+release 1.0.1. The top's planned size of 33,447 cells therefore stands until
+synthesis of the release 1.1 RTL gives the new figure, which will replace it
+here and in section 10.
+
 3. Pipeline
 ===========
 
@@ -106,14 +115,23 @@ seed table and the rounding are given in the transform specification.
 3.2 Dispatcher and spine
 ------------------------
 
-A tile command is accepted when a lane has a free window half and the
-command's coefficient bank has no copy pending. The tile is assigned to that
-lane, and its 128 window beats are steered there in command order. Each lane
-holds up to two tiles, one being read and one loaded. At most eight tiles are
-therefore in flight. The dispatcher feeds pixels of the lanes' active tiles to
-the transform unit in round-robin order and skips a lane that has no credit. A
-lane returns one credit for each work item that leaves its 8-entry work queue.
-The transform pipeline therefore has no stall.
+Each lane keeps its windows in four quarters of its window store. A full
+window of 128 beats takes an aligned pair of quarters, and a small window of
+64 beats takes one. The DVE controller asks for a small window where every
+tap of the tile fits a window of 20 x 12 pixels (interface specification,
+section 2.3). A lane therefore holds up to four small tiles, two full ones,
+or one full and two small.
+
+A tile command is accepted when a lane has room for its window and the
+command's coefficient bank has no copy pending. The dispatcher keeps a tile
+record of 53 bits for each lane and quarter, 16 in all, so up to 16 tiles
+are in flight, or eight when every window is full. The beats of
+each window are steered to its tile's lane in command order. The dispatcher
+feeds the transform unit with pixels of every loaded tile. It takes the
+lanes in round-robin order, and within a lane its loaded tiles in turn, and
+skips a lane that has no credit. A lane returns one credit for each work
+item that leaves its 8-entry work queue. The transform pipeline therefore
+has no stall.
 
 The load bus is registered at the north edge of the spine and again beside
 each lane's port group. The pixel merge takes the four lane outputs in
@@ -126,11 +144,12 @@ the state machines, the credit counts and the commit logic.
 A lane takes one tap per cycle. The tap stepper holds the tap position
 p\ :sub:`k` = p\ :sub:`0` + k s in a one-cycle loop, and loads the next work
 item's p\ :sub:`0` in the cycle its last tap issues, so pixels follow with no
-bubble. Window beats are written only between pixels, before the next
-p\ :sub:`0` loads. A window burst therefore delays the next pixel and never one
-in progress. The lane's ``load_ready`` grants a beat two cycles later, and a
-skid buffer of 4 beats at its load port covers the spine's two register
-stages.
+bubble. Window beats are written only between pixels, and the stepper takes
+no work item while any beat waits at the load port. A window streamed at one
+beat a cycle is therefore written whole between two pixels, and a window
+never delays a pixel in progress. The lane's ``load_ready`` grants a beat
+two cycles later, and a skid buffer of 4 beats at its load port covers the
+spine's two register stages.
 
 Lane latency is counted from the cycle in which the stepper takes a work item,
 which is also the cycle of its first tap, to the cycle in which the pixel is
@@ -166,13 +185,28 @@ pixel leaves, N + 13 cycles in all. A lane therefore completes up to
 8/(N + 13) pixels per cycle. At N = 1 this is 0.57, above the 0.5 pixels
 per cycle that the transform unit can send to one lane.
 
+The requirement of N + 16 cycles holds without backpressure, that is, with
+``pixel_ready`` high at the lane port from the cycle the pixel is valid. A
+pixel that waits there for the pixel merge is held by backpressure, and the
+requirement does not cover it. The merge grants a lane at most every other
+cycle, so when four lanes complete pixels together, pixels wait in their
+lanes' output queues. In the cycle model (model/cycles.py), release 1.1
+gives N + 12 at the lane port for every pixel of a lone tile, and up to
+N + 21 in the ``latency`` run's part of 16 tiles, where four lanes share the
+merge. From take to output queue it gives N + 12 in every case.
+
 4. Throughput
 =============
 
+4.1 Constant tap count
+----------------------
+
 Four lanes at one tap per cycle give 540 Mtap/s. Each output pixel also costs
-one load beat, because a 128-pixel tile brings a 128-beat window, and the beat
-takes a tap cycle. The lanes therefore sustain 540/(N + 1) Mpixel/s. The
-transform unit gives 67.5 Mpixel/s at any tap count. A pixel costs
+its share of the window's beats, because a beat takes a tap cycle. A full
+window brings 128 beats for a tile of 128 pixels, one beat a pixel, and a
+small window brings 64, one beat for every two pixels. With full windows the
+lanes therefore sustain 540/(N + 1) Mpixel/s. The transform unit gives
+67.5 Mpixel/s at any tap count. A pixel of a full-window tile costs
 max(2, (N + 1)/4) cycles of the block, and the rates at a few tap counts are
 listed below.
 
@@ -187,70 +221,103 @@ listed below.
    16      31.8               67.5                31.8                4.25
    ======  =================  ==================  ==================  ===============
 
+Small windows go to tiles of a few taps, whose pixels cost the transform
+unit's two cycles with either window, so they do not change this table.
+Their gain lies in mixes of light and heavy tiles (section 4.2).
+
 The active rate of 1080i is 1920 x 540 pixels at 60 fields per second, or
-62.2 Mpixel/s. The four active and four loaded tiles in flight are the only
-place where cheap and expensive pixels can share capacity, because the
-transform unit is fixed at two cycles a pixel. The rate requirement is
-therefore read as holding while the mean tap count over every eight
-consecutive tiles is at or below 7. Longer runs of heavier tiles stall the
-dispatcher, which is allowed.
+62.2 Mpixel/s. The transform unit is fixed at two cycles a pixel, so cheap
+and expensive pixels can share capacity only among the tiles in flight. The
+lanes hold eight tiles when every window is full, two in each lane, and up
+to 16 with small windows. The rate requirement is therefore read as holding
+while the mean tap count over every eight consecutive tiles is at or below
+7. Longer runs of heavier tiles stall the dispatcher, which is allowed.
 
-The eight-tile rule does not guarantee 62.2 Mpixel/s for every mix that
-meets it, because each lane holds only two window halves, the tile being
-read and the next one. While all four lanes read heavy tiles, the block
-runs at their tap rate (38.6 Mpixel/s at 13 taps), and each lane can take
-only one more tile, so light tiles cannot make up the difference. More is
-lost as the spread of tap counts grows. Three changes were tried in the
-cycle model (run 12): pixels issued from both loaded halves of a lane, each
-window streamed in whole, and windows of half size for light tiles, so that
-a lane holds up to four. Together they bring the alternating mix to 63.83
-Mpixel/s, but the worst in-rule mix found for them still runs at 61.17, so
-none was carried into the RTL. Where every tile has 7 taps or
-fewer, no pixel costs more than the transform unit's two cycles, and the
-cycle formula gives 67.5 Mpixel/s, although no run measures such a load.
-Where tap counts keep a narrow spread around 7, the ``rate`` run measures
-62.84 Mpixel/s. Its tiles have mean tap counts from 3.5 to 10.5 (3 to 11
-taps a pixel), sent light and heavy in turn so that each pair averages 7.
-These two cases bound what the design is known to meet.
+4.2 Mixes of light and heavy tiles
+----------------------------------
 
-The rates measured for each mix are listed below. Every part was run with
-window beats offered every cycle and ``pix_ready`` high, and every pixel was
-checked against the model. The rate of 62.2 Mpixel/s is a target for every
-mix that meets the eight-tile rule, and the alternating and clustered mixes
-miss it.
+In a mix, the light tiles must use the transform unit's cycles that the
+heavy tiles leave, while the heavy tiles hold the lanes. Release 1.0.1 kept
+two window halves in each lane and issued a lane's tiles one after the
+other. While all four lanes read heavy tiles, each lane could take only one
+more tile, whose pixels waited for the heavy tile to finish, and a beat for
+a busy lane held the load bus for the others. Its RTL ran the alternating
+mix at 57.43 Mpixel/s and the clustered mix at 50.25 (run 26). Release 1.1
+makes three changes, which the cycle model (model/cycles.py) judged alone
+and together in run 12:
 
-.. table:: Measured rate by tap-count mix
+- Pixels are issued from every loaded tile of a lane in turn. A light tile
+  loaded beside a heavy one no longer waits for it, and its pixels take the
+  transform unit's cycles while the heavy tile's pixels keep the lane's taps
+  busy. The lane steps the work items of its tiles interleaved, which its
+  work queue, stepper and output queue allow, because every item names its
+  quarter.
+- A tile whose taps fit 20 x 12 pixels gets a small window of 64 beats in
+  one quarter. It costs the lane one beat for every two pixels, and a lane
+  that reads a heavy tile has room for two light tiles beside it.
+- The stepper takes no work item while any beat waits at the lane's load
+  port. Once the lane stops between two pixels, the window streams in
+  whole, so a beat for a busy lane no longer holds the load bus.
+
+With these changes the transform unit's two cycles a pixel set the rate. In
+the cycle model's alternating mix the transform unit is busy in 94.6% of the
+cycles and idle only while every lane with a loaded tile has spent its eight
+credits. The lanes read taps in 82.6% of their SRAM cycles and write beats
+in 9.0%.
+
+The eight-tile rule still does not ensure 62.2 Mpixel/s for every mix that
+meets it. A search of the cycle model with the three changes (run 12) found
+61.17 Mpixel/s for tiles of 2, 4, 1, 10, 10, 15, 13 and 1 taps, repeated,
+whose heavy tiles come in runs longer than the tiles in flight can absorb.
+
+4.3 Rate by mix
+---------------
+
+The rates of release 1.1 for each mix are listed below. They are the cycle
+model's, with issue from every loaded tile, window bursts and work queues of
+8 items. The model gives a small window to every tile of 3 taps or fewer, in
+place of the DVE controller's footprint rule. Each is taken over the
+testbench's rate window, with window beats offered every cycle and
+``pix_ready`` high. The locked target of 62.2 Mpixel/s applies to every mix
+that meets the eight-tile rule.
+
+.. table:: Rate by tap-count mix (cycle model)
 
    ==========================================  ===============  ========  ======================================
    Mix                                         Eight-tile mean  Mpixel/s  Run and figure
    ==========================================  ===============  ========  ======================================
-   3.5 to 10.5 taps, light and heavy in turn   7 at most        62.84     ``rate``, ``rate_mpix_s``
-   1 and 13 taps, tile by tile                 exactly 7        57.43     ``correlated``, ``alternating_mpix_s``
-   16, 16, 16, 3, 1, 1, 1, 1 and 2 taps        7 at most        50.25     ``correlated``, ``clustered_mpix_s``
-   24 tiles at 5 taps, then 24 at 9            up to 9          60.21     ``correlated``, ``correlated_mpix_s``
-   1 to 13 taps, ramp across each tile row     up to 13         55.97     ``correlated``, ``ramp_mpix_s``
-   16 taps on every pixel                      16               31.75     ``workload``, ``workload_mpix_s``
+   3.5 to 10.5 taps, light and heavy in turn   7 at most        64.57     ``rate``, ``rate_mpix_s``
+   1 and 13 taps, tile by tile                 exactly 7        63.83     ``correlated``, ``alternating_mpix_s``
+   16, 16, 16, 3, 1, 1, 1, 1 and 2 taps        7 at most        65.70     ``correlated``, ``clustered_mpix_s``
+   24 tiles at 5 taps, then 24 at 9            up to 9          60.52     ``correlated``, ``correlated_mpix_s``
+   1 to 13 taps, ramp across each tile row     up to 13         56.82     ``correlated``, ``ramp_mpix_s``
+   16 taps on every pixel                      16               31.74     ``workload``, ``workload_mpix_s``
    ==========================================  ===============  ========  ======================================
+
+The ``rate`` mix keeps a narrow spread around 7. Its tiles have mean tap
+counts from 3.5 to 10.5 (3 to 11 taps a pixel), sent light and heavy in
+turn so that each pair averages 7. Where every tile has 7 taps or fewer, no
+pixel costs more than the transform unit's two cycles, and the formula of
+section 4.1 gives 67.5 Mpixel/s, although no run measures such a load.
 
 With 1 and 13 taps alternating, a pixel costs 2 or 3.5 cycles. Without any
 sharing between tiles the mix would run at 49.1 Mpixel/s, and with full
-sharing at 67.5. The two window halves of a lane allow part of that sharing,
-and the design reaches 57.43. The lanes settle into a pattern that repeats
-every 56 tiles, so the figure is taken over 112 tiles.
+sharing at 67.5. The figure is taken over 112 tiles.
 
 The clustered mix repeats three 16-tap tiles and six light ones. Of the
-mixes that meet the eight-tile rule, it gave the lowest rate in a search
-with the cycle model (model/cycles.py, run 12). Its heavy tiles take three
-lanes for about 2,200 cycles each, and the light tiles behind them wait in
-the same lanes. The figure is taken over twelve repeats.
+mixes that meet the eight-tile rule, it gave the lowest rate in a search of
+the cycle model of release 1.0.1 (run 12). Its heavy tiles take three lanes
+for about 2,200 cycles each. Light tiles placed in those lanes waited behind
+them in release 1.0.1, and in release 1.1 they are loaded beside them and
+issued in turn. The figure is taken over twelve repeats.
 
 The other two mixes of the ``correlated`` run lie outside the eight-tile
 rule. Eight consecutive 9-tap tiles average 9 taps, and the last tiles of a
 ramp row average 13. The 5-tap and 9-tap tiles cost 2 and 2.5 cycles a
 pixel, or 2.25 on average, which is 60.0 Mpixel/s by the formula. In the
-ramp, neighbouring tiles have almost the same tap count, so nothing is
-shared and each pixel costs max(2, (N + 1)/4) cycles. A row then averages
-2.40 cycles a pixel, or 56.2 Mpixel/s by the formula.
+ramp, neighbouring tiles have almost the same tap count, so little is
+shared and each pixel costs about max(2, (N + 1)/4) cycles. A row then
+averages 2.40 cycles a pixel, or 56.2 Mpixel/s by the formula.
 
 5. Clocks, resets and modes
 ===========================
@@ -688,6 +755,26 @@ plan as follows.
    Ready signals                       budgets against their group (section 9.1)
    ==================================  ====================================================
 
+Release 1.1 changes the architecture for the rate (section 4), with the RTL
+freeze lifted for that change alone (section 12.3). Its changes against
+release 1.0.1 are listed below.
+
+.. table:: Changes of release 1.1
+
+   ==================================  ====================================================
+   Item                                Change
+   ==================================  ====================================================
+   Window store                        four quarters of 64 words a bank, formerly two
+                                       halves of 128
+   Tile command                        bit 52 ``small`` selects a 64-beat window of
+                                       20 x 12 pixels
+   Dispatcher                          16 tile records, pixels issued from every loaded
+                                       tile of a lane in turn, 16-entry window queue
+   Lane                                no work item taken while a beat waits,
+                                       ``load_slot`` and ``work_release_slot`` of 2 bits
+   Work item                           ``small`` and a 2-bit ``slot``, WORK_BITS 91
+   ==================================  ====================================================
+
 12. Verification
 ================
 
@@ -808,6 +895,13 @@ first.
    ``quinoa_mbe``   3,542.40 x 1,989.12 um    7.046 mm²     four lanes, 619.20 um spine,
                                                             26.88 um gaps
    ===============  ========================  ============  ==============================
+
+The freeze is lifted for the rate change of release 1.1 alone. Its reason
+is the top's release sign-off of release 1.0.1 (run 26), which failed on
+two locked goals, ``bench_alternating_mpix_s`` at 57.43 and
+``bench_clustered_mpix_s`` at 50.25 Mpixel/s, each against at least 62.2.
+Each RTL commit of that change is listed below with this reason. Any other
+RTL change still needs a reason of its own.
 
 .. table:: RTL changes after freeze
 

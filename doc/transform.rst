@@ -36,8 +36,8 @@ two's complement number.
 1. Ports
 ========
 
-The unit has the ports below. WORK_BITS is 2 (10 + P) + 2 (5 + P) + 23, which
-is 89 at FRACTION_BITS 5.
+The unit has the ports below. WORK_BITS is 2 (10 + P) + 2 (5 + P) + 25, which
+is 91 at FRACTION_BITS 5.
 
 .. table:: Ports of ``quinoa_transform``
 
@@ -52,7 +52,8 @@ is 89 at FRACTION_BITS 5.
    ``request_origin_x``    in   12         window origin column, signed
    ``request_origin_y``    in   12         window origin row, signed
    ``request_shape``       in   1          window shape, carried to the work item
-   ``request_half``        in   1          window half, carried to the work item
+   ``request_small``       in   1          small window, carried to the work item
+   ``request_slot``        in   2          window quarter, carried to the work item
    ``request_bank``        in   1          active coefficient bank
    ``request_lane``        in   2          destination lane, carried to ``result_lane``
    ``request_tag``         in   9          tile tag, carried to the work item
@@ -246,7 +247,7 @@ saturated to the position field.
 
 The work item is then packed as the interface specification gives in
 section 8.1, with the tap count minus one in the taps field and the shape,
-half, index, tag and last bits of the request.
+small, slot, index, tag and last fields of the request.
 
 4. Invalid fields
 =================
