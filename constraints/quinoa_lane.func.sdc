@@ -51,7 +51,7 @@ set core [at_mean_arrival clk]
 # clock to output 0.5 ns, 200 um of wire with a buffer 0.5 ns, and up to
 # 0.3 ns of skew between the spine's free clock and the lane's gated one,
 # which gives 1.3 ns, taken as 1.5 ns.
-set spine_inputs [get_ports {load_valid load_first load_half load_data*
+set spine_inputs [get_ports {load_valid load_first load_slot* load_data*
                              work_valid work_data* pixel_ready bist_start}]
 set_input_delay {*}$core -max 1.5 $spine_inputs
 set_input_delay {*}$core -min 0.0 $spine_inputs
@@ -64,7 +64,7 @@ set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 # Every output ends in a spine register beside the port group. The longest
 # spine-side path is the pixel merge's round-robin grant: 0.5 ns of wire,
 # 1.5 ns of logic, 0.2 ns of setup and 0.3 ns of skew, which gives 2.5 ns.
-set spine_outputs [get_ports {load_ready work_credit work_release work_release_half
+set spine_outputs [get_ports {load_ready work_credit work_release work_release_slot*
                               pixel_valid pixel_data* bist_done bist_fail busy}]
 set_output_delay {*}$core -max 2.5 $spine_outputs
 set_output_delay {*}$core -min 0.0 $spine_outputs

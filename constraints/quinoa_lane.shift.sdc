@@ -56,7 +56,7 @@ set_output_delay {*}$core -min 0.0  [get_ports scan_out*]
 # --------------------------------------------------------------------------
 
 # The functional budgets stay as they are.
-set spine_inputs [get_ports {load_valid load_first load_half load_data*
+set spine_inputs [get_ports {load_valid load_first load_slot* load_data*
                              work_valid work_data* pixel_ready bist_start
                              test_mode scan_en}]
 set_input_delay {*}$core -max 1.5 $spine_inputs
@@ -65,7 +65,7 @@ set_input_delay {*}$core -min 0.0 $spine_inputs
 set_input_delay {*}$core -max 2.5 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 
-set spine_outputs [get_ports {load_ready work_credit work_release work_release_half
+set spine_outputs [get_ports {load_ready work_credit work_release work_release_slot*
                               pixel_valid pixel_data* bist_done bist_fail busy}]
 set_output_delay {*}$core -max 2.5 $spine_outputs
 set_output_delay {*}$core -min 0.0 $spine_outputs
