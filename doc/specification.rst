@@ -275,10 +275,10 @@ whose heavy tiles come in runs longer than the tiles in flight can absorb.
 
 The rates of release 1.1 for each mix are listed below. They are the cycle
 model's, with issue from every loaded tile, window bursts and work queues of
-8 items. The model gives a small window to every tile of 3 taps or fewer, in
-place of the DVE controller's footprint rule. Each is taken over the
-testbench's rate window, with window beats offered every cycle and
-``pix_ready`` high. The locked target of 62.2 Mpixel/s applies to every mix
+8 items, as run 12 gave them. There the model gave a small window to every
+tile of 3 taps or fewer, in place of the DVE controller's footprint rule.
+Each is taken over the testbench's rate window, with window beats offered
+every cycle and ``pix_ready`` high. The locked target of 62.2 Mpixel/s applies to every mix
 that meets the eight-tile rule.
 
 .. table:: Rate by tap-count mix (cycle model)
