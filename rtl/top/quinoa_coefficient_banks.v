@@ -56,8 +56,9 @@ module quinoa_coefficient_banks (
     // Bank users
     // ----------------------------------------------------------------------
 
-    reg  [3:0] users0;
-    reg  [3:0] users1;
+    // Up to 16 tiles, one a tile record, can use one bank
+    reg  [4:0] users0;
+    reg  [4:0] users1;
 
     wire       add0    = command_accept & ~command_bank;
     wire       add1    = command_accept & command_bank;
@@ -66,13 +67,15 @@ module quinoa_coefficient_banks (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            users0 <= 4'd0;
-            users1 <= 4'd0;
+            users0 <= 5'd0;
+            users1 <= 5'd0;
         end else begin
-            users0 <= users0 + {3'd0, add0} - {3'd0, remove0};
-            users1 <= users1 + {3'd0, add1} - {3'd0, remove1};
+            users0 <= users0 + {4'd0, add0} - {4'd0, remove0};
+            users1 <= users1 + {4'd0, add1} - {4'd0, remove1};
         end
     end
+
+    users_bound: assert property (@(posedge clk) disable iff (!rst_n) (users0 <= 5'd16) && (users1 <= 5'd16));
 
     // ----------------------------------------------------------------------
     // Commit handshake
@@ -82,7 +85,7 @@ module quinoa_coefficient_banks (
     reg  copy_pending;
     reg  target_bank;
 
-    wire target_idle       = target_bank ? (users1 == 4'd0) : (users0 == 4'd0);
+    wire target_idle       = target_bank ? (users1 == 5'd0) : (users0 == 5'd0);
     wire copy              = copy_pending & target_idle;
     wire start             = request_seen & armed & ~commit_acknowledge;
     wire copy_pending_next = ~ahb_in_reset & (copy_pending ? (request_seen & ~copy) : start);
