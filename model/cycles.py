@@ -52,6 +52,21 @@ class Options:
         # with a second field unit, as a bound
         self.transform_rate = 0.5
 
+        # lane whose pixel the transform takes next: "round_robin" among the
+        # lanes with credit, or "most_credit" (fewest items in flight, round
+        # robin among equals)
+        self.issue_choice = "round_robin"
+
+        # stepper after a drain: "restart" (the cycle that takes the item
+        # issues no tap) or "bypass" (that cycle steps the first tap from the
+        # queue head)
+        self.restart = "restart"
+
+        # pixel merge: "every_other" (a lane granted in one cycle is not
+        # granted in the next) or "back_to_back" (it is, while a second
+        # pixel waits in its output queue)
+        self.merge = "every_other"
+
         # window store: "quarters" of 64 words a bank, with a 64-beat window
         # for each tile whose command sets small, or "halves" with a
         # 128-beat window for every tile
@@ -241,6 +256,7 @@ class Engine:
         self.window_times = []
         self.trace = trace
         self.timeline = [] if trace else None
+        self.last_transfers = [False] * 4
 
     # ----------------------------------------------------------------------
     # Window slots and lane choice
@@ -297,11 +313,13 @@ class Engine:
         return self.position[lane][slot] == self.records[lane][slot].pixels - 1
 
     def pick_lane(self, eligible):
-        for step in range(1, 5):
-            candidate = (self.grant_lane + step) % 4
-            if eligible[candidate]:
-                return candidate
-        return self.grant_lane
+        candidates = [(self.grant_lane + step) % 4 for step in range(1, 5)]
+        candidates = [lane for lane in candidates if eligible[lane]]
+        if not candidates:
+            return self.grant_lane
+        if self.options.issue_choice == "most_credit":
+            return max(candidates, key=lambda lane: self.credits[lane])
+        return candidates[0]
 
     # ----------------------------------------------------------------------
     # One cycle
@@ -375,7 +393,10 @@ class Engine:
         if self.pix_valid:
             self.pixels += 1
             self.pixel_cycles.append(cycle)
-        waiting_out = [lanes[lane].pixel_valid and not transfers[lane] for lane in range(4)]
+        if options.merge == "back_to_back":
+            waiting_out = [lanes[lane].finished - int(transfers[lane]) > 0 for lane in range(4)]
+        else:
+            waiting_out = [lanes[lane].pixel_valid and not transfers[lane] for lane in range(4)]
         merge_pick = None
         for step in range(1, 5):
             candidate = (self.merge_last + step) % 4
@@ -385,7 +406,8 @@ class Engine:
 
         if self.trace:
             self.timeline.append((states, self.transform_state(arbitrate),
-                                  self.bus_state(main_pop), self.heavy_lanes()))
+                                  self.bus_state(main_pop), self.heavy_lanes(), self.merge_state(transfers)))
+            self.last_transfers = transfers
 
         # ------------------------------------------------------------------
         # Register updates
@@ -399,16 +421,19 @@ class Engine:
             # release and clamp stage
             released[index] = lane.release
             lane.release = lane.clamp_release if lane.clamp_valid else None
-            lane.clamp_release = lane.item[2] if (finals[index] and lane.item[1]) else None
-            lane.clamp_valid = lane.active
+            restart = takes[index] and not lane.active and options.restart == "bypass"
+            item = lane.queue[0] if restart else lane.item
+            ending = finals[index] or (restart and item[0] == 1)
+            lane.clamp_release = item[2] if (ending and item[1]) else None
+            lane.clamp_valid = lane.active or restart
 
             # stepper
-            if finals[index]:
+            if ending:
                 lane.completing.append(cycle + TAP_TO_OUTPUT)
             if takes[index]:
                 lane.item = lane.queue.popleft()
-                lane.active = True
-                lane.count = 0
+                lane.active = not (restart and ending)
+                lane.count = int(restart)
                 lane.taps_pending -= lane.item[0]
                 lane.taken.append((cycle, lane.item[0]))
             elif finals[index]:
@@ -586,6 +611,16 @@ class Engine:
             return "window queued, north register empty"
         return "no window accepted"
 
+    def merge_state(self, transfers):
+        if any(transfers):
+            return "pixel to the port"
+        valid = [lane.index for lane in self.lanes if lane.pixel_valid]
+        if not valid:
+            return "no pixel"
+        if any(self.last_transfers[lane] for lane in valid):
+            return "pixel held, its lane granted the cycle before"
+        return "pixel held, grant not yet registered"
+
     def heavy_lanes(self, threshold=7):
         return sum(1 for lane in self.lanes if lane.active and lane.item[0] > threshold)
 
@@ -633,9 +668,10 @@ def breakdown(engine, first, last):
     transform = collections.Counter()
     bus = collections.Counter()
     heavy = collections.Counter()
+    merge = collections.Counter()
     timeline = engine.timeline
     for cycle in range(first, last):
-        states, issue, beat, count = timeline[cycle]
+        states, issue, beat, count, output = timeline[cycle]
         for lane, (_, read, write) in enumerate(states):
             if read:
                 lanes["tap read"] += 1
@@ -646,7 +682,8 @@ def breakdown(engine, first, last):
         transform[issue] += 1
         bus[beat] += 1
         heavy[count] += 1
-    return dict(lanes=lanes, transform=transform, bus=bus, heavy=heavy)
+        merge[output] += 1
+    return dict(lanes=lanes, transform=transform, bus=bus, heavy=heavy, merge=merge)
 
 
 # --------------------------------------------------------------------------
@@ -793,11 +830,15 @@ def search(options, seconds, seed=1, report=None):
 # --------------------------------------------------------------------------
 
 DESIGNS = collections.OrderedDict([
-    ("release 1.1",          dict()),
-    ("release 1.0.1",        dict(issue="in_order", beats="hold", store="halves")),
-    ("1.1 issuing in order", dict(issue="in_order")),
-    ("1.1 holding beats",    dict(beats="hold")),
-    ("1.1 in halves",        dict(store="halves")),
+    ("release 1.1",                  dict()),
+    ("release 1.0.1",                dict(issue="in_order", beats="hold", store="halves")),
+    ("1.1 issuing in order",         dict(issue="in_order")),
+    ("1.1 holding beats",            dict(beats="hold")),
+    ("1.1 in halves",                dict(store="halves")),
+    ("1.1 most credit first",        dict(issue_choice="most_credit")),
+    ("1.1 first tap on take",        dict(restart="bypass")),
+    ("1.1 merge back to back",       dict(merge="back_to_back")),
+    ("1.1 most credit, tap on take", dict(issue_choice="most_credit", restart="bypass")),
 ])
 
 
@@ -821,7 +862,7 @@ def latency_run(options):
         model_tiles = [bench_tile(tile) for tile in tiles]
         engine = Engine(model_tiles, options)
         engine.run_until_pixels(sum(tile.pixels for tile in model_tiles))
-        assert engine.lane_latency() == TAP_TO_OUTPUT + 1
+        assert engine.lane_latency() <= TAP_TO_OUTPUT + 1
         if len(tiles) == 1:
             alone = max(alone, engine.lane_latency(port=True))
         else:
@@ -832,7 +873,8 @@ def latency_run(options):
 def print_breakdown(engine, first, last):
     tables = breakdown(engine, first, last)
     titles = dict(lanes="SRAM port cycles of the four lanes", transform="transform cycles",
-                  bus="load bus cycles", heavy="lanes stepping pixels of more than 7 taps")
+                  bus="load bus cycles", heavy="lanes stepping pixels of more than 7 taps",
+                  merge="pixel merge cycles")
     for key, counter in tables.items():
         total = sum(counter.values())
         print(titles[key])
@@ -868,7 +910,7 @@ def main():
             figures = ["%s %.2f" % (figure, rate(tiles, start, stop, design))
                        for figure, tiles, start, stop in windows]
             alone, shared = latency_run(design)
-            print("%-20s %s, latency N + %d alone, N + %d in four lanes"
+            print("%-28s %s, latency N + %d alone, N + %d in four lanes"
                   % (name, ", ".join(figures), alone, shared))
 
     elif arguments.command == "trace":
