@@ -10,7 +10,7 @@ module quinoa_load_spine (
     // Kept beats from the window port
     input  wire         beat_valid,
     input  wire [1:0]   beat_lane,
-    input  wire         beat_half,
+    input  wire [1:0]   beat_slot,
     input  wire         beat_first,
     input  wire         beat_last,
     input  wire [191:0] beat_data,
@@ -20,10 +20,10 @@ module quinoa_load_spine (
     output wire [3:0]   load_valid,
     input  wire [3:0]   load_ready,
     output wire [3:0]   load_first,
-    output wire [3:0]   load_half,
+    output wire [7:0]   load_slot,
     output wire [767:0] load_data,
     output wire [3:0]   window_loaded,
-    output wire [3:0]   window_loaded_half
+    output wire [7:0]   window_loaded_slot
 );
 
     // ----------------------------------------------------------------------
@@ -32,7 +32,7 @@ module quinoa_load_spine (
 
     // A main and a skid entry, so that win_ready can come from a register
     // and still take a beat every cycle.
-    localparam ENTRY_BITS = 197;
+    localparam ENTRY_BITS = 198;
 
     reg                   main_valid;
     reg                   skid_valid;
@@ -40,8 +40,8 @@ module quinoa_load_spine (
     reg  [ENTRY_BITS-1:0] skid_entry;
     reg  [3:0]            grant;
 
-    wire [ENTRY_BITS-1:0] beat_entry      = {beat_lane, beat_half, beat_first, beat_last, beat_data};
-    wire [1:0]            main_lane       = main_entry[196:195];
+    wire [ENTRY_BITS-1:0] beat_entry      = {beat_lane, beat_slot, beat_first, beat_last, beat_data};
+    wire [1:0]            main_lane       = main_entry[197:196];
     wire                  main_pop        = main_valid & grant[main_lane];
     wire                  skid_valid_next = skid_valid ? ~main_pop : (beat_valid & main_valid & ~main_pop);
 
@@ -88,7 +88,7 @@ module quinoa_load_spine (
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_port
             reg         port_valid;
-            reg         port_half;
+            reg [1:0]   port_slot;
             reg         port_first;
             reg         port_last;
             reg [191:0] port_data;
@@ -104,19 +104,19 @@ module quinoa_load_spine (
 
             always @(posedge clk) begin
                 if (take) begin
-                    port_half  <= main_entry[194];
+                    port_slot  <= main_entry[195:194];
                     port_first <= main_entry[193];
                     port_last  <= main_entry[192];
                     port_data  <= main_entry[191:0];
                 end
             end
 
-            assign load_valid[lane]             = port_valid;
-            assign load_first[lane]             = port_first;
-            assign load_half[lane]              = port_half;
-            assign load_data[192 * lane +: 192] = port_data;
-            assign window_loaded[lane]          = port_valid & port_last;
-            assign window_loaded_half[lane]     = port_half;
+            assign load_valid[lane]                  = port_valid;
+            assign load_first[lane]                  = port_first;
+            assign load_slot[2 * lane +: 2]          = port_slot;
+            assign load_data[192 * lane +: 192]      = port_data;
+            assign window_loaded[lane]               = port_valid & port_last;
+            assign window_loaded_slot[2 * lane +: 2] = port_slot;
         end
     endgenerate
 

@@ -52,7 +52,7 @@ module quinoa_mbe (
     output wire [3:0]   test_bist_fail
 );
 
-    localparam WORK_BITS = 4 * (`QUINOA_FRACTION_BITS + 4) + 53;
+    localparam WORK_BITS = 4 * (`QUINOA_FRACTION_BITS + 4) + 55;
 
     // ----------------------------------------------------------------------
     // Resets and clocks
@@ -146,12 +146,12 @@ module quinoa_mbe (
 
     wire                   beat_valid;
     wire [1:0]             beat_lane;
-    wire                   beat_half;
+    wire [1:0]             beat_slot;
     wire                   beat_first;
     wire                   beat_last;
     wire                   spine_room_next;
     wire [3:0]             window_loaded;
-    wire [3:0]             window_loaded_half;
+    wire [7:0]             window_loaded_slot;
 
     wire                   request_valid;
     wire [10:0]            request_x;
@@ -159,7 +159,8 @@ module quinoa_mbe (
     wire [11:0]            request_origin_x;
     wire [11:0]            request_origin_y;
     wire                   request_shape;
-    wire                   request_half;
+    wire                   request_small;
+    wire [1:0]             request_slot;
     wire                   request_bank;
     wire [1:0]             request_lane;
     wire [8:0]             request_tag;
@@ -174,13 +175,13 @@ module quinoa_mbe (
     wire [3:0]             load_valid;
     wire [3:0]             load_ready;
     wire [3:0]             load_first;
-    wire [3:0]             load_half;
+    wire [7:0]             load_slot;
     wire [767:0]           load_data;
     wire [3:0]             work_valid;
     wire [4*WORK_BITS-1:0] work_data;
     wire [3:0]             work_credit;
     wire [3:0]             work_release;
-    wire [3:0]             work_release_half;
+    wire [7:0]             work_release_slot;
     wire [3:0]             pixel_valid;
     wire [3:0]             pixel_ready;
     wire [255:0]           pixel_data;
@@ -199,12 +200,12 @@ module quinoa_mbe (
         .win_tag               (win_tag),
         .beat_valid            (beat_valid),
         .beat_lane             (beat_lane),
-        .beat_half             (beat_half),
+        .beat_slot             (beat_slot),
         .beat_first            (beat_first),
         .beat_last             (beat_last),
         .spine_room_next       (spine_room_next),
         .window_loaded         (window_loaded),
-        .window_loaded_half    (window_loaded_half),
+        .window_loaded_slot    (window_loaded_slot),
         .bank_held_next        (bank_held_next),
         .command_accept        (command_accept),
         .command_bank          (command_bank),
@@ -216,7 +217,8 @@ module quinoa_mbe (
         .request_origin_x      (request_origin_x),
         .request_origin_y      (request_origin_y),
         .request_shape         (request_shape),
-        .request_half          (request_half),
+        .request_small         (request_small),
+        .request_slot          (request_slot),
         .request_bank          (request_bank),
         .request_lane          (request_lane),
         .request_tag           (request_tag),
@@ -231,7 +233,7 @@ module quinoa_mbe (
         .work_data             (work_data),
         .work_credit           (work_credit),
         .work_release          (work_release),
-        .work_release_half     (work_release_half),
+        .work_release_slot     (work_release_slot),
         .lane_demand_next      (lane_demand_next),
         .transform_demand_next (transform_demand_next)
     );
@@ -241,7 +243,7 @@ module quinoa_mbe (
         .rst_n              (core_reset_n),
         .beat_valid         (beat_valid),
         .beat_lane          (beat_lane),
-        .beat_half          (beat_half),
+        .beat_slot          (beat_slot),
         .beat_first         (beat_first),
         .beat_last          (beat_last),
         .beat_data          (win_data),
@@ -249,10 +251,10 @@ module quinoa_mbe (
         .load_valid         (load_valid),
         .load_ready         (load_ready),
         .load_first         (load_first),
-        .load_half          (load_half),
+        .load_slot          (load_slot),
         .load_data          (load_data),
         .window_loaded      (window_loaded),
-        .window_loaded_half (window_loaded_half)
+        .window_loaded_slot (window_loaded_slot)
     );
 
     quinoa_pixel_merge u_pixel_merge (
@@ -279,7 +281,8 @@ module quinoa_mbe (
         .request_origin_x   (request_origin_x),
         .request_origin_y   (request_origin_y),
         .request_shape      (request_shape),
-        .request_half       (request_half),
+        .request_small      (request_small),
+        .request_slot       (request_slot),
         .request_bank       (request_bank),
         .request_lane       (request_lane),
         .request_tag        (request_tag),
@@ -309,13 +312,13 @@ module quinoa_mbe (
         .load_valid        (load_valid[0]),
         .load_ready        (load_ready[0]),
         .load_first        (load_first[0]),
-        .load_half         (load_half[0]),
+        .load_slot         (load_slot[1:0]),
         .load_data         (load_data[191:0]),
         .work_valid        (work_valid[0]),
         .work_data         (work_data[WORK_BITS-1:0]),
         .work_credit       (work_credit[0]),
         .work_release      (work_release[0]),
-        .work_release_half (work_release_half[0]),
+        .work_release_slot (work_release_slot[1:0]),
         .pixel_valid       (pixel_valid[0]),
         .pixel_ready       (pixel_ready[0]),
         .pixel_data        (pixel_data[63:0]),
@@ -335,13 +338,13 @@ module quinoa_mbe (
         .load_valid        (load_valid[1]),
         .load_ready        (load_ready[1]),
         .load_first        (load_first[1]),
-        .load_half         (load_half[1]),
+        .load_slot         (load_slot[3:2]),
         .load_data         (load_data[383:192]),
         .work_valid        (work_valid[1]),
         .work_data         (work_data[2*WORK_BITS-1:WORK_BITS]),
         .work_credit       (work_credit[1]),
         .work_release      (work_release[1]),
-        .work_release_half (work_release_half[1]),
+        .work_release_slot (work_release_slot[3:2]),
         .pixel_valid       (pixel_valid[1]),
         .pixel_ready       (pixel_ready[1]),
         .pixel_data        (pixel_data[127:64]),
@@ -361,13 +364,13 @@ module quinoa_mbe (
         .load_valid        (load_valid[2]),
         .load_ready        (load_ready[2]),
         .load_first        (load_first[2]),
-        .load_half         (load_half[2]),
+        .load_slot         (load_slot[5:4]),
         .load_data         (load_data[575:384]),
         .work_valid        (work_valid[2]),
         .work_data         (work_data[3*WORK_BITS-1:2*WORK_BITS]),
         .work_credit       (work_credit[2]),
         .work_release      (work_release[2]),
-        .work_release_half (work_release_half[2]),
+        .work_release_slot (work_release_slot[5:4]),
         .pixel_valid       (pixel_valid[2]),
         .pixel_ready       (pixel_ready[2]),
         .pixel_data        (pixel_data[191:128]),
@@ -387,13 +390,13 @@ module quinoa_mbe (
         .load_valid        (load_valid[3]),
         .load_ready        (load_ready[3]),
         .load_first        (load_first[3]),
-        .load_half         (load_half[3]),
+        .load_slot         (load_slot[7:6]),
         .load_data         (load_data[767:576]),
         .work_valid        (work_valid[3]),
         .work_data         (work_data[4*WORK_BITS-1:3*WORK_BITS]),
         .work_credit       (work_credit[3]),
         .work_release      (work_release[3]),
-        .work_release_half (work_release_half[3]),
+        .work_release_slot (work_release_slot[7:6]),
         .pixel_valid       (pixel_valid[3]),
         .pixel_ready       (pixel_ready[3]),
         .pixel_data        (pixel_data[255:192]),

@@ -16,7 +16,8 @@ module quinoa_transform #(
     request_origin_x,
     request_origin_y,
     request_shape,
-    request_half,
+    request_small,
+    request_slot,
     request_bank,
     request_lane,
     request_tag,
@@ -33,7 +34,7 @@ module quinoa_transform #(
 );
 
     localparam POSITION_BITS = FRACTION_BITS + 4;
-    localparam WORK_BITS     = 2 * (10 + POSITION_BITS) + 2 * (5 + POSITION_BITS) + 23;
+    localparam WORK_BITS     = 2 * (10 + POSITION_BITS) + 2 * (5 + POSITION_BITS) + 25;
     localparam P             = POSITION_BITS;
 
     // The work item width follows FRACTION_BITS, so the ports are declared
@@ -46,7 +47,8 @@ module quinoa_transform #(
     input  wire [11:0]           request_origin_x;
     input  wire [11:0]           request_origin_y;
     input  wire                  request_shape;
-    input  wire                  request_half;
+    input  wire                  request_small;
+    input  wire [1:0]            request_slot;
     input  wire                  request_bank;
     input  wire [1:0]            request_lane;
     input  wire [8:0]            request_tag;
@@ -86,11 +88,11 @@ module quinoa_transform #(
     // second cycle of a request's way through the unit and holds for two.
     wire [21:0] coordinate_request;
     wire [23:0] origin_request;
-    wire [21:0] item_request;
+    wire [23:0] item_request;
 
     assign coordinate_request = {request_bank, request_y, request_x};
     assign origin_request     = {request_origin_y, request_origin_x};
-    assign item_request       = {request_last, request_tag, request_index, request_half, request_shape, request_bank, request_lane};
+    assign item_request       = {request_last, request_tag, request_index, request_slot, request_small, request_shape, request_bank, request_lane};
 
     reg [21:0] coordinate_0;
     reg [21:0] coordinate_1;
@@ -100,13 +102,13 @@ module quinoa_transform #(
     reg [23:0] origin_2;
     reg [23:0] origin_3;
     reg [23:0] origin_4;
-    reg [21:0] item_0;
-    reg [21:0] item_1;
-    reg [21:0] item_2;
-    reg [21:0] item_3;
-    reg [21:0] item_4;
-    reg [21:0] item_5;
-    reg [21:0] item_6;
+    reg [23:0] item_0;
+    reg [23:0] item_1;
+    reg [23:0] item_2;
+    reg [23:0] item_3;
+    reg [23:0] item_4;
+    reg [23:0] item_5;
+    reg [23:0] item_6;
 
     always @(posedge clk) begin
         if (request_valid) begin
@@ -205,10 +207,10 @@ module quinoa_transform #(
 
     always @(posedge clk) begin
         if (stage_valid[14]) begin
-            result_work <= {item_6[21:3], taps_minus_one, step_v, step_u, position_v, position_u};
+            result_work <= {item_6[23:3], taps_minus_one, step_v, step_u, position_v, position_u};
             result_lane <= item_6[1:0];
             result_bank <= item_6[2];
-            result_last <= item_6[21];
+            result_last <= item_6[23];
         end
     end
 
