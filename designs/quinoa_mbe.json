@@ -78,7 +78,8 @@
       "+test=commit",
       "+test=clamp",
       "+test=short_tiles",
-      "+test=backpressure +seed=1"
+      "+test=backpressure +seed=1",
+      "+test=small_windows"
     ]
   },
   "spec": "doc/specification.rst",
