@@ -150,13 +150,13 @@ WINDOW_SHAPES = [WIDE] * WINDOWS_PER_SHAPE + [TALL] * WINDOWS_PER_SHAPE + [WIDE,
 BRIGHT = {WIDE: 2 * WINDOWS_PER_SHAPE, TALL: 2 * WINDOWS_PER_SHAPE + 1}
 
 
-# The small window of a tile is the top-left 20x12 pixels of the window
+# The small window of a tile is the top-left 20x12 pixels of the window w
 # named in its tile line, laid out with 10 quads a row. Small beat b is the
-# beat of quad (b mod 10, b div 10) in the named window's own layout, that
-# is windows.hex line 128 w + 16 (b div 10) + (b mod 10) for the wide shape
-# (command bit 41 low) and 128 w + b for the tall one. The testbench's
-# reader must send beats 0 to 63 by this rule. Beats 60 to 63 are padding,
-# quads (0, 6) to (3, 6) of the named window, and are never read.
+# beat of quad (b mod 10, b div 10) in window w's own layout, that is beat
+# 16 (b div 10) + (b mod 10) of w for the wide shape (command bit 41 low)
+# and beat b of w for the tall one, windows.hex holding 128 beats a window.
+# The testbench's reader must send beats 0 to 63 by this rule. Beats 60 to
+# 63 are padding, quads (0, 6) to (3, 6) of w, and are never read.
 def small_window(window, shape):
     quads = QUADS_PER_ROW[shape]
     return [window[(beat // SMALL_QUADS) * quads + beat % SMALL_QUADS] for beat in range(SMALL_BEATS)]
