@@ -15,8 +15,8 @@ set lane_count          4
 set lane_gap_most       30.0
 set lane_port_layer     Metal3
 set spine_row_cover     0.95
-set utilization_target  60.0
-set utilization_growth  8.0
+set utilization_target  70.0
+set utilization_growth  15.0
 set north_groups        {load}
 set south_groups        {pixel}
 set pin_span_slack      10.0

@@ -22,19 +22,16 @@ set db    [ord::get_db]
 # ==========================================================================
 
 # The lanes set the die's height: two lanes, the gap between them and a
-# margin at each edge. The spine takes the top's own logic, and its width
-# follows from the planned cell area at the spine utilization:
-#
-#   spine width = planned area / (utilization x core height) + 2 halos
-#
-# rounded up to whole steps of 4.8 um. The planned area is the netlist's
-# cell area with scan, trees and repair added (sizing.tcl). The first full
-# top netlist has 43,074 cells (613,728 um2, 5,559 flops), which plan to
-# 802,420 um2. At 60% over a core height of 1,992.06 um that needs 671.3 um
-# of rows, so the spine is 676.8 um wide and the die 3,620.16 x 2,002.56
-# um. The plan's spine of 300 um was sized for 15,000 cells. The 40% left
-# free is for the load bus, which crosses the spine to all four lane port
-# groups, and for the transform unit's dense arithmetic.
+# margin at each edge. The spine takes the top's own logic. Its width was
+# derived at RTL freeze from the planned cell area at 60% of the spine's
+# rows, which gave 619.20 um and a die of 3,542.40 x 1,989.12 um. The die
+# area is a limit, so the spine keeps that width for later RTL, and the
+# planned area must stay within 70% of its rows. Release 1.1's dispatcher
+# plans to 791,532 um2, which would need 672.00 um at 60%, and fills 65.0%
+# of the frozen spine. The planned area is the netlist's cell area with
+# scan, trees and repair added (sizing.tcl). The free part of the spine is
+# for the load bus, which crosses it to all four lane port groups, and for
+# the transform unit's dense arithmetic.
 set lane        [$db findMaster $lane_master]
 set lane_width  [ord::dbu_to_microns [$lane getWidth]]
 set lane_height [ord::dbu_to_microns [$lane getHeight]]
@@ -45,8 +42,11 @@ set final_area [dict get $areas final]
 set die_height  [expr {2 * $edge_margin_y + 2 * $lane_height + $lane_gap}]
 set rows        [expr {int(floor(($die_height - 2 * $core_margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set spine_least [expr {$final_area / ($spine_utilization * $core_height) + 2 * $lane_halo}]
-set spine_width [expr {ceil($spine_least / $spine_step - 1e-9) * $spine_step}]
+set spine_rows  [expr {($spine_width - 2 * $lane_halo) * $core_height}]
+if {$final_area > $spine_utilization * $spine_rows} {
+  error [format "floorplan: planned area %.0f um2 exceeds %.0f%% of the spine's %.0f um2 of rows" \
+    $final_area [expr {100 * $spine_utilization}] $spine_rows]
+}
 set die_width   [expr {2 * $edge_margin_x + 2 * $lane_width + $spine_width}]
 
 set core_lx $core_margin_x

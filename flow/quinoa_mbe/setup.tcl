@@ -35,11 +35,12 @@ set macros       [list $lane_master]
 # Floorplan
 # --------------------------------------------------------------------------
 
-# Two columns of two lanes with the spine between them. The spine width is
-# derived in floorplan.tcl. Widths stay whole sites (0.48 um) and heights
-# whole tracks (0.42 um), so that mirrored lanes stay on the tracks.
-set spine_utilization   0.60
-set spine_step          4.80
+# Two columns of two lanes with the spine between them. The spine keeps
+# the width of the outline at RTL freeze (floorplan.tcl). Widths stay whole
+# sites (0.48 um) and heights whole tracks (0.42 um), so that mirrored
+# lanes stay on the tracks.
+set spine_width         619.20
+set spine_utilization   0.70
 set lane_gap            26.88
 set edge_margin_x       20.16
 set edge_margin_y       20.16
