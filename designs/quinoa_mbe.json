@@ -78,8 +78,7 @@
       "+test=commit",
       "+test=clamp",
       "+test=short_tiles",
-      "+test=backpressure +seed=1",
-      "+test=small_windows"
+      "+test=backpressure +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -969,9 +969,7 @@ def mixed_tiles(run, sizes, first_x, tile_y):
     return tiles
 
 
-def run_small_windows():
-    run = Run("small_windows")
-
+def small_window_parts(run):
     # Both sizes in flight in one lane. With the pixel port held no tile
     # ends, so the dispatcher places the first eleven tiles as lane 0: full,
     # small, small; lane 1: small, small, full; lane 2: full, full; lane 3:
@@ -1003,7 +1001,6 @@ def run_small_windows():
     assert 12 <= small <= 28, small
     run.notes.append("%d of %d random tiles small" % (small, len(tiles)))
     run.wait_accepted()
-    return run
 
 
 def run_commit():
@@ -1237,6 +1234,10 @@ def run_short_tiles():
         near_full += count_near_full(tile)
     assert near_full >= 512, near_full
     run.notes.append("%d Y and key values in 4088 to 4094" % near_full)
+
+    # both window sizes in one lane, then random sizes
+    run.wait_idle()
+    small_window_parts(run)
     return run
 
 
@@ -1277,8 +1278,7 @@ def run_backpressure():
 
 
 RUNS = [run_workload, run_rate, run_correlated, run_idle, run_bist, run_latency,
-        run_core_reset, run_ahb_reset, run_commit, run_clamp, run_short_tiles, run_backpressure,
-        run_small_windows]
+        run_core_reset, run_ahb_reset, run_commit, run_clamp, run_short_tiles, run_backpressure]
 
 # ==========================================================================
 # Main
