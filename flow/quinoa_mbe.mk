@@ -134,8 +134,10 @@ TOP_STAMPS        = $(TOP_PNR)/stamps
 # Gcell edges that the global route may leave one track over its adjusted
 # capacity before detailed routing, see route.tcl. The mouth of the
 # western gap keeps one to four such edges, which the detailed route
-# clears (runs 07 and 11).
-TOP_ROUTE_OVERFLOW ?= 4
+# clears (runs 07 and 11). Release 1.1's denser spine leaves six, all in
+# the band of the west ports' wires between the western lanes and at
+# their pins (run 27).
+TOP_ROUTE_OVERFLOW ?= 6
 TOP_LATE_SUMMARY := ^(root gate|tree |clock tree|clock gates|scan_en tree|reset tree|branch|timing|electrical|area|macros|supplies|endpoints|overflow|antenna|router|decap|filler|spares|stream|eco|wall)
 
 # As top_stage, with the late stages' lane views.
