@@ -47,19 +47,19 @@ rtl/top/ and rtl/common/.
                                  ``u_clock_root``
    ============================  =================  ======  ================================================
 
-The registers of each unit in the synthesized netlist of release 1.0.1 at
-FRACTION_BITS 5 are counted below. The three coefficient banks (staging and
-two active banks) hold 1,728 of them. The dispatcher's figure is counted
-for release 1.1 from its register list, about 600 more than the 970 of
-release 1.0.1, and will be corrected from synthesis. Release 1.1 widens the
-other units by a few bits.
+The registers of each unit in the synthesized netlist at FRACTION_BITS 5
+are counted below. The three coefficient banks (staging and two active
+banks) hold 1,728 of them. The dispatcher's figure is that of the release
+1.1 RTL (commit e4fd17c), against 970 in release 1.0.1, and the others are
+those of release 1.0.1, which release 1.1 widens by a few bits. The whole
+top has 6,134 registers in release 1.1, against 5,505.
 
 .. table:: Registers by unit
 
    ======================  =========  ==============================================
    Unit                    Registers  Main items
    ======================  =========  ==============================================
-   Dispatcher              1,570 (1)  16 tile records of 53 bits, 16 position
+   Dispatcher              1,575      16 tile records of 53 bits, 16 position
                                       counters, 16-entry window queue, four work
                                       port registers of 91 bits, transform request
    Load spine              1,184      north register of two entries, four lane port
@@ -69,8 +69,6 @@ other units by a few bits.
    Coefficient banks       1,168      two active banks of 18 x 32 bits
    Clock root and resets   11         gate enables, test start, reset synchronizer
    ======================  =========  ==============================================
-
-(1) Estimate for release 1.1, to be corrected from synthesis.
 
 2. Tile commands
 ================

@@ -16,14 +16,18 @@ These notes give what the surrounding chip must provide and what it can
 expect.
 
 Figures marked planned come from the specification (doc/specification.rst).
-Measured figures come from run 21 (runs/21_release.rst), the release run,
-which built both levels of the frozen RTL from a clean checkout at commit
-d9f7b79 to filled GDS and hand-off views and ran sign-off and the project's
-own checks on them. The lane gave SIGNOFF PASS and the top SIGNOFF OPEN,
-with the rate of the alternating mix (section 7.1) as its one open item.
-The supply and power figures are derived in the results document
-(doc/results.rst). The hand-off package and its spare maps are those of the
-same run.
+Measured figures name the run that gave them, and most come from run 21
+(runs/21_release.rst), the release run of release 1.0. It built both levels
+of the frozen RTL from a clean checkout at commit d9f7b79 to filled GDS and
+hand-off views and ran sign-off and the project's own checks on them. The
+lane gave SIGNOFF PASS and the top SIGNOFF OPEN, with the rate of the
+alternating mix as its one open item. Release 1.0.1 (commit 0810840, run
+26) kept the frozen RTL. Its lane passed sign-off, and its top failed on
+two locked goals, the alternating and the clustered mix (section 7.1).
+Release 1.1 changes the RTL for the rate, and its layout, power and supply
+figures are taken again in run 27. The supply and power figures are derived
+in the results document (doc/results.rst). The hand-off package and its
+spare maps are those of run 21.
 
 1. Clocks
 =========
@@ -156,12 +160,21 @@ The field-store reader must keep the following rules:
   with ``win_tag`` equal to the command's tag on that beat
 - a tag not reused for a new command while a window sent for an earlier
   command with that tag could still arrive
+- every window sent without gaps, for the rates of section 7.1
+
+A window of the wrong length breaks the framing. A 64-beat window for a
+full command takes the start of the next window, and the following windows
+are then discarded while their commands stall until a core reset (interface
+specification, section 3.1). A gap inside a window is allowed, but it lets
+a pixel start between two beats, so the lane is held longer than the window
+needs.
 
 After a core reset, ``win_ready`` stays low until the first new command is
 accepted. The windows of the discarded tiles are then dropped at one beat a
 cycle, because their tags match no waiting command, and the reader may also
 stop them at any beat. A tag of a discarded tile must not be used for a new
-command until no beat of its old window can still arrive.
+command until no beat can still arrive of any window that the reader had
+started or queued for the discarded tiles, up to 16 windows or 2,048 beats.
 
 3.2 Coefficient commit
 ----------------------
@@ -358,7 +371,8 @@ supply at the 16-tap workload's power (0.8% at the top and 0.8% in a lane),
 which is 2% at 1.25 times that power. The drop of the chip's own grid up to
 the taps comes on top of that. The figures of run 21 are listed
 below. They rest on the typical corner alone (1.20 V, 25 C) and on the
-project's SRAM model, and are derived in the results document.
+project's SRAM model, and are derived in the results document. They are
+those of release 1.0, and run 27 takes them again for release 1.1.
 
 .. table:: Supply figures (run 21, typical corner, project's SRAM model)
 
@@ -445,18 +459,28 @@ later tile brings its own window as usual.
 
 The limits below stand for the built block.
 
-- The RTL of release 1.0.1 holds the 62.2 Mpixel/s of 1080i for the
-  ``rate`` mix, but not for every mix whose eight-tile mean stays at or
-  below 7 taps, because each of its lanes held only two window halves. The
-  rates are listed below, and runs/12_rate_attempts.rst gives the cause and
-  three attempts. Release 1.1 takes those three attempts together (issue
-  from every loaded tile, windows in one burst, and small windows in window
-  quarters), for which the cycle model gives 63.83 and 65.70 Mpixel/s on
-  the two missed mixes and 61.17 on the lowest in-rule mix that its search
-  found (specification, section 4). The RTL of release 1.1 has not been
-  measured yet, and both missed rows stand in signoff/pending. Heavier
-  traffic stalls the dispatcher, which holds ``cmd_ready`` low, and no
-  pixel is lost.
+- The RTL of release 1.1 holds the 62.2 Mpixel/s of 1080i on the three
+  mixes of the locked goals (table below), but not on every mix whose
+  eight-tile mean stays at or below 7 taps. The lowest such mix that the
+  search of the cycle model found, 15, 1, 1, 4, 1, 1, 16 and 16 taps
+  repeated, runs at 60.53 Mpixel/s (commit 3ca0128), because its three
+  heavy tiles in a row hold three lanes while the transform unit waits for
+  credit (specification, section 4.2). Heavier traffic stalls the
+  dispatcher, which holds ``cmd_ready`` low, and no pixel is lost.
+- The rates hold for pictures whose light tiles get small windows, that
+  is, whose tiles have every tap footprint within 20 x 12 pixels. A picture
+  rotated or shrunk so far that its light tiles need full windows runs
+  slower, at 60.64 Mpixel/s on the alternating mix and 63.24 on the
+  clustered mix in the cycle model (run 12). The rates also assume windows
+  sent without gaps (section 3.1).
+- With four lanes sharing the pixel merge, a pixel can wait in its lane's
+  output queue with ``pix_ready`` high, up to N + 22 cycles from its take
+  to the lane port in the cycle model (commit 4261e18). The N + 16 of the
+  specification holds without backpressure at the lane port, at N + 12.
+  The RTL's figure is taken in run 27.
+- A window of 64 beats for a full command breaks the window framing, and
+  the block's later commands stall until a core reset (section 3.1). No
+  test drives a window of the wrong length.
 - The flow holds every antenna ratio 20% under the kit's limits, also
   after an ECO that reroutes nets, and the check on each filled GDS fails
   at 10% under them. The worst gates read 159.9 at the top and 158.1 in
@@ -482,21 +506,23 @@ The limits below stand for the built block.
 - The block must be idle for the SRAM test, and the test erases the window
   store.
 
-The sustained rates of run 21 for mixes whose every eight tiles average 7
-taps or less are listed below against the specification's 62.2 Mpixel/s,
-as sign-off's bench check took them from the testbench runs ``rate`` and
-``correlated``.
+The sustained rates of the locked goals are listed below against the
+specification's 62.2 Mpixel/s, for release 1.0.1 as sign-off's bench check
+took them in run 26, and for release 1.1 as the testbench gives them on the
+RTL of commit e4fd17c, which the cycle model (commit 0c85436) gives to the
+cycle. Every eight tiles of these mixes average 7 taps or less.
 
-.. table:: Sustained rates (run 21)
+.. table:: Sustained rates of the locked goals
 
-   ===========  ============================================  ========  ======
-   Mix          Tap counts of successive tiles                Mpixel/s  State
-   ===========  ============================================  ========  ======
-   rate         means of 3.5 to 10.5 a tile, light and heavy  62.84     met
+   ===========  ============================================  ========  ========  ======
+   Mix          Tap counts of successive tiles                1.0.1     1.1       State
+                                                              Mpixel/s  Mpixel/s  in 1.1
+   ===========  ============================================  ========  ========  ======
+   rate         means of 3.5 to 10.5 a tile, light and heavy  62.84     64.68     met
                 in turn
-   alternating  1 and 13 in turn                              57.43     missed
-   clustered    16, 16, 16, 3, 1, 1, 1, 1 and 2, repeated     50.25     missed
-   ===========  ============================================  ========  ======
+   alternating  1 and 13 in turn                              57.43     63.83     met
+   clustered    16, 16, 16, 3, 1, 1, 1, 1 and 2, repeated     50.25     65.70     met
+   ===========  ============================================  ========  ========  ======
 
 7.2 Not checked
 ---------------

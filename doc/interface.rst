@@ -177,9 +177,10 @@ two small. A tile command is accepted when a lane has room for its window
 (a free quarter for a small one, a free aligned pair for a full one) and
 the command's bank has no coefficient copy pending (section 5). Windows
 must be sent in the order in which their commands were accepted, one window
-per command, of 64 beats for a small window and 128 for a full one.
-``win_first`` is high on the first beat of each window, and ``win_tag`` is
-read on that beat only.
+per command, of 64 beats where the command's bit 52 is set and 128 where it
+is clear. ``win_first`` is high on the first beat of each window, and
+``win_tag`` is read on that beat only. The rates of the specification
+assume that each window is sent without gaps.
 
 When the first beat of a window arrives, its tag is compared with the tag of
 the oldest accepted command that has no window yet. A window whose tag
@@ -189,10 +190,24 @@ before any ``win_first``. ``win_ready`` is high for discarded beats, so a
 discarded window drains at one beat a cycle. While no accepted command is
 waiting for a window, ``win_ready`` is low.
 
+A window whose length disagrees with its command's bit 52 is outside these
+rules, and the block does not detect it. A window of 64 beats for a full
+command is completed with the beats that follow it, whatever ``win_first``
+is on them, so it takes the start of the next window. The tag of each
+later window is then compared with that of the command whose window was
+taken. The following windows are therefore discarded, unless one carries
+that tag, and their commands stall until a core reset. A window of 128
+beats for a small command ends at its 64th beat, its last 64 beats are
+discarded as beats without ``win_first``, and the next window is framed as
+usual. In both cases the tile's pixels are computed from the beats that it
+took.
+
 Tags need not be unique among tiles in flight, but a tag must not be reused
 for a new command while a window sent for an earlier command of that tag
 could still arrive. After a core reset this means that the reader must have
-finished every window it had started for tiles that the reset discarded.
+sent or dropped every window that it had started or queued for tiles that
+the reset discarded, up to 16 windows, before a tag of those tiles is used
+again.
 
 3.2 Pixels
 ----------
@@ -201,7 +216,8 @@ Pixels of one tile leave in raster order (index ascending). Pixels of
 different tiles may interleave in any order. This includes two tiles of
 one lane, whose pixels may alternate one by one in the order in which the
 dispatcher issues them. Every accepted command gives
-exactly 16 h pixels, whatever the coefficients and window contents. The
+exactly 16 h pixels, whatever the coefficients and window contents, as
+long as the windows keep the rules of section 3.1. The
 block never drops or repeats a pixel while ``pix_ready`` is low.
 
 3.3 Clamping
@@ -346,8 +362,8 @@ queued windows in the dispatcher, the spine and the lanes together. A
 quarter in mid-load is abandoned. Its words stay in the window store but
 are never read before a new window has filled the quarter for a command
 accepted after the reset. The reader must finish or drop the windows it
-had started, and tags of the discarded tiles follow the rule of section
-3.1. An AHB reset alone touches no window, tile record or lane.
+had started or queued, and tags of the discarded tiles follow the rule of
+section 3.1. An AHB reset alone touches no window, tile record or lane.
 
 Each domain sees the other's reset through a two-flop synchronizer and uses
 it as a synchronous clear of its side of the commit handshake. A copy into an

@@ -30,7 +30,10 @@ follows the last tap of the previous one without a gap.
 
 The stages are listed below. The cycle of each stage is given for the last
 tap of a pixel, counted from cycle 0, in which the stepper takes the work
-item.
+item. The stepper loads the first tap position at the end of cycle 0 and
+adds a step at the end of each of cycles 1 to N - 1, so its register holds
+tap k in cycle k + 1 and the last tap in cycle N, where the clamp stage
+works on it.
 
 .. table:: Lane pipeline
 
@@ -205,7 +208,8 @@ room instead: the spine may drive ``load_valid`` high in cycle t only if
 ``load_ready`` was high in cycle t - 2. Each cycle of ``load_ready`` high
 grants one beat, which the spine may also leave unused. The lane keeps a
 skid buffer of 4 beats and raises ``load_ready`` only when a beat two cycles
-later is sure to find room, counting the grants still outstanding. With 4
+later is sure to find room, counting the grants still outstanding. Each
+entry holds the beat's data, its ``load_first`` and its ``load_slot``. With 4
 entries the port takes one beat a cycle while the lane is idle. Assertions
 check that every beat was granted and that no beat arrives into a full
 buffer.

@@ -12,7 +12,7 @@ IHP SG13G2 with a 135 MHz core clock. For each output pixel it evaluates the
 inverse projective transforms of the current and the previous field, takes the
 difference of the two source positions as the pixel's velocity, and averages
 between 1 and 16 bilinear samples of the source field along that vector. The
-block is planned at about 101,000 placed cells and 16 SRAMs. It has one top
+block is planned at about 103,000 placed cells and 16 SRAMs. It has one top
 level, ``quinoa_mbe``, and four copies of one hardened partition,
 ``quinoa_lane`` (instances ``u_lane0`` to ``u_lane3``).
 
@@ -65,21 +65,29 @@ per-tap work, which is four times as wide. The units are listed below.
 
 (1) Behind a root clock gate (section 5.2).
 
-The planned sizes are 17,000 cells per lane and 33,447 cells in the top's
+The planned sizes are 17,000 cells per lane and 35,274 cells in the top's
 logic. The top was first planned at 15,000 cells, and its plan is corrected
-to the size that synthesis of the frozen RTL (section 12.3) gives, because
-the transform unit's precision sets it and no setting of ``FRACTION_BITS``
-reaches 15,000 (section 10). Synthesis gives 16,496 cells per lane. Each lane holds four
-RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs.
+to the size that synthesis gives, because the transform unit's precision
+sets it and no setting of ``FRACTION_BITS`` reaches 15,000 (section 10).
+Each lane holds four RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs.
 
 Release 1.1 enlarges the dispatcher (section 3.2). It keeps 16 tile records
-of 53 bits in place of 8 of 52, a row and column position for each record
-(16 counters of 7 bits in place of 4), and 16 window queue entries of 5 bits
-in place of 8 of 3. With the wider work port registers, this is an estimate
-of about 600 more registers, or about 1,570 in the dispatcher against 970 in
-release 1.0.1. The top's planned size of 33,447 cells therefore stands until
-synthesis of the release 1.1 RTL gives the new figure, which will replace it
-here and in section 10.
+of 53 bits in place of 8 of 52, a row and column position for each record,
+and 16 window queue entries of 5 bits in place of 8 of 3. Synthesis of the
+release 1.1 RTL (commit e4fd17c) against the frozen RTL of release 1.0.1
+gives the sizes below.
+
+.. table:: Synthesized sizes by release
+
+   ============  ===================  ===================  ===================
+   Block         Item                 Release 1.0.1        Release 1.1
+   ============  ===================  ===================  ===================
+   Top           cells                33,447               35,274
+   Top           registers            5,505                6,134
+   Dispatcher    registers            970                  1,575
+   Lane          cells                16,496               16,534
+   Lane          registers            3,714                3,741
+   ============  ===================  ===================  ===================
 
 3. Pipeline
 ===========
@@ -151,9 +159,11 @@ never delays a pixel in progress. The lane's ``load_ready`` grants a beat
 two cycles later, and a skid buffer of 4 beats at its load port covers the
 spine's two register stages.
 
-Lane latency is counted from the cycle in which the stepper takes a work item,
-which is also the cycle of its first tap, to the cycle in which the pixel is
-valid at the lane's pixel port. The stages are listed below. Their sum is
+Lane latency is counted from cycle 0, in which the stepper takes a work
+item, to the cycle in which the pixel is valid at the lane's pixel port.
+The stepper register holds tap k in cycle k + 1, so the last tap is held in
+cycle N and the pixel is valid in cycle N + 12, as in the lane
+specification, section 1. The stages are listed below. Their sum is
 N + 12 cycles, inside the required N + 16.
 
 .. table:: Lane stages
@@ -185,15 +195,24 @@ pixel leaves, N + 13 cycles in all. A lane therefore completes up to
 8/(N + 13) pixels per cycle. At N = 1 this is 0.57, above the 0.5 pixels
 per cycle that the transform unit can send to one lane.
 
-The requirement of N + 16 cycles holds without backpressure, that is, with
-``pixel_ready`` high at the lane port from the cycle the pixel is valid. A
-pixel that waits there for the pixel merge is held by backpressure, and the
-requirement does not cover it. The merge grants a lane at most every other
-cycle, so when four lanes complete pixels together, pixels wait in their
-lanes' output queues. In the cycle model (model/cycles.py), release 1.1
-gives N + 12 at the lane port for every pixel of a lone tile, and up to
-N + 21 in the ``latency`` run's part of 16 tiles, where four lanes share the
-merge. From take to output queue it gives N + 12 in every case.
+The bound of N + 16 cycles applies from the take to the lane's pixel port
+with the lane's ``pixel_ready`` high, that is, with no backpressure at the
+lane port. The lane testbench's ``latency`` run measures it at every pixel,
+and so do the single-tile parts of the top testbench's ``latency`` run. Both
+give N + 12.
+
+When four lanes complete pixels together, they share the pixel merge, which
+grants one lane at most every other cycle. Pixels then wait in their lanes'
+output queues even with ``pix_ready`` high at the block, and that wait is
+backpressure at the lane port, which the bound does not cover. The cycle
+model (commit 4261e18) gives up to N + 22 at the lane port in the
+``latency`` run's part of 16 tiles, and N + 12 from the take to the output
+queue in every case. The figure of the RTL is measured in run 27, where the
+top testbench, built with ``QUINOA_LANE_PROBES`` defined, prints a
+``LATENCY`` line for each run (commit 41ca23e). A merge that grants a lane
+back to back was modelled too (commit 4261e18). It gives N + 18 in four
+lanes, which still misses N + 16, so it was not taken. Latency at the lane
+port with the merge shared stays an open item.
 
 4. Throughput
 =============
@@ -260,39 +279,82 @@ and together in run 12:
   whole, so a beat for a busy lane no longer holds the load bus.
 
 With these changes the transform unit's two cycles a pixel set the rate. In
-the cycle model's alternating mix the transform unit is busy in 94.6% of the
-cycles and idle only while every lane with a loaded tile has spent its eight
-credits. The lanes read taps in 82.6% of their SRAM cycles and write beats
-in 9.0%.
+the cycle model's alternating mix (commit 3ca0128) the transform unit is
+busy in 94.6% of the cycles and idle only while every lane with a loaded
+tile has spent its eight credits. The lanes read taps in 82.6% of their
+SRAM cycles, write beats in 9.0%, wait for work items in 5.9% and restart
+the stepper after a drain in 2.1%.
+
+The study of these idle causes (commit 4261e18) modelled three more
+changes: issue to the lane with the most credit, against the transform
+unit's idle cycles, a first tap in the take cycle after a drain, against
+the stepper's restart, and a merge that grants a lane back to back, against
+pixels held at the merge. None alone is better on every bench mix. The
+first two together are, at 66.12 Mpixel/s on the ``rate`` mix, 61.21 on
+the correlated mix, 64.37 on the alternating, 56.85 on the ramp, 65.90 on
+the clustered and 31.75 on the workload. They were not taken into release
+1.1. The alternating and clustered mixes gain under 1% and the ``rate`` mix
+2.2%, all three already above 62.2 Mpixel/s, and a first tap in the take
+cycle changes the stepper's one-cycle loop, which the requirements name as
+a risk. Neither do they lift the worst in-rule mix to 62.2 Mpixel/s, since
+a search of the two together found 61.03 on tiles of 14, 1, 1, 2, 4, 2, 16
+and 16 taps (commit 8f62353).
 
 The eight-tile rule still does not ensure 62.2 Mpixel/s for every mix that
-meets it. A search of the cycle model with the three changes (run 12) found
-61.17 Mpixel/s for tiles of 2, 4, 1, 10, 10, 15, 13 and 1 taps, repeated,
-whose heavy tiles come in runs longer than the tiles in flight can absorb.
+meets it. Four searches of 27 minutes on the cycle model of release 1.1
+(commit 3ca0128) found 60.53 Mpixel/s for tiles of 15, 1, 1, 4, 1, 1, 16 and
+16 taps, repeated (mean 6.875), and 61.04 for 4, 2, 1, 10, 10, 15, 13 and 1
+(mean 7). Repeated, the first mix puts tiles of 16, 16 and 15 taps in a
+row, a run of heavy tiles longer than the tiles in flight can absorb. Three
+lanes then step pixels of more than 7 taps in 54% of the cycles, and the
+transform unit idles in 10.3% of them because every lane with a loaded tile
+has spent its credits. The search gives a small window to every tile of 3
+taps or fewer. The requirement is therefore met for the three mixes of the
+locked goals, and the lowest in-rule mix found so far is below it. That
+mix is an open item of the project.
 
 4.3 Rate by mix
 ---------------
 
-The rates of release 1.1 for each mix are listed below. They are the cycle
-model's, with issue from every loaded tile, window bursts and work queues of
-8 items, as run 12 gave them. There the model gave a small window to every
-tile of 3 taps or fewer, in place of the DVE controller's footprint rule.
-Each is taken over the testbench's rate window, with window beats offered
-every cycle and ``pix_ready`` high. The locked target of 62.2 Mpixel/s applies to every mix
-that meets the eight-tile rule.
+The rates of each release for each mix are listed below. Those of release
+1.1 are the testbench's on the RTL of commit e4fd17c, and the cycle model
+of commit 0c85436 gives the same figures to the cycle. Those of release
+1.0.1 are the testbench's on the frozen RTL (run 26). Each is taken over
+the testbench's rate window, with window beats offered every cycle and
+``pix_ready`` high. The window sizes are those of the tile commands, which
+the case writer chooses by the DVE controller's footprint rule.
 
-.. table:: Rate by tap-count mix (cycle model)
+.. table:: Rate by tap-count mix (testbench)
 
-   ==========================================  ===============  ========  ======================================
-   Mix                                         Eight-tile mean  Mpixel/s  Run and figure
-   ==========================================  ===============  ========  ======================================
-   3.5 to 10.5 taps, light and heavy in turn   7 at most        64.57     ``rate``, ``rate_mpix_s``
-   1 and 13 taps, tile by tile                 exactly 7        63.83     ``correlated``, ``alternating_mpix_s``
-   16, 16, 16, 3, 1, 1, 1, 1 and 2 taps        7 at most        65.70     ``correlated``, ``clustered_mpix_s``
-   24 tiles at 5 taps, then 24 at 9            up to 9          60.52     ``correlated``, ``correlated_mpix_s``
-   1 to 13 taps, ramp across each tile row     up to 13         56.82     ``correlated``, ``ramp_mpix_s``
-   16 taps on every pixel                      16               31.74     ``workload``, ``workload_mpix_s``
-   ==========================================  ===============  ========  ======================================
+   ==========================================  ===============  =========  =========  ======================================
+   Mix                                         Eight-tile mean  1.0.1      1.1        Run and figure
+                                                                Mpixel/s   Mpixel/s
+   ==========================================  ===============  =========  =========  ======================================
+   3.5 to 10.5 taps, light and heavy in turn   7 at most        62.84      64.68      ``rate``, ``rate_mpix_s``
+   1 and 13 taps, tile by tile                 exactly 7        57.43      63.83      ``correlated``, ``alternating_mpix_s``
+   16, 16, 16, 3, 1, 1, 1, 1 and 2 taps        7 at most        50.25      65.70      ``correlated``, ``clustered_mpix_s``
+   24 tiles at 5 taps, then 24 at 9            up to 9          60.21      61.14      ``correlated``, ``correlated_mpix_s``
+   1 to 13 taps, ramp across each tile row     up to 13         55.97      56.67      ``correlated``, ``ramp_mpix_s``
+   16 taps on every pixel                      16               31.75      31.74      ``workload``, ``workload_mpix_s``
+   ==========================================  ===============  =========  =========  ======================================
+
+The locked goals ask for 62.2 Mpixel/s on the ``rate``, alternating and
+clustered mixes, and release 1.1 meets all three. The requirement reads
+62.2 Mpixel/s for every mix that meets the eight-tile rule, and the lowest
+such mix found on release 1.1, at 60.53 Mpixel/s (section 4.2), is below
+it. No testbench run measures that mix yet.
+
+The figures hold under two conditions of the traffic. First, the reader
+sends each window without gaps. The stepper is held only while a beat
+waits at the lane's load port, so a gap in a window lets a pixel start
+between two of its beats, and the window then holds the lane longer.
+Second, the light tiles get small windows. A tile gets one only where the
+footprints of all its taps fit 20 x 12 pixels at its origin, which tiles of
+a few taps at about unity scale do, and a picture rotated or shrunk far
+enough gives its light tiles full windows. With full windows alone the
+cycle model gives 60.64 Mpixel/s on the alternating mix and 63.24 on the
+clustered mix (design "1 and 2" of run 12). No testbench run measures such
+a picture, and the rate of rotated and shrunk pictures is an open item.
 
 The ``rate`` mix keeps a narrow spread around 7. Its tiles have mean tap
 counts from 3.5 to 10.5 (3 to 11 taps a pixel), sent light and heavy in
@@ -502,8 +564,10 @@ hold repair and setup repair, and takes the smallest 1.5:1 outline, in steps
 of 10.08 x 6.72 um, that holds the cells and SRAMs at 53% of the core. The
 netlist at FRACTION_BITS 5 has 16,496 cells and 3,714 flops. Its cells take
 22.4 um² each after scan rather than the planned 19 um², so the outline is
-larger than planned. The placed figures below come from the lane placement
-run (make target check-lane-floorplan) at FRACTION_BITS 5.
+larger than planned. The placed figures below are those of release 1.0.1,
+from the lane placement run (make target check-lane-floorplan) at
+FRACTION_BITS 5. The lane of release 1.1 has 16,534 cells and 3,741 flops
+(section 2), and run 27 places it.
 
 .. table:: Lane outline (placed)
 
@@ -541,12 +605,17 @@ sizes are derived below.
    ======================================  ==============================
 
 The layout places the top from its synthesized netlist. The lanes set the
-die height. The spine width is the top's cell area with its growth in the
-flow, at 60% of the spine's rows, rounded up to steps of 4.8 um, with a
-2 um halo on each side. The placed sizes below come from the top placement
-run (make target check-top-floorplan) at FRACTION_BITS 5.
+die height. The spine width was derived at RTL freeze from the top's cell
+area with its growth in the flow, at 60% of the spine's rows, rounded up to
+steps of 4.8 um, with a 2 um halo on each side. That gave 619.20 um and a
+die of 3,542.40 x 1,989.12 um, and the die area is now a locked limit. The
+spine therefore keeps that width for later RTL, and the floorplan fails when
+the planned area passes 70% of the spine's rows (commit 25fd2ad). The
+placed sizes below come from the top placement run (make target
+check-top-floorplan) at FRACTION_BITS 5, for release 1.0.1 and for the
+release 1.1 RTL of commit e4fd17c (commit 25fd2ad).
 
-.. table:: Top sizes (placed)
+.. table:: Top sizes of release 1.0.1 (placed)
 
    ======================================  ===========================================
    Item                                    Size
@@ -563,6 +632,25 @@ run (make target check-top-floorplan) at FRACTION_BITS 5.
 The spine is 619.20 um wide rather than the planned 566 um, because the
 top's logic grows by 33% in the flow rather than the planned 15%. The first
 plan of 15,000 top cells gave a spine of 300 um.
+
+Release 1.1 changes only the top's logic area. Its figures are listed
+below.
+
+.. table:: Top logic of release 1.1
+
+   ======================================  ===========================================
+   Item                                    Size
+   ======================================  ===========================================
+   Top cells after synthesis               35,274, against 33,447
+   Top logic with growth in the flow       0.792 mm², 65.0% of the spine's rows
+   Spine width at 60% of the rows          672.00 um, not taken
+   Utilization after placement             62.2% of the rows
+   Die                                     3,542.40 x 1,989.12 um, unchanged
+   ======================================  ===========================================
+
+The 35% of the spine's rows left free is for the load bus, which crosses
+the spine to all four lane port groups, and for the transform unit's dense
+arithmetic. The top is routed at this width for the first time in run 27.
 
 The pin sides are listed below. The west pins are spread on Metal5 around the
 gap between the western lanes, because the 30 um gap gives only 71 tracks a
@@ -650,7 +738,8 @@ ones that sign-off reads.
    Pixel outputs               3.0 ns output delay                             sign-off, sdc
    AHB                         5.0 ns each way                                 sign-off, sdc
    Ready signals               section 9.1                                     sign-off, constrained
-   Rate at a mean of 7 taps    62.2 Mpixel/s or more                           ``rate`` run, goal
+   Rate at a mean of 7 taps    62.2 Mpixel/s or more                           ``rate`` run and
+                                                                               ``correlated`` run, goals
    Lane latency                N + 16 cycles or less                           lane ``latency`` run
    Idle power                  15% of the 16-tap workload or less              project script
    Partition                   1.5:1, 53% utilization, ports on spine edge     project script
@@ -729,7 +818,8 @@ logic area is also the reason for the wider spine (section 6.2). Without the
 reset synchronizer's test-mode bypass, synthesis gates the clocks of the
 top's enabled registers, and the frozen RTL gives 33,447 top cells at 5.
 The top's planned size is corrected to these 33,447 cells, and the plan for
-four lanes and the top becomes 101,447 cells.
+four lanes and the top becomes 101,447 cells. Release 1.1 gives 35,274 top
+cells at 5 (section 2), so the plan becomes 103,274 cells.
 
 11. Changes after review
 ========================
@@ -775,6 +865,12 @@ release 1.0.1 are listed below.
    Work item                           ``small`` and a 2-bit ``slot``, WORK_BITS 91
    ==================================  ====================================================
 
+The review of release 1.1 changed no design. It added the conditions under
+which the rate figures hold (section 4.3), the place where the latency
+bound applies (section 3.3), the outcome of a window of the wrong length
+and the wider tag rule after a core reset (interface specification,
+section 3.1).
+
 12. Verification
 ================
 
@@ -784,47 +880,78 @@ release 1.0.1 are listed below.
 A bit-exact model is written from the specifications and generates the test
 cases in tests/cases/. The self-checking top-level testbench is written from
 the specifications independently of the RTL and compares each output pixel
-with the model. It has the twelve runs listed below. The window store SRAMs
-are simulated on the project's own model of the macro (tb/sram_model.sv),
-written from the kit's datasheet, which can hold a coupling fault that a
-plusarg selects. A short lane testbench (tb/quinoa_lane_tb.sv) checks what
-only the lane's own ports show, in the two runs of the second table.
+with the model. It has the thirteen runs listed below. The case writer
+gives a tile a small window where no tap is clamped by the small window's
+limits, as the DVE controller does, so small windows occur in every run but
+``workload``, and each such tile is checked in the model against the full
+window at the same origin. The window store SRAMs are simulated on the
+project's own model of the macro (tb/sram_model.sv), written from the kit's
+datasheet, which can hold a coupling fault that a plusarg selects. A short
+lane testbench (tb/quinoa_lane_tb.sv) checks what only the lane's own ports
+show, in the two runs of the second table.
 
 .. table:: Testbench runs
 
-   ================  ==================================================================
-   Run               Case
-   ================  ==================================================================
-   ``workload``      peak load, all lanes on 16-tap pixels, window beats offered every
-                     cycle, ``pix_ready`` high, gives the activity for power and IR
-   ``rate``          tap counts varying inside and between tiles, mean 7 over every
-                     eight tiles, prints ``FIGURE rate_mpix_s``
-   ``correlated``    24 tiles at 5 taps then 24 at 9, 1 and 13 taps alternating tile
-                     by tile, taps ramping from 1 to 13 across two tile rows, then
-                     the clustered mix, prints ``FIGURE correlated_mpix_s``,
-                     ``alternating_mpix_s``, ``ramp_mpix_s`` and
-                     ``clustered_mpix_s``, recorded as limits
-   ``idle``          both clocks running and no tiles, gives the idle activity
-   ``bist``          SRAM test in all four lanes at its exact cycle, first with a
-                     coupling fault in one SRAM of lane 0 that only element M5 finds
-                     and lane 0 alone reports, then a passing test that clears it
-   ``latency``       four single tiles of both shapes, then 16 tiles on the still and
-                     ramp banks with window beats offered every cycle, every pixel
-                     compared with the model (the lane testbench's ``latency`` run
-                     measures the latency)
-   ``core_reset``    core reset alone in mid-traffic, in mid-window and with a commit
-                     pending, stale windows, a command taken at the first edge that
-                     the release allows
-   ``ahb_reset``     AHB reset alone in mid-traffic and with a commit pending, a write
-                     and a read in the first cycle after release
-   ``commit``        commits during traffic, under backpressure and with tiles waiting
-                     for windows, one bank for all pixels of a tile
-   ``clamp``         taps at and beyond the reach of both window shapes, and the
-                     half-pixel offset across a tall window
-   ``short_tiles``   the 4-row tiles of the last tile row, pixel count and indices,
-                     Y and key just below full scale in every lane
-   ``backpressure``  random ``pix_ready``, no pixel lost or repeated, raster order
-   ================  ==================================================================
+   =================  ==================================================================
+   Run                Case
+   =================  ==================================================================
+   ``workload``       peak load, all lanes on 16-tap pixels, window beats offered every
+                      cycle, ``pix_ready`` high, gives the activity for power and IR
+   ``rate``           tap counts varying inside and between tiles, mean 7 over every
+                      eight tiles, prints ``FIGURE rate_mpix_s``
+   ``correlated``     24 tiles at 5 taps then 24 at 9, 1 and 13 taps alternating tile
+                      by tile, taps ramping from 1 to 13 across two tile rows, then
+                      the clustered mix, prints ``FIGURE correlated_mpix_s``,
+                      ``alternating_mpix_s``, ``ramp_mpix_s`` and
+                      ``clustered_mpix_s``
+   ``idle``           both clocks running and no tiles, gives the idle activity
+   ``bist``           SRAM test in all four lanes at its exact cycle, first with a
+                      coupling fault in one SRAM of lane 0 that only element M5 finds
+                      and lane 0 alone reports, then a passing test that clears it
+   ``latency``        four single tiles of both shapes, then 16 tiles on the still and
+                      ramp banks with window beats offered every cycle, every pixel
+                      compared with the model
+   ``core_reset``     core reset alone in mid-traffic, in mid-window and with a commit
+                      pending, stale windows, a command taken at the first edge that
+                      the release allows, then two full and twelve small windows in
+                      all 16 quarters with a reset at beat 30 of a small window, and
+                      the quarters cut in mid-load loaded again for tiles of both sizes
+   ``ahb_reset``      AHB reset alone in mid-traffic and with a commit pending, then
+                      with full and small windows in flight, each followed by a write
+                      and a read in the first cycle after release
+   ``commit``         commits during traffic, under backpressure and with tiles waiting
+                      for windows, one bank for all pixels of a tile
+   ``clamp``          taps at and beyond the reach of every window, the half-pixel
+                      offset across a tall window, small windows with taps just inside
+                      and just beyond their reach, and small windows forced on tiles
+                      whose taps lie outside them
+   ``short_tiles``    the 4-row tiles of the last tile row, pixel count and indices,
+                      Y and key just below full scale in every lane
+   ``backpressure``   random ``pix_ready``, no pixel lost or repeated, raster order
+   ``small_windows``  full and small windows in flight in one lane with the pixel port
+                      held, a full window held while only a quarter whose partner is
+                      taken is free, then 40 tiles of random size, height and shape
+                      with random backpressure on the window, command and pixel ports
+   =================  ==================================================================
+
+The locked goals read ``rate_mpix_s``, ``alternating_mpix_s`` and
+``clustered_mpix_s``. Built with ``QUINOA_LANE_PROBES`` defined, the
+testbench also prints a ``LATENCY`` line for each run and rate window, with
+every pixel's cycles from its take to its first valid cycle at its lane
+less its taps, and fails a pixel alone in the block beyond N + 16 (commit
+41ca23e). The probes reach inside the design, so sign-off's build leaves
+them out.
+
+The cases of the review of release 1.1 are covered as follows. Four small
+windows in one lane are in flight in the ``core_reset`` run, the reuse of
+quarters by windows of either size in the ``small_windows`` run and the
+lane testbench, a full command held while only unaligned quarters are free
+in ``small_windows``, a core reset during a small window in ``core_reset``,
+and the rule that no work item is taken while a beat waits in the lane
+testbench. No run has a core reset with 16 tiles in flight, since the
+``core_reset`` run's reset meets 14 at most, and no run checks that the tiles of one
+lane finish out of order. The lowest in-rule mix found (section 4.2) is to
+be added to the ``correlated`` run as a figure and is not covered yet.
 
 The lane testbench's runs are listed below. It reads ports alone, so both
 runs also serve the netlist.
@@ -835,7 +962,13 @@ runs also serve the netlist.
    Run               Case
    ================  ==================================================================
    ``busy``          ``busy`` high in the cycle after every input and while the lane
-                     holds work, a pixel or a test, low within 32 cycles once empty
+                     holds work, a pixel or a test, low within 32 cycles once empty.
+                     Its window quarters part loads full and small windows into every
+                     quarter and checks every pixel bit for bit against the bench's
+                     own copy of the window, on the corners, inside, on the clamp
+                     limits and beyond them, with the quarter named by each release,
+                     and checks that no item is taken while a small window streams
+                     in at one beat a cycle (``BURST`` line)
    ``latency``       ``pixel_ready`` high, every pixel valid at the port at most
                      N + 16 cycles after its take, which is the cycle before its
                      ``work_credit`` pulse, and an item offered into a quiet lane
@@ -896,17 +1029,30 @@ first.
                                                             26.88 um gaps
    ===============  ========================  ============  ==============================
 
-The freeze is lifted for the rate change of release 1.1 alone. Its reason
-is the top's release sign-off of release 1.0.1 (run 26), which failed on
-two locked goals, ``bench_alternating_mpix_s`` at 57.43 and
-``bench_clustered_mpix_s`` at 50.25 Mpixel/s, each against at least 62.2.
-Each RTL commit of that change is listed below with this reason. Any other
-RTL change still needs a reason of its own.
+Release 1.0 (commit d9f7b79) was built in run 21, whose top had the
+alternating goal as its one open item. Release 1.0.1 (commit 0810840), on
+the same frozen RTL, was built in run 26. The freeze is lifted for the rate
+change of release 1.1 alone. Its reason is the top's release sign-off in
+run 26, which failed on two locked goals, ``bench_alternating_mpix_s`` at
+57.43 and ``bench_clustered_mpix_s`` at 50.25 Mpixel/s, each against at
+least 62.2. Each RTL commit of that change is listed below with its reason.
+Any other RTL change still needs a reason of its own.
 
 .. table:: RTL changes after freeze
 
    ========  ==========================================  ==============================
    Commit    Change                                      Reason
    ========  ==========================================  ==============================
-   none
+   4e5c3e7   lane window store in quarters of 64         run 26, alternating and
+             words, small 20 x 12 windows, ``small``     clustered goals missed
+             and ``slot`` in the work item, no work
+             item taken while a beat waits
+   7ef5a57   coefficient bank user count of 5 bits,      16 tile records of e4fd17c,
+             up to 16 users                              which can put 16 tiles on one
+                                                         bank, where a 4-bit count
+                                                         wraps to zero
+   e4fd17c   dispatcher with 16 tile records, lane and   run 26, alternating and
+             quarter choice, 16-entry window queue and   clustered goals missed
+             issue from every loaded tile, spine and
+             transform carrying the quarter
    ========  ==========================================  ==============================
