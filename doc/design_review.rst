@@ -13,8 +13,10 @@ and reported only faults that a case showed. The plan was then corrected. A
 second review of the corrected plan found six more faults (rows 13 to 18), and
 the plan was corrected again. After trial synthesis and placement changed the
 top's size, the floorplan and FRACTION_BITS, the changed plan was reviewed in
-the same way (rows 19 to 22). The specification (doc/specification.rst) and
-the interface specification (doc/interface.rst) hold the result.
+the same way (rows 19 to 22). Release 1.1 changed the architecture for the
+rate, and its plan was reviewed in the same way (section 2). The
+specification (doc/specification.rst) and the interface specification
+(doc/interface.rst) hold the result.
 
 1. Findings
 ===========
@@ -222,4 +224,149 @@ are those of the testbench (specification, section 12.1).
        cannot be represented.
      - minor
      - Text corrected. The upper ends are 512 - 2^-P and 16 - 2^-P.
+     - document change
+
+2. Review of release 1.1
+========================
+
+Release 1.1 keeps windows in quarters, gives light tiles small windows and
+issues pixels from every loaded tile of a lane (specification, section 11).
+The faults found in its plan are listed below, serious ones first. None
+changed the design. Rows 23 to 25 stay open items of the project
+(integration notes, section 7.1).
+
+.. list-table:: Review findings of release 1.1
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The bench mixes were chosen as the worst cases of release 1.0.1, and
+       the specification claimed 62.2 Mpixel/s for every mix within the
+       eight-tile rule. Searches of the cycle model of release 1.1 found
+       60.53 Mpixel/s on tiles of 15, 1, 1, 4, 1, 1, 16 and 16 taps and
+       61.04 on 4, 2, 1, 10, 10, 15, 13 and 1 (commit 3ca0128).
+     - serious
+     - No design change. The RTL meets the three locked goals in the
+       testbench, at 64.68, 63.83 and 65.70 Mpixel/s (commit e4fd17c). The
+       specification (section 4) states that the worst mix found is below
+       62.2, and gives its figure and cause. Open item.
+     - ``rate`` and ``correlated`` runs for the locked mixes. The worst
+       mix is not covered yet.
+   * - 24
+     - The gain on the alternating and clustered mixes rests on small
+       windows, which the footprint rule refuses to light tiles of a
+       rotated or shrunk picture. At 30 degrees the taps of a 1-tap tile
+       span 13.6 rows, more than the small window's 12.
+     - serious
+     - No design change. The specification (section 4.3) states that the
+       rates hold where tiles whose footprint fits 20 x 12 pixels get small
+       windows, and gives the rates with full windows alone. Open item.
+     - cycle model alone, design "1 and 2" of run 12: alternating 60.64,
+       clustered 63.24 Mpixel/s. No testbench run.
+   * - 25
+     - With ``pix_ready`` high at the block, four lanes share the pixel
+       merge, which grants a lane at most every other cycle. A pixel then
+       waits in its lane's output queue and reaches the lane port more
+       than N + 16 cycles after its take, N + 21 in the plan's cycle model.
+     - serious
+     - The specification (section 3.3) states that N + 16 applies from the
+       take to the lane port with the lane's ``pixel_ready`` high. A merge
+       that grants a lane back to back was modelled at N + 18 in four
+       lanes (commit 4261e18) and not taken, because it misses N + 16
+       too. Open item.
+     - lane testbench's ``latency`` run and the single-tile parts of the
+       top's ``latency`` run (N + 12). The shared figure is measured in
+       run 27.
+   * - 26
+     - The verification plan still named two window shapes. No run had four
+       small tiles in one lane, a full command held while only unaligned
+       quarters are free, a core reset during a small window or with 16
+       tiles in flight, the rule that no work item is taken while a beat
+       waits, or the worst mix.
+     - serious
+     - Specification section 12.1 lists the runs as they now are: small
+       windows in every run but ``workload``, both sizes in one lane and
+       random sizes under backpressure in ``short_tiles``, and small
+       windows in ``clamp``, ``core_reset`` and ``ahb_reset`` (commits
+       1ee5ecf, 582d78f and 6734f0f), and the lane testbench's window
+       quarters (commit 4e5c3e7).
+     - ``short_tiles``, ``clamp``, ``core_reset`` and ``ahb_reset`` runs,
+       lane testbench's ``busy`` run. Not covered: a core reset with 16
+       tiles in flight, a check that one lane's tiles finish out of order,
+       the worst mix.
+   * - 27
+     - A reader that disagrees with a command's bit 52 and sends 64 beats
+       for a full window takes the start of the next window into it. Every
+       later window then fails its tag compare and is dropped, and the
+       commands stall.
+     - serious
+     - No RTL change. The interface specification (section 3.1) gives the
+       outcome for a window of either wrong length and makes the matching
+       length a rule of the reader.
+     - not covered by a test
+   * - 28
+     - The top's area and floorplan were not recomputed. Synthesis of
+       release 1.1 gives 35,274 top cells against 33,447, and the spine
+       rule of 60% would widen the spine to 672.00 um and the die past its
+       locked area.
+     - minor
+     - The spine is held at its width at RTL freeze, 619.20 um, with the
+       die at 3,542.40 x 1,989.12 um. The planned area fills 65.0% of its
+       rows and placement 62.2% (commit 25fd2ad). Specification sections
+       2, 6.2 and 10 give the new sizes.
+     - floorplan check, run 27
+   * - 29
+     - Command bit 52 steers the lane and quarter choice, and the command
+       port had no timing budget shown for it.
+     - minor
+     - No change. The choice is registered with ``cmd_ready`` from the
+       command on the port, so bit 52 has the 3.7 ns input budget of the
+       other command bits, and ``cmd_valid`` no longer reaches the choice
+       (commit e4fd17c).
+     - sign-off timing in run 27
+   * - 30
+     - The first-fit lane choice fills low-numbered lanes first and leaves
+       the lanes unbalanced.
+     - minor
+     - No change, since the balance has little effect on the rate.
+     - ``rate`` and ``correlated`` runs
+   * - 31
+     - The power and IR figures are those of release 1.0.
+     - minor
+     - No change. The figures are taken again for release 1.1.
+     - run 27
+   * - 32
+     - The rates and the statement that a window is written whole between
+       two pixels assume a reader that sends windows without gaps. A gap
+       lets a pixel start inside a window.
+     - minor
+     - The specification (section 4.3) states the assumption. The stepper
+       is held only while a beat waits, so a pixel may start between two
+       beats of a window with gaps.
+     - ``short_tiles`` run (gaps on the window port, pixels checked, rate
+       not measured)
+   * - 33
+     - The tag rule after a core reset named only the windows the reader
+       had started. Up to 16 windows of discarded tiles, 2,048 beats, may
+       still drain.
+     - minor
+     - The rule covers every window that the reader had started or queued
+       for tiles the reset discarded (interface specification, sections
+       3.1 and 6).
+     - ``core_reset`` run (stale windows)
+   * - 34
+     - The contents of a skid entry were not specified, specification
+       section 3.3 counted the latency from the first tap where the lane
+       specification counts it from the take, and the integration notes
+       and specification section 12.3 named different release runs.
+     - minor
+     - Text corrected. A skid entry holds the beat, ``load_first`` and
+       ``load_slot``. Both documents count the take as cycle 0 and the
+       first tap in cycle 1. Release 1.0 is run 21, and release 1.0.1 is
+       run 26, which missed both goals.
      - document change

@@ -880,7 +880,7 @@ section 3.1).
 A bit-exact model is written from the specifications and generates the test
 cases in tests/cases/. The self-checking top-level testbench is written from
 the specifications independently of the RTL and compares each output pixel
-with the model. It has the thirteen runs listed below. The case writer
+with the model. It has the twelve runs listed below. The case writer
 gives a tile a small window where no tap is clamped by the small window's
 limits, as the DVE controller does, so small windows occur in every run but
 ``workload``, and each such tile is checked in the model against the full
@@ -892,47 +892,47 @@ show, in the two runs of the second table.
 
 .. table:: Testbench runs
 
-   =================  ==================================================================
-   Run                Case
-   =================  ==================================================================
-   ``workload``       peak load, all lanes on 16-tap pixels, window beats offered every
-                      cycle, ``pix_ready`` high, gives the activity for power and IR
-   ``rate``           tap counts varying inside and between tiles, mean 7 over every
-                      eight tiles, prints ``FIGURE rate_mpix_s``
-   ``correlated``     24 tiles at 5 taps then 24 at 9, 1 and 13 taps alternating tile
-                      by tile, taps ramping from 1 to 13 across two tile rows, then
-                      the clustered mix, prints ``FIGURE correlated_mpix_s``,
-                      ``alternating_mpix_s``, ``ramp_mpix_s`` and
-                      ``clustered_mpix_s``
-   ``idle``           both clocks running and no tiles, gives the idle activity
-   ``bist``           SRAM test in all four lanes at its exact cycle, first with a
-                      coupling fault in one SRAM of lane 0 that only element M5 finds
-                      and lane 0 alone reports, then a passing test that clears it
-   ``latency``        four single tiles of both shapes, then 16 tiles on the still and
-                      ramp banks with window beats offered every cycle, every pixel
-                      compared with the model
-   ``core_reset``     core reset alone in mid-traffic, in mid-window and with a commit
-                      pending, stale windows, a command taken at the first edge that
-                      the release allows, then two full and twelve small windows in
-                      all 16 quarters with a reset at beat 30 of a small window, and
-                      the quarters cut in mid-load loaded again for tiles of both sizes
-   ``ahb_reset``      AHB reset alone in mid-traffic and with a commit pending, then
-                      with full and small windows in flight, each followed by a write
-                      and a read in the first cycle after release
-   ``commit``         commits during traffic, under backpressure and with tiles waiting
-                      for windows, one bank for all pixels of a tile
-   ``clamp``          taps at and beyond the reach of every window, the half-pixel
-                      offset across a tall window, small windows with taps just inside
-                      and just beyond their reach, and small windows forced on tiles
-                      whose taps lie outside them
-   ``short_tiles``    the 4-row tiles of the last tile row, pixel count and indices,
-                      Y and key just below full scale in every lane
-   ``backpressure``   random ``pix_ready``, no pixel lost or repeated, raster order
-   ``small_windows``  full and small windows in flight in one lane with the pixel port
-                      held, a full window held while only a quarter whose partner is
-                      taken is free, then 40 tiles of random size, height and shape
-                      with random backpressure on the window, command and pixel ports
-   =================  ==================================================================
+   ================  ==================================================================
+   Run               Case
+   ================  ==================================================================
+   ``workload``      peak load, all lanes on 16-tap pixels, window beats offered every
+                     cycle, ``pix_ready`` high, gives the activity for power and IR
+   ``rate``          tap counts varying inside and between tiles, mean 7 over every
+                     eight tiles, prints ``FIGURE rate_mpix_s``
+   ``correlated``    24 tiles at 5 taps then 24 at 9, 1 and 13 taps alternating tile
+                     by tile, taps ramping from 1 to 13 across two tile rows, then
+                     the clustered mix, prints ``FIGURE correlated_mpix_s``,
+                     ``alternating_mpix_s``, ``ramp_mpix_s`` and
+                     ``clustered_mpix_s``
+   ``idle``          both clocks running and no tiles, gives the idle activity
+   ``bist``          SRAM test in all four lanes at its exact cycle, first with a
+                     coupling fault in one SRAM of lane 0 that only element M5 finds
+                     and lane 0 alone reports, then a passing test that clears it
+   ``latency``       four single tiles of both shapes, then 16 tiles on the still and
+                     ramp banks with window beats offered every cycle, every pixel
+                     compared with the model
+   ``core_reset``    core reset alone in mid-traffic, in mid-window and with a commit
+                     pending, stale windows, a command taken at the first edge that
+                     the release allows, then two full and twelve small windows in
+                     all 16 quarters with a reset at beat 30 of a small window, and
+                     the quarters cut in mid-load loaded again for tiles of both sizes
+   ``ahb_reset``     AHB reset alone in mid-traffic and with a commit pending, then
+                     with full and small windows in flight, each followed by a write
+                     and a read in the first cycle after release
+   ``commit``        commits during traffic, under backpressure and with tiles waiting
+                     for windows, one bank for all pixels of a tile
+   ``clamp``         taps at and beyond the reach of every window, the half-pixel
+                     offset across a tall window, small windows with taps just inside
+                     and just beyond their reach, and small windows forced on tiles
+                     whose taps lie outside them
+   ``short_tiles``   the 4-row tiles of the last tile row, pixel count and indices,
+                     Y and key just below full scale in every lane, then full and
+                     small windows in flight in one lane with the pixel port held, a
+                     full window held while only a quarter whose partner is taken is
+                     free, and 40 tiles of random size, height and shape with random
+                     backpressure on the window, command and pixel ports
+   ``backpressure``  random ``pix_ready``, no pixel lost or repeated, raster order
+   ================  ==================================================================
 
 The locked goals read ``rate_mpix_s``, ``alternating_mpix_s`` and
 ``clustered_mpix_s``. Built with ``QUINOA_LANE_PROBES`` defined, the
@@ -944,14 +944,15 @@ them out.
 
 The cases of the review of release 1.1 are covered as follows. Four small
 windows in one lane are in flight in the ``core_reset`` run, the reuse of
-quarters by windows of either size in the ``small_windows`` run and the
-lane testbench, a full command held while only unaligned quarters are free
-in ``small_windows``, a core reset during a small window in ``core_reset``,
-and the rule that no work item is taken while a beat waits in the lane
+quarters by windows of either size in the ``short_tiles`` run and the lane
+testbench, a full command held while only unaligned quarters are free in
+``short_tiles``, a core reset during a small window in ``core_reset``, and
+the rule that no work item is taken while a beat waits in the lane
 testbench. No run has a core reset with 16 tiles in flight, since the
-``core_reset`` run's reset meets 14 at most, and no run checks that the tiles of one
-lane finish out of order. The lowest in-rule mix found (section 4.2) is to
-be added to the ``correlated`` run as a figure and is not covered yet.
+``core_reset`` run's reset meets 14 at most, and no run checks that the
+tiles of one lane finish out of order. The lowest in-rule mix found
+(section 4.2) is to be added to the ``correlated`` run as a figure and is
+not covered yet.
 
 The lane testbench's runs are listed below. It reads ports alone, so both
 runs also serve the netlist.
