@@ -275,6 +275,32 @@ $(BENCH_WORK)/verilator.passed: $(BENCH_WORK)/verilator/bench $(BENCH_WORK)/runs
 .PHONY: bench
 bench: $(BENCH_WORK)/simulator.passed $(BENCH_WORK)/verilator.passed
 
+# The same runs with the lane port probes built in, which sign-off's bench
+# may not have because they reach inside the design. Every pixel's lane
+# latency is printed, and a pixel alone in the block with pix_ready high
+# fails the run beyond N + 16.
+$(BENCH_WORK)/latency/bench: $(BENCH_WORK)/inputs.md5
+	@mkdir -p $(@D)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(THREADS) --top-module $(BENCH_TOP) +define+QUINOA_LANE_PROBES \
+	  $(addprefix -I,$(TOP_INCLUDE)) $(addprefix -v ,$(BENCH_LIBRARIES)) $(BENCH_SOURCES) \
+	  --Mdir $(@D)/obj -o $(abspath $@) > $(@D)/build.log 2>&1 || { grep -m 20 "%Error" $(@D)/build.log; exit 1; }
+
+$(BENCH_WORK)/latency.txt: $(BENCH_WORK)/latency/bench $(BENCH_WORK)/runs.txt
+	@failed=0; rm -f $@.part; while read -r name plusargs; do \
+	  log=$(BENCH_WORK)/latency/$$name.log; status=0; \
+	  $(BENCH_WORK)/latency/bench +verilator+seed+1 $$plusargs +period_ns=$(BENCH_PERIOD) \
+	    < /dev/null > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && $(call bench_verdict,$$log) && grep -q '^LATENCY run' $$log; then \
+	    grep '^LATENCY' $$log >> $@.part; echo "pass  latency $$name"; \
+	  else echo "FAIL  latency $$name: $$log"; failed=1; fi; \
+	done < $(BENCH_WORK)/runs.txt; test $$failed -eq 0
+	@mv $@.part $@
+
+.PHONY: bench-latency
+bench-latency: $(BENCH_WORK)/latency.txt
+	@cat $<
+
 # ==========================================================================
 # Pictures
 # ==========================================================================
