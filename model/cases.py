@@ -67,6 +67,7 @@ FIGURE_WORKLOAD    = 2
 FIGURE_ALTERNATING = 3
 FIGURE_RAMP        = 4
 FIGURE_CLUSTERED   = 5
+FIGURE_WORST_MIX   = 6
 
 NO_BLOCK = 0xFFFF
 
@@ -264,6 +265,10 @@ define("small_reach_u",  shifted(IDENTITY, 0.0, 0.0), shifted(IDENTITY, 4.95, 0.
 define("small_beyond_u", shifted(IDENTITY, 0.0, 0.0), shifted(IDENTITY, 5.0, 0.0))
 define("small_reach_v",  shifted(IDENTITY, 0.0, 0.0), shifted(IDENTITY, 0.0, 4.95))
 define("small_beyond_v", shifted(IDENTITY, 0.0, 0.0), shifted(IDENTITY, 0.0, 5.0))
+# velocity of 0.5 to 16.5 across the field width, so that a tile column
+# chosen with it has any one tap count from 1 to 16 on every pixel
+define("steps16",   shifted(IDENTITY, 0.25, 0.125),
+                    (1.0 + 16.0 / 1920.0, 0.0, 0.75, 0.0, 1.0, 0.125, 0.0, 0.0, 1.0))
 
 SET_IDS = {name: index for index, name in enumerate(SET_NAMES)}
 
@@ -637,6 +642,7 @@ def take_rate(run, first, start, stop, figure):
 
 
 CLUSTERED_PATTERN = [16, 16, 16, 3, 1, 1, 1, 1, 2]
+WORST_PATTERN     = [15, 1, 1, 4, 1, 1, 16, 16]
 
 
 def run_correlated():
@@ -700,6 +706,26 @@ def run_correlated():
     means = [pattern[index % len(pattern)] for index in range(len(tiles))]
     assert max(sum(means[index:index + 8]) for index in range(len(means) - 7)) <= 56
     take_rate(run, first, 2 * len(pattern) * 128, 14 * len(pattern) * 128, FIGURE_CLUSTERED)
+
+    # The lowest in-rule mix that the worst-mix search of release 1.1 found
+    # in the cycle model, 13 repeats of eight tiles with the rate taken over
+    # tiles 16 to 96, as the search takes it. Each tile has one tap count.
+    run.wait_idle()
+    setup(run, "steps16")
+    run.release()
+    first = run.pixel_count()
+    pattern = WORST_PATTERN
+    columns = {1: 0, 4: 19, 15: 102, 16: 109}
+    tiles = []
+    for index in range(13 * len(pattern)):
+        taps = pattern[index % len(pattern)]
+        tiles.append(run.tile(columns[taps] + index % 3, 30 + index // len(pattern), bank=0))
+    counts = [sorted(set(taps for taps, _ in tile_taps(tile["fields"], tile["old"]))) for tile in tiles]
+    assert counts == [[pattern[index % len(pattern)]] for index in range(len(tiles))], counts
+    means = [pattern[index % len(pattern)] for index in range(len(tiles))]
+    assert max(sum(means[index:index + 8]) for index in range(len(means) - 7)) <= 56
+    run.notes.append("worst mix %d of %d tiles small" % (sum(tile["fields"]["small"] for tile in tiles), len(tiles)))
+    take_rate(run, first, 16 * 128, 96 * 128, FIGURE_WORST_MIX)
     return run
 
 

@@ -691,7 +691,8 @@ def breakdown(engine, first, last):
 # --------------------------------------------------------------------------
 
 FIGURE_NAMES = {0: "rate_mpix_s", 1: "correlated_mpix_s", 2: "workload_mpix_s",
-                3: "alternating_mpix_s", 4: "ramp_mpix_s", 5: "clustered_mpix_s"}
+                3: "alternating_mpix_s", 4: "ramp_mpix_s", 5: "clustered_mpix_s",
+                6: "worst_mix_mpix_s"}
 
 
 def bench_tile(tile):
@@ -901,8 +902,12 @@ def main():
                         help="testbench rate window to trace where no mix is given")
     parser.add_argument("--seconds", type=float, default=600)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--small-taps", type=int, help="tap count up to which a synthetic tile takes "
+                        "the small window, in place of the design's")
     arguments = parser.parse_args()
     options = Options(**DESIGNS[arguments.design])
+    if arguments.small_taps is not None:
+        options.small_taps = arguments.small_taps
 
     if arguments.command == "figures":
         windows = rate_windows()
