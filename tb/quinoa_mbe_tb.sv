@@ -528,6 +528,7 @@ module quinoa_mbe_tb;
       3:       return "alternating";
       4:       return "ramp";
       5:       return "clustered";
+      6:       return "worst_mix";
       default: return "steady";
     endcase
   endfunction
@@ -1075,6 +1076,7 @@ module quinoa_mbe_tb;
       3:       $display("FIGURE alternating_mpix_s %0.2f", rate);
       4:       $display("FIGURE ramp_mpix_s %0.2f", rate);
       5:       $display("FIGURE clustered_mpix_s %0.2f", rate);
+      6:       $display("FIGURE worst_mix_mpix_s %0.2f", rate);
       default: $display("FIGURE steady_mpix_s %0.2f", rate);
     endcase
     if (figure == 0) begin
