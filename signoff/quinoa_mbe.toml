@@ -161,10 +161,10 @@ names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb
           "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
 reason = "AHB address bits, transfer type bit, burst type and protection that a word-only single-transfer slave does not need"
 
-# Bits 63:52 of a tile command are reserved and ignored (doc/interface.rst,
+# Bits 63:53 of a tile command are reserved and ignored (doc/interface.rst,
 # section 2.3).
 [[allow]]
 what   = "unread_input"
-names  = ["cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]",
+names  = ["cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]",
           "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
 reason = "reserved bits of the tile command, ignored by the dispatcher"
