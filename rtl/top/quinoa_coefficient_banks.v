@@ -75,7 +75,16 @@ module quinoa_coefficient_banks (
         end
     end
 
-    users_bound: assert property (@(posedge clk) disable iff (!rst_n) (users0 <= 5'd16) && (users1 <= 5'd16));
+    // Registers start at random values in simulation, so the assertions
+    // below judge the state only once a reset has been seen.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    users_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (users0 <= 5'd16) && (users1 <= 5'd16));
 
     // ----------------------------------------------------------------------
     // Commit handshake

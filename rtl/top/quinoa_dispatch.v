@@ -440,18 +440,27 @@ module quinoa_dispatch #(
 
     wire [3:0] result_record = {result_lane, result_work[RESULT_SLOT +: 2]};
 
-    accept_free: assert property (@(posedge clk) disable iff (!rst_n)
+    // Registers start at random values in simulation, so the assertions
+    // below judge the state only once a reset has been seen.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    accept_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         command_accept |-> (allocated[4 * chosen_lane +: 4] & accept_quarters) == 4'd0);
-    small_beats: assert property (@(posedge clk) disable iff (!rst_n) beat_valid && head_window[0] |-> !beat_count[6]);
-    idle_count: assert property (@(posedge clk) disable iff (!rst_n) !loading |-> beat_count == 7'd0);
-    loaded_allocated: assert property (@(posedge clk) disable iff (!rst_n) (loaded & ~allocated) == 16'd0);
-    issue_loaded: assert property (@(posedge clk) disable iff (!rst_n) grant_valid |-> loaded[issue_index]);
-    work_allocated: assert property (@(posedge clk) disable iff (!rst_n)
+    small_beats: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) beat_valid && head_window[0] |-> !beat_count[6]);
+    idle_count: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !loading |-> beat_count == 7'd0);
+    loaded_allocated: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (loaded & ~allocated) == 16'd0);
+    issue_loaded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) grant_valid |-> loaded[issue_index]);
+    work_allocated: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         result_valid |-> allocated[result_record] && result_work[RESULT_SMALL] == tile_record[result_record][SMALL_BIT]);
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_release
-            release_allocated: assert property (@(posedge clk) disable iff (!rst_n)
+            release_allocated: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                 work_release[lane] |-> allocated[4 * lane + work_release_slot[2 * lane +: 2]]);
         end
     endgenerate
