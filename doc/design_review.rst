@@ -252,11 +252,17 @@ changed the design. Rows 23 to 25 stay open items of the project
        61.04 on 4, 2, 1, 10, 10, 15, 13 and 1 (commit 3ca0128).
      - serious
      - No design change. The RTL meets the three locked goals in the
-       testbench, at 64.68, 63.83 and 65.70 Mpixel/s (commit e4fd17c). The
-       specification (section 4) states that the worst mix found is below
-       62.2, and gives its figure and cause. Open item.
-     - ``rate`` and ``correlated`` runs for the locked mixes. The worst
-       mix is not covered yet.
+       testbench, at 64.68, 63.83 and 65.70 Mpixel/s (commit e4fd17c).
+       The search gave small windows only up to 3 taps. The footprint
+       rule also gives the 4-tap tiles of the first mix small ones, and
+       that mix runs at 62.88 in the testbench and the cycle model (commit
+       5dbd565). A search of the cycle model with small windows up to 4
+       taps found 61.10 on 16, 4, 1, 2, 1, 1, 16 and 15 taps. The
+       specification (section 4.2) gives that figure and its cause. Open
+       item.
+     - ``rate`` and ``correlated`` runs for the locked mixes, and the
+       ``correlated`` run's worst-mix part (``worst_mix_mpix_s``). The
+       mix of 61.10 is a figure of the cycle model alone.
    * - 24
      - The gain on the alternating and clustered mixes rests on small
        windows, which the footprint rule refuses to light tiles of a
@@ -279,9 +285,10 @@ changed the design. Rows 23 to 25 stay open items of the project
        that grants a lane back to back was modelled at N + 18 in four
        lanes (commit 4261e18) and not taken, because it misses N + 16
        too. Open item.
-     - lane testbench's ``latency`` run and the single-tile parts of the
-       top's ``latency`` run (N + 12). The shared figure is measured in
-       run 27.
+     - lane testbench's ``latency`` run, and ``make bench-latency`` on
+       commit ad4990e: N + 12 for every pixel alone in the block, N + 22
+       over the top's ``latency`` run and up to N + 26 in the rate
+       windows with ``pix_ready`` high (specification, section 3.3).
    * - 26
      - The verification plan still named two window shapes. No run had four
        small tiles in one lane, a full command held while only unaligned
@@ -293,12 +300,14 @@ changed the design. Rows 23 to 25 stay open items of the project
        windows in every run but ``workload``, both sizes in one lane and
        random sizes under backpressure in ``short_tiles``, and small
        windows in ``clamp``, ``core_reset`` and ``ahb_reset`` (commits
-       1ee5ecf, 582d78f and 6734f0f), and the lane testbench's window
-       quarters (commit 4e5c3e7).
+       1ee5ecf, 582d78f and 6734f0f), the lane testbench's window
+       quarters (commit 4e5c3e7), and the worst mix in ``correlated``
+       (commit 5dbd565).
      - ``short_tiles``, ``clamp``, ``core_reset`` and ``ahb_reset`` runs,
-       lane testbench's ``busy`` run. Not covered: a core reset with 16
-       tiles in flight, a check that one lane's tiles finish out of order,
-       the worst mix.
+       lane testbench's ``busy`` run, ``correlated`` run's worst-mix part.
+       Not covered: a core reset with 16 tiles in flight, a check that one
+       lane's tiles finish out of order. The lower mix of 61.10 Mpixel/s
+       is a figure of the cycle model only.
    * - 27
      - A reader that disagrees with a command's bit 52 and sends 64 beats
        for a full window takes the start of the next window into it. Every

@@ -461,12 +461,15 @@ The limits below stand for the built block.
 
 - The RTL of release 1.1 holds the 62.2 Mpixel/s of 1080i on the three
   mixes of the locked goals (table below), but not on every mix whose
-  eight-tile mean stays at or below 7 taps. The lowest such mix that the
-  search of the cycle model found, 15, 1, 1, 4, 1, 1, 16 and 16 taps
-  repeated, runs at 60.53 Mpixel/s (commit 3ca0128), because its three
-  heavy tiles in a row hold three lanes while the transform unit waits for
-  credit (specification, section 4.2). Heavier traffic stalls the
-  dispatcher, which holds ``cmd_ready`` low, and no pixel is lost.
+  eight-tile mean stays at or below 7 taps. The worst mix of the first
+  search, 15, 1, 1, 4, 1, 1, 16 and 16 taps repeated, runs at 62.88
+  Mpixel/s in the testbench (``correlated`` run, commit 5dbd565). The
+  lowest such mix found since, 16, 4, 1, 2, 1, 1, 16 and 15 taps
+  repeated, runs at 61.10 Mpixel/s in the cycle model with small windows
+  up to 4 taps, because its heavy tiles in a row hold the lanes while the
+  transform unit waits for credit (specification, section 4.2). Heavier
+  traffic stalls the dispatcher, which holds ``cmd_ready`` low, and no
+  pixel is lost.
 - The rates hold for pictures whose light tiles get small windows, that
   is, whose tiles have every tap footprint within 20 x 12 pixels. A picture
   rotated or shrunk so far that its light tiles need full windows runs
@@ -474,10 +477,12 @@ The limits below stand for the built block.
   clustered mix in the cycle model (run 12). The rates also assume windows
   sent without gaps (section 3.1).
 - With four lanes sharing the pixel merge, a pixel can wait in its lane's
-  output queue with ``pix_ready`` high, up to N + 22 cycles from its take
-  to the lane port in the cycle model (commit 4261e18). The N + 16 of the
-  specification holds without backpressure at the lane port, at N + 12.
-  The RTL's figure is taken in run 27.
+  output queue with ``pix_ready`` high. ``make bench-latency`` on commit
+  ad4990e gives up to N + 22 cycles from its take to the lane port in the
+  ``latency`` run and up to N + 26 in the clustered mix (specification,
+  section 3.3). The N + 16 of the specification holds without
+  backpressure at the lane port, at N + 12 for every pixel alone in the
+  block.
 - A window of 64 beats for a full command breaks the window framing, and
   the block's later commands stall until a core reset (section 3.1). No
   test drives a window of the wrong length.

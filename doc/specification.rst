@@ -204,12 +204,32 @@ give N + 12.
 When four lanes complete pixels together, they share the pixel merge, which
 grants one lane at most every other cycle. Pixels then wait in their lanes'
 output queues even with ``pix_ready`` high at the block, and that wait is
-backpressure at the lane port, which the bound does not cover. The cycle
-model (commit 4261e18) gives up to N + 22 at the lane port in the
-``latency`` run's part of 16 tiles, and N + 12 from the take to the output
-queue in every case. The figure of the RTL is measured in run 27, where the
-top testbench, built with ``QUINOA_LANE_PROBES`` defined, prints a
-``LATENCY`` line for each run (commit 41ca23e). A merge that grants a lane
+backpressure at the lane port, which the bound does not cover. The RTL's
+figures come from ``make bench-latency`` on commit ad4990e, which runs the
+top testbench built with the lane probes (section 12.1). All twelve runs
+pass, and every pixel alone in the block reaches its lane port N + 12
+cycles after its take in every run. The largest latency at the lane port
+in each rate window and in the whole ``latency`` run, all with ``pix_ready``
+high, is listed below.
+
+.. table:: Lane port latency with ``pix_ready`` high (commit ad4990e)
+
+   ================  =======================================  ===========
+   Run               Part                                     Largest
+   ================  =======================================  ===========
+   ``workload``      rate window                              N + 12
+   ``rate``          rate window                              N + 13
+   ``correlated``    5 and 9 taps (``correlated_mpix_s``)     N + 12
+   ``correlated``    alternating mix                          N + 22
+   ``correlated``    ramp                                     N + 25
+   ``correlated``    clustered mix                            N + 26
+   ``latency``       whole run                                N + 22
+   ================  =======================================  ===========
+
+The cycle model (commit 4261e18) also gives N + 22 in the ``latency`` run's
+part of 16 tiles, and N + 12 from the take to the output queue in every
+case. Runs that hold ``pix_ready`` low reach up to N + 348 over the whole
+run (``short_tiles``), and that is backpressure. A merge that grants a lane
 back to back was modelled too (commit 4261e18). It gives N + 18 in four
 lanes, which still misses N + 16, so it was not taken. Latency at the lane
 port with the merge shared stays an open item.
@@ -297,29 +317,51 @@ the clustered and 31.75 on the workload. They were not taken into release
 2.2%, all three already above 62.2 Mpixel/s, and a first tap in the take
 cycle changes the stepper's one-cycle loop, which the requirements name as
 a risk. Neither do they lift the worst in-rule mix to 62.2 Mpixel/s, since
-a search of the two together found 61.03 on tiles of 14, 1, 1, 2, 4, 2, 16
-and 16 taps (commit 8f62353).
+a search of the two together with the three-tap stand-in below found 61.03
+on tiles of 14, 1, 1, 2, 4, 2, 16 and 16 taps (commit 8f62353).
 
 The eight-tile rule still does not ensure 62.2 Mpixel/s for every mix that
-meets it. Four searches of 27 minutes on the cycle model of release 1.1
-(commit 3ca0128) found 60.53 Mpixel/s for tiles of 15, 1, 1, 4, 1, 1, 16 and
-16 taps, repeated (mean 6.875), and 61.04 for 4, 2, 1, 10, 10, 15, 13 and 1
-(mean 7). Repeated, the first mix puts tiles of 16, 16 and 15 taps in a
-row, a run of heavy tiles longer than the tiles in flight can absorb. Three
-lanes then step pixels of more than 7 taps in 54% of the cycles, and the
-transform unit idles in 10.3% of them because every lane with a loaded tile
-has spent its credits. The search gives a small window to every tile of 3
-taps or fewer. The requirement is therefore met for the three mixes of the
-locked goals, and the lowest in-rule mix found so far is below it. That
-mix is an open item of the project.
+meets it. The cycle model's search does not apply the footprint rule. As
+a stand-in, it gives a small window to every tile up to a set tap count.
+Four searches of 27 minutes with a stand-in of 3 taps (commit 3ca0128)
+found 60.53 Mpixel/s for tiles of 15, 1, 1, 4, 1, 1, 16 and 16 taps,
+repeated (mean 6.875), and 61.04 for 4, 2, 1, 10, 10, 15, 13 and 1 (mean
+7). The footprint rule gives the first mix's 4-tap tiles small windows
+too, and on it the testbench and the cycle model both give 62.88 Mpixel/s
+(section 4.3, commit 5dbd565). A stand-in of 4 taps (``--small-taps 4``,
+commit 5dbd565) matches the footprint rule for tiles of uniform motion at
+unity scale up to 4 taps. A further search of 26 minutes with it, in
+three processes, found the mixes listed below.
+
+.. table:: Lowest mixes of the four-tap search (cycle model)
+
+   ======  ==========================================  ========
+   Seed    Tap counts of successive tiles, repeated    Mpixel/s
+   ======  ==========================================  ========
+   13      16, 4, 1, 2, 1, 1, 16 and 15                61.10
+   12      1, 1, 1, 8, 15, 1, 14 and 15                61.19
+   11      3, 16, 16, 16, 1, 1, 1 and 2                61.65
+   ======  ==========================================  ========
+
+Each of them puts heavy tiles in a row, more than the tiles in flight can
+absorb. Those tiles hold the lanes, and the transform unit waits because
+every lane with a loaded tile has spent its credits. The requirement is
+therefore met for the three mixes of the locked goals, and the lowest
+in-rule mix found so far, 61.10 Mpixel/s in the cycle model, is below it.
+That mix is an open item of the project.
 
 4.3 Rate by mix
 ---------------
 
 The rates of each release for each mix are listed below. Those of release
 1.1 are the testbench's on the RTL of commit e4fd17c, and the cycle model
-of commit 0c85436 gives the same figures to the cycle. Those of release
-1.0.1 are the testbench's on the frozen RTL (run 26). Each is taken over
+of commit 0c85436 gives the same figures to the cycle. The worst mix was
+added to the testbench in commit 5dbd565 and is printed from commit
+9a167f4, and there the cycle model gives the same figure. Those of release
+1.0.1 are the testbench's on the frozen RTL (run 26), except the worst
+mix's (marked m), which that release's testbench did not have. It comes
+from the cycle model's design "release 1.0.1" (commit 5dbd565), which gives
+that release's testbench figures to the cycle. Each is taken over
 the testbench's rate window, with window beats offered every cycle and
 ``pix_ready`` high. The window sizes are those of the tile commands, which
 the case writer chooses by the DVE controller's footprint rule.
@@ -333,6 +375,7 @@ the case writer chooses by the DVE controller's footprint rule.
    3.5 to 10.5 taps, light and heavy in turn   7 at most        62.84      64.68      ``rate``, ``rate_mpix_s``
    1 and 13 taps, tile by tile                 exactly 7        57.43      63.83      ``correlated``, ``alternating_mpix_s``
    16, 16, 16, 3, 1, 1, 1, 1 and 2 taps        7 at most        50.25      65.70      ``correlated``, ``clustered_mpix_s``
+   15, 1, 1, 4, 1, 1, 16 and 16 taps           exactly 6.875    52.56 (m)  62.88      ``correlated``, ``worst_mix_mpix_s``
    24 tiles at 5 taps, then 24 at 9            up to 9          60.21      61.14      ``correlated``, ``correlated_mpix_s``
    1 to 13 taps, ramp across each tile row     up to 13         55.97      56.67      ``correlated``, ``ramp_mpix_s``
    16 taps on every pixel                      16               31.75      31.74      ``workload``, ``workload_mpix_s``
@@ -340,9 +383,10 @@ the case writer chooses by the DVE controller's footprint rule.
 
 The locked goals ask for 62.2 Mpixel/s on the ``rate``, alternating and
 clustered mixes, and release 1.1 meets all three. The requirement reads
-62.2 Mpixel/s for every mix that meets the eight-tile rule, and the lowest
-such mix found on release 1.1, at 60.53 Mpixel/s (section 4.2), is below
-it. No testbench run measures that mix yet.
+62.2 Mpixel/s for every mix that meets the eight-tile rule. The worst mix
+of the three-tap search meets it in the testbench, but the lowest such mix
+found with the four-tap stand-in, at 61.10 Mpixel/s in the cycle model
+(section 4.2), is below it. No testbench run measures that mix.
 
 The figures hold under two conditions of the traffic. First, the reader
 sends each window without gaps. The stepper is held only while a beat
@@ -372,6 +416,13 @@ the cycle model of release 1.0.1 (run 12). Its heavy tiles take three lanes
 for about 2,200 cycles each. Light tiles placed in those lanes waited behind
 them in release 1.0.1, and in release 1.1 they are loaded beside them and
 issued in turn. The figure is taken over twelve repeats.
+
+The worst mix is the lowest that the three-tap search of release 1.1 found
+(section 4.2). It runs on coefficient set ``steps16``, in which every pixel
+of a tile column has the same tap count, so each tile has exactly one. The
+footprint rule gives its 1-tap and 4-tap tiles small windows. The mix is
+repeated 13 times, and the figure is taken over tiles 16 to 96, as the
+search takes it.
 
 The other two mixes of the ``correlated`` run lie outside the eight-tile
 rule. Eight consecutive 9-tap tiles average 9 taps, and the last tiles of a
@@ -900,10 +951,11 @@ show, in the two runs of the second table.
    ``rate``          tap counts varying inside and between tiles, mean 7 over every
                      eight tiles, prints ``FIGURE rate_mpix_s``
    ``correlated``    24 tiles at 5 taps then 24 at 9, 1 and 13 taps alternating tile
-                     by tile, taps ramping from 1 to 13 across two tile rows, then
-                     the clustered mix, prints ``FIGURE correlated_mpix_s``,
-                     ``alternating_mpix_s``, ``ramp_mpix_s`` and
-                     ``clustered_mpix_s``
+                     by tile, taps ramping from 1 to 13 across two tile rows, the
+                     clustered mix, then the worst mix, prints
+                     ``FIGURE correlated_mpix_s``, ``alternating_mpix_s``,
+                     ``ramp_mpix_s``, ``clustered_mpix_s`` and
+                     ``worst_mix_mpix_s``
    ``idle``          both clocks running and no tiles, gives the idle activity
    ``bist``          SRAM test in all four lanes at its exact cycle, first with a
                      coupling fault in one SRAM of lane 0 that only element M5 finds
@@ -939,8 +991,9 @@ The locked goals read ``rate_mpix_s``, ``alternating_mpix_s`` and
 testbench also prints a ``LATENCY`` line for each run and rate window, with
 every pixel's cycles from its take to its first valid cycle at its lane
 less its taps, and fails a pixel alone in the block beyond N + 16 (commit
-41ca23e). The probes reach inside the design, so sign-off's build leaves
-them out.
+41ca23e). ``make bench-latency`` builds it so and runs all twelve runs
+(commit ad4990e). The probes reach inside the design, so sign-off's build
+leaves them out.
 
 The cases of the review of release 1.1 are covered as follows. Four small
 windows in one lane are in flight in the ``core_reset`` run, the reuse of
@@ -950,9 +1003,10 @@ testbench, a full command held while only unaligned quarters are free in
 the rule that no work item is taken while a beat waits in the lane
 testbench. No run has a core reset with 16 tiles in flight, since the
 ``core_reset`` run's reset meets 14 at most, and no run checks that the
-tiles of one lane finish out of order. The lowest in-rule mix found
-(section 4.2) is to be added to the ``correlated`` run as a figure and is
-not covered yet.
+tiles of one lane finish out of order. The worst mix of the three-tap
+search is the last part of the ``correlated`` run (commit 5dbd565). The
+lower mix of the four-tap search, 61.10 Mpixel/s (section 4.2), is a
+figure of the cycle model alone.
 
 The lane testbench's runs are listed below. It reads ports alone, so both
 runs also serve the netlist.
