@@ -1336,7 +1336,25 @@ def main():
         name = builder.__name__[len("run_"):]
         if arguments.runs and name not in arguments.runs:
             continue
-        builder().write_files(arguments.out)
+        run = builder()
+        expect_window_cycles(run)
+        run.write_files(arguments.out)
+
+
+def expect_window_cycles(run):
+    """Give every rate window the length in cycles that the cycle model
+    finds for it, which the testbench then requires exactly."""
+    import cycles
+    stops = [index for index, op in enumerate(run.script) if op[0] == OP_RATE_STOP]
+    if not stops:
+        return
+    windows = cycles.bench_windows(run)
+    assert len(windows) == len(stops)
+    for index, (figure, tiles, start, stop) in zip(stops, windows):
+        _, _, first, last = cycles.measure(tiles, start, stop)
+        code, a, _, c = run.script[index]
+        run.script[index] = (code, a, last - first, c)
+        run.notes.append("%s %d cycles" % (figure, last - first))
 
 
 if __name__ == "__main__":

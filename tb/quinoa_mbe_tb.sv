@@ -255,6 +255,7 @@ module quinoa_mbe_tb;
   // rate window
   real           rate_start_ns;
   int            rate_start_pixels;
+  longint        rate_start_cycle;
 
   // ========================================================================
   // Reporting
@@ -479,6 +480,19 @@ module quinoa_mbe_tb;
     busy = 0;
   endtask
 
+  function automatic string rate_name(input int figure);
+    case (figure)
+      0:       return "rate";
+      1:       return "correlated";
+      2:       return "workload";
+      3:       return "alternating";
+      4:       return "ramp";
+      5:       return "clustered";
+      6:       return "worst_mix";
+      default: return "steady";
+    endcase
+  endfunction
+
 `ifdef QUINOA_LANE_PROBES
   // ========================================================================
   // Lane port latency
@@ -518,19 +532,6 @@ module quinoa_mbe_tb;
     if (count == 0)
       return "none";
     return $sformatf("N + %0d, %0d pixels", worst, count);
-  endfunction
-
-  function automatic string rate_name(input int figure);
-    case (figure)
-      0:       return "rate";
-      1:       return "correlated";
-      2:       return "workload";
-      3:       return "alternating";
-      4:       return "ramp";
-      5:       return "clustered";
-      6:       return "worst_mix";
-      default: return "steady";
-    endcase
   endfunction
 
   // The stepper takes an item in the cycle before its work_credit pulse,
@@ -1261,14 +1262,20 @@ module quinoa_mbe_tb;
         OP_RATE_START: begin
           rate_start_ns     = $realtime;
           rate_start_pixels = pixels;
+          rate_start_cycle  = cycle;
 `ifdef QUINOA_LANE_PROBES
           latency_window        = -1;
           latency_window_pixels = 0;
           latency_window_open   = 1'b1;
 `endif
         end
-        OP_RATE_STOP:
+        OP_RATE_STOP: begin
           rate_stop(int'(a));
+          // the cycle model gives every window's length to the cycle
+          if (cycle - rate_start_cycle != longint'(b))
+            fail($sformatf("%s rate window took %0d cycles where the cycle model takes %0d",
+                           rate_name(int'(a)), cycle - rate_start_cycle, b));
+        end
         OP_WAIT_HCYCLES: begin
           repeat (int'(a)) @(posedge hclk);
           hclk_aligned = 1'b1;
