@@ -364,7 +364,10 @@ from the cycle model's design "release 1.0.1" (commit 5dbd565), which gives
 that release's testbench figures to the cycle. Each is taken over
 the testbench's rate window, with window beats offered every cycle and
 ``pix_ready`` high. The window sizes are those of the tile commands, which
-the case writer chooses by the DVE controller's footprint rule.
+the case writer chooses by the DVE controller's footprint rule. From commit
+387e972 the case writer stores the length of every rate window in cycles,
+as the cycle model gives it, and the testbench fails a window of any other
+length, so the two cannot drift apart.
 
 .. table:: Rate by tap-count mix (testbench)
 
