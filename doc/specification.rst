@@ -205,14 +205,15 @@ When four lanes complete pixels together, they share the pixel merge, which
 grants one lane at most every other cycle. Pixels then wait in their lanes'
 output queues even with ``pix_ready`` high at the block, and that wait is
 backpressure at the lane port, which the bound does not cover. The RTL's
-figures come from ``make bench-latency`` on commit ad4990e, which runs the
-top testbench built with the lane probes (section 12.1). All twelve runs
+figures come from ``make bench-latency``, which runs the top testbench
+built with the lane probes (section 12.1), on commit ad4990e and, for the
+worst mix, on commit 387e972. All twelve runs
 pass, and every pixel alone in the block reaches its lane port N + 12
 cycles after its take in every run. The largest latency at the lane port
 in each rate window and in the whole ``latency`` run, all with ``pix_ready``
 high, is listed below.
 
-.. table:: Lane port latency with ``pix_ready`` high (commit ad4990e)
+.. table:: Lane port latency with ``pix_ready`` high (commits ad4990e and 387e972)
 
    ================  =======================================  ===========
    Run               Part                                     Largest
@@ -223,6 +224,7 @@ high, is listed below.
    ``correlated``    alternating mix                          N + 22
    ``correlated``    ramp                                     N + 25
    ``correlated``    clustered mix                            N + 26
+   ``correlated``    worst mix                                N + 23
    ``latency``       whole run                                N + 22
    ================  =======================================  ===========
 
