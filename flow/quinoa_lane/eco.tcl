@@ -29,7 +29,11 @@ set rc_scales {slow 1.12 fast 0.88}
 extract_routed $platform $results/9_eco $rc_scales
 set before [report_eco_figures $results 9_eco_in $corners $report_path_count $test_ports $constraints]
 
+# Nets over the slew target count as violators too, because the metal
+# fill adds about 4% to a slew and every slew must stay within 0.85 ns
+# with the fill in place.
 unset_case_analysis [get_ports $test_ports]
+set_max_transition $eco_slew_target [current_design]
 set limit_nets [llength [limit_violator_nets]]
 read_constraints $constraints
 set_propagated_clock [all_clocks]
@@ -62,6 +66,7 @@ if {!$edited} {
   # Slew, capacitance and fanout on the violators alone, with the test
   # trees free
   unset_case_analysis [get_ports $test_ports]
+  set_max_transition $eco_slew_target [current_design]
   set repaired [repair_violator_nets $eco_slew_margin]
   read_constraints $constraints
   set_propagated_clock [all_clocks]

@@ -146,3 +146,4 @@ set test_ports          {scan_en test_mode}
 set eco_setup_margin    0.0
 set eco_hold_margin     0.03
 set eco_slew_margin     10
+set eco_slew_target     0.78
