@@ -1115,4 +1115,7 @@ Any other RTL change still needs a reason of its own.
              quarter choice, 16-entry window queue and   clustered goals missed
              issue from every loaded tile, spine and
              transform carrying the quarter
+   3fa0ecf   dispatcher and bank assertions judged only  run 27's first lane sign-off,
+             after a reset has been seen, in simulation  gate-level runs failed at the
+             only                                        first clock edge
    ========  ==========================================  ==============================

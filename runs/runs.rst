@@ -73,4 +73,8 @@ cell area without the SRAMs or the lane blocks.
    26   quinoa_lane  release PASS      +0.895  0.000   +0.086  0         0    432,999     0810840   26_release.rst
    26   quinoa_mbe   sign-off OPEN     +0.688  0.000   +0.082  0         0    762,150     0810840   26_release.rst
    26   quinoa_mbe   release FAIL      +0.688  0.000   +0.082  0         0    762,150     0810840   26_release.rst
+   27   quinoa_lane  sign-off FAIL     +0.719  0.000   +0.085  0         0    435,320     9a167f4   27_release_1_1.rst
+   27   quinoa_lane  sign-off PASS     +0.719  0.000   +0.085  0         0    435,320     387e972   27_release_1_1.rst
+   27   quinoa_lane  release PASS      +0.719  0.000   +0.085  0         0    435,320     d9bbc50   27_release_1_1.rst
+   27   quinoa_mbe   sign-off PASS     +0.723  0.000   +0.090  0         0    867,846     d9bbc50   27_release_1_1.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
