@@ -14,7 +14,7 @@ work item taken while a window beat waits. The layout was built with
 ``make handoff`` and signed off with ``make signoff`` in the working build
 folder, not from a fresh clone, at commit 387e972 for the design and
 d9bbc50 for the top's pending rows. ``signoff run --release`` then ran at
-both levels on the same build. The release run from a fresh clone is still
+both levels on the same build and passed at both. The release run from a fresh clone is still
 to be made.
 
 Layout
@@ -83,6 +83,10 @@ mutants then caught 26 of 30.
    PASS  drc          3 of 3 items passed, 2647 s
    PASS  goals        4 of 4 items passed, 0 s
    SIGNOFF PASS quinoa_mbe: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+   quinoa_mbe, signoff run --release
+   PASS  drc          3 of 3 items passed, 2385 s
+   SIGNOFF PASS quinoa_mbe: 31 passed; not applicable: frozen, rebuilt, faults
 
 .. table:: Figures, release 1.0.1 (run 25) and run 27
 

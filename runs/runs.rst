@@ -77,4 +77,5 @@ cell area without the SRAMs or the lane blocks.
    27   quinoa_lane  sign-off PASS     +0.719  0.000   +0.085  0         0    435,320     387e972   27_release_1_1.rst
    27   quinoa_lane  release PASS      +0.719  0.000   +0.085  0         0    435,320     d9bbc50   27_release_1_1.rst
    27   quinoa_mbe   sign-off PASS     +0.723  0.000   +0.090  0         0    867,846     d9bbc50   27_release_1_1.rst
+   27   quinoa_mbe   release PASS      +0.723  0.000   +0.090  0         0    867,846     d9bbc50   27_release_1_1.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
