@@ -113,6 +113,19 @@ proc point_off_macros {x y halo} {
   return [list $x $y]
 }
 
+# True where the centre of the points lies farther than reach (um, 0 for
+# no limit) from the source, in x and y together
+proc group_apart {points source reach} {
+  if {$reach <= 0} {
+    return 0
+  }
+  set count [llength $points]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count)}]
+  lassign $source source_x source_y
+  return [expr {abs($x - $source_x) + abs($y - $source_y) > [ord::microns_to_dbu $reach]}]
+}
+
 proc place_tree_buffer {block master name x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -124,10 +137,13 @@ proc place_tree_buffer {block master name x y} {
 # grouped by place into groups of at most fanout, each group gets a buffer
 # at its centre, and the buffers are grouped again until one buffer beside
 # the source drives the rest. Level n takes the nth master and span of the
-# lists (spans in um), the last for every level above. The tree's nets are
-# kept from later repair. Returns the buffer count at each level, the root
-# first.
-proc plan_buffer_tree {net_name prefix fanout masters spans halo} {
+# lists (spans in um), the last for every level above. Where reach (um) is
+# given and the last group's centre lies farther than that from the source,
+# that group's buffer stands at its centre and one more buffer beside the
+# source drives it, so that no net of the tree crosses the die alone. The
+# tree's nets are kept from later repair. Returns the buffer count at each
+# level, the root first.
+proc plan_buffer_tree {net_name prefix fanout masters spans halo {reach 0}} {
   set block [ord::get_db_block]
   set net   [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -190,9 +206,13 @@ proc plan_buffer_tree {net_name prefix fanout masters spans halo} {
     if {$master eq "NULL"} {
       error "no buffer cell $master_name"
     }
+    set apart 0
     if {[llength $points] <= $fanout && $level > 0} {
       set groups [list $points]
       lassign $source x y
+      if {[llength $points] > 1} {
+        set apart [group_apart $points $source $reach]
+      }
     } elseif {$level == 0} {
       set groups [leaf_groups $points $fanout $span]
       if {[llength $groups] == 1} {
@@ -203,7 +223,7 @@ proc plan_buffer_tree {net_name prefix fanout masters spans halo} {
     }
     set next {}
     foreach group $groups {
-      if {[llength $groups] > 1} {
+      if {[llength $groups] > 1 || $apart} {
         set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
       }
@@ -222,7 +242,7 @@ proc plan_buffer_tree {net_name prefix fanout masters spans halo} {
     lappend counts [llength $groups]
     set points $next
     incr level
-    if {[llength $groups] == 1} {
+    if {[llength $groups] == 1 && !$apart} {
       break
     }
   }

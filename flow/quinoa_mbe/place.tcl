@@ -48,13 +48,19 @@ if {$step eq "global"} {
   # The reset trees start from the smallest buffers, since removal at the
   # fast corner needs about 0.3 ns from the source to the flops. With the
   # scan_en tree's cells, hold repair sized half of them down again.
+  # The core reset's root stood beside the reset synchronizer, at the west
+  # edge, and drove five buffers 1.0 to 1.5 mm east of it: that net's slew
+  # was 0.08 ns over its limit at the slow corner, and the tree is kept
+  # from repair. A root group whose centre lies more than 600 um from the
+  # source gets its buffer there, driven by one beside the source.
   set reset_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+  set reset_reach   600
   report_buffer_tree "reset tree" rst_n \
-    [plan_buffer_tree rst_n reset_tree_ $tree_fanout $reset_masters $tree_spans $lane_halo]
+    [plan_buffer_tree rst_n reset_tree_ $tree_fanout $reset_masters $tree_spans $lane_halo $reset_reach]
   report_buffer_tree "reset tree" u_reset_sync.stage_two \
-    [plan_buffer_tree u_reset_sync.stage_two core_reset_tree_ $tree_fanout $reset_masters $tree_spans $lane_halo]
+    [plan_buffer_tree u_reset_sync.stage_two core_reset_tree_ $tree_fanout $reset_masters $tree_spans $lane_halo $reset_reach]
   report_buffer_tree "reset tree" hresetn \
-    [plan_buffer_tree hresetn ahb_reset_tree_ $tree_fanout $reset_masters $tree_spans $lane_halo]
+    [plan_buffer_tree hresetn ahb_reset_tree_ $tree_fanout $reset_masters $tree_spans $lane_halo $reset_reach]
   report_buffer_tree "scan_en tree" $scan_enable_port \
     [plan_buffer_tree $scan_enable_port scan_en_tree_ $tree_fanout $tree_masters $tree_spans $lane_halo]
 
