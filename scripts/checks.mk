@@ -120,11 +120,15 @@ check-reset-x: check-reset-x-rtl check-reset-x-synth check-reset-x-placed
 
 # Surviving mutants of the top that no test can reach are proved to change
 # no port. Each gets a miter of the RTL with and without it, which the model
-# checker must prove within its time. Mutant 29 rests on two masks, root
+# checker must prove within its time. Mutant 28 rests on two masks, root
 # and drain, which are proved the same way. Mutant 102 (cmd_ready stuck at
 # 0) is caught by the testbench, so its miter must show a difference.
+# Mutant 20, the fourth survivor, has no proof: its miter, with lane 1's
+# work queue as a box, shows a difference after 215 steps, a trace that was
+# not read, and with the queue open nothing was merged and the reachability
+# step did not end. It is not listed here and stays an open item.
 MUTANT_WORK    := build/mutant_proofs
-MUTANT_PROVED  := 6 13 29 root drain
+MUTANT_PROVED  := 7 14 28 root drain
 MUTANT_REFUTED := 102
 MUTANT_SECONDS ?= 1800
 YOSYS_ABC      ?= yosys-abc
@@ -138,14 +142,16 @@ $(MUTANT_WORK)/%/miter.aig: $(MUTANT_INPUTS)
 	@$(YOSYS) -q -l $(@D)/miter.log $(@D)/miter.ys > /dev/null 2>&1 \
 	  || { grep -m 5 ERROR $(@D)/miter.log; exit 1; }
 
-# Signal correspondence merges what the two copies share, and property
-# directed reachability proves the rest or finds a trace. Where nothing is
+# Signal correspondence merges what the two copies share, by induction over
+# four cycles (over one cycle, too little of mutant 28's miter was merged
+# for the next step to end within its time), and property directed
+# reachability proves the rest or finds a trace. Where nothing is
 # left after the merge and no output is asserted, the outputs are constant
 # 0, which the reachability step reports as solved but not as proved.
 # Anything else, a time-out included, is no answer.
 $(MUTANT_WORK)/%/verdict.txt: $(MUTANT_WORK)/%/miter.aig
 	@start=$$(date +%s); status=0; \
-	  $(YOSYS_ABC) -c "read_aiger $<; print_stats; &get; &scorr; &put; print_stats; pdr -T $(MUTANT_SECONDS)" \
+	  $(YOSYS_ABC) -c "read_aiger $<; print_stats; &get; &scorr -F 4; &put; print_stats; pdr -T $(MUTANT_SECONDS)" \
 	    > $(@D)/check.log 2>&1 || status=$$?; \
 	  merged=$$(grep "i/o =" $(@D)/check.log | sed -n 2p | grep -c "lat = *0  *and = *0 " || true); \
 	  if grep -q "was asserted in frame" $(@D)/check.log; then verdict=differs; \

@@ -58,7 +58,7 @@ proc copy_module {root folder module copy} {
 # that its siblings can stay boxes. Edits on the mutant copy alone make the
 # mutant as sign-off draws it.
 
-proc edits_13 {root side} {
+proc edits_14 {root side} {
     if {$side ne "mutant"} {
         return
     }
@@ -72,7 +72,7 @@ proc edits_13 {root side} {
         "        if (!request_valid)\n            origin_0_stored <= origin_0;\n        if (stage_valid\[2\]) begin\n            coordinate_1"
 }
 
-proc edits_29 {root side} {
+proc edits_28 {root side} {
     # lane 0 gets its own copy of the lane and its window address unit
     copy_module $root lane quinoa_lane quinoa_lane_open
     copy_module $root lane quinoa_window_address quinoa_window_address_open
@@ -107,7 +107,7 @@ proc edits_29 {root side} {
     end"
 }
 
-proc edits_6 {root side} {
+proc edits_7 {root side} {
     # lane 1 gets its own copy of the lane, window and SRAM wrapper, in
     # which bank 1 is marked
     copy_module $root lane quinoa_lane quinoa_lane_open
@@ -126,6 +126,22 @@ proc edits_6 {root side} {
     # write stuck at 0 in the read enable of bank 1
     replace_once $root/rtl/lane/quinoa_sram_open.v "    wire read_enable   = ~write;" \
         "    wire read_enable   = SELECTED ? ~1'b0 : ~write;"
+}
+
+proc edits_20 {root side} {
+    # lane 1 gets its own copy of the lane and its skid buffer
+    copy_module $root lane quinoa_lane quinoa_lane_open
+    copy_module $root lane quinoa_lane_load_port quinoa_lane_load_port_open
+    replace_once $root/rtl/lane/quinoa_lane_open.v "    quinoa_lane_load_port u_load_port (" \
+        "    quinoa_lane_load_port_open u_load_port ("
+    replace_once $root/rtl/top/quinoa_mbe.v "    quinoa_lane u_lane1 (" "    quinoa_lane_open u_lane1 ("
+    if {$side ne "mutant"} {
+        return
+    }
+
+    # bit 0 of the read pointer stuck at 0 in the head beat's quarter
+    replace_once $root/rtl/lane/quinoa_lane_load_port_open.v "    assign head_slot  = beat_slot\[read_pointer\];" \
+        "    assign head_slot  = beat_slot\[{read_pointer\[1\], 1'b0}\];"
 }
 
 # The root gate and the SRAM test's drain read bank_enable only through
@@ -198,12 +214,18 @@ set top  quinoa_mbe
 set held {scan_en test_mode}
 
 switch -- $number {
-    6       {open_lane 1}
-    29      {
+    7       {open_lane 1}
+    20      {
+        # The dispatcher and the load spine count each window's beats, so
+        # they stay open. This miter is not in the check: see checks.mk.
+        open_lane 1
+        set boxes [lsearch -all -inline -not -regexp $boxes {^quinoa_(dispatch|load_spine)$}]
+    }
+    28      {
         open_lane 0
         lappend cuts u_clock_root.lane_busy_running u_lane0.u_bist.drain_idle
     }
-    13      -
+    14      -
     102     {}
     root    {
         set top  quinoa_clock_root
