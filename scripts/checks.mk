@@ -123,10 +123,16 @@ check-reset-x: check-reset-x-rtl check-reset-x-synth check-reset-x-placed
 # checker must prove within its time. Mutant 28 rests on two masks, root
 # and drain, which are proved the same way. Mutant 102 (cmd_ready stuck at
 # 0) is caught by the testbench, so its miter must show a difference.
-# Mutant 20, the fourth survivor, has no proof: its miter, with lane 1's
-# work queue as a box, shows a difference after 215 steps, a trace that was
-# not read, and with the queue open nothing was merged and the reachability
-# step did not end. It is not listed here and stays an open item.
+# Mutant 20, the fourth survivor, has no proof. Its miter keeps the
+# dispatcher, the spine and lane 1 open and shows a difference after 200
+# steps. In that trace the boxed lanes release tiles whose windows still
+# wait, the window queue takes more than 16 entries, and its head entry is
+# overwritten in mid-window, so that the rest of a window reaches lane 1
+# from an odd skid entry. A real lane releases a tile only after its
+# pixels, which need the whole window: that is reasoning, not a proof. With
+# lane 1's work queue open as well, signal correspondence merged nothing
+# and the reachability step was undecided after 3,000 s. The mutant is not
+# listed here and stays an open item.
 MUTANT_WORK    := build/mutant_proofs
 MUTANT_PROVED  := 7 14 28 root drain
 MUTANT_REFUTED := 102
