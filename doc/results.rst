@@ -17,12 +17,11 @@ workload, shared as 0.8% at the top and 0.8% in each lane at the workload's
 own power (specification, section 7), and the standard-cell power in idle
 to 15% of the 16-tap workload's (section 8).
 
-Every figure below comes from run 21 (runs/21_release.rst), the release
-run, which built both levels from a clean checkout at commit d9f7b79 and
-ran sign-off and the project's power check on the final layouts. The lane
-gave SIGNOFF PASS and the top SIGNOFF OPEN, whose one open item is the
-sustained rate of one tap mix and has no bearing on power or drop. Every
-table below is printed by the command
+Every figure below comes from run 28 (runs/28_release_1_1.rst), the
+release run of release 1.1, which built both levels from a fresh clone at
+commit b039e32 and ran sign-off and the project's power checks on the
+final layouts. Both levels gave SIGNOFF PASS. Every table below is printed
+by the command
 
 ::
 
@@ -40,7 +39,7 @@ the kit's. The power check uses the same corner and model. The project's
 model gives the kit's read data at the ports on every cycle of the
 ``workload`` and ``bist`` runs, in both the kit's functional and timing
 views (make target ``check-sram-model``, runs/17_sram_model.rst, passed
-again in run 21), so the macros' pin activity is that of the kit's model.
+again in run 28), so the macros' pin activity is that of the kit's model.
 Their power still comes from the kit's typical view alone. Every power
 and drop figure below therefore rests on the typical corner alone and on the
 project's SRAM model, and is to be read as an estimate.
@@ -52,17 +51,17 @@ Sign-off takes its switching activity from the ``workload`` run of the
 top-level testbench, and the project's power check from four runs, each
 between markers that the run prints. The runs are listed below.
 
-.. table:: Power runs (run 21)
+.. table:: Power runs (run 28)
 
    ===============  =======================  ======  ====================================================
    Run              Window (ns)              Cycles  Traffic
    ===============  =======================  ======  ====================================================
-   ``workload``     19,502.6 to 116,267.7    13,064  32 tiles of 16-tap pixels, window beats offered every
+   ``workload``     19,524.9 to 116,319.5    13,068  32 tiles of 16-tap pixels, window beats offered every
                                                      cycle, ``pix_ready`` high, no AHB transfer
-   ``rate``         18,517.5 to 116,289.9    13,200  64 tiles of 3.5 to 10.5 taps on average, light and
+   ``rate``         17,347.2 to 112,342.0    12,825  64 tiles of 3.5 to 10.5 taps on average, light and
                                                      heavy in turn, 7 taps over every eight tiles, beats
                                                      offered every cycle, ``pix_ready`` high
-   ``alternating``  145,777.2 to 395,415.3   33,703  part of the ``correlated`` run, 112 tiles of 1 and 13
+   ``alternating``  143,177.3 to 367,787.2   30,324  part of the ``correlated`` run, 112 tiles of 1 and 13
                                                      taps in turn, otherwise as ``rate``
    ``idle``         829.6 to 30,457.6        4,000   no tile, no window beat and no AHB transfer, both
                                                      clocks running, resets released
@@ -73,16 +72,16 @@ into banks 0 and 1 and commits them before any tile. It then sends 32
 tiles that alternate a wide window on bank 0 and a tall window on bank 1.
 Both sets move the whole field by 15.5 pixels from one field to the next,
 so every pixel has 16 taps. The window runs from the 512th to the 3,584th output pixel, when all
-four lanes are loaded. The run measures 31.75 Mpixel/s, which is the 540/17
+four lanes are loaded. The run measures 31.74 Mpixel/s, about the 540/17
 Mpixel/s of four lanes that spend 16 tap cycles and one beat cycle on each
 pixel.
 
 The ``rate`` run commits the set ``ramp`` alone and sends eight rounds of
 the same eight wide tiles, whose mean tap counts go light and heavy in turn.
 Its window runs from the 1,024th to the 7,168th output pixel and measures
-62.84 Mpixel/s. The ``alternating`` window lies in the second part of the
+64.68 Mpixel/s. The ``alternating`` window lies in the second part of the
 ``correlated`` run, whose tiles alternate 1 and 13 taps on two banks. It
-runs from the 16th to the 128th tile of that part and measures 57.43
+runs from the 16th to the 128th tile of that part and measures 63.83
 Mpixel/s. Both windows print ``FIGURE`` lines named after the window
 (``rate_start_ns``, ``alternating_start_ns`` and their ends).
 
@@ -97,7 +96,7 @@ which the window leaves out.
 2. Workload power
 =================
 
-Sign-off's power of each level in the ``workload`` run of run 21 is listed
+Sign-off's power of each level in the ``workload`` run of run 28 is listed
 below (typical corner, project's SRAM model). The lane's figure is that of
 lane 0 (``dut.u_lane0``), and the top counts each of its four lanes with it.
 
@@ -106,12 +105,12 @@ lane 0 (``dut.u_lane0``), and the top counts each of its four lanes with it.
    ====================  ======  ======================================================
    Part                  mW      Content
    ====================  ======  ======================================================
-   Lane, SRAMs           20.12   four macros
-   Lane, standard cells  20.69   clock tree 6.90, sequential 9.32, combinational 4.48
-   Lane, total           40.82   lane 0's activity
-   Top, standard cells   27.39   clock tree 11.20, sequential 11.87, combinational 4.31
-   Top, lanes            163.27  4 lanes at the lane's total
-   Top, total            190.66  the block
+   Lane, SRAMs           20.11   four macros
+   Lane, standard cells  20.68   clock tree 6.90, sequential 9.38, combinational 4.40
+   Lane, total           40.79   lane 0's activity
+   Top, standard cells   28.78   clock tree 11.65, sequential 12.26, combinational 4.87
+   Top, lanes            163.17  4 lanes at the lane's total
+   Top, total            191.95  the block
    ====================  ======  ======================================================
 
 3. Static drop at the workload's power
@@ -126,42 +125,44 @@ The top is fed at its six taps a rail, and each lane draws its current from
 the top's grid through its own Metal5 pins. Sign-off reports one node for
 each lane instance, on the lane's Metal5 straps at its centre, and that
 node's drop is taken as the top's drop at the lane's pins. The worst node of
-each level and rail in run 21 is listed below (typical corner, project's
+each level and rail in run 28 is listed below (typical corner, project's
 SRAM model). The ground's drop is its rise above 0 V, as a share of the
 1.20 V supply.
 
 .. table:: Static drop at the workload's power
 
-   ===========  ===  =====  ======  ===============  =======================  ======================================================  ======================================================
-   Level        Net  mV     Drop    x, y (um)        Worst node               Place                                                   Power within 25 um
-   ===========  ===  =====  ======  ===============  =======================  ======================================================  ======================================================
-   quinoa_lane  VDD  1.521  0.127%  525.36, 332.31   _19108_ (sg13g2_xor2_1)  between g_bank[2] and g_bank[0], 210 um from g_bank[2]  clock tree 56 uW, flattened 43 uW, u_interpolate 17 uW
-   quinoa_lane  VSS  0.929  0.077%  484.88, 344.31   _18835_ (sg13g2_xor2_1)  between g_bank[2] and g_bank[0], 222 um from g_bank[2]  flattened 71 uW, clock tree 52 uW, u_interpolate 9 uW
-   quinoa_mbe   VDD  8.598  0.716%  740.88, 1488.06  u_lane0 (quinoa_lane)    node of the block's current
-   quinoa_mbe   VSS  8.002  0.667%  2801.52, 500.22  u_lane3 (quinoa_lane)    node of the block's current
-   ===========  ===  =====  ======  ===============  =======================  ======================================================  ======================================================
+   ===========  ===  =====  ======  ===============  ===============================  ======================================================  ======================================================
+   Level        Net  mV     Drop    x, y (um)        Worst node                       Place                                                   Power within 25 um
+   ===========  ===  =====  ======  ===============  ===============================  ======================================================  ======================================================
+   quinoa_lane  VDD  1.144  0.095%  438.87, 484.09   _21342_ (sg13g2_nor2b_1)         between g_bank[2] and g_bank[0], 351 um from g_bank[0]  flattened 49 uW, clock tree 36 uW, u_interpolate 22 uW
+   quinoa_lane  VSS  0.938  0.078%  470.07, 472.77   _21295_ (sg13g2_xnor2_1)         between g_bank[2] and g_bank[0], 350 um from g_bank[2]  u_interpolate 68 uW, clock tree 51 uW, flattened 31 uW
+   quinoa_mbe   VDD  8.622  0.718%  740.88, 1488.06  u_lane0 (quinoa_lane)            node of the block's current
+   quinoa_mbe   VSS  8.441  0.703%  1490.51, 956.59  clkbuf_0__00490_ (sg13g2_inv_1)  between u_lane1 and u_lane3, 29 um from u_lane1         clock tree 54 uW, u_ahb_slave 30 uW, u_load_spine 5 uW
+   ===========  ===  =====  ======  ===============  ===============================  ======================================================  ======================================================
 
 The lane's drop peaks in the logic band between the SRAM pairs, in its
-western half, away from the port edge, and about 210 um north of the
-southern pair (bank 2). The cells around it are the interpolator's and a
-branch of the lane's clock tree. Flattened cells are those whose names no
-longer show their unit after synthesis. The top's drop peaks at the nodes of
-lane 0 (north-west) for VDD and lane 3 (south-east) for VSS. The worst nodes
-among the top's own cells are listed below.
+western half, away from the port edge, about 350 um from both the northern
+pair (bank 0) and the southern pair (bank 2). The cells around it are the
+interpolator's, flattened cells and a branch of the lane's clock tree.
+Flattened cells are those whose names no longer show their unit after
+synthesis. The top's VDD drop peaks at the node of lane 0 (north-west). Its
+VSS drop peaks at one of its own cells, an inverter of a clock tree at the
+spine's western edge, above the worst lane node (8.039 mV at lane 3). The
+worst nodes among the top's own cells are listed below.
 
 .. table:: Worst node among the top's own cells
 
-   ==========  ===  =====  ================  ==================================  ================================================  ======================================================
-   Level       Net  mV     x, y (um)         Worst node                          Place                                             Power within 25 um
-   ==========  ===  =====  ================  ==================================  ================================================  ======================================================
-   quinoa_mbe  VDD  8.351  1820.12, 1057.95  clkbuf_leaf_38_hclk (sg13g2_buf_8)  between u_lane0 and u_lane2, 261 um from u_lane2  u_ahb_slave 43 uW, clock tree 25 uW, flattened 0 uW
-   quinoa_mbe  VSS  7.681  1484.27, 964.15   _29966_ (sg13g2_inv_1)              between u_lane1 and u_lane3, 23 um from u_lane1   clock tree 41 uW, u_ahb_slave 39 uW, u_load_spine 4 uW
-   ==========  ===  =====  ================  ==================================  ================================================  ======================================================
+   ==========  ===  =====  ===============  ==================================  ===============================================  ======================================================
+   Level       Net  mV     x, y (um)        Worst node                          Place                                            Power within 25 um
+   ==========  ===  =====  ===============  ==================================  ===============================================  ======================================================
+   quinoa_mbe  VDD  8.312  2077.68, 846.72  lane_diode_1253 (sg13g2_antennanp)  between u_lane1 and u_lane3, 3 um from u_lane3   flattened 15 uW, u_load_spine 3 uW, clock tree 1 uW
+   quinoa_mbe  VSS  8.441  1490.51, 956.59  clkbuf_0__00490_ (sg13g2_inv_1)     between u_lane1 and u_lane3, 29 um from u_lane1  clock tree 54 uW, u_ahb_slave 30 uW, u_load_spine 5 uW
+   ==========  ===  =====  ===============  ==================================  ===============================================  ======================================================
 
 Both lie in the spine near mid-height of the die, as far as any point from
-the north and south taps. The VDD node is a leaf buffer of the ``hclk`` tree
-beside the AHB slave, 49 um east of the spine's centre line. The VSS node is
-an inverter at the spine's western edge, 23 um east of ``u_lane1``, among
+the north and south taps. The VDD node is an antenna diode beside a lane
+pin at the spine's eastern edge, 3 um west of ``u_lane3``. The VSS node is
+an inverter at the spine's western edge, 29 um east of ``u_lane1``, among
 clock tree buffers and cells of the AHB slave.
 
 3.2 Sum of the levels
@@ -172,22 +173,22 @@ on top of it. For each lane instance the sum is formed as the top's drop at
 that instance's node plus the lane's worst drop anywhere in the lane. This
 adds two worst cases that need not lie at the same place, so it is an upper
 bound of the drop at any lane cell, as far as the top's single node stands
-for all of the lane's pins. The sums in run 21 are listed below (typical
+for all of the lane's pins. The sums in run 28 are listed below (typical
 corner, project's SRAM model).
 
 .. table:: Summed drop at each lane, the top's at the lane's pins plus the lane's own worst
 
-   =======  ======================  ======  =====================  ======
-   Lane     VDD (mV)                VDD     VSS (mV)               VSS
-   =======  ======================  ======  =====================  ======
-   u_lane0  8.598 + 1.521 = 10.119  0.843%  7.542 + 0.929 = 8.471  0.706%
-   u_lane1  8.233 + 1.521 = 9.754   0.813%  7.648 + 0.929 = 8.577  0.715%
-   u_lane2  8.329 + 1.521 = 9.850   0.821%  7.899 + 0.929 = 8.828  0.736%
-   u_lane3  7.980 + 1.521 = 9.501   0.792%  8.002 + 0.929 = 8.931  0.744%
-   =======  ======================  ======  =====================  ======
+   =======  =====================  ======  =====================  ======
+   Lane     VDD (mV)               VDD     VSS (mV)               VSS
+   =======  =====================  ======  =====================  ======
+   u_lane0  8.622 + 1.144 = 9.766  0.814%  7.567 + 0.938 = 8.505  0.709%
+   u_lane1  8.282 + 1.144 = 9.426  0.785%  7.695 + 0.938 = 8.633  0.719%
+   u_lane2  8.353 + 1.144 = 9.497  0.791%  7.922 + 0.938 = 8.860  0.738%
+   u_lane3  8.015 + 1.144 = 9.159  0.763%  8.039 + 0.938 = 8.977  0.748%
+   =======  =====================  ======  =====================  ======
 
-The cells of the top itself see the top's drop alone, at most 0.696% on VDD
-(8.351 mV) and 0.640% on VSS (7.681 mV).
+The cells of the top itself see the top's drop alone, at most 0.693% on VDD
+(8.312 mV) and 0.703% on VSS (8.441 mV).
 
 4. Drop at 1.25 times the peak workload
 =======================================
@@ -197,7 +198,7 @@ The cells of the top itself see the top's drop alone, at most 0.696% on VDD
 
 The grid is resistive and its sources are fixed, so every node's drop is
 proportional to the current when all currents scale together. The figures
-of run 21 scaled to 1.25 times the workload are listed below against the
+of run 28 scaled to 1.25 times the workload are listed below against the
 limits (typical corner, project's SRAM model). Each level's share of 0.8%
 at the workload is 1.0% at 1.25 times, and the sum is held to 2%.
 
@@ -206,12 +207,12 @@ at the workload is 1.0% at 1.25 times, and the sum is held to 2%.
    ===================  ========  ======  ======
    Figure               Workload  x 1.25  Limit
    ===================  ========  ======  ======
-   quinoa_lane, VDD     0.127%    0.158%  1.000%
-   quinoa_lane, VSS     0.077%    0.097%  1.000%
-   quinoa_mbe, VDD      0.716%    0.896%  1.000%
-   quinoa_mbe, VSS      0.667%    0.834%  1.000%
-   sum at u_lane0, VDD  0.843%    1.054%  2.000%
-   sum at u_lane3, VSS  0.744%    0.930%  2.000%
+   quinoa_lane, VDD     0.095%    0.119%  1.000%
+   quinoa_lane, VSS     0.078%    0.098%  1.000%
+   quinoa_mbe, VDD      0.718%    0.898%  1.000%
+   quinoa_mbe, VSS      0.703%    0.879%  1.000%
+   sum at u_lane0, VDD  0.814%    1.017%  2.000%
+   sum at u_lane3, VSS  0.748%    0.935%  2.000%
    ===================  ========  ======  ======
 
 4.2 Peak traffic
@@ -233,21 +234,21 @@ The power check therefore also measures the ``rate`` run and the
 alternating part of the ``correlated`` run on the final netlists, in the
 same way as the workload (section 6). The SRAMs are the kit's typical
 timing view, driven by the activity of the project's SRAM model. The
-figures of run 21 are listed below (typical corner, project's SRAM model).
+figures of run 28 are listed below (typical corner, project's SRAM model).
 
 .. table:: Power of the traffic runs
 
    ===========  ====================  ======  ========  ==========  ==========  ==========  ================
    Run          Window (ns)           Cycles  Mpixel/s  Cells (mW)  SRAMs (mW)  Total (mW)  Against workload
    ===========  ====================  ======  ========  ==========  ==========  ==========  ================
-   workload     19502.6 to 116267.7   13064   31.75     109.757     80.268      190.025     1.000
-   rate         18517.5 to 116289.9   13200   62.84     117.424     73.837      191.260     1.007
-   alternating  145777.2 to 395415.3  33703   57.43     108.467     67.596      176.064     0.927
+   workload     19524.9 to 116319.5   13068   31.74     111.035     80.245      191.280     1.000
+   rate         17347.2 to 112342.0   12825   64.68     121.442     74.883      196.325     1.026
+   alternating  143177.3 to 367787.2  30324   63.83     115.835     72.882      188.718     0.987
    ===========  ====================  ======  ========  ==========  ==========  ==========  ================
 
-The ``rate`` run draws the most, 191.26 mW, which is 1.007 times the
-workload's 190.03 mW, so it is the peak of the measured runs. Its standard
-cells draw 7.0% more than the workload's and its SRAMs 8.0% less. The power
+The ``rate`` run draws the most, 196.33 mW, which is 1.026 times the
+workload's 191.28 mW, so it is the peak of the measured runs. Its standard
+cells draw 9.4% more than the workload's and its SRAMs 6.7% less. The power
 of each part in the measured runs is listed below. A cell is counted with the
 unit that its name carries after synthesis, and the cells whose names carry
 no unit are counted as other cells.
@@ -257,25 +258,26 @@ no unit are counted as other cells.
    ======================  ========  ======  ===========  ===============  ======================
    Part                    workload  rate    alternating  rate / workload  alternating / workload
    ======================  ========  ======  ===========  ===============  ======================
-   Top, per-pixel units    8.56      11.75   10.70        1.372            1.249
-   Top, clock tree         11.32     12.37   12.19        1.093            1.077
-   Top, other cells        7.66      10.56   8.87         1.378            1.158
-   Lanes, SRAMs            80.27     73.84   67.60        0.920            0.842
-   Lanes, per-tap units    30.05     27.11   24.65        0.902            0.820
-   Lanes, per-pixel units  4.17      6.46    5.78         1.548            1.385
-   Lanes, clock trees      27.99     28.37   27.81        1.013            0.993
-   Lanes, other cells      19.99     20.81   18.48        1.041            0.924
-   All                     190.02    191.26  176.06       1.007            0.927
+   Top, per-pixel units    8.92      12.04   11.25        1.350            1.262
+   Top, clock tree         11.81     12.83   12.76        1.087            1.081
+   Top, other cells        8.29      11.68   10.28        1.409            1.240
+   Lanes, SRAMs            80.24     74.88   72.88        0.933            0.908
+   Lanes, per-tap units    30.14     28.05   27.12        0.931            0.900
+   Lanes, per-pixel units  4.36      7.04    6.57         1.614            1.506
+   Lanes, clock trees      28.02     28.52   28.22        1.018            1.007
+   Lanes, other cells      19.49     21.27   19.64        1.091            1.007
+   All                     191.28    196.33  188.72       1.026            0.987
    ======================  ========  ======  ===========  ===============  ======================
 
-The per-pixel units draw 1.37 times (top) and 1.55 times (lanes) the
-workload's power at 1.98 times its pixel rate, because their clock pins and
-held registers draw the same in both runs. The lanes are busy in only 93%
-of the cycles of the ``rate`` window (62.84 Mpixel/s at 8 cycles a pixel
-over four lanes at 135 MHz), so their SRAMs and per-tap units draw 8% and
-10% less than in the workload. The two changes nearly cancel.
+The per-pixel units draw 1.35 times (top) and 1.61 times (lanes) the
+workload's power at 2.04 times its pixel rate, because their clock pins and
+held registers draw the same in both runs. The lanes are busy in 95.8% of
+the cycles of the ``rate`` window (64.68 Mpixel/s at 8 cycles a pixel over
+four lanes at 135 MHz), so their SRAMs and per-tap units draw about 7%
+less than in the workload. The rise of the per-pixel units outweighs that
+fall a little.
 
-The alternating part of the ``correlated`` run draws 176.06 mW, 0.927
+The alternating part of the ``correlated`` run draws 188.72 mW, 0.987
 times the workload, because its lanes wait more than in the ``rate``
 run.
 
@@ -296,10 +298,10 @@ the bound of a stream of 7-tap pixels given further below.
    ===================  ============  ===========  =================  =================  ======
    Run                  Block factor  Lane factor  VDD                VSS                Limit
    ===================  ============  ===========  =================  =================  ======
-   workload             1.000         1.003        1.054% at u_lane0  0.930% at u_lane3  2.000%
-   rate                 1.007         1.007        1.061% at u_lane0  0.936% at u_lane3  2.000%
-   alternating          0.927         0.933        0.977% at u_lane0  0.862% at u_lane3  2.000%
-   7-tap stream, bound  1.081         1.081        1.140% at u_lane0  1.006% at u_lane3  2.000%
+   workload             1.000         1.003        1.017% at u_lane0  0.935% at u_lane3  2.000%
+   rate                 1.026         1.026        1.044% at u_lane0  0.960% at u_lane3  2.000%
+   alternating          0.987         0.987        1.004% at u_lane0  0.923% at u_lane3  2.000%
+   7-tap stream, bound  1.071         1.071        1.090% at u_lane0  1.002% at u_lane3  2.000%
    ===================  ============  ===========  =================  =================  ======
 
 The terms of the sums at the ``rate`` run's power are listed below.
@@ -309,25 +311,25 @@ The terms of the sums at the ``rate`` run's power are listed below.
    ===  =======  =============  ===============  ========  ======  ======
    Net  Lane     Top (mV)       Lane's own (mV)  Sum (mV)  Sum     x 1.25
    ===  =======  =============  ===============  ========  ======  ======
-   VDD  u_lane0  8.598 x 1.007  1.521 x 1.007    10.185    0.849%  1.061%
-   VSS  u_lane3  8.002 x 1.007  0.929 x 1.007    8.989     0.749%  0.936%
+   VDD  u_lane0  8.622 x 1.026  1.144 x 1.026    10.024    0.835%  1.044%
+   VSS  u_lane3  8.039 x 1.026  0.938 x 1.026    9.214     0.768%  0.960%
    ===  =======  =============  ===============  ========  ======  ======
 
-The 2% limit holds at 1.25 times the peak, with 1.061% on VDD at
-``u_lane0`` and 0.936% on VSS at ``u_lane3``. The top's part alone is 0.901%
-on VDD and the lane's part 0.159%, each within the 1.0% share of its level.
+The 2% limit holds at 1.25 times the peak, with 1.044% on VDD at
+``u_lane0`` and 0.960% on VSS at ``u_lane3``. The top's part alone is 0.921%
+on VDD and the lane's part 0.122%, each within the 1.0% share of its level.
 The make target ``check-peak-power`` (scripts/peak_power.py) forms the same
 sums from the sign-off reports and the power check, takes the run of the
 largest power as the peak and fails above 2%.
 
 No run measures a stream at exactly 7 taps, which would keep the lanes
 busy in every cycle at 67.5 Mpixel/s. The bound takes the ``rate`` run,
-scales its SRAMs and per-tap units by 1/0.931 and all its other cells by
-67.5/62.84. This overstates the cells whose power does not follow the pixel
-rate. It gives 205.5 mW, 1.081 times the workload, and 1.140% on VDD at
+scales its SRAMs and per-tap units by 1/0.958 and all its other cells by
+67.5/64.68. This overstates the cells whose power does not follow the pixel
+rate. It gives 204.9 mW, 1.071 times the workload, and 1.090% on VDD at
 1.25 times. The estimate of run 11 (212.3 mW) was higher, because it
 scaled the workload's per-pixel units by the full ratio of pixel rates,
-2.126, where the ``rate`` run shows rises of 1.37 and 1.55 times at 1.98
+2.126, where the ``rate`` run shows rises of 1.35 and 1.61 times at 2.04
 times the rate.
 
 4.4 Traffic not covered
@@ -358,7 +360,7 @@ The taps are written by the top's grid script for the placed die, at a
 sixth, a half and five sixths of the die's width on the northmost and the
 southmost TopMetal2 strap of each net, and sign-off takes them as the power
 sources of the top (signoff/quinoa_mbe.toml, ``[power]``). Each is a 10 x
-10 um source box on its strap. The taps of run 21 are listed below with the
+10 um source box on its strap. The taps of run 28 are listed below with the
 current that each feeds into the grid (typical corner, project's SRAM
 model), summed over the grid segments that leave its box.
 
@@ -367,24 +369,24 @@ model), summed over the grid segments that leave its box.
    ===  =====  =======  =======  =========  =====  =========
    Net  Edge   x (um)   y (um)   Layer      mA     mA x 1.25
    ===  =====  =======  =======  =========  =====  =========
-   VDD  north  590.40   1978.78  TopMetal2  26.6   33.3
-   VDD  north  1771.20  1978.78  TopMetal2  23.3   29.1
-   VDD  north  2952.00  1978.78  TopMetal2  26.6   33.3
-   VDD  south  590.40   78.78    TopMetal2  29.3   36.6
-   VDD  south  1771.20  78.78    TopMetal2  23.7   29.6
-   VDD  south  2952.00  78.78    TopMetal2  29.3   36.7
-   VDD  all                                 158.8  198.6
-   VSS  north  590.40   1928.78  TopMetal2  29.2   36.4
-   VSS  north  1771.20  1928.78  TopMetal2  22.8   28.5
-   VSS  north  2952.00  1928.78  TopMetal2  29.1   36.4
-   VSS  south  590.40   28.78    TopMetal2  28.0   35.0
-   VSS  south  1771.20  28.78    TopMetal2  22.1   27.7
-   VSS  south  2952.00  28.78    TopMetal2  27.7   34.6
-   VSS  all                                 158.9  198.6
+   VDD  north  590.40   1978.78  TopMetal2  26.7   33.3
+   VDD  north  1771.20  1978.78  TopMetal2  23.4   29.2
+   VDD  north  2952.00  1978.78  TopMetal2  26.7   33.4
+   VDD  south  590.40   78.78    TopMetal2  29.5   36.9
+   VDD  south  1771.20  78.78    TopMetal2  24.1   30.2
+   VDD  south  2952.00  78.78    TopMetal2  29.5   36.9
+   VDD  all                                 159.9  199.9
+   VSS  north  590.40   1928.78  TopMetal2  29.2   36.5
+   VSS  north  1771.20  1928.78  TopMetal2  22.8   28.6
+   VSS  north  2952.00  1928.78  TopMetal2  29.2   36.5
+   VSS  south  590.40   28.78    TopMetal2  28.2   35.3
+   VSS  south  1771.20  28.78    TopMetal2  22.6   28.2
+   VSS  south  2952.00  28.78    TopMetal2  27.9   34.8
+   VSS  all                                 159.9  199.9
    ===  =====  =======  =======  =========  =====  =========
 
-The sum of each rail is the workload's 190.7 mW at 1.20 V. The outer taps
-stand over the lanes, which draw 163.27 mW of it, and carry more than the
+The sum of each rail is the workload's 191.9 mW at 1.20 V. The outer taps
+stand over the lanes, which draw 163.17 mW of it, and carry more than the
 middle ones over the spine.
 
 6. Idle power
@@ -396,7 +398,7 @@ extracted parasitics of both levels at the typical corner. Its activity
 comes from the runs of section 1 simulated on those netlists with the
 project's SRAM model, and the standard cells are all cells but the SRAMs.
 The make target ``check-idle-power`` compares the ``idle`` and
-``workload`` runs. The figures of run 21 are listed below (typical corner,
+``workload`` runs. The figures of run 28 are listed below (typical corner,
 project's SRAM model).
 
 .. table:: Standard-cell power of the idle and workload runs
@@ -404,18 +406,19 @@ project's SRAM model).
    ========  ===================  ======  ==========  ================  ===============
    Run       Window (ns)          Cycles  Cells (mW)  Clock group (mW)  With SRAMs (mW)
    ========  ===================  ======  ==========  ================  ===============
-   workload  19502.6 to 116267.7  13064   109.757     39.346            190.025
-   idle      829.6 to 30457.6     4000    11.253      7.256             11.255
+   workload  19524.9 to 116319.5  13068   111.035     39.859            191.280
+   idle      829.6 to 30457.6     4000    12.004      7.692             12.006
    ========  ===================  ======  ==========  ================  ===============
 
-Idle draws 0.103 of the workload's standard-cell power, against at most
-0.15. Of its 11.253 mW, 7.256 mW is in the clock tree up to the five root
+Idle draws 0.108 of the workload's standard-cell power, against at most
+0.15. Of its 12.004 mW, 7.692 mW is in the clock tree up to the five root
 gates and in the free-running branches of the spine and the AHB slave, and
 nearly all the rest is the clock pins of the registers on those branches.
 The check's workload figure counts the activity of all four lanes, and
-agrees within 0.4% with sign-off's, which counts lane 0's four times
-(27.39 + 4 x 20.69 = 110.2 mW). Run 11 gave 0.100 (10.972 of 109.606 mW)
-on the earlier layouts.
+agrees within 0.5% with sign-off's, which counts lane 0's four times
+(28.78 + 4 x 20.68 = 111.5 mW). Release 1.0's layouts gave 0.103 (run 21).
+The rise follows the larger clock group, 7.692 against 7.256 mW, with
+release 1.1's added registers.
 
 7. Not checked
 ==============

@@ -1119,3 +1119,9 @@ Any other RTL change still needs a reason of its own.
              after a reset has been seen, in simulation  gate-level runs failed at the
              only                                        first clock edge
    ========  ==========================================  ==============================
+
+The RTL is frozen again at commit 3fa0ecf, the last of these. Release
+1.1's tests passed on it: sign-off's testbench, coverage and mutants at
+both levels in run 27, with the testbench of commit 387e972, which holds
+every rate window to the cycle model's count. The release run of release
+1.1 is run 28.

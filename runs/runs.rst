@@ -78,4 +78,9 @@ cell area without the SRAMs or the lane blocks.
    27   quinoa_lane  release PASS      +0.719  0.000   +0.085  0         0    435,320     d9bbc50   27_release_1_1.rst
    27   quinoa_mbe   sign-off PASS     +0.723  0.000   +0.090  0         0    867,846     d9bbc50   27_release_1_1.rst
    27   quinoa_mbe   release PASS      +0.723  0.000   +0.090  0         0    867,846     d9bbc50   27_release_1_1.rst
+   28   quinoa_mbe   ECO (stopped)     +0.507  0.000   +0.068  18        n/r  n/r         ac598ec   28_release_1_1.rst
+   28   quinoa_lane  sign-off PASS     +0.719  0.000   +0.079  0         0    435,329     b039e32   28_release_1_1.rst
+   28   quinoa_lane  release PASS      +0.719  0.000   +0.079  0         0    435,329     b039e32   28_release_1_1.rst
+   28   quinoa_mbe   sign-off PASS     +0.816  0.000   +0.077  0         0    847,116     b039e32   28_release_1_1.rst
+   28   quinoa_mbe   release PASS      +0.816  0.000   +0.077  0         0    847,116     b039e32   28_release_1_1.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
