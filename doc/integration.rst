@@ -16,18 +16,16 @@ These notes give what the surrounding chip must provide and what it can
 expect.
 
 Figures marked planned come from the specification (doc/specification.rst).
-Measured figures name the run that gave them, and most come from run 21
-(runs/21_release.rst), the release run of release 1.0. It built both levels
-of the frozen RTL from a clean checkout at commit d9f7b79 to filled GDS and
-hand-off views and ran sign-off and the project's own checks on them. The
-lane gave SIGNOFF PASS and the top SIGNOFF OPEN, with the rate of the
-alternating mix as its one open item. Release 1.0.1 (commit 0810840, run
-26) kept the frozen RTL. Its lane passed sign-off, and its top failed on
-two locked goals, the alternating and the clustered mix (section 7.1).
-Release 1.1 changes the RTL for the rate, and its layout, power and supply
-figures are taken again in run 27. The supply and power figures are derived
-in the results document (doc/results.rst). The hand-off package and its
-spare maps are those of run 21.
+Measured figures name the run that gave them, and most come from run 28
+(runs/28_release_1_1.rst), the release run of release 1.1. It built both
+levels from a fresh clone of commit b039e32 to filled GDS and hand-off
+views and ran sign-off and the project's own checks on them: SIGNOFF PASS
+at both levels, with the release bars too, and every own check passed.
+Release 1.0 (commit d9f7b79, run 21) and release 1.0.1 (commit 0810840,
+run 26) left the top SIGNOFF OPEN on the rate goals that release 1.1 meets
+(section 7.1). The supply and power figures are derived in the results
+document (doc/results.rst). The hand-off package and its spare maps
+described here are those of run 28.
 
 1. Clocks
 =========
@@ -54,24 +52,25 @@ block's port registers, which the constraints take at the port register
 nearest the mean arrival (constraints/clock_arrival.tcl). The hand-off SDC
 files hold that arrival as numbers (section 8.2). Sign-off's mean
 arrival from the clock pin and the largest distance of a port register from
-that mean, in run 21 with extracted parasitics, are listed below. The
+that mean, in run 28 with extracted parasitics, are listed below. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C).
 
-.. table:: Clock arrival at the port registers (run 21, sign-off)
+.. table:: Clock arrival at the port registers (run 28, sign-off)
 
    ===============  ========  ========  ========  ========  =========  ===============
    Level            Clock     Slow      Typical   Fast      Port regs  Spread, slow
    ===============  ========  ========  ========  ========  =========  ===============
-   ``quinoa_mbe``   ``clk``   1.980 ns  1.275 ns  0.875 ns  927        0.056 ns
-   ``quinoa_mbe``   ``hclk``  0.937 ns  0.617 ns  0.435 ns  597        0.023 ns
-   ``quinoa_lane``  ``clk``   1.061 ns  0.681 ns  0.471 ns  1,481      0.047 ns
+   ``quinoa_mbe``   ``clk``   2.119 ns  1.359 ns  0.915 ns  1,380      0.074 ns
+   ``quinoa_mbe``   ``hclk``  0.931 ns  0.621 ns  0.447 ns  597        0.043 ns
+   ``quinoa_lane``  ``clk``   1.013 ns  0.651 ns  0.451 ns  1,490      0.060 ns
    ===============  ========  ========  ========  ========  =========  ===============
 
 The lane's figures are counted from its own ``clk`` pin. In the top's clock
-tree stage of run 21, with the lane's hand-off views, the lane branches
-arrive 32 to 34 ps after the spine's free-running registers at the slow
-corner and 45 to 53 ps after them at the fast corner.
+tree stage of run 28, with the lane's hand-off views, the mean arrivals of
+the lane branches lie 11 to 56 ps before those of the spine's free-running
+registers at the slow corner and 10 to 25 ps after them at the fast
+corner.
 
 2. Resets
 =========
@@ -253,7 +252,7 @@ output delay, 2.5 ns on ``rst_n`` and 10.0 ns on the scan ports in shift
 ----------------------
 
 The die, the lane outline and the layers are listed below, as planned and as
-built in run 21.
+built in run 28.
 
 .. table:: Outline and layers
 
@@ -279,7 +278,7 @@ built in run 21.
 
 The pins below are read from the final DEF of each level with
 ``scripts/pin_table.py build/quinoa_mbe/pnr/10_finish.def
-build/quinoa_lane/pnr/10_finish.def`` (run 21). Positions are pin centres,
+build/quinoa_lane/pnr/10_finish.def`` (run 28). Positions are pin centres,
 measured along the edge from its lower or left end. The top's pins are
 listed first.
 
@@ -313,15 +312,15 @@ listed below. They are all on its east edge, which faces the spine in
    ====  ======  =============  ====  =========  =======  ==========
    Edge  Layer   Group          Pins  From (um)  To (um)  Pitch (um)
    ====  ======  =============  ====  =========  =======  ==========
-   east  Metal3  ``pixel_*``    66    64.26      200.76   2.10
-   east  Metal3  ``test_mode``  1     220.92     220.92
-   east  Metal3  ``scan_*``     9     223.02     239.82   2.10
-   east  Metal3  ``rst_n``      1     241.92     241.92
-   east  Metal3  ``clk``        1     244.02     244.02
-   east  Metal3  ``busy``       1     246.12     246.12
-   east  Metal3  ``bist_*``     3     248.22     252.42   2.10
-   east  Metal3  ``work_*``     93    272.58     465.78   2.10
-   east  Metal3  ``load_*``     196   485.94     895.44   2.10
+   east  Metal3  ``pixel_*``    66    60.06      196.56   2.10
+   east  Metal3  ``test_mode``  1     216.72     216.72
+   east  Metal3  ``scan_*``     9     218.82     235.62   2.10
+   east  Metal3  ``rst_n``      1     237.72     237.72
+   east  Metal3  ``clk``        1     239.82     239.82
+   east  Metal3  ``busy``       1     241.92     241.92
+   east  Metal3  ``bist_*``     3     244.02     248.22   2.10
+   east  Metal3  ``work_*``     96    268.38     467.88   2.10
+   east  Metal3  ``load_*``     197   488.04     899.64   2.10
    ====  ======  =============  ====  =========  =======  ==========
 
 5.3 Supply
@@ -369,32 +368,32 @@ listed below.
 Measured from the taps, the block's static drop is limited to 1.6% of the
 supply at the 16-tap workload's power (0.8% at the top and 0.8% in a lane),
 which is 2% at 1.25 times that power. The drop of the chip's own grid up to
-the taps comes on top of that. The figures of run 21 are listed
+the taps comes on top of that. The figures of run 28 are listed
 below. They rest on the typical corner alone (1.20 V, 25 C) and on the
-project's SRAM model, and are derived in the results document. They are
-those of release 1.0, and run 27 takes them again for release 1.1.
+project's SRAM model, and are derived in the results document.
 
-.. table:: Supply figures (run 21, typical corner, project's SRAM model)
+.. table:: Supply figures (run 28, typical corner, project's SRAM model)
 
    ==================================  =====================================================
    Figure                              Value
    ==================================  =====================================================
-   Workload power                      190.7 mW, lanes and SRAMs included
-   Current a tap                       22.1 to 29.3 mA, 36.7 mA at most at 1.25 times
-   Static drop at the top              0.716% on VDD, 0.667% on VSS, at the lanes' pins
-   Static drop in a lane               0.127% on VDD, 0.077% on VSS
-   Summed drop at a lane's cells       0.843% on VDD, 0.744% on VSS
-   Summed drop at 1.25 times           1.054% on VDD, 0.930% on VSS, limit 2%
-   Peak power (``rate`` run)           191.3 mW, 1.007 times the workload in the power check
-   Summed drop at 1.25 times the peak  1.061% on VDD, 0.936% on VSS, limit 2%
-   Standard-cell power in idle         11.25 mW, 0.103 of the workload's 109.76 mW
+   Workload power                      191.9 mW, lanes and SRAMs included
+   Current a tap                       22.6 to 29.5 mA, 36.9 mA at most at 1.25 times
+   Static drop at the top              0.718% on VDD and 0.670% on VSS at the lanes' pins,
+                                       0.703% on VSS at a cell of the top
+   Static drop in a lane               0.095% on VDD, 0.078% on VSS
+   Summed drop at a lane's cells       0.814% on VDD, 0.748% on VSS
+   Summed drop at 1.25 times           1.017% on VDD, 0.935% on VSS, limit 2%
+   Peak power (``rate`` run)           196.3 mW, 1.026 times the workload in the power check
+   Summed drop at 1.25 times the peak  1.044% on VDD, 0.960% on VSS, limit 2%
+   Standard-cell power in idle         12.00 mW, 0.108 of the workload's 111.04 mW
    ==================================  =====================================================
 
 The workload run is the peak of the per-tap work, as the specification
 defines the peak. The ``rate`` run, at a mean of 7 taps, runs the per-pixel
 units about twice as often and draws slightly more, so the drop at 1.25
-times the peak is taken from it (run 19, and again in run 21). A stream at
-7 taps on every pixel is bounded at 1.140% on VDD but not measured (results
+times the peak is taken from it (run 19, and again in run 28). A stream at
+7 taps on every pixel is bounded at 1.090% on VDD but not measured (results
 document, section 4.3).
 
 6. Test port
@@ -410,26 +409,26 @@ high, with ``rst_n`` high for two ``clk`` edges before shift starts, so that
 the core reset is released. The two flops of the core reset synchronizer are
 not on a chain. Scan ports 4k to 4k+3 pass straight through lane k. The
 chains are listed below with their lengths in flops, as the scan step of the
-flow built them and the floorplan checks counted them in run 21. The final
-netlists of run 21 hold the same chains, traced from each scan output back
+flow built them and the floorplan checks counted them in run 28. The final
+netlists of run 28 hold the same chains, traced from each scan output back
 to its scan input.
 
-.. table:: Scan chains (run 21)
+.. table:: Scan chains (run 28)
 
    ==============  ============  ========  ==============================
    Scan ports      Level         Clock     Length
    ==============  ============  ========  ==============================
-   0 to 15         lane k owns   ``clk``   929, 928, 929, 928 for chains
+   0 to 15         lane k owns   ``clk``   936, 935, 935, 935 for chains
                    4k to 4k+3              4k to 4k+3
-   16 to 18        top           ``clk``   1,635, 1,635, 1,635
+   16 to 18        top           ``clk``   1,845, 1,845, 1,844
    19              top           ``hclk``  598
    ==============  ============  ========  ==============================
 
-The chains hold every flop of the synthesized netlists but those two, 3,714
-in each lane and 5,503 in the top. The spare flops are on no chain. The
-longest chain needs 1,635 shift cycles, 65.4 us at 25 MHz. The scan-shift
+The chains hold every flop of the synthesized netlists but those two, 3,741
+in each lane and 6,132 in the top. The spare flops are on no chain. The
+longest chain needs 1,845 shift cycles, 73.8 us at 25 MHz. The scan-shift
 check (make target ``check-scan-shift``) shifted a pattern through all 4
-lane chains and all 20 top chains of the final netlists in run 21.
+lane chains and all 20 top chains of the final netlists in run 28.
 
 6.2 SRAM test
 -------------
@@ -444,7 +443,7 @@ all four lanes run at once. The test port is used as follows.
 3. Raise ``test_bist_start`` and hold it high for at least three ``clk``
    cycles. It is synchronized into ``clk``, so it may come from any clock.
 4. ``test_bist_done`` falls as the lanes start, and rises 2,574 ``clk``
-   cycles after ``test_bist_start`` rose (testbench run ``bist``, run 21).
+   cycles after ``test_bist_start`` rose (testbench run ``bist``, run 28).
 5. Read ``test_bist_fail``, whose bit k is 1 when lane k found a fault.
 
 ``test_bist_done`` and ``test_bist_fail`` hold until the next start or a
@@ -488,16 +487,17 @@ The limits below stand for the built block.
   test drives a window of the wrong length.
 - The flow holds every antenna ratio 20% under the kit's limits, also
   after an ECO that reroutes nets, and the check on each filled GDS fails
-  at 10% under them. The worst gates read 159.9 at the top and 158.1 in
-  the lane, against 200 (run 23).
-- The worst slew with the fill extracted is 0.811 ns in the lane, on a
-  window store data wire, and 0.788 ns at the top, at an output port
-  buffer, against the 1.0 ns limit (run 24, ``check-fill-timing``). The
-  reset and scan-enable nets are planned trees (specification, section
-  5.6), so no test or reset net is among the worst.
-- With the fill extracted, the top's setup slack is +0.601 ns, 17 ps
-  under the +0.618 ns of run 21 (run 24). Sign-off's setup slack without
-  the fill is +0.688 ns.
+  at 10% under them. The worst gates read 159.9 at the top and 158.7 in
+  the lane, against 200 (run 28).
+- The worst slew with the fill extracted is 0.831 ns in the lane, at the
+  input of a repair buffer, and 0.776 ns at the top, at a dispatcher
+  register's input, against the 1.0 ns limit and the project's 0.85 ns
+  (run 28, ``check-fill-timing``). The reset and scan-enable nets are
+  planned trees (specification, section 5.6), so no test or reset net is
+  among the worst.
+- With the fill extracted, the top's setup slack is +0.731 ns and its
+  hold slack +0.073 ns (run 28). Sign-off's slacks without the fill are
+  +0.816 and +0.077 ns.
 - The hand-off SDC files hold the clock arrival of sign-off's extraction.
   The SPEF files of the package are the router's extraction, in which the
   registers are clocked up to 8.9 ps (lane) and 37.3 ps (top) later at the
@@ -513,9 +513,9 @@ The limits below stand for the built block.
 
 The sustained rates of the locked goals are listed below against the
 specification's 62.2 Mpixel/s, for release 1.0.1 as sign-off's bench check
-took them in run 26, and for release 1.1 as the testbench gives them on the
-RTL of commit e4fd17c, which the cycle model (commit 0c85436) gives to the
-cycle. Every eight tiles of these mixes average 7 taps or less.
+took them in run 26, and for release 1.1 as sign-off's bench check took
+them in run 28, equal to the cycle model's to the cycle. Every eight tiles
+of these mixes average 7 taps or less.
 
 .. table:: Sustained rates of the locked goals
 
@@ -539,11 +539,11 @@ The following were not checked:
 - current density and electromigration in either grid
 - the chip's grid up to the taps, and the block in a timing or drop
   analysis of the whole chip
-- the three top mutants that survive, argued equivalent at the ports and
-  not proved
+- top mutant 20 of release 1.1's draw, argued but not proved to change no
+  port; the other three survivors are proved (runs/28_release_1_1.rst)
 - timing with the metal fill in sign-off itself, which extracts from the
   DEF (``check-fill-timing`` times both levels at the slow and fast corners
-  with the fill extracted as grounded instead, and passed in run 21)
+  with the fill extracted as grounded instead, and passed in run 28)
 
 8. Hand-off package
 ===================
@@ -585,26 +585,25 @@ Each folder holds the files listed below, where LEVEL stands for
    MANIFEST.tsv                      size, checksum and commit of every other file (section 8.1)
    ================================  ==========================================================
 
-The sizes of the files of run 21, as its manifests list them, are given
-below. The SDC files have been generated since run 22, and their sizes are
-given in section 8.2.
+The sizes of the files of run 28, as its manifests list them, are given
+below. The sizes of the SDC files are given in section 8.2.
 
-.. table:: Sizes of the hand-off files (run 21)
+.. table:: Sizes of the hand-off files (run 28)
 
    ==========================  ===================  ==================
    File                        quinoa_lane (bytes)  quinoa_mbe (bytes)
    ==========================  ===================  ==================
-   LEVEL.gds                            43,886,148         133,411,312
-   LEVEL.lef                               173,056             216,604
-   LEVEL_slow_1p08V_125C.lib               931,031           1,193,156
-   LEVEL_typ_1p20V_25C.lib                 931,468           1,192,388
-   LEVEL_fast_1p32V_m40C.lib               932,734           1,183,905
-   LEVEL.v                               3,015,391           5,705,138
-   LEVEL.physical.v                      7,009,624          10,411,287
-   LEVEL.slow_1p08V_125C.spef           35,394,844          73,542,208
-   LEVEL.typ_1p20V_25C.spef             35,394,843          73,542,205
-   LEVEL.fast_1p32V_m40C.spef           35,394,844          73,542,208
-   LEVEL.spares.txt                        227,074             396,858
+   LEVEL.gds                            43,757,532         134,460,222
+   LEVEL.lef                               174,182             197,087
+   LEVEL_slow_1p08V_125C.lib               941,858           1,229,331
+   LEVEL_typ_1p20V_25C.lib                 943,672           1,237,318
+   LEVEL_fast_1p32V_m40C.lib               945,274           1,226,980
+   LEVEL.v                               3,098,763           6,196,176
+   LEVEL.physical.v                      7,025,151          10,570,848
+   LEVEL.slow_1p08V_125C.spef           35,180,412          74,597,177
+   LEVEL.typ_1p20V_25C.spef             35,180,411          74,597,174
+   LEVEL.fast_1p32V_m40C.spef           35,180,412          74,597,177
+   LEVEL.spares.txt                        227,074             413,026
    ==========================  ===================  ==================
 
 Each timing view is written in a session of its own, with propagated clocks
@@ -671,23 +670,23 @@ in the ``-max`` delay and the early arrival in the ``-min`` delay. The
 timer takes a reference pin's arrival in the same way on both sides of a
 check and gives such a path no reconvergence credit, so the numbers time
 every port exactly as the reference pin does. The reference pin and its
-arrivals are written in the header of each file. Those of run 22 are
+arrivals are written in the header of each file. Those of run 28 are
 listed below.
 
-.. table:: Reference register arrivals in the hand-off SDC files (run 22)
+.. table:: Reference register arrivals in the hand-off SDC files (run 28)
 
    ===============  ========  ===========  ===================================================  ========  ========
    Level            Clock     Corner       Reference pin                                        Early ns  Late ns
    ===============  ========  ===========  ===================================================  ========  ========
-   ``quinoa_lane``  ``clk``   slow         ``u_interpolate.g_component[1].blend_bottom[5]``     1.008     1.114
-   ``quinoa_lane``  ``clk``   typical      ``u_work_queue.items[5][23]``                        0.647     0.715
-   ``quinoa_lane``  ``clk``   fast         ``u_load_port.beat_data[0][69]``                     0.447     0.494
-   ``quinoa_mbe``   ``clk``   slow         ``u_banks.bank0_coefficients[344]``                  1.881     2.079
-   ``quinoa_mbe``   ``clk``   typical      ``u_transform.result_work[79]``                      1.211     1.339
-   ``quinoa_mbe``   ``clk``   fast         ``u_banks.bank1_coefficients[11]``                   0.831     0.919
-   ``quinoa_mbe``   ``hclk``  slow         ``u_ahb_slave.staging[10][1]``                       0.890     0.984
-   ``quinoa_mbe``   ``hclk``  typical      ``u_ahb_slave.staging[4][10]``                       0.587     0.648
-   ``quinoa_mbe``   ``hclk``  fast         ``u_ahb_slave.staging[5][20]``                       0.414     0.457
+   ``quinoa_lane``  ``clk``   slow         ``u_work_queue.items[2][50]``                        0.963     1.064
+   ``quinoa_lane``  ``clk``   typical      ``u_accumulate.sum[34]``                             0.619     0.684
+   ``quinoa_lane``  ``clk``   fast         ``u_load_port.beat_data[2][108]``                    0.429     0.474
+   ``quinoa_mbe``   ``clk``   slow         ``u_load_spine.g_port[0].port_data[14]``             2.013     2.225
+   ``quinoa_mbe``   ``clk``   typical      ``u_load_spine.skid_entry[176]``                     1.291     1.426
+   ``quinoa_mbe``   ``clk``   fast         ``u_load_spine.skid_entry[170]``                     0.869     0.961
+   ``quinoa_mbe``   ``hclk``  slow         ``u_ahb_slave.staging[2][14]``                       0.885     0.978
+   ``quinoa_mbe``   ``hclk``  typical      ``u_ahb_slave.staging[11][12]``                      0.584     0.646
+   ``quinoa_mbe``   ``hclk``  fast         ``u_ahb_slave.phase_write``                          0.433     0.479
    ===============  ========  ===========  ===================================================  ========  ========
 
 Each pin is the clock pin of the named register. The files of both modes
@@ -712,25 +711,25 @@ port. The check fails on a difference over 5 ps, on a port that has a port
 slack on one side only, on a missing file, on a line of sign-off's report
 that does not parse, and on a session that ends without its verdict.
 ``make signoff`` runs it after the sign-off runs. The sizes of the files
-and the check's results in run 22 are listed below.
+and the check's results in run 28 are listed below.
 
-.. table:: Hand-off SDC files and their check (run 22)
+.. table:: Hand-off SDC files and their check (run 28)
 
    ===============  ======  ===========  ===========  =====  ======  =============
    Level            Mode    Corner       Size, bytes  Ports  Slacks  Worst, ps
    ===============  ======  ===========  ===========  =====  ======  =============
-   ``quinoa_lane``  func    slow              59,423    368   3,689  +0.2
-   ``quinoa_lane``  func    typical           59,417    368   3,949  -0.0
-   ``quinoa_lane``  func    fast              59,423    368   4,048  -0.0
-   ``quinoa_lane``  shift   slow              59,585    368   3,689  +0.2
-   ``quinoa_lane``  shift   typical           59,579    368   3,949  -0.0
-   ``quinoa_lane``  shift   fast              59,585    368   4,048  +0.0
-   ``quinoa_mbe``   func    slow             225,543    439   2,859  -0.3
-   ``quinoa_mbe``   func    typical          225,537    440   2,902  -0.3
-   ``quinoa_mbe``   func    fast             225,543    439   2,899  -0.1
-   ``quinoa_mbe``   shift   slow             225,382    439   2,859  +0.3
-   ``quinoa_mbe``   shift   typical          225,375    440   2,902  +0.3
-   ``quinoa_mbe``   shift   fast             225,381    439   2,899  +0.1
+   ``quinoa_lane``  func    slow              60,056    372   3,745  +0.3
+   ``quinoa_lane``  func    typical           60,050    372   4,011  -0.2
+   ``quinoa_lane``  func    fast              60,056    372   4,071  -0.1
+   ``quinoa_lane``  shift   slow              60,224    372   3,745  +0.3
+   ``quinoa_lane``  shift   typical           60,218    372   4,011  -0.2
+   ``quinoa_lane``  shift   fast              60,224    372   4,071  -0.1
+   ``quinoa_mbe``   func    slow             147,965    440   3,885  +0.6
+   ``quinoa_mbe``   func    typical          147,959    440   3,899  -0.2
+   ``quinoa_mbe``   func    fast             147,965    441   3,883  +0.0
+   ``quinoa_mbe``   shift   slow             147,974    440   3,885  +0.6
+   ``quinoa_mbe``   shift   typical          147,967    440   3,899  +0.2
+   ``quinoa_mbe``   shift   fast             147,973    441   3,883  +0.0
    ===============  ======  ===========  ===========  =====  ======  =============
 
 Ports are those with a port slack on both sides, and slacks the compared
@@ -768,24 +767,24 @@ pins of the spare flops hang on a leaf net of the clock tree, so a spare
 flop is already clocked and timed. Every output is left open.
 
 The specification asks for spares of 1% or more of the cell area at each
-level, with no flop farther than 150 um from a group. The figures of run 21
+level, with no flop farther than 150 um from a group. The figures of run 28
 are listed below, as the head lines of each level's spare-cell map give
 them.
 
-.. table:: Spare figures (run 21)
+.. table:: Spare figures (run 28)
 
    ===========  ======  ======  =====  ====================================  ========================
    Level        Groups  Spares  Ties   Unused spares                         Farthest flop
    ===========  ======  ======  =====  ====================================  ========================
-   quinoa_lane  28      392     140    1.40%, 5,995 of 427,661 um2           131.1 um, of 3,714 flops
-   quinoa_mbe   49      686     245    1.40%, 10,491 of 750,260 um2          129.4 um, of 5,505 flops
+   quinoa_lane  28      392     140    1.38%, 5,995 of 435,329 um2           130.8 um, of 3,741 flops
+   quinoa_mbe   51      714     255    1.29%, 10,919 of 847,116 um2          128.8 um, of 6,134 flops
    ===========  ======  ======  =====  ====================================  ========================
 
 The share counts the spares that are still unused, without their tie
 cells, against every standard cell other than fill and decap. The distance
 runs from the centre of each flop to the mean centre of the unused spares
 of the nearest group. The flow's own stage summary counts the tie cells too,
-and so gives 1.64% at both levels.
+and so gives 1.61% in the lane and 1.51% at the top.
 
 9.1 Spare-cell map
 ------------------
@@ -822,15 +821,15 @@ cell, sorted by group and instance. The columns are listed below.
                its level
    ==========  ==================================================================
 
-The lines of one spare flop in the lane's map of run 21 are shown below.
+The lines of one spare flop in the lane's map of run 28 are shown below.
 
 .. code-block:: text
 
    group instance                     master                x_um      y_um orient power ground pin     dir net                            source                       state
-   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     198.72    189.00 MX     VDD   VSS    CLK     in  clknet_leaf_88_clk             clkbuf_leaf_88_clk           clock
-   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     198.72    189.00 MX     VDD   VSS    D       in  spare_0_tielow_2_net           spare_0_tielow_2             low
-   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     198.72    189.00 MX     VDD   VSS    RESET_B in  spare_0_tiehigh_0_net          spare_0_tiehigh_0            high
-   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     198.72    189.00 MX     VDD   VSS    Q       out -                              -                            free
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     214.56    173.88 MX     VDD   VSS    CLK     in  clknet_leaf_85_clk             clkbuf_leaf_85_clk           clock
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     214.56    173.88 MX     VDD   VSS    D       in  spare_0_tielow_2_net           spare_0_tielow_2             low
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     214.56    173.88 MX     VDD   VSS    RESET_B in  spare_0_tiehigh_0_net          spare_0_tiehigh_0            high
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     214.56    173.88 MX     VDD   VSS    Q       out -                              -                            free
 
 9.2 Metal-only changes
 ----------------------
