@@ -51,6 +51,7 @@ OP_RATE_STOP     = 0x16
 OP_WAIT_HCYCLES  = 0x17
 OP_BIST_CLEAR    = 0x18
 OP_TEST_MODE     = 0x19
+OP_LANE_ORDER    = 0x1A
 OP_HEADER        = 0x7F
 
 ALWAYS = 0
@@ -363,6 +364,36 @@ def choose_window(fields, banks, origin=None, shift=(0, 0), small=None):
             return trial
 
 
+def held_lanes(tiles):
+    """Lanes that the dispatcher gives tiles accepted into an empty block
+    while none of them ends: an empty lane first, then the lowest lane with
+    room. A full window takes an aligned pair of quarters, and a small one
+    the lowest free quarter whose partner is allocated, else the lowest
+    free one."""
+    allocated = [[False] * 4 for _ in range(4)]
+
+    def quarters(lane, small):
+        row = allocated[lane]
+        if not small:
+            pairs = [base for base in (0, 2) if not row[base] and not row[base + 1]]
+            return [pairs[0], pairs[0] + 1] if pairs else None
+        free = [quarter for quarter in range(4) if not row[quarter]]
+        partnered = [quarter for quarter in free if row[quarter ^ 1]]
+        return (partnered or free)[:1] if free else None
+
+    lanes = []
+    for tile in tiles:
+        small = tile["fields"]["small"]
+        empty = [lane for lane in range(4) if not any(allocated[lane])]
+        fits = [lane for lane in range(4) if quarters(lane, small) is not None]
+        assert fits, "no lane has room"
+        lane = (empty or fits)[0]
+        for quarter in quarters(lane, small):
+            allocated[lane][quarter] = True
+        lanes.append(lane)
+    return lanes
+
+
 def expected_words(fields, contents, window):
     """Output words of a tile that sees the set contents in its bank."""
     banks = [ZERO, ZERO]
@@ -456,13 +487,15 @@ class Run:
         self.barrier = len(self.tiles)
         self.op(OP_WAIT_IDLE)
 
-    def core_reset(self):
+    def core_reset(self, in_flight=0):
         """Both active banks are zero after a core reset, and a pending
-        commit is cancelled. Every tile so far must have been accepted."""
+        commit is cancelled. Every tile so far must have been accepted.
+        A nonzero in_flight is the number of tiles that the testbench must
+        hold in flight when it asserts the reset."""
         assert self.barrier == len(self.tiles), "core reset with tiles not yet accepted"
         self.banks = [ZERO, ZERO]
         self.pending = None
-        self.op(OP_CORE_RESET)
+        self.op(OP_CORE_RESET, in_flight)
 
     def core_release(self):
         self.op(OP_CORE_RELEASE)
@@ -487,6 +520,17 @@ class Run:
 
     def wait_pixels(self, count):
         self.op(OP_WAIT_PIXELS, count)
+
+    def lane_order(self, out_of_order, interleaved):
+        """Least number of out-of-order finishes and of interleaved pixels
+        among tiles of a stated lane since the last such check."""
+        self.op(OP_LANE_ORDER, out_of_order, interleaved)
+
+    def state_lanes(self, tiles):
+        """Give each tile its lane, for tiles accepted into an empty block
+        while none of them ends."""
+        for tile, lane in zip(tiles, held_lanes(tiles)):
+            tile["lane"] = lane
 
     # tiles -----------------------------------------------------------------
 
@@ -513,7 +557,7 @@ class Run:
         seen = [old] if new is None else ([old, new] if old != ZERO else [new, old])
         fields = choose_window(fields, seen, origin, shift, small)
         tile = dict(fields=fields, bank=bank, window=window, gate=self.marks,
-                    commit=commit, old=old, new=new)
+                    commit=commit, old=old, new=new, lane=None)
         self.tiles.append(tile)
         return tile
 
@@ -546,8 +590,9 @@ class Run:
                 new = self.block(fields, tile["new"], tile["window"])
                 if new == old:
                     new = NO_BLOCK
+            lane = 0 if tile["lane"] is None else tile["lane"] + 1
             tile_lines.append("%02x%02x%02x%02x%04x%04x%016x\n"
-                              % (0, tile["gate"], tile["commit"], tile["window"], old, new, command))
+                              % (lane, tile["gate"], tile["commit"], tile["window"], old, new, command))
         assert len(self.tiles) <= 1024 and self.marks < 256 and self.commits < 256
         assert len(self.blocks) * TILE_PIXELS <= 262144
 
@@ -910,6 +955,31 @@ def run_core_reset():
     setup(run, "steps3", "slant7")
     run.release()
     mixed_tiles(run, "SSFSSFSSSS", 60, 17)
+
+    # Sixteen small windows, four in every lane, take every quarter and
+    # tile record when the reset comes. The pixel port is held, so no tile
+    # ends and the output queues are full. After the release all sixteen
+    # records must be free again, which sixteen more small tiles taken with
+    # the port still held show, and then every pixel is compared.
+    run.wait_accepted()
+    run.wait_idle()
+    setup(run, "steps3", "slant7")
+    run.mode(OP_PIX_MODE, NEVER)
+    run.release()
+    tiles = mixed_tiles(run, "S" * 16, 70, 18)
+    run.state_lanes(tiles)
+    run.wait_accepted()
+    run.wait_cycles(1500)
+    run.core_reset(in_flight=len(tiles))
+    run.wait_cycles(4)
+    run.core_release()
+    setup(run, "steps3", "slant7")
+    run.release()
+    tiles = mixed_tiles(run, "S" * 16, 90, 19)
+    run.state_lanes(tiles)
+    assert sorted(tile["lane"] for tile in tiles) == sorted(list(range(4)) * 4)
+    run.wait_accepted(limit=200)
+    run.mode(OP_PIX_MODE, ALWAYS)
     return run
 
 
@@ -1264,6 +1334,28 @@ def run_short_tiles():
     # both window sizes in one lane, then random sizes
     run.wait_idle()
     small_window_parts(run)
+
+    # Eight-row tiles take every lane, and a one-row tile then follows each
+    # into the same lane, all with full windows so that each lane holds two.
+    # A lane issues the pixels of its loaded tiles in turn, so the one-row
+    # tile ends first, with its pixels between those of the other at the
+    # lane port. The pixel port is held until every window is in.
+    run.wait_idle()
+    run.mode(OP_PIX_MODE, NEVER)
+    run.mode(OP_WIN_MODE, ALWAYS)
+    run.mode(OP_CMD_MODE, ALWAYS)
+    setup(run, "slant7", "zoom")
+    run.release()
+    tiles = [run.tile(50 + index, 44, bank=index % 2, shape=index % 2, small=False) for index in range(4)]
+    tiles += [run.tile(60 + index, 45, bank=index % 2, shape=(index + 1) % 2, rows=1, small=False)
+              for index in range(4)]
+    run.state_lanes(tiles)
+    assert [tile["lane"] for tile in tiles] == [0, 1, 2, 3] * 2
+    run.wait_accepted()
+    run.wait_cycles(1200)
+    run.mode(OP_PIX_MODE, ALWAYS)
+    run.wait_idle()
+    run.lane_order(4, 8)
     return run
 
 

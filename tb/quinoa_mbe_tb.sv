@@ -69,6 +69,7 @@ module quinoa_mbe_tb;
   localparam logic [7:0] OP_WAIT_HCYCLES  = 8'h17;
   localparam logic [7:0] OP_BIST_CLEAR    = 8'h18;
   localparam logic [7:0] OP_TEST_MODE     = 8'h19;
+  localparam logic [7:0] OP_LANE_ORDER    = 8'h1A;
   localparam logic [7:0] OP_HEADER        = 8'h7F;
 
   // port modes
@@ -164,8 +165,9 @@ module quinoa_mbe_tb;
   // ========================================================================
 
   // Script line: operation [127:120], a [119:96], b [95:64], c [63:0].
-  // Tile line: gate [119:112], commit [111:104], window [103:96], block for
-  // the old set [95:80], block for the new set [79:64], command [63:0].
+  // Tile line: lane plus one or zero [127:120], gate [119:112], commit
+  // [111:104], window [103:96], block for the old set [95:80], block for the
+  // new set [79:64], command [63:0].
   // A block is 128 expected pixels and a window 128 beats of its own shape,
   // and every case file is written by model/cases.py.
   logic [127:0]  script_mem [0:SCRIPT_LINES-1];
@@ -226,6 +228,15 @@ module quinoa_mbe_tb;
   int            tiles_done;
   int            tiles_discarded;
   int            resolved [0:3];
+
+  // order of tiles within a lane, for tiles whose lane the case states
+  int            tag_lane      [0:511];
+  int            lane_last_tag [0:3];
+  int            out_of_order;
+  int            interleaved;
+  int            out_of_order_checked;
+  int            interleaved_checked;
+  int            reset_in_flight;
 
   // commits seen by the bench
   int            commits_requested;
@@ -350,6 +361,11 @@ module quinoa_mbe_tb;
     return int'(tile_mem[tile][119:112]);
   endfunction
 
+  // -1 where the case states no lane
+  function automatic int tile_lane(input int tile);
+    return int'(tile_mem[tile][127:120]) - 1;
+  endfunction
+
   // A tile accepted before its commit was written sees the old set, one
   // accepted after DONE was read sees the new one, and one in between may
   // see either, decided by its pixels.
@@ -366,6 +382,7 @@ module quinoa_mbe_tb;
     tag_tile[tag]  = tile;
     tag_next[tag]  = 0;
     tag_total[tag] = 16 * (int'(command[16:14]) + 1);
+    tag_lane[tag]  = tile_lane(tile);
     if (commit == 0 || tile_block(tile, 1) == int'(NO_BLOCK))
       tag_choice[tag] = 2'b01;
     else if (commits_requested < commit)
@@ -410,6 +427,34 @@ module quinoa_mbe_tb;
                        tile, tag, commit));
       if (order < first_new_order[commit])
         first_new_order[commit] = order;
+    end
+  endtask
+
+  // The merge keeps each lane's pixel order, so the block port shows the
+  // order of a lane's own port among the tiles of that lane.
+  task automatic lane_order_pixel(input int tag);
+    int lane;
+    int last;
+    lane = tag_lane[tag];
+    if (lane < 0)
+      return;
+    last = lane_last_tag[lane];
+    if (last >= 0 && last != tag && tag_busy[last])
+      interleaved = interleaved + 1;
+    lane_last_tag[lane] = tag;
+  endtask
+
+  task automatic lane_order_finish(input int tag);
+    int lane;
+    lane = tag_lane[tag];
+    if (lane < 0)
+      return;
+    for (int other = 0; other < 512; other++) begin
+      if (other != tag && tag_busy[other] && tag_lane[other] == lane
+          && tile_order[tag_tile[other]] < tile_order[tag_tile[tag]]) begin
+        out_of_order = out_of_order + 1;
+        return;
+      end
     end
   endtask
 
@@ -461,7 +506,9 @@ module quinoa_mbe_tb;
     end
     tag_choice[tag] = choice;
     tag_next[tag] = index + 1;
+    lane_order_pixel(tag);
     if (tag_next[tag] == tag_total[tag]) begin
+      lane_order_finish(tag);
       resolve_tile(tag);
       tag_busy[tag] = 1'b0;
       busy = busy - 1;
@@ -478,6 +525,8 @@ module quinoa_mbe_tb;
       end
     end
     busy = 0;
+    for (int lane = 0; lane < 4; lane++)
+      lane_last_tag[lane] = -1;
   endtask
 
   function automatic string rate_name(input int figure);
@@ -589,6 +638,9 @@ module quinoa_mbe_tb;
     if (pixel[63:48] !== id)
       fail($sformatf("lane %0d: pixel of tag 0x%03h index %0d where the item of tag 0x%03h index %0d was next",
                      lane, pixel[63:55], pixel[54:48], id[15:7], id[6:0]));
+    if (tag_lane[id[15:7]] >= 0 && tag_lane[id[15:7]] != lane)
+      fail($sformatf("pixel of tag 0x%03h at the port of lane %0d, whose tile the case places in lane %0d",
+                     id[15:7], lane, tag_lane[id[15:7]]));
     if (latency > latency_run)
       latency_run = latency;
     latency_run_pixels = latency_run_pixels + 1;
@@ -1119,6 +1171,8 @@ module quinoa_mbe_tb;
              test_name, tiles_done, tiles_discarded, pixels, beats_sent, cycle);
     $display("RUN %s: tiles across a commit used the old set %0d, the new set %0d, either %0d times",
              test_name, resolved[1], resolved[2], resolved[3]);
+    $display("RUN %s: at most %0d tiles in flight at a core reset, %0d out-of-order finishes and %0d interleaved pixels in one lane",
+             test_name, reset_in_flight, out_of_order, interleaved);
 `ifdef QUINOA_LANE_PROBES
     $display("LATENCY run %s lane port %s", test_name, latency_text(latency_run, latency_run_pixels));
     $display("LATENCY run %s alone lane port %s", test_name, latency_text(latency_alone, latency_alone_pixels));
@@ -1194,8 +1248,13 @@ module quinoa_mbe_tb;
           wait_until_pixels(int'(a));
         OP_WAIT_CYCLES:
           wait_clk_cycles(int'(a));
+        // a is the number of tiles that must be in flight, or zero
         OP_CORE_RESET: begin
           @(negedge clk);
+          if (a != 0 && busy != int'(a))
+            fail($sformatf("%0d tiles in flight at the core reset, %0d expected", busy, a));
+          if (busy > reset_in_flight)
+            reset_in_flight = busy;
           rst_n = 1'b0;
           // a reset cancels a pending commit
           commits_done = commits_requested;
@@ -1276,6 +1335,15 @@ module quinoa_mbe_tb;
             fail($sformatf("%s rate window took %0d cycles where the cycle model takes %0d",
                            rate_name(int'(a)), cycle - rate_start_cycle, b));
         end
+        // least out-of-order finishes and interleaved pixels since the last check
+        OP_LANE_ORDER: begin
+          if (out_of_order - out_of_order_checked < int'(a)
+              || interleaved - interleaved_checked < int'(b))
+            fail($sformatf("tiles of one lane finished out of order %0d times with %0d interleaved pixels, at least %0d and %0d expected",
+                           out_of_order - out_of_order_checked, interleaved - interleaved_checked, a, b));
+          out_of_order_checked = out_of_order;
+          interleaved_checked  = interleaved;
+        end
         OP_WAIT_HCYCLES: begin
           repeat (int'(a)) @(posedge hclk);
           hclk_aligned = 1'b1;
@@ -1349,6 +1417,15 @@ module quinoa_mbe_tb;
     end
     for (int index = 0; index < 4; index++)
       resolved[index] = 0;
+    for (int tag = 0; tag < 512; tag++)
+      tag_lane[tag] = -1;
+    for (int lane = 0; lane < 4; lane++)
+      lane_last_tag[lane] = -1;
+    out_of_order         = 0;
+    interleaved          = 0;
+    out_of_order_checked = 0;
+    interleaved_checked  = 0;
+    reset_in_flight      = 0;
     for (int commit = 0; commit < COMMIT_IDS; commit++) begin
       last_old_order[commit]  = -1;
       first_new_order[commit] = TILE_LINES;
