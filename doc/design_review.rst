@@ -305,9 +305,10 @@ changed the design. Rows 23 to 25 stay open items of the project
        (commit 5dbd565).
      - ``short_tiles``, ``clamp``, ``core_reset`` and ``ahb_reset`` runs,
        lane testbench's ``busy`` run, ``correlated`` run's worst-mix part.
-       Not covered: a core reset with 16 tiles in flight, a check that one
-       lane's tiles finish out of order. The lower mix of 61.10 Mpixel/s
-       is a figure of the cycle model only.
+       The ``core_reset`` run ends with a reset with 16 tiles in flight,
+       and the ``short_tiles`` run with two tiles in each lane that must
+       finish out of order with their pixels interleaved (commit ec3489e).
+       The lower mix of 61.10 Mpixel/s is a figure of the cycle model only.
    * - 27
      - A reader that disagrees with a command's bit 52 and sends 64 beats
        for a full window takes the start of the next window into it. Every

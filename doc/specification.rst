@@ -230,8 +230,9 @@ high, is listed below.
 
 The cycle model (commit 4261e18) also gives N + 22 in the ``latency`` run's
 part of 16 tiles, and N + 12 from the take to the output queue in every
-case. Runs that hold ``pix_ready`` low reach up to N + 348 over the whole
-run (``short_tiles``), and that is backpressure. A merge that grants a lane
+case. Runs that hold ``pix_ready`` low reach up to N + 1042 over the whole
+run (``short_tiles``, N + 348 before its last part was added in commit
+ec3489e), and that is backpressure. A merge that grants a lane
 back to back was modelled too (commit 4261e18). It gives N + 18 in four
 lanes, which still misses N + 16, so it was not taken. Latency at the lane
 port with the merge shared stays an open item.
@@ -972,7 +973,10 @@ show, in the two runs of the second table.
                      pending, stale windows, a command taken at the first edge that
                      the release allows, then two full and twelve small windows in
                      all 16 quarters with a reset at beat 30 of a small window, and
-                     the quarters cut in mid-load loaded again for tiles of both sizes
+                     the quarters cut in mid-load loaded again for tiles of both sizes,
+                     then a reset with 16 small tiles in flight and the pixel port
+                     held, after which 16 more small tiles must all be taken with the
+                     port still held
    ``ahb_reset``     AHB reset alone in mid-traffic and with a commit pending, then
                      with full and small windows in flight, each followed by a write
                      and a read in the first cycle after release
@@ -986,8 +990,10 @@ show, in the two runs of the second table.
                      Y and key just below full scale in every lane, then full and
                      small windows in flight in one lane with the pixel port held, a
                      full window held while only a quarter whose partner is taken is
-                     free, and 40 tiles of random size, height and shape with random
-                     backpressure on the window, command and pixel ports
+                     free, 40 tiles of random size, height and shape with random
+                     backpressure on the window, command and pixel ports, then an
+                     eight-row and a one-row tile in every lane, where the one-row
+                     tile must end first with its pixels between the other's
    ``backpressure``  random ``pix_ready``, no pixel lost or repeated, raster order
    ================  ==================================================================
 
@@ -1006,12 +1012,29 @@ quarters by windows of either size in the ``short_tiles`` run and the lane
 testbench, a full command held while only unaligned quarters are free in
 ``short_tiles``, a core reset during a small window in ``core_reset``, and
 the rule that no work item is taken while a beat waits in the lane
-testbench. No run has a core reset with 16 tiles in flight, since the
-``core_reset`` run's reset meets 14 at most, and no run checks that the
-tiles of one lane finish out of order. The worst mix of the three-tap
-search is the last part of the ``correlated`` run (commit 5dbd565). The
-lower mix of the four-tap search, 61.10 Mpixel/s (section 4.2), is a
-figure of the cycle model alone.
+testbench.
+
+A core reset with 16 tiles in flight, one in every quarter and tile record,
+ends the ``core_reset`` run (commit ec3489e). The testbench fails the run
+unless 16 tiles are in flight when it asserts the reset, and unless the 16
+small tiles that follow are all taken within 200 cycles with the pixel port
+still held, which a record left allocated by the reset would prevent. Every
+pixel of those tiles is then compared with the model.
+
+Tiles of one lane that finish out of order end the ``short_tiles`` run. The
+case writer states each tile's lane in its tile line, from the placement
+rule of the control specification (section 2.2), for tiles accepted into an
+empty block while none of them ends. The pixel merge keeps each lane's
+order, so the block port shows the order of the lane port among those
+tiles. The testbench counts a tile that ends while an earlier tile of its
+lane is still open, and a pixel that follows a pixel of another open tile
+of its lane. The run fails unless both counts reach the case's minimums,
+four and eight. Built with the lane probes, the testbench also fails a
+pixel that reaches the port of a lane other than the stated one.
+
+The worst mix of the three-tap search is the last part of the
+``correlated`` run (commit 5dbd565). The lower mix of the four-tap search,
+61.10 Mpixel/s (section 4.2), is a figure of the cycle model alone.
 
 The lane testbench's runs are listed below. It reads ports alone, so both
 runs also serve the netlist.
