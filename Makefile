@@ -24,7 +24,7 @@ help:
 	@echo "check-mutant-proofs                  proofs that surviving mutants change no port"
 	@echo "signoff-function signoff-early       sign-off's bench and constraint checks"
 	@echo "handoff check-handoff                hand-off views of both levels and their manifests"
-	@echo "check-handoff-sdc                    hand-off SDC against sign-off's port slacks"
+	@echo "check-handoff-sdc                    hand-off netlist, SPEF and SDC against sign-off's slacks"
 	@echo "test                                 the continuous integration run"
 
 # ==========================================================================
@@ -102,6 +102,13 @@ endef
 define publish
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
+endef
+
+# A SPEF copy without the extractor's date, which would make every copy
+# of an unchanged layout differ
+define publish_spef
+	@mkdir -p $(@D)
+	@sed '1,20s/^\*DATE .*/*DATE ""/' $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv -f $@.new $@; }
 endef
 
 .PHONY: FORCE

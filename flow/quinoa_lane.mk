@@ -266,30 +266,42 @@ $(LANE_HANDOFF)/quinoa_lane.v: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.
 $(LANE_HANDOFF)/quinoa_lane.physical.v: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
 	$(call lane_stage,views,physical,handoff_physical)
 
-$(LANE_HANDOFF_SPEFS) &: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
-	$(call lane_stage,views,spef,handoff_spef)
+# The timing views take the router's extraction, as in release 1.1, since
+# the top's layout is built against them.
+LANE_VIEW_SPEFS := $(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_PNR)/views/quinoa_lane.$(corner).spef)
 
-$(LANE_HANDOFF)/quinoa_lane_%.lib: $(LANE_HANDOFF)/quinoa_lane.%.spef $(LANE_CORNER_SRAMS) $(LANE_SDC)
+$(LANE_VIEW_SPEFS) &: $(LANE_PNR)/10_finish.odb flow/quinoa_lane/views.tcl
+	$(call lane_stage,views,spef,view_spef)
+
+$(LANE_HANDOFF)/quinoa_lane_%.lib: $(LANE_PNR)/views/quinoa_lane.%.spef $(LANE_CORNER_SRAMS) $(LANE_SDC)
 	$(call lane_stage,views,$*,handoff_$*)
+
+# The hand-off parasitics are the open extractor's, from the final DEF,
+# as sign-off extracts them. The router's own extraction reads about 3%
+# more capacitance, which put the clock arrival up to 37 ps late (run 22).
+# The extractor's date line is cleared, so that an unchanged layout gives
+# the same files.
+LANE_EXTRACT_STEM := $(LANE_PNR)/parasitics/quinoa_lane
+LANE_EXTRACT_SPEFS := $(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_EXTRACT_STEM).$(corner).spef)
+
+$(LANE_EXTRACT_SPEFS) &: $(LANE_PNR)/10_finish.def scripts/extract_parasitics.tcl flow/common/corners.tcl
+	@mkdir -p $(LANE_PNR)/logs
+	@EXTRACT_DEF=$< EXTRACT_LEFS="$(LANE_LEFS)" EXTRACT_STEM=$(LANE_EXTRACT_STEM) $(OPENROAD) -exit scripts/extract_parasitics.tcl \
+	  > $(LANE_PNR)/logs/extract_parasitics.log 2>&1 || { tail -n 20 $(LANE_PNR)/logs/extract_parasitics.log; exit 1; }
+	@grep "^parasitics" $(LANE_PNR)/logs/extract_parasitics.log
+
+$(LANE_HANDOFF)/quinoa_lane.%.spef: $(LANE_EXTRACT_STEM).%.spef
+	$(publish_spef)
 
 # One SDC a mode and corner, in which the clock arrival at the port
 # registers stands as numbers, so that a reader needs no procedure of the
-# sign-off command. The arrivals are taken on the open extractor's
-# parasitics of the final DEF, the ones that sign-off extracts.
-LANE_SDC_STEM    := $(LANE_PNR)/sdc_parasitics/quinoa_lane
-LANE_SDC_SPEFS   := $(foreach corner,$(LANE_HANDOFF_CORNERS),$(LANE_SDC_STEM).$(corner).spef)
+# sign-off command. The arrivals are taken on the hand-off parasitics.
 LANE_SDC_SOURCES := $(foreach mode,$(LANE_HANDOFF_MODES),constraints/quinoa_lane.$(mode).sdc) constraints/clock_arrival.tcl
 
-$(LANE_SDC_SPEFS) &: $(LANE_PNR)/10_finish.def scripts/sdc_parasitics.tcl flow/common/corners.tcl
-	@mkdir -p $(LANE_PNR)/logs
-	@EXTRACT_DEF=$< EXTRACT_LEFS="$(LANE_LEFS)" EXTRACT_STEM=$(LANE_SDC_STEM) $(OPENROAD) -exit scripts/sdc_parasitics.tcl \
-	  > $(LANE_PNR)/logs/sdc_parasitics.log 2>&1 || { tail -n 20 $(LANE_PNR)/logs/sdc_parasitics.log; exit 1; }
-	@grep "^sdc parasitics" $(LANE_PNR)/logs/sdc_parasitics.log
-
-$(LANE_HANDOFF)/quinoa_lane.%.sdc: $(LANE_PNR)/10_finish.odb $(LANE_SDC_SPEFS) $(LANE_CORNER_SRAMS) $(LANE_SDC_SOURCES) \
+$(LANE_HANDOFF)/quinoa_lane.%.sdc: $(LANE_PNR)/10_finish.odb $(LANE_EXTRACT_SPEFS) $(LANE_CORNER_SRAMS) $(LANE_SDC_SOURCES) \
                                    scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(LANE_PNR)/logs
-	@$(LANE_ENV) SDC_VIEW=$* SDC_OUT=$@ SDC_SPEF_STEM=$(LANE_SDC_STEM) $(PNR) scripts/handoff_sdc.tcl \
+	@$(LANE_ENV) SDC_VIEW=$* SDC_OUT=$@ SDC_SPEF_STEM=$(LANE_EXTRACT_STEM) $(PNR) scripts/handoff_sdc.tcl \
 	  > $(LANE_PNR)/logs/handoff_sdc_$*.log 2>&1 || { tail -n 20 $(LANE_PNR)/logs/handoff_sdc_$*.log; exit 1; }
 	@grep "^hand-off sdc" $(LANE_PNR)/logs/handoff_sdc_$*.log
 

@@ -298,9 +298,6 @@ TOP_HANDOFF_VIEWS   := $(TOP_HANDOFF)/quinoa_mbe.lef $(TOP_HANDOFF)/quinoa_mbe.v
 $(TOP_HANDOFF)/quinoa_mbe.lef: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/views.tcl
 	$(call top_late_stage,views,lef,handoff_lef)
 
-$(TOP_HANDOFF_SPEFS) &: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/views.tcl
-	$(call top_late_stage,views,spef,handoff_spef)
-
 $(TOP_HANDOFF)/quinoa_mbe_%.lib: $(TOP_HANDOFF)/quinoa_mbe.%.spef $(TOP_LATE_VIEWS) $(TOP_SDC)
 	$(call top_late_stage,views,$*,handoff_$*)
 
@@ -310,24 +307,28 @@ $(TOP_HANDOFF)/quinoa_mbe.physical.v: $(TOP_PNR)/10_finish.odb flow/quinoa_mbe/v
 $(TOP_HANDOFF)/quinoa_mbe.v: $(TOP_PNR)/10_finish.v
 	$(publish)
 
-# One SDC a mode and corner with the clock arrivals as numbers, as for the
-# lane, taken with the lanes' views of the same corner.
-TOP_SDC_STEM    := $(TOP_PNR)/sdc_parasitics/quinoa_mbe
-TOP_SDC_SPEFS   := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_SDC_STEM).$(corner).spef)
-TOP_SDC_SOURCES := $(foreach mode,$(TOP_HANDOFF_MODES),constraints/quinoa_mbe.$(mode).sdc) constraints/clock_arrival.tcl
-TOP_SDC_VIEWS    = $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_LANE_VIEWS)/quinoa_lane_$(corner).lib)
-TOP_SDC_LEFS     = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_ABSTRACT)
+# The hand-off parasitics and the SDC files' clock arrivals come from the
+# open extractor, as for the lane. The SDC files take the lanes' views of
+# the same corner.
+TOP_EXTRACT_STEM  := $(TOP_PNR)/parasitics/quinoa_mbe
+TOP_EXTRACT_SPEFS := $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_EXTRACT_STEM).$(corner).spef)
+TOP_EXTRACT_LEFS   = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(LANE_ABSTRACT)
+TOP_SDC_SOURCES   := $(foreach mode,$(TOP_HANDOFF_MODES),constraints/quinoa_mbe.$(mode).sdc) constraints/clock_arrival.tcl
+TOP_SDC_VIEWS      = $(foreach corner,$(TOP_HANDOFF_CORNERS),$(TOP_LANE_VIEWS)/quinoa_lane_$(corner).lib)
 
-$(TOP_SDC_SPEFS) &: $(TOP_PNR)/10_finish.def $(LANE_ABSTRACT) scripts/sdc_parasitics.tcl flow/common/corners.tcl
+$(TOP_EXTRACT_SPEFS) &: $(TOP_PNR)/10_finish.def $(LANE_ABSTRACT) scripts/extract_parasitics.tcl flow/common/corners.tcl
 	@mkdir -p $(TOP_PNR)/logs
-	@EXTRACT_DEF=$< EXTRACT_LEFS="$(TOP_SDC_LEFS)" EXTRACT_STEM=$(TOP_SDC_STEM) $(OPENROAD) -exit scripts/sdc_parasitics.tcl \
-	  > $(TOP_PNR)/logs/sdc_parasitics.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/sdc_parasitics.log; exit 1; }
-	@grep "^sdc parasitics" $(TOP_PNR)/logs/sdc_parasitics.log
+	@EXTRACT_DEF=$< EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" EXTRACT_STEM=$(TOP_EXTRACT_STEM) $(OPENROAD) -exit scripts/extract_parasitics.tcl \
+	  > $(TOP_PNR)/logs/extract_parasitics.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/extract_parasitics.log; exit 1; }
+	@grep "^parasitics" $(TOP_PNR)/logs/extract_parasitics.log
 
-$(TOP_HANDOFF)/quinoa_mbe.%.sdc: $(TOP_PNR)/10_finish.odb $(TOP_SDC_SPEFS) $(TOP_SDC_VIEWS) $(TOP_SDC_SOURCES) \
+$(TOP_HANDOFF)/quinoa_mbe.%.spef: $(TOP_EXTRACT_STEM).%.spef
+	$(publish_spef)
+
+$(TOP_HANDOFF)/quinoa_mbe.%.sdc: $(TOP_PNR)/10_finish.odb $(TOP_EXTRACT_SPEFS) $(TOP_SDC_VIEWS) $(TOP_SDC_SOURCES) \
                                  scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(TOP_PNR)/logs
-	@$(TOP_LATE_ENV) SDC_LEVEL=quinoa_mbe SDC_VIEW=$* SDC_OUT=$@ SDC_SPEF_STEM=$(TOP_SDC_STEM) $(PNR) scripts/handoff_sdc.tcl \
+	@$(TOP_LATE_ENV) SDC_LEVEL=quinoa_mbe SDC_VIEW=$* SDC_OUT=$@ SDC_SPEF_STEM=$(TOP_EXTRACT_STEM) $(PNR) scripts/handoff_sdc.tcl \
 	  > $(TOP_PNR)/logs/handoff_sdc_$*.log 2>&1 || { tail -n 20 $(TOP_PNR)/logs/handoff_sdc_$*.log; exit 1; }
 	@grep "^hand-off sdc" $(TOP_PNR)/logs/handoff_sdc_$*.log
 

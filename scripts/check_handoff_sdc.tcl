@@ -1,6 +1,6 @@
 # ==========================================================================
 # check_handoff_sdc.tcl
-# Hand-off SDC port slacks against sign-off's
+# Hand-off views' slacks against sign-off's
 # ==========================================================================
 
 # tclsh scripts/check_handoff_sdc.tcl WORK sta PROGRAM cells FOLDER
@@ -91,6 +91,7 @@ foreach {level folders} $levels {
       set lines [split [read $handle] \n]
       close $handle
       set summary [lsearch -inline -regexp $lines {^compared }]
+      set groups  [lsearch -inline -regexp $lines {^groups }]
       set passed  [expr {"hand-off sdc session passed: $level $mode $corner" in $lines}]
       set shown 0
       foreach line $lines {
@@ -101,13 +102,21 @@ foreach {level folders} $levels {
       if {$shown > 5} {
         puts "$name: [expr {$shown - 5}] more FAIL lines in $log"
       }
-      if {$status ne "0" || !$passed || $summary eq ""} {
+      if {$status ne "0" || !$passed || $summary eq "" || $groups eq ""} {
         fault session "$name: exit $status, [expr {$passed ? {passed} : {no pass line}}], log $log"
       }
-      if {$summary ne ""} {
+      if {$summary ne "" && $groups ne ""} {
         puts $summary
-        if {[regexp {: (\d+) ports .*, (\d+) slacks, worst difference (\S+) ps} $summary -> ports slacks worst]} {
-          lappend table [list $level $mode $corner $ports $slacks $worst]
+        puts $groups
+        foreach line [lsearch -all -inline -regexp $lines {^group }] {
+          puts $line
+        }
+        if {[regexp {: (\d+) ports .*, (\d+) slacks, worst difference (\S+) ps} $summary -> ports slacks worst] &&
+            [regexp {: (\d+) groups, (\d+) endpoints, worst group difference (\S+) ps .*worst endpoint difference (\S+) ps} \
+               $groups -> group_count endpoints group_worst endpoint_worst]} {
+          lappend table [list $level $mode $corner $ports $slacks $worst $group_count $endpoints $group_worst $endpoint_worst]
+        } else {
+          fault session "$name: summary lines not read"
         }
       }
     }
@@ -118,16 +127,16 @@ foreach {level folders} $levels {
 # Verdict
 # ==========================================================================
 
-puts [format "%-12s %-6s %-16s %6s %7s %10s" level mode corner ports slacks "worst ps"]
+puts [format "%-12s %-6s %-16s %6s %7s %9s %7s %10s %9s %9s" level mode corner ports slacks "port ps" groups endpoints "group ps" "end ps"]
 foreach row $table {
-  puts [format "%-12s %-6s %-16s %6s %7s %10s" {*}$row]
+  puts [format "%-12s %-6s %-16s %6s %7s %9s %7s %10s %9s %9s" {*}$row]
 }
 set expected [expr {2 * [llength $modes] * [llength $corners]}]
 if {[llength $table] != $expected} {
-  fault sessions "[llength $table] of $expected sessions compared their port slacks"
+  fault sessions "[llength $table] of $expected sessions compared their slacks"
 }
 if {$faults > 0} {
   puts "hand-off sdc check FAILED: $faults faults, logs in $work"
   exit 1
 }
-puts "hand-off sdc check passed: $expected sessions, every port slack within $tolerance_ps ps of sign-off's"
+puts "hand-off sdc check passed: $expected sessions, every port slack and every path group's worst slack within $tolerance_ps ps of sign-off's"

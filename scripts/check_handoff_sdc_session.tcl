@@ -30,10 +30,10 @@ if {[auto_execok signoff] ne "" || [info exists ::env(SIGNOFF_HOME)]} {
 
 set timing_dir $signoff_run/timing/$mode/$corner
 set facts      $timing_dir/sta.tsv
-set spef       $signoff_run/parasitics/$corner.spef
+set spef       $handoff/$level.$corner.spef
 set sdc        $handoff/$level.$mode.$corner.sdc
 set netlist    $handoff/$level.v
-foreach {path what} [list $facts "sign-off's timing facts" $spef "sign-off's parasitics" \
+foreach {path what} [list $facts "sign-off's timing facts" $spef "hand-off parasitics" \
                           $sdc "hand-off SDC" $netlist "hand-off netlist"] {
   if {![file isfile $path]} {
     fault files "$what not found: $path"
@@ -49,14 +49,16 @@ if {$faults > 0} {
 }
 
 # ==========================================================================
-# Sign-off's port slacks
+# Sign-off's slacks
 # ==========================================================================
 
-# Each slack row holds the worst path to one endpoint and its start point.
+# Each slack row holds the worst path to one endpoint, its check and its
+# start point.
 # A port slack is a row that ends at an output port or starts at an input
 # port. Every port and slack row must parse.
 set directions {}
 set signoff_rows {}
+set signoff_checks {}
 set handle [open $facts r]
 set number 0
 while {[gets $handle line] >= 0} {
@@ -78,6 +80,7 @@ while {[gets $handle line] >= 0} {
         continue
       }
       lappend signoff_rows [list $side $endpoint $start $slack]
+      dict set signoff_checks $side,$check,$endpoint $slack
     }
   }
 }
@@ -123,16 +126,21 @@ if {$failed} {
   finish
 }
 
-# Worst path to every endpoint, as sign-off lists them
+# Worst path to every endpoint, as sign-off lists them, with the check
+# and the capturing clock that make its path group
 set handoff_rows {}
+set handoff_checks {}
 set worst {}
 foreach side {max min} {
   foreach end [find_timing_paths -path_delay $side -group_path_count 1000000000] {
     set endpoint [get_full_name [get_property $end endpoint]]
     set start    [get_full_name [get_property $end startpoint]]
     set slack    [get_property $end slack]
+    set clock    [get_property $end endpoint_clock]
+    set group    "[$end check_role] [expr {$clock eq {} ? {unclocked} : [get_name $clock]}]"
     lappend handoff_rows [list $side $endpoint $start $slack]
     dict set worst $side,$endpoint [list $start $slack]
+    dict set handoff_checks $side,[$end check_role],$endpoint [list $slack $group]
   }
 }
 set handoff_ports [port_rows $handoff_rows $directions]
@@ -215,8 +223,75 @@ if {$rows == 0} {
   fault slack "no port slack compared"
 }
 
+# ==========================================================================
+# Path groups
+# ==========================================================================
+
+# Every endpoint that sign-off times must be timed here with the same
+# check, and the worst slack of each group (check and capturing clock),
+# internal paths included, must agree within the tolerance.
+set group_worst {}
+set endpoint_difference 0.0
+set endpoint_row {}
+dict for {key signoff_slack} $signoff_checks {
+  if {![dict exists $handoff_checks $key]} {
+    fault endpoints "[string map {, { }} $key]: timed in sign-off, not with the hand-off views"
+    continue
+  }
+  lassign [dict get $handoff_checks $key] slack group
+  set side [lindex [split $key ,] 0]
+  set name "$side $group"
+  if {![dict exists $group_worst $name]} {
+    dict set group_worst $name [list $signoff_slack $slack 0]
+  }
+  lassign [dict get $group_worst $name] worst_signoff worst_handoff count
+  dict set group_worst $name [list [expr {min($worst_signoff, $signoff_slack)}] [expr {min($worst_handoff, $slack)}] \
+                                 [incr count]]
+  set difference [expr {$slack - $signoff_slack}]
+  if {abs($difference) > abs($endpoint_difference) || $endpoint_row eq ""} {
+    set endpoint_difference $difference
+    set endpoint_row [string map {, { }} $key]
+  }
+}
+foreach key [dict keys $handoff_checks] {
+  if {![dict exists $signoff_checks $key]} {
+    fault endpoints "[string map {, { }} $key]: timed with the hand-off views, not in sign-off"
+  }
+}
+
+set group_handle [open [file rootname $report].groups.tsv w]
+puts $group_handle [join {side group endpoints signoff_ns handoff_ns difference_ps} \t]
+set group_difference 0.0
+set group_row {}
+dict for {name values} $group_worst {
+  lassign $values worst_signoff worst_handoff count
+  set difference [expr {$worst_handoff - $worst_signoff}]
+  puts $group_handle [join [list [lindex $name 0] [lrange $name 1 end] $count $worst_signoff $worst_handoff \
+                              [format %.3f [expr {$difference * 1000}]]] \t]
+  if {abs($difference) > abs($group_difference) || $group_row eq ""} {
+    set group_difference $difference
+    set group_row $name
+  }
+  if {abs($difference) > $tolerance_ns} {
+    fault group [format "%s: worst slack %.6f ns here, %.6f ns in sign-off, %.1f ps apart" \
+                   $name $worst_handoff $worst_signoff [expr {$difference * 1000}]]
+  }
+}
+close $group_handle
+if {[dict size $group_worst] == 0} {
+  fault group "no path group compared"
+}
+
 set inputs  [llength [lmap port [dict keys $compared] {expr {[dict get $directions $port] eq "input" ? $port : [continue]}}]]
 set outputs [expr {[dict size $compared] - $inputs}]
 puts [format "compared %s %s %s: %d ports (%d inputs, %d outputs), %d slacks, worst difference %+.1f ps (%s %s at %s)" \
         $level $mode $corner [dict size $compared] $inputs $outputs $rows [expr {$worst_difference * 1000}] {*}$worst_row]
+puts [format "groups %s %s %s: %d groups, %d endpoints, worst group difference %+.1f ps (%s), worst endpoint difference %+.1f ps (%s)" \
+        $level $mode $corner [dict size $group_worst] [dict size $signoff_checks] [expr {$group_difference * 1000}] \
+        $group_row [expr {$endpoint_difference * 1000}] $endpoint_row]
+dict for {name values} $group_worst {
+  lassign $values worst_signoff worst_handoff count
+  puts [format "group %s %s %s: %-22s %6d endpoints, sign-off %+.4f ns, hand-off %+.4f ns" \
+          $level $mode $corner $name $count $worst_signoff $worst_handoff]
+}
 finish

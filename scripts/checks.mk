@@ -382,13 +382,18 @@ check-peak-power: $(foreach run,$(PEAK_RUNS),$(CHECKS_WORK)/power/$(run)/power.t
 # Hand-off SDC against sign-off
 # --------------------------------------------------------------------------
 
-# The hand-off SDC of each mode and corner is read by OpenSTA from an
-# empty environment, so that the sign-off command and its clock arrival
-# procedures are out of reach, with the hand-off netlist and the Liberty
-# and parasitics of sign-off's own run. Every port slack of that run must
-# come out within 5 ps. The check reads the sign-off reports, so it runs
-# after them. The top's run reads the lane through its hand-off views.
-HANDOFF_SDC_WORK     := $(CHECKS_WORK)/handoff_sdc
+# Each level's hand-off netlist, SPEF and SDC of each mode and corner are
+# read by OpenSTA from an empty environment, so that the sign-off command
+# and its clock arrival procedures are out of reach, with the Liberty of
+# sign-off's own run. Every port slack of that run, and the worst slack of
+# every path group (check and capturing clock, internal paths included),
+# must come out within 5 ps. The check reads the sign-off reports, so it
+# runs after them. The top's run reads the lane through its hand-off
+# views. HANDOFF_SDC_LANE and HANDOFF_SDC_TOP may point the check at
+# other hand-off folders.
+HANDOFF_SDC_WORK     ?= $(CHECKS_WORK)/handoff_sdc
+HANDOFF_SDC_LANE     ?= $(LANE_HANDOFF)
+HANDOFF_SDC_TOP      ?= $(TOP_HANDOFF)
 HANDOFF_SDC_LANE_RUN ?= build/signoff/quinoa_lane
 HANDOFF_SDC_TOP_RUN  ?= build/signoff/quinoa_mbe
 HANDOFF_SDC_VIEWS    ?= $(LANE_HANDOFF)
@@ -400,7 +405,7 @@ check-handoff-sdc: scripts/check_handoff_sdc.tcl scripts/check_handoff_sdc_sessi
 	@mkdir -p $(HANDOFF_SDC_WORK)
 	@status=0; tclsh scripts/check_handoff_sdc.tcl $(HANDOFF_SDC_WORK) sta $(HANDOFF_STA) \
 	  cells $(FLOW_HOME)/platforms/ihp-sg13g2/lib sram $(LANE_SRAM) \
-	  lane "$(LANE_HANDOFF) $(HANDOFF_SDC_LANE_RUN)" top "$(TOP_HANDOFF) $(HANDOFF_SDC_TOP_RUN)" \
+	  lane "$(HANDOFF_SDC_LANE) $(HANDOFF_SDC_LANE_RUN)" top "$(HANDOFF_SDC_TOP) $(HANDOFF_SDC_TOP_RUN)" \
 	  lane_views $(HANDOFF_SDC_VIEWS) > $(HANDOFF_SDC_WORK)/check.log 2>&1 || status=$$?; \
 	  cat $(HANDOFF_SDC_WORK)/check.log; \
 	  test $$status -eq 0 && grep -q "^hand-off sdc check passed" $(HANDOFF_SDC_WORK)/check.log

@@ -7,9 +7,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/common/corners.tcl
 source $flow_dir/common/abstract.tcl
 
-set view    [flow_env FLOW_STEP lef]
-set handoff [flow_env LANE_HANDOFF build/quinoa_lane/handoff]
-file mkdir $handoff
+set view       [flow_env FLOW_STEP lef]
+set handoff    [flow_env LANE_HANDOFF build/quinoa_lane/handoff]
+set view_spefs $results/views/$design
+file mkdir $handoff [file dirname $view_spefs]
 
 flow_require_file $results/10_finish.odb "database of stage 10_finish"
 read_db $results/10_finish.odb
@@ -31,14 +32,17 @@ if {$view eq "lef"} {
     [list $power_net $ground_net] [metal5_open_edge]
 
 # ==========================================================================
-# Parasitics and netlist
+# Parasitics of the timing views and netlists
 # ==========================================================================
 
+# The timing views are written on the router's own extraction, which the
+# top's layout of release 1.1 was built against. Views written on the
+# open extraction of the hand-off SPEF files change the top's layout.
 } elseif {$view eq "spef"} {
   set scales [dict map {corner views} $view_corners {lindex $views 1}]
-  write_corner_spefs $platform/IHP_rcx_patterns.rules $handoff/$design $scales
-  file delete $handoff/$design.nominal.spef
-  puts "parasitics: [join [lmap corner [dict keys $scales] {format %s.%s.spef $design $corner}] {, }]"
+  write_corner_spefs $platform/IHP_rcx_patterns.rules $view_spefs $scales
+  file delete $view_spefs.nominal.spef
+  puts "parasitics: [join [lmap corner [dict keys $scales] {format %s.%s.spef $view_spefs $corner}] {, }]"
 
 # The netlist leaves out the fill and decap cells, which have no function.
 } elseif {$view eq "netlist"} {
@@ -76,7 +80,7 @@ if {$view eq "lef"} {
   set ::clock_tree_built 1
   read_constraints $constraints {set_driving_cell}
   set_propagated_clock [all_clocks]
-  set spef $handoff/$design.$view.spef
+  set spef $view_spefs.$view.spef
   flow_require_file $spef "parasitics of $view"
   read_spef $spef
 

@@ -13,13 +13,7 @@ file mkdir $handoff
 flow_require_file $results/10_finish.odb "database of stage 10_finish"
 read_db $results/10_finish.odb
 
-# Cell corners with the ECO stage's parasitics of each. The finishing
-# stage adds filler alone, so these are final.
-set view_corners {
-  slow_1p08V_125C   9_eco.slow.spef
-  typ_1p20V_25C     9_eco.nominal.spef
-  fast_1p32V_m40C   9_eco.fast.spef
-}
+set view_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 
 # ==========================================================================
 # Abstract
@@ -30,19 +24,6 @@ set view_corners {
 if {$view eq "lef"} {
   write_block_abstract $handoff/$design.lef {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} TopMetal2 \
     [list $power_net $ground_net]
-
-# ==========================================================================
-# Parasitics
-# ==========================================================================
-
-} elseif {$view eq "spef"} {
-  dict for {corner spef} $view_corners {
-    flow_require_file $results/$spef "parasitics of $corner"
-    file copy -force $results/$spef $handoff/$design.$corner.spef
-    # The copy keeps the source's date, which is older than the database.
-    file mtime $handoff/$design.$corner.spef [clock seconds]
-  }
-  puts "parasitics: [join [lmap corner [dict keys $view_corners] {format %s.%s.spef $design $corner}] {, }]"
 
 # ==========================================================================
 # Physical netlist
@@ -62,7 +43,7 @@ if {$view eq "lef"} {
 # Each corner is written in a session of its own, with the lane's own
 # view of that corner, and without the driving cell lines, as for the
 # lane.
-} elseif {[dict exists $view_corners $view]} {
+} elseif {$view in $view_corners} {
   read_liberty $platform/lib/sg13g2_stdcell_$view.lib
   set lane_lib $macro_libs/${lane_master}_$view.lib
   flow_require_file $lane_lib "timing view of $lane_master"
@@ -81,5 +62,5 @@ if {$view eq "lef"} {
   puts "timing view: $lib, propagated clocks and extracted parasitics"
 
 } else {
-  error "unknown view $view, expected lef, spef, physical or one of [dict keys $view_corners]"
+  error "unknown view $view, expected lef, physical or one of $view_corners"
 }

@@ -1,13 +1,12 @@
 # ==========================================================================
-# sdc_parasitics.tcl
+# extract_parasitics.tcl
 # Open extraction of a final DEF by corner
 # ==========================================================================
 
-# The hand-off SDC takes its clock arrivals from these parasitics. The
-# router's own extraction reads about 3% more capacitance than the open
-# extractor that sign-off runs, which put the lane's clock arrival 9 ps
-# late at the slow corner (run 22). The SPEF files of the hand-off folders
-# stay the router's.
+# These are the hand-off parasitics, and the hand-off SDC takes its clock
+# arrivals from them. The router's own extraction reads about 3% more
+# capacitance than the open extractor that sign-off runs, which put the
+# lane's clock arrival 9 ps late at the slow corner (run 22).
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/common/session.tcl
 source $root/flow/common/corners.tcl
@@ -32,4 +31,4 @@ read_def $def
 file mkdir [file dirname $stem]
 write_corner_spefs $rules $stem {slow_1p08V_125C 1.12 typ_1p20V_25C 1.00 fast_1p32V_m40C 0.88}
 file delete $stem.nominal.spef
-puts "sdc parasitics: [join [lmap corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {format %s.%s.spef [file tail $stem] $corner}] {, }]"
+puts "parasitics: [join [lmap corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {format %s.%s.spef [file tail $stem] $corner}] {, }]"
