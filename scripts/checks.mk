@@ -411,6 +411,21 @@ check-handoff-sdc: scripts/check_handoff_sdc.tcl scripts/check_handoff_sdc_sessi
 	  test $$status -eq 0 && grep -q "^hand-off sdc check passed" $(HANDOFF_SDC_WORK)/check.log
 
 # --------------------------------------------------------------------------
+# Worst paths
+# --------------------------------------------------------------------------
+
+# The worst setup and hold path of each level and mode, with its largest
+# stages, and the pin of the worst slew, from sign-off's reports, for the
+# run record
+PATH_EXCERPTS := $(CHECKS_WORK)/paths.txt
+
+.PHONY: path-excerpts
+path-excerpts: scripts/path_excerpts.py
+	@mkdir -p $(CHECKS_WORK)
+	@python3 scripts/path_excerpts.py $(HANDOFF_SDC_LANE_RUN) $(HANDOFF_SDC_TOP_RUN) > $(PATH_EXCERPTS)
+	@cat $(PATH_EXCERPTS)
+
+# --------------------------------------------------------------------------
 # Trial on the placed netlists
 # --------------------------------------------------------------------------
 
@@ -420,6 +435,22 @@ check-idle-power-placed: $(FLAT_PLACED)/quinoa_lane.spef $(FLAT_PLACED)/quinoa_m
 	@$(MAKE) --no-print-directory check-idle-power POWER_WORK=$(CHECKS_WORK)/power_placed POWER_PARASITICS=estimated \
 	  POWER_LANE_NETLIST=$(LANE_PNR)/6_dplace.v POWER_TOP_NETLIST=$(TOP_PNR)/6_dplace.v \
 	  POWER_LANE_SPEF=$(FLAT_PLACED)/quinoa_lane.spef POWER_TOP_SPEF=$(FLAT_PLACED)/quinoa_mbe.spef
+
+# ==========================================================================
+# Layout against a release
+# ==========================================================================
+
+# Release 1.1.1 keeps release 1.1's netlists and layouts: the synthesized
+# netlists, the final DEFs without their headers and the filled GDS files
+# must equal the digests of run 28's build.
+RELEASE_DIGEST ?= runs/release_1_1.digest
+
+.PHONY: check-release-layout
+check-release-layout: scripts/layout_digest.py $(RELEASE_DIGEST)
+	@mkdir -p $(CHECKS_WORK)
+	@python3 scripts/layout_digest.py check $(RELEASE_DIGEST) > $(CHECKS_WORK)/release_layout.log 2>&1 || true
+	@cat $(CHECKS_WORK)/release_layout.log
+	@grep -q "^layout digest check passed" $(CHECKS_WORK)/release_layout.log
 
 # ==========================================================================
 # SRAM model against the kit's
@@ -712,11 +743,11 @@ check-antennas: check-antennas-lane check-antennas-top
 # that one run lists every open item. The sign-off runs go in the
 # background, lane first, while the own checks run, and each run's output
 # is kept in its log and its verdict lines printed at the end. The peak
-# power and hand-off SDC checks read the sign-off reports, so they run
-# last.
+# power and hand-off checks and the path excerpts read the sign-off
+# reports, so they run last.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
                   check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
-                  check-top-spares check-top-decap check-handoff check-lane-metal5
+                  check-top-spares check-top-decap check-handoff check-lane-metal5 check-release-layout
 # The antenna check takes most of an hour at the top, and the mutant proofs
 # about ten minutes, so they run beside the others.
 SIGNOFF_SLOW_CHECKS := check-antennas check-mutant-proofs
@@ -760,5 +791,6 @@ signoff:
 	done
 	@$(MAKE) --no-print-directory check-peak-power $(SIGNOFF_VIEWS) || echo "check-peak-power" >> $(SIGNOFF_FAILED)
 	@$(MAKE) --no-print-directory check-handoff-sdc $(SIGNOFF_VIEWS) || echo "check-handoff-sdc" >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory path-excerpts || echo "path-excerpts" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff failed: $$(sort -u $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff passed: both levels and every own check"
