@@ -498,12 +498,13 @@ The limits below stand for the built block.
 - With the fill extracted, the top's setup slack is +0.731 ns and its
   hold slack +0.073 ns (run 28). Sign-off's slacks without the fill are
   +0.816 and +0.077 ns.
-- The hand-off SDC files hold the clock arrival of sign-off's extraction.
-  The SPEF files of the package are the router's extraction, in which the
-  registers are clocked up to 8.9 ps (lane) and 37.3 ps (top) later at the
-  slow corner, so a flat analysis with those SPEF files and the hand-off
-  SDC sees the port paths that much apart from sign-off's (section 8.2,
-  run 22).
+- The lane's timing views are written on the router's own extraction,
+  against which the top's layout was built, while the lane's SPEF files
+  are the open extraction that sign-off runs. With the router's
+  parasitics the lane's registers are clocked up to 8.9 ps later at the
+  slow corner (run 22), so a top analysed with the lane's views sees the
+  lane's port timing up to that much apart from a flat analysis with the
+  lane's SPEF files. Sign-off of the top reads the same views.
 - The 2% drop limit is shown for the measured traffic runs and for a bound
   of a 7-tap stream, not for every traffic, and the figures rest on the
   typical corner and the project's SRAM model (results document, section
@@ -575,8 +576,8 @@ Each folder holds the files listed below, where LEVEL stands for
                                      decap, for timing and simulation
    LEVEL.physical.v                  physical netlist with supply pins and every cell of the
                                      layout, for LVS
-   LEVEL.slow_1p08V_125C.spef,       parasitics of each corner
-   LEVEL.typ_1p20V_25C.spef,
+   LEVEL.slow_1p08V_125C.spef,       parasitics of each corner, from the open extraction that
+   LEVEL.typ_1p20V_25C.spef,         sign-off runs
    LEVEL.fast_1p32V_m40C.spef
    LEVEL.MODE.CORNER.sdc             constraints of the functional (``func``) and scan shift
                                      (``shift``) modes at each corner of the timing views,
@@ -606,11 +607,21 @@ below. The sizes of the SDC files are given in section 8.2.
    LEVEL.spares.txt                        227,074             413,026
    ==========================  ===================  ==================
 
+The SPEF files are written by scripts/extract_parasitics.tcl, which runs
+the open extractor on the final DEF with the platform's rules, as sign-off
+does. On run 28's layouts they equal sign-off's own parasitics line for
+line below the header, apart from the typical file's unit line (``1.0 PF``
+against ``1 PF``). The parasitics are extracted without metal fill.
+The slow and fast files are the nominal extraction with every capacitance
+scaled by 1.12 and 0.88.
+
 Each timing view is written in a session of its own, with propagated clocks
-and the level's extracted parasitics of that corner. The top's views hold
-the lane's view of the same corner. The parasitics are extracted after
-detailed routing without metal fill. The slow and fast files are the
-nominal extraction with every capacitance scaled by 1.12 and 0.88.
+and the parasitics of that corner. The top's views take the top's SPEF
+files and hold the lane's view of the same corner. The lane's views take
+the router's own extraction of the final database, which reads about 3%
+more capacitance, because the top's layout is built against them. Views
+written on the open extraction gave the top another final layout in a
+trial rebuild.
 
 The physical netlist is written with ``write_verilog -include_pwr_gnd`` and
 no cell left out, so it holds the fill, decap, antenna diode, tie and spare
@@ -694,22 +705,27 @@ take the same pins and arrivals.
 
 A file is written by scripts/handoff_sdc.tcl in a router session of one
 corner on the level's final database, with that corner's Liberty, the
-lanes' timing views at the top, and the parasitics that
-scripts/sdc_parasitics.tcl extracts from the final DEF. That extraction is
-the open extractor's, which sign-off runs too. The router's own
-extraction, which the SPEF files of the package come from, reads about 3%
-more capacitance and puts the clock arrival at the slow corner 8.9 ps late
-in the lane and 37.3 ps late at the top (section 7.1).
+lanes' timing views at the top, and the folder's own SPEF files. The
+router's own extraction reads about 3% more capacitance and put the clock
+arrival at the slow corner 8.9 ps late in the lane and 37.3 ps late at
+the top (run 22).
 
 ``make check-handoff-sdc`` reads the files of each level in OpenSTA, one
 session for each mode and corner, from an empty environment whose ``PATH``
-holds no sign-off command. Each session reads the hand-off netlist, the
-Liberty and the parasitics of sign-off's own run and the hand-off SDC
-alone, and compares the port slacks of that run: the worst slack at every
-output port and at every endpoint whose worst path starts at an input
-port. The check fails on a difference over 5 ps, on a port that has a port
-slack on one side only, on a missing file, on a line of sign-off's report
-that does not parse, and on a session that ends without its verdict.
+holds no sign-off command. Each session reads the hand-off netlist, SPEF
+and SDC of the folder with the Liberty of sign-off's own run, and compares
+two sets of slacks with that run. The first is the port slacks, the worst
+slack at every output port and at every endpoint whose worst path starts
+at an input port. The second is every endpoint that sign-off times, each
+with its check, grouped by check and capturing clock (setup, hold,
+recovery, removal, output setup and output hold of ``clk`` and ``hclk``),
+internal paths included. The check fails on a port slack or a group's
+worst slack more than 5 ps from sign-off's, on a port or endpoint timed on
+one side only, on a missing file, on a line of sign-off's report that
+does not parse, and on a session that ends without its verdict. Pointed
+at the folders of release 1.1, whose SPEF files were the router's
+extraction, it failed all 12 sessions, by up to 85.8 ps on a group's worst
+slack and 138.9 ps on a port slack.
 ``make signoff`` runs it after the sign-off runs. The sizes of the files
 and the check's results in run 28 are listed below.
 
