@@ -3,12 +3,16 @@
 # Sign-off configuration of the lane partition
 # ==========================================================================
 
-include = "signoff/quinoa_lane.limits.toml"
+include = ["signoff/quinoa_lane.limits.toml", "signoff/power/$power_corner.toml", "signoff/power/$power_run.toml"]
 design  = "designs/quinoa_lane.json"
 
 # The flow's folder, which a run may point elsewhere with -D pnr=...
 [vars]
 pnr = "build/quinoa_lane/pnr"
+
+# Power and drop at the slow corner on the workload, as at the top
+power_corner = "slow"
+power_run    = "workload"
 
 [files]
 synth = "build/quinoa_lane/synth.v"
@@ -26,12 +30,6 @@ top      = "quinoa_lane_tb"
 files    = ["tb/quinoa_lane_tb.sv"]
 inc      = ["rtl"]
 plusargs = ["+test=busy", "+test=latency"]
-
-# lane 0 under the top's steady 16-tap traffic
-[power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
 
 # ==========================================================================
 # Modes

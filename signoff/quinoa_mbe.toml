@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ==========================================================================
 
-include = "signoff/quinoa_mbe.limits.toml"
+include = ["signoff/quinoa_mbe.limits.toml", "signoff/power/$power_corner.toml", "signoff/power/$power_run.toml"]
 design  = "designs/quinoa_mbe.json"
 
 # The die is 7 mm2, so every tool gets three times its usual time.
@@ -11,8 +11,15 @@ patience = 3
 
 # The flow's folders, which a run may point elsewhere with -D
 [vars]
-pnr     = "build/quinoa_mbe/pnr"
-handoff = "build/quinoa_lane/handoff"
+pnr          = "build/quinoa_mbe/pnr"
+handoff      = "build/quinoa_lane/handoff"
+lane_signoff = "build/signoff/quinoa_lane"
+
+# Power and drop are signed off at the slow corner of the specification on
+# the workload. Other corners and runs go to their own output folders, with
+# the lane's run of the same corner and run.
+power_corner = "slow"
+power_run    = "workload"
 
 [files]
 synth = "build/quinoa_mbe/synth.v"
@@ -24,11 +31,7 @@ gds   = "$pnr/quinoa_mbe.filled.gds"
 name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = "tb/sram_model.sv"
 
-# steady 16-tap traffic between the run's own markers
 [power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
 # Six taps per rail on TopMetal2, three north and three south, as the
 # grid script writes them to taps.txt for the placed die.
 sources.VDD = [["TopMetal2", 590.40, 1978.78], ["TopMetal2", 1771.20, 1978.78], ["TopMetal2", 2952.00, 1978.78], ["TopMetal2", 590.40, 78.78], ["TopMetal2", 1771.20, 78.78], ["TopMetal2", 2952.00, 78.78]]
@@ -40,6 +43,7 @@ name = "quinoa_lane"
 lef  = "$handoff/quinoa_lane.lef"
 gds  = "$handoff/quinoa_lane.gds"
 lib  = { slow = "$handoff/quinoa_lane_slow_1p08V_125C.lib", typical = "$handoff/quinoa_lane_typ_1p20V_25C.lib", fast = "$handoff/quinoa_lane_fast_1p32V_m40C.lib" }
+report = "$lane_signoff/report.json"
 
 # ==========================================================================
 # Modes
