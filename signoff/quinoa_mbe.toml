@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ==========================================================================
 
-include = ["signoff/quinoa_mbe.limits.toml", "signoff/power/$power_corner.toml", "signoff/power/$power_run.toml"]
+include = ["signoff/quinoa_mbe.limits.toml", "signoff/power/$power_corner.toml", "signoff/power/$power_run.toml", "$lane_power"]
 design  = "designs/quinoa_mbe.json"
 
 # The die is 7 mm2, so every tool gets three times its usual time.
@@ -13,13 +13,14 @@ patience = 3
 [vars]
 pnr          = "build/quinoa_mbe/pnr"
 handoff      = "build/quinoa_lane/handoff"
-lane_signoff = "build/signoff/quinoa_lane"
 
 # Power and drop are signed off at the slow corner of the specification on
-# the workload. Other corners and runs go to their own output folders, with
-# the lane's run of the same corner and run.
+# the workload. Other corners and runs go to their own output folders, and
+# lane_power then names a file that gives each lane the power of the lane's
+# run of the same corner and run.
 power_corner = "slow"
 power_run    = "workload"
+lane_power   = "signoff/power/own_lane.toml"
 
 [files]
 synth = "build/quinoa_mbe/synth.v"
@@ -43,7 +44,6 @@ name = "quinoa_lane"
 lef  = "$handoff/quinoa_lane.lef"
 gds  = "$handoff/quinoa_lane.gds"
 lib  = { slow = "$handoff/quinoa_lane_slow_1p08V_125C.lib", typical = "$handoff/quinoa_lane_typ_1p20V_25C.lib", fast = "$handoff/quinoa_lane_fast_1p32V_m40C.lib" }
-report = "$lane_signoff/report.json"
 
 # ==========================================================================
 # Modes
