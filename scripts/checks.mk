@@ -277,21 +277,28 @@ check-flat-timing-placed: check-flat-timing-placed-setup check-flat-timing-place
 # ==========================================================================
 
 # Standard-cell power of the top's final netlist with the lane's netlist in
-# all four instances, at the typical corner. The activity comes from the
-# testbench's idle and workload runs on that netlist, between the FIGURE
-# markers that each run prints. The markers are read from the same run on
-# the RTL first, and the netlist run must print them at the same times.
+# all four instances, at the slow corner of the specification and at the
+# typical corner. The activity comes from the testbench's power runs on
+# that netlist, between the FIGURE markers that each run prints. The
+# markers are read from the same run on the RTL first, and the netlist run
+# must print them at the same times. One netlist run serves every corner.
 POWER_LANE_NETLIST ?= $(FLAT_LANE_NETLIST)
 POWER_TOP_NETLIST  ?= $(FLAT_TOP_NETLIST)
-POWER_LANE_SPEF    ?= $(LANE_HANDOFF)/quinoa_lane.typ_1p20V_25C.spef
-POWER_TOP_SPEF     ?= $(TOP_PNR)/9_eco.nominal.spef
 POWER_PARASITICS   ?= extracted
 POWER_WORK         ?= $(CHECKS_WORK)/power
 POWER_WINDOWS      := $(CHECKS_WORK)/power_windows
-POWER_SRAM_VIEW    := $(FLAT_SRAM)_typ_1p20V_25C.lib
 POWER_CELLS         = $(filter $(CHECKS_WORK)/cells/%,$(CHECK_MODELS))
 POWER_MACROS        = $(filter-out $(CHECKS_WORK)/cells/%,$(CHECK_MODELS))
 POWER_DUT          := dut
+POWER_CORNERS      ?= slow typical
+
+# Liberty corner and parasitics of each corner
+POWER_LIB_slow             := slow_1p08V_125C
+POWER_LIB_typical          := typ_1p20V_25C
+POWER_LANE_SPEF_slow       ?= $(LANE_HANDOFF)/quinoa_lane.slow_1p08V_125C.spef
+POWER_LANE_SPEF_typical    ?= $(LANE_HANDOFF)/quinoa_lane.typ_1p20V_25C.spef
+POWER_TOP_SPEF_slow        ?= $(TOP_PNR)/9_eco.slow.spef
+POWER_TOP_SPEF_typical     ?= $(TOP_PNR)/9_eco.nominal.spef
 
 # A window named after a part of a run, with the run that holds it
 POWER_RUN_alternating := correlated
@@ -323,7 +330,7 @@ $(POWER_WINDOWS)/%.window: $(POWER_WINDOWS)/inputs.md5
 
 # The markers are rounded to 0.1 ns, so the run is stopped 100 ps behind
 # the window to be sure that its end marker is printed.
-$(POWER_WORK)/%/activity.saif: $(POWER_WINDOWS)/%.window $(CHECK_MODELS) $(POWER_LANE_NETLIST) $(POWER_TOP_NETLIST)
+$(POWER_WORK)/activity/%/activity.saif: $(POWER_WINDOWS)/%.window $(CHECK_MODELS) $(POWER_LANE_NETLIST) $(POWER_TOP_NETLIST)
 	@mkdir -p $(@D)
 	@read start end < $<; stop=$$((end + 100)); echo "idle power: $* run on the netlist from $$start to $$end ps"; \
 	  begin=$$(date +%s); status=0; \
@@ -345,38 +352,91 @@ $(POWER_WORK)/%/activity.saif: $(POWER_WINDOWS)/%.window $(CHECK_MODELS) $(POWER
 # Power
 # --------------------------------------------------------------------------
 
-$(POWER_WORK)/%/power.txt: $(POWER_WORK)/%/activity.saif scripts/idle_power.tcl $(POWER_LANE_SPEF) $(POWER_TOP_SPEF) \
-                           $(POWER_SRAM_VIEW) $(TOP_SDC)
-	@POWER_STEP=power POWER_WORK=$(@D) POWER_LANE_NETLIST=$(POWER_LANE_NETLIST) POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) \
-	  POWER_LANE_SPEF=$(POWER_LANE_SPEF) POWER_TOP_SPEF=$(POWER_TOP_SPEF) POWER_SDC=$(TOP_SDC) \
-	  POWER_SRAM_LIBS=$(LANE_KIT) POWER_SAIF=$< POWER_SCOPE=$(BENCH_TOP)/$(POWER_DUT) POWER_PARASITICS=$(POWER_PARASITICS) \
+POWER_INPUTS = scripts/idle_power.tcl $(TOP_SDC)
+
+# $(1) corner
+define power_session
+	@mkdir -p $(@D)
+	@POWER_STEP=power POWER_CORNER=$(POWER_LIB_$(1)) POWER_WORK=$(@D) POWER_LANE_NETLIST=$(POWER_LANE_NETLIST) \
+	  POWER_TOP_NETLIST=$(POWER_TOP_NETLIST) POWER_LANE_SPEF=$(POWER_LANE_SPEF_$(1)) POWER_TOP_SPEF=$(POWER_TOP_SPEF_$(1)) \
+	  POWER_SDC=$(TOP_SDC) POWER_SRAM_LIBS=$(LANE_KIT) POWER_SAIF=$< POWER_SCOPE=$(BENCH_TOP)/$(POWER_DUT) \
+	  POWER_PARASITICS=$(POWER_PARASITICS) \
 	  $(STA) -exit scripts/idle_power.tcl < /dev/null > $(@D)/power.log 2>&1 || { tail -n 20 $(@D)/power.log; rm -f $@; exit 1; }
-	@grep -E "^(idle power|activity|power):" $(@D)/power.log | sed 's/^/$*: /'
+	@grep -E "^(idle power|activity|power):" $(@D)/power.log | sed 's|^|$(1) $*: |'
+endef
 
+$(POWER_WORK)/slow/%/power.txt: $(POWER_WORK)/activity/%/activity.saif $(POWER_INPUTS) \
+                                $(POWER_LANE_SPEF_slow) $(POWER_TOP_SPEF_slow) $(FLAT_SRAM)_$(POWER_LIB_slow).lib
+	$(call power_session,slow)
+
+$(POWER_WORK)/typical/%/power.txt: $(POWER_WORK)/activity/%/activity.saif $(POWER_INPUTS) \
+                                   $(POWER_LANE_SPEF_typical) $(POWER_TOP_SPEF_typical) $(FLAT_SRAM)_$(POWER_LIB_typical).lib
+	$(call power_session,typical)
+
+# Idle against the workload at every corner, each judged on its own
 .PHONY: check-idle-power check-idle-power-placed
-check-idle-power: $(POWER_WORK)/idle/power.txt $(POWER_WORK)/workload/power.txt
-	@POWER_STEP=compare POWER_WORK=$(POWER_WORK) POWER_PARASITICS=$(POWER_PARASITICS) \
-	  tclsh scripts/idle_power.tcl > $(POWER_WORK)/compare.log 2>&1; status=$$?; \
-	  cat $(POWER_WORK)/compare.log; \
-	  test $$status -eq 0 && grep -q "^idle power check passed" $(POWER_WORK)/compare.log
+check-idle-power: $(foreach corner,$(POWER_CORNERS),$(POWER_WORK)/$(corner)/idle/power.txt $(POWER_WORK)/$(corner)/workload/power.txt)
+	@failed=0; for corner in $(POWER_CORNERS); do \
+	  POWER_STEP=compare POWER_WORK=$(POWER_WORK)/$$corner POWER_PARASITICS=$(POWER_PARASITICS) POWER_CORNER=$$corner \
+	    tclsh scripts/idle_power.tcl > $(POWER_WORK)/$$corner/compare.log 2>&1 || failed=1; \
+	  cat $(POWER_WORK)/$$corner/compare.log; \
+	  grep -q "^idle power check passed" $(POWER_WORK)/$$corner/compare.log || failed=1; \
+	done; test $$failed -eq 0
 
 # --------------------------------------------------------------------------
-# Peak power
+# Peak drop
 # --------------------------------------------------------------------------
 
-# Sign-off solves the drop of both levels at the workload run's power. The
-# run of traffic that draws the most scales those drops, and 1.25 times it
-# must stay within the summed limit.
-PEAK_SIGNOFF ?= build/signoff
-PEAK_RUNS    := workload rate alternating
+# Sign-off solves the static drop of each level on the activity of one run
+# at one corner. Its own runs take the workload, which the specification
+# names as the peak, at the slow corner. Every other corner and run of
+# PEAK_DROP_RUNS is solved by the power and drop checks of sign-off alone,
+# into a folder of its own under PEAK_SIGNOFF. The lane's run comes first,
+# and the top's run then counts each lane with that run's power, written
+# as power.macro_mw into lane_power.toml.
+PEAK_SIGNOFF    ?= build/signoff/power
+PEAK_OWN        ?= build/signoff
+PEAK_OWN_CORNER := slow
+PEAK_DROP_RUNS  ?= workload rate
+PEAK_RUNS       := workload rate alternating
+PEAK_JOBS       ?= 4
+PEAK_VARIANTS    = $(filter-out $(PEAK_OWN_CORNER)_workload,\
+                     $(foreach corner,$(POWER_CORNERS),$(foreach run,$(PEAK_DROP_RUNS),$(corner)_$(run))))
 
+.PHONY: power-corners peak-signoff
+power-corners: $(foreach corner,$(POWER_CORNERS),$(foreach run,idle $(PEAK_RUNS),$(POWER_WORK)/$(corner)/$(run)/power.txt))
+
+peak-signoff: $(addprefix peak-signoff-,$(PEAK_VARIANTS))
+
+# $(1) folder, $(2) level, $(3) corner and run, $(4) more options
+define peak_run
+	start=$$(date +%s); status=0; \
+	  signoff run signoff/$(2).toml --only power,ir -j $(PEAK_JOBS) $(3) $(4) --out $(1)/$(2) \
+	    < /dev/null > $(1)/$(2).log 2>&1 || status=$$?; \
+	  echo "peak drop: $(2) in $(1), exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  grep -E "^(PASS|FAIL|SIGNOFF) " $(1)/$(2).log || tail -n 5 $(1)/$(2).log; \
+	  test $$status -eq 0
+endef
+
+# One corner and run, such as peak-signoff-typical_rate
+peak-signoff-%:
+	@mkdir -p $(PEAK_SIGNOFF)/$*
+	@$(call peak_run,$(PEAK_SIGNOFF)/$*,quinoa_lane,-D power_corner=$(word 1,$(subst _, ,$*)) -D power_run=$(word 2,$(subst _, ,$*)))
+	@python3 -c 'import json, sys; print("[power]\nmacro_mw.quinoa_lane = %.6f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(PEAK_SIGNOFF)/$*/quinoa_lane/report.json > $(PEAK_SIGNOFF)/$*/lane_power.toml
+	@$(call peak_run,$(PEAK_SIGNOFF)/$*,quinoa_mbe,-D power_corner=$(word 1,$(subst _, ,$*)) -D power_run=$(word 2,$(subst _, ,$*)),\
+	  -D lane_power=$(PEAK_SIGNOFF)/$*/lane_power.toml)
+
+# Both corners' drops on the peak runs, judged at 1.25 times each run's
+# own power
 .PHONY: check-peak-power
-check-peak-power: $(foreach run,$(PEAK_RUNS),$(CHECKS_WORK)/power/$(run)/power.txt) scripts/peak_power.py \
-                  scripts/ir_summary.py
-	@status=0; python3 scripts/peak_power.py $(PEAK_SIGNOFF) $(CHECKS_WORK) > $(CHECKS_WORK)/power/peak.log 2>&1 \
-	  || status=$$?; \
-	  cat $(CHECKS_WORK)/power/peak.log; \
-	  test $$status -eq 0 && grep -q "^peak power check passed" $(CHECKS_WORK)/power/peak.log
+check-peak-power: $(foreach corner,$(POWER_CORNERS),$(foreach run,$(PEAK_RUNS),$(POWER_WORK)/$(corner)/$(run)/power.txt)) \
+                  scripts/peak_power.py scripts/ir_summary.py
+	@status=0; python3 scripts/peak_power.py --signoff $(PEAK_SIGNOFF) --own $(PEAK_OWN) --own-corner $(PEAK_OWN_CORNER) \
+	  --checks $(CHECKS_WORK) --corners "$(POWER_CORNERS)" --drop-runs "$(PEAK_DROP_RUNS)" \
+	  > $(POWER_WORK)/peak.log 2>&1 || status=$$?; \
+	  cat $(POWER_WORK)/peak.log; \
+	  test $$status -eq 0 && grep -q "^peak power check passed" $(POWER_WORK)/peak.log
 
 # --------------------------------------------------------------------------
 # Hand-off SDC against sign-off
@@ -413,8 +473,8 @@ check-handoff-sdc: scripts/check_handoff_sdc.tcl scripts/check_handoff_sdc_sessi
 # out and the figures are estimates. Wires are estimated from placement.
 check-idle-power-placed: $(FLAT_PLACED)/quinoa_lane.spef $(FLAT_PLACED)/quinoa_mbe.spef
 	@$(MAKE) --no-print-directory check-idle-power POWER_WORK=$(CHECKS_WORK)/power_placed POWER_PARASITICS=estimated \
-	  POWER_LANE_NETLIST=$(LANE_PNR)/6_dplace.v POWER_TOP_NETLIST=$(TOP_PNR)/6_dplace.v \
-	  POWER_LANE_SPEF=$(FLAT_PLACED)/quinoa_lane.spef POWER_TOP_SPEF=$(FLAT_PLACED)/quinoa_mbe.spef
+	  POWER_CORNERS=typical POWER_LANE_NETLIST=$(LANE_PNR)/6_dplace.v POWER_TOP_NETLIST=$(TOP_PNR)/6_dplace.v \
+	  POWER_LANE_SPEF_typical=$(FLAT_PLACED)/quinoa_lane.spef POWER_TOP_SPEF_typical=$(FLAT_PLACED)/quinoa_mbe.spef
 
 # ==========================================================================
 # SRAM model against the kit's
@@ -706,10 +766,11 @@ check-antennas: check-antennas-lane check-antennas-top
 # final netlists, and the target fails at the end if any of them did, so
 # that one run lists every open item. The sign-off runs go in the
 # background, lane first, while the own checks run, and each run's output
-# is kept in its log and its verdict lines printed at the end. The peak
-# power and hand-off SDC checks read the sign-off reports, so they run
+# is kept in its log and its verdict lines printed at the end. The power
+# and drop runs of the other corners and runs go in the background too. The
+# peak power and hand-off SDC checks read the sign-off reports, so they run
 # last.
-SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
+SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power power-corners \
                   check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
                   check-top-spares check-top-decap check-handoff check-lane-metal5
 # The antenna check takes most of an hour at the top, and the mutant proofs
@@ -732,7 +793,9 @@ signoff:
 	$(MAKE) top-finish top-gds top-handoff $(SIGNOFF_VIEWS)
 	@mkdir -p $(CHECKS_WORK) $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_FAILED)
-	@rm -f $(SIGNOFF_LOGS)/runs.done
+	@rm -f $(SIGNOFF_LOGS)/runs.done $(SIGNOFF_LOGS)/peak.done
+	@( $(MAKE) --no-print-directory peak-signoff > $(SIGNOFF_LOGS)/peak.log 2>&1 || echo "peak-signoff" >> $(SIGNOFF_FAILED); \
+	  touch $(SIGNOFF_LOGS)/peak.done ) < /dev/null > /dev/null 2>&1 &
 	@( for level in $(SIGNOFF_LEVELS); do \
 	    start=$$(date +%s); \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 \
@@ -746,7 +809,8 @@ signoff:
 	  for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(SIGNOFF_VIEWS) || echo "$$check" >> $(SIGNOFF_FAILED); \
 	  done; wait $$slow; echo "own checks took $$(( $$(date +%s) - begin )) s"
-	@while [ ! -e $(SIGNOFF_LOGS)/runs.done ]; do sleep 30; done
+	@while [ ! -e $(SIGNOFF_LOGS)/runs.done ] || [ ! -e $(SIGNOFF_LOGS)/peak.done ]; do sleep 30; done
+	@cat $(SIGNOFF_LOGS)/peak.log
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off of $$level, log $(SIGNOFF_LOGS)/$$level.log"; \
 	  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|sign-off of) " $(SIGNOFF_LOGS)/$$level.log \

@@ -50,6 +50,7 @@ set idle_limit 0.15
 
 if {$step eq "compare"} {
   set parasitics [setting POWER_PARASITICS]
+  set corner     [setting POWER_CORNER]
   set idle     [read_figure $work/idle/power.txt cells_w]
   set workload [read_figure $work/workload/power.txt cells_w]
   if {$workload <= 0.0} {
@@ -58,8 +59,8 @@ if {$step eq "compare"} {
   }
   set ratio [expr {$idle / $workload}]
   set label [expr {$parasitics eq "estimated" ? "ESTIMATE without a clock tree, " : ""}]
-  set summary [format "%sidle %.3f mW, workload %.3f mW, ratio %.3f against at most %.2f" \
-    $label [expr {$idle * 1e3}] [expr {$workload * 1e3}] $ratio $idle_limit]
+  set summary [format "%s%s corner, idle %.3f mW, workload %.3f mW, ratio %.3f against at most %.2f" \
+    $label $corner [expr {$idle * 1e3}] [expr {$workload * 1e3}] $ratio $idle_limit]
   if {$ratio > $idle_limit} {
     puts "FAIL power: $summary"
     puts "idle power check failed"
@@ -78,9 +79,8 @@ if {$step ne "power"} {
 # Design
 # ==========================================================================
 
-# Power is taken at the typical corner.
 set platform     [setting FLOW_HOME]/platforms/ihp-sg13g2
-set corner       typ_1p20V_25C
+set corner       [setting POWER_CORNER]
 set lane_netlist [setting POWER_LANE_NETLIST]
 set top_netlist  [setting POWER_TOP_NETLIST]
 set lane_spef    [setting POWER_LANE_SPEF]
@@ -92,6 +92,9 @@ set scope        [setting POWER_SCOPE]
 set parasitics   [setting POWER_PARASITICS]
 set lanes        {u_lane0 u_lane1 u_lane2 u_lane3}
 
+if {$corner ni {slow_1p08V_125C typ_1p20V_25C}} {
+  error "idle power: corner $corner, expected slow_1p08V_125C or typ_1p20V_25C"
+}
 if {$parasitics ni {extracted estimated}} {
   error "idle power: parasitics are $parasitics, expected extracted or estimated"
 }
@@ -259,6 +262,6 @@ foreach lane $lanes {
 }
 close $file
 
-puts [format "power: standard cells %.3f mW of %.3f mW, clock group %.3f mW" \
+puts [format "power: %s, standard cells %.3f mW of %.3f mW, clock group %.3f mW" $corner \
   [expr {$cells * 1e3}] [expr {$total * 1e3}] [expr {[dict get $groups Clock total] * 1e3}]]
 puts "power: lanes [join [lmap lane $lanes {format "%s %.3f mW" $lane [expr {[dict get $part_power $lane] * 1e3}]}] {, }]"

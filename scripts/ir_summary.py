@@ -4,8 +4,13 @@
 # Static drop and power tables from sign-off reports
 # ==========================================================================
 
-# Run as scripts/ir_summary.py build/signoff build/checks, or on the same
-# folders of a release run. The tables go into doc/results.rst as printed.
+# Run as scripts/ir_summary.py SIGNOFF_FOLDER CHECKS_FOLDER CORNER
+# [BENCH_FOLDER]. SIGNOFF_FOLDER holds both levels' runs of the corner, such
+# as build/signoff for the slow corner and build/signoff/power/typical_workload
+# for the typical one. The rates of the runs are read from BENCH_FOLDER, a
+# whole sign-off run of both levels on the same layouts, by default
+# SIGNOFF_FOLDER, and so are the places of the macros. The tables go into
+# doc/results.rst as printed.
 
 import csv
 import glob
@@ -25,11 +30,9 @@ LIMIT_PCT    = 2.0
 SHARE_PCT    = 0.8
 
 # Design and the power check's runs of traffic, the workload first
-LANES            = 4
-TRANSFORM_CYCLES = 2
-WORKLOAD_TAPS    = 16
-RATE_TAPS        = 7
-PEAK_RUNS        = ("workload", "rate", "alternating")
+LANES         = 4
+WORKLOAD_TAPS = 16
+PEAK_RUNS     = ("workload", "rate", "alternating")
 
 # Units of the lane that run once a tap or once a pixel, by instance prefix
 TAP_UNITS   = ("u_tap_stepper", "u_window_address", "u_source_window", "u_interpolate", "u_accumulate")
@@ -270,26 +273,6 @@ def read_drops(levels, cells):
     return supply, nodes, worst, instances, at_pins
 
 
-# Summed drop at each lane and net at 1.25 times a run of the power check.
-# The top's grid carries the whole block's current, so its drop is scaled by
-# the block's power. The lane's own drop was solved at lane 0's workload
-# power, so it is scaled by the instance's power against that, or by the
-# block's factor where that is larger.
-def scaled_sums(drops, powers, run):
-    supply, _, worst, instances, at_pins = drops
-    workload = powers["workload"]
-    block = powers[run]["total_w"] / workload["total_w"]
-    sums = {}
-    for instance in instances:
-        lane = max(block, powers[run][instance + "_w"] / workload["u_lane0_w"])
-        for net in NETS:
-            top, own = at_pins[instance, net], worst[BLOCK, net][3]
-            volts = block * top + lane * own
-            sums[instance, net] = dict(top=top, own=own, block=block, lane=lane, volts=volts,
-                                       pct=100 * LOAD_FACTOR * volts / supply[TOP, net])
-    return sums
-
-
 # The run of the largest total power
 def peak_run(powers):
     return max(powers, key=lambda run: powers[run]["total_w"])
@@ -371,9 +354,12 @@ def pct(value):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: ir_summary.py SIGNOFF_FOLDER CHECKS_FOLDER")
-    signoff, checks = sys.argv[1], sys.argv[2]
+    if len(sys.argv) not in (4, 5):
+        fail("usage: ir_summary.py SIGNOFF_FOLDER CHECKS_FOLDER CORNER [BENCH_FOLDER]")
+    signoff, checks, corner = sys.argv[1:4]
+    whole = sys.argv[4] if len(sys.argv) == 5 else signoff
+    bench = read_report(os.path.join(whole, TOP))
+    power_folder = os.path.join(checks, "power", corner)
     levels = {name: os.path.join(signoff, name) for name in (BLOCK, TOP)}
     reports = {name: read_report(folder) for name, folder in levels.items()}
     cells = {name: read_instances(folder) for name, folder in levels.items()}
@@ -419,7 +405,7 @@ def main():
     macros = {}
     scales = {}
     for name, folder in levels.items():
-        macros[name], scales[name] = read_macros(folder)
+        macros[name], scales[name] = read_macros(os.path.join(whole, name))
 
     rows = []
     for name in (BLOCK, TOP):
@@ -505,15 +491,14 @@ def main():
     # Peak traffic
     # ----------------------------------------------------------------------
 
-    period = figure(reports[TOP], "period_clk_ns")
-    powers = {run: read_power(os.path.join(checks, "power", run, "power.txt")) for run in PEAK_RUNS + ("idle",)}
-    traffic = {run: powers[run] for run in PEAK_RUNS}
+    period = figure(bench, "period_clk_ns")
+    powers = {run: read_power(os.path.join(power_folder, run, "power.txt")) for run in PEAK_RUNS + ("idle",)}
     rows = []
     for run in PEAK_RUNS:
         start, end = read_window(checks, run)
         watts = powers[run]
         rows.append((run, "%.1f to %.1f" % (start, end), "%d" % round((end - start) / period),
-                     "%.2f" % figure(reports[TOP], "bench_%s_mpix_s" % run), "%.3f" % (1e3 * watts["cells_w"]),
+                     "%.2f" % figure(bench, "bench_%s_mpix_s" % run), "%.3f" % (1e3 * watts["cells_w"]),
                      "%.3f" % (1e3 * watts["sram_w"]), "%.3f" % (1e3 * watts["total_w"]),
                      "%.3f" % (watts["total_w"] / powers["workload"]["total_w"])))
     table("Power of the traffic runs",
@@ -531,59 +516,13 @@ def main():
         ("Lanes, other cells", lambda part, unit: part != "top"
          and unit not in TAP_UNITS + PIXEL_UNITS + ("sram", "clock_tree")),
     )
-    units = {run: read_units(os.path.join(checks, "power", run, "units.txt")) for run in PEAK_RUNS}
+    units = {run: read_units(os.path.join(power_folder, run, "units.txt")) for run in PEAK_RUNS}
     rows = []
     for title, chosen in groups + (("All", lambda part, unit: True),):
         watts = {run: sum(value for key, value in units[run].items() if chosen(*key)) for run in PEAK_RUNS}
         rows.append([title] + ["%.2f" % (1e3 * watts[run]) for run in PEAK_RUNS]
                     + ["%.3f" % (watts[run] / watts["workload"]) for run in PEAK_RUNS[1:]])
     table("Power by unit (mW)", ["Part"] + list(PEAK_RUNS) + ["%s / workload" % run for run in PEAK_RUNS[1:]], rows)
-
-    rows = []
-    for run in PEAK_RUNS:
-        scaled = scaled_sums(drops, traffic, run)
-        row = [run, "%.3f" % scaled[instances[0], NETS[0]]["block"],
-               "%.3f" % max(scaled[instance, NETS[0]]["lane"] for instance in instances)]
-        for net in NETS:
-            instance = max(instances, key=lambda item: scaled[item, net]["pct"])
-            row.append("%s at %s" % (pct(scaled[instance, net]["pct"]), instance))
-        rows.append(row + [pct(LIMIT_PCT)])
-
-    # A stream of 7-tap pixels keeps every lane busy at the transform unit's
-    # rate. The rate run's SRAMs and per-tap units are scaled up to every
-    # cycle and all its other cells by the pixel rate, which overstates the
-    # cells whose power does not follow the pixels.
-    rate = figure(reports[TOP], "bench_rate_mpix_s")
-    busy = rate * (RATE_TAPS + 1) / (LANES * 1000.0 / period)
-    ceiling = 1000.0 / (TRANSFORM_CYCLES * period)
-    per_tap = sum(value for (part, unit), value in units["rate"].items()
-                  if part != "top" and unit in TAP_UNITS + ("sram",))
-    bound = per_tap / busy + (powers["rate"]["total_w"] - per_tap) * ceiling / rate
-    factor = bound / powers["workload"]["total_w"]
-    row = ["%d-tap stream, bound" % RATE_TAPS, "%.3f" % factor, "%.3f" % factor]
-    for net in NETS:
-        instance = max(instances, key=lambda item: at_pins[item, net])
-        volts = factor * (at_pins[instance, net] + worst[BLOCK, net][3])
-        row.append("%s at %s" % (pct(100 * LOAD_FACTOR * volts / supply[TOP, net]), instance))
-    rows.append(row + [pct(LIMIT_PCT)])
-    table("Summed drop at %.2f times each traffic run" % LOAD_FACTOR,
-          ["Run", "Block factor", "Lane factor", "VDD", "VSS", "Limit"], rows)
-
-    peak = peak_run(traffic)
-    scaled = scaled_sums(drops, traffic, peak)
-    rows = []
-    for net in NETS:
-        instance = max(instances, key=lambda item: scaled[item, net]["pct"])
-        item = scaled[instance, net]
-        rows.append((net, instance, "%.3f x %.3f" % (item["top"] * 1e3, item["block"]),
-                     "%.3f x %.3f" % (item["own"] * 1e3, item["lane"]), "%.3f" % (item["volts"] * 1e3),
-                     pct(item["pct"] / LOAD_FACTOR), pct(item["pct"])))
-    table("Summed drop at the power of the %s run" % peak,
-          ["Net", "Lane", "Top (mV)", "Lane's own (mV)", "Sum (mV)", "Sum", "x %.2f" % LOAD_FACTOR], rows)
-
-    print(".. %d-tap stream: lanes busy in %.3f of the rate run's cycles, bound %.1f mW from the rate run's %.1f mW" % (
-        RATE_TAPS, busy, 1e3 * bound, 1e3 * powers["rate"]["total_w"]))
-    print()
 
     read, write, view = sram_energies(levels[BLOCK])
     workload_energy = (WORKLOAD_TAPS * read + write) / (WORKLOAD_TAPS + 1)
@@ -600,16 +539,16 @@ def main():
     for run in ("workload", "idle"):
         start, end = read_window(checks, run)
         clock = None
-        with open(need(os.path.join(checks, "power", run, "power.log"))) as handle:
+        with open(need(os.path.join(power_folder, run, "power.log"))) as handle:
             for line in handle:
-                match = re.match(r"power: standard cells \S+ mW of \S+ mW, clock group (\S+) mW", line)
+                match = re.match(r"power: \S+, standard cells \S+ mW of \S+ mW, clock group (\S+) mW", line)
                 if match:
                     clock = float(match.group(1))
         if clock is None:
-            fail("no power line in %s/power/%s/power.log" % (checks, run))
+            fail("no power line in %s/%s/power.log" % (power_folder, run))
         rows.append((run, "%.1f to %.1f" % (start, end), "%d" % round((end - start) / period),
                      "%.3f" % (1e3 * powers[run]["cells_w"]), "%.3f" % clock, "%.3f" % (1e3 * powers[run]["total_w"])))
-    with open(need(os.path.join(checks, "power", "compare.log"))) as handle:
+    with open(need(os.path.join(power_folder, "compare.log"))) as handle:
         verdict = handle.readline().strip()
     table("Standard-cell power of the idle and workload runs",
           ["Run", "Window (ns)", "Cycles", "Cells (mW)", "Clock group (mW)", "With SRAMs (mW)"], rows)
