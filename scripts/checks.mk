@@ -403,8 +403,9 @@ PEAK_JOBS       ?= 4
 PEAK_VARIANTS    = $(filter-out $(PEAK_OWN_CORNER)_workload,\
                      $(foreach corner,$(POWER_CORNERS),$(foreach run,$(PEAK_DROP_RUNS),$(corner)_$(run))))
 
-.PHONY: power-corners peak-signoff
-power-corners: $(foreach corner,$(POWER_CORNERS),$(foreach run,idle $(PEAK_RUNS),$(POWER_WORK)/$(corner)/$(run)/power.txt))
+# The traffic runs beyond the workload, at every corner
+.PHONY: power-traffic peak-signoff
+power-traffic: $(foreach corner,$(POWER_CORNERS),$(foreach run,$(filter-out workload,$(PEAK_RUNS)),$(POWER_WORK)/$(corner)/$(run)/power.txt))
 
 peak-signoff: $(addprefix peak-signoff-,$(PEAK_VARIANTS))
 
@@ -770,12 +771,13 @@ check-antennas: check-antennas-lane check-antennas-top
 # and drop runs of the other corners and runs go in the background too. The
 # peak power and hand-off SDC checks read the sign-off reports, so they run
 # last.
-SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power power-corners \
+SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
                   check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
                   check-top-spares check-top-decap check-handoff check-lane-metal5
-# The antenna check takes most of an hour at the top, and the mutant proofs
-# about ten minutes, so they run beside the others.
-SIGNOFF_SLOW_CHECKS := check-antennas check-mutant-proofs
+# The antenna check takes most of an hour at the top, the mutant proofs
+# about ten minutes and the power of the traffic runs about an hour, so they
+# run beside the others.
+SIGNOFF_SLOW_CHECKS := check-antennas check-mutant-proofs power-traffic
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
 SIGNOFF_FLAGS  ?= --record
 SIGNOFF_VIEWS   = LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF) \
