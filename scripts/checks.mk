@@ -773,11 +773,10 @@ check-antennas: check-antennas-lane check-antennas-top
 # last.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
                   check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
-                  check-top-spares check-top-decap check-handoff check-lane-metal5
-# The antenna check takes most of an hour at the top, the mutant proofs
-# about ten minutes and the power of the traffic runs about an hour, so they
-# run beside the others.
-SIGNOFF_SLOW_CHECKS := check-antennas check-mutant-proofs power-traffic
+                  check-top-spares check-top-decap check-handoff check-lane-metal5 power-traffic
+# The antenna check takes most of an hour at the top, and the mutant proofs
+# about ten minutes, so they run beside the others.
+SIGNOFF_SLOW_CHECKS := check-antennas check-mutant-proofs
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
 SIGNOFF_FLAGS  ?= --record
 SIGNOFF_VIEWS   = LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF) \
