@@ -391,9 +391,11 @@ check-idle-power: $(foreach corner,$(POWER_CORNERS),$(POWER_WORK)/$(corner)/idle
 # at one corner. Its own runs take the workload, which the specification
 # names as the peak, at the slow corner. Every other corner and run of
 # PEAK_DROP_RUNS is solved by the power and drop checks of sign-off alone,
-# into a folder of its own under PEAK_SIGNOFF. The lane's run comes first,
-# and the top's run then counts each lane with that run's power, written
-# as power.macro_mw into lane_power.toml.
+# into a folder of its own under PEAK_SIGNOFF. The lane's run comes first.
+# The top's run then counts each lane with the larger of that run's power
+# and the largest lane instance's in the power check, written as
+# power.macro_mw into lane_power.toml, so the power check's figures of the
+# corner and run must be made first (check-idle-power, power-traffic).
 PEAK_SIGNOFF    ?= build/signoff/power
 PEAK_OWN        ?= build/signoff
 PEAK_OWN_CORNER := slow
@@ -423,8 +425,8 @@ endef
 peak-signoff-%:
 	@mkdir -p $(PEAK_SIGNOFF)/$*
 	@$(call peak_run,$(PEAK_SIGNOFF)/$*,quinoa_lane,-D power_corner=$(word 1,$(subst _, ,$*)) -D power_run=$(word 2,$(subst _, ,$*)))
-	@python3 -c 'import json, sys; print("[power]\nmacro_mw.quinoa_lane = %.6f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-	  $(PEAK_SIGNOFF)/$*/quinoa_lane/report.json > $(PEAK_SIGNOFF)/$*/lane_power.toml
+	@python3 scripts/lane_power.py $(PEAK_SIGNOFF)/$*/quinoa_lane/report.json \
+	  $(POWER_WORK)/$(word 1,$(subst _, ,$*))/$(word 2,$(subst _, ,$*))/power.txt $(PEAK_SIGNOFF)/$*/lane_power.toml
 	@$(call peak_run,$(PEAK_SIGNOFF)/$*,quinoa_mbe,-D power_corner=$(word 1,$(subst _, ,$*)) -D power_run=$(word 2,$(subst _, ,$*)),\
 	  -D lane_power=$(PEAK_SIGNOFF)/$*/lane_power.toml)
 
@@ -768,15 +770,18 @@ check-antennas: check-antennas-lane check-antennas-top
 # that one run lists every open item. The sign-off runs go in the
 # background, lane first, while the own checks run, and each run's output
 # is kept in its log and its verdict lines printed at the end. The power
-# and drop runs of the other corners and runs go in the background too. The
-# peak power and hand-off SDC checks read the sign-off reports, so they run
-# last.
-SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing check-idle-power \
+# check and the drop solves of the other corners and runs go in the
+# background too. The peak power and hand-off SDC checks read the sign-off
+# reports, so they run last.
+SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing \
                   check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
-                  check-top-spares check-top-decap check-handoff check-lane-metal5 power-traffic
+                  check-top-spares check-top-decap check-handoff check-lane-metal5
 # The antenna check takes most of an hour at the top, and the mutant proofs
 # about ten minutes, so they run beside the others.
 SIGNOFF_SLOW_CHECKS := check-antennas check-mutant-proofs
+# The power of every run at both corners and the drop solves that read it,
+# about two hours, beside sign-off
+SIGNOFF_POWER := check-idle-power power-traffic peak-signoff
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
 SIGNOFF_FLAGS  ?= --record
 SIGNOFF_VIEWS   = LANE_ABSTRACT=$(LANE_HANDOFF)/quinoa_lane.lef TOP_LANE_VIEWS=$(LANE_HANDOFF) \
@@ -794,9 +799,10 @@ signoff:
 	$(MAKE) top-finish top-gds top-handoff $(SIGNOFF_VIEWS)
 	@mkdir -p $(CHECKS_WORK) $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_FAILED)
-	@rm -f $(SIGNOFF_LOGS)/runs.done $(SIGNOFF_LOGS)/peak.done
-	@( $(MAKE) --no-print-directory peak-signoff > $(SIGNOFF_LOGS)/peak.log 2>&1 || echo "peak-signoff" >> $(SIGNOFF_FAILED); \
-	  touch $(SIGNOFF_LOGS)/peak.done ) < /dev/null > /dev/null 2>&1 &
+	@rm -f $(SIGNOFF_LOGS)/runs.done $(SIGNOFF_LOGS)/power.done
+	@( for target in $(SIGNOFF_POWER); do \
+	    $(MAKE) --no-print-directory $$target $(SIGNOFF_VIEWS) || echo "$$target" >> $(SIGNOFF_FAILED); \
+	  done > $(SIGNOFF_LOGS)/power.log 2>&1; touch $(SIGNOFF_LOGS)/power.done ) < /dev/null > /dev/null 2>&1 &
 	@( for level in $(SIGNOFF_LEVELS); do \
 	    start=$$(date +%s); \
 	    signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 \
@@ -810,8 +816,8 @@ signoff:
 	  for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(SIGNOFF_VIEWS) || echo "$$check" >> $(SIGNOFF_FAILED); \
 	  done; wait $$slow; echo "own checks took $$(( $$(date +%s) - begin )) s"
-	@while [ ! -e $(SIGNOFF_LOGS)/runs.done ] || [ ! -e $(SIGNOFF_LOGS)/peak.done ]; do sleep 30; done
-	@cat $(SIGNOFF_LOGS)/peak.log
+	@while [ ! -e $(SIGNOFF_LOGS)/runs.done ] || [ ! -e $(SIGNOFF_LOGS)/power.done ]; do sleep 30; done
+	@cat $(SIGNOFF_LOGS)/power.log
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "sign-off of $$level, log $(SIGNOFF_LOGS)/$$level.log"; \
 	  grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF|sign-off of) " $(SIGNOFF_LOGS)/$$level.log \

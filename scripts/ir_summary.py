@@ -62,10 +62,14 @@ def need(path):
 # ==========================================================================
 
 def read_report(folder):
-    with open(need(os.path.join(folder, "report.json"))) as handle:
+    return read_report_file(os.path.join(folder, "report.json"))
+
+
+def read_report_file(path):
+    with open(need(path)) as handle:
         report = json.load(handle)
     if report.get("verdict") not in ("PASS", "OPEN", "FAIL", "PARTIAL"):
-        fail("no verdict in " + folder)
+        fail("no verdict in " + path)
     return report
 
 

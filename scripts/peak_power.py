@@ -16,9 +16,10 @@ summary.NAME = "peak power"
 # Liberty corner of each corner folder
 CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C"}
 
-# A window may differ from sign-off's by the markers' rounding. The top's
-# lanes may differ from four times the lane's run by the leakage that the
-# lane's timing view states.
+# A window may differ from sign-off's by the markers' rounding. The top
+# counts each lane with the larger of the lane run's power and the largest
+# lane instance's in the power check, and may differ from that by the
+# leakage that the lane's timing view states.
 WINDOW_NS  = 0.6
 LANES_PART = 0.005
 
@@ -109,17 +110,19 @@ def main():
                 signoff_power(reports[name], corner, run, window)
             level_mw = {name: summary.figure(reports[name], "power_mw") for name in reports}
             lanes_mw = summary.figure(reports[summary.TOP], "macro_power_mw")
-            expected = summary.LANES * level_mw[summary.BLOCK]
-            if abs(lanes_mw - expected) > LANES_PART * expected:
-                summary.fail("the top at %s on %s counts its lanes at %.2f mW, the lane's run gives %d x %.3f mW" % (
-                    corner, run, lanes_mw, summary.LANES, level_mw[summary.BLOCK]))
+            lane_mw = max([level_mw[summary.BLOCK]] + [1e3 * powers[run]["u_lane%d_w" % lane]
+                                                      for lane in range(summary.LANES)])
+            if abs(lanes_mw - summary.LANES * lane_mw) > LANES_PART * summary.LANES * lane_mw:
+                summary.fail("the top at %s on %s counts its lanes at %.2f mW, not %d x %.3f mW" % (
+                    corner, run, lanes_mw, summary.LANES, lane_mw))
             for name, report in reports.items():
                 for item in ("drop/VDD", "drop/VSS"):
                     print("sign-off %s %s %s %s: %s" % (corner, run, name, item,
                                                        summary.check_item(report, "ir", item)))
             supply, _, worst, instances, at_pins = summary.read_drops(levels, cells)
-            print("solved %s %s: lane %.2f mW, top %.2f mW, supply %.2f V" % (
-                corner, run, level_mw[summary.BLOCK], level_mw[summary.TOP], supply[summary.TOP, "VDD"]))
+            print("solved %s %s: lane %.2f mW, top %.2f mW with each lane at %.2f mW, supply %.2f V" % (
+                corner, run, level_mw[summary.BLOCK], level_mw[summary.TOP], lanes_mw / summary.LANES,
+                supply[summary.TOP, "VDD"]))
 
             # Each level's share at the run's own power, and the sum of
             # both levels at each lane, at 1.25 times it
