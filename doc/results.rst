@@ -273,11 +273,17 @@ The drop at the peak is solved on the run's own activity. For the
 ``workload`` and ``rate`` runs at each corner, sign-off's power and drop
 checks compute the power of every instance from that run's switching
 activity on the final netlist and solve both levels' grids with it. The
-lane's run is solved first, and the top's run counts each lane with the
-lane's power of the same corner and run. The grid is resistive and its
-sources are fixed, so the drop of every node at 1.25 times a run's power is
-1.25 times the drop solved at that power, with the same share of current in
-each instance. No run's drop is scaled by another run's power.
+lane's run is solved first, on lane 0's activity. Sign-off gives all four
+lane instances of the top one power, so the top's run counts each lane with
+the larger of the lane run's power and the largest lane instance's power in
+the power check of the same corner and run (scripts/lane_power.py). In the
+``workload`` run that is the lane run's own power. In the ``rate`` run lane
+2 draws the most, 34.32 mW at the slow corner against lane 0's 32.58 mW,
+and every lane is counted at 34.32 mW, which bounds the top's drop from
+above. The grid is resistive and its sources are fixed, so the drop of
+every node at 1.25 times a run's power is 1.25 times the drop solved at
+that power, with the same share of current in each instance. No run's drop
+is scaled by another run's power.
 
 The solved drops are listed below. A level's share is its worst drop at the
 run's own power, against 0.8%. The sum is formed at each lane as in section
@@ -289,18 +295,34 @@ run's own power, against 0.8%. The sum is formed at each lane as in section
    Corner   Run       Block (mW)  Lane VDD / VSS   Top VDD / VSS    Sum x 1.25, VDD    Sum x 1.25, VSS    Lane share x 1.25   Top share x 1.25
    =======  ========  ==========  ===============  ===============  =================  =================  ==================  ==================
    slow     workload  159.57      0.096 / 0.080%   0.738 / 0.720%   1.043% at u_lane0  0.960% at u_lane3  0.120%              0.923%
-   slow     rate      RATE_S_P    RATE_S_L         RATE_S_T         RATE_S_SV          RATE_S_SG          RATE_S_LS           RATE_S_TS
+   slow     rate      167.07      0.092 / 0.079%   0.803 / 0.758%   1.070% at u_lane0  0.987% at u_lane3  0.116%              1.004%
    typical  workload  191.95      0.095 / 0.078%   0.718 / 0.703%   1.017% at u_lane0  0.935% at u_lane3  0.119%              0.898%
-   typical  rate      RATE_T_P    RATE_T_L         RATE_T_T         RATE_T_SV          RATE_T_SG          RATE_T_LS           RATE_T_TS
+   typical  rate      201.12      0.091 / 0.081%   0.777 / 0.741%   1.044% at u_lane0  0.966% at u_lane3  0.114%              0.971%
    =======  ========  ==========  ===============  ===============  =================  =================  ==================  ==================
 
-RATE_TEXT
+The block's power in the table is sign-off's, with every lane at the
+power that the top's run counts. At the specification's peak, the
+``workload`` run, every share and sum holds at both corners, and the slow
+corner binds them with 1.043% on VDD at ``u_lane0``.
+
+The ``rate`` run draws 1.026 times the workload in the power check, and the
+top's own cells draw 27% more (section 4.1). Its worst VDD node at the top
+moves from lane 0's node into the spine, to an antenna diode at mid-height,
+7 um west of ``u_lane2`` (2073.84, 1111.32 um). There the top's own share
+is 0.803% at the slow corner with every lane at the largest lane's power,
+over the 0.8% share (1.004% at 1.25 times against 1.0%), and 0.777% at the
+typical corner. With every lane at lane 0's power, which three of the four
+lanes exceed, it is 0.778% at the slow corner and 0.753% at the typical
+corner. The top's drop with each lane at its own power lies between the two
+and is not solved, so the miss stands as an open item (section 7). The sums
+stay far within 2%, at most 1.070% on VDD at the slow corner, because the
+lane's own drop adds only at the lanes' nodes, which lie away from the
+spine.
 
 The lane's own drop is solved on lane 0's activity, which the lane's
-sign-off configuration names. In the ``rate`` run the other lanes draw up to
-5.7% more than lane 0 at the slow corner (34.32 against 32.47 mW at
-``u_lane2``). A lane's own drop is about a tenth of the sum, so this spread
-moves the sum by less than 0.01%, and it is not solved.
+sign-off configuration names, and the other lanes' own drops are not
+solved. A lane's own drop is about a tenth of the sum, and the lanes draw
+within 5.7% of each other, so this moves the sum by less than 0.01%.
 
 The make target ``check-peak-power`` reads these runs and the power check's
 figures at both corners. It fails if either corner misses a share or the
@@ -385,41 +407,62 @@ corner that binds each.
 
 .. table:: Targets at both corners
 
-   ==========================  ======================  ================  ================  ==============  =====
+   ==========================  ======================  ================  ================  ==============  ======
    Target                      Limit                   Slow              Typical           Binding corner  State
-   ==========================  ======================  ================  ================  ==============  =====
+   ==========================  ======================  ================  ================  ==============  ======
    Idle standard-cell power    15% of the workload's   10.6%             10.8%             typical         met
-   Summed drop, VDD            2% at 1.25 x the peak   SUM_S_VDD         SUM_T_VDD         slow            met
-   Summed drop, VSS            2% at 1.25 x the peak   SUM_S_VSS         SUM_T_VSS         slow            met
-   Lane's share                0.8% at the peak        LANE_S            LANE_T            slow            met
-   Top's share                 0.8% at the peak        TOP_S             TOP_T             slow            met
-   ==========================  ======================  ================  ================  ==============  =====
+   Summed drop, VDD            2% at 1.25 x the peak   1.070%            1.044%            slow            met
+   Summed drop, VSS            2% at 1.25 x the peak   0.987%            0.966%            slow            met
+   Lane's share                0.8% at the peak        0.096%            0.095%            slow            met
+   Top's share, ``workload``   0.8% at the peak        0.738%            0.718%            slow            met
+   Top's share, ``rate``       0.8% at its own power   0.778 to 0.803%   0.753 to 0.777%   slow            open
+   ==========================  ======================  ================  ================  ==============  ======
 
-Each figure is the worst of the ``workload`` and ``rate`` runs and of the
-two rails, where the table does not name the rail. Every target holds at
-both corners. The slow corner binds the drop, because the current falls
-less than the supply, and the typical corner binds the idle ratio, by 0.002.
+The sums are the worst of the ``workload`` and ``rate`` runs and of the
+lanes, and the lane's share the worst of both runs and both rails. The
+shares are given on VDD, which is the larger rail at both levels. The slow
+corner binds every drop target, because the current falls less than the
+supply, and the typical corner binds the idle ratio, by 0.002. The
+``workload`` run, the specification's peak, meets every target at both
+corners. The ``rate`` run, which draws 2.6% more, puts the top's share at
+the slow corner over 0.8% where every lane is counted at the largest
+lane's power, so ``check-peak-power`` fails there. The figure with each
+lane at its own power is not solved.
 
-The figures come from these make targets, run in a copy of run 28's build
-folder:
+The figures were made in a copy of run 28's build folder with the commands
+below. Each solve runs the lane's checks and then the top's. The workload
+at the slow corner is sign-off's own run, which ``make signoff`` makes
+whole. Here it was made with the power and drop checks alone, as in the
+other solves.
 
 .. table:: Commands and their times
 
-   ============================================  ====================================================  ======
-   Command                                       Figures                                               Time
-   ============================================  ====================================================  ======
-   ``make check-idle-power``                     power of the idle and workload runs, both corners     339 s
-   ``make power-traffic``                        power of the rate and alternating runs, both corners  398 s
-   ``signoff run ... --only power,ir``           workload, slow corner (lane, then top)                SLOW_WL
-   ``make peak-signoff-typical_workload``        workload, typical corner (lane, then top)             TYP_WL
-   ``make peak-signoff-slow_rate``               rate, slow corner (lane, then top)                    SLOW_RATE
-   ``make peak-signoff-typical_rate``            rate, typical corner (lane, then top)                 TYP_RATE
-   ``make check-peak-power``                     shares and sums at both corners                       PEAK_T
-   ============================================  ====================================================  ======
+   =======================================================  ==================================================  =========
+   Command                                                  Figures                                             Time (s)
+   =======================================================  ==================================================  =========
+   ``make check-idle-power``                                power of the idle and workload runs, both corners   339
+   ``make power-traffic``                                   power of the rate and alternating runs, both        398
+                                                            corners
+   ``signoff run signoff/LEVEL.toml --only power,ir``       workload, slow corner                               1,289
+   with ``-D power_corner=slow`` and, at the top,
+   ``-D lane_power``
+   ``make peak-signoff-typical_workload``                   workload, typical corner                            1,013
+   ``make peak-signoff-slow_rate``                          rate, slow corner                                   1,015
+   ``make peak-signoff-typical_rate``                       rate, typical corner                                1,145
+   ``make check-peak-power``                                shares and sums at both corners                     17
+   =======================================================  ==================================================  =========
 
-The netlist runs of the power check were those of run 28 and were not run
-again. ``make signoff`` runs sign-off's own power and drop checks at the
-slow corner on the workload, and the three other solves beside it.
+The two power targets ran two sessions at a time (``make -j 2``). The
+netlist runs of the power check were those of run 28, whose activity holds
+for every corner, and were not run again. ``make peak-signoff-slow_rate``
+ends with an error, because sign-off's drop check fails on the top's
+0.803%. In ``make signoff`` the power check, the traffic runs and the three
+other solves run in one stream beside sign-off, the own checks and the
+antenna check. From the times of run 28 and those above, that stream takes
+about 118 minutes, against about 90 for the antenna stream and 78 for
+sign-off, and the netlist runs of the traffic runs no longer wait for
+sign-off, so the whole target is expected to take about 135 minutes
+against run 28's 149. It has not been run whole with these changes.
 
 8. Not checked
 ==============
@@ -434,7 +477,9 @@ slow corner on the workload, and the three other solves beside it.
   idle.
 - The drop of the ``alternating`` run, which draws less than the workload
   at both corners.
-- The lane's own drop at the activity of lanes 1 to 3 (section 4.2).
+- The lane's own drop at the activity of lanes 1 to 3, and the top's drop
+  with each lane at its own power rather than at the largest lane's
+  (section 4.2).
 - AHB transfers during pixel traffic, and source images other than the
   testbench's windows.
 - The spread of the top's voltage along a lane's Metal5 pins, for which
