@@ -205,4 +205,46 @@ module quinoa_window_address #(
         end
     end
 
+    // --------------------------------------------------------------------
+    // Assertions
+    // --------------------------------------------------------------------
+
+    // Registers start at random values in simulation, so the assertion
+    // below judges the state only once a reset has been seen.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+    end
+
+    // A quarter holds a whole window once its offset 63 is written, and
+    // no longer once its offset 0 is written again or its tile is
+    // released. A full window's release frees the quarter above too.
+    reg  [3:0] quarter_written;
+    reg        release_small;
+
+    wire [1:0] write_quarter  = write_address[7:6];
+    wire [3:0] write_start    = {4{pop & (write_address[5:0] == 6'd0)}} & (4'b0001 << write_quarter);
+    wire [3:0] write_end      = {4{pop & (write_address[5:0] == 6'd63)}} & (4'b0001 << write_quarter);
+    wire [3:0] release_size   = release_small ? 4'b0001 : 4'b0011;
+    wire [3:0] release_freed  = {4{release_valid}} & (release_size << release_slot);
+    wire [1:0] release_second = release_slot | 2'd1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            quarter_written <= 4'd0;
+        else
+            quarter_written <= (quarter_written & ~release_freed & ~write_start) | write_end;
+    end
+
+    always @(posedge clk) begin
+        if (clamp_valid_q)
+            release_small <= clamp_small;
+    end
+
+    // A tile is released once, after every quarter of its window is written
+    release_written: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+        release_valid |-> quarter_written[release_slot] && (release_small || quarter_written[release_second]));
+
 endmodule

@@ -458,11 +458,42 @@ module quinoa_dispatch #(
     work_allocated: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         result_valid |-> allocated[result_record] && result_work[RESULT_SMALL] == tile_record[result_record][SMALL_BIT]);
 
+    // A record waits from its acceptance until the spine hands its last
+    // beat to the lane.
+    reg  [15:0] window_waiting;
+    reg  [15:0] window_arrived;
+    integer     monitor_lane;
+
+    always @(*) begin
+        window_arrived = 16'd0;
+        for (monitor_lane = 0; monitor_lane < 4; monitor_lane = monitor_lane + 1) begin
+            if (window_loaded[monitor_lane])
+                window_arrived[4 * monitor_lane + window_loaded_slot[2 * monitor_lane +: 2]] = 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            window_waiting <= 16'd0;
+        else
+            window_waiting <= (window_waiting & ~window_arrived) | ({16{command_accept}} & (16'd1 << accept_record));
+    end
+
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_release
             release_allocated: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                 work_release[lane] |-> allocated[4 * lane + work_release_slot[2 * lane +: 2]]);
+            release_loaded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                work_release[lane] |-> !window_waiting[4 * lane + work_release_slot[2 * lane +: 2]]);
         end
     endgenerate
+
+    // Every record holds at most one queue entry, so the count stays within
+    // the 16 entries, and a new entry never lands on one that still waits
+    // or loads. The head entry may be written in the cycle its last beat is
+    // taken.
+    queue_limit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) queue_count <= 5'd16);
+    queue_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+        command_accept |-> queue_count < 5'd16 || window_end);
 
 endmodule
