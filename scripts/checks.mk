@@ -155,9 +155,11 @@ $(MUTANT_WORK)/%/miter.aig: $(MUTANT_INPUTS)
 # left after the merge and no output is asserted, the outputs are constant
 # 0, which the reachability step reports as solved but not as proved.
 # Anything else, a time-out included, is no answer.
-$(MUTANT_WORK)/%/verdict.txt: $(MUTANT_WORK)/%/miter.aig
+# Assumptions are folded into the outputs first, so that a trace must keep
+# them in every cycle.
+define model_check
 	@start=$$(date +%s); status=0; \
-	  $(YOSYS_ABC) -c "read_aiger $<; print_stats; &get; &scorr -F 4; &put; print_stats; pdr -T $(MUTANT_SECONDS)" \
+	  $(YOSYS_ABC) -c "read_aiger $<; fold; print_stats; &get; &scorr -F 4; &put; print_stats; pdr -T $(MUTANT_SECONDS)" \
 	    > $(@D)/check.log 2>&1 || status=$$?; \
 	  merged=$$(grep "i/o =" $(@D)/check.log | sed -n 2p | grep -c "lat = *0  *and = *0 " || true); \
 	  if grep -q "was asserted in frame" $(@D)/check.log; then verdict=differs; \
@@ -165,6 +167,10 @@ $(MUTANT_WORK)/%/verdict.txt: $(MUTANT_WORK)/%/miter.aig
 	  elif [ "$$merged" = 1 ] && grep -q "^All outputs solved" $(@D)/check.log; then verdict=proved; \
 	  else verdict=open; fi; \
 	  echo "$$verdict after $$(( $$(date +%s) - start )) s, exit $$status" > $@
+endef
+
+$(MUTANT_WORK)/%/verdict.txt: $(MUTANT_WORK)/%/miter.aig
+	$(model_check)
 	@echo "mutant $*: $$(cat $@), log $(@D)/check.log"
 
 .PHONY: check-mutant-proofs
@@ -177,6 +183,66 @@ check-mutant-proofs: $(foreach number,$(MUTANT_PROVED) $(MUTANT_REFUTED),$(MUTAN
 	    grep -q "^differs " $(MUTANT_WORK)/$$number/verdict.txt || { echo "FAIL  mutant $$number shows no difference"; failed=1; }; \
 	  done; \
 	  test $$failed -eq 0 && echo "mutant proofs passed: $(MUTANT_PROVED) proved, $(MUTANT_REFUTED) differs"
+
+# --------------------------------------------------------------------------
+# Release rule
+# --------------------------------------------------------------------------
+
+# A lane releases a tile once, after the tile's last work item and once
+# every quarter of its window has arrived at its load port, as long as the
+# dispatcher and the spine keep their side (scripts/release_rule.v). The
+# rule is proved on the lane and must show a difference on a copy with the
+# early release of the fault patch. The top's workload test runs on that
+# copy too, and each release and window queue assertion must fire there.
+RELEASE_WORK       := build/release_proof
+RELEASE_FAULT      := tests/faults/early_release.patch
+RELEASE_ASSERTIONS := u_window_address.release_written g_release[0].release_loaded u_dispatch.queue_limit \
+                      u_dispatch.queue_free
+RELEASE_INPUTS      = scripts/release_proof.tcl scripts/release_proof.v scripts/release_rule.v \
+                      scripts/sram_proof_model.v $(LANE_DESIGN) $(LANE_RTL) $(HEADERS)
+
+# $(1) root of the rtl/ to prove
+define release_model
+	@mkdir -p $(@D)
+	@tclsh scripts/release_proof.tcl $(@D) $(1)
+	@$(YOSYS) -q -l $(@D)/proof.log $(@D)/proof.ys > /dev/null 2>&1 \
+	  || { grep -m 5 ERROR $(@D)/proof.log; exit 1; }
+endef
+
+$(RELEASE_WORK)/lane/proof.aig: $(RELEASE_INPUTS)
+	$(call release_model,.)
+
+$(RELEASE_WORK)/fault/copy/patched: $(RELEASE_FAULT) $(TOP_RTL_ALL) $(HEADERS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -R rtl $(@D)/rtl
+	@patch -d $(@D) -p1 -s < $(RELEASE_FAULT)
+	@touch $@
+
+$(RELEASE_WORK)/fault/proof.aig: $(RELEASE_INPUTS) $(RELEASE_WORK)/fault/copy/patched
+	$(call release_model,$(@D)/copy)
+
+$(RELEASE_WORK)/%/verdict.txt: $(RELEASE_WORK)/%/proof.aig
+	$(model_check)
+	@echo "release rule, $*: $$(cat $@), log $(@D)/check.log"
+
+.PHONY: check-release-rule check-release-fault
+check-release-rule: $(RELEASE_WORK)/lane/verdict.txt
+	@grep -q "^proved " $< || { echo "FAIL  release rule not proved"; exit 1; }
+	@echo "release rule proved on the lane"
+
+# Every assertion must report, so the run goes on past the first.
+check-release-fault: $(RELEASE_WORK)/fault/verdict.txt $(RELEASE_WORK)/fault/copy/patched
+	@failed=0; grep -q "^differs " $< || { echo "FAIL  release rule holds with the fault"; failed=1; }; \
+	  copy=$(RELEASE_WORK)/fault/copy; log=$(RELEASE_WORK)/fault/workload.log; status=0; \
+	  $(call sim_command,$(BENCH_TOP),$$copy/rtl,$(BENCH_LIBRARIES),$(RELEASE_WORK)/fault/cache) \
+	    $(patsubst rtl/%,$$copy/rtl/%,$(BENCH_SOURCES)) +test=workload +period_ns=$(BENCH_PERIOD) \
+	    < /dev/null > $$log 2>&1 || status=$$?; \
+	  test $$status -ne 0 || { echo "FAIL  workload passed with the fault, log $$log"; failed=1; }; \
+	  for name in $(RELEASE_ASSERTIONS); do \
+	    grep -q -F "$$name" $$log || { echo "FAIL  $$name did not fire, log $$log"; failed=1; continue; }; \
+	    echo "fired  $$(grep -m 1 -B 1 -F "$$name" $$log | tr -s ' \n' ' ')"; \
+	  done; \
+	  test $$failed -eq 0 && echo "release fault caught: proof differs, and every assertion fired"
 
 # ==========================================================================
 # Extraction set-up
