@@ -124,13 +124,15 @@ check-reset-x: check-reset-x-rtl check-reset-x-synth check-reset-x-placed
 # and drain, which are proved the same way. Mutant 102 (cmd_ready stuck at
 # 0) is caught by the testbench, so its miter must show a difference.
 # Mutant 20, the fourth survivor, has no proof. Its miter keeps the
-# dispatcher, the spine and lane 1 open and shows a difference after 200
-# steps. In that trace the boxed lanes release tiles whose windows still
-# wait, the window queue takes more than 16 entries, and its head entry is
+# dispatcher, the spine, the transform unit's item pipeline and lane 1
+# open. Left free, the boxed lanes release tiles whose windows still wait,
+# the window queue takes more than 16 entries, and its head entry is
 # overwritten in mid-window, so that the rest of a window reaches lane 1
-# from an odd skid entry. A real lane releases a tile only after its
-# pixels, which need the whole window: that is reasoning, not a proof. With
-# lane 1's work queue open as well, signal correspondence merged nothing
+# from an odd skid entry: a difference after 200 steps. Every lane's
+# release is therefore held to the lane's proved release rule (see below),
+# seen on the core clock. The rule rests on the dispatcher sending work only
+# for loaded windows, which its assertions check in simulation alone. With
+# that assumption signal correspondence leaves 1,963 of 21,923 registers,
 # and the reachability step was undecided after 3,000 s. The mutant is not
 # listed here and stays an open item.
 MUTANT_WORK    := build/mutant_proofs
@@ -139,7 +141,7 @@ MUTANT_REFUTED := 102
 MUTANT_SECONDS ?= 1800
 YOSYS_ABC      ?= yosys-abc
 
-MUTANT_INPUTS = scripts/mutant_proof.tcl scripts/sram_proof_model.v $(CHECKS_WORK)/cells/clock_gates.v \
+MUTANT_INPUTS = scripts/mutant_proof.tcl scripts/sram_proof_model.v scripts/release_rule.v $(CHECKS_WORK)/cells/clock_gates.v \
                 $(TOP_RTL_ALL) $(HEADERS) $(TOP_DESIGN)
 
 $(MUTANT_WORK)/%/miter.aig: $(MUTANT_INPUTS)

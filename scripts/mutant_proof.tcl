@@ -144,6 +144,37 @@ proc edits_20 {root side} {
         "    assign head_slot  = beat_slot\[{read_pointer\[1\], 1'b0}\];"
 }
 
+# Every lane's release follows the lane's proved release rule, seen on the
+# core clock at the lane's ports. The rule is read as an assumption and
+# watches the gold copy alone, whose lane inputs the miter compares.
+proc release_rules {root} {
+    replace_once $root/rtl/top/quinoa_mbe.v "    assign scan_out = 20'd0;\n\nendmodule" \
+"    assign scan_out = 20'd0;
+
+    genvar rule_lane;
+    generate
+        for (rule_lane = 0; rule_lane < 4; rule_lane = rule_lane + 1) begin : g_release_rule
+            quinoa_release_rule u_rule (
+                .clk           (clk),
+                .rst_n         (core_reset_n),
+                .load_valid    (load_valid\[rule_lane\]),
+                .load_ready    (load_ready\[rule_lane\]),
+                .load_first    (load_first\[rule_lane\]),
+                .load_slot     (load_slot\[2 * rule_lane +: 2\]),
+                .work_valid    (work_valid\[rule_lane\]),
+                .work_small    (work_data\[WORK_BITS * rule_lane + WORK_BITS - 20\]),
+                .work_last     (work_data\[WORK_BITS * rule_lane + WORK_BITS - 1\]),
+                .work_slot     (work_data\[WORK_BITS * rule_lane + WORK_BITS - 19 +: 2\]),
+                .work_credit   (work_credit\[rule_lane\]),
+                .release_valid (work_release\[rule_lane\]),
+                .release_slot  (work_release_slot\[2 * rule_lane +: 2\])
+            );
+        end
+    endgenerate
+
+endmodule"
+}
+
 # The root gate and the SRAM test's drain read bank_enable only through
 # registers that the core reset holds, so they may as well see it masked by
 # that reset. The masks are proved harmless on their own (root and drain).
@@ -194,6 +225,7 @@ proc edits_102 {root side} {
 # a free value instead.
 set boxes {quinoa_lane quinoa_transform_field quinoa_transform_pixel}
 set cuts  {}
+set rules {}
 
 # The two SRAM mutants keep one lane open with its window store, reset
 # synchronizer and root clock gates. The rest of the top and the lane's
@@ -216,10 +248,12 @@ set held {scan_en test_mode}
 switch -- $number {
     7       {open_lane 1}
     20      {
-        # The dispatcher and the load spine count each window's beats, so
-        # they stay open. This miter is not in the check: see checks.mk.
+        # The dispatcher and the load spine count each window's beats, and
+        # the transform unit carries each work item's slot, size and last
+        # flag, so they stay open. The field and pixel arithmetic stay boxes.
         open_lane 1
-        set boxes [lsearch -all -inline -not -regexp $boxes {^quinoa_(dispatch|load_spine)$}]
+        set boxes [lsearch -all -inline -not -regexp $boxes {^quinoa_(dispatch|load_spine|transform)$}]
+        set rules gold
     }
     28      {
         open_lane 0
@@ -259,6 +293,9 @@ foreach side {gold mutant} {
     file mkdir $root
     file copy rtl $root/rtl
     edits_$number $root $side
+    if {$side in $rules} {
+        release_rules $root
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -273,6 +310,9 @@ foreach side {gold mutant} {
     set options [list --top $top --ignore-assertions --ignore-timing -I $root/rtl]
     foreach box $boxes {
         lappend options --blackboxed-module $box
+    }
+    if {$side in $rules} {
+        lappend script "read_verilog -formal -DRELEASE_RULE_BOX [file normalize scripts/release_rule.v]"
     }
     lappend script "read_slang $options $sources" "proc" "flatten"
 
@@ -296,7 +336,11 @@ lappend script "hierarchy -top miter" "flatten" "opt_clean" "memory_map" "opt -f
 
 # Every clock, gated clock, latch and asynchronous reset is sampled on one
 # global step, so that every order of their edges is covered.
-lappend script "clk2fflogic" "opt -fast" "techmap" "opt -fast"
+lappend script "clk2fflogic"
+if {[llength $rules]} {
+    lappend script "chformal -lower"
+}
+lappend script "opt -fast" "techmap" "opt -fast"
 
 # An x (the staging read past its end) is 0 in both copies, and every
 # register starts at 0.
