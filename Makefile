@@ -22,6 +22,8 @@ help:
 	@echo "equiv-lane equiv-lane-place          equivalence with the lane's RTL"
 	@echo "bench                                testbench runs in both simulators"
 	@echo "check-mutant-proofs                  proofs that surviving mutants change no port"
+	@echo "check-release-rule                   proof of the lane's release rule at its ports"
+	@echo "check-release-fault                  the rule's proof and assertions on an early-release fault"
 	@echo "signoff-function signoff-early       sign-off's bench and constraint checks"
 	@echo "handoff check-handoff                hand-off views of both levels and their manifests"
 	@echo "check-handoff-sdc                    hand-off netlist, SPEF and SDC against sign-off's slacks"

@@ -880,9 +880,10 @@ check-antennas: check-antennas-lane check-antennas-top
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing \
                   check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
                   check-top-spares check-top-decap check-handoff check-lane-metal5 check-release-layout
-# The antenna check takes most of an hour at the top, and the mutant proofs
-# about ten minutes, so they run beside the others.
-SIGNOFF_SLOW_CHECKS := check-antennas check-mutant-proofs
+# The antenna check takes most of an hour at the top, the mutant proofs
+# about ten minutes and the release rule's proofs about five, so they run
+# beside the others.
+SIGNOFF_SLOW_CHECKS := check-antennas check-mutant-proofs check-release-rule check-release-fault
 # The power of every run at both corners and the drop solves that read it,
 # about two hours, beside sign-off
 SIGNOFF_POWER := check-idle-power power-traffic peak-signoff
