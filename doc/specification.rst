@@ -1141,10 +1141,16 @@ Any other RTL change still needs a reason of its own.
    3fa0ecf   dispatcher and bank assertions judged only  run 27's first lane sign-off,
              after a reset has been seen, in simulation  gate-level runs failed at the
              only                                        first clock edge
+   e6d3d06   assertions of the lane's release rule and   the window queue relied on the
+             the window queue's bounds, with their       lanes' release rule with no
+             monitors, in simulation only                check (release 1.1's open items)
    ========  ==========================================  ==============================
 
 The RTL is frozen again at commit 3fa0ecf, the last of these. Release
 1.1's tests passed on it: sign-off's testbench, coverage and mutants at
 both levels in run 27, with the testbench of commit 387e972, which holds
 every rate window to the cycle model's count. The release run of release
-1.1 is run 28.
+1.1 is run 28. Commit e6d3d06 adds assertions and the registers that they
+alone read. Synthesis removes those registers, so the netlists of both
+levels stay byte for byte those of release 1.1, and sign-off's mutant draw
+is unchanged at both levels.
