@@ -426,7 +426,7 @@ module quinoa_lane_tb;
   task automatic measure_latency();
     int taps_list[$];
     measuring = 1'b1;
-    send_beats(6);
+    send_beats(128);
     expect_quiet("the window beats");
 
     // single items into a quiet lane
@@ -802,7 +802,7 @@ module quinoa_lane_tb;
     end
 
     // window beats
-    send_beats(6);
+    send_beats(128);
     expect_quiet("the window beats");
 
     // one 1-tap pixel, taken at once

@@ -219,23 +219,23 @@ module quinoa_window_address #(
     end
 
     // A quarter holds a whole window once its offset 63 is written, and
-    // no longer once its offset 0 is written again or its tile is
-    // released. A full window's release frees the quarter above too.
+    // no longer once its offset 0 is written again. The lane testbench
+    // computes several tiles from one window, so a release does not clear
+    // the quarter here. The dispatcher's release_loaded assertion holds a
+    // release to its own window at the top.
     reg  [3:0] quarter_written;
     reg        release_small;
 
     wire [1:0] write_quarter  = write_address[7:6];
     wire [3:0] write_start    = {4{pop & (write_address[5:0] == 6'd0)}} & (4'b0001 << write_quarter);
     wire [3:0] write_end      = {4{pop & (write_address[5:0] == 6'd63)}} & (4'b0001 << write_quarter);
-    wire [3:0] release_size   = release_small ? 4'b0001 : 4'b0011;
-    wire [3:0] release_freed  = {4{release_valid}} & (release_size << release_slot);
     wire [1:0] release_second = release_slot | 2'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             quarter_written <= 4'd0;
         else
-            quarter_written <= (quarter_written & ~release_freed & ~write_start) | write_end;
+            quarter_written <= (quarter_written & ~write_start) | write_end;
     end
 
     always @(posedge clk) begin
@@ -243,7 +243,7 @@ module quinoa_window_address #(
             release_small <= clamp_small;
     end
 
-    // A tile is released once, after every quarter of its window is written
+    // A tile is released only while every quarter of its window is written
     release_written: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         release_valid |-> quarter_written[release_slot] && (release_small || quarter_written[release_second]));
 
