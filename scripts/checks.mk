@@ -885,7 +885,8 @@ SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-tim
 # beside the others.
 SIGNOFF_SLOW_CHECKS := check-antennas check-mutant-proofs check-release-rule check-release-fault
 # The power of every run at both corners and the drop solves that read it,
-# about two hours, beside sign-off
+# about two hours, beside sign-off. Each goes on past a failed solve, so
+# that one run gives every corner's figures.
 SIGNOFF_POWER := check-idle-power power-traffic peak-signoff
 SIGNOFF_LEVELS := quinoa_lane quinoa_mbe
 SIGNOFF_FLAGS  ?= --record
@@ -906,7 +907,7 @@ signoff:
 	@rm -f $(SIGNOFF_FAILED)
 	@rm -f $(SIGNOFF_LOGS)/runs.done $(SIGNOFF_LOGS)/power.done
 	@( for target in $(SIGNOFF_POWER); do \
-	    $(MAKE) --no-print-directory $$target $(SIGNOFF_VIEWS) || echo "$$target" >> $(SIGNOFF_FAILED); \
+	    $(MAKE) --no-print-directory -k $$target $(SIGNOFF_VIEWS) || echo "$$target" >> $(SIGNOFF_FAILED); \
 	  done > $(SIGNOFF_LOGS)/power.log 2>&1; touch $(SIGNOFF_LOGS)/power.done ) < /dev/null > /dev/null 2>&1 &
 	@( for level in $(SIGNOFF_LEVELS); do \
 	    start=$$(date +%s); \
