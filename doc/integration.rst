@@ -368,31 +368,34 @@ listed below.
 Measured from the taps, the block's static drop is limited to 1.6% of the
 supply at the 16-tap workload's power (0.8% at the top and 0.8% in a lane),
 which is 2% at 1.25 times that power. The drop of the chip's own grid up to
-the taps comes on top of that. The figures of run 28 are listed
-below. They rest on the typical corner alone (1.20 V, 25 C) and on the
-project's SRAM model, and are derived in the results document.
+the taps comes on top of that. The figures of run 29 are listed
+below at the slow corner (1.08 V, 125 C), which binds every drop target.
+They rest on the project's SRAM model and are derived, with the typical
+corner's, in the results document.
 
-.. table:: Supply figures (run 28, typical corner, project's SRAM model)
+.. table:: Supply figures (run 29, slow corner, project's SRAM model)
 
    ==================================  =====================================================
    Figure                              Value
    ==================================  =====================================================
-   Workload power                      191.9 mW, lanes and SRAMs included
-   Current a tap                       22.6 to 29.5 mA, 36.9 mA at most at 1.25 times
-   Static drop at the top              0.718% on VDD and 0.670% on VSS at the lanes' pins,
-                                       0.703% on VSS at a cell of the top
-   Static drop in a lane               0.095% on VDD, 0.078% on VSS
-   Summed drop at a lane's cells       0.814% on VDD, 0.748% on VSS
-   Summed drop at 1.25 times           1.017% on VDD, 0.935% on VSS, limit 2%
-   Peak power (``rate`` run)           196.3 mW, 1.026 times the workload in the power check
-   Summed drop at 1.25 times the peak  1.044% on VDD, 0.960% on VSS, limit 2%
-   Standard-cell power in idle         12.00 mW, 0.108 of the workload's 111.04 mW
+   Workload power                      159.6 mW, lanes and SRAMs included
+   Current a tap                       20.8 to 27.3 mA, 34.1 mA at most at 1.25 times
+   Static drop at the top              0.738% on VDD and 0.720% on VSS
+   Static drop in a lane               0.096% on VDD, 0.080% on VSS
+   Summed drop at a lane's cells       0.835% on VDD, 0.768% on VSS
+   Summed drop at 1.25 times           1.043% on VDD, 0.960% on VSS, limit 2%
+   Peak power (``rate`` run)           162.5 mW, 1.026 times the workload in the power check
+   Summed drop at 1.25 times the peak  1.067% on VDD, 0.984% on VSS, solved on the run's
+                                       own activity, limit 2%
+   Top's share in the ``rate`` run     0.801% on VDD against 0.8%, an open item
+   Standard-cell power in idle         9.68 mW, 0.107 of the workload's 90.51 mW (0.109 at
+                                       the typical corner)
    ==================================  =====================================================
 
 The workload run is the peak of the per-tap work, as the specification
 defines the peak. The ``rate`` run, at a mean of 7 taps, runs the per-pixel
 units about twice as often and draws slightly more, so the drop at 1.25
-times the peak is taken from it (run 19, and again in run 28). A stream at
+times the peak is also solved on its own activity (run 29). A stream at
 7 taps on every pixel is bounded at 1.090% on VDD but not measured (results
 document, section 4.3).
 
@@ -506,9 +509,10 @@ The limits below stand for the built block.
   lane's port timing up to that much apart from a flat analysis with the
   lane's SPEF files. Sign-off of the top reads the same views.
 - The 2% drop limit is shown for the measured traffic runs and for a bound
-  of a 7-tap stream, not for every traffic, and the figures rest on the
-  typical corner and the project's SRAM model (results document, section
-  4).
+  of a 7-tap stream, not for every traffic, at the slow and typical
+  corners, on the project's SRAM model (results document, section 4). The
+  top's own share in the ``rate`` run is 0.801% on VDD at the slow corner,
+  over its 0.8%, with every lane at the largest lane's power.
 - The block must be idle for the SRAM test, and the test erases the window
   store.
 
@@ -535,13 +539,14 @@ of these mixes average 7 taps or less.
 
 The following were not checked:
 
-- power and static drop at the slow and fast corners, with the kit's SRAM
-  model, in the SRAM test and in scan shift
+- power and static drop at the fast corner, with the kit's SRAM model, in
+  the SRAM test and in scan shift
 - current density and electromigration in either grid
 - the chip's grid up to the taps, and the block in a timing or drop
   analysis of the whole chip
-- top mutant 20 of release 1.1's draw, argued but not proved to change no
-  port; the other three survivors are proved (runs/28_release_1_1.rst)
+- top mutant 20 of release 1.1's draw, not proved to change no port with
+  every lane held to the proved release rule; the other three survivors
+  are proved (runs/29_release_1_1_1.rst)
 - timing with the metal fill in sign-off itself, which extracts from the
   DEF (``check-fill-timing`` times both levels at the slow and fast corners
   with the fill extracted as grounded instead, and passed in run 28)
@@ -586,24 +591,24 @@ Each folder holds the files listed below, where LEVEL stands for
    MANIFEST.tsv                      size, checksum and commit of every other file (section 8.1)
    ================================  ==========================================================
 
-The sizes of the files of run 28, as its manifests list them, are given
+The sizes of the files of run 29, as its manifests list them, are given
 below. The sizes of the SDC files are given in section 8.2.
 
-.. table:: Sizes of the hand-off files (run 28)
+.. table:: Sizes of the hand-off files (run 29)
 
    ==========================  ===================  ==================
    File                        quinoa_lane (bytes)  quinoa_mbe (bytes)
    ==========================  ===================  ==================
    LEVEL.gds                            43,757,532         134,460,222
    LEVEL.lef                               174,182             197,087
-   LEVEL_slow_1p08V_125C.lib               941,858           1,229,331
-   LEVEL_typ_1p20V_25C.lib                 943,672           1,237,318
-   LEVEL_fast_1p32V_m40C.lib               945,274           1,226,980
+   LEVEL_slow_1p08V_125C.lib               941,858           1,230,118
+   LEVEL_typ_1p20V_25C.lib                 943,672           1,236,318
+   LEVEL_fast_1p32V_m40C.lib               945,274           1,224,293
    LEVEL.v                               3,098,763           6,196,176
    LEVEL.physical.v                      7,025,151          10,570,848
-   LEVEL.slow_1p08V_125C.spef           35,180,412          74,597,177
-   LEVEL.typ_1p20V_25C.spef             35,180,411          74,597,174
-   LEVEL.fast_1p32V_m40C.spef           35,180,412          74,597,177
+   LEVEL.slow_1p08V_125C.spef           24,175,354          51,338,461
+   LEVEL.typ_1p20V_25C.spef             24,175,353          51,338,460
+   LEVEL.fast_1p32V_m40C.spef           24,175,354          51,338,461
    LEVEL.spares.txt                        227,074             413,026
    ==========================  ===================  ==================
 
@@ -727,30 +732,32 @@ at the folders of release 1.1, whose SPEF files were the router's
 extraction, it failed all 12 sessions, by up to 85.8 ps on a group's worst
 slack and 138.9 ps on a port slack.
 ``make signoff`` runs it after the sign-off runs. The sizes of the files
-and the check's results in run 28 are listed below.
+and the check's results in run 29 are listed below.
 
-.. table:: Hand-off SDC files and their check (run 28)
+.. table:: Hand-off SDC files and their check (run 29)
 
-   ===============  ======  ===========  ===========  =====  ======  =============
-   Level            Mode    Corner       Size, bytes  Ports  Slacks  Worst, ps
-   ===============  ======  ===========  ===========  =====  ======  =============
-   ``quinoa_lane``  func    slow              60,056    372   3,745  +0.3
-   ``quinoa_lane``  func    typical           60,050    372   4,011  -0.2
-   ``quinoa_lane``  func    fast              60,056    372   4,071  -0.1
-   ``quinoa_lane``  shift   slow              60,224    372   3,745  +0.3
-   ``quinoa_lane``  shift   typical           60,218    372   4,011  -0.2
-   ``quinoa_lane``  shift   fast              60,224    372   4,071  -0.1
-   ``quinoa_mbe``   func    slow             147,965    440   3,885  +0.6
-   ``quinoa_mbe``   func    typical          147,959    440   3,899  -0.2
-   ``quinoa_mbe``   func    fast             147,965    441   3,883  +0.0
-   ``quinoa_mbe``   shift   slow             147,974    440   3,885  +0.6
-   ``quinoa_mbe``   shift   typical          147,967    440   3,899  +0.2
-   ``quinoa_mbe``   shift   fast             147,973    441   3,883  +0.0
-   ===============  ======  ===========  ===========  =====  ======  =============
+   ===============  ======  ===========  ===========  =====  ======  ========  ======  =========  ========
+   Level            Mode    Corner       Size, bytes  Ports  Slacks  Port, ps  Groups  Endpoints  Group,
+                                                                                                   ps
+   ===============  ======  ===========  ===========  =====  ======  ========  ======  =========  ========
+   ``quinoa_lane``  func    slow              60,094    372   3,745  +0.3           6     18,498  -0.3
+   ``quinoa_lane``  func    typical           60,088    372   4,011  -0.2           6     18,498  +0.2
+   ``quinoa_lane``  func    fast              60,094    372   4,071  -0.1           6     18,498  +0.1
+   ``quinoa_lane``  shift   slow              60,262    372   3,745  +0.3           6     18,026  +0.3
+   ``quinoa_lane``  shift   typical           60,256    372   4,011  -0.2           6     18,026  +0.2
+   ``quinoa_lane``  shift   fast              60,262    372   4,071  -0.1           6     18,026  -0.1
+   ``quinoa_mbe``   func    slow             148,003    440   3,885  +0.6          12     30,475  +0.6
+   ``quinoa_mbe``   func    typical          147,997    440   3,899  -0.2          12     30,475  +0.2
+   ``quinoa_mbe``   func    fast             148,003    441   3,883  +0.0          12     30,475  +0.0
+   ``quinoa_mbe``   shift   slow             148,012    440   3,885  +0.6          12     30,476  +0.6
+   ``quinoa_mbe``   shift   typical          148,005    440   3,899  +0.2          12     30,476  +0.2
+   ``quinoa_mbe``   shift   fast             148,011    441   3,883  +0.0          12     30,476  +0.0
+   ===============  ======  ===========  ===========  =====  ======  ========  ======  =========  ========
 
 Ports are those with a port slack on both sides, and slacks the compared
-rows of sign-off's report. The worst column gives the largest difference,
-the hand-off SDC's slack less sign-off's.
+rows of sign-off's report. A difference is the hand-off views' slack less
+sign-off's, the largest of any port and of any group's worst slack. No
+endpoint differed by more than 0.6 ps.
 
 9. Spare cells
 ==============

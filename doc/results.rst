@@ -24,11 +24,14 @@ also judged at the typical corner (1.20 V, 25 C), where the earlier results
 were taken. Every target must hold at both corners, and the corner with the
 smaller margin binds it (section 7).
 
-The figures below were computed on the final layouts and netlists of run 28
-(runs/28_release_1_1.rst), the release run of release 1.1 at commit
-b039e32. Sign-off's figures come from runs of its power and drop checks
-alone on those layouts, one for each corner and run, and the power check's
-from the power runs of section 1 on the same netlists. The tables of
+The figures below were computed by ``make signoff`` in run 29
+(runs/29_release_1_1_1.rst), the release run of release 1.1.1 at commit
+e7cd722, whose layouts equal release 1.1's. Sign-off's figures come from
+its own run of each level (slow corner, ``workload``) and from runs of its
+power and drop checks alone for the other corners and runs, and the power
+check's from the power runs of section 1 on the same netlists. The power
+check reads the hand-off SPEF files, the open extraction that sign-off
+runs. The tables of
 sections 2, 3, 5 and 6 are printed for each corner by
 
 ::
@@ -229,16 +232,18 @@ the workload (section 6). The figures are listed below.
    ===========  ========  ==========  ==========  ==========  =============  =============  =============
    Run          Mpixel/s  Slow cells  Slow SRAMs  Slow total  Typical cells  Typical SRAMs  Typical total
    ===========  ========  ==========  ==========  ==========  =============  =============  =============
-   workload     31.74     91.10       67.91       159.02      111.04         80.24          191.28
-   rate         64.68     99.92       63.18       163.10      121.44         74.88          196.33
-   alternating  63.83     95.13       61.57       156.70      115.84         72.88          188.72
+   workload     31.74     90.51       67.91       158.43      110.37         80.25          190.62
+   rate         64.68     99.31       63.18       162.49      120.76         74.88          195.64
+   alternating  63.83     94.55       61.57       156.11      115.18         72.88          188.06
    ===========  ========  ==========  ==========  ==========  =============  =============  =============
 
 The ``rate`` run draws the most at both corners, 1.026 times the workload,
 and the ``alternating`` part 0.985 (slow) and 0.987 (typical) times.
 Its standard cells draw 9.7% (slow) and 9.4% (typical) more than the
 workload's, and its SRAMs 7.0% and 6.7% less. The power of each part at the
-slow corner is listed below. A cell is counted with the unit that its name
+slow corner is listed below, as it was taken in a copy of run 28's build
+before run 29, with the router's parasitics of the lane. Its totals lie
+within 0.4% of run 29's. A cell is counted with the unit that its name
 carries after synthesis, and the cells whose names carry no unit are
 counted as other cells.
 
@@ -278,8 +283,8 @@ lane instances of the top one power, so the top's run counts each lane with
 the larger of the lane run's power and the largest lane instance's power in
 the power check of the same corner and run (scripts/lane_power.py). In the
 ``workload`` run that is the lane run's own power. In the ``rate`` run lane
-2 draws the most, 34.32 mW at the slow corner against lane 0's 32.58 mW,
-and every lane is counted at 34.32 mW, which bounds the top's drop from
+2 draws the most, 34.17 mW at the slow corner against lane 0's 32.58 mW,
+and every lane is counted at 34.17 mW, which bounds the top's drop from
 above. The grid is resistive and its sources are fixed, so the drop of
 every node at 1.25 times a run's power is 1.25 times the drop solved at
 that power, with the same share of current in each instance. No run's drop
@@ -295,9 +300,9 @@ run's own power, against 0.8%. The sum is formed at each lane as in section
    Corner   Run       Block (mW)  Lane VDD / VSS   Top VDD / VSS    Sum x 1.25, VDD    Sum x 1.25, VSS    Lane share x 1.25   Top share x 1.25
    =======  ========  ==========  ===============  ===============  =================  =================  ==================  ==================
    slow     workload  159.57      0.096 / 0.080%   0.738 / 0.720%   1.043% at u_lane0  0.960% at u_lane3  0.120%              0.923%
-   slow     rate      167.07      0.092 / 0.079%   0.803 / 0.758%   1.070% at u_lane0  0.987% at u_lane3  0.116%              1.004%
+   slow     rate      166.45      0.092 / 0.079%   0.801 / 0.756%   1.067% at u_lane0  0.984% at u_lane3  0.116%              1.001%
    typical  workload  191.95      0.095 / 0.078%   0.718 / 0.703%   1.017% at u_lane0  0.935% at u_lane3  0.119%              0.898%
-   typical  rate      201.12      0.091 / 0.081%   0.777 / 0.741%   1.044% at u_lane0  0.966% at u_lane3  0.114%              0.971%
+   typical  rate      200.42      0.091 / 0.081%   0.775 / 0.739%   1.041% at u_lane0  0.963% at u_lane3  0.114%              0.968%
    =======  ========  ==========  ===============  ===============  =================  =================  ==================  ==================
 
 The block's power in the table is sign-off's, with every lane at the
@@ -309,13 +314,14 @@ The ``rate`` run draws 1.026 times the workload in the power check, and the
 top's own cells draw 27% more (section 4.1). Its worst VDD node at the top
 moves from lane 0's node into the spine, to an antenna diode at mid-height,
 7 um west of ``u_lane2`` (2073.84, 1111.32 um). There the top's own share
-is 0.803% at the slow corner with every lane at the largest lane's power,
-over the 0.8% share (1.004% at 1.25 times against 1.0%), and 0.777% at the
+is 0.801% at the slow corner with every lane at the largest lane's power,
+over the 0.8% share (1.001% at 1.25 times against 1.0%), and 0.775% at the
 typical corner. With every lane at lane 0's power, which three of the four
-lanes exceed, it is 0.778% at the slow corner and 0.753% at the typical
-corner. The top's drop with each lane at its own power lies between the two
-and is not solved, so the miss stands as an open item (section 7). The sums
-stay far within 2%, at most 1.070% on VDD at the slow corner, because the
+lanes exceed, it was 0.778% at the slow corner and 0.753% at the typical
+corner in a trial on run 28's build. The top's drop with each lane at its
+own power lies between the two and is not solved, so the miss stands as an
+open item (section 7). The sums stay far within 2%, at most 1.067% on VDD
+at the slow corner, because the
 lane's own drop adds only at the lanes' nodes, which lie away from the
 spine.
 
@@ -383,14 +389,14 @@ below.
    ========  =======  ==========  ================  ===============  =====
    Run       Corner   Cells (mW)  Clock group (mW)  With SRAMs (mW)  Ratio
    ========  =======  ==========  ================  ===============  =====
-   workload  slow     91.103      31.696            159.017
-   idle      slow     9.680       6.135             9.695            0.106
-   workload  typical  111.035     39.859            191.280
-   idle      typical  12.004      7.692             12.006           0.108
+   workload  slow     90.514      31.328            158.428
+   idle      slow     9.680       6.135             9.695            0.107
+   workload  typical  110.374     39.449            190.618
+   idle      typical  12.004      7.692             12.006           0.109
    ========  =======  ==========  ================  ===============  =====
 
-Idle draws 0.106 of the workload's standard-cell power at the slow corner
-and 0.108 at the typical corner, against at most 0.15. Of the idle power,
+Idle draws 0.107 of the workload's standard-cell power at the slow corner
+and 0.109 at the typical corner, against at most 0.15. Of the idle power,
 6.135 mW (slow) and 7.692 mW (typical) are in the clock tree up to the five
 root gates and in the free-running branches of the spine and the AHB slave,
 and nearly all the rest is the clock pins of the registers on those
@@ -410,12 +416,12 @@ corner that binds each.
    ==========================  ======================  ================  ================  ==============  ======
    Target                      Limit                   Slow              Typical           Binding corner  State
    ==========================  ======================  ================  ================  ==============  ======
-   Idle standard-cell power    15% of the workload's   10.6%             10.8%             typical         met
-   Summed drop, VDD            2% at 1.25 x the peak   1.070%            1.044%            slow            met
-   Summed drop, VSS            2% at 1.25 x the peak   0.987%            0.966%            slow            met
+   Idle standard-cell power    15% of the workload's   10.7%             10.9%             typical         met
+   Summed drop, VDD            2% at 1.25 x the peak   1.067%            1.041%            slow            met
+   Summed drop, VSS            2% at 1.25 x the peak   0.984%            0.963%            slow            met
    Lane's share                0.8% at the peak        0.096%            0.095%            slow            met
    Top's share, ``workload``   0.8% at the peak        0.738%            0.718%            slow            met
-   Top's share, ``rate``       0.8% at its own power   0.778 to 0.803%   0.753 to 0.777%   slow            open
+   Top's share, ``rate``       0.8% at its own power   0.778 to 0.801%   0.753 to 0.775%   slow            open
    ==========================  ======================  ================  ================  ==============  ======
 
 The sums are the worst of the ``workload`` and ``rate`` runs and of the
@@ -429,40 +435,32 @@ the slow corner over 0.8% where every lane is counted at the largest
 lane's power, so ``check-peak-power`` fails there. The figure with each
 lane at its own power is not solved.
 
-The figures were made in a copy of run 28's build folder with the commands
-below. Each solve runs the lane's checks and then the top's. The workload
-at the slow corner is sign-off's own run, which ``make signoff`` makes
-whole. Here it was made with the power and drop checks alone, as in the
-other solves.
+The figures were made by ``make signoff`` in run 29. The workload at the
+slow corner is sign-off's own run of each level, and the other solves run
+sign-off's power and drop checks alone, the lane's and then the top's. The
+solve of the ``rate`` run at the slow corner ended with an error, because
+sign-off's drop check failed on the top's 0.801%, and in run 29 that
+stopped the stream before its two typical solves. Those were made
+afterwards in the same build, and ``check-peak-power`` was run again. The
+stream now goes on past a failed solve. The commands and their times in
+run 29 are listed below.
 
-.. table:: Commands and their times
+.. table:: Commands and their times (run 29)
 
-   =======================================================  ==================================================  =========
-   Command                                                  Figures                                             Time (s)
-   =======================================================  ==================================================  =========
-   ``make check-idle-power``                                power of the idle and workload runs, both corners   339
-   ``make power-traffic``                                   power of the rate and alternating runs, both        398
-                                                            corners
-   ``signoff run signoff/LEVEL.toml --only power,ir``       workload, slow corner                               1,289
-   with ``-D power_corner=slow`` and, at the top,
-   ``-D lane_power``
-   ``make peak-signoff-typical_workload``                   workload, typical corner                            1,013
-   ``make peak-signoff-slow_rate``                          rate, slow corner                                   1,015
-   ``make peak-signoff-typical_rate``                       rate, typical corner                                1,145
-   ``make check-peak-power``                                shares and sums at both corners                     17
-   =======================================================  ==================================================  =========
+   ==============================================  ==================================================  =========
+   Command                                         Figures                                             Time (s)
+   ==============================================  ==================================================  =========
+   ``signoff run signoff/LEVEL.toml``              workload, slow corner, in the whole sign-off runs   see run 29
+   ``make check-idle-power``                       power of the idle and workload runs, both corners   about 700
+   ``make power-traffic``                          power of the rate and alternating runs, both        about 2,600
+                                                   corners
+   ``make peak-signoff-slow_rate``                 rate, slow corner                                   1,234
+   ``make peak-signoff-typical_workload``          workload, typical corner                            1,036
+   ``make peak-signoff-typical_rate``              rate, typical corner                                1,001
+   ``make check-peak-power``                       shares and sums at both corners                     under 60
+   ==============================================  ==================================================  =========
 
-The two power targets ran two sessions at a time (``make -j 2``). The
-netlist runs of the power check were those of run 28, whose activity holds
-for every corner, and were not run again. ``make peak-signoff-slow_rate``
-ends with an error, because sign-off's drop check fails on the top's
-0.803%. In ``make signoff`` the power check, the traffic runs and the three
-other solves run in one stream beside sign-off, the own checks and the
-antenna check. From the times of run 28 and those above, that stream takes
-about 118 minutes, against about 90 for the antenna stream and 78 for
-sign-off, and the netlist runs of the traffic runs no longer wait for
-sign-off, so the whole target is expected to take about 135 minutes
-against run 28's 149. It has not been run whole with these changes.
+The two typical solves ran side by side (``make -k -j 2``).
 
 8. Not checked
 ==============

@@ -83,4 +83,8 @@ cell area without the SRAMs or the lane blocks.
    28   quinoa_lane  release PASS      +0.719  0.000   +0.079  0         0    435,329     b039e32   28_release_1_1.rst
    28   quinoa_mbe   sign-off PASS     +0.816  0.000   +0.077  0         0    847,116     b039e32   28_release_1_1.rst
    28   quinoa_mbe   release PASS      +0.816  0.000   +0.077  0         0    847,116     b039e32   28_release_1_1.rst
+   29   quinoa_lane  sign-off PASS     +0.719  0.000   +0.079  0         0    435,329     e7cd722   29_release_1_1_1.rst
+   29   quinoa_lane  release PASS      +0.719  0.000   +0.079  0         0    435,329     e7cd722   29_release_1_1_1.rst
+   29   quinoa_mbe   sign-off PASS     +0.816  0.000   +0.077  0         0    847,116     e7cd722   29_release_1_1_1.rst
+   29   quinoa_mbe   release PASS      +0.816  0.000   +0.077  0         0    847,116     e7cd722   29_release_1_1_1.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================

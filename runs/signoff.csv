@@ -22,7 +22,7 @@ quinoa_lane,excepted_endpoints,0
 quinoa_lane,exceptions,4
 quinoa_lane,hold_slack_ns,0.079035
 quinoa_lane,period_ns,7.407
-quinoa_lane,power_mw,40.7929
+quinoa_lane,power_mw,34.0191
 quinoa_lane,setup_slack_ns,0.718966
 quinoa_lane,synth_cells,16530
 quinoa_lane,timed_endpoints,18262
@@ -51,7 +51,7 @@ quinoa_mbe,exceptions,30
 quinoa_mbe,hold_slack_ns,0.076938
 quinoa_mbe,max_delays_ns,17.407
 quinoa_mbe,period_ns,7.407
-quinoa_mbe,power_mw,191.95
+quinoa_mbe,power_mw,159.567
 quinoa_mbe,setup_slack_ns,0.815962
 quinoa_mbe,synth_cells,35270
 quinoa_mbe,timed_endpoints,31634
