@@ -24,11 +24,11 @@ TAP_TO_OUTPUT = 11
 
 
 class Options:
-    """Design settings that govern the rate. The defaults are release
-    1.1's RTL."""
+    """Design settings that govern the rate. The defaults are the RTL of
+    release 1.2."""
 
     def __init__(self, **settings):
-        self.work_depth = 8
+        self.work_depth = 16
         self.output_depth = 8
         self.skid_depth = 4
 
@@ -55,12 +55,12 @@ class Options:
         # lane whose pixel the transform takes next: "round_robin" among the
         # lanes with credit, or "most_credit" (fewest items in flight, round
         # robin among equals)
-        self.issue_choice = "round_robin"
+        self.issue_choice = "most_credit"
 
         # stepper after a drain: "restart" (the cycle that takes the item
         # issues no tap) or "bypass" (that cycle steps the first tap from the
         # queue head)
-        self.restart = "restart"
+        self.restart = "bypass"
 
         # pixel merge: "every_other" (a lane granted in one cycle is not
         # granted in the next) or "back_to_back" (it is, while a second
@@ -831,16 +831,22 @@ def search(options, seconds, seed=1, report=None):
 # Designs and figures
 # --------------------------------------------------------------------------
 
+RELEASE_1_1 = dict(work_depth=8, issue_choice="round_robin", restart="restart")
+
 DESIGNS = collections.OrderedDict([
-    ("release 1.1",                  dict()),
-    ("release 1.0.1",                dict(issue="in_order", beats="hold", store="halves")),
-    ("1.1 issuing in order",         dict(issue="in_order")),
-    ("1.1 holding beats",            dict(beats="hold")),
-    ("1.1 in halves",                dict(store="halves")),
-    ("1.1 most credit first",        dict(issue_choice="most_credit")),
-    ("1.1 first tap on take",        dict(restart="bypass")),
-    ("1.1 merge back to back",       dict(merge="back_to_back")),
-    ("1.1 most credit, tap on take", dict(issue_choice="most_credit", restart="bypass")),
+    ("release 1.2",                  dict()),
+    ("release 1.1",                  RELEASE_1_1),
+    ("release 1.0.1",                dict(RELEASE_1_1, issue="in_order", beats="hold", store="halves")),
+    ("1.1 issuing in order",         dict(RELEASE_1_1, issue="in_order")),
+    ("1.1 holding beats",            dict(RELEASE_1_1, beats="hold")),
+    ("1.1 in halves",                dict(RELEASE_1_1, store="halves")),
+    ("1.1 most credit first",        dict(RELEASE_1_1, issue_choice="most_credit")),
+    ("1.1 first tap on take",        dict(RELEASE_1_1, restart="bypass")),
+    ("1.1 merge back to back",       dict(RELEASE_1_1, merge="back_to_back")),
+    ("1.1 most credit, tap on take", dict(RELEASE_1_1, issue_choice="most_credit", restart="bypass")),
+    ("1.2 with 8 credits",           dict(work_depth=8)),
+    ("1.2 without tap on take",      dict(restart="restart")),
+    ("1.2 in turn",                  dict(issue_choice="round_robin")),
 ])
 
 
@@ -896,7 +902,7 @@ def main():
     import json
     parser = argparse.ArgumentParser(description="Cycle model of the engine's pixel rate.")
     parser.add_argument("command", choices=["figures", "trace", "search"])
-    parser.add_argument("--design", default="release 1.1", choices=list(DESIGNS))
+    parser.add_argument("--design", default="release 1.2", choices=list(DESIGNS))
     parser.add_argument("--mix", help="repeated tap counts, such as [1,13]")
     parser.add_argument("--window", default="alternating_mpix_s", choices=sorted(FIGURE_NAMES.values()),
                         help="testbench rate window to trace where no mix is given")

@@ -63,12 +63,12 @@ set lane_state [list \
     port_slot     "$queue.port_data\[[expr {$slot + 1}]:$slot\]" \
     port_last     "$queue.port_data\[$last\]" \
     step_active   u_lane.u_tap_stepper.active \
-    step_slot     u_lane.u_tap_stepper.tap_slot \
+    step_slot     u_lane.u_tap_stepper.held_slot \
     step_last     u_lane.u_tap_stepper.tile_last \
     clamp_valid   u_lane.u_window_address.clamp_valid_q \
     clamp_slot    u_lane.u_window_address.clamp_slot \
     clamp_release u_lane.u_window_address.clamp_release]
-for {set entry 0} {$entry < 8} {incr entry} {
+for {set entry 0} {$entry < 16} {incr entry} {
     lappend lane_state "queue_slot\[[expr {2 * $entry + 1}]:[expr {2 * $entry}]\]" \
         "$queue.items\[$entry\]\[[expr {$slot + 1}]:$slot\]"
     lappend lane_state "queue_last\[$entry\]" "$queue.items\[$entry\]\[$last\]"

@@ -31,11 +31,11 @@ module quinoa_release_rule (
     input wire [1:0]  release_slot,
 
     // lane state for the proof's invariant, joined by the proof script
-    input wire [3:0]  queue_count,
-    input wire [2:0]  queue_read,
-    input wire [2:0]  queue_write,
-    input wire [15:0] queue_slot,
-    input wire [7:0]  queue_last,
+    input wire [4:0]  queue_count,
+    input wire [3:0]  queue_read,
+    input wire [3:0]  queue_write,
+    input wire [31:0] queue_slot,
+    input wire [15:0] queue_last,
     input wire        port_valid,
     input wire [1:0]  port_slot,
     input wire        port_last,
@@ -52,7 +52,7 @@ module quinoa_release_rule (
     reg [3:0] tile_small;
     reg [3:0] open;
     reg [3:0] closed;
-    reg [3:0] outstanding;
+    reg [4:0] outstanding;
     reg [1:0] ready_history;
 
     // ----------------------------------------------------------------------
@@ -99,7 +99,7 @@ module quinoa_release_rule (
             tile_small    <= 4'd0;
             open          <= 4'd0;
             closed        <= 4'd0;
-            outstanding   <= 4'd0;
+            outstanding   <= 5'd0;
             ready_history <= 2'd0;
         end else begin
             if (load_valid)
@@ -109,7 +109,7 @@ module quinoa_release_rule (
                 tile_small[work_slot] <= work_small;
             open          <= (open & ~release_here) | item_here;
             closed        <= (closed & ~release_here) | (item_here & {4{work_last}});
-            outstanding   <= outstanding + {3'd0, work_valid} - {3'd0, work_credit};
+            outstanding   <= outstanding + {4'd0, work_valid} - {4'd0, work_credit};
             ready_history <= {ready_history[0], load_ready};
         end
     end
@@ -120,7 +120,7 @@ module quinoa_release_rule (
 
     // Work items come for whole windows, one tile at a time in a slot, with
     // the tile's one size, on quarters that no other open tile holds, and
-    // within the eight credits. Beats come as granted two cycles before,
+    // within the 16 credits. Beats come as granted two cycles before,
     // and never into a quarter of an open tile or of an item in the same
     // cycle.
     wire item_rule = !work_valid
@@ -129,7 +129,7 @@ module quinoa_release_rule (
                        && (arrived & item_quarters) == item_quarters
                        && (!open[work_slot] || tile_small[work_slot] == work_small)
                        && (covered_other & item_quarters) == 4'd0
-                       && outstanding < 4'd8);
+                       && outstanding < 5'd16);
     wire [3:0] held_quarters = covered | ({4{work_valid}} & item_quarters);
     wire       beat_rule     = !load_valid || (ready_history[1] && !held_quarters[beat_quarter]);
 
@@ -148,21 +148,21 @@ module quinoa_release_rule (
     // clamp stage's last tap, the stepper, the queue by age and the port
     // register. An item's slot is open, a last item's slot is closed, and
     // no item follows a last item of its own slot.
-    reg [11:0] item_valid;
-    reg [23:0] item_slot;
-    reg [11:0] item_last;
-    reg [2:0]  entry;
+    reg [19:0] item_valid;
+    reg [39:0] item_slot;
+    reg [19:0] item_last;
+    reg [3:0]  entry;
     reg        ordered;
     reg        held;
     integer    age;
     integer    younger;
 
     always @(*) begin
-        item_valid = {port_valid, 8'd0, step_active, clamp_valid & clamp_release, release_valid};
-        item_slot  = {port_slot, 16'd0, step_slot, clamp_slot, release_slot};
-        item_last  = {port_last, 8'd0, step_last, 1'b1, 1'b1};
-        for (age = 0; age < 8; age = age + 1) begin
-            entry                    = queue_read + age[2:0];
+        item_valid = {port_valid, 16'd0, step_active, clamp_valid & clamp_release, release_valid};
+        item_slot  = {port_slot, 32'd0, step_slot, clamp_slot, release_slot};
+        item_last  = {port_last, 16'd0, step_last, 1'b1, 1'b1};
+        for (age = 0; age < 16; age = age + 1) begin
+            entry                    = queue_read + age[3:0];
             item_valid[3 + age]      = age < queue_count;
             item_slot[2 * (3 + age) +: 2] = queue_slot[2 * entry +: 2];
             item_last[3 + age]       = queue_last[entry];
@@ -170,11 +170,11 @@ module quinoa_release_rule (
 
         held    = 1'b1;
         ordered = 1'b1;
-        for (age = 0; age < 12; age = age + 1) begin
+        for (age = 0; age < 20; age = age + 1) begin
             if (item_valid[age] && (!open[item_slot[2 * age +: 2]]
                                     || (item_last[age] && !closed[item_slot[2 * age +: 2]])))
                 held = 1'b0;
-            for (younger = age + 1; younger < 12; younger = younger + 1) begin
+            for (younger = age + 1; younger < 20; younger = younger + 1) begin
                 if (item_valid[age] && item_valid[younger] && item_last[age]
                     && item_slot[2 * age +: 2] == item_slot[2 * younger +: 2])
                     ordered = 1'b0;
@@ -206,9 +206,9 @@ module quinoa_release_rule (
         end
     end
 
-    wire counted = outstanding == queue_count + {3'd0, port_valid} + {3'd0, work_credit}
-                && outstanding <= 4'd8
-                && queue_write == queue_read + queue_count[2:0];
+    wire counted = outstanding == queue_count + {4'd0, port_valid} + {4'd0, work_credit}
+                && outstanding <= 5'd16
+                && queue_write == queue_read + queue_count[3:0];
 
     wire lane_invariant = held && ordered && windows && counted;
 

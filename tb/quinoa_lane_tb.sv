@@ -168,7 +168,7 @@ module quinoa_lane_tb;
   // port in the one cycle in which it leaves.
   localparam int LATENCY_LIMIT = 16;
   localparam int QUIET_TAKE    = 2;
-  localparam int CREDITS       = 8;
+  localparam int CREDITS       = 16;
 
   typedef struct {
     int index;

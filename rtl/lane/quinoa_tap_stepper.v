@@ -29,12 +29,12 @@ module quinoa_tap_stepper #(
     output wire                         tap_first,
     output wire                         tap_last,
     output wire                         tap_release,
-    output reg  [3:0]                   tap_taps,
-    output reg                          tap_shape,
-    output reg                          tap_small,
-    output reg  [1:0]                   tap_slot,
-    output reg  [14+FRACTION_BITS:0]    tap_u,
-    output reg  [14+FRACTION_BITS:0]    tap_v
+    output wire [3:0]                   tap_taps,
+    output wire                         tap_shape,
+    output wire                         tap_small,
+    output wire [1:0]                   tap_slot,
+    output wire [14+FRACTION_BITS:0]    tap_u,
+    output wire [14+FRACTION_BITS:0]    tap_v
 );
 
     localparam POSITION_WIDTH = 14 + FRACTION_BITS;
@@ -43,13 +43,25 @@ module quinoa_tap_stepper #(
 
     reg                  active;
     reg [3:0]            count;
+    reg [3:0]            held_taps;
+    reg                  held_shape;
+    reg                  held_small;
+    reg [1:0]            held_slot;
     reg                  tile_last;
     reg [STEP_WIDTH-1:0] step_u;
     reg [STEP_WIDTH-1:0] step_v;
+    reg [TAP_WIDTH-1:0]  position_u;
+    reg [TAP_WIDTH-1:0]  position_v;
 
-    wire final_tap = active & (count == tap_taps);
+    wire final_tap = active & (count == held_taps);
 
     assign take = (~active | final_tap) & available & room & ~beats_waiting & ~hold;
+
+    // An idle stepper steps the first tap straight from the queue head in
+    // the cycle that takes the item, so a lane loses no cycle when it
+    // starts again after a window load.
+    wire start      = take & ~active;
+    wire start_last = start & (item_taps == 4'd0);
 
     // --------------------------------------------------------------------
     // Item control
@@ -60,8 +72,8 @@ module quinoa_tap_stepper #(
             active <= 1'b0;
             count  <= 4'd0;
         end else if (take) begin
-            active <= 1'b1;
-            count  <= 4'd0;
+            active <= ~start_last;
+            count  <= {3'd0, start};
         end else if (final_tap) begin
             active <= 1'b0;
         end else if (active) begin
@@ -71,13 +83,13 @@ module quinoa_tap_stepper #(
 
     always @(posedge clk) begin
         if (take) begin
-            tap_taps  <= item_taps;
-            tap_shape <= item_shape;
-            tap_small <= item_small;
-            tap_slot  <= item_slot;
-            tile_last <= item_last;
-            step_u    <= item_step_u;
-            step_v    <= item_step_v;
+            held_taps  <= item_taps;
+            held_shape <= item_shape;
+            held_small <= item_small;
+            held_slot  <= item_slot;
+            tile_last  <= item_last;
+            step_u     <= item_step_u;
+            step_v     <= item_step_v;
         end
     end
 
@@ -85,24 +97,39 @@ module quinoa_tap_stepper #(
     // Position loop
     // --------------------------------------------------------------------
 
-    wire [TAP_WIDTH-1:0] start_u = {item_position_u[POSITION_WIDTH-1], item_position_u};
-    wire [TAP_WIDTH-1:0] start_v = {item_position_v[POSITION_WIDTH-1], item_position_v};
-    wire [TAP_WIDTH-1:0] delta_u = {{(TAP_WIDTH-STEP_WIDTH){step_u[STEP_WIDTH-1]}}, step_u};
-    wire [TAP_WIDTH-1:0] delta_v = {{(TAP_WIDTH-STEP_WIDTH){step_v[STEP_WIDTH-1]}}, step_v};
+    wire [TAP_WIDTH-1:0] start_u      = {item_position_u[POSITION_WIDTH-1], item_position_u};
+    wire [TAP_WIDTH-1:0] start_v      = {item_position_v[POSITION_WIDTH-1], item_position_v};
+    wire [TAP_WIDTH-1:0] item_delta_u = {{(TAP_WIDTH-STEP_WIDTH){item_step_u[STEP_WIDTH-1]}}, item_step_u};
+    wire [TAP_WIDTH-1:0] item_delta_v = {{(TAP_WIDTH-STEP_WIDTH){item_step_v[STEP_WIDTH-1]}}, item_step_v};
+    wire [TAP_WIDTH-1:0] delta_u      = {{(TAP_WIDTH-STEP_WIDTH){step_u[STEP_WIDTH-1]}}, step_u};
+    wire [TAP_WIDTH-1:0] delta_v      = {{(TAP_WIDTH-STEP_WIDTH){step_v[STEP_WIDTH-1]}}, step_v};
 
     always @(posedge clk) begin
-        if (take) begin
-            tap_u <= start_u;
-            tap_v <= start_v;
+        if (start) begin
+            position_u <= start_u + item_delta_u;
+            position_v <= start_v + item_delta_v;
+        end else if (take) begin
+            position_u <= start_u;
+            position_v <= start_v;
         end else if (active) begin
-            tap_u <= tap_u + delta_u;
-            tap_v <= tap_v + delta_v;
+            position_u <= position_u + delta_u;
+            position_v <= position_v + delta_v;
         end
     end
 
-    assign tap_valid   = active;
-    assign tap_first   = active & (count == 4'd0);
-    assign tap_last    = final_tap;
-    assign tap_release = final_tap & tile_last;
+    // --------------------------------------------------------------------
+    // Tap outputs
+    // --------------------------------------------------------------------
+
+    assign tap_valid   = active | start;
+    assign tap_first   = start | (active & (count == 4'd0));
+    assign tap_last    = final_tap | start_last;
+    assign tap_release = (final_tap & tile_last) | (start_last & item_last);
+    assign tap_taps    = start ? item_taps : held_taps;
+    assign tap_shape   = start ? item_shape : held_shape;
+    assign tap_small   = start ? item_small : held_small;
+    assign tap_slot    = start ? item_slot : held_slot;
+    assign tap_u       = start ? start_u : position_u;
+    assign tap_v       = start ? start_v : position_v;
 
 endmodule

@@ -1,6 +1,6 @@
 // ==========================================================================
 // quinoa_work_queue.v
-// Work port register and eight-item work queue
+// Work port register and 16-item work queue
 // ==========================================================================
 
 module quinoa_work_queue #(
@@ -19,14 +19,14 @@ module quinoa_work_queue #(
     output wire                 holding
 );
 
-    localparam DEPTH = 8;
+    localparam DEPTH = 16;
 
     reg                 port_valid;
     reg [WORK_BITS-1:0] port_data;
     reg [WORK_BITS-1:0] items [0:DEPTH-1];
-    reg [2:0]           write_pointer;
-    reg [2:0]           read_pointer;
-    reg [3:0]           count;
+    reg [3:0]           write_pointer;
+    reg [3:0]           read_pointer;
+    reg [4:0]           count;
 
     // --------------------------------------------------------------------
     // Port register
@@ -55,21 +55,21 @@ module quinoa_work_queue #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 3'd0;
-            read_pointer  <= 3'd0;
-            count         <= 4'd0;
+            write_pointer <= 4'd0;
+            read_pointer  <= 4'd0;
+            count         <= 5'd0;
             work_credit   <= 1'b0;
         end else begin
             if (port_valid)
-                write_pointer <= write_pointer + 3'd1;
+                write_pointer <= write_pointer + 4'd1;
             if (take)
-                read_pointer <= read_pointer + 3'd1;
-            count       <= count + {3'd0, port_valid} - {3'd0, take};
+                read_pointer <= read_pointer + 4'd1;
+            count       <= count + {4'd0, port_valid} - {4'd0, take};
             work_credit <= take;
         end
     end
 
-    assign available = count != 4'd0;
+    assign available = count != 5'd0;
     assign head      = items[read_pointer];
     assign holding   = port_valid | available;
 

@@ -173,7 +173,7 @@ module quinoa_dispatch #(
     // Pixel issue
     // ----------------------------------------------------------------------
 
-    reg  [15:0] credits;
+    reg  [19:0] credits;
     reg  [47:0] rows;
     reg  [63:0] columns;
     reg  [7:0]  last_slot;
@@ -182,6 +182,7 @@ module quinoa_dispatch #(
     reg  [1:0]  grant_slot;
     reg  [1:0]  grant_pick;
     reg  [1:0]  candidate;
+    reg  [4:0]  best_credit;
     integer     step;
 
     wire [3:0]  eligible;
@@ -194,13 +195,18 @@ module quinoa_dispatch #(
     wire [3:0]  issue_column = columns[4 * issue_index +: 4];
     wire        issue_last   = (issue_row == issue_record[HEIGHT_LSB +: 3]) & (issue_column == 4'd15);
 
-    // Round robin, starting after the lane granted last
+    // Lane with the most credit, in turn after the lane granted last
+    // among equals. A lane that waits for a window gets its items ahead,
+    // so it still has work when its window is written.
     always @(*) begin
-        grant_pick = grant_lane;
-        for (step = 4; step > 0; step = step - 1) begin
+        grant_pick  = grant_lane;
+        best_credit = 5'd0;
+        for (step = 1; step <= 4; step = step + 1) begin
             candidate = grant_lane + step[1:0];
-            if (eligible[candidate])
-                grant_pick = candidate;
+            if (eligible[candidate] && (credits[5 * candidate +: 5] > best_credit)) begin
+                grant_pick  = candidate;
+                best_credit = credits[5 * candidate +: 5];
+            end
         end
     end
 
@@ -280,7 +286,7 @@ module quinoa_dispatch #(
             wire       grant_here    = arbitrate & (grant_pick == lane);
             wire       issue_here    = grant_valid & (grant_lane == lane);
             wire       finish_here   = issue_here & issue_last;
-            wire [3:0] credit        = credits[4 * lane +: 4];
+            wire [4:0] credit        = credits[5 * lane +: 5];
             wire [3:0] loaded_here   = loaded[4 * lane +: 4];
             wire [1:0] last_here     = last_slot[2 * lane +: 2];
             wire [1:0] release_slot  = work_release_slot[2 * lane +: 2];
@@ -294,7 +300,7 @@ module quinoa_dispatch #(
 
             assign allocated_kept[4 * lane +: 4] = allocated[4 * lane +: 4] & ~freed;
             assign allocated_next[4 * lane +: 4] = allocated_kept[4 * lane +: 4] | take;
-            assign eligible[lane]                = (loaded_here != 4'd0) & (credit != 4'd0);
+            assign eligible[lane]                = (loaded_here != 4'd0) & (credit != 5'd0);
 
             // First loaded slot in turn after the one issued last
             reg     [1:0] turn_pick;
@@ -343,11 +349,11 @@ module quinoa_dispatch #(
                     allocated[4 * lane +: 4] <= 4'd0;
                     loaded[4 * lane +: 4]    <= 4'd0;
                     last_slot[2 * lane +: 2] <= 2'd3;
-                    credits[4 * lane +: 4]   <= 4'd8;
+                    credits[5 * lane +: 5]   <= 5'd16;
                 end else begin
                     allocated[4 * lane +: 4] <= allocated_next[4 * lane +: 4];
                     loaded[4 * lane +: 4]    <= (loaded_here | fill) & ~finish;
-                    credits[4 * lane +: 4]   <= credit - {3'd0, grant_here} + {3'd0, work_credit[lane]};
+                    credits[5 * lane +: 5]   <= credit - {4'd0, grant_here} + {4'd0, work_credit[lane]};
                     if (issue_here)
                         last_slot[2 * lane +: 2] <= grant_slot;
                 end
