@@ -61,9 +61,12 @@ set_input_delay {*}$core -min 0.0 $spine_inputs
 set_input_delay {*}$core -max 2.5 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 
-# Every output ends in a spine register beside the port group. The longest
-# spine-side path is the pixel merge's round-robin grant: 0.5 ns of wire,
-# 1.5 ns of logic, 0.2 ns of setup and 0.3 ns of skew, which gives 2.5 ns.
+# Every output but bist_done and bist_fail ends in a spine register beside
+# the port group. The longest spine-side path is the pixel merge's
+# round-robin grant: 0.5 ns of wire, 1.5 ns of logic, 0.2 ns of setup and
+# 0.3 ns of skew, which gives 2.5 ns. bist_done and bist_fail reach the
+# top's test_bist_done and test_bist_fail through logic alone, and 2.5 ns
+# leaves the rest of the period to that wire and logic.
 set spine_outputs [get_ports {load_ready work_credit work_release work_release_slot*
                               pixel_valid pixel_data* bist_done bist_fail busy}]
 set_output_delay {*}$core -max 2.5 $spine_outputs

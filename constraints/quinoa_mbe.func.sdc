@@ -73,7 +73,8 @@ set_output_delay {*}$core -min 0.0 [get_ports cmd_ready]
 set_output_delay {*}$core -max 3.0 [get_ports {pix_valid pix_data*}]
 set_output_delay {*}$core -min 0.0 [get_ports {pix_valid pix_data*}]
 
-# The ready goes straight into a register and takes the group's budget.
+# The ready passes a few gates of the pixel merge into its output register,
+# its skid entry and the lane grant registers, and takes the group's budget.
 set_input_delay {*}$core -max 3.0 [get_ports pix_ready]
 set_input_delay {*}$core -min 0.0 [get_ports pix_ready]
 

@@ -74,7 +74,8 @@ set_output_delay {*}$core -min 0.0 [get_ports cmd_ready]
 set_output_delay {*}$core -max 3.0 [get_ports {pix_valid pix_data*}]
 set_output_delay {*}$core -min 0.0 [get_ports {pix_valid pix_data*}]
 
-# The ready goes straight into a register and takes the group's budget.
+# The ready passes a few gates of the pixel merge into its output register,
+# its skid entry and the lane grant registers, and takes the group's budget.
 set_input_delay {*}$core -max 3.0 [get_ports pix_ready]
 set_input_delay {*}$core -min 0.0 [get_ports pix_ready]
 
@@ -122,9 +123,9 @@ set_input_delay  {*}$core   -min 0.0 [get_ports {test_mode scan_en}]
 # Asynchronous inputs
 # --------------------------------------------------------------------------
 
-# With test_mode high rst_n clears every core register straight from the
-# pin. It stays bounded as in functional mode, and hold is not checked
-# against a clock it is not launched from.
+# rst_n clears the core's two reset synchronizer flops, and is released
+# through them in test mode as well. Its wire is bounded as in functional
+# mode, and hold is not checked against a clock it is not launched from.
 set_max_delay 7.407 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
