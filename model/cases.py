@@ -69,6 +69,11 @@ FIGURE_ALTERNATING = 3
 FIGURE_RAMP        = 4
 FIGURE_CLUSTERED   = 5
 FIGURE_WORST_MIX   = 6
+FIGURE_ALTERNATING_FULL = 7
+FIGURE_CLUSTERED_FULL   = 8
+
+# active rate of 1080i, the floor of a rate window that has one
+ACTIVE_RATE_KPIX_S = 62200
 
 NO_BLOCK = 0xFFFF
 
@@ -270,6 +275,10 @@ define("small_beyond_v", shifted(IDENTITY, 0.0, 0.0), shifted(IDENTITY, 0.0, 5.0
 # chosen with it has any one tap count from 1 to 16 on every pixel
 define("steps16",   shifted(IDENTITY, 0.25, 0.125),
                     (1.0 + 16.0 / 1920.0, 0.0, 0.75, 0.0, 1.0, 0.125, 0.0, 0.0, 1.0))
+# velocity of k + 1/32 to k + 31/32 across tile column k, so that every
+# pixel of tile column k has 1 + k taps
+define("column_taps", shifted(IDENTITY, 0.25, 0.125),
+                      (1.0 + 1.0 / 16.0, 0.0, 0.28125, 0.0, 1.0, 0.125, 0.0, 0.0, 1.0))
 
 SET_IDS = {name: index for index, name in enumerate(SET_NAMES)}
 
@@ -675,15 +684,35 @@ def run_rate():
     run.op(OP_RATE_START)
     run.wait_pixels(64 * 128 - 1024)
     run.op(OP_RATE_STOP, FIGURE_RATE)
+
+    # The alternating and clustered mixes again with a full window for
+    # every tile, as a rotated or shrunk picture gives its light tiles.
+    # Each part is 112 tiles, with the rate taken from tile 16 to tile 104
+    # and held to the active rate.
+    run.wait_idle()
+    setup(run, "column_taps")
+    for pattern, figure in (([1, 13], FIGURE_ALTERNATING_FULL), (CLUSTERED_PATTERN, FIGURE_CLUSTERED_FULL)):
+        run.release()
+        first = run.pixel_count()
+        tiles = [run.tile(pattern[index % len(pattern)] - 1, index % 56, bank=0, small=False)
+                 for index in range(112)]
+        counts = [sorted(set(taps for taps, _ in tile_taps(tile["fields"], tile["old"]))) for tile in tiles]
+        assert counts == [[pattern[index % len(pattern)]] for index in range(len(tiles))], counts
+        assert not any(clamped_taps(tile["fields"], tile["old"]) for tile in tiles)
+        means = [pattern[index % len(pattern)] for index in range(len(tiles))]
+        assert max(sum(means[index:index + 8]) for index in range(len(means) - 7)) <= 56
+        take_rate(run, first, 16 * 128, 104 * 128, figure, floor=ACTIVE_RATE_KPIX_S)
+        run.wait_idle()
     return run
 
 
-def take_rate(run, first, start, stop, figure):
-    """Rate between two pixel counts of a part whose tiles begin at first."""
+def take_rate(run, first, start, stop, figure, floor=0):
+    """Rate between two pixel counts of a part whose tiles begin at first,
+    failing below floor kpixel/s where one is given."""
     run.wait_pixels(first + start)
     run.op(OP_RATE_START)
     run.wait_pixels(first + stop)
-    run.op(OP_RATE_STOP, figure)
+    run.op(OP_RATE_STOP, figure, 0, floor)
 
 
 CLUSTERED_PATTERN = [16, 16, 16, 3, 1, 1, 1, 1, 2]

@@ -692,7 +692,7 @@ def breakdown(engine, first, last):
 
 FIGURE_NAMES = {0: "rate_mpix_s", 1: "correlated_mpix_s", 2: "workload_mpix_s",
                 3: "alternating_mpix_s", 4: "ramp_mpix_s", 5: "clustered_mpix_s",
-                6: "worst_mix_mpix_s"}
+                6: "worst_mix_mpix_s", 7: "alternating_full_mpix_s", 8: "clustered_full_mpix_s"}
 
 
 def bench_tile(tile):

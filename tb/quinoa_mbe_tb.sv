@@ -538,6 +538,8 @@ module quinoa_mbe_tb;
       4:       return "ramp";
       5:       return "clustered";
       6:       return "worst_mix";
+      7:       return "alternating_full";
+      8:       return "clustered_full";
       default: return "steady";
     endcase
   endfunction
@@ -1113,7 +1115,8 @@ module quinoa_mbe_tb;
     hclk_aligned = 1'b0;
   endtask
 
-  task automatic rate_stop(input int figure);
+  // A floor of zero leaves the window unjudged.
+  task automatic rate_stop(input int figure, input int floor_kpix_s);
     real elapsed_us;
     real rate;
 `ifdef QUINOA_LANE_PROBES
@@ -1130,8 +1133,13 @@ module quinoa_mbe_tb;
       4:       $display("FIGURE ramp_mpix_s %0.2f", rate);
       5:       $display("FIGURE clustered_mpix_s %0.2f", rate);
       6:       $display("FIGURE worst_mix_mpix_s %0.2f", rate);
+      7:       $display("FIGURE alternating_full_mpix_s %0.2f", rate);
+      8:       $display("FIGURE clustered_full_mpix_s %0.2f", rate);
       default: $display("FIGURE steady_mpix_s %0.2f", rate);
     endcase
+    if (rate * 1000.0 < real'(floor_kpix_s))
+      fail($sformatf("%s rate window at %0.2f Mpixel/s, below %0.1f", rate_name(figure), rate,
+                     real'(floor_kpix_s) / 1000.0));
     if (figure == 0) begin
       $display("FIGURE rate_start_ns %0.1f", rate_start_ns);
       $display("FIGURE rate_end_ns %0.1f", $realtime);
@@ -1328,8 +1336,9 @@ module quinoa_mbe_tb;
           latency_window_open   = 1'b1;
 `endif
         end
+        // c is the window's floor in kpixel/s, or zero
         OP_RATE_STOP: begin
-          rate_stop(int'(a));
+          rate_stop(int'(a), int'(c[31:0]));
           // the cycle model gives every window's length to the cycle
           if (cycle - rate_start_cycle != longint'(b))
             fail($sformatf("%s rate window took %0d cycles where the cycle model takes %0d",
