@@ -685,11 +685,14 @@ def run_rate():
     run.wait_pixels(64 * 128 - 1024)
     run.op(OP_RATE_STOP, FIGURE_RATE)
 
-    # The alternating and clustered mixes again with a full window for
-    # every tile, as a rotated or shrunk picture gives its light tiles.
-    # Each part is 112 tiles, with the rate taken from tile 16 to tile 104
-    # and held to the active rate.
-    run.wait_idle()
+    return run
+
+
+def full_window_parts(run):
+    """The alternating and clustered mixes with a full window for every
+    tile, as a rotated or shrunk picture gives its light tiles. Each part is
+    112 tiles, with the rate taken from tile 16 to tile 104 and held to the
+    active rate."""
     setup(run, "column_taps")
     for pattern, figure in (([1, 13], FIGURE_ALTERNATING_FULL), (CLUSTERED_PATTERN, FIGURE_CLUSTERED_FULL)):
         run.release()
@@ -703,7 +706,6 @@ def run_rate():
         assert max(sum(means[index:index + 8]) for index in range(len(means) - 7)) <= 56
         take_rate(run, first, 16 * 128, 104 * 128, figure, floor=ACTIVE_RATE_KPIX_S)
         run.wait_idle()
-    return run
 
 
 def take_rate(run, first, start, stop, figure, floor=0):
@@ -881,6 +883,11 @@ def run_latency():
     for index in range(16):
         bank = 1 if index % 3 else 0
         run.tile(index if bank else 50 + index, 1, bank=bank)
+
+    # Rate windows are kept out of the runs whose figures hold the locked
+    # goals and the power windows, because a run that fails prints none.
+    run.wait_idle()
+    full_window_parts(run)
     return run
 
 

@@ -718,11 +718,11 @@ def bench_parts(run):
     return parts, first
 
 
-def bench_windows(run):
-    """Rate windows of a testbench run as (figure, tiles, start, stop), each
+def window_gates(run):
+    """Rate windows of a testbench run as (figure, gate, start, stop), each
     on the tiles released by one mark and counted from its first pixel."""
     import cases
-    parts, first = bench_parts(run)
+    _, first = bench_parts(run)
     windows = []
     waited = 0
     start = None
@@ -733,9 +733,15 @@ def bench_windows(run):
             start = waited
         elif code == cases.OP_RATE_STOP:
             gate = max(gate for gate in first if first[gate] <= start)
-            tiles = [bench_tile(tile) for tile in parts[gate]]
-            windows.append((FIGURE_NAMES[a], tiles, start - first[gate], waited - first[gate]))
+            windows.append((FIGURE_NAMES[a], gate, start - first[gate], waited - first[gate]))
     return windows
+
+
+def bench_windows(run):
+    """Rate windows of a testbench run as (figure, tiles, start, stop)."""
+    parts, _ = bench_parts(run)
+    return [(figure, [bench_tile(tile) for tile in parts[gate]], start, stop)
+            for figure, gate, start, stop in window_gates(run)]
 
 
 # --------------------------------------------------------------------------
@@ -847,7 +853,7 @@ DESIGNS = collections.OrderedDict([
 def rate_windows():
     import cases
     windows = []
-    for builder in (cases.run_rate, cases.run_correlated, cases.run_workload):
+    for builder in (cases.run_rate, cases.run_correlated, cases.run_workload, cases.run_latency):
         windows += bench_windows(builder())
     return windows
 
@@ -856,11 +862,16 @@ def latency_run(options):
     """Longest lane latency beyond N at the lane port in the latency run,
     each part from an idle engine: in the parts of one tile, where a lane
     sees no backpressure, and in the part of 16 tiles, where the pixel
-    merge grants a lane at most every other cycle."""
+    merge grants a lane at most every other cycle. The run's rate windows
+    are left out."""
     import cases
-    parts, _ = bench_parts(cases.run_latency())
+    run = cases.run_latency()
+    parts, _ = bench_parts(run)
+    measured = set(gate for _, gate, _, _ in window_gates(run))
     alone, shared = 0, 0
-    for tiles in parts.values():
+    for gate, tiles in parts.items():
+        if gate in measured:
+            continue
         model_tiles = [bench_tile(tile) for tile in tiles]
         engine = Engine(model_tiles, options)
         engine.run_until_pixels(sum(tile.pixels for tile in model_tiles))
