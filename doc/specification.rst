@@ -226,7 +226,13 @@ high, is listed below.
    ``correlated``    clustered mix                            N + 26
    ``correlated``    worst mix                                N + 23
    ``latency``       whole run                                N + 22
+   ``latency``       alternating mix, full windows            N + 25
+   ``latency``       clustered mix, full windows              N + 26
    ================  =======================================  ===========
+
+The last two rows and their parts were added in commit fd1fd2e, after which
+the whole ``latency`` run reaches N + 26, and its pixels alone in the block
+still reach their lane port N + 12 cycles after their take.
 
 The cycle model (commit 4261e18) also gives N + 22 in the ``latency`` run's
 part of 16 tiles, and N + 12 from the take to the output queue in every
@@ -382,6 +388,8 @@ length, so the two cannot drift apart.
    1 and 13 taps, tile by tile                 exactly 7        57.43      63.83      ``correlated``, ``alternating_mpix_s``
    16, 16, 16, 3, 1, 1, 1, 1 and 2 taps        7 at most        50.25      65.70      ``correlated``, ``clustered_mpix_s``
    15, 1, 1, 4, 1, 1, 16 and 16 taps           exactly 6.875    52.56 (m)  62.88      ``correlated``, ``worst_mix_mpix_s``
+   1 and 13 taps, every window full            exactly 7        57.74 (m)  60.37      ``latency``, ``alternating_full_mpix_s``
+   16, 16, 16, 3, 1, 1, 1, 1, 2, windows full  7 at most        49.93 (m)  62.98      ``latency``, ``clustered_full_mpix_s``
    24 tiles at 5 taps, then 24 at 9            up to 9          60.21      61.14      ``correlated``, ``correlated_mpix_s``
    1 to 13 taps, ramp across each tile row     up to 13         55.97      56.67      ``correlated``, ``ramp_mpix_s``
    16 taps on every pixel                      16               31.75      31.74      ``workload``, ``workload_mpix_s``
@@ -401,10 +409,20 @@ between two of its beats, and the window then holds the lane longer.
 Second, the light tiles get small windows. A tile gets one only where the
 footprints of all its taps fit 20 x 12 pixels at its origin, which tiles of
 a few taps at about unity scale do, and a picture rotated or shrunk far
-enough gives its light tiles full windows. With full windows alone the
-cycle model gives 60.64 Mpixel/s on the alternating mix and 63.24 on the
-clustered mix (design "1 and 2" of run 12). No testbench run measures such
-a picture, and the rate of rotated and shrunk pictures is an open item.
+enough gives its light tiles full windows. The ``latency`` run measures
+such a picture from commit fd1fd2e. Its last two parts repeat the alternating
+and clustered mixes on coefficient set ``column_taps``, in which every
+pixel of tile column k has 1 + k taps, with ``small`` clear in every
+command. Each part is 112 tiles, and the rate is taken from tile 16 to tile
+104. The testbench fails either window below 62.2 Mpixel/s. On the RTL of
+release 1.1.1 both simulators give 60.37 Mpixel/s (11,264 pixels in 25,191
+cycles) on the alternating mix and 62.98 on the clustered mix, and the
+cycle model gives the same lengths. The ``latency`` run therefore fails,
+and the alternating mix with full windows is an open item. The windows
+are kept out of the runs that print the locked goals and the power
+windows, because a failing run prints no figures. The release 1.0.1
+figures of these two rows come from the cycle model's design "release
+1.0.1".
 
 The ``rate`` mix keeps a narrow spread around 7. Its tiles have mean tap
 counts from 3.5 to 10.5 (3 to 11 taps a pixel), sent light and heavy in
@@ -968,7 +986,10 @@ show, in the two runs of the second table.
                      and lane 0 alone reports, then a passing test that clears it
    ``latency``       four single tiles of both shapes, then 16 tiles on the still and
                      ramp banks with window beats offered every cycle, every pixel
-                     compared with the model
+                     compared with the model, then the alternating and clustered
+                     mixes with a full window for every tile, prints
+                     ``alternating_full_mpix_s`` and ``clustered_full_mpix_s`` and
+                     fails either below 62.2 Mpixel/s
    ``core_reset``    core reset alone in mid-traffic, in mid-window and with a commit
                      pending, stale windows, a command taken at the first edge that
                      the release allows, then two full and twelve small windows in
@@ -998,7 +1019,8 @@ show, in the two runs of the second table.
    ================  ==================================================================
 
 The locked goals read ``rate_mpix_s``, ``alternating_mpix_s`` and
-``clustered_mpix_s``. Built with ``QUINOA_LANE_PROBES`` defined, the
+``clustered_mpix_s``. The two windows with full windows for every tile are
+held to 62.2 Mpixel/s by the testbench itself. Built with ``QUINOA_LANE_PROBES`` defined, the
 testbench also prints a ``LATENCY`` line for each run and rate window, with
 every pixel's cycles from its take to its first valid cycle at its lane
 less its taps, and fails a pixel alone in the block beyond N + 16 (commit
