@@ -571,9 +571,10 @@ check-idle-power-placed: $(FLAT_PLACED)/quinoa_lane.spef $(FLAT_PLACED)/quinoa_m
 # Layout against a release
 # ==========================================================================
 
-# Release 1.1.1 keeps release 1.1's netlists and layouts: the synthesized
-# netlists, the final DEFs without their headers and the filled GDS files
-# must equal the digests of run 28's build.
+# Release 1.1.1 (commit e7cd722) kept release 1.1's netlists and layouts:
+# the synthesized netlists, the final DEFs without their headers and the
+# filled GDS files equal the digests of run 28's build. Later RTL has new
+# layouts, so make signoff no longer runs the check.
 RELEASE_DIGEST ?= runs/release_1_1.digest
 
 .PHONY: check-release-layout
@@ -879,7 +880,7 @@ check-antennas: check-antennas-lane check-antennas-top
 # read the sign-off reports, so they run last.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing \
                   check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
-                  check-top-spares check-top-decap check-handoff check-lane-metal5 check-release-layout
+                  check-top-spares check-top-decap check-handoff check-lane-metal5
 # The antenna check takes most of an hour at the top, the mutant proofs
 # about ten minutes and the release rule's proofs about five, so they run
 # beside the others.
