@@ -441,7 +441,18 @@ rises two or three ``hclk`` cycles after ``rst_n`` falls and falls two or
 three ``hclk`` cycles after the core reset is released, which is two
 ``clk`` cycles after ``rst_n`` rises. Each reset must be held low for at
 least two ``hclk`` cycles (20 ns), so that the other domain is sure to see
-it. The effect of a reset that meets a commit is listed below.
+it. While ``rst_n`` is low, ``hclk`` must run for at least two cycles, so
+that the AHB side sees the core reset. The core side takes a request only
+after it has seen the request low, so a request left high through a core
+reset that the AHB side missed would never be taken. While ``hresetn`` is
+low, ``clk`` must run for at least two cycles, so that the core sees the
+AHB reset and drops a pending copy before the staging bank can be written
+again.
+
+Either clock may stop while its own reset is high. The other domain goes on
+working, because the domains share only the commit handshake and the reset
+synchronizers, and a pending commit completes once both clocks run. The
+effect of a reset that meets a commit is listed below.
 
 .. table:: Resets during a commit
 

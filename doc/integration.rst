@@ -75,14 +75,28 @@ corner.
 2. Resets
 =========
 
-Both resets are active low and can be asserted asynchronously at any time,
-with or without a running clock. Each must be held low for at least two
-``hclk`` cycles (20 ns), so that the other clock domain is sure to see it and
-the commit handshake is cleared on both sides. ``rst_n`` can also be released
-at any time, because the block synchronizes its release into ``clk`` with two
-flops. ``hresetn`` must be released in step with ``hclk``, as an AHB fabric
-does. It has the AHB input budget, and its release is timed inside the block
-as a recovery path against ``hclk``.
+Both resets are active low and can be asserted asynchronously at any time.
+Each must be held low for at least two ``hclk`` cycles (20 ns), so that the
+other clock domain is sure to see it and the commit handshake is cleared on
+both sides. The other domain's clock must run while the reset is low:
+
+- While ``rst_n`` is low, ``hclk`` must run for at least two cycles, so that
+  the AHB side sees the core reset. Otherwise a commit that was pending
+  can stay pending until an AHB reset, and every ``COMMIT`` write until
+  then gets ERROR.
+- While ``hresetn`` is low, ``clk`` must run for at least two cycles, so that
+  the core sees the AHB reset. Otherwise a commit that was pending can still
+  be copied when ``clk`` starts, with staging words written after the reset.
+
+``rst_n`` can be released at any time, because the block synchronizes its
+release into ``clk`` with two flops. ``hresetn`` must be released in step
+with ``hclk``, as an AHB fabric does. It has the AHB input budget, and its
+release is timed inside the block as a recovery path against ``hclk``.
+
+Either clock may stop while its own reset is high. The other domain goes on
+working. The core takes commands and windows and sends pixels with
+``hclk`` stopped, and the AHB slave answers every transfer with ``clk``
+stopped. A pending commit completes once both clocks run.
 
 Either reset can be applied alone. The reset of each part of the block is
 listed below. The full list of states is in the interface specification,
