@@ -298,15 +298,16 @@ Reads are always allowed.
 
 .. table:: ``STATUS`` fields
 
-   ===  ==============  ======  ===============================================
-   Bit  Field           Access  Meaning
-   ===  ==============  ======  ===============================================
-   0    ``PENDING``     R       a commit is in progress
-   1    ``DONE``        R/W1C   the last commit was copied into its bank
-   2    ``CANCELLED``   R/W1C   a commit was cancelled by a core reset
-   3    ``CORE_RESET``  R       the core is in reset
-   4    ``BANK``        R       target bank of the last commit written
-   ===  ==============  ======  ===============================================
+   ====  ==============  ======  ==============================================
+   Bit   Field           Access  Meaning
+   ====  ==============  ======  ==============================================
+   0     ``PENDING``     R       a commit is in progress
+   1     ``DONE``        R/W1C   the last commit was copied into its bank
+   2     ``CANCELLED``   R/W1C   a commit was cancelled by a core reset
+   3     ``CORE_RESET``  R       the core is in reset
+   4     ``BANK``        R       target bank of the last commit written
+   31:5  reserved        R       read as zero
+   ====  ==============  ======  ==============================================
 
 A write to ``COMMIT`` gets an ERROR response and is ignored while
 ``PENDING`` or ``CORE_RESET`` is set. Otherwise it sets ``PENDING`` and
