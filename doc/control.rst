@@ -288,10 +288,10 @@ wait states, or with the two-cycle ERROR response, whose first cycle has
 at the end of the data phase, and read data is driven from the data-phase
 address during the data phase.
 
-The refusals are decided in the address phase. A COMMIT write in its data
-phase counts as pending for the transfer whose address phase runs alongside
-it, because ``PENDING`` only sets at the end of that data phase. The table
-below lists the transfers that get ERROR and change nothing.
+The refusals are decided in the address phase. An accepted COMMIT write in
+its data phase counts as pending for the transfer whose address phase runs
+alongside it, because ``PENDING`` only sets at the end of that data phase.
+The table below lists the transfers that get ERROR and change nothing.
 
 .. table:: Refused transfers
 
@@ -299,10 +299,10 @@ below lists the transfers that get ERROR and change nothing.
    Transfer                               Refused when, in its address phase
    =====================================  =======================================================
    any read or write                      ``ahb_hsize`` is not 2
-   write to a coefficient register        ``PENDING`` is set, or a COMMIT write is in its data
-                                          phase
-   write to ``COMMIT``                    ``PENDING`` or ``CORE_RESET`` is set, or a COMMIT write
-                                          is in its data phase
+   write to a coefficient register        ``PENDING`` is set, or an accepted COMMIT write is in
+                                          its data phase
+   write to ``COMMIT``                    ``PENDING`` or ``CORE_RESET`` is set, or an accepted
+                                          COMMIT write is in its data phase
    =====================================  =======================================================
 
 The staging bank and the target bank of the last COMMIT write have no

@@ -250,8 +250,8 @@ the outcome is fixed as listed below.
    start of a core reset
    read of a coefficient register right after a     the new value is read
    write to it
-   staging write in the transfer right after a      ERROR, the register is unchanged
-   ``COMMIT`` write
+   staging write in the transfer right after an     ERROR, the register is unchanged
+   accepted ``COMMIT`` write
    tile command naming bank B accepted in the       the tile counts as a user of B, and the copy
    cycle the core first sees a commit to B          waits for its last pixel to leave the transform
    window beat and tap read on one SRAM bank        never in one cycle, since beats are written
