@@ -213,7 +213,11 @@ wide get an ERROR response and change nothing.
 Both active banks are zero after a core reset, so software must commit both
 again before sending tiles. An AHB reset during a pending commit clears
 ``PENDING``, and the copy has then either been made completely or not at all.
-Software cannot tell which, so it must commit that bank again.
+Software cannot tell which, so it must commit that bank again. The staging
+bank still holds the set, because no staging write is taken while
+``PENDING`` is set. An AHB reset that cuts a staging write leaves the word
+being written unknown, and every other staging word keeps its value, so
+software must write that word again.
 
 4. Port budgets
 ===============

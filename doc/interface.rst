@@ -350,7 +350,8 @@ release is accepted.
    active coefficient banks            zero                         unchanged
    ``win_ready``, ``cmd_ready``        low                          unchanged
    ``pix_valid``                       low                          unchanged
-   staging bank                        unchanged                    unchanged (no reset)
+   staging bank                        unchanged                    unchanged, but a word whose
+                                                                    write it cuts is unknown
    ``PENDING``                         cleared                      cleared
    ``DONE``                            unchanged                    cleared
    ``CANCELLED``                       set if a commit was pending  cleared
