@@ -250,8 +250,8 @@ the outcome is fixed as listed below.
    start of a core reset
    read of a coefficient register right after a     the new value is read
    write to it
-   staging write in the transfer right after a      ERROR, the register is unchanged
-   ``COMMIT`` write
+   staging write in the transfer right after an     ERROR, the register is unchanged
+   accepted ``COMMIT`` write
    tile command naming bank B accepted in the       the tile counts as a user of B, and the copy
    cycle the core first sees a commit to B          waits for its last pixel to leave the transform
    window beat and tap read on one SRAM bank        never in one cycle, since beats are written
@@ -298,15 +298,16 @@ Reads are always allowed.
 
 .. table:: ``STATUS`` fields
 
-   ===  ==============  ======  ===============================================
-   Bit  Field           Access  Meaning
-   ===  ==============  ======  ===============================================
-   0    ``PENDING``     R       a commit is in progress
-   1    ``DONE``        R/W1C   the last commit was copied into its bank
-   2    ``CANCELLED``   R/W1C   a commit was cancelled by a core reset
-   3    ``CORE_RESET``  R       the core is in reset
-   4    ``BANK``        R       target bank of the last commit written
-   ===  ==============  ======  ===============================================
+   ====  ==============  ======  ==============================================
+   Bit   Field           Access  Meaning
+   ====  ==============  ======  ==============================================
+   0     ``PENDING``     R       a commit is in progress
+   1     ``DONE``        R/W1C   the last commit was copied into its bank
+   2     ``CANCELLED``   R/W1C   a commit was cancelled by a core reset
+   3     ``CORE_RESET``  R       the core is in reset
+   4     ``BANK``        R       target bank of the last commit written
+   31:5  reserved        R       read as zero
+   ====  ==============  ======  ==============================================
 
 A write to ``COMMIT`` gets an ERROR response and is ignored while
 ``PENDING`` or ``CORE_RESET`` is set. Otherwise it sets ``PENDING`` and
@@ -349,7 +350,8 @@ release is accepted.
    active coefficient banks            zero                         unchanged
    ``win_ready``, ``cmd_ready``        low                          unchanged
    ``pix_valid``                       low                          unchanged
-   staging bank                        unchanged                    unchanged (no reset)
+   staging bank                        unchanged                    unchanged, but a word whose
+                                                                    write it cuts is unknown
    ``PENDING``                         cleared                      cleared
    ``DONE``                            unchanged                    cleared
    ``CANCELLED``                       set if a commit was pending  cleared
