@@ -52,6 +52,7 @@ OP_WAIT_HCYCLES  = 0x17
 OP_BIST_CLEAR    = 0x18
 OP_TEST_MODE     = 0x19
 OP_LANE_ORDER    = 0x1A
+OP_STAGING_CUT   = 0x1B
 OP_HEADER        = 0x7F
 
 ALWAYS = 0
@@ -78,6 +79,7 @@ LANE_0 = 0x1
 # register map
 CUR_A    = 0x000
 CUR_B    = 0x004
+CUR_F    = 0x014
 PRV_A    = 0x040
 COMMIT   = 0x080
 STATUS   = 0x084
@@ -508,6 +510,15 @@ class Run:
 
     def ahb_release(self):
         self.op(OP_AHB_RELEASE)
+
+    def staging_cut(self, address, data, first_ps, last_ps, step_ps):
+        """Write one staging register with hresetn falling from first_ps to
+        last_ps after the edge that ends the data phase. The bench checks
+        that no other word changes and then writes data to it."""
+        assert self.pending is None and step_ps > 0 and -9000 < first_ps <= last_ps < 9000
+        self.op(OP_STAGING_CUT, address, data,
+                (first_ps & 0xFFFF) | ((last_ps & 0xFFFF) << 16) | (step_ps << 32))
+        self.staging[(address // 0x40) * 9 + (address % 0x40) // 4] = data
 
     def mode(self, code, mode, percent=0):
         self.op(code, mode, percent)
@@ -983,6 +994,14 @@ def run_core_reset():
     return run
 
 
+# Offsets of hresetn from the hclk edge that ends a staging write's data
+# phase, first, last and step in ps. In the top's netlist of release 1.1.1
+# at the slow corner, a falling hresetn took up to 7.4 ns to reach the
+# staging registers' inputs, through the phase registers and the word
+# decode.
+STAGING_CUT_PS = (-8000, 500, 10)
+
+
 def run_ahb_reset():
     run = Run("ahb_reset")
     setup(run, "slant12", "ramp_down")
@@ -1045,6 +1064,20 @@ def run_ahb_reset():
     run.write(CUR_B, 0x0400_0777, chain=True)
     run.read(STATUS, 0, PENDING | DONE | CANCELLED, chain=True)
     run.read(CUR_B, 0x0400_0777)
+
+    # hresetn falling in and just after the data phase of a staging write
+    run.staging_cut(CUR_F, 0x0200_0F0F, *STAGING_CUT_PS)
+    run.read(CUR_F, 0x0200_0F0F)
+    return run
+
+
+def run_staging_reset():
+    """The staging case of the ahb_reset run alone, for the top's netlist
+    with delays, where the lanes and tiles are left out."""
+    run = Run("staging_reset")
+    run.load("slant12")
+    run.staging_cut(CUR_F, 0x0200_0F0F, *STAGING_CUT_PS)
+    run.read(CUR_F, 0x0200_0F0F)
     return run
 
 
@@ -1396,7 +1429,8 @@ def run_backpressure():
 
 
 RUNS = [run_workload, run_rate, run_correlated, run_idle, run_bist, run_latency,
-        run_core_reset, run_ahb_reset, run_commit, run_clamp, run_short_tiles, run_backpressure]
+        run_core_reset, run_ahb_reset, run_commit, run_clamp, run_short_tiles, run_backpressure,
+        run_staging_reset]
 
 # ==========================================================================
 # Main

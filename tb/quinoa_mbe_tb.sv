@@ -70,6 +70,7 @@ module quinoa_mbe_tb;
   localparam logic [7:0] OP_BIST_CLEAR    = 8'h18;
   localparam logic [7:0] OP_TEST_MODE     = 8'h19;
   localparam logic [7:0] OP_LANE_ORDER    = 8'h1A;
+  localparam logic [7:0] OP_STAGING_CUT   = 8'h1B;
   localparam logic [7:0] OP_HEADER        = 8'h7F;
 
   // port modes
@@ -986,12 +987,13 @@ module quinoa_mbe_tb;
     hclk_aligned = 1'b0;
   endtask
 
+  function automatic logic [11:0] staging_address(input int word);
+    return (word < 9) ? 12'(4 * word) : 12'(12'h040 + 4 * (word - 9));
+  endfunction
+
   task automatic load_set(input int set, input bit error);
-    for (int word = 0; word < SET_WORDS; word++) begin
-      logic [11:0] address;
-      address = (word < 9) ? 12'(4 * word) : 12'(12'h040 + 4 * (word - 9));
-      queue_transfer(1'b1, address, 3'd2, set_mem[set * SET_WORDS + word], 32'h0, error);
-    end
+    for (int word = 0; word < SET_WORDS; word++)
+      queue_transfer(1'b1, staging_address(word), 3'd2, set_mem[set * SET_WORDS + word], 32'h0, error);
     run_transfers();
   endtask
 
@@ -1144,6 +1146,110 @@ module quinoa_mbe_tb;
       $display("FIGURE alternating_start_ns %0.1f", rate_start_ns);
       $display("FIGURE alternating_end_ns %0.1f", $realtime);
     end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // AHB reset in a staging write
+  // ------------------------------------------------------------------------
+
+  task automatic read_staging(output logic [31:0] words [0:SET_WORDS-1]);
+    for (int word = 0; word < SET_WORDS; word++)
+      queue_transfer(1'b0, staging_address(word), 3'd2, 32'h0, 32'h0, 1'b0);
+    run_transfers();
+    for (int word = 0; word < SET_WORDS; word++)
+      words[word] = transfer_read[word];
+  endtask
+
+  // One staging register is written again and again while hresetn falls
+  // at an offset from the hclk edge that ends the write's data phase, from
+  // first_ps to last_ps. The reset may cut that write or not, but every
+  // other word must keep its value. Each write takes data that no word
+  // holds, so that a word taking it shows, and every change is listed
+  // before the run fails. The register is left holding data.
+  task automatic staging_cut(input logic [11:0] address, input logic [31:0] data,
+                             input int first_ps, input int last_ps, input int step_ps);
+    logic [31:0] held  [0:SET_WORDS-1];
+    logic [31:0] found [0:SET_WORDS-1];
+    logic [31:0] value;
+    int          written;
+    int          trials;
+    int          taken;
+    int          kept;
+    int          unknown;
+    int          changed;
+    int          first_taken;
+    int          last_kept;
+
+    if (step_ps <= 0 || last_ps < first_ps || first_ps <= -int'(1000.0 * (HCLK_PERIOD_NS - AHB_DRIVE_NS))) begin
+      fail($sformatf("bench: staging cut from %0d to %0d ps in steps of %0d", first_ps, last_ps, step_ps));
+      return;
+    end
+    written     = int'(address[6]) * 9 + int'(address[5:2]);
+    trials      = 0;
+    taken       = 0;
+    kept        = 0;
+    unknown     = 0;
+    changed     = 0;
+    first_taken = last_ps + 1;
+    last_kept   = first_ps - 1;
+    read_staging(held);
+
+    for (int offset = first_ps; offset <= last_ps; offset += step_ps) begin
+      value = data ^ (32'(trials + 1) * 32'h9E37_79B9);
+      for (int word = 0; word < SET_WORDS; word++)
+        if (held[word] === value)
+          value = value ^ 32'h0001_0000;
+
+      // address phase, then the data phase with hresetn falling in it or
+      // just after it
+      if (!hclk_aligned)
+        @(posedge hclk);
+      #(AHB_DRIVE_NS);
+      ahb_hsel   = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr  = address;
+      ahb_hwrite = 1'b1;
+      ahb_hsize  = 3'd2;
+      @(posedge hclk);
+      #(AHB_DRIVE_NS);
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = value;
+      #(HCLK_PERIOD_NS - AHB_DRIVE_NS + offset / 1000.0);
+      hresetn = 1'b0;
+
+      repeat (2) @(posedge hclk);
+      #(AHB_DRIVE_NS);
+      hresetn = 1'b1;
+      hclk_aligned = 1'b1;
+      read_staging(found);
+
+      for (int word = 0; word < SET_WORDS; word++)
+        if (word != written && found[word] !== held[word]) begin
+          changed = changed + 1;
+          $display("STAGING CUT at %0d ps: word %0d changed from %08h to %08h in a write of %08h to word %0d",
+                   offset, word, held[word], found[word], value, written);
+        end
+      if (found[written] === value) begin
+        taken = taken + 1;
+        if (offset < first_taken)
+          first_taken = offset;
+      end else if (found[written] === held[written]) begin
+        kept = kept + 1;
+        last_kept = offset;
+      end else begin
+        unknown = unknown + 1;
+      end
+      held = found;
+      trials = trials + 1;
+    end
+
+    $display("STAGING CUT %0d offsets from %0d to %0d ps in %0d ps steps: word %0d took the write %0d times (first at %0d ps), kept its value %0d times (last at %0d ps), neither %0d times, other words changed %0d times",
+             trials, first_ps, last_ps, step_ps, written, taken, first_taken, kept, last_kept, unknown, changed);
+    if (changed != 0)
+      fail($sformatf("staging cut: other words changed %0d times, listed above", changed));
+    queue_transfer(1'b1, address, 3'd2, data, 32'h0, 1'b0);
+    run_transfers();
   endtask
 
   task automatic finish_run();
@@ -1344,6 +1450,10 @@ module quinoa_mbe_tb;
           out_of_order_checked = out_of_order;
           interleaved_checked  = interleaved;
         end
+        // a[11:0] the register, c[15:0] and c[31:16] the first and last
+        // offset in ps (signed), c[47:32] the step
+        OP_STAGING_CUT:
+          staging_cut(a[11:0], b, int'($signed(c[15:0])), int'($signed(c[31:16])), int'(c[47:32]));
         OP_WAIT_HCYCLES: begin
           repeat (int'(a)) @(posedge hclk);
           hclk_aligned = 1'b1;
