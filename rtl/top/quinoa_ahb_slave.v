@@ -89,21 +89,27 @@ module quinoa_ahb_slave (
 
     always @(posedge hclk or negedge hresetn) begin
         if (!hresetn) begin
-            phase_valid       <= 1'b0;
-            phase_write       <= 1'b0;
-            phase_coefficient <= 1'b0;
-            phase_commit      <= 1'b0;
-            phase_status      <= 1'b0;
-            phase_word        <= 5'd0;
+            phase_valid  <= 1'b0;
+            phase_commit <= 1'b0;
+            phase_status <= 1'b0;
         end else begin
             phase_valid <= transfer & ~refused;
             if (transfer) begin
-                phase_write       <= hwrite;
-                phase_coefficient <= coefficient_hit;
-                phase_commit      <= commit_hit;
-                phase_status      <= status_hit;
-                phase_word        <= word;
+                phase_commit <= commit_hit;
+                phase_status <= status_hit;
             end
+        end
+    end
+
+    // No reset, so that an AHB reset in a staging write's data phase can
+    // only clear phase_valid. Were the word reset too, its bits and the
+    // qualifiers would fall at different times, and for a moment another
+    // word of the staging bank could be enabled at the clock edge.
+    always @(posedge hclk) begin
+        if (transfer) begin
+            phase_write       <= hwrite;
+            phase_coefficient <= coefficient_hit;
+            phase_word        <= word;
         end
     end
 
