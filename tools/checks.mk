@@ -29,3 +29,20 @@ activity_sim_stopped = test "$$(sed -n 2p $(1) | cut -d ' ' -f 1)" = timeout
 # Macros defined on a run's command line, after the sources
 # $(1) macro names
 sim_defines = $(addprefix +define+,$(1))
+
+# One run of the testbench with the delays of an SDF file on one scope, in
+# four states from a seed of 1. Timing checks are counted and change no
+# value. The sources and plusargs follow the command.
+# $(1) top, $(2) include folders, $(3) library files, $(4) cache folder,
+# $(5) scope, $(6) SDF file
+sdf_sim = $(SIM) sim --timescale 1ns/1ps --top $(1) $(addprefix -I,$(2)) $(addprefix -v ,$(3)) \
+  --cache $(4) --threads $(THREADS) --seed 1 -sdf max:$(5)=$(6)
+
+# True where the run's log shows every cell of the SDF file matched, no
+# instance left without delays and the file read without error. The lanes
+# run from RTL and take only their pin delays, which counts as partial.
+# $(1) log, $(2) SDF file
+sdf_annotated = { line=$$(grep -F -m 1 "[sdf] $(2) (" $(1)); cells=$$(grep -c "(CELLTYPE" $(2)); \
+  printf '%s\n' "$$line" | grep -qF "cells $$cells/$$cells matched (0 not found, 0 CELLTYPE mismatch)" \
+  && printf '%s\n' "$$line" | grep -qF "parse errors 0;" \
+  && printf '%s\n' "$$line" | grep -qE "annotatable instances fully annotated \([0-9]+ partial, 0 not,"; }
