@@ -27,6 +27,8 @@ help:
 	@echo "signoff-function signoff-early       sign-off's bench and constraint checks"
 	@echo "handoff check-handoff                hand-off views of both levels and their manifests"
 	@echo "check-handoff-sdc                    hand-off netlist, SPEF and SDC against sign-off's slacks"
+	@echo "check-staging-reset                  AHB reset in a staging write on the top's netlist with delays"
+	@echo "check-staging-fault                  the staging case of ahb_reset on a faulty staging bank"
 	@echo "test                                 the continuous integration run"
 
 # ==========================================================================

@@ -979,7 +979,8 @@ show, in the two runs of the second table.
                      port still held
    ``ahb_reset``     AHB reset alone in mid-traffic and with a commit pending, then
                      with full and small windows in flight, each followed by a write
-                     and a read in the first cycle after release
+                     and a read in the first cycle after release, then ``hresetn``
+                     falling in and after the data phase of a staging write
    ``commit``        commits during traffic, under backpressure and with tiles waiting
                      for windows, one bank for all pixels of a tile
    ``clamp``         taps at and beyond the reach of every window, the half-pixel
@@ -1031,6 +1032,20 @@ lane is still open, and a pixel that follows a pixel of another open tile
 of its lane. The run fails unless both counts reach the case's minimums,
 four and eight. Built with the lane probes, the testbench also fails a
 pixel that reaches the port of a lane other than the stated one.
+
+An AHB reset in the data phase of a staging write ends the ``ahb_reset``
+run. ``CUR_F`` is written 851 times, and ``hresetn`` falls each time at an
+offset from the ``hclk`` edge that ends the data phase, from 8,000 ps
+before it to 500 ps after it in steps of 10 ps. The reset is released two
+edges later and all eighteen staging registers are read back. The write
+itself may be cut or not, but the run fails if any other register changes.
+The RTL has no delays, so the case matters most on a netlist. The
+``staging_reset`` case holds the same sweep alone, which ``make
+check-staging-reset`` runs on the top's final netlist at the slow and fast
+corners, with SDF delays written by OpenSTA from the hand-off netlist and
+SPEF and the lanes taken from their RTL. The sweep is wide because a
+falling ``hresetn`` took up to 7.4 ns to reach the staging registers'
+inputs in the netlist of release 1.1.1 at the slow corner.
 
 The worst mix of the three-tap search is the last part of the
 ``correlated`` run (commit 5dbd565). The lower mix of the four-tap search,

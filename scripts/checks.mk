@@ -115,6 +115,70 @@ check-reset-x-placed: $(CHECK_MODELS) scripts/reset_x.sv $(LANE_PNR)/6_dplace.v 
 check-reset-x: check-reset-x-rtl check-reset-x-synth check-reset-x-placed
 
 # ==========================================================================
+# AHB reset in a staging write
+# ==========================================================================
+
+# The staging_reset case, which the ahb_reset run holds too, on the top's
+# final netlist with the delays of each corner. OpenSTA writes the SDF from
+# the hand-off netlist and SPEF with sign-off's Liberty, and the lanes run
+# from their RTL. A corner fails where a staging word other than the one
+# written changes, where the simulator leaves a cell of the SDF without its
+# delays, or where the run does not finish in its time.
+STAGING_WORK      ?= $(CHECKS_WORK)/staging_reset
+STAGING_TOP       ?= $(TOP_HANDOFF)
+STAGING_LANE      ?= $(LANE_HANDOFF)
+STAGING_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
+STAGING_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+STAGING_SECONDS   := 900
+STAGING_SOURCES    = $(LANE_RTL) $(STAGING_TOP)/quinoa_mbe.v $(BENCH_FILES)
+
+$(STAGING_WORK)/%/quinoa_mbe.sdf: $(STAGING_TOP)/quinoa_mbe.v $(STAGING_TOP)/quinoa_mbe.%.spef \
+                                  $(STAGING_TOP)/quinoa_mbe.func.%.sdc $(STAGING_LANE)/quinoa_lane_%.lib scripts/staging_sdf.tcl
+	@mkdir -p $(@D)
+	@STAGING_CORNER=$* STAGING_CELLS=$(STAGING_CELL_LIBS)/sg13g2_stdcell_$*.lib \
+	  STAGING_LANE_LIB=$(STAGING_LANE)/quinoa_lane_$*.lib STAGING_NETLIST=$(STAGING_TOP)/quinoa_mbe.v \
+	  STAGING_SPEF=$(STAGING_TOP)/quinoa_mbe.$*.spef STAGING_SDC=$(STAGING_TOP)/quinoa_mbe.func.$*.sdc STAGING_SDF=$@ \
+	  $(STA) -exit scripts/staging_sdf.tcl < /dev/null > $(@D)/sdf.log 2>&1 || { tail -n 20 $(@D)/sdf.log; exit 1; }
+	@test -s $@ || { echo "staging reset: no SDF written, log $(@D)/sdf.log"; exit 1; }
+	@grep "^staging sdf:" $(@D)/sdf.log
+
+.PHONY: check-staging-reset check-staging-fault
+check-staging-reset: $(foreach corner,$(STAGING_CORNERS),$(STAGING_WORK)/$(corner)/quinoa_mbe.sdf) \
+                     $(STAGING_SOURCES) $(BENCH_LIBRARIES) tests/cases/staging_reset.script.hex
+	@failed=0; for corner in $(STAGING_CORNERS); do \
+	  folder=$(STAGING_WORK)/$$corner; log=$$folder/sim.log; sdf=$$folder/quinoa_mbe.sdf; status=0; start=$$(date +%s); \
+	  timeout $(STAGING_SECONDS) \
+	    $(call sdf_sim,$(BENCH_TOP),$(LANE_INCLUDE),$(BENCH_LIBRARIES),$$folder/cache,$(BENCH_TOP).dut,$$sdf) \
+	    $(STAGING_SOURCES) +test=staging_reset +period_ns=$(BENCH_PERIOD) < /dev/null > $$log 2>&1 || status=$$?; \
+	  echo "staging reset: $$corner, exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
+	  grep -m 10 -E "^(STAGING CUT at|ERROR)" $$log || true; grep -E "^STAGING CUT [0-9]" $$log || true; \
+	  if ! $(call sdf_annotated,$$log,$$sdf); then echo "FAIL  $$corner: the SDF is not annotated on every cell"; failed=1; \
+	  elif [ $$status -ne 0 ] || ! $(call bench_verdict,$$log) || ! grep -q "^STAGING CUT [0-9]* offsets" $$log \
+	    || grep -q "^STAGING CUT at" $$log; then echo "FAIL  $$corner"; failed=1; \
+	  else echo "pass  $$corner"; fi; \
+	done; test $$failed -eq 0 && echo "staging reset check passed at $(STAGING_CORNERS)"
+
+# The ahb_reset run on a copy of the RTL whose staging bank takes a write
+# at another word while hresetn is low must list changed words and fail.
+STAGING_FAULT := tests/faults/staging_word.patch
+
+$(STAGING_WORK)/fault/copy/patched: $(STAGING_FAULT) $(TOP_RTL_ALL) $(HEADERS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -R rtl $(@D)/rtl
+	@patch -d $(@D) -p1 -s < $(STAGING_FAULT)
+	@touch $@
+
+check-staging-fault: $(STAGING_WORK)/fault/copy/patched $(BENCH_SOURCES) tests/cases/ahb_reset.script.hex
+	@copy=$(STAGING_WORK)/fault/copy; log=$(STAGING_WORK)/fault/ahb_reset.log; status=0; \
+	  $(call sim_command,$(BENCH_TOP),$$copy/rtl,$(BENCH_LIBRARIES),$(STAGING_WORK)/fault/cache) \
+	    $(patsubst rtl/%,$$copy/rtl/%,$(BENCH_SOURCES)) +test=ahb_reset +period_ns=$(BENCH_PERIOD) \
+	    < /dev/null > $$log 2>&1 || status=$$?; \
+	  grep -m 3 "^STAGING CUT at" $$log || true; \
+	  test $$status -ne 0 && grep -q "^STAGING CUT at" $$log && grep -q "staging cut: other words changed" $$log \
+	    || { echo "FAIL  the ahb_reset run did not catch the fault, exit $$status, log $$log"; exit 1; }; \
+	  echo "staging fault caught: $$(grep -c '^STAGING CUT at' $$log) changed words, log $$log"
+
+# ==========================================================================
 # Mutant proofs
 # ==========================================================================
 
@@ -877,9 +941,10 @@ check-antennas: check-antennas-lane check-antennas-top
 # check and the drop solves of the other corners and runs go in the
 # background too. The peak power and hand-off checks and the path excerpts
 # read the sign-off reports, so they run last.
-SIGNOFF_CHECKS := check-scan-shift check-reset-x check-extraction check-flat-timing \
-                  check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan check-lane-spares check-lane-decap \
-                  check-top-spares check-top-decap check-handoff check-lane-metal5 check-release-layout
+SIGNOFF_CHECKS := check-scan-shift check-reset-x check-staging-reset check-staging-fault check-extraction \
+                  check-flat-timing check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan \
+                  check-lane-spares check-lane-decap check-top-spares check-top-decap check-handoff check-lane-metal5 \
+                  check-release-layout
 # The antenna check takes most of an hour at the top, the mutant proofs
 # about ten minutes and the release rule's proofs about five, so they run
 # beside the others.
