@@ -87,4 +87,5 @@ cell area without the SRAMs or the lane blocks.
    29   quinoa_lane  release PASS      +0.719  0.000   +0.079  0         0    435,329     e7cd722   29_release_1_1_1.rst
    29   quinoa_mbe   sign-off PASS     +0.816  0.000   +0.077  0         0    847,116     e7cd722   29_release_1_1_1.rst
    29   quinoa_mbe   release PASS      +0.816  0.000   +0.077  0         0    847,116     e7cd722   29_release_1_1_1.rst
+   30   quinoa_mbe   staging FAIL      n/r     n/r     n/r     n/r       n/r  847,116     e7cd722   30_staging_reset.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
