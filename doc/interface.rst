@@ -252,6 +252,8 @@ the outcome is fixed as listed below.
    write to it
    staging write in the transfer right after a      ERROR, the register is unchanged
    ``COMMIT`` write
+   staging write whose data phase meets the         the register keeps its value or takes the
+   assertion of ``hresetn``                         data, every other register is unchanged
    tile command naming bank B accepted in the       the tile counts as a user of B, and the copy
    cycle the core first sees a commit to B          waits for its last pixel to leave the transform
    window beat and tap read on one SRAM bank        never in one cycle, since beats are written
