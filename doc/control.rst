@@ -237,20 +237,29 @@ column c are listed below.
 5.2 Credits
 -----------
 
-The spine holds 8 credits for each lane, one for each entry of the lane's
-work queue, and all 8 are restored by the core reset. A credit is taken when
-a pixel of the lane is granted and returned with each ``work_credit``
+The spine holds 16 credits for each lane, one for each entry of the lane's
+work queue, and all 16 are restored by the core reset. A credit is taken
+when a pixel of the lane is granted and returned with each ``work_credit``
 pulse of the lane. A lane can take a grant only while it holds a credit,
 so its work queue never overflows.
+
+A credit granted in cycle t can be granted again in cycle t + 22 at the
+earliest. The request follows in cycle t + 2 (section 5.3), the work item
+is at the lane port in cycle t + 18, the lane takes it in cycle t + 20 when
+its queue and stepper are empty, and ``work_credit`` pulses in cycle t + 21.
+With 16 credits a lane can therefore receive 16/22 = 0.73 work items a
+cycle, more than the 0.5 that the transform unit issues.
 
 5.3 Arbitration
 ---------------
 
 A lane is eligible in a cycle in which any of its tiles is loaded and it
 holds a credit. In every cycle with no grant in the previous cycle, the
-dispatcher grants one eligible lane, taking the first in round-robin order
-after the lane granted last (lane 0 first after a core reset). A grant in
-cycle t takes the credit in cycle t.
+dispatcher grants the eligible lane that holds the most credits. Among
+lanes with equally many, it takes the first in round-robin order after the
+lane granted last (lane 0 first after a core reset, when every lane holds
+16). The grant thus goes to the lane with the fewest work items in
+flight. A grant in cycle t takes the credit in cycle t.
 
 In cycle t + 1 the dispatcher issues the granted lane's next pixel. It
 takes the first loaded tile in turn order after the quarter it issued last

@@ -438,7 +438,7 @@ holds 4 beats, which covers the spine's two register stages, and each cycle
 of ``load_ready`` high grants one beat that the spine may also leave unused.
 
 ``work_valid`` has no ready. The spine holds one credit for each of the
-eight work queue entries and sends a work item only while it holds a credit.
+16 work queue entries and sends a work item only while it holds a credit.
 The lane takes no work item while any accepted beat waits to be written, so
 a window streamed at one beat a cycle is written whole between two pixels,
 and every beat sent before a work item is written before its first tap.
