@@ -28,42 +28,45 @@ taps flow through a pipeline that has no stall. The next work item can be
 taken in the cycle of the last tap, so the first tap of the next pixel
 follows the last tap of the previous one without a gap.
 
-The stages are listed below. The cycle of each stage is given for the last
-tap of a pixel, counted from cycle 0, in which the stepper takes the work
-item. The stepper loads the first tap position at the end of cycle 0 and
-adds a step at the end of each of cycles 1 to N - 1, so its register holds
-tap k in cycle k + 1 and the last tap in cycle N, where the clamp stage
-works on it.
+Cycle 0 is the cycle in which the stepper takes the work item. An idle
+stepper issues the first tap from the queue head in cycle 0, so tap k is
+issued in cycle k and the last tap in cycle N - 1. A stepper that takes
+the item in the cycle of the previous item's last tap issues the first tap
+in cycle 1 and the last in cycle N. The clamp stage works on a tap in the
+cycle in which it is issued. The stages are listed below, with the cycle
+of each for the last tap of a pixel, counted from the cycle T in which
+that tap is issued.
 
 .. table:: Lane pipeline
 
    ========================  ======  ===============  ==============================================
    Stage                     Cycles  Last tap         Work
    ========================  ======  ===============  ==============================================
-   Tap stepper               N       0 to N - 1       one tap position per cycle
-   Clamp                     1       N                truncation, clamp, parity split
-   Address                   1       N + 1            bank addresses, load-write arbitration
-   SRAM                      1       N + 2            macro access
-   Capture                   1       N + 3            read data registered at the macro pins
-   Horizontal interpolation  2       N + 4, N + 5     2x2 swap, eight multipliers of 13 x F bits
-   Vertical interpolation    2       N + 6, N + 7     four multipliers of 15 x F bits
-   Accumulate                1       N + 8            sum of N taps
-   Normalize                 3       N + 9 to N + 11  multiply by 1/N, rounding, saturation
-   Output                            N + 12           pixel valid at the lane port
+   Tap stepper               N       T - N + 1 to T   one tap position per cycle
+   Clamp                     1       T                truncation, clamp, parity split
+   Address                   1       T + 1            bank addresses, load-write arbitration
+   SRAM                      1       T + 2            macro access
+   Capture                   1       T + 3            read data registered at the macro pins
+   Horizontal interpolation  2       T + 4, T + 5     2x2 swap, eight multipliers of 13 x F bits
+   Vertical interpolation    2       T + 6, T + 7     four multipliers of 15 x F bits
+   Accumulate                1       T + 8            sum of N taps
+   Normalize                 3       T + 9 to T + 11  multiply by 1/N, rounding, saturation
+   Output                            T + 12           pixel valid at the lane port
    ========================  ======  ===============  ==============================================
 
 The lane latency, from the cycle in which the stepper takes a work item to
-the cycle in which its pixel is valid at ``pixel_data``, is therefore N + 12
-cycles when the output queue holds no older pixel. The requirement is at
-most N + 16 without backpressure. The pipeline after the stepper has a
-fixed length. An assertion in the RTL checks that every pixel is written
-into the output queue exactly 11 cycles after the cycle in which its last
-tap position is held in the stepper register, which is cycle N.
+the cycle in which its pixel is valid at ``pixel_data``, is therefore
+N + 11 cycles when the stepper takes the item while idle and N + 12 when it
+takes it at the last tap of the previous item, as long as the output queue
+holds no older pixel. The requirement is at most N + 16 without
+backpressure. The pipeline after the stepper has a fixed length. An
+assertion in the RTL checks that every pixel is written into the output
+queue exactly 11 cycles after the cycle T in which its last tap is issued.
 
 The take is seen at the ports as the cycle before the item's
 ``work_credit`` pulse (section 2). An item written into an empty queue
 while the stepper is idle is taken two cycles after its ``work_valid``
-cycle, so its pixel is valid at the port N + 14 cycles after the handshake.
+cycle, so its pixel is valid at the port N + 13 cycles after the handshake.
 
 Backpressure from ``pixel_ready`` and window loads only delay the start of
 a work item. A pixel in progress is never stopped.
@@ -73,7 +76,7 @@ a work item. A pixel in progress is never stopped.
 
 A work item is transferred in every cycle in which ``work_valid`` is high.
 It is registered at the port and written into the work queue in the next
-cycle. The queue holds 8 items. The spine holds one credit for each queue
+cycle. The queue holds 16 items. The spine holds one credit for each queue
 entry and sends an item only while it holds a credit. The lane pulses
 ``work_credit`` for one cycle in the cycle after an item leaves the queue,
 which is the cycle after the stepper takes it. An item written into a full
@@ -82,15 +85,20 @@ queue is an error, and an assertion checks it.
 3. Tap stepper
 ==============
 
-The stepper holds the tap position of each axis in a register of 11 + P
-bits, two's complement with P fraction bits. When it takes an item, the
-register is loaded with the sign-extended start position p0. In each
-following cycle of the item the step s is added, so the register holds
+The stepper issues the tap position
 
    p_k = p0 + k s,  k = 0 to N - 1
 
-in the cycle of tap k. The addition is the whole loop, so it closes in one
-cycle. A start position of 10 + P bits and a step of 5 + P bits keep the
+of each axis in the cycle of tap k, two's complement with P fraction bits
+in 11 + P bits. It holds the next position in a register of that width.
+When it takes an item while idle, it issues the sign-extended start
+position p0 straight from the queue head in that cycle and loads p0 + s
+into the register. When it takes an item at the last tap of the previous
+one, it loads p0, and the first tap is issued from the register in the next
+cycle. In each following cycle of the item the step s is added to the
+register. The addition is the whole loop, so it closes in one cycle. The
+start path from the queue head, through the queue's read multiplexer and
+the adder of p0 + s into the register, also has one cycle. A start position of 10 + P bits and a step of 5 + P bits keep the
 magnitude of p_k below 512 + 15 x 16 = 752, which fits the register, so the
 sum never overflows, whatever values the work item holds. At F = 5 the
 register has 20 bits.
@@ -107,7 +115,8 @@ of the following hold:
 
 When the last tap of an item issues and the next item can be taken, the
 next p0 is loaded at the end of that cycle, so the next pixel's first tap
-follows in the next cycle.
+follows in the next cycle. An idle stepper issues the first tap in the
+cycle that takes the item.
 
 4. Clamp and window reach
 =========================
@@ -328,7 +337,8 @@ the normalize stage, and the three are written into the queue together.
 
 The reservation count is not credited with a pixel leaving in the same
 cycle, so an entry is held from the take until the cycle after the pixel
-leaves. With 8 entries a lane completes up to 8 / (N + 13) pixels a cycle,
+leaves, N + 13 cycles for items taken back to back and N + 12 after an idle
+take. With 8 entries a lane completes up to 8 / (N + 13) pixels a cycle,
 0.57 at N = 1, which is more than the 0.5 pixel a cycle that the transform
 unit sends to one lane.
 
