@@ -89,6 +89,14 @@ gives the sizes below.
    Lane          registers            3,714                3,741
    ============  ===================  ===================  ===================
 
+Commit bcffb3c doubles each lane's work queue to 16 items of 91 bits and
+widens the dispatcher's credit counts to 5 bits. Synthesis of that RTL
+(``make synth-lane`` and ``make synth-top`` on commit 69eb470) gives
+18,336 lane cells with 4,472 registers, 731 more than release 1.1, and
+34,364 top cells with 6,138 registers. The lane is then above its planned
+17,000 cells. Its outline is derived again from this netlist in run 30,
+which has not been made.
+
 3. Pipeline
 ===========
 
@@ -135,11 +143,12 @@ command's coefficient bank has no copy pending. The dispatcher keeps a tile
 record of 53 bits for each lane and quarter, 16 in all, so up to 16 tiles
 are in flight, or eight when every window is full. The beats of
 each window are steered to its tile's lane in command order. The dispatcher
-feeds the transform unit with pixels of every loaded tile. It takes the
-lanes in round-robin order, and within a lane its loaded tiles in turn, and
-skips a lane that has no credit. A lane returns one credit for each work
-item that leaves its 8-entry work queue. The transform pipeline therefore
-has no stall.
+feeds the transform unit with pixels of every loaded tile. A lane with a
+loaded tile and a credit is eligible, and the dispatcher grants the
+eligible lane that holds the most credits, in round-robin order after the
+lane granted last among equals. Within a lane it takes the loaded tiles in
+turn. A lane returns one credit for each work item that leaves its 16-entry
+work queue. The transform pipeline therefore has no stall.
 
 The load bus is registered at the north edge of the spine and again beside
 each lane's port group. The pixel merge takes the four lane outputs in
@@ -152,7 +161,8 @@ the state machines, the credit counts and the commit logic.
 A lane takes one tap per cycle. The tap stepper holds the tap position
 p\ :sub:`k` = p\ :sub:`0` + k s in a one-cycle loop, and loads the next work
 item's p\ :sub:`0` in the cycle its last tap issues, so pixels follow with no
-bubble. Window beats are written only between pixels, and the stepper takes
+bubble. An idle stepper issues the first tap straight from the queue head
+in the cycle that takes the item. Window beats are written only between pixels, and the stepper takes
 no work item while any beat waits at the load port. A window streamed at one
 beat a cycle is therefore written whole between two pixels, and a window
 never delays a pixel in progress. The lane's ``load_ready`` grants a beat
@@ -161,17 +171,22 @@ spine's two register stages.
 
 Lane latency is counted from cycle 0, in which the stepper takes a work
 item, to the cycle in which the pixel is valid at the lane's pixel port.
-The stepper register holds tap k in cycle k + 1, so the last tap is held in
-cycle N and the pixel is valid in cycle N + 12, as in the lane
-specification, section 1. The stages are listed below. Their sum is
-N + 12 cycles, inside the required N + 16.
+An idle stepper issues tap k in cycle k, so the last tap is issued in cycle
+N - 1 and the pixel is valid in cycle N + 11. A stepper that takes the item
+at the last tap of the previous item issues tap k in cycle k + 1, and the
+pixel is valid in cycle N + 12 (lane specification, section 1). The stages
+are listed below. The latency is N + 11 or N + 12 cycles, inside the
+required N + 16. An item written into an empty queue of an idle lane is
+taken two cycles after its ``work_valid``, so its pixel reaches the lane
+port N + 13 cycles after the handshake.
 
 .. table:: Lane stages
 
    ========================  ========  ==================================================
    Stage                     Cycles    Work
    ========================  ========  ==================================================
-   Tap stepper               N         one tap position per cycle
+   Tap stepper               N - 1, N  one tap position per cycle, the first in the
+                                       take cycle when the stepper was idle
    Clamp                     1         truncation, clamp, parity split
    Address                   1         bank addresses, load-write arbitration
    SRAM                      1         macro access
@@ -191,29 +206,42 @@ setup uncertainty, for the register's setup time and clock skew.
 An entry of the 8-entry output queue is reserved when the stepper takes a
 work item, so backpressure from ``pix_ready`` stops the stepper and never a
 pipeline stage. An entry is held from that cycle until the cycle after the
-pixel leaves, N + 13 cycles in all. A lane therefore completes up to
-8/(N + 13) pixels per cycle. At N = 1 this is 0.57, above the 0.5 pixels
-per cycle that the transform unit can send to one lane.
+pixel leaves, N + 13 cycles for items taken back to back. The output queue
+therefore lets a lane complete up to 8/(N + 13) pixels per cycle, 0.57 at
+N = 1 and 0.53 at N = 2.
+
+The work items come on credit. The spine holds 16 credits a lane, and a
+credit can be granted again 22 cycles after its grant at the earliest
+(control specification, section 5.2), so a lane can receive up to
+16/22 = 0.73 items per cycle. The transform unit sends at most 0.5 pixels
+per cycle, and that is the lowest of the three bounds at N = 1 and N = 2,
+where the stepper needs only N cycles a pixel. A tile of 1 or 2 taps alone
+in the block therefore runs at 0.5 pixels per cycle, or 67.5 Mpixel/s.
+The four single tiles of the ``latency`` run, of 1 tap each with a small
+window, leave the pixel port every second cycle from their first pixel to
+their last in the testbench (commit 947257c), and the cycle model of
+commit bcffb3c gives 2.00 cycles a pixel for a lone tile of 1 or 2 taps
+with either window size.
 
 The bound of N + 16 cycles applies from the take to the lane's pixel port
 with the lane's ``pixel_ready`` high, that is, with no backpressure at the
 lane port. The lane testbench's ``latency`` run measures it at every pixel,
-and so do the single-tile parts of the top testbench's ``latency`` run. Both
-give N + 12.
+and so do the single-tile parts of the top testbench's ``latency`` run. On
+commit 947257c the lane testbench gives N + 11 after an idle take and
+N + 12 after a take at the previous item's last tap, at every tap count.
 
 When four lanes complete pixels together, they share the pixel merge, which
 grants one lane at most every other cycle. Pixels then wait in their lanes'
 output queues even with ``pix_ready`` high at the block, and that wait is
 backpressure at the lane port, which the bound does not cover. The RTL's
 figures come from ``make bench-latency``, which runs the top testbench
-built with the lane probes (section 12.1), on commit ad4990e and, for the
-worst mix, on commit 387e972. All twelve runs
-pass, and every pixel alone in the block reaches its lane port N + 12
-cycles after its take in every run. The largest latency at the lane port
-in each rate window and in the whole ``latency`` run, all with ``pix_ready``
-high, is listed below.
+built with the lane probes (section 12.1), on commit 947257c. All twelve
+runs pass, and every pixel alone in the block reaches its lane port N + 11
+or N + 12 cycles after its take in every run. The largest latency at the
+lane port in each rate window and in the whole ``latency`` run, all with
+``pix_ready`` high, is listed below.
 
-.. table:: Lane port latency with ``pix_ready`` high (commits ad4990e and 387e972)
+.. table:: Lane port latency with ``pix_ready`` high (commit 947257c)
 
    ================  =======================================  ===========
    Run               Part                                     Largest
@@ -222,26 +250,22 @@ high, is listed below.
    ``rate``          rate window                              N + 13
    ``correlated``    5 and 9 taps (``correlated_mpix_s``)     N + 12
    ``correlated``    alternating mix                          N + 22
-   ``correlated``    ramp                                     N + 25
-   ``correlated``    clustered mix                            N + 26
+   ``correlated``    ramp                                     N + 19
+   ``correlated``    clustered mix                            N + 21
    ``correlated``    worst mix                                N + 23
-   ``latency``       whole run                                N + 22
-   ``latency``       alternating mix, full windows            N + 25
-   ``latency``       clustered mix, full windows              N + 26
+   ``latency``       alternating mix, full windows            N + 24
+   ``latency``       clustered mix, full windows              N + 23
+   ``latency``       whole run                                N + 24
    ================  =======================================  ===========
 
-The last two rows and their parts were added in commit fd1fd2e, after which
-the whole ``latency`` run reaches N + 26, and its pixels alone in the block
-still reach their lane port N + 12 cycles after their take.
-
-The cycle model (commit 4261e18) also gives N + 22 in the ``latency`` run's
-part of 16 tiles, and N + 12 from the take to the output queue in every
-case. Runs that hold ``pix_ready`` low reach up to N + 1042 over the whole
-run (``short_tiles``, N + 348 before its last part was added in commit
-ec3489e), and that is backpressure. A merge that grants a lane
-back to back was modelled too (commit 4261e18). It gives N + 18 in four
-lanes, which still misses N + 16, so it was not taken. Latency at the lane
-port with the merge shared stays an open item.
+The cycle model of commit bcffb3c (``python3 model/cycles.py figures``)
+gives N + 22 in the ``latency`` run's part of 16 tiles, N + 11 in its
+single tiles, and at most N + 12 from the take to the output queue in
+every case. Runs that hold ``pix_ready`` low reach up to N + 1043 over the
+whole run (``short_tiles``), and that is backpressure. A merge that grants
+a lane back to back was modelled on release 1.1 (commit 4261e18). It gives
+N + 18 in four lanes, which still misses N + 16, so it was not taken.
+Latency at the lane port with the merge shared stays an open item.
 
 4. Throughput
 =============
@@ -253,21 +277,33 @@ Four lanes at one tap per cycle give 540 Mtap/s. Each output pixel also costs
 its share of the window's beats, because a beat takes a tap cycle. A full
 window brings 128 beats for a tile of 128 pixels, one beat a pixel, and a
 small window brings 64, one beat for every two pixels. With full windows the
-lanes therefore sustain 540/(N + 1) Mpixel/s. The transform unit gives
-67.5 Mpixel/s at any tap count. A pixel of a full-window tile costs
-max(2, (N + 1)/4) cycles of the block, and the rates at a few tap counts are
-listed below.
+lanes therefore sustain at most 540/(N + 1) Mpixel/s. The transform unit
+gives 67.5 Mpixel/s at any tap count. A pixel of a full-window tile costs
+at least max(2, (N + 1)/4) cycles of the block, which sets the ceiling. The
+ceilings at a few tap counts are listed below with the rate that the RTL of
+commit bcffb3c sustains, from the cycle model of that commit
+(``python3 model/cycles.py trace --mix "[N]" --small-taps 0``, tiles 16 to
+96 of 104, every window full).
 
 .. table:: Sustained rate at a constant tap count
 
-   ======  =================  ==================  ==================  ===============
-   Taps N  Lanes (Mpixel/s)   Transform ceiling   Block (Mpixel/s)    Cycles a pixel
-   ======  =================  ==================  ==================  ===============
-   1       270.0              67.5                67.5                2
-   7       67.5               67.5                67.5                2
-   9       54.0               67.5                54.0                2.5
-   16      31.8               67.5                31.8                4.25
-   ======  =================  ==================  ==================  ===============
+   ======  ==========  ==========  ==========  =========  ==========
+   Taps N  Lanes       Transform   Ceiling     Cycles a   Sustained
+           (Mpixel/s)  (Mpixel/s)  (Mpixel/s)  pixel      (Mpixel/s)
+   ======  ==========  ==========  ==========  =========  ==========
+   1       270.0       67.5        67.5        2          67.50
+   7       67.5        67.5        67.5        2          67.44
+   9       54.0        67.5        54.0        2.5        53.96
+   16      31.8        67.5        31.8        4.25       31.75
+   ======  ==========  ==========  ==========  =========  ==========
+
+At 7 taps the lanes and the transform unit are both at their limit, so the
+few cycles in which a lane waits for a window beat or a credit are lost to
+the block. A testbench run of 48 tiles of 8 rows on coefficient set
+``column_taps`` at each of these tap counts, with full windows sent
+without gaps and ``pix_ready`` high, gives the same figures over tiles 8
+to 40 on commit 947257c, 67.44 Mpixel/s at 7 taps. That case is not one of
+the twelve runs of section 12.1.
 
 Small windows go to tiles of a few taps, whose pixels cost the transform
 unit's two cycles with either window, so they do not change this table.
@@ -307,128 +343,151 @@ and together in run 12:
   port. Once the lane stops between two pixels, the window streams in
   whole, so a beat for a busy lane no longer holds the load bus.
 
-With these changes the transform unit's two cycles a pixel set the rate. In
-the cycle model's alternating mix (commit 3ca0128) the transform unit is
-busy in 94.6% of the cycles and idle only while every lane with a loaded
-tile has spent its eight credits. The lanes read taps in 82.6% of their
-SRAM cycles, write beats in 9.0%, wait for work items in 5.9% and restart
-the stepper after a drain in 2.1%.
+With these changes the transform unit's two cycles a pixel set the rate.
+Release 1.1 kept 8 credits a lane, issued to the lanes in round-robin
+order, and issued no tap in the cycle in which an idle stepper took its
+item. A lane that writes a full window takes no item for 128 cycles, and
+with 8 credits the transform unit then waited for that lane, so with a
+full window for every tile the alternating mix ran at 60.37 Mpixel/s on
+release 1.1.1 (section 4.3). Commit bcffb3c makes three more changes:
 
-The study of these idle causes (commit 4261e18) modelled three more
-changes: issue to the lane with the most credit, against the transform
-unit's idle cycles, a first tap in the take cycle after a drain, against
-the stepper's restart, and a merge that grants a lane back to back, against
-pixels held at the merge. None alone is better on every bench mix. The
-first two together are, at 66.12 Mpixel/s on the ``rate`` mix, 61.21 on
-the correlated mix, 64.37 on the alternating, 56.85 on the ramp, 65.90 on
-the clustered and 31.75 on the workload. They were not taken into release
-1.1. The alternating and clustered mixes gain under 1% and the ``rate`` mix
-2.2%, all three already above 62.2 Mpixel/s, and a first tap in the take
-cycle changes the stepper's one-cycle loop, which the requirements name as
-a risk. Neither do they lift the worst in-rule mix to 62.2 Mpixel/s, since
-a search of the two together with the three-tap stand-in below found 61.03
-on tiles of 14, 1, 1, 2, 4, 2, 16 and 16 taps (commit 8f62353).
+- Each lane's work queue holds 16 items, and the spine 16 credits a lane,
+  so a lane that writes a window still has work queued when the window
+  ends.
+- The dispatcher grants the eligible lane with the most credits, that is,
+  with the fewest items in flight.
+- An idle stepper issues the first tap in the cycle that takes the item,
+  so a lane loses no cycle when it starts again after a window.
 
-The eight-tile rule still does not ensure 62.2 Mpixel/s for every mix that
-meets it. The cycle model's search does not apply the footprint rule. As
-a stand-in, it gives a small window to every tile up to a set tap count.
-Four searches of 27 minutes with a stand-in of 3 taps (commit 3ca0128)
-found 60.53 Mpixel/s for tiles of 15, 1, 1, 4, 1, 1, 16 and 16 taps,
-repeated (mean 6.875), and 61.04 for 4, 2, 1, 10, 10, 15, 13 and 1 (mean
-7). The footprint rule gives the first mix's 4-tap tiles small windows
-too, and on it the testbench and the cycle model both give 62.88 Mpixel/s
-(section 4.3, commit 5dbd565). A stand-in of 4 taps (``--small-taps 4``,
-commit 5dbd565) matches the footprint rule for tiles of uniform motion at
-unity scale up to 4 taps. A further search of 26 minutes with it, in
-three processes, found the mixes listed below.
+The cycle model of commit bcffb3c (``python3 model/cycles.py figures``)
+gives the design with each change taken back, as listed below. No change
+alone is better on every mix, and all three together hold every window of
+the table above 62.2 Mpixel/s.
 
-.. table:: Lowest mixes of the four-tap search (cycle model)
+.. table:: Rate with each change of commit bcffb3c taken back (cycle model, Mpixel/s)
 
-   ======  ==========================================  ========
-   Seed    Tap counts of successive tiles, repeated    Mpixel/s
-   ======  ==========================================  ========
-   13      16, 4, 1, 2, 1, 1, 16 and 15                61.10
-   12      1, 1, 1, 8, 15, 1, 14 and 15                61.19
-   11      3, 16, 16, 16, 1, 1, 1 and 2                61.65
-   ======  ==========================================  ========
+   ==========================  ======  ===========  =========  =====  ================  ==============
+   Design                      Rate    Alternating  Clustered  Worst  Alternating,      Clustered,
+                                                               mix    full windows      full windows
+   ==========================  ======  ===========  =========  =====  ================  ==============
+   Commit bcffb3c              66.72   66.50        66.61      64.09  63.74             67.33
+   8 credits a lane            66.12   64.37        65.90      62.72  62.34             64.65
+   No first tap on take        66.62   65.66        67.32      64.12  63.81             66.75
+   Round-robin grant           66.40   65.36        65.23      64.94  61.79             65.03
+   Release 1.1                 64.68   63.83        65.70      62.88  60.37             62.98
+   ==========================  ======  ===========  =========  =====  ================  ==============
 
-Each of them puts heavy tiles in a row, more than the tiles in flight can
-absorb. Those tiles hold the lanes, and the transform unit waits because
-every lane with a loaded tile has spent its credits. The requirement is
-therefore met for the three mixes of the locked goals, and the lowest
-in-rule mix found so far, 61.10 Mpixel/s in the cycle model, is below it.
-That mix is an open item of the project.
+In the cycle model's alternating mix (``python3 model/cycles.py trace``,
+commit bcffb3c) the transform unit is busy in 98.5% of the cycles and idle
+only while every lane with a loaded tile has spent its 16 credits. The
+lanes read taps in 85.3% of their SRAM cycles, write beats in 9.3%, wait
+for work items in 5.0% and wait for room in the output queue in 0.4%.
 
+The study of release 1.1's idle causes (commit 4261e18) also modelled a
+merge that grants a lane back to back, against pixels held at the merge.
+It gains little on the bench mixes and was not taken.
+
+The eight-tile rule does not by itself ensure 62.2 Mpixel/s for every mix
+that meets it. The cycle model's search looks for the lowest repeated mix
+within the rule. It does not apply the footprint rule, and as a stand-in
+gives a small window to every tile up to a set tap count. The testbench's
+worst mix, 15, 1, 1, 4, 1, 1, 16 and 16 taps (mean 6.875), is the lowest
+that searches of release 1.1 found with a stand-in of 3 taps (commit
+3ca0128). The footprint rule gives its 4-tap tiles small windows too. A
+stand-in of 4 taps (``--small-taps 4``, commit 5dbd565) matches the
+footprint rule for tiles of uniform motion at unity scale up to 4 taps.
+Searches of 26 minutes with it, one process for each of seeds 11, 12 and
+13 (``python3 model/cycles.py search --seconds 1560 --seed S
+--small-taps 4``), found the mixes listed below, on release 1.1 (commit
+5dbd565) and on commit bcffb3c. Each mix is given with its rate on both
+designs.
+
+.. table:: Lowest mixes of the four-tap searches (cycle model, Mpixel/s)
+
+   ======  ===========  ==========================================  ===========  =======
+   Seed    Searched     Tap counts of successive tiles, repeated    Release 1.1  bcffb3c
+   ======  ===========  ==========================================  ===========  =======
+   13      release 1.1  16, 4, 1, 2, 1, 1, 16 and 15                61.10        64.13
+   12      release 1.1  1, 1, 1, 8, 15, 1, 14 and 15                61.19        64.72
+   11      release 1.1  3, 16, 16, 16, 1, 1, 1 and 2                61.65        63.82
+   12      bcffb3c      3, 1, 1, 3, 1, 15, 16 and 16                             62.50
+   11      bcffb3c      1, 1, 15, 5, 7, 15, 11 and 1                             62.93
+   13      bcffb3c      1, 1, 1, 4, 1, 16, 16 and 16                             63.21
+   ======  ===========  ==========================================  ===========  =======
+
+Each of the lowest mixes puts heavy tiles in a row, and the transform unit
+waits while every lane with a loaded tile has spent its credits. On commit
+bcffb3c the lowest mix found, 62.50 Mpixel/s, is above 62.2 by 0.5%. A
+search is not a proof, and no testbench run measures that mix.
 4.3 Rate by mix
 ---------------
 
-The rates of each release for each mix are listed below. Those of release
-1.1 are the testbench's on the RTL of commit e4fd17c, and the cycle model
-of commit 0c85436 gives the same figures to the cycle. The worst mix was
-added to the testbench in commit 5dbd565 and is printed from commit
-9a167f4, and there the cycle model gives the same figure. Those of release
-1.0.1 are the testbench's on the frozen RTL (run 26), except the worst
-mix's (marked m), which that release's testbench did not have. It comes
-from the cycle model's design "release 1.0.1" (commit 5dbd565), which gives
-that release's testbench figures to the cycle. Each is taken over
-the testbench's rate window, with window beats offered every cycle and
-``pix_ready`` high. The window sizes are those of the tile commands, which
-the case writer chooses by the DVE controller's footprint rule. From commit
-387e972 the case writer stores the length of every rate window in cycles,
-as the cycle model gives it, and the testbench fails a window of any other
-length, so the two cannot drift apart.
+The rates of each release for each mix are listed below. Those of column
+1.2 are the testbench's on the RTL of commit bcffb3c, which the cycle
+model names release 1.2, from ``make bench`` on commit 947257c, equal in
+both simulators. Those of release 1.1 are the testbench's on the RTL of
+commit e4fd17c, and for the two mixes with full windows on release 1.1.1
+(commit fd1fd2e). Those of release 1.0.1 are the testbench's on the frozen
+RTL (run 26), except where marked m, which come from the cycle model's
+design "release 1.0.1" (commit 5dbd565), since that release's testbench
+did not have the mix. That design gives the release's testbench figures to
+the cycle. Each rate is taken over the testbench's rate window, with window
+beats offered every cycle and ``pix_ready`` high. The window sizes are
+those of the tile commands, which the case writer chooses by the DVE
+controller's footprint rule. The case writer stores the length of every
+rate window in cycles, as the cycle model gives it, and the testbench fails
+a window of any other length, so the two cannot drift apart.
 
 .. table:: Rate by tap-count mix (testbench)
 
-   ==========================================  ===============  =========  =========  ======================================
-   Mix                                         Eight-tile mean  1.0.1      1.1        Run and figure
-                                                                Mpixel/s   Mpixel/s
-   ==========================================  ===============  =========  =========  ======================================
-   3.5 to 10.5 taps, light and heavy in turn   7 at most        62.84      64.68      ``rate``, ``rate_mpix_s``
-   1 and 13 taps, tile by tile                 exactly 7        57.43      63.83      ``correlated``, ``alternating_mpix_s``
-   16, 16, 16, 3, 1, 1, 1, 1 and 2 taps        7 at most        50.25      65.70      ``correlated``, ``clustered_mpix_s``
-   15, 1, 1, 4, 1, 1, 16 and 16 taps           exactly 6.875    52.56 (m)  62.88      ``correlated``, ``worst_mix_mpix_s``
-   1 and 13 taps, every window full            exactly 7        57.74 (m)  60.37      ``latency``, ``alternating_full_mpix_s``
-   16, 16, 16, 3, 1, 1, 1, 1, 2, windows full  7 at most        49.93 (m)  62.98      ``latency``, ``clustered_full_mpix_s``
-   24 tiles at 5 taps, then 24 at 9            up to 9          60.21      61.14      ``correlated``, ``correlated_mpix_s``
-   1 to 13 taps, ramp across each tile row     up to 13         55.97      56.67      ``correlated``, ``ramp_mpix_s``
-   16 taps on every pixel                      16               31.75      31.74      ``workload``, ``workload_mpix_s``
-   ==========================================  ===============  =========  =========  ======================================
+   ==========================================  ===============  =========  =========  =========  ======================================
+   Mix                                         Eight-tile mean  1.0.1      1.1        1.2        Run and figure
+                                                                Mpixel/s   Mpixel/s   Mpixel/s
+   ==========================================  ===============  =========  =========  =========  ======================================
+   3.5 to 10.5 taps, light and heavy in turn   7 at most        62.84      64.68      66.72      ``rate``, ``rate_mpix_s``
+   1 and 13 taps, tile by tile                 exactly 7        57.43      63.83      66.50      ``correlated``, ``alternating_mpix_s``
+   16, 16, 16, 3, 1, 1, 1, 1 and 2 taps        7 at most        50.25      65.70      66.61      ``correlated``, ``clustered_mpix_s``
+   15, 1, 1, 4, 1, 1, 16 and 16 taps           exactly 6.875    52.56 (m)  62.88      64.09      ``correlated``, ``worst_mix_mpix_s``
+   1 and 13 taps, every window full            exactly 7        57.74 (m)  60.37      63.74      ``latency``, ``alternating_full_mpix_s``
+   16, 16, 16, 3, 1, 1, 1, 1, 2, windows full  7 at most        49.93 (m)  62.98      67.33      ``latency``, ``clustered_full_mpix_s``
+   24 tiles at 5 taps, then 24 at 9            up to 9          60.21      61.14      61.22      ``correlated``, ``correlated_mpix_s``
+   1 to 13 taps, ramp across each tile row     up to 13         55.97      56.67      56.97      ``correlated``, ``ramp_mpix_s``
+   16 taps on every pixel                      16               31.75      31.74      31.75      ``workload``, ``workload_mpix_s``
+   ==========================================  ===============  =========  =========  =========  ======================================
 
 The locked goals ask for 62.2 Mpixel/s on the ``rate``, alternating and
-clustered mixes, and release 1.1 meets all three. The requirement reads
+clustered mixes, and the RTL meets all three. The requirement reads
 62.2 Mpixel/s for every mix that meets the eight-tile rule. The worst mix
-of the three-tap search meets it in the testbench, but the lowest such mix
-found with the four-tap stand-in, at 61.10 Mpixel/s in the cycle model
-(section 4.2), is below it. No testbench run measures that mix.
+and the two mixes with full windows meet it too, and so does the lowest
+in-rule mix that the cycle model's search found, at 62.50 Mpixel/s
+(section 4.2). No testbench run measures that mix.
 
 The figures hold under two conditions of the traffic. First, the reader
 sends each window without gaps. The stepper is held only while a beat
 waits at the lane's load port, so a gap in a window lets a pixel start
 between two of its beats, and the window then holds the lane longer.
-Second, the light tiles get small windows. A tile gets one only where the
-footprints of all its taps fit 20 x 12 pixels at its origin, which tiles of
-a few taps at about unity scale do, and a picture rotated or shrunk far
-enough gives its light tiles full windows. The ``latency`` run measures
-such a picture from commit fd1fd2e. Its last two parts repeat the alternating
-and clustered mixes on coefficient set ``column_taps``, in which every
-pixel of tile column k has 1 + k taps, with ``small`` clear in every
-command. Each part is 112 tiles, and the rate is taken from tile 16 to tile
-104. The testbench fails either window below 62.2 Mpixel/s. On the RTL of
-release 1.1.1 both simulators give 60.37 Mpixel/s (11,264 pixels in 25,191
-cycles) on the alternating mix and 62.98 on the clustered mix, and the
-cycle model gives the same lengths. The ``latency`` run therefore fails,
-and the alternating mix with full windows is an open item. The windows
-are kept out of the runs that print the locked goals and the power
-windows, because a failing run prints no figures. The release 1.0.1
-figures of these two rows come from the cycle model's design "release
-1.0.1".
+Second, the light tiles get small windows where their footprints allow. A
+tile gets one only where the footprints of all its taps fit 20 x 12 pixels
+at its origin, which tiles of a few taps at about unity scale do, and a
+picture rotated or shrunk far enough gives its light tiles full windows.
+The last two parts of the ``latency`` run measure such a picture. They
+repeat the alternating and clustered mixes on coefficient set
+``column_taps``, in which every pixel of tile column k has 1 + k taps,
+with ``small`` clear in every command. Each part is 112 tiles, and the
+rate is taken from tile 16 to tile 104. The testbench fails either window
+below 62.2 Mpixel/s. Both simulators give 63.74 Mpixel/s (11,264 pixels in
+23,857 cycles) on the alternating mix and 67.33 (11,264 pixels in 22,587
+cycles) on the clustered mix, and the cycle model gives the same lengths.
+These windows are kept out of the runs that print the locked goals and the
+power windows, because a failing run prints no figures.
 
 The ``rate`` mix keeps a narrow spread around 7. Its tiles have mean tap
 counts from 3.5 to 10.5 (3 to 11 taps a pixel), sent light and heavy in
 turn so that each pair averages 7. Where every tile has 7 taps or fewer, no
 pixel costs more than the transform unit's two cycles, and the formula of
-section 4.1 gives 67.5 Mpixel/s, although no run measures such a load.
+section 4.1 gives a ceiling of 67.5 Mpixel/s. At a constant 7 taps with
+every window full, the RTL sustains 67.44 Mpixel/s in the cycle model and
+in a testbench run outside the twelve (section 4.1).
 
 With 1 and 13 taps alternating, a pixel costs 2 or 3.5 cycles. Without any
 sharing between tiles the mix would run at 49.1 Mpixel/s, and with full
@@ -1055,8 +1114,9 @@ four and eight. Built with the lane probes, the testbench also fails a
 pixel that reaches the port of a lane other than the stated one.
 
 The worst mix of the three-tap search is the last part of the
-``correlated`` run (commit 5dbd565). The lower mix of the four-tap search,
-61.10 Mpixel/s (section 4.2), is a figure of the cycle model alone.
+``correlated`` run (commit 5dbd565). The lowest mix of the four-tap
+searches of commit bcffb3c, 62.50 Mpixel/s (section 4.2), is a figure of
+the cycle model alone.
 
 The lane testbench's runs are listed below. It reads ports alone, so both
 runs also serve the netlist.
@@ -1166,13 +1226,18 @@ Any other RTL change still needs a reason of its own.
    e6d3d06   assertions of the lane's release rule and   the window queue relied on the
              the window queue's bounds, with their       lanes' release rule with no
              monitors, in simulation only                check (release 1.1's open items)
+   bcffb3c   lane work queue of 16 items and 16 credits  ``latency`` run of commit
+             a lane, grant to the lane with the most     fd1fd2e, alternating mix with
+             credits, first tap in the take cycle of an  full windows at 60.37 Mpixel/s,
+             idle stepper                                below 62.2
    ========  ==========================================  ==============================
 
-The RTL is frozen again at commit 3fa0ecf, the last of these. Release
-1.1's tests passed on it: sign-off's testbench, coverage and mutants at
+Release 1.1 froze the RTL again at commit 3fa0ecf. Its tests passed on it: sign-off's testbench, coverage and mutants at
 both levels in run 27, with the testbench of commit 387e972, which holds
 every rate window to the cycle model's count. The release run of release
 1.1 is run 28. Commit e6d3d06 adds assertions and the registers that they
 alone read. Synthesis removes those registers, so the netlists of both
 levels stay byte for byte those of release 1.1, and sign-off's mutant draw
-is unchanged at both levels.
+is unchanged at both levels. Commit bcffb3c follows release 1.1.1. All
+twelve runs pass on it in both simulators, and so do the lane testbench's
+runs (commit 947257c). Its release run, run 30, has not been made.
