@@ -459,32 +459,32 @@ later tile brings its own window as usual.
 7.1 Known limits
 ----------------
 
-The limits below stand for the built block.
+The limits below stand for the RTL of commit bcffb3c. Its layout, run
+30, has not been made, so the limits of layout, timing and drop are those
+of release 1.1.1's layouts (runs 28 and 29).
 
-- The RTL of release 1.1 holds the 62.2 Mpixel/s of 1080i on the three
-  mixes of the locked goals (table below), but not on every mix whose
-  eight-tile mean stays at or below 7 taps. The worst mix of the first
-  search, 15, 1, 1, 4, 1, 1, 16 and 16 taps repeated, runs at 62.88
-  Mpixel/s in the testbench (``correlated`` run, commit 5dbd565). The
-  lowest such mix found since, 16, 4, 1, 2, 1, 1, 16 and 15 taps
-  repeated, runs at 61.10 Mpixel/s in the cycle model with small windows
-  up to 4 taps, because its heavy tiles in a row hold the lanes while the
-  transform unit waits for credit (specification, section 4.2). Heavier
-  traffic stalls the dispatcher, which holds ``cmd_ready`` low, and no
-  pixel is lost.
-- The rates hold for pictures whose light tiles get small windows, that
-  is, whose tiles have every tap footprint within 20 x 12 pixels. A picture
-  rotated or shrunk so far that its light tiles need full windows runs
-  slower, at 60.64 Mpixel/s on the alternating mix and 63.24 on the
-  clustered mix in the cycle model (run 12). The rates also assume windows
-  sent without gaps (section 3.1).
+- The RTL holds the 62.2 Mpixel/s of 1080i on the three mixes of the
+  locked goals (table below). The worst mix in the testbench, 15, 1, 1, 4,
+  1, 1, 16 and 16 taps repeated, runs at 64.09 Mpixel/s (``correlated``
+  run, ``make bench`` on commit 947257c). The lowest mix within the
+  eight-tile rule that searches of the cycle model found, 3, 1, 1, 3, 1,
+  15, 16 and 16 taps repeated, runs at 62.50 Mpixel/s with small windows
+  up to 4 taps (specification, section 4.2). The search does not show that
+  no lower mix exists. Heavier traffic stalls the dispatcher, which holds
+  ``cmd_ready`` low, and no pixel is lost.
+- The rates are measured with small windows for light tiles whose every
+  tap footprint fits 20 x 12 pixels. A picture rotated or shrunk so far
+  that its light tiles need full windows runs the alternating mix at 63.74
+  Mpixel/s and the clustered mix at 67.33 in the testbench (``latency``
+  run, ``make bench`` on commit 947257c). The rates assume windows sent
+  without gaps (section 3.1).
 - With four lanes sharing the pixel merge, a pixel can wait in its lane's
   output queue with ``pix_ready`` high. ``make bench-latency`` on commit
-  ad4990e gives up to N + 22 cycles from its take to the lane port in the
-  ``latency`` run and up to N + 26 in the clustered mix (specification,
-  section 3.3). The N + 16 of the specification holds without
-  backpressure at the lane port, at N + 12 for every pixel alone in the
-  block.
+  947257c gives up to N + 24 cycles from its take to the lane port in the
+  ``latency`` run and up to N + 23 in the worst mix of the ``correlated``
+  run (specification, section 3.3). The N + 16 of the specification holds
+  without backpressure at the lane port, at N + 11 or N + 12 for every
+  pixel alone in the block.
 - A window of 64 beats for a full command breaks the window framing, and
   the block's later commands stall until a core reset (section 3.1). No
   test drives a window of the wrong length.
@@ -518,21 +518,22 @@ The limits below stand for the built block.
 
 The sustained rates of the locked goals are listed below against the
 specification's 62.2 Mpixel/s, for release 1.0.1 as sign-off's bench check
-took them in run 26, and for release 1.1 as sign-off's bench check took
-them in run 28, equal to the cycle model's to the cycle. Every eight tiles
-of these mixes average 7 taps or less.
+took them in run 26, for release 1.1 as sign-off's bench check took them in
+run 28, and for the RTL of commit bcffb3c (1.2) as ``make bench`` took them
+on commit 947257c in both simulators. Each equals the cycle model's figure
+to the cycle. Every eight tiles of these mixes average 7 taps or less.
 
 .. table:: Sustained rates of the locked goals
 
-   ===========  ============================================  ========  ========  ======
-   Mix          Tap counts of successive tiles                1.0.1     1.1       State
-                                                              Mpixel/s  Mpixel/s  in 1.1
-   ===========  ============================================  ========  ========  ======
-   rate         means of 3.5 to 10.5 a tile, light and heavy  62.84     64.68     met
+   ===========  ============================================  ========  ========  ========  ======
+   Mix          Tap counts of successive tiles                1.0.1     1.1       1.2       State
+                                                              Mpixel/s  Mpixel/s  Mpixel/s  in 1.2
+   ===========  ============================================  ========  ========  ========  ======
+   rate         means of 3.5 to 10.5 a tile, light and heavy  62.84     64.68     66.72     met
                 in turn
-   alternating  1 and 13 in turn                              57.43     63.83     met
-   clustered    16, 16, 16, 3, 1, 1, 1, 1 and 2, repeated     50.25     65.70     met
-   ===========  ============================================  ========  ========  ======
+   alternating  1 and 13 in turn                              57.43     63.83     66.50     met
+   clustered    16, 16, 16, 3, 1, 1, 1, 1 and 2, repeated     50.25     65.70     66.61     met
+   ===========  ============================================  ========  ========  ========  ======
 
 7.2 Not checked
 ---------------
