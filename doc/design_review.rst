@@ -80,8 +80,8 @@ are those of the testbench (specification, section 12.1).
        cycles and cut the rate to 16.9 Mpixel/s.
      - serious
      - Beats are written only between pixels. Lane latency counts from the
-       first tap (N + 12 cycles). A skid buffer at the lane's load port
-       covers the spine's registers.
+       take (N + 11 or N + 12 cycles). A skid buffer at the lane's load
+       port covers the spine's registers.
      - lane testbench's ``latency`` run, at most N + 16 from the take for
        every pixel, with beats sent in every granted cycle
    * - 6
@@ -122,7 +122,8 @@ are those of the testbench (specification, section 12.1).
      - Eight entries, which give 0.57 pixels per cycle at N = 1 (lane
        specification, section 8), above the 0.5 that the transform unit can
        send one lane.
-     - ``latency`` run with 1-tap pixels into one lane
+     - ``latency`` run with 1-tap pixels into one lane, whose four lone
+       tiles leave one pixel every two cycles (commit 947257c)
    * - 11
      - About 195 west pins needed more than the 71 tracks a layer that the
        30 um gap between the western lanes gives.
@@ -232,8 +233,9 @@ are those of the testbench (specification, section 12.1).
 Release 1.1 keeps windows in quarters, gives light tiles small windows and
 issues pixels from every loaded tile of a lane (specification, section 11).
 The faults found in its plan are listed below, serious ones first. None
-changed the design. Rows 23 to 25 stay open items of the project
-(integration notes, section 7.1).
+changed the design of release 1.1. Row 25 stays an open item of the
+project (integration notes, section 7.1). Commit bcffb3c later changed the
+lanes' work queue, the grant and the tap stepper for rows 23 and 24.
 
 .. list-table:: Review findings of release 1.1
    :header-rows: 1
@@ -251,29 +253,31 @@ changed the design. Rows 23 to 25 stay open items of the project
        60.53 Mpixel/s on tiles of 15, 1, 1, 4, 1, 1, 16 and 16 taps and
        61.04 on 4, 2, 1, 10, 10, 15, 13 and 1 (commit 3ca0128).
      - serious
-     - No design change. The RTL meets the three locked goals in the
-       testbench, at 64.68, 63.83 and 65.70 Mpixel/s (commit e4fd17c).
-       The search gave small windows only up to 3 taps. The footprint
-       rule also gives the 4-tap tiles of the first mix small ones, and
-       that mix runs at 62.88 in the testbench and the cycle model (commit
-       5dbd565). A search of the cycle model with small windows up to 4
-       taps found 61.10 on 16, 4, 1, 2, 1, 1, 16 and 15 taps. The
-       specification (section 4.2) gives that figure and its cause. Open
-       item.
+     - No design change in release 1.1. The search gave small windows
+       only up to 3 taps. The footprint rule also gives the 4-tap tiles of
+       the first mix small ones, and that mix ran at 62.88 in the
+       testbench and the cycle model (commit 5dbd565). A search with small
+       windows up to 4 taps found 61.10 on 16, 4, 1, 2, 1, 1, 16 and 15
+       taps. On the RTL of commit bcffb3c the locked goals run at 66.72,
+       66.50 and 66.61 Mpixel/s, the first mix at 64.09, and the same
+       searches find no mix below 62.50 (specification, section 4.2).
      - ``rate`` and ``correlated`` runs for the locked mixes, and the
-       ``correlated`` run's worst-mix part (``worst_mix_mpix_s``). The
-       mix of 61.10 is a figure of the cycle model alone.
+       ``correlated`` run's worst-mix part (``worst_mix_mpix_s``),
+       ``make bench`` on commit 947257c. The mix of 62.50 is a figure of
+       the cycle model alone.
    * - 24
      - The gain on the alternating and clustered mixes rests on small
        windows, which the footprint rule refuses to light tiles of a
        rotated or shrunk picture. At 30 degrees the taps of a 1-tap tile
        span 13.6 rows, more than the small window's 12.
      - serious
-     - No design change. The specification (section 4.3) states that the
-       rates hold where tiles whose footprint fits 20 x 12 pixels get small
-       windows, and gives the rates with full windows alone. Open item.
-     - cycle model alone, design "1 and 2" of run 12: alternating 60.64,
-       clustered 63.24 Mpixel/s. No testbench run.
+     - No design change in release 1.1. The ``latency`` run repeats the
+       alternating and clustered mixes with a full window for every tile
+       and fails either below 62.2 Mpixel/s (commit fd1fd2e). Release
+       1.1.1 gave 60.37 and 62.98. Commit bcffb3c gives 63.74 and 67.33
+       (specification, section 4.3).
+     - ``latency`` run (``alternating_full_mpix_s`` and
+       ``clustered_full_mpix_s``), ``make bench`` on commit 947257c
    * - 25
      - With ``pix_ready`` high at the block, four lanes share the pixel
        merge, which grants a lane at most every other cycle. A pixel then
@@ -286,9 +290,9 @@ changed the design. Rows 23 to 25 stay open items of the project
        lanes (commit 4261e18) and not taken, because it misses N + 16
        too. Open item.
      - lane testbench's ``latency`` run, and ``make bench-latency`` on
-       commit ad4990e: N + 12 for every pixel alone in the block, N + 22
-       over the top's ``latency`` run and up to N + 26 in the rate
-       windows with ``pix_ready`` high (specification, section 3.3).
+       commit 947257c: N + 11 or N + 12 for every pixel alone in the
+       block, and up to N + 24 over the top's ``latency`` run and in the
+       rate windows with ``pix_ready`` high (specification, section 3.3).
    * - 26
      - The verification plan still named two window shapes. No run had four
        small tiles in one lane, a full command held while only unaligned
@@ -308,7 +312,8 @@ changed the design. Rows 23 to 25 stay open items of the project
        The ``core_reset`` run ends with a reset with 16 tiles in flight,
        and the ``short_tiles`` run with two tiles in each lane that must
        finish out of order with their pixels interleaved (commit ec3489e).
-       The lower mix of 61.10 Mpixel/s is a figure of the cycle model only.
+       The lowest searched mix, 62.50 Mpixel/s on commit bcffb3c, is a
+       figure of the cycle model only.
    * - 27
      - A reader that disagrees with a command's bit 52 and sends 64 beats
        for a full window takes the start of the next window into it. Every
@@ -376,7 +381,8 @@ changed the design. Rows 23 to 25 stay open items of the project
        and specification section 12.3 named different release runs.
      - minor
      - Text corrected. A skid entry holds the beat, ``load_first`` and
-       ``load_slot``. Both documents count the take as cycle 0 and the
-       first tap in cycle 1. Release 1.0 is run 21, and release 1.0.1 is
+       ``load_slot``. Both documents count the take as cycle 0, with the
+       first tap in cycle 0 after an idle take and in cycle 1 after a take
+       at the previous item's last tap (commit bcffb3c). Release 1.0 is run 21, and release 1.0.1 is
        run 26, which missed both goals.
      - document change

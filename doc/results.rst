@@ -26,7 +26,9 @@ smaller margin binds it (section 7).
 
 The figures below were computed by ``make signoff`` in run 29
 (runs/29_release_1_1_1.rst), the release run of release 1.1.1 at commit
-e7cd722, whose layouts equal release 1.1's. Sign-off's figures come from
+e7cd722, whose layouts equal release 1.1's. The RTL of commit bcffb3c
+changes the lanes and the dispatcher, and its power and drop will be taken
+in its release run, run 30, which has not been made. Sign-off's figures come from
 its own run of each level (slow corner, ``workload``) and from runs of its
 power and drop checks alone for the other corners and runs, and the power
 check's from the power runs of section 1 on the same netlists. The power
@@ -82,17 +84,20 @@ commits them before any tile. It then sends 32 tiles that alternate a wide
 window on bank 0 and a tall window on bank 1. Both sets move the whole
 field by 15.5 pixels from one field to the next, so every pixel has 16
 taps. The window runs from the 512th to the 3,584th output pixel, when all
-four lanes are loaded. The run measures 31.74 Mpixel/s, about the 540/17
+four lanes are loaded. The run measured 31.74 Mpixel/s in run 29, about the 540/17
 Mpixel/s of four lanes that spend 16 tap cycles and one beat cycle on each
 pixel.
 
 The ``rate`` run commits the set ``ramp`` alone and sends eight rounds of
 the same eight wide tiles, whose mean tap counts go light and heavy in turn.
-Its window runs from the 1,024th to the 7,168th output pixel and measures
-64.68 Mpixel/s. The ``alternating`` window lies in the second part of the
-``correlated`` run, whose tiles alternate 1 and 13 taps on two banks. It
-runs from the 16th to the 128th tile of that part and measures 63.83
-Mpixel/s. Both windows print ``FIGURE`` lines named after the window
+Its window runs from the 1,024th to the 7,168th output pixel and measured
+64.68 Mpixel/s in run 29. The ``alternating`` window lies in the second
+part of the ``correlated`` run, whose tiles alternate 1 and 13 taps on two
+banks. It runs from the 16th to the 128th tile of that part and measured
+63.83 Mpixel/s. On the RTL of commit bcffb3c the same windows take 12,432
+and 29,103 cycles, at 66.72 and 66.50 Mpixel/s, and the ``workload``
+window 13,062 cycles at 31.75 Mpixel/s (``make bench`` on commit
+947257c). Both windows print ``FIGURE`` lines named after the window
 (``rate_start_ns``, ``alternating_start_ns`` and their ends).
 
 The ``idle`` run commits two coefficient sets and waits 16 cycles. Its
