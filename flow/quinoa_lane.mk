@@ -117,7 +117,7 @@ lane-picture:   $(LANE_PNR)/quinoa_lane_placed.png
 check-lane-floorplan: $(LANE_PNR)/6_dplace.def
 	@$(LANE_ENV) CHECK_DEF=$(LANE_PNR)/6_dplace.def $(OPENROAD) -exit scripts/check_floorplan.tcl \
 	  > $(LANE_PNR)/logs/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E "^(pass|FAIL|floorplan check)" $(LANE_PNR)/logs/check_floorplan.log; \
+	  grep -E "^(pass|OPEN|FAIL|floorplan check)" $(LANE_PNR)/logs/check_floorplan.log; \
 	  test $$status -eq 0 && grep -q "^floorplan check passed" $(LANE_PNR)/logs/check_floorplan.log
 
 clean-lane-pnr:

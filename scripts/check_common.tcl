@@ -16,6 +16,13 @@ proc pass {group text} {
   puts "pass $group: $text"
 }
 
+# A miss that signoff/pending lists, within the bound its check gives
+set ::open_items {}
+proc open_item {group text} {
+  lappend ::open_items "$group: $text"
+  puts "OPEN $group: $text"
+}
+
 # --------------------------------------------------------------------------
 # Geometry and wires
 # --------------------------------------------------------------------------

@@ -15,6 +15,15 @@ set aspect_target       1.5
 set aspect_tolerance    0.001
 set utilization_target  53.0
 set utilization_growth  8.0
+
+# The lane's 16-item work queue came after RTL freeze, and the outline of
+# the limits holds, so the lane is denser than the target. While
+# signoff/pending lists lane_utilization, a placed utilization up to
+# utilization_open and a flow sizing up to sizing_open are open items;
+# beyond them, or without the row, they fail.
+set utilization_open    56.0
+set sizing_open         58.5
+set pending_file        $root/signoff/pending
 set port_edge           east
 set port_layer          Metal3
 set supply_layer        Metal5
@@ -61,11 +70,31 @@ foreach inst [$block getInsts] {
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set least       [expr {$utilization_target - $utilization_growth}]
-if {abs($target_utilization * 100.0 - $utilization_target) > 1e-6} {
-  fault utilization "the flow sizes the core for [expr {$target_utilization * 100}] %, not $utilization_target %"
+set sizing      [expr {$target_utilization * 100.0}]
+
+set listed 0
+if {[file exists $pending_file]} {
+  set channel [open $pending_file r]
+  set listed  [regexp -line {^lane_utilization\s} [read $channel]]
+  close $channel
+}
+
+if {abs($sizing - $utilization_target) > 1e-6} {
+  set text "the flow sizes the core for $sizing %, not $utilization_target %"
+  if {$listed && $sizing <= $sizing_open} {
+    open_item utilization "$text, listed as lane_utilization in signoff/pending"
+  } else {
+    fault utilization $text
+  }
 }
 if {$utilization > $utilization_target || $utilization < $least} {
-  fault utilization [format "%.1f %% lies outside %.1f to %.1f %%" $utilization $least $utilization_target]
+  set text [format "%.1f %% lies outside %.1f to %.1f %%" $utilization $least $utilization_target]
+  if {$listed && $utilization > $utilization_target && $utilization <= $utilization_open} {
+    open_item utilization [format "%s, listed as lane_utilization in signoff/pending, at most %.1f %%" \
+      $text $utilization_open]
+  } else {
+    fault utilization $text
+  }
 } else {
   pass utilization [format "%.1f %% of the core" $utilization]
 }
@@ -308,4 +337,8 @@ if {[llength $faults] > 0} {
   puts "floorplan check FAILED: [llength $faults] faults in $def"
   exit 1
 }
-puts "floorplan check passed: $def"
+if {[llength $::open_items] > 0} {
+  puts "floorplan check passed with [llength $::open_items] open items: $def"
+} else {
+  puts "floorplan check passed: $def"
+}

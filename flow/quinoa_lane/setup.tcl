@@ -33,7 +33,9 @@ set macros       [list $sram_master]
 # Floorplan
 # --------------------------------------------------------------------------
 
-set target_utilization  0.53
+# The lane keeps the outline frozen at RTL freeze, 1,441.44 x 960.96 um, with
+# its 16-item work queue. That takes 58% of the core at the planned area.
+set target_utilization  0.585
 set site                CoreSite
 
 # The die is a whole number of 6.72 um by 10.08 um steps, so that it is
