@@ -287,6 +287,11 @@ $(RELEASE_WORK)/fault/copy/patched: $(RELEASE_FAULT) $(TOP_RTL_ALL) $(HEADERS)
 $(RELEASE_WORK)/fault/proof.aig: $(RELEASE_INPUTS) $(RELEASE_WORK)/fault/copy/patched
 	$(call release_model,$(@D)/copy)
 
+# The lane's 16-item queue gives the rule's proof far more states than a
+# mutant's miter, so it gets an hour.
+RELEASE_SECONDS ?= 3600
+$(RELEASE_WORK)/%/verdict.txt: MUTANT_SECONDS = $(RELEASE_SECONDS)
+
 $(RELEASE_WORK)/%/verdict.txt: $(RELEASE_WORK)/%/proof.aig
 	$(model_check)
 	@echo "release rule, $*: $$(cat $@), log $(@D)/check.log"

@@ -208,6 +208,7 @@ module quinoa_release_rule (
 
     wire counted = outstanding == queue_count + {4'd0, port_valid} + {4'd0, work_credit}
                 && outstanding <= 5'd16
+                && queue_count <= 5'd16
                 && queue_write == queue_read + queue_count[3:0];
 
     wire lane_invariant = held && ordered && windows && counted;
