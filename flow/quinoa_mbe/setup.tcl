@@ -85,13 +85,11 @@ set pin_group_patterns  {
 # TopMetal1 straps run north to south over the whole die and reach the
 # lanes' Metal5 pins. TopMetal2 straps run east to west and are fed at six
 # taps a net, three on the outermost strap at each of the north and south
-# edges. The current reaches the middle of the die on TopMetal1, so its
-# straps are 5 um wide. At 6 um the signals that cross the gap between the
-# lanes overflowed the global route on 9 gcell edges.
+# edges.
 set power_net           VDD
 set ground_net          VSS
 set rail_width          0.44
-set strap_tm1_width     5.0
+set strap_tm1_width     4.0
 set strap_tm1_pitch     100.0
 set strap_tm1_offset    25.0
 set strap_tm2_width     10.0
