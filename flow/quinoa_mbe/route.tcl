@@ -30,8 +30,8 @@ set hold_margin 0.08
 # middle of the spine, where these wires turn and the load bus runs south,
 # uses nearly all of Metal2 and Metal4 upright. With a third of Metal2 kept
 # for pin access, the west margin beside the gap overflowed on 8 gcell
-# edges by up to 3 tracks, so Metal2 keeps a quarter.
-set route_adjustments {Metal2 0.25 Metal3 0.10 Metal4 0.05 Metal5 0.0 TopMetal1 0.0}
+# edges by up to 3 tracks, so Metal2 keeps a fifth.
+set route_adjustments {Metal2 0.20 Metal3 0.10 Metal4 0.05 Metal5 0.0 TopMetal1 0.0}
 
 # ==========================================================================
 # Global route, repair and antennas
