@@ -46,3 +46,9 @@ sdf_annotated = { line=$$(grep -F -m 1 "[sdf] $(2) (" $(1)); cells=$$(grep -c "(
   printf '%s\n' "$$line" | grep -qF "cells $$cells/$$cells matched (0 not found, 0 CELLTYPE mismatch)" \
   && printf '%s\n' "$$line" | grep -qF "parse errors 0;" \
   && printf '%s\n' "$$line" | grep -qE "annotatable instances fully annotated \([0-9]+ partial, 0 not,"; }
+
+# The testbench's verdict in a run with SDF delays. The simulator ends such
+# a run with a summary line of its timing checks, after the testbench's
+# last line, which the reset sweep's deliberate violations bring out.
+# $(1) log
+sdf_bench_verdict = grep -v -e '^- ' -e '^\[tchk\] ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
