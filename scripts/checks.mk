@@ -153,7 +153,7 @@ check-staging-reset: $(foreach corner,$(STAGING_CORNERS),$(STAGING_WORK)/$(corne
 	  echo "staging reset: $$corner, exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
 	  grep -m 10 -E "^(STAGING CUT at|ERROR)" $$log || true; grep -E "^STAGING CUT [0-9]" $$log || true; \
 	  if ! $(call sdf_annotated,$$log,$$sdf); then echo "FAIL  $$corner: the SDF is not annotated on every cell"; failed=1; \
-	  elif [ $$status -ne 0 ] || ! $(call bench_verdict,$$log) || ! grep -q "^STAGING CUT [0-9]* offsets" $$log \
+	  elif [ $$status -ne 0 ] || ! $(call sdf_bench_verdict,$$log) || ! grep -q "^STAGING CUT [0-9]* offsets" $$log \
 	    || grep -q "^STAGING CUT at" $$log; then echo "FAIL  $$corner"; failed=1; \
 	  else echo "pass  $$corner"; fi; \
 	done; test $$failed -eq 0 && echo "staging reset check passed at $(STAGING_CORNERS)"
