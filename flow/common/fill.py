@@ -30,7 +30,9 @@ TILE            = 100.0
 
 # Metal fill on Metal1 to Metal4 keeps the rules' least spaces, 0.42 um
 # from wires (MFil.c) and between boxes (MFil.b), since the lane's Metal2
-# and Metal3 reach the 35% minimum only so. Timing parasitics are
+# and Metal3 reach the 35% minimum only so. Metal2 and Metal3 also fill the
+# gaps between 1 and 5 um in steps, because the 58% lane left the merged
+# die at 33.9% on both with boxes of 5 and 1 um alone. Timing parasitics are
 # extracted without fill. The first boxes of Metal5 and
 # the top metals, which lie mostly open over the partitions, are spaced for
 # about half coverage to stay below the global maxima (Mn.k 60%, TM1.d and
@@ -39,8 +41,12 @@ TILE            = 100.0
 #  name       layer  keep-out  passes (width, height, space)
 LAYERS = [
     ("Metal1",      8,     0.42, [(5.0, 5.0, 0.42), (5.0, 1.0, 0.42), (1.0, 1.0, 0.42)]),
-    ("Metal2",     10,     0.42, [(5.0, 5.0, 0.42), (1.0, 5.0, 0.42), (1.0, 1.0, 0.42)]),
-    ("Metal3",     30,     0.42, [(5.0, 5.0, 0.42), (5.0, 1.0, 0.42), (1.0, 1.0, 0.42)]),
+    ("Metal2",     10,     0.42, [(5.0, 5.0, 0.42), (3.5, 5.0, 0.42), (2.5, 5.0, 0.42), (1.5, 5.0, 0.42),
+                                  (1.0, 5.0, 0.42), (5.0, 2.5, 0.42), (5.0, 1.0, 0.42), (2.5, 2.5, 0.42),
+                                  (1.0, 2.5, 0.42), (1.0, 1.0, 0.42)]),
+    ("Metal3",     30,     0.42, [(5.0, 5.0, 0.42), (5.0, 3.5, 0.42), (5.0, 2.5, 0.42), (5.0, 1.5, 0.42),
+                                  (5.0, 1.0, 0.42), (2.5, 5.0, 0.42), (1.0, 5.0, 0.42), (2.5, 2.5, 0.42),
+                                  (2.5, 1.0, 0.42), (1.0, 1.0, 0.42)]),
     ("Metal4",     50,     0.42, [(5.0, 5.0, 0.42), (1.0, 5.0, 0.42), (1.0, 1.0, 0.42)]),
     ("Metal5",     67,     0.5,  [(5.0, 5.0, 2.0), (5.0, 1.0, 0.6), (1.0, 1.0, 0.6)]),
     ("TopMetal1", 126,     3.0,  [(8.0, 8.0, 3.0), (5.0, 5.0, 3.0)]),
