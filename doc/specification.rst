@@ -94,8 +94,11 @@ widens the dispatcher's credit counts to 5 bits. Synthesis of that RTL
 (``make synth-lane`` and ``make synth-top`` on commit 69eb470) gives
 18,336 lane cells with 4,472 registers, 731 more than release 1.1, and
 34,364 top cells with 6,138 registers. The lane is then above its planned
-17,000 cells. Its outline is derived again from this netlist in run 30,
-which has not been made.
+17,000 cells. It keeps the outline of the limits, 1,441.44 x 960.96 um,
+whose core it fills to 54.8% after placement, against the 53% of the
+floorplan targets (runs 31 and 32, signoff/pending ``lane_utilization``).
+At 53% its outline would be 1,512.00 x 1,008.00 um, over the limit of
+1,385,200 um².
 
 3. Pipeline
 ===========
@@ -1241,10 +1244,16 @@ Any other RTL change still needs a reason of its own.
    e6d3d06   assertions of the lane's release rule and   the window queue relied on the
              the window queue's bounds, with their       lanes' release rule with no
              monitors, in simulation only                check (release 1.1's open items)
+   e7cd722   lane's release assertion judged on written  the lane testbench computes
+             quarters alone, in simulation only          several tiles from one window
    bcffb3c   lane work queue of 16 items and 16 credits  ``latency`` run of commit
              a lane, grant to the lane with the most     fd1fd2e, alternating mix with
              credits, first tap in the take cycle of an  full windows at 60.37 Mpixel/s,
              idle stepper                                below 62.2
+   6a2e815   no reset on the AHB slave's                 run 30, an AHB reset in a
+             ``phase_write``, ``phase_coefficient`` and  ``CUR_F`` write let word 0 take
+             ``phase_word``                              its data on release 1.1.1's
+                                                         final netlist
    ========  ==========================================  ==============================
 
 Release 1.1 froze the RTL again at commit 3fa0ecf. Its tests passed on it: sign-off's testbench, coverage and mutants at
@@ -1253,6 +1262,6 @@ every rate window to the cycle model's count. The release run of release
 1.1 is run 28. Commit e6d3d06 adds assertions and the registers that they
 alone read. Synthesis removes those registers, so the netlists of both
 levels stay byte for byte those of release 1.1, and sign-off's mutant draw
-is unchanged at both levels. Commit bcffb3c follows release 1.1.1. All
-twelve runs pass on it in both simulators, and so do the lane testbench's
-runs (commit 947257c). Its release run, run 30, has not been made.
+is unchanged at both levels. Commits bcffb3c and 6a2e815 follow release
+1.1.1 and make the RTL of release 1.2, whose release run is run 33
+(runs/33_release_1_2.rst).

@@ -88,4 +88,13 @@ cell area without the SRAMs or the lane blocks.
    29   quinoa_mbe   sign-off PASS     +0.816  0.000   +0.077  0         0    847,116     e7cd722   29_release_1_1_1.rst
    29   quinoa_mbe   release PASS      +0.816  0.000   +0.077  0         0    847,116     e7cd722   29_release_1_1_1.rst
    30   quinoa_mbe   staging FAIL      n/r     n/r     n/r     n/r       n/r  847,116     e7cd722   30_staging_reset.rst
+   31   quinoa_lane  hand-off          +0.551  0.000   +0.061  0         0    505,744     bcffb3c   31_queue_floorplan.rst
+   31   quinoa_mbe   hand-off          +0.698  0.000   +0.085  0         0    816,349     bcffb3c   31_queue_floorplan.rst
+   32   quinoa_lane  detailed place    -0.021  -0.000  n/r     n/r       n/r  464,387     908b082   31_queue_floorplan.rst
+   32   quinoa_mbe   global route      n/r     n/r     n/r     9         n/r  n/r         18be147   31_queue_floorplan.rst
+   32   quinoa_mbe   global route      n/r     n/r     n/r     16        n/r  n/r         1c34cc1   31_queue_floorplan.rst
+   32   quinoa_mbe   detailed route    n/r     n/r     n/r     2         n/r  n/r         a36fe20   31_queue_floorplan.rst
+   33   quinoa_lane  sign-off PASS     +0.629  0.000   +0.088  0         0    504,860     85c1b07   33_release_1_2.rst
+   33   quinoa_lane  release PASS      +0.629  0.000   +0.088  0         0    504,860     85c1b07   33_release_1_2.rst
+   33   quinoa_mbe   sign-off FAIL     +0.809  0.000   +0.084  0         2    848,511     85c1b07   33_release_1_2.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
