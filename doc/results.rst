@@ -27,8 +27,9 @@ smaller margin binds it (section 7).
 The figures below were computed by ``make signoff`` in run 29
 (runs/29_release_1_1_1.rst), the release run of release 1.1.1 at commit
 e7cd722, whose layouts equal release 1.1's. The RTL of commit bcffb3c
-changes the lanes and the dispatcher, and its power and drop will be taken
-in its release run, run 30, which has not been made. Sign-off's figures come from
+changes the lanes and the dispatcher. Its layout of run 33 is not signed
+off, and that run's power and drop figures are given in
+runs/33_release_1_2.rst. Sign-off's figures come from
 its own run of each level (slow corner, ``workload``) and from runs of its
 power and drop checks alone for the other corners and runs, and the power
 check's from the power runs of section 1 on the same netlists. The power
