@@ -137,4 +137,25 @@ at both levels, with the own checks that read the GDS (section 5).
 5. The refilled GDS at commit e76f863
 =====================================
 
-RESULTS_E76F863
+The filled GDS files of both levels were written again at commit e76f863
+from run 33's layouts. The results are listed below.
+
+.. table:: Checks on the refilled GDS of commit e76f863
+
+   ===================================  ===============================================
+   Check                                Result
+   ===================================  ===============================================
+   Merged density, own measurement      Metal2 35.96%, Metal3 35.62%
+   Lane, sign-off drc and antenna       PASS, 3 of 3 and 1 of 1 items
+   Top, sign-off antenna                PASS, 1 of 1 items
+   Top, sign-off drc                    not finished when this record was written
+   check-lane-metal5                    passed
+   check-fill-timing                    passed: lane setup +0.509 ns, hold +0.097 ns,
+                                        slew 0.856 ns; top setup +0.771 ns, hold
+                                        +0.082 ns, slew 0.805 ns
+   check-antennas                       not finished when this record was written
+   Top mutants, ``--only mutants``      PASS, 26 of 30 and 20 of 20, survivors 7, 14,
+                                        20 and 28
+   ===================================  ===============================================
+
+The release rule's proof in run 33 ended undecided after 3,600 s.
