@@ -29,7 +29,10 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $strap_tm1_width \
 add_pdn_stripe -grid top -layer TopMetal2 -width $strap_tm2_width \
   -pitch $strap_tm2_pitch -offset $strap_tm2_offset
 
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# Via stacks of four cuts leave Metal2 and Metal4 most of their tracks
+# under each TopMetal1 strap. Full stacks closed the west margin beside the
+# gap, where the west ports' wires turn.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # --------------------------------------------------------------------------

@@ -52,10 +52,8 @@ if {$step eq "global"} {
 
   # A route that overflows stops the run here, before any time is spent on
   # detailed routing. Edges one track over can be allowed by the make call
-  # (TOP_ROUTE_OVERFLOW), for the mouth of the western gap: there the west
-  # ports' wires turn north and south in a spine column that the via stacks
-  # under a TopMetal1 strap narrow, and no setting tried cleared the last
-  # one to four edges of it.
+  # (TOP_ROUTE_OVERFLOW), for the ends of the western gap, where the west
+  # ports' wires turn north and south.
   set overflow_allowed [flow_env TOP_ROUTE_OVERFLOW 0]
   set congestion $results/reports/8_groute.congestion.rpt
   set overflow [route_with_congestion_count $congestion -allow_congestion]

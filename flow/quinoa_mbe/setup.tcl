@@ -85,14 +85,15 @@ set pin_group_patterns  {
 # TopMetal1 straps run north to south over the whole die and reach the
 # lanes' Metal5 pins. TopMetal2 straps run east to west and are fed at six
 # taps a net, three on the outermost strap at each of the north and south
-# edges.
+# edges. TopMetal2 carries no signal, so its straps are 20 um wide: at 10
+# um the top's drop in the rate run was 0.813% of VDD, over its 0.8% share.
 set power_net           VDD
 set ground_net          VSS
 set rail_width          0.44
 set strap_tm1_width     4.0
 set strap_tm1_pitch     100.0
 set strap_tm1_offset    25.0
-set strap_tm2_width     10.0
+set strap_tm2_width     20.0
 set strap_tm2_pitch     100.0
 set strap_tm2_offset    25.0
 set taps_per_edge       3
