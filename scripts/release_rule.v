@@ -144,39 +144,71 @@ module quinoa_release_rule (
     // Invariant of the lane's proof
     // ----------------------------------------------------------------------
 
-    // Every work item in the lane, oldest first: the release register, the
-    // clamp stage's last tap, the stepper, the queue by age and the port
-    // register. An item's slot is open, a last item's slot is closed, and
-    // no item follows a last item of its own slot.
-    reg [19:0] item_valid;
-    reg [39:0] item_slot;
-    reg [19:0] item_last;
-    reg [3:0]  entry;
+    // Every work item in the lane: the release register, the clamp stage's
+    // last tap, the stepper, the queue and the port register, oldest first.
+    // An item's slot is open, a last item's slot is closed, and no item
+    // follows a last item of its own slot.
+    //
+    // Queue entries are taken where they stand, each with its age counted
+    // from the read pointer. Read out by age through the read pointer, the
+    // 16 entries gave the solver an induction step it did not finish.
+    reg [3:0]  entry_age [0:15];
+    reg [15:0] entry_valid;
+    reg [1:0]  entry_slot;
+    reg [1:0]  other_slot;
     reg        ordered;
     reg        held;
-    integer    age;
-    integer    younger;
+    integer    entry;
+    integer    other;
+
+    // pipeline stages ahead of the queue
+    reg [3:0] stage_valid;
+    reg [7:0] stage_slot;
+    reg [3:0] stage_last;
+    integer   stage;
+    integer   later;
 
     always @(*) begin
-        item_valid = {port_valid, 16'd0, step_active, clamp_valid & clamp_release, release_valid};
-        item_slot  = {port_slot, 32'd0, step_slot, clamp_slot, release_slot};
-        item_last  = {port_last, 16'd0, step_last, 1'b1, 1'b1};
-        for (age = 0; age < 16; age = age + 1) begin
-            entry                    = queue_read + age[3:0];
-            item_valid[3 + age]      = age < queue_count;
-            item_slot[2 * (3 + age) +: 2] = queue_slot[2 * entry +: 2];
-            item_last[3 + age]       = queue_last[entry];
+        stage_valid = {port_valid, step_active, clamp_valid & clamp_release, release_valid};
+        stage_slot  = {port_slot, step_slot, clamp_slot, release_slot};
+        stage_last  = {port_last, step_last, 1'b1, 1'b1};
+
+        for (entry = 0; entry < 16; entry = entry + 1) begin
+            entry_age[entry]   = entry[3:0] - queue_read;
+            entry_valid[entry] = {1'b0, entry_age[entry]} < queue_count;
         end
 
         held    = 1'b1;
         ordered = 1'b1;
-        for (age = 0; age < 20; age = age + 1) begin
-            if (item_valid[age] && (!open[item_slot[2 * age +: 2]]
-                                    || (item_last[age] && !closed[item_slot[2 * age +: 2]])))
+
+        // release, clamp, stepper and port
+        for (stage = 0; stage < 4; stage = stage + 1) begin
+            if (stage_valid[stage] && (!open[stage_slot[2 * stage +: 2]]
+                                       || (stage_last[stage] && !closed[stage_slot[2 * stage +: 2]])))
                 held = 1'b0;
-            for (younger = age + 1; younger < 20; younger = younger + 1) begin
-                if (item_valid[age] && item_valid[younger] && item_last[age]
-                    && item_slot[2 * age +: 2] == item_slot[2 * younger +: 2])
+            for (later = stage + 1; later < 4; later = later + 1) begin
+                if (stage_valid[stage] && stage_valid[later] && stage_last[stage]
+                    && stage_slot[2 * stage +: 2] == stage_slot[2 * later +: 2])
+                    ordered = 1'b0;
+            end
+        end
+
+        // queue entries
+        for (entry = 0; entry < 16; entry = entry + 1) begin
+            entry_slot = queue_slot[2 * entry +: 2];
+            if (entry_valid[entry] && (!open[entry_slot] || (queue_last[entry] && !closed[entry_slot])))
+                held = 1'b0;
+            for (stage = 0; stage < 3; stage = stage + 1) begin
+                if (entry_valid[entry] && stage_valid[stage] && stage_last[stage]
+                    && stage_slot[2 * stage +: 2] == entry_slot)
+                    ordered = 1'b0;
+            end
+            if (entry_valid[entry] && port_valid && queue_last[entry] && port_slot == entry_slot)
+                ordered = 1'b0;
+            for (other = 0; other < 16; other = other + 1) begin
+                other_slot = queue_slot[2 * other +: 2];
+                if (other != entry && entry_valid[entry] && entry_valid[other] && queue_last[entry]
+                    && entry_slot == other_slot && entry_age[entry] < entry_age[other])
                     ordered = 1'b0;
             end
         end
