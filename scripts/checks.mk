@@ -223,8 +223,8 @@ $(MUTANT_WORK)/%/miter.aig: $(MUTANT_INPUTS)
 # Anything else, a time-out included, is no answer.
 # Assumptions are folded into the outputs first, so that a trace must keep
 # them in every cycle.
-define model_check
-	@start=$$(date +%s); status=0; \
+define model_run
+start=$$(date +%s); status=0; \
 	  $(YOSYS_ABC) -c "read_aiger $<; fold; print_stats; &get; &scorr -F 4; &put; print_stats; pdr -T $(MUTANT_SECONDS)" \
 	    > $(@D)/check.log 2>&1 || status=$$?; \
 	  merged=$$(grep "i/o =" $(@D)/check.log | sed -n 2p | grep -c "lat = *0  *and = *0 " || true); \
@@ -233,6 +233,10 @@ define model_check
 	  elif [ "$$merged" = 1 ] && grep -q "^All outputs solved" $(@D)/check.log; then verdict=proved; \
 	  else verdict=open; fi; \
 	  echo "$$verdict after $$(( $$(date +%s) - start )) s, exit $$status" > $@
+endef
+
+define model_check
+	@$(model_run)
 endef
 
 $(MUTANT_WORK)/%/verdict.txt: $(MUTANT_WORK)/%/miter.aig
@@ -287,14 +291,31 @@ $(RELEASE_WORK)/fault/copy/patched: $(RELEASE_FAULT) $(TOP_RTL_ALL) $(HEADERS)
 $(RELEASE_WORK)/fault/proof.aig: $(RELEASE_INPUTS) $(RELEASE_WORK)/fault/copy/patched
 	$(call release_model,$(@D)/copy)
 
-# The lane's 16-item queue gives the rule's proof far more states than a
-# mutant's miter, so it gets an hour.
-RELEASE_SECONDS ?= 3600
+# The rule's invariant holds from one cycle to the next, so induction
+# decides the rule. The base case checks the first two cycles from reset,
+# with the assumptions first shown to be satisfiable, and the step assumes
+# the assertion in one cycle and checks it in the next. Unless both pass,
+# the reachability step above looks for a trace for up to an hour. On its
+# own, that step did not converge within the hour with the 16-item queue.
+YOSYS_SMTBMC          ?= yosys-smtbmc
+RELEASE_DEPTH         := 2
+RELEASE_STEP_SECONDS  ?= 600
+RELEASE_SECONDS       ?= 3600
 $(RELEASE_WORK)/%/verdict.txt: MUTANT_SECONDS = $(RELEASE_SECONDS)
 
 $(RELEASE_WORK)/%/verdict.txt: $(RELEASE_WORK)/%/proof.aig
-	$(model_check)
-	@echo "release rule, $*: $$(cat $@), log $(@D)/check.log"
+	@start=$$(date +%s); \
+	  for step in base induction; do \
+	    case $$step in base) options="--presat";; induction) options="-i";; esac; \
+	    timeout $(RELEASE_STEP_SECONDS) $(YOSYS_SMTBMC) -s yices --noprogress $$options -t $(RELEASE_DEPTH) \
+	      $(@D)/proof.smt2 > $(@D)/$$step.log 2>&1 || true; \
+	  done; \
+	  if grep -q "Status: PASSED" $(@D)/base.log && grep -q "Status: PASSED" $(@D)/induction.log; then \
+	    echo "proved after $$(( $$(date +%s) - start )) s, by induction" > $@; \
+	  else \
+	    $(model_run); \
+	  fi
+	@echo "release rule, $*: $$(cat $@), logs in $(@D)"
 
 .PHONY: check-release-rule check-release-fault
 check-release-rule: $(RELEASE_WORK)/lane/verdict.txt

@@ -7,7 +7,7 @@
 #
 # ROOT holds the rtl/ to prove, the checkout's own or a patched copy.
 # FOLDER/proof.ys is written, which reads the lane with its rule and writes
-# FOLDER/proof.aig.
+# FOLDER/proof.aig and FOLDER/proof.smt2.
 
 if {[llength $argv] != 2} {
     puts stderr "usage: release_proof.tcl FOLDER ROOT"
@@ -84,6 +84,9 @@ lappend script "async2sync" "chformal -lower" "opt -fast" "techmap" "opt -fast"
 lappend script "setundef -zero" "setundef -init -zero"
 lappend script "dffunmap" "aigmap" "opt_clean" "stat"
 lappend script "write_aiger -zinit $folder/proof.aig"
+
+# Same netlist for the induction, with the free box outputs as inputs
+lappend script "setundef -undriven -anyseq" "write_smt2 -wires $folder/proof.smt2"
 
 file mkdir $folder
 set channel [open $folder/proof.ys w]
