@@ -97,4 +97,5 @@ cell area without the SRAMs or the lane blocks.
    33   quinoa_lane  sign-off PASS     +0.629  0.000   +0.088  0         0    504,860     85c1b07   33_release_1_2.rst
    33   quinoa_lane  release PASS      +0.629  0.000   +0.088  0         0    504,860     85c1b07   33_release_1_2.rst
    33   quinoa_mbe   sign-off FAIL     +0.809  0.000   +0.084  0         2    848,511     85c1b07   33_release_1_2.rst
+   34   quinoa_lane  release proof     n/r     n/r     n/r     n/r       n/r  n/r         186bfb8   34_release_rule.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
