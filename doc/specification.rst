@@ -829,10 +829,14 @@ lane's supply pins. Their pitch leaves Metal5 tracks free for the top's
 signals. The Metal4 straps take a few percent of the Metal4 tracks. The lane
 leaves TopMetal1 free.
 
-The top has TopMetal1 straps running north to south over the whole die, lanes
-included, and TopMetal2 straps east to west. TopMetal1 joins the lanes' Metal5
-pins. Each rail has six taps on TopMetal2, three on the north edge and three
-on the south, and sign-off takes them as the grid's sources.
+The top has TopMetal1 straps 4 um wide running north to south over the whole
+die, lanes included, and TopMetal2 straps 20 um wide running east to west,
+each 100 um apart on a net. TopMetal1 joins the lanes' Metal5 pins. TopMetal2
+carries no signal, so its straps are as wide as the drop needs. The via
+stacks from the rails up to TopMetal1 are four cuts wide, so that Metal2 and
+Metal4 keep most of their tracks under each strap. Each rail has six taps on
+TopMetal2, three on the north edge and three on the south, and sign-off takes
+them as the grid's sources.
 
 The static drop limit is 2% per rail at 1.25 times the peak workload. Static
 drop is proportional to current. At the power of the workload itself, which
