@@ -16,16 +16,20 @@ These notes give what the surrounding chip must provide and what it can
 expect.
 
 Figures marked planned come from the specification (doc/specification.rst).
-Measured figures name the run that gave them, and most come from run 28
-(runs/28_release_1_1.rst), the release run of release 1.1. It built both
-levels from a fresh clone of commit b039e32 to filled GDS and hand-off
+Measured figures name the run that gave them, and most come from run 37
+(runs/37_release_1_2.rst), the release run of release 1.2. It built both
+levels from a fresh clone of commit da00c6a to filled GDS and hand-off
 views and ran sign-off and the project's own checks on them: SIGNOFF PASS
-at both levels, with the release bars too, and every own check passed.
-Release 1.0 (commit d9f7b79, run 21) and release 1.0.1 (commit 0810840,
-run 26) left the top SIGNOFF OPEN on the rate goals that release 1.1 meets
-(section 7.1). The supply and power figures are derived in the results
-document (doc/results.rst). The hand-off package and its spare maps
-described here are those of run 28.
+at both levels, and every own check passed, the lane's floorplan check
+with its open item of utilization (section 7.1). Release 1.2 holds the
+16-item lane work queue and the dispatcher of commit bcffb3c, the AHB
+slave of commit 6a2e815 and the top's grid of commit bd563a8, whose
+TopMetal2 straps are 20 um wide. The lane keeps the outline of release
+1.1 (commit b039e32, run 28). Release 1.0 (commit d9f7b79, run 21) and
+release 1.0.1 (commit 0810840, run 26) left the top SIGNOFF OPEN on the
+rate goals that releases 1.1 and 1.2 meet (section 7.1). The supply and
+power figures are derived in the results document (doc/results.rst). The
+hand-off package and its spare maps described here are those of run 37.
 
 1. Clocks
 =========
@@ -52,24 +56,24 @@ block's port registers, which the constraints take at the port register
 nearest the mean arrival (constraints/clock_arrival.tcl). The hand-off SDC
 files hold that arrival as numbers (section 8.2). Sign-off's mean
 arrival from the clock pin and the largest distance of a port register from
-that mean, in run 28 with extracted parasitics, are listed below. The
+that mean, in run 37 with extracted parasitics, are listed below. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C).
 
-.. table:: Clock arrival at the port registers (run 28, sign-off)
+.. table:: Clock arrival at the port registers (run 37, sign-off)
 
    ===============  ========  ========  ========  ========  =========  ===============
    Level            Clock     Slow      Typical   Fast      Port regs  Spread, slow
    ===============  ========  ========  ========  ========  =========  ===============
-   ``quinoa_mbe``   ``clk``   2.119 ns  1.359 ns  0.915 ns  1,380      0.074 ns
-   ``quinoa_mbe``   ``hclk``  0.931 ns  0.621 ns  0.447 ns  597        0.043 ns
-   ``quinoa_lane``  ``clk``   1.013 ns  0.651 ns  0.451 ns  1,490      0.060 ns
+   ``quinoa_mbe``   ``clk``   1.948 ns  1.248 ns  0.858 ns  1,381      0.132 ns
+   ``quinoa_mbe``   ``hclk``  0.960 ns  0.630 ns  0.445 ns  597        0.031 ns
+   ``quinoa_lane``  ``clk``   1.054 ns  0.677 ns  0.468 ns  1,490      0.057 ns
    ===============  ========  ========  ========  ========  =========  ===============
 
 The lane's figures are counted from its own ``clk`` pin. In the top's clock
-tree stage of run 28, with the lane's hand-off views, the mean arrivals of
-the lane branches lie 11 to 56 ps before those of the spine's free-running
-registers at the slow corner and 10 to 25 ps after them at the fast
+tree stage of run 37, with the lane's hand-off views, the mean arrivals of
+the lane branches lie 47 to 54 ps after those of the spine's free-running
+registers at the slow corner and 53 to 56 ps after them at the fast
 corner.
 
 2. Resets
@@ -270,7 +274,7 @@ output delay, 2.5 ns on ``rst_n`` and 10.0 ns on the scan ports in shift
 ----------------------
 
 The die, the lane outline and the layers are listed below, as planned and as
-built in run 28.
+built in run 37.
 
 .. table:: Outline and layers
 
@@ -296,7 +300,7 @@ built in run 28.
 
 The pins below are read from the final DEF of each level with
 ``scripts/pin_table.py build/quinoa_mbe/pnr/10_finish.def
-build/quinoa_lane/pnr/10_finish.def`` (run 28). Positions are pin centres,
+build/quinoa_lane/pnr/10_finish.def`` (run 37). Positions are pin centres,
 measured along the edge from its lower or left end. The top's pins are
 listed first.
 
@@ -345,17 +349,18 @@ listed below. They are all on its east edge, which faces the spine in
 ----------
 
 The supply pins of both levels are straps. The top's are its TopMetal2
-straps and the lane's its Metal5 straps, which the top's TopMetal1 straps
-(4 um wide, 100 um apart on each net) cross and join. They are listed
-below from the same DEF files.
+straps, 20 um wide, and the lane's its Metal5 straps, which the top's
+TopMetal1 straps (4 um wide, 100 um apart on each net) cross and join. The
+via stacks from the rails up to TopMetal1 are four cuts wide. The pins are
+listed below from the same DEF files of run 37.
 
 .. table:: Supply pins of quinoa_mbe, first and last strap from the lower or left edge
 
    ===  =========  =========  ======  ==========  ==========  ===========  ==========  =========
    Net  Layer      Direction  Shapes  Width (um)  Pitch (um)  Length (um)  First (um)  Last (um)
    ===  =========  =========  ======  ==========  ==========  ===========  ==========  =========
-   VDD  TopMetal2  east-west  20      10.00       100.00      3532.80      78.78       1978.78
-   VSS  TopMetal2  east-west  20      10.00       100.00      3532.80      28.78       1928.78
+   VDD  TopMetal2  east-west  20      20.00       100.00      3532.80      78.78       1978.78
+   VSS  TopMetal2  east-west  20      20.00       100.00      3532.80      28.78       1928.78
    ===  =========  =========  ======  ==========  ==========  ===========  ==========  =========
 
 .. table:: Supply pins of quinoa_lane, first and last strap from the lower or left edge
@@ -386,36 +391,37 @@ listed below.
 Measured from the taps, the block's static drop is limited to 1.6% of the
 supply at the 16-tap workload's power (0.8% at the top and 0.8% in a lane),
 which is 2% at 1.25 times that power. The drop of the chip's own grid up to
-the taps comes on top of that. The figures of run 29 are listed
-below at the slow corner (1.08 V, 125 C), which binds every drop target.
-They rest on the project's SRAM model and are derived, with the typical
-corner's, in the results document.
+the taps comes on top of that. The figures of run 37 are listed below at
+the slow corner (1.08 V, 125 C), which binds every drop target. They come
+from sign-off's own run of each level and the drop runs of ``make
+signoff`` (``check-peak-power``). They rest on the project's SRAM model and
+are derived, with the typical corner's, in the results document.
 
-.. table:: Supply figures (run 29, slow corner, project's SRAM model)
+.. table:: Supply figures (run 37, slow corner, project's SRAM model)
 
    ==================================  =====================================================
    Figure                              Value
    ==================================  =====================================================
-   Workload power                      159.6 mW, lanes and SRAMs included
-   Current a tap                       20.8 to 27.3 mA, 34.1 mA at most at 1.25 times
-   Static drop at the top              0.738% on VDD and 0.720% on VSS
-   Static drop in a lane               0.096% on VDD, 0.080% on VSS
-   Summed drop at a lane's cells       0.835% on VDD, 0.768% on VSS
-   Summed drop at 1.25 times           1.043% on VDD, 0.960% on VSS, limit 2%
-   Peak power (``rate`` run)           162.5 mW, 1.026 times the workload in the power check
-   Summed drop at 1.25 times the peak  1.067% on VDD, 0.984% on VSS, solved on the run's
+   Workload power                      162.5 mW, lanes and SRAMs included
+   Current a tap                       21.2 to 28.1 mA, 35.1 mA at most at 1.25 times
+   Static drop at the top              0.601% on VDD and 0.568% on VSS
+   Static drop in a lane               0.107% on VDD, 0.088% on VSS
+   Summed drop at a lane's cells       0.708% on VDD, 0.630% on VSS
+   Summed drop at 1.25 times           0.885% on VDD, 0.787% on VSS, limit 2%
+   Peak power (``rate`` run)           170.2 mW, 1.054 times the workload in the power check
+   Summed drop at 1.25 times the peak  0.928% on VDD, 0.810% on VSS, solved on the run's
                                        own activity, limit 2%
-   Top's share in the ``rate`` run     0.801% on VDD against 0.8%, an open item
-   Standard-cell power in idle         9.68 mW, 0.107 of the workload's 90.51 mW (0.109 at
+   Top's share in the ``rate`` run     0.700% on VDD and 0.619% on VSS, limit 0.8%
+   Standard-cell power in idle         9.78 mW, 0.105 of the workload's 93.48 mW (0.106 at
                                        the typical corner)
    ==================================  =====================================================
 
 The workload run is the peak of the per-tap work, as the specification
 defines the peak. The ``rate`` run, at a mean of 7 taps, runs the per-pixel
 units about twice as often and draws slightly more, so the drop at 1.25
-times the peak is also solved on its own activity (run 29). A stream at
-7 taps on every pixel is bounded at 1.090% on VDD but not measured (results
-document, section 4.3).
+times the peak is also solved on its own activity, with every lane at the
+larger of the lane run's power and the largest lane's (run 37). A stream
+at 7 taps on every pixel is not measured (results document, section 8).
 
 6. Test port
 ============
@@ -430,26 +436,26 @@ high, with ``rst_n`` high for two ``clk`` edges before shift starts, so that
 the core reset is released. The two flops of the core reset synchronizer are
 not on a chain. Scan ports 4k to 4k+3 pass straight through lane k. The
 chains are listed below with their lengths in flops, as the scan step of the
-flow built them and the floorplan checks counted them in run 28. The final
-netlists of run 28 hold the same chains, traced from each scan output back
+flow built them and the floorplan checks counted them in run 37. The final
+netlists of run 37 hold the same chains, traced from each scan output back
 to its scan input.
 
-.. table:: Scan chains (run 28)
+.. table:: Scan chains (run 37)
 
    ==============  ============  ========  ==============================
    Scan ports      Level         Clock     Length
    ==============  ============  ========  ==============================
-   0 to 15         lane k owns   ``clk``   936, 935, 935, 935 for chains
-                   4k to 4k+3              4k to 4k+3
-   16 to 18        top           ``clk``   1,845, 1,845, 1,844
+   0 to 15         lane k owns   ``clk``   1,118 each
+                   4k to 4k+3
+   16 to 18        top           ``clk``   1,846 each
    19              top           ``hclk``  598
    ==============  ============  ========  ==============================
 
-The chains hold every flop of the synthesized netlists but those two, 3,741
-in each lane and 6,132 in the top. The spare flops are on no chain. The
-longest chain needs 1,845 shift cycles, 73.8 us at 25 MHz. The scan-shift
+The chains hold every flop of the synthesized netlists but those two, 4,472
+in each lane and 6,136 in the top. The spare flops are on no chain. The
+longest chain needs 1,846 shift cycles, 73.84 us at 25 MHz. The scan-shift
 check (make target ``check-scan-shift``) shifted a pattern through all 4
-lane chains and all 20 top chains of the final netlists in run 28.
+lane chains and all 20 top chains of the final netlists in run 37.
 
 6.2 SRAM test
 -------------
@@ -464,7 +470,7 @@ all four lanes run at once. The test port is used as follows.
 3. Raise ``test_bist_start`` and hold it high for at least three ``clk``
    cycles. It is synchronized into ``clk``, so it may come from any clock.
 4. ``test_bist_done`` falls as the lanes start, and rises 2,574 ``clk``
-   cycles after ``test_bist_start`` rose (testbench run ``bist``, run 28).
+   cycles after ``test_bist_start`` rose (testbench run ``bist``, run 37).
 5. Read ``test_bist_fail``, whose bit k is 1 when lane k found a fault.
 
 ``test_bist_done`` and ``test_bist_fail`` hold until the next start or a
@@ -477,14 +483,13 @@ later tile brings its own window as usual.
 7.1 Known limits
 ----------------
 
-The limits below stand for the RTL of commit bcffb3c. Its layout, run
-30, has not been made, so the limits of layout, timing and drop are those
-of release 1.1.1's layouts (runs 28 and 29).
+The limits below stand for release 1.2, whose layouts and figures are
+those of run 37.
 
 - The RTL holds the 62.2 Mpixel/s of 1080i on the three mixes of the
   locked goals (table below). The worst mix in the testbench, 15, 1, 1, 4,
   1, 1, 16 and 16 taps repeated, runs at 64.09 Mpixel/s (``correlated``
-  run, ``make bench`` on commit 947257c). The lowest mix within the
+  run, sign-off's bench check in run 37). The lowest mix within the
   eight-tile rule that searches of the cycle model found, 3, 1, 1, 3, 1,
   15, 16 and 16 taps repeated, runs at 62.50 Mpixel/s with small windows
   up to 4 taps (specification, section 4.2). The search does not show that
@@ -494,31 +499,33 @@ of release 1.1.1's layouts (runs 28 and 29).
   tap footprint fits 20 x 12 pixels. A picture rotated or shrunk so far
   that its light tiles need full windows runs the alternating mix at 63.74
   Mpixel/s and the clustered mix at 67.33 in the testbench (``latency``
-  run, ``make bench`` on commit 947257c). The rates assume windows sent
+  run, sign-off's bench check in run 37). The rates assume windows sent
   without gaps (section 3.1).
 - With four lanes sharing the pixel merge, a pixel can wait in its lane's
   output queue with ``pix_ready`` high. ``make bench-latency`` on commit
-  947257c gives up to N + 24 cycles from its take to the lane port in the
-  ``latency`` run and up to N + 23 in the worst mix of the ``correlated``
-  run (specification, section 3.3). The N + 16 of the specification holds
-  without backpressure at the lane port, at N + 11 or N + 12 for every
-  pixel alone in the block.
+  947257c, whose lane and dispatcher are those of release 1.2, gives up to
+  N + 24 cycles from its take to the lane port in the ``latency`` run and
+  up to N + 23 in the worst mix of the ``correlated`` run (specification,
+  section 3.3). The N + 16 of the specification holds without
+  backpressure at the lane port, at N + 11 or N + 12 for every pixel alone
+  in the block.
 - A window of 64 beats for a full command breaks the window framing, and
   the block's later commands stall until a core reset (section 3.1). No
   test drives a window of the wrong length.
 - The flow holds every antenna ratio 20% under the kit's limits, also
   after an ECO that reroutes nets, and the check on each filled GDS fails
-  at 10% under them. The worst gates read 159.9 at the top and 158.7 in
-  the lane, against 200 (run 28).
-- The worst slew with the fill extracted is 0.831 ns in the lane, at the
-  input of a repair buffer, and 0.776 ns at the top, at a dispatcher
-  register's input, against the 1.0 ns limit and the project's 0.85 ns
-  (run 28, ``check-fill-timing``). The reset and scan-enable nets are
-  planned trees (specification, section 5.6), so no test or reset net is
-  among the worst.
-- With the fill extracted, the top's setup slack is +0.731 ns and its
-  hold slack +0.073 ns (run 28). Sign-off's slacks without the fill are
-  +0.816 and +0.077 ns.
+  at 10% under them. The worst gates read 159.9 at the top and 157.7 in
+  the lane, against 200 (run 37).
+- The worst slew with the fill extracted is 0.856 ns in the lane, at a
+  repair buffer on the SRAM test's write data, and 0.872 ns at the top, at
+  a repair buffer on a ``cmd_data`` input (run 37, ``check-fill-timing``).
+  Both are within the 1.0 ns limit. The lane's is over the 0.85 ns that
+  the lane's ECO stage aims for with the fill in place. The reset and
+  scan-enable nets are planned trees (specification, section 5.6), and
+  neither is among the worst.
+- With the fill extracted, the top's setup slack is +0.641 ns and its
+  hold slack +0.088 ns (run 37). Sign-off's slacks without the fill are
+  +0.789 and +0.085 ns.
 - The lane's timing views are written on the router's own extraction,
   against which the top's layout was built, while the lane's SPEF files
   are the open extraction that sign-off runs. With the router's
@@ -526,20 +533,25 @@ of release 1.1.1's layouts (runs 28 and 29).
   slow corner (run 22), so a top analysed with the lane's views sees the
   lane's port timing up to that much apart from a flat analysis with the
   lane's SPEF files. Sign-off of the top reads the same views.
-- The 2% drop limit is shown for the measured traffic runs and for a bound
-  of a 7-tap stream, not for every traffic, at the slow and typical
-  corners, on the project's SRAM model (results document, section 4). The
-  top's own share in the ``rate`` run is 0.801% on VDD at the slow corner,
-  over its 0.8%, with every lane at the largest lane's power.
+- The 2% drop limit is shown for the ``workload`` and ``rate`` runs, not
+  for every traffic, at the slow and typical corners, on the project's
+  SRAM model (results document, section 4). A stream at 7 taps on every
+  pixel is not measured. Each level keeps its 0.8% share in both runs,
+  the top with 0.700% on VDD in the ``rate`` run at the slow corner (run
+  37).
+- The lane is placed at 54.8% of its core, against the 53% of the
+  requirements. The 16-item work queue came after the outline was locked,
+  and the lane keeps the locked outline of 1,441.44 x 960.96 um. The
+  floorplan check passes with this open item (run 37,
+  ``check-lane-floorplan``).
 - The block must be idle for the SRAM test, and the test erases the window
   store.
 
 The sustained rates of the locked goals are listed below against the
-specification's 62.2 Mpixel/s, for release 1.0.1 as sign-off's bench check
-took them in run 26, for release 1.1 as sign-off's bench check took them in
-run 28, and for the RTL of commit bcffb3c (1.2) as ``make bench`` took them
-on commit 947257c in both simulators. Each equals the cycle model's figure
-to the cycle. Every eight tiles of these mixes average 7 taps or less.
+specification's 62.2 Mpixel/s, as sign-off's bench check took them for
+release 1.0.1 in run 26, for release 1.1 in run 28 and for release 1.2 in
+run 37. Each equals the cycle model's figure to the cycle. Every eight
+tiles of these mixes average 7 taps or less.
 
 .. table:: Sustained rates of the locked goals
 
@@ -563,12 +575,13 @@ The following were not checked:
 - current density and electromigration in either grid
 - the chip's grid up to the taps, and the block in a timing or drop
   analysis of the whole chip
-- top mutant 20 of release 1.1's draw, not proved to change no port with
-  every lane held to the proved release rule; the other three survivors
-  are proved (runs/29_release_1_1_1.rst)
+- top mutant 20, which survives sign-off's mutant run, not proved to change
+  no port with every lane held to the lane's release rule; the other three
+  survivors are proved (``check-mutant-proofs``, run 37), and the release
+  rule itself is proved by induction (``check-release-rule``, run 37)
 - timing with the metal fill in sign-off itself, which extracts from the
   DEF (``check-fill-timing`` times both levels at the slow and fast corners
-  with the fill extracted as grounded instead, and passed in run 28)
+  with the fill extracted as grounded instead, and passed in run 37)
 
 8. Hand-off package
 ===================
@@ -610,30 +623,30 @@ Each folder holds the files listed below, where LEVEL stands for
    MANIFEST.tsv                      size, checksum and commit of every other file (section 8.1)
    ================================  ==========================================================
 
-The sizes of the files of run 29, as its manifests list them, are given
+The sizes of the files of run 37, as its manifests list them, are given
 below. The sizes of the SDC files are given in section 8.2.
 
-.. table:: Sizes of the hand-off files (run 29)
+.. table:: Sizes of the hand-off files (run 37)
 
    ==========================  ===================  ==================
    File                        quinoa_lane (bytes)  quinoa_mbe (bytes)
    ==========================  ===================  ==================
-   LEVEL.gds                            43,757,532         134,460,222
-   LEVEL.lef                               174,182             197,087
-   LEVEL_slow_1p08V_125C.lib               941,858           1,230,118
-   LEVEL_typ_1p20V_25C.lib                 943,672           1,236,318
-   LEVEL_fast_1p32V_m40C.lib               945,274           1,224,293
-   LEVEL.v                               3,098,763           6,196,176
-   LEVEL.physical.v                      7,025,151          10,570,848
-   LEVEL.slow_1p08V_125C.spef           24,175,354          51,338,461
-   LEVEL.typ_1p20V_25C.spef             24,175,353          51,338,460
-   LEVEL.fast_1p32V_m40C.spef           24,175,354          51,338,461
-   LEVEL.spares.txt                        227,074             413,026
+   LEVEL.gds                            43,436,764         128,057,870
+   LEVEL.lef                               174,222             209,920
+   LEVEL_slow_1p08V_125C.lib               943,175           1,199,336
+   LEVEL_typ_1p20V_25C.lib                 945,173           1,206,649
+   LEVEL_fast_1p32V_m40C.lib               944,010           1,193,195
+   LEVEL.v                               3,538,353           6,257,812
+   LEVEL.physical.v                      7,318,371          10,664,672
+   LEVEL.slow_1p08V_125C.spef           27,560,580          51,577,456
+   LEVEL.typ_1p20V_25C.spef             27,560,579          51,577,455
+   LEVEL.fast_1p32V_m40C.spef           27,560,580          51,577,456
+   LEVEL.spares.txt                        283,673             413,028
    ==========================  ===================  ==================
 
 The SPEF files are written by scripts/extract_parasitics.tcl, which runs
 the open extractor on the final DEF with the platform's rules, as sign-off
-does. On run 28's layouts they equal sign-off's own parasitics line for
+does. On run 37's layouts they equal sign-off's own parasitics line for
 line below the header, apart from the typical file's unit line (``1.0 PF``
 against ``1 PF``). The parasitics are extracted without metal fill.
 The slow and fast files are the nominal extraction with every capacitance
@@ -705,23 +718,23 @@ in the ``-max`` delay and the early arrival in the ``-min`` delay. The
 timer takes a reference pin's arrival in the same way on both sides of a
 check and gives such a path no reconvergence credit, so the numbers time
 every port exactly as the reference pin does. The reference pin and its
-arrivals are written in the header of each file. Those of run 28 are
+arrivals are written in the header of each file. Those of run 37 are
 listed below.
 
-.. table:: Reference register arrivals in the hand-off SDC files (run 28)
+.. table:: Reference register arrivals in the hand-off SDC files (run 37)
 
    ===============  ========  ===========  ===================================================  ========  ========
    Level            Clock     Corner       Reference pin                                        Early ns  Late ns
    ===============  ========  ===========  ===================================================  ========  ========
-   ``quinoa_lane``  ``clk``   slow         ``u_work_queue.items[2][50]``                        0.963     1.064
-   ``quinoa_lane``  ``clk``   typical      ``u_accumulate.sum[34]``                             0.619     0.684
-   ``quinoa_lane``  ``clk``   fast         ``u_load_port.beat_data[2][108]``                    0.429     0.474
-   ``quinoa_mbe``   ``clk``   slow         ``u_load_spine.g_port[0].port_data[14]``             2.013     2.225
-   ``quinoa_mbe``   ``clk``   typical      ``u_load_spine.skid_entry[176]``                     1.291     1.426
-   ``quinoa_mbe``   ``clk``   fast         ``u_load_spine.skid_entry[170]``                     0.869     0.961
-   ``quinoa_mbe``   ``hclk``  slow         ``u_ahb_slave.staging[2][14]``                       0.885     0.978
-   ``quinoa_mbe``   ``hclk``  typical      ``u_ahb_slave.staging[11][12]``                      0.584     0.646
-   ``quinoa_mbe``   ``hclk``  fast         ``u_ahb_slave.phase_write``                          0.433     0.479
+   ``quinoa_lane``  ``clk``   slow         ``u_work_queue.items[3][53]``                        1.001     1.107
+   ``quinoa_lane``  ``clk``   typical      ``u_output_queue.label[0][5]``                       0.643     0.711
+   ``quinoa_lane``  ``clk``   fast         ``u_load_port.beat_data[2][59]``                     0.445     0.491
+   ``quinoa_mbe``   ``clk``   slow         ``u_banks.bank1_coefficients[175]``                  1.851     2.045
+   ``quinoa_mbe``   ``clk``   typical      ``u_load_spine.g_port[1].port_data[114]``            1.185     1.310
+   ``quinoa_mbe``   ``clk``   fast         ``u_transform.result_work[85]``                      0.815     0.901
+   ``quinoa_mbe``   ``hclk``  slow         ``u_ahb_slave.staging[9][12]``                       0.912     1.008
+   ``quinoa_mbe``   ``hclk``  typical      ``u_ahb_slave.staging[0][26]``                       0.598     0.660
+   ``quinoa_mbe``   ``hclk``  fast         ``u_ahb_slave.staging[16][1]``                       0.423     0.468
    ===============  ========  ===========  ===================================================  ========  ========
 
 Each pin is the clock pin of the named register. The files of both modes
@@ -751,32 +764,32 @@ at the folders of release 1.1, whose SPEF files were the router's
 extraction, it failed all 12 sessions, by up to 85.8 ps on a group's worst
 slack and 138.9 ps on a port slack.
 ``make signoff`` runs it after the sign-off runs. The sizes of the files
-and the check's results in run 29 are listed below.
+and the check's results in run 37 are listed below.
 
-.. table:: Hand-off SDC files and their check (run 29)
+.. table:: Hand-off SDC files and their check (run 37)
 
    ===============  ======  ===========  ===========  =====  ======  ========  ======  =========  ========
    Level            Mode    Corner       Size, bytes  Ports  Slacks  Port, ps  Groups  Endpoints  Group,
                                                                                                    ps
    ===============  ======  ===========  ===========  =====  ======  ========  ======  =========  ========
-   ``quinoa_lane``  func    slow              60,094    372   3,745  +0.3           6     18,498  -0.3
-   ``quinoa_lane``  func    typical           60,088    372   4,011  -0.2           6     18,498  +0.2
-   ``quinoa_lane``  func    fast              60,094    372   4,071  -0.1           6     18,498  +0.1
-   ``quinoa_lane``  shift   slow              60,262    372   3,745  +0.3           6     18,026  +0.3
-   ``quinoa_lane``  shift   typical           60,256    372   4,011  -0.2           6     18,026  +0.2
-   ``quinoa_lane``  shift   fast              60,262    372   4,071  -0.1           6     18,026  -0.1
-   ``quinoa_mbe``   func    slow             148,003    440   3,885  +0.6          12     30,475  +0.6
-   ``quinoa_mbe``   func    typical          147,997    440   3,899  -0.2          12     30,475  +0.2
-   ``quinoa_mbe``   func    fast             148,003    441   3,883  +0.0          12     30,475  +0.0
-   ``quinoa_mbe``   shift   slow             148,012    440   3,885  +0.6          12     30,476  +0.6
-   ``quinoa_mbe``   shift   typical          148,005    440   3,899  +0.2          12     30,476  +0.2
-   ``quinoa_mbe``   shift   fast             148,011    441   3,883  +0.0          12     30,476  +0.0
+   ``quinoa_lane``  func    slow              60,094    372   3,726  -0.2           6     21,684  +0.2
+   ``quinoa_lane``  func    typical           60,088    372   3,989  +0.2           6     21,684  +0.2
+   ``quinoa_lane``  func    fast              60,094    372   4,010  -0.1           6     21,684  -0.1
+   ``quinoa_lane``  shift   slow              60,262    372   3,726  +0.2           6     21,212  +0.2
+   ``quinoa_lane``  shift   typical           60,256    372   3,989  +0.2           6     21,212  +0.2
+   ``quinoa_lane``  shift   fast              60,262    372   4,010  -0.1           6     21,212  -0.1
+   ``quinoa_mbe``   func    slow             148,003    441   3,976  -0.3          12     30,481  -0.3
+   ``quinoa_mbe``   func    typical          147,997    441   3,959  -0.1          12     30,481  +0.1
+   ``quinoa_mbe``   func    fast             148,003    441   3,933  -0.2          12     30,481  +0.2
+   ``quinoa_mbe``   shift   slow             148,012    441   3,976  -0.3          12     30,482  +0.3
+   ``quinoa_mbe``   shift   typical          148,005    441   3,959  -0.1          12     30,482  +0.1
+   ``quinoa_mbe``   shift   fast             148,011    441   3,933  +0.2          12     30,482  +0.2
    ===============  ======  ===========  ===========  =====  ======  ========  ======  =========  ========
 
 Ports are those with a port slack on both sides, and slacks the compared
 rows of sign-off's report. A difference is the hand-off views' slack less
 sign-off's, the largest of any port and of any group's worst slack. No
-endpoint differed by more than 0.6 ps.
+endpoint differed by more than 0.3 ps.
 
 9. Spare cells
 ==============
@@ -809,24 +822,24 @@ pins of the spare flops hang on a leaf net of the clock tree, so a spare
 flop is already clocked and timed. Every output is left open.
 
 The specification asks for spares of 1% or more of the cell area at each
-level, with no flop farther than 150 um from a group. The figures of run 28
+level, with no flop farther than 150 um from a group. The figures of run 37
 are listed below, as the head lines of each level's spare-cell map give
 them.
 
-.. table:: Spare figures (run 28)
+.. table:: Spare figures (run 37)
 
    ===========  ======  ======  =====  ====================================  ========================
    Level        Groups  Spares  Ties   Unused spares                         Farthest flop
    ===========  ======  ======  =====  ====================================  ========================
-   quinoa_lane  28      392     140    1.38%, 5,995 of 435,329 um2           130.8 um, of 3,741 flops
-   quinoa_mbe   51      714     255    1.29%, 10,919 of 847,116 um2          128.8 um, of 6,134 flops
+   quinoa_lane  35      490     175    1.48%, 7,493 of 504,860 um2           124.0 um, of 4,472 flops
+   quinoa_mbe   51      714     255    1.29%, 10,919 of 849,453 um2          130.0 um, of 6,138 flops
    ===========  ======  ======  =====  ====================================  ========================
 
 The share counts the spares that are still unused, without their tie
 cells, against every standard cell other than fill and decap. The distance
 runs from the centre of each flop to the mean centre of the unused spares
 of the nearest group. The flow's own stage summary counts the tie cells too,
-and so gives 1.61% in the lane and 1.51% at the top.
+and so gives 1.74% in the lane and 1.50% at the top.
 
 9.1 Spare-cell map
 ------------------
@@ -863,15 +876,15 @@ cell, sorted by group and instance. The columns are listed below.
                its level
    ==========  ==================================================================
 
-The lines of one spare flop in the lane's map of run 28 are shown below.
+The lines of one spare flop in the lane's map of run 37 are shown below.
 
 .. code-block:: text
 
    group instance                     master                x_um      y_um orient power ground pin     dir net                            source                       state
-   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     214.56    173.88 MX     VDD   VSS    CLK     in  clknet_leaf_85_clk             clkbuf_leaf_85_clk           clock
-   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     214.56    173.88 MX     VDD   VSS    D       in  spare_0_tielow_2_net           spare_0_tielow_2             low
-   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     214.56    173.88 MX     VDD   VSS    RESET_B in  spare_0_tiehigh_0_net          spare_0_tiehigh_0            high
-   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     214.56    173.88 MX     VDD   VSS    Q       out -                              -                            free
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     186.72    158.76 MX     VDD   VSS    CLK     in  clknet_leaf_104_clk            clkbuf_leaf_104_clk          clock
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     186.72    158.76 MX     VDD   VSS    D       in  spare_0_tielow_2_net           spare_0_tielow_2             low
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     186.72    158.76 MX     VDD   VSS    RESET_B in  spare_0_tiehigh_0_net          spare_0_tiehigh_0            high
+   0     spare_0_dfrbpq_1_12          sg13g2_dfrbpq_1     186.72    158.76 MX     VDD   VSS    Q       out -                              -                            free
 
 9.2 Metal-only changes
 ----------------------
@@ -904,7 +917,7 @@ any cell was added, moved or resized. An example call is shown below.
 
 .. code-block:: text
 
-   reconnect_spare spare_0_buf_4_3 {A u_source_window.capture_data[110] X rebuffer1569/A} \
+   reconnect_spare spare_0_buf_4_3 {A u_source_window.capture_data[110] X _16488_/A} \
      spare_ $signal_layers $congestion_report $drc_report
 
 A spare that has been taken shows ``used`` on its output in the new map,
