@@ -34,7 +34,10 @@ its lock check passed.
                                                      1,911 s
    quinoa_mbe   ``signoff run --release``            stopped, since its layout fails drc
    both         own checks                           ``check-staging-reset`` failed on its verdict
-                                                     (below), the others listed below passed
+                                                     (below), ``check-release-rule`` was
+                                                     undecided, ``check-release-fault`` stopped
+                                                     at its patch (run 34), the others listed
+                                                     below passed
    both         power stream                         ``peak-signoff`` failed on the top's share in
                                                      the ``rate`` run at the slow corner
    ===========  ===================================  ===============================================

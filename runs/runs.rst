@@ -98,4 +98,13 @@ cell area without the SRAMs or the lane blocks.
    33   quinoa_lane  release PASS      +0.629  0.000   +0.088  0         0    504,860     85c1b07   33_release_1_2.rst
    33   quinoa_mbe   sign-off FAIL     +0.809  0.000   +0.084  0         2    848,511     85c1b07   33_release_1_2.rst
    34   quinoa_lane  release proof     n/r     n/r     n/r     n/r       n/r  n/r         186bfb8   34_release_rule.rst
+   35   quinoa_mbe   detailed route    +0.670  0.000   +0.086  1         0    n/r         bd563a8   35_top_grid.rst
+   36   quinoa_lane  sign-off PASS     +0.629  0.000   +0.088  0         0    504,860     bd563a8   35_top_grid.rst
+   36   quinoa_lane  release PASS      +0.629  0.000   +0.088  0         0    504,860     bd563a8   35_top_grid.rst
+   36   quinoa_mbe   sign-off PASS     +0.789  0.000   +0.085  0         0    849,453     bd563a8   35_top_grid.rst
+   36   quinoa_mbe   release PASS      +0.789  0.000   +0.085  0         0    849,453     bd563a8   35_top_grid.rst
+   37   quinoa_lane  sign-off PASS     +0.629  0.000   +0.088  0         0    504,860     da00c6a   37_release_1_2.rst
+   37   quinoa_lane  release PASS      +0.629  0.000   +0.088  0         0    504,860     da00c6a   37_release_1_2.rst
+   37   quinoa_mbe   sign-off PASS     +0.789  0.000   +0.085  0         0    849,453     da00c6a   37_release_1_2.rst
+   37   quinoa_mbe   release PASS      +0.789  0.000   +0.085  0         0    849,453     da00c6a   37_release_1_2.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
