@@ -1267,5 +1267,5 @@ every rate window to the cycle model's count. The release run of release
 alone read. Synthesis removes those registers, so the netlists of both
 levels stay byte for byte those of release 1.1, and sign-off's mutant draw
 is unchanged at both levels. Commits bcffb3c and 6a2e815 follow release
-1.1.1 and make the RTL of release 1.2, whose release run is run 33
-(runs/33_release_1_2.rst).
+1.1.1 and make the RTL of release 1.2, whose release run is run 37
+(runs/37_release_1_2.rst).
