@@ -15,8 +15,8 @@ It was cloned afresh with an empty build folder, and ``make signoff`` was
 called once. ``signoff run --release`` ran at the lane once its sign-off
 in ``make signoff`` had ended, in its own output folder.
 
-The clone stood where ``../shared/lock`` did not resolve, so the sign-off
-runs of ``make signoff`` marked the lock check N/A at both levels. The
+The clone stood where sign-off could not reach the locked limits, so the
+sign-off runs of ``make signoff`` marked the lock check N/A at both levels. The
 lane's ``--release`` run was started again once the lock was reachable, and
 its lock check passed.
 
