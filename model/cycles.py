@@ -48,9 +48,16 @@ class Options:
         # window streams in whole between two pixels)
         self.beats = "burst"
 
-        # pixels the transform unit accepts a cycle: 0.5 in the RTL, or 1
-        # with a second field unit, as a bound
+        # pixels the transform unit accepts a cycle: 0.5 in the RTL, with one
+        # field unit for both fields, or 1 with a field unit for each field,
+        # as in the RTL patch of run 38, where a lane granted in one cycle is
+        # not granted in the next
         self.transform_rate = 0.5
+
+        # pixel issue from a tile's acceptance on, before its window is
+        # loaded; the stepper then takes an item only once the window of
+        # its tile is in the lane
+        self.early = False
 
         # lane whose pixel the transform takes next: "round_robin" among the
         # lanes with credit, or "most_credit" (fewest items in flight, round
@@ -223,6 +230,8 @@ class Engine:
         self.chosen_lane = 0
         self.allocated = [[False] * slots for _ in range(4)]
         self.loaded = [[False] * slots for _ in range(4)]
+        self.issuable = [[False] * slots for _ in range(4)]
+        self.lane_window = [[False] * slots for _ in range(4)]
         self.records = [[None] * slots for _ in range(4)]
         self.position = [[0] * slots for _ in range(4)]
         self.order = [collections.deque() for _ in range(4)]
@@ -295,6 +304,8 @@ class Engine:
         choice first."""
         if self.credits[lane] == 0:
             return []
+        if self.options.transform_rate == 1 and self.grant_valid and self.grant_lane == lane:
+            return []
         if self.options.issue == "in_order":
             order = self.order[lane]
             if order and self.loaded[lane][order[0]] and not self.issuing_last(lane, order[0]):
@@ -304,7 +315,8 @@ class Engine:
             return []
         slots = self.options.slots
         turn = [(self.last_slot[lane] + step) % slots for step in range(1, slots + 1)]
-        return [slot for slot in turn if self.loaded[lane][slot] and not self.issuing_last(lane, slot)]
+        ready = self.issuable if self.options.early else self.loaded
+        return [slot for slot in turn if ready[lane][slot] and not self.issuing_last(lane, slot)]
 
     def issuing_last(self, lane, slot):
         """The last pixel of the tile is issued in this cycle."""
@@ -377,7 +389,7 @@ class Engine:
                 blocked = len(lane.beats) > 1 or (head_valid and not pop)
             else:
                 blocked = len(lane.beats) - int(pop) > 1
-            available = bool(lane.queue)
+            available = bool(lane.queue) and (not options.early or self.lane_window[lane.index][lane.queue[0][2]])
             room = lane.reserved < options.output_depth
             take = (not lane.active or final_tap) and available and room and not blocked
             takes[lane.index] = take
@@ -479,6 +491,7 @@ class Engine:
                 assert len(lane.beats) <= options.skid_depth
                 if arrived[2]:
                     self.loaded[index][arrived[1]] = True
+                    self.lane_window[index][arrived[1]] = True
                     accepted = self.accepted_at.pop((index, arrived[1]))
                     self.window_times.append((accepted, cycle + 1))
 
@@ -497,6 +510,7 @@ class Engine:
             if last:
                 self.position[lane][slot] = 0
                 self.loaded[lane][slot] = False
+                self.issuable[lane][slot] = False
                 self.order[lane].remove(slot)
             else:
                 self.position[lane][slot] = position + 1
@@ -512,6 +526,7 @@ class Engine:
             for slot in range(accept_slot, accept_slot + accept_size):
                 self.allocated[accept_lane][slot] = True
             self.records[accept_lane][accept_slot] = tile
+            self.issuable[accept_lane][accept_slot] = True
             self.order[accept_lane].append(accept_slot)
             self.unissued_taps[accept_lane] += sum(tile.taps)
             self.window_queue.append((accept_lane, accept_slot, options.beats_of(tile)))
@@ -519,6 +534,7 @@ class Engine:
         for lane in range(4):
             slot = released[lane]
             if slot is not None:
+                self.lane_window[lane][slot] = False
                 size = options.size(self.records[lane][slot])
                 for part in range(slot, slot + size):
                     self.allocated[lane][part] = False
@@ -692,7 +708,8 @@ def breakdown(engine, first, last):
 
 FIGURE_NAMES = {0: "rate_mpix_s", 1: "correlated_mpix_s", 2: "workload_mpix_s",
                 3: "alternating_mpix_s", 4: "ramp_mpix_s", 5: "clustered_mpix_s",
-                6: "worst_mix_mpix_s", 7: "alternating_full_mpix_s", 8: "clustered_full_mpix_s"}
+                6: "worst_mix_mpix_s", 7: "alternating_full_mpix_s", 8: "clustered_full_mpix_s",
+                9: "heavy_run_full_mpix_s"}
 
 
 def bench_tile(tile):
@@ -853,6 +870,12 @@ DESIGNS = collections.OrderedDict([
     ("1.2 with 8 credits",           dict(work_depth=8)),
     ("1.2 without tap on take",      dict(restart="restart")),
     ("1.2 in turn",                  dict(issue_choice="round_robin")),
+    ("1.2 with 32 credits",          dict(work_depth=32)),
+    ("1.2 with 64 credits",          dict(work_depth=64)),
+    ("1.2 issuing before windows",   dict(early=True, work_depth=32)),
+    ("1.2 merge back to back",       dict(merge="back_to_back", work_depth=32)),
+    ("1.2 least work, 32 credits",   dict(lane_choice="least_work", work_depth=32)),
+    ("1.2 two field units",          dict(transform_rate=1)),
 ])
 
 
