@@ -72,6 +72,7 @@ FIGURE_CLUSTERED   = 5
 FIGURE_WORST_MIX   = 6
 FIGURE_ALTERNATING_FULL = 7
 FIGURE_CLUSTERED_FULL   = 8
+FIGURE_HEAVY_RUN_FULL   = 9
 
 # active rate of 1080i, the floor of a rate window that has one
 ACTIVE_RATE_KPIX_S = 62200
@@ -718,6 +719,24 @@ def full_window_parts(run):
         take_rate(run, first, 16 * 128, 104 * 128, figure, floor=ACTIVE_RATE_KPIX_S)
         run.wait_idle()
 
+    # Three 16-tap tiles in a row within the eight-tile rule, with a full
+    # window for every tile: 104 tiles, with the rate taken from tile 16 to
+    # tile 96 (10,240 pixels). The RTL runs it below the active rate, so the
+    # window holds no floor here: check-full-window-rate holds its figure
+    # to the active rate and reports the open item.
+    run.release()
+    first = run.pixel_count()
+    pattern = HEAVY_RUN_PATTERN
+    tiles = [run.tile(pattern[index % len(pattern)] - 1, index % 56, bank=0, small=False)
+             for index in range(104)]
+    counts = [sorted(set(taps for taps, _ in tile_taps(tile["fields"], tile["old"]))) for tile in tiles]
+    assert counts == [[pattern[index % len(pattern)]] for index in range(len(tiles))], counts
+    assert not any(clamped_taps(tile["fields"], tile["old"]) for tile in tiles)
+    means = [pattern[index % len(pattern)] for index in range(len(tiles))]
+    assert max(sum(means[index:index + 8]) for index in range(len(means) - 7)) <= 56
+    take_rate(run, first, 16 * 128, 96 * 128, FIGURE_HEAVY_RUN_FULL)
+    run.wait_idle()
+
 
 def take_rate(run, first, start, stop, figure, floor=0):
     """Rate between two pixel counts of a part whose tiles begin at first,
@@ -730,6 +749,7 @@ def take_rate(run, first, start, stop, figure, floor=0):
 
 CLUSTERED_PATTERN = [16, 16, 16, 3, 1, 1, 1, 1, 2]
 WORST_PATTERN     = [15, 1, 1, 4, 1, 1, 16, 16]
+HEAVY_RUN_PATTERN = [16, 16, 16, 1, 1, 4, 1, 1]
 
 
 def run_correlated():

@@ -541,6 +541,7 @@ module quinoa_mbe_tb;
       6:       return "worst_mix";
       7:       return "alternating_full";
       8:       return "clustered_full";
+      9:       return "heavy_run_full";
       default: return "steady";
     endcase
   endfunction
@@ -1137,6 +1138,7 @@ module quinoa_mbe_tb;
       6:       $display("FIGURE worst_mix_mpix_s %0.2f", rate);
       7:       $display("FIGURE alternating_full_mpix_s %0.2f", rate);
       8:       $display("FIGURE clustered_full_mpix_s %0.2f", rate);
+      9:       $display("FIGURE heavy_run_full_mpix_s %0.2f", rate);
       default: $display("FIGURE steady_mpix_s %0.2f", rate);
     endcase
     if (rate * 1000.0 < real'(floor_kpix_s))
