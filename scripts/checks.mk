@@ -179,6 +179,43 @@ check-staging-fault: $(STAGING_WORK)/fault/copy/patched $(BENCH_SOURCES) tests/c
 	  echo "staging fault caught: $$(grep -c '^STAGING CUT at' $$log) changed words, log $$log"
 
 # ==========================================================================
+# Rate with full windows
+# ==========================================================================
+
+# The latency run's window of three 16-tap tiles in a row, every window
+# full, in both simulators, held to the active rate. signoff/pending lists
+# the miss as full_window_rate, which the check then reports as open.
+FULL_RATE_LOGS  = $(BENCH_WORK)/simulator/test=latency.log $(BENCH_WORK)/verilator/test=latency.log
+FULL_RATE_WORK := $(CHECKS_WORK)/full_window_rate
+
+.PHONY: check-full-window-rate check-full-window-rate-fault
+check-full-window-rate: scripts/full_window_rate.py
+	@$(MAKE) --no-print-directory bench > /dev/null
+	@python3 scripts/full_window_rate.py --pending signoff/pending $(FULL_RATE_LOGS)
+
+# The check fails on a figure below the active rate that is not listed, on
+# a log without the figure, and on logs that disagree.
+check-full-window-rate-fault: scripts/full_window_rate.py
+	@mkdir -p $(FULL_RATE_WORK)
+	@printf 'FIGURE heavy_run_full_mpix_s 60.36\nBENCH PASS\n' > $(FULL_RATE_WORK)/low.log
+	@printf 'FIGURE heavy_run_full_mpix_s 60.37\nBENCH PASS\n' > $(FULL_RATE_WORK)/other.log
+	@printf 'FIGURE clustered_full_mpix_s 67.33\nBENCH PASS\n' > $(FULL_RATE_WORK)/none.log
+	@printf 'full_window_rate   listed\n' > $(FULL_RATE_WORK)/pending
+	@: > $(FULL_RATE_WORK)/empty
+	@failed=0; \
+	  for case in "empty low.log" "pending none.log" "pending low.log other.log"; do \
+	    set -- $$case; list=$$1; shift; \
+	    logs=""; for log in "$$@"; do logs="$$logs $(FULL_RATE_WORK)/$$log"; done; \
+	    if python3 scripts/full_window_rate.py --pending $(FULL_RATE_WORK)/$$list $$logs \
+	         > $(FULL_RATE_WORK)/out.txt 2>&1; then \
+	      echo "FAIL  the check passed with $$list on $$*"; failed=1; \
+	    else echo "caught: $$(cat $(FULL_RATE_WORK)/out.txt)"; fi; \
+	  done; test $$failed -eq 0
+	@python3 scripts/full_window_rate.py --pending $(FULL_RATE_WORK)/pending $(FULL_RATE_WORK)/low.log \
+	  | grep -q '^OPEN ' || { echo "FAIL  a listed miss is not reported as open"; exit 1; }
+	@echo "full window rate check: every bad input caught"
+
+# ==========================================================================
 # Mutant proofs
 # ==========================================================================
 
@@ -970,7 +1007,8 @@ check-antennas: check-antennas-lane check-antennas-top
 # read the sign-off reports, so they run last.
 SIGNOFF_CHECKS := check-scan-shift check-reset-x check-staging-reset check-staging-fault check-extraction \
                   check-flat-timing check-fill-timing check-sram-model check-lane-floorplan check-top-floorplan \
-                  check-lane-spares check-lane-decap check-top-spares check-top-decap check-handoff check-lane-metal5
+                  check-lane-spares check-lane-decap check-top-spares check-top-decap check-handoff check-lane-metal5 \
+                  check-full-window-rate check-full-window-rate-fault
 # The antenna check takes most of an hour at the top, the mutant proofs
 # about ten minutes and the release rule's proofs about five, so they run
 # beside the others.
