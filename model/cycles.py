@@ -871,10 +871,13 @@ DESIGNS = collections.OrderedDict([
     ("1.2 without tap on take",      dict(restart="restart")),
     ("1.2 in turn",                  dict(issue_choice="round_robin")),
     ("1.2 with 32 credits",          dict(work_depth=32)),
+    ("1.2 with 48 credits",          dict(work_depth=48)),
     ("1.2 with 64 credits",          dict(work_depth=64)),
-    ("1.2 issuing before windows",   dict(early=True, work_depth=32)),
-    ("1.2 merge back to back",       dict(merge="back_to_back", work_depth=32)),
-    ("1.2 least work, 32 credits",   dict(lane_choice="least_work", work_depth=32)),
+    ("1.2 with 16 outputs",          dict(output_depth=16)),
+    ("1.2 least work",               dict(lane_choice="least_work")),
+    ("1.2 merge back to back",       dict(merge="back_to_back")),
+    ("1.2 issuing before windows",   dict(early=True)),
+    ("1.2 early, 48 credits",        dict(early=True, work_depth=48)),
     ("1.2 two field units",          dict(transform_rate=1)),
 ])
 
