@@ -107,4 +107,10 @@ cell area without the SRAMs or the lane blocks.
    37   quinoa_lane  release PASS      +0.629  0.000   +0.088  0         0    504,860     da00c6a   37_release_1_2.rst
    37   quinoa_mbe   sign-off PASS     +0.789  0.000   +0.085  0         0    849,453     da00c6a   37_release_1_2.rst
    37   quinoa_mbe   release PASS      +0.789  0.000   +0.085  0         0    849,453     da00c6a   37_release_1_2.rst
+   38   quinoa_mbe   floorplan (stop)  n/r     n/r     n/r     n/r       n/r  844,807     f567929   38_full_window_rate.rst
+   38   quinoa_mbe   global route      n/r     n/r     n/r     362       n/r  n/r         f53364e   38_full_window_rate.rst
+   38   quinoa_mbe   global route      -0.504  -6.903  +0.072  0         n/r  n/r         f53364e   38_full_window_rate.rst
+   38   quinoa_mbe   detailed (stop)   n/r     n/r     n/r     0         n/r  n/r         f53364e   38_full_window_rate.rst
+   39   quinoa_lane  sign-off PASS     +0.629  0.000   +0.088  0         0    504,860     fd6f96e   38_full_window_rate.rst
+   39   quinoa_mbe   sign-off PASS     +0.789  0.000   +0.085  0         0    849,453     fd6f96e   38_full_window_rate.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================

@@ -7,6 +7,7 @@ quinoa_lane,bench_bist_cycles,2574
 quinoa_lane,bench_clustered_full_mpix_s,67.33
 quinoa_lane,bench_clustered_mpix_s,66.61
 quinoa_lane,bench_correlated_mpix_s,61.22
+quinoa_lane,bench_heavy_run_full_mpix_s,60.36
 quinoa_lane,bench_idle_end_ns,30457.6
 quinoa_lane,bench_idle_start_ns,829.6
 quinoa_lane,bench_ramp_mpix_s,56.97
@@ -37,6 +38,7 @@ quinoa_mbe,bench_bist_cycles,2574
 quinoa_mbe,bench_clustered_full_mpix_s,67.33
 quinoa_mbe,bench_clustered_mpix_s,66.61
 quinoa_mbe,bench_correlated_mpix_s,61.22
+quinoa_mbe,bench_heavy_run_full_mpix_s,60.36
 quinoa_mbe,bench_idle_end_ns,30457.6
 quinoa_mbe,bench_idle_start_ns,829.6
 quinoa_mbe,bench_ramp_mpix_s,56.97
