@@ -275,9 +275,14 @@ lanes' work queue, the grant and the tap stepper for rows 23 and 24.
        alternating and clustered mixes with a full window for every tile
        and fails either below 62.2 Mpixel/s (commit fd1fd2e). Release
        1.1.1 gave 60.37 and 62.98. Commit bcffb3c gives 63.74 and 67.33
-       (specification, section 4.3).
+       (specification, section 4.3). Other in-rule mixes with full windows
+       still run below 62.2: 60.36 on 16, 16, 16, 1, 1, 4, 1 and 1 taps,
+       and 59.84 in the cycle model's searches. No mend fits the locked
+       limits (run 38), so the miss is open (signoff/pending
+       ``full_window_rate``).
      - ``latency`` run (``alternating_full_mpix_s`` and
-       ``clustered_full_mpix_s``), ``make bench`` on commit 947257c
+       ``clustered_full_mpix_s``), ``make bench`` on commit 947257c;
+       ``heavy_run_full_mpix_s`` and ``check-full-window-rate``, run 39
    * - 25
      - With ``pix_ready`` high at the block, four lanes share the pixel
        merge, which grants a lane at most every other cycle. A pixel then

@@ -499,8 +499,12 @@ those of run 37.
   tap footprint fits 20 x 12 pixels. A picture rotated or shrunk so far
   that its light tiles need full windows runs the alternating mix at 63.74
   Mpixel/s and the clustered mix at 67.33 in the testbench (``latency``
-  run, sign-off's bench check in run 37). The rates assume windows sent
-  without gaps (section 3.1).
+  run, sign-off's bench check in run 37). Other mixes within the eight-tile
+  rule run below 62.2 Mpixel/s with full windows: three 16-tap tiles in a
+  row (16, 16, 16, 1, 1, 4, 1 and 1 taps) at 60.36 in the testbench (run
+  39), and searches of the cycle model find mixes down to 59.84
+  (specification, section 4.2). This is an open item. The rates assume
+  windows sent without gaps (section 3.1).
 - With four lanes sharing the pixel merge, a pixel can wait in its lane's
   output queue with ``pix_ready`` high. ``make bench-latency`` on commit
   947257c, whose lane and dispatcher are those of release 1.2, gives up to

@@ -422,6 +422,37 @@ Each of the lowest mixes puts heavy tiles in a row, and the transform unit
 waits while every lane with a loaded tile has spent its credits. On commit
 bcffb3c the lowest mix found, 62.50 Mpixel/s, is above 62.2 by 0.5%. A
 search is not a proof, and no testbench run measures that mix.
+
+With a full window for every tile the rule does not hold. At a mean of 7
+taps the lanes then need exactly the transform unit's 2 cycles a pixel, so
+neither side has slack, and eight tiles in flight do not carry the
+transform unit's output across heavy tiles in a row. Searches of 26 minutes
+with full windows (``python3 model/cycles.py search --seconds 1560 --seed
+S --small-taps 0``, release 1.2) found the mixes listed below, and the
+``latency`` run measures the mix of seed 14 at 60.36 Mpixel/s (section
+4.3). The miss is an open item (signoff/pending ``full_window_rate``).
+
+.. table:: Lowest mixes of the full-window searches (cycle model, release 1.2)
+
+   ====  ==========================================  ==========
+   Seed  Tap counts of successive tiles, repeated    Mpixel/s
+   ====  ==========================================  ==========
+   11    3, 1, 1, 16, 1, 16, 16 and 2                60.60
+   12    12, 15, 1, 1, 1, 1, 14 and 11               59.96
+   13    1, 1, 3, 1, 13, 9, 14 and 14                59.84
+   14    16, 16, 16, 1, 1, 4, 1 and 1                60.36
+   ====  ==========================================  ==========
+
+Run 38 tried three mends. Work queues of 32, 48 or 64 items still leave
+searched mixes below 62.2 (61.73 at 32 items), and a lane with 48 items
+does not fit the locked lane outline. Scheduling changes without storage
+gain at most 1.2 Mpixel/s on the mix of seed 14. A field unit for each
+field, which lets the transform unit take a pixel every cycle, runs that
+mix at 65.51 and its searches find no in-rule mix below 63.27 with full
+windows, but it doubles the transform unit's arithmetic: the top then has
+56,642 cells, over the 45,000 that sign-off allows, and does not fit the
+spine of the locked outline.
+
 4.3 Rate by mix
 ---------------
 
@@ -453,6 +484,7 @@ a window of any other length, so the two cannot drift apart.
    15, 1, 1, 4, 1, 1, 16 and 16 taps           exactly 6.875    52.56 (m)  62.88      64.09      ``correlated``, ``worst_mix_mpix_s``
    1 and 13 taps, every window full            exactly 7        57.74 (m)  60.37      63.74      ``latency``, ``alternating_full_mpix_s``
    16, 16, 16, 3, 1, 1, 1, 1, 2, windows full  7 at most        49.93 (m)  62.98      67.33      ``latency``, ``clustered_full_mpix_s``
+   16, 16, 16, 1, 1, 4, 1, 1, windows full     exactly 7        n/r        n/r        60.36      ``latency``, ``heavy_run_full_mpix_s``
    24 tiles at 5 taps, then 24 at 9            up to 9          60.21      61.14      61.22      ``correlated``, ``correlated_mpix_s``
    1 to 13 taps, ramp across each tile row     up to 13         55.97      56.67      56.97      ``correlated``, ``ramp_mpix_s``
    16 taps on every pixel                      16               31.75      31.74      31.75      ``workload``, ``workload_mpix_s``
@@ -460,10 +492,14 @@ a window of any other length, so the two cannot drift apart.
 
 The locked goals ask for 62.2 Mpixel/s on the ``rate``, alternating and
 clustered mixes, and the RTL meets all three. The requirement reads
-62.2 Mpixel/s for every mix that meets the eight-tile rule. The worst mix
-and the two mixes with full windows meet it too, and so does the lowest
+62.2 Mpixel/s for every mix that meets the eight-tile rule. With small
+windows for light tiles the worst mix meets it, and so does the lowest
 in-rule mix that the cycle model's search found, at 62.50 Mpixel/s
-(section 4.2). No testbench run measures that mix.
+(section 4.2), which no testbench run measures. With a full window for
+every tile the alternating and clustered mixes meet it, but the mix of
+three 16-tap tiles in a row does not (60.36 Mpixel/s), and the
+full-window searches find mixes down to 59.84 (section 4.2). That miss is
+an open item.
 
 The figures hold under two conditions of the traffic. First, the reader
 sends each window without gaps. The stepper is held only while a beat
@@ -473,16 +509,22 @@ Second, the light tiles get small windows where their footprints allow. A
 tile gets one only where the footprints of all its taps fit 20 x 12 pixels
 at its origin, which tiles of a few taps at about unity scale do, and a
 picture rotated or shrunk far enough gives its light tiles full windows.
-The last two parts of the ``latency`` run measure such a picture. They
-repeat the alternating and clustered mixes on coefficient set
-``column_taps``, in which every pixel of tile column k has 1 + k taps,
-with ``small`` clear in every command. Each part is 112 tiles, and the
-rate is taken from tile 16 to tile 104. The testbench fails either window
-below 62.2 Mpixel/s. Both simulators give 63.74 Mpixel/s (11,264 pixels in
+The last three parts of the ``latency`` run measure such a picture, on
+coefficient set ``column_taps``, in which every pixel of tile column k has
+1 + k taps, with ``small`` clear in every command. The first two repeat
+the alternating and clustered mixes in 112 tiles each, with the rate taken
+from tile 16 to tile 104, and the testbench fails either window below
+62.2 Mpixel/s. Both simulators give 63.74 Mpixel/s (11,264 pixels in
 23,857 cycles) on the alternating mix and 67.33 (11,264 pixels in 22,587
-cycles) on the clustered mix, and the cycle model gives the same lengths.
-These windows are kept out of the runs that print the locked goals and the
-power windows, because a failing run prints no figures.
+cycles) on the clustered mix. The third repeats 16, 16, 16, 1, 1, 4, 1 and
+1 taps in 104 tiles, with the rate taken from tile 16 to tile 96. Both
+simulators give 60.36 Mpixel/s (10,240 pixels in 22,902 cycles). That
+window has no floor in the testbench, since the RTL misses the rate on it,
+and ``check-full-window-rate`` holds its figure to 62.2 Mpixel/s, as an
+open item while signoff/pending lists ``full_window_rate``. The cycle
+model gives the same lengths for all three. These windows are kept out of
+the runs that print the locked goals and the power windows, because a
+failing run prints no figures.
 
 The ``rate`` mix keeps a narrow spread around 7. Its tiles have mean tap
 counts from 3.5 to 10.5 (3 to 11 taps a pixel), sent light and heavy in
@@ -1055,7 +1097,9 @@ show, in the two runs of the second table.
                      compared with the model, then the alternating and clustered
                      mixes with a full window for every tile, prints
                      ``alternating_full_mpix_s`` and ``clustered_full_mpix_s`` and
-                     fails either below 62.2 Mpixel/s
+                     fails either below 62.2 Mpixel/s, then three 16-tap tiles in
+                     a row with full windows, prints ``heavy_run_full_mpix_s``,
+                     which ``check-full-window-rate`` holds to 62.2
    ``core_reset``    core reset alone in mid-traffic, in mid-window and with a commit
                      pending, stale windows, a command taken at the first edge that
                      the release allows, then two full and twelve small windows in
