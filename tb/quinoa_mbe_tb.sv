@@ -78,6 +78,11 @@ module quinoa_mbe_tb;
   localparam int MODE_NEVER  = 1;
   localparam int MODE_RANDOM = 2;
 
+  // how the reader sends a tile's window
+  localparam int WINDOW_OWN         = 0;
+  localparam int WINDOW_OTHER_SIZE  = 1;
+  localparam int WINDOW_EARLIER_TAG = 2;
+
   // register map
   localparam logic [11:0] ADDR_COMMIT = 12'h080;
   localparam logic [11:0] ADDR_STATUS = 12'h084;
@@ -167,10 +172,12 @@ module quinoa_mbe_tb;
 
   // Script line: operation [127:120], a [119:96], b [95:64], c [63:0].
   // Tile line: lane plus one or zero [127:120], gate [119:112], commit
-  // [111:104], window [103:96], block for the old set [95:80], block for the
-  // new set [79:64], command [63:0].
+  // [111:104], how the window is sent [103:102], window [101:96], block for
+  // the old set [95:80], block for the new set [79:64], command [63:0].
   // A block is 128 expected pixels and a window 128 beats of its own shape,
-  // and every case file is written by model/cases.py.
+  // and every case file is written by model/cases.py. An old block of
+  // NO_BLOCK marks a tile that takes no window and gives no pixel before a
+  // core reset.
   logic [127:0]  script_mem [0:SCRIPT_LINES-1];
   logic [127:0]  tile_mem   [0:TILE_LINES-1];
   logic [47:0]   pixel_mem  [0:PIXEL_LINES-1];
@@ -206,11 +213,14 @@ module quinoa_mbe_tb;
   int            next_tile;
   int            accepted;
 
-  // window reader, one job per accepted command
-  int            job_window [0:TILE_LINES-1];
-  int            job_tag    [0:TILE_LINES-1];
-  bit            job_small  [0:TILE_LINES-1];
-  bit            job_shape  [0:TILE_LINES-1];
+  // window reader, one job per accepted command, with the size of the
+  // window sent and its first beat that no command takes
+  int            job_window  [0:TILE_LINES-1];
+  int            job_tag     [0:TILE_LINES-1];
+  bit            job_small   [0:TILE_LINES-1];
+  bit            job_shape   [0:TILE_LINES-1];
+  int            job_discard [0:TILE_LINES-1];
+  bit            short_sent;
   int            job_head;
   int            job_tail;
   int            beat;
@@ -219,6 +229,7 @@ module quinoa_mbe_tb;
 
   // scoreboard, indexed by tag
   bit            tag_busy   [0:511];
+  bit            tag_stalls [0:511];
   int            tag_tile   [0:511];
   int            tag_next   [0:511];
   int            tag_total  [0:511];
@@ -351,7 +362,11 @@ module quinoa_mbe_tb;
   endfunction
 
   function automatic int tile_window(input int tile);
-    return int'(tile_mem[tile][103:96]);
+    return int'(tile_mem[tile][101:96]);
+  endfunction
+
+  function automatic int tile_sent(input int tile);
+    return int'(tile_mem[tile][103:102]);
   endfunction
 
   function automatic int tile_commit(input int tile);
@@ -374,9 +389,12 @@ module quinoa_mbe_tb;
     logic [63:0] command;
     int          tag;
     int          commit;
+    int          sent;
+    int          job;
     command = tile_command(tile);
     tag     = int'(command[51:43]);
     commit  = tile_commit(tile);
+    sent    = tile_sent(tile);
     if (tag_busy[tag])
       fail($sformatf("tile %0d accepted with tag 0x%03h still in flight", tile, tag));
     tag_busy[tag]  = 1'b1;
@@ -384,6 +402,7 @@ module quinoa_mbe_tb;
     tag_next[tag]  = 0;
     tag_total[tag] = 16 * (int'(command[16:14]) + 1);
     tag_lane[tag]  = tile_lane(tile);
+    tag_stalls[tag] = tile_block(tile, 0) == int'(NO_BLOCK);
     if (commit == 0 || tile_block(tile, 1) == int'(NO_BLOCK))
       tag_choice[tag] = 2'b01;
     else if (commits_requested < commit)
@@ -395,12 +414,27 @@ module quinoa_mbe_tb;
     tile_order[tile] = accepted;
     accepted = accepted + 1;
     busy = busy + 1;
-    job_window[job_tail % TILE_LINES] = tile_window(tile);
-    job_tag[job_tail % TILE_LINES]    = tag;
-    job_small[job_tail % TILE_LINES]  = command[52];
-    job_shape[job_tail % TILE_LINES]  = command[41];
+
+    // window to send
+    job = job_tail % TILE_LINES;
+    job_window[job] = tile_window(tile);
+    job_tag[job]    = (sent == WINDOW_EARLIER_TAG) ? int'(tile_command(tile - 1)[51:43]) : tag;
+    job_small[job]  = command[52] ^ (sent == WINDOW_OTHER_SIZE);
+    job_shape[job]  = command[41];
     job_tail = job_tail + 1;
-    tag_pending[tag] = tag_pending[tag] + 1;
+    tag_pending[job_tag[job]] = tag_pending[job_tag[job]] + 1;
+
+    // A 64-beat window for a full command takes the first 64 beats of the
+    // next window, and the rest of that window has no first beat. A stalled
+    // tile's window with its own tag is compared with an earlier tag. The
+    // model checks that its framing discards exactly these beats.
+    if (short_sent || (command[52] && sent == WINDOW_OTHER_SIZE))
+      job_discard[job] = SMALL_BEATS;
+    else if (tag_stalls[tag] && sent != WINDOW_EARLIER_TAG)
+      job_discard[job] = 0;
+    else
+      job_discard[job] = BEATS;
+    short_sent = !command[52] && sent == WINDOW_OTHER_SIZE;
   endtask
 
   // Old and new sets must split the tiles of one commit in acceptance order.
@@ -480,6 +514,11 @@ module quinoa_mbe_tb;
       return;
     end
     tile = tag_tile[tag];
+    if (tag_stalls[tag]) begin
+      fail($sformatf("tile %0d tag 0x%03h: pixel index %0d from a tile that has no window (data %012h)",
+                     tile, tag, index, value));
+      return;
+    end
     if (index != tag_next[tag]) begin
       fail($sformatf("tile %0d tag 0x%03h: index %0d where %0d was due", tile, tag, index, tag_next[tag]));
       return;
@@ -744,7 +783,8 @@ module quinoa_mbe_tb;
 
   // A small window is the top-left 10 x 6 quads of the tile's window, read
   // in that window's own row length. Its four padding beats continue into
-  // the seventh row of quads, as the case writer's model sends them.
+  // the seventh row of quads, as the case writer's model sends them. A
+  // window of the other size is sent the same way for its own size.
   function automatic logic [191:0] window_beat(input int job, input int number);
     int row;
     if (!job_small[job])
@@ -757,6 +797,10 @@ module quinoa_mbe_tb;
   // sending those of tiles that a core reset has discarded.
   task automatic window_port();
     int job;
+    job = job_head % TILE_LINES;
+    if (win_valid && !win_ready && rst_n && job_head != job_tail && beat >= job_discard[job])
+      fail($sformatf("win_ready low for beat %0d of the window with tag 0x%03h, which no command takes",
+                     beat, job_tag[job]));
     if (win_valid && win_ready) begin
       beats_sent = beats_sent + 1;
       beat = beat + 1;
@@ -824,6 +868,11 @@ module quinoa_mbe_tb;
       if (busy != 0)
         discard_tiles();
       reset_seen = 1'b1;
+
+      // windows still to send meet a new framing, and are not judged
+      for (int job = job_head; job < job_tail; job++)
+        job_discard[job % TILE_LINES] = BEATS;
+      short_sent = 1'b0;
     end
 
     // first edges after the release
@@ -1062,16 +1111,17 @@ module quinoa_mbe_tb;
   endtask
 
   // A released tile that the driver has not yet offered counts as work.
-  function automatic bit bench_idle();
+  function automatic bit bench_idle(input int in_flight);
     if (next_tile < tile_count && script_mark >= tile_gate(next_tile))
       return 1'b0;
-    return busy == 0 && job_head == job_tail && !cmd_valid;
+    return busy <= in_flight && job_head == job_tail && !cmd_valid;
   endfunction
 
-  task automatic wait_until_idle();
+  // Every window is sent and at most in_flight tiles are left.
+  task automatic wait_until_idle(input int in_flight);
     int waited;
     waited = 0;
-    while (!bench_idle() && waited < WAIT_LIMIT) begin
+    while (!bench_idle(in_flight) && waited < WAIT_LIMIT) begin
       @(negedge clk);
       waited = waited + 1;
     end
@@ -1433,7 +1483,7 @@ module quinoa_mbe_tb;
         OP_WAIT_BEAT:
           wait_until_beat(int'(a));
         OP_WAIT_IDLE:
-          wait_until_idle();
+          wait_until_idle(int'(a));
         OP_RATE_START: begin
           rate_start_ns     = $realtime;
           rate_start_pixels = pixels;
@@ -1510,6 +1560,7 @@ module quinoa_mbe_tb;
     accepted          = 0;
     job_head          = 0;
     job_tail          = 0;
+    short_sent        = 1'b0;
     beat              = 0;
     beats_sent        = 0;
     busy              = 0;
@@ -1534,6 +1585,7 @@ module quinoa_mbe_tb;
     cmd_mode          = MODE_ALWAYS;
     for (int tag = 0; tag < 512; tag++) begin
       tag_busy[tag]    = 1'b0;
+      tag_stalls[tag]  = 1'b0;
       tag_pending[tag] = 0;
     end
     for (int index = 0; index < 4; index++)
