@@ -59,6 +59,11 @@ ALWAYS = 0
 NEVER  = 1
 RANDOM = 2
 
+# how the reader sends a tile's window, in the top bits of its window byte
+WINDOW_OWN         = 0
+WINDOW_OTHER_SIZE  = 1
+WINDOW_EARLIER_TAG = 2
+
 # transfer types as the bench codes them
 NONSEQ = 0
 IDLE   = 1
@@ -406,14 +411,66 @@ def held_lanes(tiles):
     return lanes
 
 
-def expected_words(fields, contents, window):
-    """Output words of a tile that sees the set contents in its bank."""
+def window_beats(window, shape, small):
+    beats = WINDOWS[window]
+    return small_window(beats, shape) if small else beats
+
+
+def expected_words(fields, contents, window, beats=None):
+    """Output words of a tile that sees the set contents in its bank, from
+    the beats that it took, by default those of its own window."""
     banks = [ZERO, ZERO]
     banks[fields["bank"]] = contents
-    beats = WINDOWS[window]
-    if fields["small"]:
-        beats = small_window(beats, fields["shape"])
+    if beats is None:
+        beats = window_beats(window, fields["shape"], fields["small"])
     return mbe.tile_pixels(fields, banks, beats)
+
+
+def sent_window(tiles, index):
+    """Tag and beats of the window that the reader sends for a tile. A
+    window of the other size is the small window of the named one for a
+    full command, and the named window in its own layout for a small one."""
+    tile = tiles[index]
+    fields = tile["fields"]
+    small = fields["small"] ^ (tile["sent"] == WINDOW_OTHER_SIZE)
+    beats = window_beats(tile["window"], fields["shape"], small)
+    tag = fields["tag"]
+    if tile["sent"] == WINDOW_EARLIER_TAG:
+        tag = tiles[index - 1]["fields"]["tag"]
+    return tag, beats
+
+
+def frame_windows(tiles):
+    """Beats that each tile takes, or None, when every command is accepted
+    before its window and the windows are sent in order. The first beat of
+    a window is compared with the tag of the oldest command without a
+    window. A match is loaded with as many beats as the command's size
+    bit asks, whatever win_first is on them, and any other beat is
+    discarded. Also returns the first discarded beat of every window."""
+    waiting = list(range(len(tiles)))
+    taken = [None] * len(tiles)
+    discarded = []
+    loading, needed = None, 0
+    for index in range(len(tiles)):
+        tag, beats = sent_window(tiles, index)
+        first_discarded = len(beats)
+        for number, beat in enumerate(beats):
+            if loading is None and number == 0 and waiting and tiles[waiting[0]]["fields"]["tag"] == tag:
+                loading = waiting.pop(0)
+                needed = SMALL_BEATS if tiles[loading]["fields"]["small"] else BEATS
+                taken[loading] = []
+            if loading is None:
+                # win_ready is high for a discarded beat only while a command waits
+                assert waiting, "beat discarded with no command waiting"
+                first_discarded = min(first_discarded, number)
+                assert first_discarded in (0, SMALL_BEATS), "a window discarded from beat %d" % number
+                continue
+            taken[loading].append(beat)
+            if len(taken[loading]) == needed:
+                loading = None
+        discarded.append(first_discarded)
+    assert loading is None, "a window still loading after the last beat"
+    return taken, discarded
 
 # ==========================================================================
 # Runs
@@ -495,9 +552,11 @@ class Run:
         self.barrier = max(self.barrier, count)
         self.op(OP_WAIT_ACCEPTED, count, limit)
 
-    def wait_idle(self):
+    def wait_idle(self, in_flight=0):
+        """Wait until every window is sent and no more than in_flight tiles
+        are still in flight."""
         self.barrier = len(self.tiles)
-        self.op(OP_WAIT_IDLE)
+        self.op(OP_WAIT_IDLE, in_flight)
 
     def core_reset(self, in_flight=0):
         """Both active banks are zero after a core reset, and a pending
@@ -559,10 +618,11 @@ class Run:
         return sum(16 * (tile["fields"]["height"] + 1) for tile in self.tiles)
 
     def tile(self, tile_x, tile_y, bank, shape=WIDE, rows=8, window=None, origin=None,
-             shift=(0, 0), tag=None, small=None):
+             shift=(0, 0), tag=None, small=None, sent=WINDOW_OWN):
         """A tile command gated by the last mark, using the bank contents
         that it will find when it is accepted. The window size follows the
-        controller's rule unless small forces it."""
+        controller's rule unless small forces it, and sent says how the
+        reader sends the window."""
         if tag is None:
             tag = self.tags[len(self.tiles) % len(self.tags)] if self.tags else (37 * len(self.tiles) + 5) % 512
         if window is None:
@@ -578,17 +638,42 @@ class Run:
         seen = [old] if new is None else ([old, new] if old != ZERO else [new, old])
         fields = choose_window(fields, seen, origin, shift, small)
         tile = dict(fields=fields, bank=bank, window=window, gate=self.marks,
-                    commit=commit, old=old, new=new, lane=None)
+                    commit=commit, old=old, new=new, lane=None, sent=sent, taken=None, stalls=False)
         self.tiles.append(tile)
         return tile
 
-    def block(self, fields, contents, window):
-        words = expected_words(fields, contents, window)
+    def frame(self, tiles):
+        """Give each tile of a group the beats that it takes by the framing
+        rule, where the group is accepted into an empty block before any of
+        its windows is sent. A tile that takes none stalls until a core
+        reset. The bench takes the discarded beats of a window from the
+        tile before and its own flags, so the rule it uses is checked here.
+        A tile keeps no beats of its own where it took its own window."""
+        assert tiles == self.tiles[len(self.tiles) - len(tiles):]
+        taken, discarded = frame_windows(tiles)
+        after_short = False
+        for tile, beats, first_discarded in zip(tiles, taken, discarded):
+            small = tile["fields"]["small"]
+            other_size = tile["sent"] == WINDOW_OTHER_SIZE
+            if after_short or (small and other_size):
+                bench_rule = SMALL_BEATS
+            elif beats is None and tile["sent"] != WINDOW_EARLIER_TAG:
+                bench_rule = 0
+            else:
+                bench_rule = SMALL_BEATS if small ^ other_size else BEATS
+            assert first_discarded == bench_rule, (tile["fields"], first_discarded, bench_rule)
+            after_short = not small and other_size
+            tile["stalls"] = beats is None
+            if beats != window_beats(tile["window"], tile["fields"]["shape"], small):
+                tile["taken"] = beats
+
+    def block(self, fields, contents, window, beats=None):
+        words = expected_words(fields, contents, window, beats)
 
         # A small window holds the top-left of the named window, so a tile
         # that no small limit clamps must give the same pixels from the full
         # window at the same origin.
-        if fields["small"] and not clamped_taps(fields, contents):
+        if fields["small"] and beats is None and not clamped_taps(fields, contents):
             assert words == expected_words(dict(fields, small=0), contents, window), fields
         pixels = tuple(word & ((1 << 48) - 1) for word in words)
         key = pixels
@@ -605,15 +690,18 @@ class Run:
         for tile in self.tiles:
             fields = tile["fields"]
             command = mbe.encode_command(**fields)
-            old = self.block(fields, tile["old"], tile["window"])
-            new = NO_BLOCK
-            if tile["new"] is not None and tile["commit"] != 0:
-                new = self.block(fields, tile["new"], tile["window"])
+            old, new = NO_BLOCK, NO_BLOCK
+            if not tile["stalls"]:
+                old = self.block(fields, tile["old"], tile["window"], tile["taken"])
+            if not tile["stalls"] and tile["new"] is not None and tile["commit"] != 0:
+                new = self.block(fields, tile["new"], tile["window"], tile["taken"])
                 if new == old:
                     new = NO_BLOCK
             lane = 0 if tile["lane"] is None else tile["lane"] + 1
+            assert tile["window"] < 64
+            window = tile["window"] | (tile["sent"] << 6)
             tile_lines.append("%02x%02x%02x%02x%04x%04x%016x\n"
-                              % (lane, tile["gate"], tile["commit"], tile["window"], old, new, command))
+                              % (lane, tile["gate"], tile["commit"], window, old, new, command))
         assert len(self.tiles) <= 1024 and self.marks < 256 and self.commits < 256
         assert len(self.blocks) * TILE_PIXELS <= 262144
 
