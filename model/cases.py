@@ -1135,7 +1135,91 @@ def run_core_reset():
     assert sorted(tile["lane"] for tile in tiles) == sorted(list(range(4)) * 4)
     run.wait_accepted(limit=200)
     run.mode(OP_PIX_MODE, ALWAYS)
+    run.wait_idle()
+    window_length_parts(run)
     return run
+
+
+def length_tiles(run, tiles, tile_y):
+    """Tiles given as (size, shape, sent), the small ones from the one to
+    three taps of steps3 in bank 0, the full ones from the set in bank 1."""
+    columns = (8, 40, 80)
+    made = []
+    for index, (size, shape, sent) in enumerate(tiles):
+        if size == "F":
+            tile = run.tile(20 + index, tile_y, bank=1, shape=shape, sent=sent)
+        else:
+            tile = run.tile(columns[index % 3] + index % 8, tile_y, bank=0, shape=shape, sent=sent)
+        assert tile["fields"]["small"] == (size == "S"), (size, tile["fields"])
+        made.append(tile)
+    run.frame(made)
+    return made
+
+
+def window_length_parts(run):
+    """Windows whose length disagrees with their command's size bit. Every
+    command of a group is accepted before its windows are sent, so that
+    the framing is fixed."""
+
+    # Small commands sent full windows, one followed by a full window and
+    # one by a small one. Each takes the first 64 beats, which for the wide
+    # shape are not its small window, and the next window is framed as
+    # usual. The pixel port is held until every window is in, so that all
+    # their quarters are allocated together.
+    setup(run, "steps3", "slant7")
+    run.mode(OP_WIN_MODE, NEVER)
+    run.mode(OP_PIX_MODE, NEVER)
+    run.release()
+    tiles = length_tiles(run, [("S", WIDE, WINDOW_OWN), ("S", WIDE, WINDOW_OTHER_SIZE), ("F", WIDE, WINDOW_OWN),
+                               ("S", WIDE, WINDOW_OTHER_SIZE), ("S", TALL, WINDOW_OWN), ("F", TALL, WINDOW_OWN)], 21)
+    for tile in (tiles[1], tiles[3]):
+        assert tile["taken"] == WINDOWS[tile["window"]][:SMALL_BEATS]
+        assert tile["taken"] != small_window(WINDOWS[tile["window"]], WIDE)
+    run.wait_accepted()
+    run.mode(OP_WIN_MODE, ALWAYS)
+    run.wait_idle(in_flight=len(tiles))
+    run.mode(OP_PIX_MODE, ALWAYS)
+    run.wait_idle()
+
+    # A full command sent 64 beats takes the first 64 of the next window
+    # too. The commands behind it then wait for a window with the tag of
+    # the one whose window was taken, so theirs drain and they give no
+    # pixels until the core reset.
+    run.mode(OP_WIN_MODE, NEVER)
+    run.release()
+    tiles = length_tiles(run, [("F", WIDE, WINDOW_OTHER_SIZE), ("F", TALL, WINDOW_OWN), ("S", WIDE, WINDOW_OWN),
+                               ("F", WIDE, WINDOW_OWN)], 22)
+    head, taken_from = tiles[0], tiles[1]
+    assert head["taken"] == small_window(WINDOWS[head["window"]], WIDE) + WINDOWS[taken_from["window"]][:SMALL_BEATS]
+    assert [tile["stalls"] for tile in tiles] == [False, True, True, True]
+    stalled_reset(run, 3, 24)
+
+    # The same, with a later window carrying the tag of the command whose
+    # window was taken, which is then loaded for that command.
+    run.mode(OP_WIN_MODE, NEVER)
+    run.release()
+    tiles = length_tiles(run, [("F", WIDE, WINDOW_OTHER_SIZE), ("F", WIDE, WINDOW_OWN),
+                               ("F", TALL, WINDOW_EARLIER_TAG), ("S", WIDE, WINDOW_OWN)], 23)
+    assert tiles[1]["taken"] == WINDOWS[tiles[2]["window"]]
+    assert [tile["stalls"] for tile in tiles] == [False, False, True, True]
+    stalled_reset(run, 2, 25)
+
+
+def stalled_reset(run, stalled, tile_y):
+    """Send the windows of a group whose last tiles stall, give those time
+    to show a pixel, then reset the core and run normal traffic of both
+    sizes."""
+    run.wait_accepted()
+    run.mode(OP_WIN_MODE, ALWAYS)
+    run.wait_idle(in_flight=stalled)
+    run.wait_cycles(2000)
+    run.core_reset(in_flight=stalled)
+    run.wait_cycles(4)
+    run.core_release()
+    setup(run, "steps3", "slant7")
+    run.release()
+    mixed_tiles(run, "FSSF", 100, tile_y)
+    run.wait_idle()
 
 
 # Offsets of hresetn from the hclk edge that ends a staging write's data
