@@ -328,7 +328,7 @@ lanes' work queue, the grant and the tap stepper for rows 23 and 24.
      - No RTL change. The interface specification (section 3.1) gives the
        outcome for a window of either wrong length and makes the matching
        length a rule of the reader.
-     - not covered by a test
+     - ``core_reset`` run, windows of both wrong lengths (commit 0cf53ed)
    * - 28
      - The top's area and floorplan were not recomputed. Synthesis of
        release 1.1 gives 35,274 top cells against 33,447, and the spine

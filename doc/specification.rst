@@ -1107,7 +1107,8 @@ show, in the two runs of the second table.
                      the quarters cut in mid-load loaded again for tiles of both sizes,
                      then a reset with 16 small tiles in flight and the pixel port
                      held, after which 16 more small tiles must all be taken with the
-                     port still held
+                     port still held, then windows whose length disagrees with their
+                     command's ``small`` bit, each stall ended by a core reset
    ``ahb_reset``     AHB reset alone in mid-traffic and with a commit pending, then
                      with full and small windows in flight, each followed by a write
                      and a read in the first cycle after release, then ``hresetn``
