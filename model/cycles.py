@@ -879,6 +879,12 @@ DESIGNS = collections.OrderedDict([
     ("1.2 issuing before windows",   dict(early=True)),
     ("1.2 early, 48 credits",        dict(early=True, work_depth=48)),
     ("1.2 two field units",          dict(transform_rate=1)),
+    # 256 items are every pixel of a lane's two full windows, so the
+    # credits never bind
+    ("1.2 with 256 credits",         dict(work_depth=256)),
+    ("1.2 256 credits, least work",  dict(work_depth=256, lane_choice="least_work")),
+    ("1.2 256 credits, all changes", dict(work_depth=256, lane_choice="least_work", early=True,
+                                          output_depth=64, merge="back_to_back")),
 ])
 
 
