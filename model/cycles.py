@@ -883,6 +883,7 @@ DESIGNS = collections.OrderedDict([
     # credits never bind
     ("1.2 with 256 credits",         dict(work_depth=256)),
     ("1.2 256 credits, least work",  dict(work_depth=256, lane_choice="least_work")),
+    ("1.2 64 credits, back to back", dict(work_depth=64, merge="back_to_back")),
     ("1.2 256 credits, all changes", dict(work_depth=256, lane_choice="least_work", early=True,
                                           output_depth=64, merge="back_to_back")),
 ])
