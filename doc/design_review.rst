@@ -278,7 +278,7 @@ lanes' work queue, the grant and the tap stepper for rows 23 and 24.
        (specification, section 4.3). Other in-rule mixes with full windows
        still run below 62.2: 60.36 on 16, 16, 16, 1, 1, 4, 1 and 1 taps,
        and 59.84 in the cycle model's searches. No mend fits the locked
-       limits (run 38), so the miss is open (signoff/pending
+       limits (runs 38 and 40), so the miss is open (signoff/pending
        ``full_window_rate``).
      - ``latency`` run (``alternating_full_mpix_s`` and
        ``clustered_full_mpix_s``), ``make bench`` on commit 947257c;

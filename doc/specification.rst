@@ -453,6 +453,15 @@ windows, but it doubles the transform unit's arithmetic: the top then has
 56,642 cells, over the 45,000 that sign-off allows, and does not fit the
 spine of the locked outline.
 
+Run 40 asked what storage would carry these mixes. With 256 credits a
+lane, every pixel of a lane's two full windows, searches still find 61.27
+Mpixel/s, because the lanes of light tiles then fill their output queues
+behind a merge that grants a lane at most every other cycle. With 64
+credits and a merge that grants a lane back to back, 1,560 s searches with
+full windows (seeds 11 and 12, design "1.2 64 credits, back to back") find
+no mix below 62.42. That is four times the lane's work queue, and a lane of
+48 items already does not fit the locked outline.
+
 4.3 Rate by mix
 ---------------
 
