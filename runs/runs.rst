@@ -113,4 +113,9 @@ cell area without the SRAMs or the lane blocks.
    38   quinoa_mbe   detailed (stop)   n/r     n/r     n/r     0         n/r  n/r         f53364e   38_full_window_rate.rst
    39   quinoa_lane  sign-off PASS     +0.629  0.000   +0.088  0         0    504,860     fd6f96e   38_full_window_rate.rst
    39   quinoa_mbe   sign-off PASS     +0.789  0.000   +0.085  0         0    849,453     fd6f96e   38_full_window_rate.rst
+   40   both         cycle model       n/r     n/r     n/r     n/r       n/r  n/r         0d06ca6   40_full_window_storage.rst
+   41   quinoa_lane  sign-off PASS     +0.629  0.000   +0.088  0         0    504,860     ef0bb60   41_window_length.rst
+   41   quinoa_lane  release PASS      +0.629  0.000   +0.088  0         0    504,860     ef0bb60   41_window_length.rst
+   41   quinoa_mbe   sign-off PASS     +0.789  0.000   +0.085  0         0    849,453     ef0bb60   41_window_length.rst
+   41   quinoa_mbe   release PASS      +0.789  0.000   +0.085  0         0    849,453     ef0bb60   41_window_length.rst
    ===  ===========  ================  ======  ======  ======  ========  ===  ==========  ========  ======================
